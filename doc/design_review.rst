@@ -1,0 +1,121 @@
+=====================
+chip_eq design review
+=====================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who had only the requirements and the plan. They worked concrete
+cases through it and reported each fault with a case that fails. Every
+finding below was fixed in the plan, *chip_eq specification*. The last
+column names the test or run planned to cover each finding, and a finding
+counts as closed only when that test or run passes.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 7 8 33 27 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Planned coverage
+   * - DR-1
+     - serious
+     - With one word per carrier every 20 cycles no carrier has more than
+       two pending chips, so revision B never acts and its grant trace
+       equals the base trace. Carrier 1 at cycle 0 and carrier 0 at cycles
+       1, 2 and 3, with windows starting at banks 0 and 4, give carrier 0
+       three pending chips from cycle 5.
+     - The input allows bursts of up to 8 words of one carrier. A burst
+       workload is added, and both revisions are compared with the model on
+       both workloads.
+     - tests/trace, with both workloads and both revisions, on the RTL and
+       the netlists. Testbench run burst.
+   * - DR-2
+     - serious
+     - Latency at the symbol port is not fixed. Four frame-aligned
+       carriers 5 cycles apart are all uncontended, but the shared FHT
+       engine takes 32 cycles per transform and the packer 15 cycles per
+       symbol, so the last carrier's symbols leave 40 to 80 cycles later.
+     - Latency is measured chip by chip at the output of
+       carrier_accumulator against the model. The testbench reports only
+       FIGURE chip_cycles.
+     - tests/latency.
+   * - DR-3
+     - serious
+     - The window ends at chip c - DELAY, so at a DELAY of 1 the latency
+       from that chip's word is 34 cycles.
+     - The 15-cycle limit applies at a DELAY of 0. A nonzero DELAY holds a
+       carrier back by whole chip periods on purpose.
+     - tests/latency, run at a nonzero DELAY.
+   * - DR-4
+     - serious
+     - At a DELAY of 496 window chip c - 511 shares bank and address with
+       chip c + 1, and the first read of chip c returns the new chip.
+     - The DELAY range leaves room for the window and 8 pending chips.
+       Larger values are refused with SLVERR.
+     - Testbench runs delay_max and registers.
+   * - DR-5
+     - serious
+     - A stock clock tree over the 3.6 mm from the southwest pin to the
+       northeast banks gives 3.7 to 4.2 ns at the slow corner, against a
+       limit of 3.8 ns.
+     - A scripted trunk of clkbuf_16 stages about 1 mm apart on met3 and
+       met4, with a delay budget per segment and no clock gate on a macro
+       clock pin.
+     - Insertion estimate script of the floorplan. Clock tree measurement
+       after CTS, not yet written.
+   * - DR-6
+     - serious
+     - A lite reset alone after an odd number of writes flips the write
+       toggle and writes 0 to address 0. A core reset alone lets two writes
+       complete with OKAY and vanish.
+     - Each domain's reset state reaches the other through a synchronizer.
+       The readies are low while either reset is asserted, and the core
+       reloads its toggle copy without writing during a lite reset.
+     - Testbench runs core_reset and lite_reset.
+   * - DR-7
+     - serious
+     - Revision B can retire two chips of different carriers in one cycle.
+       A final stage that takes one chip per cycle passes every base test
+       and drops a chip after the ECO.
+     - The final stage of carrier_accumulator and the descrambler input
+       take two chips per cycle in the base design.
+     - Testbench run contention.
+   * - DR-8
+     - serious
+     - At 4 or 6 lanes the read map, the overlap table and the latency
+       differ from those for 8 lanes.
+     - The RTL accepts only LANES = 8, and the map, the overlap table and
+       the latency are given for that value.
+     - Elaboration check in chip_eq.sv and in the model, for LANES = 8
+       only.
+   * - DR-9
+     - minor
+     - An ECO reserve of 1 ns is about one mux2 at the slow corner with OCV
+       (0.86 ns), and the paths to the far bank address registers are
+       longer than the loop.
+     - Every path through the first grant, the bank address registers
+       included, keeps 1.5 ns of setup slack in the base design.
+     - Placed timing report of the first-grant paths, in runs/.
+   * - DR-10
+     - minor
+     - Seven of the nine read-control pins of each macro are on its east
+       and bottom edges, so only dout1, addr1[0] and clk1 face the central
+       channel.
+     - Each bank's address registers sit at mid-height east of the bank,
+       and banks 3 and 7 keep 60 µm clear on their east side.
+     - tests/floorplan check script. Global-route congestion map, not yet
+       run.
+   * - DR-11
+     - minor
+     - The load is 32 of 40 grant slots, but grants fall in 17 to 20 of
+       the 20 cycles, never in only 16.
+     - The load is stated as 32 of 40 slots with no spare cycle.
+     - Testbench run workload and the grant trace.
+   * - DR-12
+     - minor
+     - A natural-order transform that passes its row index on reports code
+       1 as code 8.
+     - The code field carries the OVSF code number, the bit reversal of the
+       transform row.
+     - Testbench run frames.

@@ -1,0 +1,551 @@
+=====================
+chip_eq specification
+=====================
+
+Design
+======
+
+chip_eq equalizes and despreads four HSPA+ downlink carriers for a
+drive-test receiver. Each carrier arrives at two samples per chip and passes
+a 32-tap fractionally spaced equalizer, a descrambler with a Gold-code
+generator per carrier and a 16-point fast Hadamard transform that yields the
+15 SF16 data codes. The block runs at 76.8 MHz, twenty times the chip rate of
+3.84 Mchip/s, in sky130hd cells with eight sky130 SRAM macros. It is
+implemented flat as one level named chip_eq. Synthesis runs in
+OpenROAD-flow-scripts, and the later stages are Tcl scripts kept with the
+design.
+
+The ports, the register map and the arithmetic seen at the ports are
+specified in *chip_eq ports and registers*. The difficult part of the design
+is the bank scheduler, a loop that must choose two grants in every cycle and
+whose choice depends on the previous one.
+
+Data flow
+=========
+
+Samples enter on the west edge and symbols leave on the east edge. Each
+carrier delivers one 32-bit word per chip, so four words arrive in each 20
+cycles, in an order set by the front end. At most one word arrives in a
+cycle. After a gap the front end may release up to 8 words of one carrier
+back to back while its FIFO catches up. Only such bursts give a carrier
+three or more pending chips, because one word per carrier every 20 cycles
+leaves at most two pending.
+
+The units, in the order in which the data passes them:
+
+1. sample_writer registers each word at the port and writes it one cycle
+   later through port 0 of the bank that holds it. It keeps the chip
+   counters, the drop counters and the frame-start markers.
+2. sram_bank (eight copies) wraps one sky130_sram_1kbyte_1rw1r_32x256_8.
+   Port 0 only writes and port 1 only reads, so a read never waits for a
+   write.
+3. bank_scheduler grants two reads per cycle, one to each half of the MAC
+   array, and registers the port-1 address and select of all eight banks.
+4. read_crossbar captures the read data of the eight banks and passes two
+   neighbouring banks to each half.
+5. mac_lane (eight copies) holds 16 complex coefficients and does one
+   complex multiply per cycle. Lanes 0 to 3 form half 0 and lanes 4 to 7
+   form half 1.
+6. carrier_accumulator sums the four products of each half and accumulates
+   them per carrier and half. When the eight reads of a chip are done it adds
+   the halves, rounds and saturates. It can finish two chips of different
+   carriers in one cycle.
+7. descrambler multiplies each equalized chip by the conjugate of its
+   carrier's scrambling code. It has two input slots, so it takes both chips
+   when two finish together.
+8. fht16 collects 16 descrambled chips of a carrier and transforms them in
+   one shared radix-2 engine.
+9. symbol_packer queues the symbols and sends them on the AXI4-Stream
+   master.
+10. axil_regs is the AXI4-Lite slave on lite_clk. It holds the per-carrier
+    settings and writes the coefficients into the lanes.
+
+Clock gates (clock_gate, around the kit's sdlclkp cell) and reset
+synchronizers (reset_sync) sit behind wrappers. The coefficient registers,
+the accumulators and the FHT buffers are clock-gated.
+
+Banks, reads and lanes
+======================
+
+Chip c of carrier k is stored in bank c mod 8 at address {k, c[8:3]}. Each
+bank therefore holds 64 chips of each carrier, and each carrier has a
+circular buffer of 512 chips.
+
+The window of an output chip is 16 chips, taken at two samples per chip by
+32 taps. Half 0 applies taps 0 to 15 to window chips 0 to 7, and half 1
+applies taps 16 to 31 to window chips 8 to 15. A grant lets one half read two
+neighbouring chips, so each half needs four reads per chip, numbered g = 0 to
+3. Read (k, h, g) covers window chips 8h + 2g and 8h + 2g + 1. With s the
+first chip of the window, these are chips x = s + 8h + 2g and x + 1 (mod 512),
+each read at address {k, x[8:3]} of bank x mod 8.
+
+Because 8h is a multiple of 8, the banks of a read depend only on s and g.
+Lane j of half h (lane 4h + j) applies tap 16h + 4g + j, so each lane holds
+four taps for each of the four carriers.
+
+.. list-table:: Read-to-bank map (LANES = 8)
+   :header-rows: 1
+
+   * - g
+     - Window chips of half 0
+     - Window chips of half 1
+     - Banks, mod 8
+     - Taps of half 0
+     - Taps of half 1
+   * - 0
+     - 0, 1
+     - 8, 9
+     - s, s + 1
+     - 0 to 3
+     - 16 to 19
+   * - 1
+     - 2, 3
+     - 10, 11
+     - s + 2, s + 3
+     - 4 to 7
+     - 20 to 23
+   * - 2
+     - 4, 5
+     - 12, 13
+     - s + 4, s + 5
+     - 8 to 11
+     - 24 to 27
+   * - 3
+     - 6, 7
+     - 14, 15
+     - s + 6, s + 7
+     - 12 to 15
+     - 28 to 31
+
+Two reads overlap when their bank pairs share a bank. If b1 and b2 are the
+first banks of the two reads, the overlap depends only on
+d = (b2 - b1) mod 8.
+
+.. list-table:: Overlap of two reads (LANES = 8)
+   :header-rows: 1
+
+   * - d
+     - Shared banks
+   * - 0
+     - both banks
+   * - 1
+     - b2
+   * - 7
+     - b1
+   * - 2 to 6
+     - none
+
+The two halves of one carrier share s, so they overlap when, and only when,
+they are at the same g.
+
+LANES is 8, and the map, the overlap table and the latency below hold for
+that value. The RTL accepts no other value. Elaboration of chip_eq fails for
+any other LANES, and the reference model refuses it too. At 4 lanes a read
+would be one chip in one bank, and at 6 lanes one and a half chips, so both
+would need their own map.
+
+Scheduler
+=========
+
+State
+-----
+
+The scheduler keeps, for each carrier k:
+
+* pend[k], the count of pending chips, 0 to 8 (pending is defined in
+  *chip_eq ports and registers*, section Pending limit).
+* c_head[k], the chip index of the oldest pending chip.
+* g0[k] and g1[k], the read pointers of the two halves (0 to 4).
+* The arrival order of the pending chips. It is strict, because at most one
+  word arrives in a cycle.
+
+The window start in cycle t is s[k] = c_head[k] - 15 - DELAY[k] (mod 512),
+using the DELAY of the carrier as registered in that cycle.
+
+Rule
+----
+
+In each cycle the scheduler does the following:
+
+1. It forms up to eight requests. A carrier with a pending chip requests
+   (k, 0) if g0 < 4 and (k, 1) if g1 < 4.
+2. It ranks the carriers by the arrival cycle of their oldest pending chip,
+   oldest first. Within a carrier, (k, 0) comes before (k, 1).
+3. It finds the cross-half pairs whose bank pairs overlap. There are 16 such
+   pairs, the two halves of one carrier included.
+4. The first grant goes to the first ranked request. The second grant goes to
+   the first ranked request on the other half that does not overlap the first
+   grant. If there is none, only one read is granted.
+5. The granted pointers advance by one. When g0 and g1 both reach 4, the chip
+   retires. pend then falls by one, c_head rises by one and both pointers
+   return to 0. A word written in the same cycle raises pend at the same
+   edge. The carrier's next chip is requested from the next cycle.
+6. For each granted read, both of its banks get csb1 low and their addr1 in
+   the bank address registers. The other banks get csb1 high and keep their
+   previous addr1. After reset csb1 is high and addr1 is 0.
+
+The first grant is not tied to half 0. When half 0 of the oldest carrier has
+finished, the first grant goes to its half 1, and the second grant can go to
+a half-0 request of another carrier.
+
+A carrier alone takes five cycles for a chip, because its halves collide
+while they are at the same g.
+
+.. list-table:: One carrier alone
+   :header-rows: 1
+
+   * - Cycle
+     - Half 0
+     - Half 1
+   * - 0
+     - g = 0
+     - waits, since g = 0 of half 0 holds both banks
+   * - 1
+     - g = 1
+     - g = 0
+   * - 2
+     - g = 2
+     - g = 1
+   * - 3
+     - g = 3
+     - g = 2
+   * - 4
+     - no request
+     - g = 3, and the chip retires
+
+The last cycle of one carrier-chip overlaps the first cycle of the next, and
+that is where reads of different carriers collide. Two chips of different
+carriers can retire in the same cycle, when the two grants carry the last
+reads of two carriers. One carrier cannot retire twice in a cycle.
+
+Revision B
+----------
+
+Revision B is the functional ECO that is applied after netlist freeze. It is
+not part of the base RTL. It changes step 4 only. When pend[0] is 3 or more
+and carrier 0 has a request, the first grant goes to carrier 0's first
+request, which is (0, 0) if g0 < 4 and (0, 1) otherwise, ahead of the age
+order. The second grant keeps the rule. The pending counts already exist in
+the base design, so the change is combinational logic in front of the first
+grant. Its timing reserve is set in the section ECO reserve.
+
+Checking the loop
+-----------------
+
+The RTL may restructure the loop as long as its register outputs stay
+cycle-exact with the rule. The grant trace is observed at the csb1 and addr1
+pins of the eight macros, which keep their names in the RTL and in all
+netlists, so the same comparison serves the RTL, the synthesized netlist and
+the final netlist. It is compared with the reference model on two workloads:
+
+* The sustained workload has one word per carrier every 20 cycles, with the
+  carriers at different phases and DELAY values that cause bank collisions.
+* The burst workload adds bursts of up to 8 words of carrier 0, so that
+  carrier 0 reaches three or more pending chips.
+
+Both revisions are compared on both workloads, because revision B acts only
+when carrier 0 has three or more pending chips, which the sustained workload
+never gives. The restructured scheduler is also proved sequentially
+equivalent to a direct transcription of the rule kept with the formal tests.
+
+Latency
+=======
+
+The latency is counted from the cycle in which a chip's word is on
+s_axis_tdata to the cycle in which its equalized chip is valid at the output
+of carrier_accumulator. It is measured there and not at the symbol port,
+because the shared FHT engine and the packer queue the symbols of carriers
+whose symbol boundaries meet.
+
+All reads pass the same pipeline. For a read granted in cycle G:
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - G + 1
+     - Bank address registers. The macro captures the address at the end of
+       the cycle.
+   * - G + 2
+     - Read data after the falling edge, captured at the end of the cycle.
+   * - G + 3
+     - Crossbar and lane input register.
+   * - G + 4
+     - Product register.
+   * - G + 5
+     - Half sum.
+   * - G + 6
+     - Carrier-half accumulator.
+   * - G + 7
+     - Halves added, rounded and saturated.
+
+The equalized chip is valid in cycle R + 8, where R is the cycle of the grant
+that retired it. This rule holds with and without contention. Without
+contention and at a DELAY of 0, the word is on the port in cycle 0, the
+port register writes the bank in cycle 1, the chip is pending from cycle 2,
+its reads are granted in cycles 2 to 6 and the chip is valid in cycle 14. The
+latency is therefore 14 cycles, within the 15 cycles that the requirements
+allow.
+
+The 15-cycle limit applies at a DELAY of 0. A carrier with a DELAY of d chips
+produces the output chip whose window ends at chip e when chip e + d
+arrives. At the nominal rate the latency from the word of chip e is then
+14 + 20d cycles. The delay holds a carrier back by whole chip periods on
+purpose, to line its frames up with those of the latest carrier.
+
+Throughput
+==========
+
+The throughput is one equalized chip per carrier every 20 cycles. Each chip
+needs eight reads, so four carriers use 32 of the 40 grant slots of a chip
+period (two grants per cycle), which is the required 80% load. A
+carrier-chip spans five cycles, and the carriers arrive at any phase, so
+grants fall in 17 to 20 of the 20 cycles, not in only 16. The loop has
+no spare cycle, so it cannot spend a second cycle on a decision without
+losing grant slots.
+
+The testbench's sustained workload reports FIGURE chip_cycles, the cycles per
+chip of the slowest carrier in steady state, taken from its symbols. It must
+be at most 20.
+
+Clocks and timing
+=================
+
+The block has two clocks, and both carry the scan clock in shift mode.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func
+     - Period in shift
+   * - core_clk
+     - clk
+     - 13.0208 ns (76.8 MHz)
+     - 50 ns
+   * - lite_clk
+     - s_axil_aclk
+     - 26.0416 ns (38.4 MHz)
+     - 50 ns
+
+lite_clk is divided outside the block from the source of core_clk, and its
+rising edges coincide with every second rising edge of core_clk. The two
+clocks are timed as related clocks, so data crosses between them without a
+synchronizer. A write from lite_clk into the core domain is passed by a
+toggle that the core side compares one core cycle later. Only the reset
+state of each domain crosses through a synchronizer.
+
+Setup is timed at ss, 1.60 V, 100 °C and hold at ff, 1.95 V, -40 °C, both
+with 5% OCV. The setup uncertainty is 0.4 ns and the hold uncertainty 50 ps,
+in both modes. Inputs and outputs are registered at the port.
+
+.. list-table:: Budgets outside the block (func)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - s_axis_*
+     - 5.2 ns input delay
+   * - m_axis_*
+     - 6.5 ns output delay, and 6.5 ns input delay on m_axis_tready
+   * - s_axil_*
+     - 13 ns input and output delay, against lite_clk
+
+The SRAMs give their read data after the falling edge, so the path from
+dout1 to its capture register in read_crossbar has half a period (6.5 ns),
+and no logic is placed in front of that register. The SRAM Liberty is typical
+only, so any figure that rests on it is an estimate.
+
+Resets
+======
+
+The block has two resets, rst_n for the core domain and s_axil_aresetn for
+the lite domain. Both are active low, asserted asynchronously and released
+through a two-flop reset_sync in their domain. Each domain's reset state
+also reaches the other domain through a synchronizer, so that the AXI4-Lite
+slave stops while the core is in reset and the core ignores the write toggle
+while the lite side is in reset. The behaviour at the ports is given in
+*chip_eq ports and registers*, section Resets.
+
+Modes and scan
+==============
+
+The block has two modes. In func, scan_en and test_mode are held at 0. In
+shift, both clock ports carry the 20 MHz scan clock and scan_en and test_mode
+are held at 1.
+
+Full scan uses eight chains, stitched by placement.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+   * - 0 to 6
+     - core_clk
+   * - 7
+     - lite_clk
+
+No chain crosses clocks. The clock gates open while scan_en is high,
+because scan_en drives their test enable. test_mode makes each reset_sync
+pass its raw reset port, so the resets of all registers are controlled from the
+ports during test. The RTL declares scan_in and scan_out and ties scan_out
+low. The flow inserts the scan flops and connects the chains to these ports.
+
+Floorplan
+=========
+
+Size
+----
+
+The eight banks cover 8 x 479.78 µm x 397.5 µm = 1.526 mm². The cells are
+estimated at about 0.45 mm², so cells and macros need about 1.98 mm². At 45%
+utilization (cells, taps and macros over the core) the core is 1.98 / 0.45 =
+4.39 mm². A 4:3 rectangle of that area is about 2.42 mm wide and 1.81 mm high.
+The estimate is replaced by the synthesized cell area at the first placement,
+and the outline is then fixed at RTL freeze.
+
+Macros
+------
+
+Banks 0 to 3 form a south row in orientation R0 and banks 4 to 7 a north row
+in MX, with bank 0 and bank 4 at the west end. The macro has dout1, clk1 and
+addr1[0] on its top edge, so the read ports of both rows face a central
+channel. Port 0 has din0, wmask0, clk0 and addr0[0] on the bottom edge, so
+the write ports face the south and north channels.
+
+A row is 4 x 479.78 µm + 3 x 60 µm = 2099 µm long with channels of 60 µm
+between the banks. Banks 3 and 7 keep at least 60 µm clear on their east
+side, which leaves about 260 µm at the west end of the core. With 60 µm
+south and north channels, the central channel is about
+1815 µm - 2 x 397.5 µm - 2 x 60 µm = 900 µm high.
+
+The central channel holds the scheduler and the crossbar at its middle, the
+MAC array around them, the accumulators, descrambler, FHT and packer toward
+the east, and the writer toward the west. The writer's bus (din0, addr0,
+csb0, web0, wmask0) runs along the south and north channels. addr0[7:1],
+csb0 and web0 sit on the west edge of each macro.
+
+Seven of the nine read-control pins are not on the top edge. addr1[3:1] and
+csb1 sit on the east edge and addr1[7:4] on the bottom edge. Each bank's
+read address registers (its addr1 and csb1 flops in bank_scheduler) are
+therefore placed at mid-height in the gap east of the bank, which keeps the
+three pin groups at about the same distance. Each gap between two banks
+carries the read control of the bank to its west and the write control of
+the bank to its east.
+
+Macros are placed on the manufacturing grid with their top edges on the row
+and track grid. They have halos, and the channel mouths have soft placement
+blockages. The southwest corner is kept free of macros for the clock entry,
+the resets, the AXI4-Lite slave and the scan ports.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - s_axis_*
+     - west
+   * - m_axis_*
+     - east
+   * - clk, rst_n, s_axil_*, scan_en, test_mode, scan_in, scan_out
+     - south, at the southwest corner
+
+Power grid
+==========
+
+Signals are routed on met1 to met4, and power uses met4 and met5. The grid has
+met1 rails along the rows, met4 straps, met5 straps, and a macro grid that
+joins each bank's vccd1 and vssd1 pins on met4 to met5. The block's supply
+pins are its met5 straps, so the parent level can feed the grid across the
+whole block.
+
+The static IR drop must stay within 3% of the supply on each rail. chip_eq is
+flat and is the only level, so no share is kept for a parent and the block
+takes the whole budget, 54 mV of the 1.80 V supply at which the drop is
+analysed. Each macro is taken as 5 mW at full read rate, which is 2.8 mA per
+bank and 22 mA for the eight. A bank draws this current through a small area
+near its pins, so each macro's supply pins are strapped to the met5 straps
+directly above it. The current of the cells comes from the power analysis of
+the sustained workload on the final netlist.
+
+Clock tree
+==========
+
+The clock enters on the south edge at the southwest corner, beside the
+receiver's clock generator. The farthest sinks are the clock pins of bank 7
+at the northeast. They lie about 2.3 mm east and 1.4 mm north of the pin, so
+they are about 3.6 mm to 3.7 mm of wire away.
+
+A stock tree spends about 0.7 to 0.9 ns per mm at the slow corner, which is
+2.6 to 3.3 ns over that distance before a clock gate and two leaf levels are
+added. That gives 3.7 to 4.2 ns against the limit of 3.8 ns. The trunk is
+therefore built by a script instead. It has clkbuf_16 stages about 1 mm apart
+on met3 and met4, routed with a wide, double-spaced rule, from the pin to the
+centre of the central channel and on to both macro rows.
+
+A clkbuf_16 stage is chosen because it can drive about 1 mm of such wire. At
+twice the minimum width met3 and met4 have about 93 Ω and about 0.2 pF per mm,
+so the wire itself adds only about 10 ps to a 1 mm segment. The double spacing
+also keeps neighbouring nets from coupling onto the trunk. From the ss
+Liberty, a clkbuf_16 driving 0.2 pF with an input slew of 0.2 to 0.3 ns takes
+0.47 to 0.53 ns and gives an output slew of about 0.3 ns.
+
+.. list-table:: Insertion delay budget at the slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Length
+     - Budget
+   * - Pin to the centre of the central channel, two clkbuf_16 stages
+     - 2.1 mm
+     - 1.0 ns
+   * - Centre to the far ends of both macro rows, two clkbuf_16 stages
+     - up to 1.6 mm
+     - 1.0 ns
+   * - Tree below each tap, two leaf levels
+     - local
+     - 0.8 ns
+   * - Clock gate, for gated registers only
+     - local
+     - 0.6 ns
+   * - Slowest sink
+     - 3.7 mm
+     - 3.4 ns
+
+The insertion delay must be at most 3.8 ns and the skew at most 0.6 ns over
+all core_clk sinks, the macros included. The budget leaves 0.4 ns for OCV
+and detours. The tree builder works only below the taps of the trunk, and no
+clock gate sits on a macro clock pin. Sinks near the southwest corner are fed
+from a tap of the trunk and not from the pin, so that no sink is much earlier
+than the banks. The gated registers see the clock gate that the ungated
+registers and the macros do not, so the tree below each tap must balance the
+two. The floorplan stage prints the insertion estimate from the placed macro
+positions, and the delay and skew are measured after the tree is built.
+
+ECO reserve
+===========
+
+Revision B puts a choice between carrier 0's first request and the oldest
+carrier's first request in front of the first grant. That is about one mux2
+level, 0.86 ns at the slow corner with 5% OCV. The added cells land in the
+scheduler, at the middle of the central channel, the most crowded region of
+the die. From there the bank address registers are 1.1 mm away for banks 0
+and 4 and 1.8 mm away for banks 3 and 7, so the grant also drives long,
+buffered wires. A reserve of 1 ns would leave only 0.14 ns for new buffers
+on those wires.
+
+Every path through the first grant, the bank address registers included,
+therefore keeps at least 1.5 ns of setup slack at the slow corner in the
+base design. That leaves about 0.6 ns after the mux. The scheduler's region
+is also kept below the placement density of its neighbours, so that the
+cells of the change can be placed beside the first-grant logic.
+
+For the ECO the outline, the pins, the macro placement and the clock tree are
+frozen. The change may add or move at most 300 cells, and any new flop joins
+an existing clock leaf and scan chain.
