@@ -1,0 +1,112 @@
+// Sample writer
+
+module sample_writer (
+    input  logic                 clk,
+    input  logic                 rst_n,
+
+    input  logic [31:0]          s_axis_tdata,
+    input  logic [2:0]           s_axis_tuser,
+    input  logic                 s_axis_tvalid,
+
+    input  logic [3:0]           pend_full,
+    output logic                 arrive_valid,
+    output logic [1:0]           arrive_carrier,
+
+    output logic [7:0]           bank_csb0,
+    output logic [7:0]           bank_addr0,
+    output logic [31:0]          bank_din0,
+
+    output logic [3:0][7:0]      input_drops,
+
+    input  logic [3:0]           marker_clear,
+    output logic [3:0][8:0]      marker_chip,
+    output logic [3:0]           marker_valid
+);
+
+    logic            port_valid;
+    logic [1:0]      port_carrier;
+    logic            port_frame;
+    logic [31:0]     port_data;
+    logic [3:0][8:0] chip_count;
+    logic [8:0]      chip;
+    logic            drop;
+
+    // Register the port word
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+            port_carrier <= 2'd0;
+            port_frame <= 1'b0;
+        end else begin
+            port_valid <= s_axis_tvalid;
+            port_carrier <= s_axis_tuser[1:0];
+            port_frame <= s_axis_tuser[2];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        port_data <= s_axis_tdata;
+    end
+
+    // Drop at the pending limit
+    assign drop = port_valid & pend_full[port_carrier];
+    assign arrive_valid = port_valid & ~pend_full[port_carrier];
+    assign arrive_carrier = port_carrier;
+
+    // Decode the bank write
+    assign chip = chip_count[port_carrier];
+    assign bank_addr0 = {port_carrier, chip[8:3]};
+    assign bank_din0 = port_data;
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+        assign bank_csb0[b] = ~(arrive_valid & (chip[2:0] == 3'(b)));
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_carrier
+        logic       selected;
+        logic [8:0] count;
+        logic [7:0] drops;
+        logic       mark_valid;
+        logic [8:0] mark_chip;
+
+        assign selected = port_carrier == 2'(k);
+
+        // Count chips and drops
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                count <= 9'd0;
+                drops <= 8'd0;
+            end else begin
+                if (arrive_valid && selected) begin
+                    count <= count + 9'd1;
+                end
+                if (drop && selected && drops != 8'hFF) begin
+                    drops <= drops + 8'd1;
+                end
+            end
+        end
+
+        // Record the frame marker
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                mark_valid <= 1'b0;
+            end else if (arrive_valid && selected && port_frame) begin
+                mark_valid <= 1'b1;
+            end else if (marker_clear[k]) begin
+                mark_valid <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (arrive_valid && selected && port_frame) begin
+                mark_chip <= count;
+            end
+        end
+
+        assign chip_count[k] = count;
+        assign input_drops[k] = drops;
+        assign marker_valid[k] = mark_valid;
+        assign marker_chip[k] = mark_chip;
+    end
+
+endmodule
