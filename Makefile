@@ -3,13 +3,15 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 SIGNOFF_CONFIG := signoff/chip_eq.toml
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(shell sed -n 's/^ *"\(rtl\/[a-z0-9_]*\.sv\)".*/\1/p' design.json)
 KIT_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: help tools lint doc bench function formal trace latency test ci early signoff
+.PHONY: help tools lint doc model bench function formal trace latency test ci early signoff
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
@@ -38,6 +40,14 @@ doc:
 	    echo "doc: $$file built"; \
 	done
 
+# Check the model and that the committed cases are its output
+model:
+	python3 model/chip_eq_model.py --self-test
+	rm -rf build/model/cases
+	python3 model/gen_workloads.py --seed 1 --output build/model/cases
+	diff -r tests/cases build/model/cases
+	@echo "model: tests/cases equals the generator's output"
+
 # Run the sign-off bench and mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -61,7 +71,7 @@ early: $(FLOW_BUILD)/5_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_global_place.odb --out build/signoff/early
 
 # Run what CI runs
-test: tools lint doc function formal trace latency global_place early check_floorplan
+test: tools lint doc model function formal trace latency global_place early check_floorplan
 	@echo "test: every check passed"
 
 ci: test

@@ -1,0 +1,45 @@
+include = "signoff/chip_eq.limits.toml"
+design = "design.json"
+patience = 4
+
+# The AXI4-Lite clock is divided outside from the core clock's source
+related_clocks = [["core_clk", "lite_clk"]]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chip_eq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chip_eq_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_bank_*.u_sram/addr0*", "u_bank_*.u_sram/addr1*", "u_bank_*.u_sram/wmask0*"]
+reason = "the kit view sets 0.04 ns on the address and mask pins, which no cell meets at any corner; they are held to the SDC's 0.5 ns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "test_mode passes the raw resets around their synchronizers in shift mode"
