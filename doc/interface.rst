@@ -251,7 +251,7 @@ coefficient of tap t. Samples are 8-bit signed and coefficients 12-bit
 signed, each with I and Q. The product has no conjugate:
 ``(xi + j xq)(ci + j cq) = (xi ci - xq cq) + j (xi cq + xq ci)``.
 
-The 32 products are summed into 25-bit signed I and Q, which never overflow.
+The 32 products are summed into 26-bit signed I and Q, which never overflow.
 With n the GAIN_SHIFT of the carrier, each of I and Q is then rounded and
 saturated:
 
@@ -275,7 +275,7 @@ cI is +1 when zI is 0 and -1 when zI is 1, and cQ follows from zQ in the
 same way. The chip is multiplied by the conjugate of the code, which gives
 the 13-bit signed values ``I' = I cI + Q cQ`` and ``Q' = Q cI - I cQ``. The
 one result that does not fit, +4096, which arises only when I and Q are
-both -2048, wraps to -4096. The states then advance::
+both -2048, saturates to +4095. The states then advance::
 
     x <= {x[0] ^ x[7], x[17:1]}
     y <= {y[0] ^ y[5] ^ y[7] ^ y[10], y[17:1]}
