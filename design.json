@@ -17,24 +17,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.0208, "target_ns": 13.0208},
-    {"port": "s_axil_aclk", "period_ns": 26.0416, "target_ns": 26.0416}
+    {
+      "port": "clk",
+      "period_ns": 13.0208,
+      "target_ns": 13.0208
+    },
+    {
+      "port": "s_axil_aclk",
+      "period_ns": 26.0416,
+      "target_ns": 26.0416
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "chip_eq_tb",
-    "files": ["tb/chip_eq_tb.sv"],
+    "files": [
+      "tb/chip_eq_tb_pkg.sv",
+      "tb/chip_eq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=contention",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=delay_max",
+      "+test=frames"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/chip_eq_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/chip_eq_func.sdc"]},
-  "goal": {"figure": "bench_chip_cycles", "claimed": 20.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/chip_eq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_chip_cycles",
+    "claimed": 20.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -496,8 +496,9 @@ while the logic behind it is in reset.
 A write that has received its response is not lost to a core reset, and a
 coefficient it wrote keeps its value. A write accepted less than one core
 cycle before rst_n asserts may be lost, although its response is still
-delivered. A write whose response has not been delivered when
-s_axil_aresetn asserts may or may not take effect.
+delivered. In the same way, a write accepted less than one core cycle
+before s_axil_aresetn asserts may be lost, and one accepted earlier is
+applied even when the lite reset cuts off its response.
 
 The banks are not cleared by reset. An equalized chip whose window holds a
 chip that has not been written since the last core reset is undefined, and
