@@ -70,9 +70,11 @@ module symbol_packer (
         if (!rst_n) begin
             m_axis_tvalid <= 1'b0;
             m_axis_tlast <= 1'b0;
+            m_axis_tuser <= 6'd0;
         end else if (load) begin
             m_axis_tvalid <= 1'b1;
             m_axis_tlast <= entry[head][35:32] == 4'd15;
+            m_axis_tuser <= entry[head][37:32];
         end else if (m_axis_tready) begin
             m_axis_tvalid <= 1'b0;
         end
@@ -80,7 +82,7 @@ module symbol_packer (
 
     always_ff @(posedge clk) begin
         if (load) begin
-            {m_axis_tuser, m_axis_tdata} <= entry[head];
+            m_axis_tdata <= entry[head][31:0];
         end
     end
 
