@@ -57,7 +57,7 @@ function:
 
 # Prove the scheduler against the rule
 formal:
-	tests/formal/run.sh
+	tclsh tests/formal/run_formal.tcl
 
 # Compare grant traces and equalizer latency with the model
 trace:

@@ -32,21 +32,22 @@ module bank_scheduler (
     logic [3:0][8:0]      head_chip;
     logic [3:0][1:0][2:0] step;
 
-    // First window chip of the next read of each half before the delay is
-    // taken off (head_chip - 15 + 8h + 2 * step), kept so that the loop sees no carry chain
+    // First window chip of the next read of each half before the delay is taken
+    // off (head_chip - 15 + 8h + 2 * step). It is kept in flops to keep the carry
+    // chain out of the loop.
     logic [3:0][1:0][8:0] read_base;
 
     // Bank of the next half 1 read of carrier high less the bank of the next
-    // half 0 read of carrier low, before the delays, so that an overlap needs
-    // only the delay difference
+    // half 0 read of carrier low, before the delays. An overlap then needs only
+    // the 3-bit delay difference.
     logic [3:0][3:0][2:0] cross_distance;
 
-    // ahead[p][a] counts the chips of the later carrier of pair p that arrived before
-    // pending chip a of the earlier carrier. Entries at a >= pend stay zero.
+    // ahead[p][a] counts the chips of the higher carrier of pair p that arrived
+    // before pending chip a of the lower carrier. Entries at a >= pend stay zero.
     logic [5:0][7:0][3:0] ahead;
 
-    // older_pair[p] is set when the earlier carrier of pair p has the older first chip
-    // (ahead[p][0] == 0), kept as its own flop for speed
+    // older_pair[p] is set when the lower carrier of pair p has the older first
+    // chip (ahead[p][0] == 0). It has its own flop to keep a compare out of the loop.
     logic [5:0]           older_pair;
 
     logic [3:0][1:0]      request;
@@ -121,7 +122,7 @@ module bank_scheduler (
         end
     end
 
-    // Place every read on its bank pair
+    // Place reads on bank pairs
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             window_end[k] = head_chip[k] - cfg_delay[k];
@@ -133,7 +134,7 @@ module bank_scheduler (
         end
     end
 
-    // Find overlapping pairs across the halves
+    // Find cross-half overlaps
     always_comb begin
         for (int low = 0; low < 4; low++) begin
             for (int high = 0; high < 4; high++) begin
@@ -146,7 +147,7 @@ module bank_scheduler (
         end
     end
 
-    // Pick a second grant for every possible first grant
+    // Speculate the second grant
     always_comb begin
         for (int first = 0; first < 4; first++) begin
             for (int k = 0; k < 4; k++) begin
@@ -166,7 +167,7 @@ module bank_scheduler (
         end
     end
 
-    // Select the second grant by the first
+    // Select the second grant
     always_comb begin
         second_grant = '0;
         for (int first = 0; first < 4; first++) begin
@@ -181,7 +182,7 @@ module bank_scheduler (
         end
     end
 
-    // Accept arrivals unless the carrier is full
+    // Accept arrivals unless full
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             arrive_accept[k] = arrive_valid && arrive_carrier == 2'(k) && !pend_full[k];
@@ -212,7 +213,7 @@ module bank_scheduler (
         end
     end
 
-    // Compare the next first chips of every pair
+    // Compare next first chips
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             for (int j = i + 1; j < 4; j++) begin
@@ -227,7 +228,7 @@ module bank_scheduler (
         end
     end
 
-    // Move the bank distances with the grants
+    // Advance the bank distances
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             for (int h = 0; h < 2; h++) begin
@@ -247,7 +248,7 @@ module bank_scheduler (
         end
     end
 
-    // Drive the bank pins of every granted read
+    // Route grants to bank pins
     always_comb begin
         bank_select = '0;
         bank_address = '0;
@@ -267,7 +268,7 @@ module bank_scheduler (
         end
     end
 
-    // Describe the read of each half
+    // Describe each half read
     always_comb begin
         half_valid = '0;
         half_carrier = '0;
@@ -353,7 +354,8 @@ module bank_scheduler (
         end
     end
 
-    // Register the read of each half
+    // Register the read of each half. Without a grant only rd_valid and rd_retire
+    // clear, and the other fields hold.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_valid <= '0;
