@@ -1,0 +1,191 @@
+==========
+Revision B
+==========
+
+Revision B is the functional ECO of chip_eq. It changes one step of the bank
+scheduler's rule. When carrier 0 has three or more chips pending and a read
+request, its first request takes the first grant ahead of the age order. That
+request is (0, 0) while g0 is below 4 and (0, 1) once half 0 has finished.
+The second grant is chosen as before, as the first ranked request on the
+other half whose bank pair does not overlap the first grant. The rule is
+given in the *chip_eq specification*, section Revision B.
+
+The frozen design is not edited, so make still rebuilds the base database.
+The change is kept as two patches, which apply with ``patch -p1`` from the
+repository root to a copy of the tree.
+
+============================== ============================================
+Patch                          Applies to
+============================== ============================================
+``bank_scheduler.patch``       ``rtl/bank_scheduler.sv``
+``bank_scheduler_rule.patch``  ``tests/formal/bank_scheduler_rule.sv``, the
+                               direct transcription of the rule
+============================== ============================================
+
+Behaviour at the ports
+======================
+
+No port, register or data format changes. The change is seen in the order of
+the bank reads, that is in the grant trace at the csb1 and addr1 pins of the
+eight macros, and in the cycle in which each equalized chip leaves
+carrier_accumulator. Carrier 0 reaches three pending chips only through an
+input burst, so the sustained workload gives the same trace in both
+revisions. On the burst workload the revision B trace leaves the base trace
+at cycle 405.
+
+While carrier 0 holds the first grant, the other carriers wait, so some of
+their chips come out later. In the reference model's burst workload every
+equalized chip keeps its value, and 39 of the 440 chips leave
+carrier_accumulator at another cycle, from one cycle earlier to three cycles
+later than in the base revision.
+
+The logic
+=========
+
+The patch lands in the block of bank_scheduler that picks the oldest carrier
+and adds two signals.
+
+==================== =========================================================
+Signal               Meaning
+==================== =========================================================
+``anchor_first``     pend[0] is 3 or more and carrier 0 has a request
+``first_choice[k]``  carrier k takes the first grant, which is carrier 0 when
+                     anchor_first is set and the oldest carrier otherwise
+==================== =========================================================
+
+The first grant is taken from ``first_choice`` in place of ``oldest``. For carriers
+1 to 3 this is an AND with the inverse of anchor_first, and for carrier 0 an
+OR. It is the one gate level in front of the first grant that the section ECO
+reserve of the *chip_eq specification* budgets for. anchor_first depends only
+on the pend and step registers of carrier 0, so it settles early, and the
+added delay is the one gate between the age order and the first grant. The
+second grant, the pointer updates and the bank address multiplexers follow
+the first grant as before and are not changed.
+
+No flop is added, because the pending count already exists and the change
+needs no new state. A new flop would have to be hooked to an existing clock
+leaf, which changes the load and skew under that leaf, and stitched into an
+existing scan chain, which changes the order and length of the chain. Both
+effects are described in *Multibit split ECO: debanking and banking in
+functional and timing changes (scan chain reordering, clock tree disturbance,
+LEC, STA and scan regression gates)*, section 3 (steps 4 and 5) and
+section 4. Without a new flop the scan chains and the clock tree of the
+frozen database stay as they are.
+
+Compare points
+==============
+
+Every register of the base scheduler keeps its name, so the key points of
+the patched design map one to one onto those of the base design, as
+described in *Functional ECO fundamentals: logic equivalence checking (logic
+cones, keypoint mapping, formal verification)*, sections Logic cone and
+Keypoint mapping. The first grant reaches the D input of every scheduler
+register, through the pointer, retirement and arrival-order updates and the
+bank read port. The logic cones that change are therefore the ones that end
+at the scheduler's registers. No cone outside bank_scheduler changes,
+because the other units see the scheduler only through its registers.
+
+This sets what you should expect from the equivalence checks of the ECO
+netlist:
+
+* Against the patched RTL it must be equivalent at every key point.
+* Against the base netlist it can differ only at key points inside
+  bank_scheduler. A difference anywhere else points to a mapping fault or a
+  stray edit.
+* Scan enable and test mode must be held at their functional values, as
+  section 5 of the multibit split ECO document requires.
+
+Running the checks
+==================
+
+Run the checks from the repository root::
+
+    eco/revision_b/run.sh
+
+The script copies rtl/, tests/ and model/ to
+``build/eco/revision_b/patched/``, applies both patches there and runs the
+checks below. It prints each result as it goes, ends with the number of
+passed and failed checks and exits non-zero on any failure. The trace,
+latency and proof scripts take their repository root from their own
+location, so they run on the patched copy and write their outputs inside it.
+A full run takes about four minutes.
+
+=========================== =================================================
+Check                       Passes when
+=========================== =================================================
+Patches apply               both patches apply without fuzz
+Grant traces                ``tests/trace/run.sh --revision eco rtl`` passes,
+                            so the trace equals the model's revision B trace
+                            on the sustained and the burst workload
+Burst trace against base    the same burst trace differs from the model's
+                            base trace
+Latency                     ``tests/latency/run.sh --revision eco`` passes
+Cell count                  the patched scheduler has fewer than 300 cells
+                            more than the base scheduler and the same number
+                            of flops, both synthesized alone by one Yosys
+                            script against the typical sky130_fd_sc_hd
+                            Liberty
+Proof                       ``tests/formal/run_formal.tcl`` passes on the
+                            copy, so the patched scheduler is proved by
+                            k-induction to equal the patched rule, and an
+                            undecided task fails
+=========================== =================================================
+
+In the copy, the script gives the grants tasks of the proof to Z3 and
+leaves the other tasks on Yices. With Yices, the induction step of the
+grants task did not finish on revision B within 25 minutes, while Z3 proves
+it in under a minute.
+
+To see the checks fail, run the planted mode::
+
+    eco/revision_b/run.sh --planted
+
+It applies a variant of the scheduler patch with the threshold at 2 instead
+of 3, together with the unchanged rule patch, in
+``build/eco/revision_b/planted/``. The grant-trace test must fail on it, and
+the script must exit non-zero.
+
+Results
+=======
+
+=========================== ============================ ======================
+Check                       Revision B                   Planted threshold 2
+=========================== ============================ ======================
+Patches apply               pass                         pass
+Grant traces                pass (sustained 4000 cycles, fail (burst differs
+                            burst 2400 cycles)           at cycle 404)
+Burst trace against base    differs from cycle 405       differs from
+                                                         cycle 404
+Latency                     pass (8 of 8)                fail (dual retire and
+                                                         burst cases)
+Cell count                  +115 cells, +0 flops         +146 cells, +0 flops
+Proof                       pass (state, grants and      fail (grants task
+                            outputs by k-induction)      without a proof)
+Script result               8 passed, 0 failed           6 passed, 3 failed
+=========================== ============================ ======================
+
+The cell count is the difference between two complete syntheses, in which
+ABC restructures the whole scheduler, and the total area falls by about
+295 um2. The logic of the change is a compare on pend[0] and one gate per
+carrier, so the figure is an upper bound for the RTL change and not the
+count of the physical ECO.
+
+After the physical ECO
+======================
+
+The patch was checked at the RTL only. Section 5 of the multibit split ECO
+document names three gates that an ECO netlist must pass. For this change
+they are the following:
+
+* equivalence of the final netlist with the patched RTL, with the key points
+  described above;
+* setup and hold in every mode at the slow and fast corners, with the paths
+  through the first grant to the bank address registers held to the 1.5 ns
+  reserve of the base design;
+* a scan shift simulation through every chain, which must show the chain
+  lengths of the base database because no flop was added.
+
+Also repeat the grant-trace comparison on the final netlist with
+``tests/trace/run.sh --revision eco netlist FILE``, and the clock tree
+check, whose insertion delay and skew must match the base database because
+no clock sink was added.
