@@ -11,7 +11,7 @@ KIT_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130
 include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: help tools lint doc model bench function formal trace latency test ci early signoff
+.PHONY: help tools lint doc model bench function formal trace latency test ci early signoff own_checks eco_rtl floorplan_ci
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
@@ -67,11 +67,43 @@ latency:
 	tests/latency/run.sh
 
 # Judge the placed design's constraints and taps
-early: $(FLOW_BUILD)/5_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_global_place.odb --out build/signoff/early
+early: $(FLOW_BUILD)/6_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_scan_stitch.odb --out build/signoff/early
+
+# Hold the placed design to the floorplan and scan targets, and show that a damaged copy fails
+floorplan_ci: $(FLOW_BUILD)/6_scan_stitch.odb
+	tests/floorplan/check_floorplan.sh
+	tests/floorplan/check_floorplan.sh --damaged
 
 # Run what CI runs
-test: tools lint doc model function formal trace latency global_place early check_floorplan
+test: tools lint doc model function formal trace latency early floorplan_ci
 	@echo "test: every check passed"
 
 ci: test
+
+# Check revision B on a patched copy
+eco_rtl:
+	eco/revision_b/run.sh
+
+# Sign off the routed design, then run the project's own netlist checks
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/chip_eq; echo "signoff exit $$?" > build/signoff/chip_eq.exit
+	$(MAKE) --no-print-directory own_checks
+
+OWN_CHECKS := "tests/clock/check_clock_tree.sh" \
+    "tests/scan/run.sh $(FLOW_BUILD)/11_final.odb" \
+    "tests/xcheck/run.sh $(FLOW_BUILD)/11_final.odb" \
+    "tests/trace/run.sh netlist $(FLOW_BUILD)/1_synth.v" \
+    "tests/trace/run.sh netlist $(FLOW_BUILD)/11_final.v" \
+    "tests/floorplan/check_floorplan.sh" \
+    "eco/revision_b/run.sh"
+
+own_checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own check: $$check"; \
+	    log=build/own_checks/$$(echo $$check | tr ' /' '__').log; mkdir -p build/own_checks; \
+	    if $$check > $$log 2>&1; then passed=$$((passed + 1)); echo "PASS $$check"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$check, log in $$log"; tail -5 $$log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

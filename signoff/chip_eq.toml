@@ -7,8 +7,8 @@ related_clocks = [["core_clk", "lite_clk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/11_final.odb"
+gds = "build/flow/11_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,43 @@
+# Implementation flow after placement
+
+ifndef FLOW_BUILD
+include flow/flow.mk
+endif
+
+BACK_SCRIPTS := flow/scripts
+BACK_REPORT := $(BACK_SCRIPTS)/stage_report.tcl
+
+# Run one back-end stage with its log
+BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(FLOW_BUILD)/logs/$(1).log" && \
+    bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+    $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|trunk|tree|balance|Error|\[ERROR)"'
+
+.PHONY: cts route finish check_clock
+
+# Clock trunk, trees and timing repair
+cts: $(FLOW_BUILD)/9_cts.odb
+$(FLOW_BUILD)/sums/cts.sum: $(BACK_SCRIPTS)/cts.tcl $(BACK_SCRIPTS)/trunk.tcl $(BACK_SCRIPTS)/tree.tcl \
+    $(BACK_SCRIPTS)/balance.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl $(FLOW_SESSION) $(FLOW_BUILD)/8_detail_place.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/9_cts.odb: $(FLOW_BUILD)/sums/cts.sum
+	@$(call BACK_STAGE,cts)
+
+# Global and detailed routing with antenna repair
+route: $(FLOW_BUILD)/10_route.odb
+$(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl $(FLOW_SESSION) \
+    $(FLOW_BUILD)/9_cts.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/sums/route.sum
+	@$(call BACK_STAGE,route)
+
+# Fill, final checks, final views and the GDS
+finish: $(FLOW_BUILD)/11_final.gds
+$(FLOW_BUILD)/sums/finish.sum: $(BACK_SCRIPTS)/finish.tcl $(BACK_SCRIPTS)/layout_image.py $(BACK_REPORT) $(FLOW_SESSION) \
+    $(FLOW_BUILD)/10_route.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/sums/finish.sum
+	@$(call BACK_STAGE,finish)
+
+# Insertion delay and skew of the core clock
+check_clock:
+	tests/clock/check_clock_tree.sh

@@ -1,0 +1,176 @@
+# Core clock tree below the taps
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set buffer_count 0
+set tree_nets {}
+set leaf_buffers {}
+
+# Centre of a pin or of a buffer's input
+proc node_point {iterm} {
+    set box [$iterm getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Estimate the load of a group in pF from its pins and a star of wire to its centre
+# The star overstates a Steiner tree by about a third, which the 0.14 fF per um allows for.
+proc group_load {nodes} {
+    set count [llength $nodes]
+    set x [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 2}]] / $count}]
+    set wire 0
+    foreach node $nodes {
+        incr wire [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+    }
+    return [expr {0.00014 * $wire / $::dbu + 0.003 * $count}]
+}
+
+# Split nodes by median cuts until each group is small enough
+# A node is {iterm x y}. A group stops splitting at count nodes or fewer and a load of limit pF.
+proc split_nodes {nodes count limit} {
+    if {[llength $nodes] <= 1 || ([llength $nodes] <= $count && [group_load $nodes] <= $limit)} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 1}]
+    set ys [lmap node $nodes {lindex $node 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $nodes]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_nodes [lrange $sorted 0 $half-1] $count $limit] \
+        [split_nodes [lrange $sorted $half end] $count $limit]]
+}
+
+# Drive a group of nodes from a new buffer at their centre and return the buffer's input node
+proc drive_group {master group} {
+    set block [ord::get_db_block]
+    set name clock_tree_[incr ::buffer_count]
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    lappend ::tree_nets $name
+    foreach node $group {
+        set iterm [lindex $node 0]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+    [$inst findITerm X] connect $net
+    set x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / [llength $group]}]
+    place_on_row $inst $x $y
+    return [node_point [$inst findITerm A]]
+}
+
+# Build levels of buffers over nodes, one level per limit triple, and return the top nodes
+# With pins set, the nodes are register pins and the first level is recorded as leaves.
+proc build_levels {nodes limits {pins 0}} {
+    foreach {master count limit} $limits {
+        set nodes [lmap group [split_nodes $nodes $count $limit] {drive_group $master $group}]
+        if {$pins} {
+            lappend ::leaf_buffers {*}[lmap node $nodes {[lindex $node 0] getInst}]
+            set pins 0
+        }
+    }
+    return $nodes
+}
+
+# Group limits of each level
+# The loads keep every stage near 0.45 ns at the slow corner: a leaf (clkbuf_8) drives up to
+# 24 register clock pins and 0.09 pF, a middle or upper buffer (clkbuf_16) up to 8 nodes and 0.15 pF.
+# Leaves below a small gate are clkbuf_16 with up to 0.12 pF, so that the weak gate drives few of them.
+set leaf_level [list $leaf_master 24 0.09]
+set gated_leaf_level [list $branch_master 40 0.12]
+set middle_level [list $branch_master 8 0.15]
+set upper_level [list $branch_master 8 0.15]
+
+# Find the clock gates on each tap
+# Every register must see the same number of cells below its tap: an upper buffer, a middle
+# buffer and a leaf. A gate whose registers lie close enough drives them itself and stands in
+# for a leaf. A gate with spread registers drives leaves of its own and stands in for a middle
+# buffer. A gate that feeds more than 64 pins hangs on the hub in place of a tap and drives one
+# buffer, which drives its middle level.
+set gate_count 0
+set compact_count 0
+foreach tap_name $tap_nets {
+    set tap_net [$block findNet $tap_name]
+    set register_nodes {}
+    set macro_nodes {}
+    set gates {}
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match *dlclkp* [$master getName]]} {
+            lappend gates $iterm
+        } elseif {[$master isBlock]} {
+            lappend macro_nodes [list [node_point $iterm]]
+        } else {
+            lappend register_nodes [node_point $iterm]
+        }
+    }
+
+    # Sort the gates by the load of their registers
+    set leaf_nodes {}
+    set middle_nodes {}
+    set upper_nodes {}
+    foreach iterm $gates {
+        set inst [$iterm getInst]
+        $inst swapMaster $gate_master
+        set gated_net [[$inst findITerm GCLK] getNet]
+        lappend tree_nets [$gated_net getName]
+        set gated_nodes {}
+        foreach load [$gated_net getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend gated_nodes [node_point $load]
+            }
+        }
+        incr gate_count
+        if {[llength $gated_nodes] > 64} {
+            set tops [list [drive_group $branch_master [build_levels $gated_nodes [concat $leaf_level $middle_level] 1]]]
+            lappend upper_nodes [node_point $iterm]
+        } elseif {[llength $gated_nodes] > 40 || [group_load $gated_nodes] > 0.07} {
+            set tops [build_levels $gated_nodes $gated_leaf_level 1]
+            lappend middle_nodes [node_point $iterm]
+        } else {
+            set tops {}
+            lappend leaf_nodes [node_point $iterm]
+            incr compact_count
+        }
+        foreach node $tops {
+            [lindex $node 0] connect $gated_net
+        }
+    }
+
+    # Build the register tree and hang the gates beside its buffers
+    # Each SRAM clock pin has a leaf of its own, since its falling edge is timed apart from the registers.
+    if {[llength $register_nodes]} {
+        set leaf_nodes [concat [build_levels $register_nodes $leaf_level 1] $leaf_nodes]
+    }
+    foreach node $macro_nodes {
+        lappend leaf_nodes [drive_group $leaf_master $node]
+        lappend leaf_buffers [[lindex $leaf_nodes end 0] getInst]
+    }
+    if {[llength $leaf_nodes]} {
+        set middle_nodes [concat [build_levels $leaf_nodes $middle_level] $middle_nodes]
+    }
+    if {[llength $middle_nodes]} {
+        set upper_nodes [concat [build_levels $middle_nodes $upper_level] $upper_nodes]
+    }
+    foreach node $upper_nodes {
+        set iterm [lindex $node 0]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $tap_net
+    }
+    puts "tree: $tap_name drives [llength $upper_nodes] upper nodes for [llength $register_nodes] register pins\
+        and [llength $gates] gates"
+}
+puts "tree: $buffer_count buffers added, $gate_count gates resized to sdlclkp_4, $compact_count of them drive their registers"
