@@ -23,8 +23,15 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
-name = ["u_bank_*.u_sram/addr0*", "u_bank_*.u_sram/addr1*", "u_bank_*.u_sram/wmask0*"]
+name = ["u_bank_*/u_sram/addr0*", "u_bank_*/u_sram/addr1*", "u_bank_*/u_sram/wmask0*"]
 reason = "the kit view sets 0.04 ns on the address and mask pins, which no cell meets at any corner; they are held to the SDC's 0.5 ns"
+
+# Scan ports carry no data in functional mode; the SDC gives them a nominal 2 ns each way there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
