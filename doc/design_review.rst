@@ -6,8 +6,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who had only the requirements and the plan. They worked concrete
 cases through it and reported each fault with a case that fails. Every
 finding below was fixed in the plan, *chip_eq specification*. The last
-column names the test or run planned to cover each finding, and a finding
-counts as closed only when that test or run passes.
+column names the test or run that covers each finding and its state, and a
+finding counts as closed only when that test or run passes.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -17,7 +17,7 @@ counts as closed only when that test or run passes.
      - Severity
      - Failing case
      - Fix
-     - Planned coverage
+     - Coverage
    * - DR-1
      - serious
      - With one word per carrier every 20 cycles no carrier has more than
@@ -62,8 +62,9 @@ counts as closed only when that test or run passes.
      - A scripted trunk of clkbuf_16 stages about 1 mm apart on met3 and
        met4, with a delay budget per segment and no clock gate on a macro
        clock pin.
-     - Insertion estimate script of the floorplan. Clock tree measurement
-       after CTS, not yet written.
+     - Insertion estimate of the floorplan (flow/clock_estimate.tcl) gives
+       4.55 ns, over the limit (place-1). The measurement after the tree,
+       tests/clock, has not yet run on a routed design. Open.
    * - DR-6
      - serious
      - A lite reset alone after an odd number of writes flips the write
@@ -80,15 +81,18 @@ counts as closed only when that test or run passes.
        and drops a chip after the ECO.
      - The final stage of carrier_accumulator and the descrambler input
        take two chips per cycle in the base design.
-     - Testbench run contention.
+     - Testbench run contention, with a pattern that retires two chips in
+       one cycle under the base rule (the failing case above does so only
+       under revision B), and the latency case latency_dual_retire. Both
+       pass.
    * - DR-8
      - serious
      - At 4 or 6 lanes the read map, the overlap table and the latency
        differ from those for 8 lanes.
      - The RTL accepts only LANES = 8, and the map, the overlap table and
        the latency are given for that value.
-     - Elaboration check in chip_eq.sv and in the model, for LANES = 8
-       only.
+     - chip_eq.sv fails elaboration for any LANES other than 8, and the
+       model implements eight lanes only.
    * - DR-9
      - minor
      - An ECO reserve of 1 ns is about one mux2 at the slow corner with OCV
@@ -96,7 +100,9 @@ counts as closed only when that test or run passes.
        longer than the loop.
      - Every path through the first grant, the bank address registers
        included, keeps 1.5 ns of setup slack in the base design.
-     - Placed timing report of the first-grant paths, in runs/.
+     - Placed timing of the first-grant paths (place-1): the scheduler's
+       own registers keep 2.27 ns, but the address registers of banks 3 to
+       7 keep 0.12 to 1.06 ns and -0.01 ns. Open, pending an RTL change.
    * - DR-10
      - minor
      - Seven of the nine read-control pins of each macro are on its east
@@ -104,8 +110,8 @@ counts as closed only when that test or run passes.
        channel.
      - Each bank's address registers sit at mid-height east of the bank,
        and banks 3 and 7 keep 60 µm clear on their east side.
-     - tests/floorplan check script. Global-route congestion map, not yet
-       run.
+     - tests/floorplan passes on the placed design. Global route of the
+       placed design ends with no overflow.
    * - DR-11
      - minor
      - The load is 32 of 40 grant slots, but grants fall in 17 to 20 of
