@@ -8,23 +8,24 @@ The picture is the placed design of run `place-1` (runs/place-1.rst): banks 0 to
 
 ## Status
 
-This repository is **not signed off**. The figures below come from commit `FIGURE_COMMIT` and the runs named beside them.
+This repository is **not signed off**: no sign-off run on a routed GDS has completed yet. The figures below come from commit `1b5dba7` (RTL, flow and scripts) and the runs named beside them, whose records are in `runs/`. Figures from global route and earlier use estimated parasitics, and every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C with 5% OCV | 13.0208 ns | SETUP_FIGURE | RUN |
-| Hold at ff 1.95 V -40 C | 0 ns or more | HOLD_FIGURE | RUN |
-| AXI4-Lite clock | 26.0416 ns, related | timed with the core clock | RUN |
-| Scan shift | 50 ns | SHIFT_FIGURE | RUN |
-| Throughput (bench_chip_cycles) | at most 20 cycles per chip | 20.00 | bench run workload |
-| Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | INSERTION_FIGURE | RUN |
-| Core clock skew | at most 0.6 ns | SKEW_FIGURE | RUN |
-| Outline | 4:3 at 45% starting utilization | 2599.00 x 1949.25 um, 44.98% | place-1 |
-| Pin sides | samples west, symbols east, clock and control south-west | as specified | tests/floorplan |
-| Signal layers | met1 to met4 | ROUTE_LAYERS | RUN |
-| Static IR drop | at most 3% per rail | IR_FIGURE | RUN |
-| Cells | about 38,000 planned | 37,701 with the stock synthesis script, 89,713 with the delay script used | synthesis-1 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS -0.131 ns, TNS -0.232 ns at global route | route-1 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.024 ns at global route | route-1 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | route-1 |
+| Scan shift on both clock ports | 50 ns | not yet timed on a routed design | none |
+| Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
+| Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
+| Core clock insertion delay | at most 3.8 ns | 4.52 ns at ss (estimate at the floorplan 4.55 ns) | route-1 |
+| Core clock skew | at most 0.6 ns | 0.45 ns at ss, 0.24 ns at ff | route-1 |
+| First-grant reserve | 1.5 ns on every first-grant path | 2.27 ns on the loop, 0.12 to 1.06 ns and -0.01 ns at banks 3 to 7 | place-1 |
+| Outline | 4:3 at 45% starting utilization | 2599.00 x 1949.25 um, 44.69% at the first placement | place-1 |
+| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | place-1 |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route uses met1 to met4 | route-1 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | not yet measured | none |
+| Cells | about 38,000 planned | 89,729 synthesized (37,701 with the stock script) | synthesis-1 |
 
 What is closed and what is open is listed in [Closed and open](#closed-and-open).
 
@@ -60,4 +61,29 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-CLOSED_OPEN
+Closed, each with the test that shows it:
+
+- The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`).
+- The specification, the interface and the design review (`doc/`).
+- The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
+- The sign-off bench: `signoff run signoff/chip_eq.toml --only lock,design,bench,mutants,coverage` passes, with FIGURE chip_cycles 20.00, 100% of lines and 99.4% of branches, and 29 of 30 and 19 of 20 mutants caught.
+- The scheduler proved equal to a direct form of its rule for all inputs (`make formal`).
+- The grant trace of the RTL equal to the model's on the sustained and burst workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
+- Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`).
+- The floorplan, placement and scan chains held to their targets (`tests/floorplan`, `tests/scan` on the placed netlist).
+- The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- The sign-off run on a routed GDS. Detailed routing, fill and the GDS of the full design have not completed, so the layout, decks, power, IR and netlist checks are not judged, and the netlist grant traces and the four-state check have not run on the final netlist.
+- Core clock insertion delay: 4.52 ns against 3.8 ns. The trunk needs fewer, stronger stages.
+- The 1.5 ns first-grant reserve at the address registers of banks 3 to 7. The window start must be registered in the RTL.
+- Revision B's physical ECO, its sign-off configuration and its hand-off views.
+- RTL freeze, which waits for the two RTL changes above.
+
+Weaknesses found and not yet answered:
+
+- Two mutants survive the bench: the reset of `u_scheduler.older_pair` and of `u_fht.oldest_valid`. Both registers are rewritten before any use after reset, so no test at the ports can see them; this rests on reading the RTL, not on a proof.
+- The scheduler proof uses three linked k-induction tasks. One induction over the whole design also passed, in 30 to 49 minutes, and is not run in CI. Revision B's grants task closes only with Z3.
+- The sign-off bench checks scheduler timing only through dropped words; the grant trace covers it exactly, on the RTL only so far.
+- CI takes about 30 minutes, over the aim of 20, mostly for synthesis and placement of the full design.
