@@ -28,8 +28,10 @@ finding counts as closed only when that test or run passes.
      - The input allows bursts of up to 8 words of one carrier. A burst
        workload is added, and both revisions are compared with the model on
        both workloads.
-     - tests/trace, with both workloads and both revisions, on the RTL and
-       the netlists. Testbench run burst.
+     - tests/trace, with both workloads: the base RTL and the synthesized
+       netlist pass, and revision B passes on its patched RTL. The final
+       netlist and revision B's netlists are not yet compared. Testbench
+       run burst passes.
    * - DR-2
      - serious
      - Latency at the symbol port is not fixed. Four frame-aligned
