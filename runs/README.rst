@@ -48,10 +48,10 @@ are beside this file.
      - 775,852
    * - route-1
      - 1b5dba7
-     - global route
+     - detailed route, stopped in its third iteration
      - -0.131
      - -0.232
      - 0.024
      - 0
-     - not routed
+     - 27,507 after the second iteration
      - 

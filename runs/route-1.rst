@@ -48,5 +48,21 @@ them add about 1.7 ns. The trunk needs fewer, stronger stages on a wider
 rule, which is the next clock work. The floorplan estimate (4.55 ns) was
 within 0.03 ns of this measurement.
 
-Not done in this run: detailed routing to the end, antennas, fill, the GDS
-and a sign-off run on them.
+Antenna repair after global route inserted 2,166 diodes, and detailed
+routing started on 8 threads. Its first iterations left many markers, most
+of them met1 shorts and spacing::
+
+    [INFO DRT-0199]   Number of violations = 49666.
+    [INFO DRT-0199]   Number of violations = 27507.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+    Metal Spacing        0   6834      0    948      0    296     13
+    Short                0  18235      0    935      0    189      8
+
+Each of these iterations took about 7 minutes, and the run was stopped by
+the end of the working session before it converged, so this run has no
+routed database, GDS or sign-off figures. Global route used only 29% of
+met1 and 26% of met2, so the markers come from local density rather than
+from a lack of tracks: met1 carries 1.26 of the 3.39 m of wire. The next
+run should give met1 and met2 larger global-route adjustments, so that
+fewer nets stay on met1, and look at the marker map before it starts
+detailed routing again.

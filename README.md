@@ -72,10 +72,12 @@ Closed, each with the test that shows it:
 - Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`).
 - The floorplan, placement and scan chains held to their targets (`tests/floorplan`, `tests/scan` on the placed netlist).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
+- The grant trace of the synthesized netlist equal to the model's on both workloads, and the four-state check on it (`tests/trace`, `tests/xcheck`).
+- CI (`.ci/run`, which runs `make test`) passes from a clean clone in about 27 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The sign-off run on a routed GDS. Detailed routing, fill and the GDS of the full design have not completed, so the layout, decks, power, IR and netlist checks are not judged, and the netlist grant traces and the four-state check have not run on the final netlist.
+- The sign-off run on a routed GDS. Detailed routing of the full design had 27,507 markers after its second iteration, mostly met1 shorts, when the run was stopped (runs/route-1.rst), so there is no GDS yet, the layout, decks, power, IR and netlist checks are not judged, and the grant trace and the four-state check have run on the synthesized netlist only.
 - Core clock insertion delay: 4.52 ns against 3.8 ns. The trunk needs fewer, stronger stages.
 - The 1.5 ns first-grant reserve at the address registers of banks 3 to 7. The window start must be registered in the RTL.
 - Revision B's physical ECO, its sign-off configuration and its hand-off views.
