@@ -48,10 +48,10 @@ are beside this file.
      - 775,852
    * - route-1
      - 1b5dba7
-     - detailed route, stopped in its third iteration
+     - detailed route, stopped unconverged
      - -0.131
      - -0.232
      - 0.024
      - 0
-     - 27,507 after the second iteration
+     - 26,326 after the third pass
      - 

@@ -58,9 +58,9 @@ of them met1 shorts and spacing::
     Metal Spacing        0   6834      0    948      0    296     13
     Short                0  18235      0    935      0    189      8
 
-Each of these iterations took about 7 minutes, and the run was stopped by
-the end of the working session before it converged, so this run has no
-routed database, GDS or sign-off figures. Global route used only 29% of
+The third pass left 26,326, so the router was not converging, and the run
+was stopped in its fourth pass. Each pass took about 7 minutes. This run
+therefore has no routed database, GDS or sign-off figures. Global route used only 29% of
 met1 and 26% of met2, so the markers come from local density rather than
 from a lack of tracks: met1 carries 1.26 of the 3.39 m of wire. The next
 run should give met1 and met2 larger global-route adjustments, so that

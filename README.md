@@ -77,7 +77,7 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The sign-off run on a routed GDS. Detailed routing of the full design had 27,507 markers after its second iteration, mostly met1 shorts, when the run was stopped (runs/route-1.rst), so there is no GDS yet, the layout, decks, power, IR and netlist checks are not judged, and the grant trace and the four-state check have run on the synthesized netlist only.
+- The sign-off run on a routed GDS. Detailed routing of the full design was stopped unconverged, with 26,326 markers after its third pass, mostly met1 shorts (runs/route-1.rst), so there is no GDS yet, the layout, decks, power, IR and netlist checks are not judged, and the grant trace and the four-state check have run on the synthesized netlist only.
 - Core clock insertion delay: 4.52 ns against 3.8 ns. The trunk needs fewer, stronger stages.
 - The 1.5 ns first-grant reserve at the address registers of banks 3 to 7. The window start must be registered in the RTL.
 - Revision B's physical ECO, its sign-off configuration and its hand-off views.
