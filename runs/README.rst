@@ -48,10 +48,10 @@ are beside this file.
      - 775,852
    * - route-1
      - 1b5dba7
-     - detailed route, stopped unconverged
-     - -0.131
-     - -0.232
-     - 0.024
+     - GDS (detailed route resumed by a scratch script)
+     - -0.062
+     - -0.062
+     - 0.070
      - 0
-     - 26,326 after the third pass
+     - 0 from the router, 6 from the checker
      - 

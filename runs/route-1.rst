@@ -1,5 +1,5 @@
 ====================================
-route-1: clock tree and global route
+route-1: clock tree, routing and GDS
 ====================================
 
 The placed design of place-1 was given the scripted trunk and the trees
@@ -58,11 +58,50 @@ of them met1 shorts and spacing::
     Metal Spacing        0   6834      0    948      0    296     13
     Short                0  18235      0    935      0    189      8
 
-The third pass left 26,326, so the router was not converging, and the run
-was stopped in its fourth pass. Each pass took about 7 minutes. This run
-therefore has no routed database, GDS or sign-off figures. Global route used only 29% of
-met1 and 26% of met2, so the markers come from local density rather than
-from a lack of tracks: met1 carries 1.26 of the 3.39 m of wire. The next
-run should give met1 and met2 larger global-route adjustments, so that
-fewer nets stay on met1, and look at the marker map before it starts
-detailed routing again.
+The third pass left 26,326, and the run of ``route.tcl`` was stopped in its
+fourth pass. Detailed routing was then resumed from the global-route
+database with the detailed-route part of ``route.tcl`` in a scratch copy of
+the script (not committed), and it converged in 4,329 s: 50,049, 28,221,
+26,716, 6,206, 984 and on to 0 markers, with no antenna violation. The
+finish stage (``finish.tcl``, 221 s) added fill and wrote the final
+database, netlist and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at ss (ns)
+     - Hold at ff (ns)
+     - Overflow
+     - Markers
+   * - Global route, repaired
+     - +0.169 / 0
+     - +0.077
+     - 0
+     - not routed
+   * - Detailed route
+     - +0.164 / 0
+     - +0.077
+     - 0
+     - 0
+   * - Finish, extracted parasitics
+     - -0.062 / -0.062
+     - +0.070
+     - 0
+     - 6 (drt::check_drc)
+
+The -0.062 ns path is the reset recovery from
+``u_core_reset_sync/stage_second`` to ``u_packer/head``: ``repair_design``
+built the reset net as a chain of about 33 buffers. Of the six checker
+markers, two are met3 spacing on the trunk nets ``clock_hub_pair_1`` and
+``clock_hub_pair_2`` and four are li1 markers at y = 679.40 um on the edge of
+the scheduler's reserved area; the latter may be tile artefacts of the
+checker, which was not confirmed.
+
+On the routed database with extracted parasitics, tests/clock measured
+4.73 ns of insertion and 0.89 ns of skew at ss (limits 3.8 and 0.6 ns), and
+1.69 and 0.25 ns at ff. The gates add 0.5 to 0.7 ns behind trunk stages of
+0.5 to 0.7 ns each.
+
+Not done: a clean rerun of ``route.tcl`` itself to the end, metal density
+fill, and the sign-off run on the GDS.

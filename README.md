@@ -2,28 +2,28 @@
 
 chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test receiver. Each carrier arrives at two samples per chip and passes a 32-tap fractionally spaced equalizer, a descrambler with its own Gold-code generator and a 16-point fast Hadamard transform that yields the 15 SF16 data codes. Eight sky130 SRAM banks hold 512 chips of every carrier, and a single-cycle bank scheduler grants two reads per cycle to a shared array of eight complex MAC lanes. The block runs at 76.8 MHz in sky130hd and is implemented flat as one level.
 
-![Placed chip_eq](runs/layout_place.png)
+![Routed chip_eq](runs/layout_final.png)
 
-The picture is the placed design of run `place-1` (runs/place-1.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
+The picture is the routed design of run `route-1` (runs/route-1.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
 
 ## Status
 
-This repository is **not signed off**: no sign-off run on a routed GDS has completed yet. The figures below come from commit `1b5dba7` (RTL, flow and scripts) and the runs named beside them, whose records are in `runs/`. Figures from global route and earlier use estimated parasitics, and every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate.
+This repository is **not signed off**: a routed GDS exists (route-1), but no sign-off run on it has been made. The figures below come from commit `1b5dba7` (RTL, flow and scripts) and the runs named beside them, whose records are in `runs/`. Figures marked extracted come from the routed database; earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS -0.131 ns, TNS -0.232 ns at global route | route-1 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.024 ns at global route | route-1 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS -0.062 ns (reset recovery), TNS -0.062 ns, extracted | route-1 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.070 ns, extracted | route-1 |
 | AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | route-1 |
 | Scan shift on both clock ports | 50 ns | not yet timed on a routed design | none |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 4.52 ns at ss (estimate at the floorplan 4.55 ns) | route-1 |
-| Core clock skew | at most 0.6 ns | 0.45 ns at ss, 0.24 ns at ff | route-1 |
+| Core clock insertion delay | at most 3.8 ns | 4.73 ns at ss, 1.69 ns at ff, extracted (estimate at the floorplan 4.55 ns) | route-1 |
+| Core clock skew | at most 0.6 ns | 0.89 ns at ss, 0.25 ns at ff, extracted | route-1 |
 | First-grant reserve | 1.5 ns on every first-grant path | 2.27 ns on the loop, 0.12 to 1.06 ns and -0.01 ns at banks 3 to 7 | place-1 |
 | Outline | 4:3 at 45% starting utilization | 2599.00 x 1949.25 um, 44.69% at the first placement | place-1 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | place-1 |
-| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route uses met1 to met4 | route-1 |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; routed on met1 to met4 with 0 router markers and 0 antenna violations | route-1 |
 | Static IR drop | at most 3% per rail, 5 mW per macro | not yet measured | none |
 | Cells | about 38,000 planned | 89,729 synthesized (37,701 with the stock script) | synthesis-1 |
 
@@ -77,8 +77,9 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The sign-off run on a routed GDS. Detailed routing of the full design was stopped unconverged, with 26,326 markers after its third pass, mostly met1 shorts (runs/route-1.rst), so there is no GDS yet, the layout, decks, power, IR and netlist checks are not judged, and the grant trace and the four-state check have run on the synthesized netlist only.
-- Core clock insertion delay: 4.52 ns against 3.8 ns. The trunk needs fewer, stronger stages.
+- The sign-off run on the routed GDS of route-1. Detailed routing converged only when resumed by a scratch script after the committed route.tcl was stopped, so a clean rerun of the committed flow to the GDS is still owed. The checker left 6 markers (2 met3 spacing on trunk nets, 4 li1 at one row edge), and the grant trace and four-state check have run on the synthesized netlist only.
+- Reset recovery to u_packer at -0.062 ns: repair built the reset net as a chain of about 33 buffers.
+- Core clock insertion delay 4.73 ns against 3.8 ns and skew 0.89 ns against 0.6 ns at ss. The trunk needs faster stages, and the tree must account for the clock gates.
 - The 1.5 ns first-grant reserve at the address registers of banks 3 to 7. The window start must be registered in the RTL.
 - Revision B's physical ECO, its sign-off configuration and its hand-off views.
 - RTL freeze, which waits for the two RTL changes above.
