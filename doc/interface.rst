@@ -285,10 +285,16 @@ The generator is loaded with x = SCRAMBLE_X of the carrier and y = 0x3FFFF
 at a chip that is flagged as a frame start, before that chip is used, and at
 a core reset.
 
-The equalized chip whose window ends at a marked chip is flagged as a frame
-start. A chip is marked when its word has s_axis_tuser[2] high and is
+The reference chip of an equalized chip is window chip 8, which is chip
+e - 7. The equalized chip whose reference chip is marked is flagged as a
+frame start. A chip is marked when its word has s_axis_tuser[2] high and is
 written. Markers that are early, repeated or missing are covered under
 Frame markers.
+
+Because the code and the symbol boundaries follow the reference chip, the
+coefficients must put the main path on window chip 8 (taps 16 and 17). The
+taps of window chips 9 to 15 then take the later echoes and those of window
+chips 0 to 7 the earlier ones.
 
 Despreader
 ==========
@@ -297,6 +303,13 @@ Each carrier counts its descrambled chips with a symbol chip index i from 0
 to 15. The index restarts at 0 on a flagged chip and at a core reset, and
 otherwise counts modulo 16. A flagged chip discards a partly collected symbol
 of its carrier, and no group is sent for it.
+
+A dropped word leaves a gap in the chips of its carrier, and the code and
+the symbol boundaries after the gap are one chip off. The carrier is
+therefore muted from the equalized chip whose reference chip is the first
+chip written after the gap, up to the next frame start. No group is sent
+for a symbol that holds a muted chip, and SYMBOL_DROPS does not count it.
+The gap is covered in more detail under Pending limit.
 
 After chip 15 the 16 chips X[0] to X[15] are transformed in natural
 Hadamard order, separately for I and Q. Output Y[r], for r from 0 to 15, is
@@ -365,7 +378,7 @@ its fields read as 0 and are ignored on writes.
    * - 0x010 + 4k
      - CARRIER_CFG k
      - RW
-     - Bits 8:0 DELAY (0 to 488), bits 19:16 GAIN_SHIFT.
+     - Bits 8:0 DELAY (0 to 480), bits 19:16 GAIN_SHIFT.
      - 0
    * - 0x020 + 4k
      - SCRAMBLE_X k
@@ -401,26 +414,40 @@ Pending limit
 -------------
 
 A chip is pending from the second cycle after its word is on the port until
-its last read is granted. A carrier can have at most 8 pending chips. A word
-is dropped when its carrier has 8 pending chips in the cycle after the word
-is on the port, counted before any chip retires in that cycle. A dropped word
-is not written, does not advance the chip counter and does not mark a frame
-start. INPUT_DROPS counts it.
+its last read is granted. A carrier can have at most 16 pending chips. A
+word is dropped when its carrier has 16 pending chips in the cycle after the
+word is on the port, counted before any chip retires in that cycle. A
+dropped word is not written, does not advance the chip counter and does not
+mark a frame start. INPUT_DROPS counts it.
+
+Within the input contract no word is dropped. The worst case is a burst of
+8 words of one carrier while the other three carriers are due, followed by
+the carrier's next word at the usual rate. The other carriers take up to 24
+of the 40 grant slots of a chip period, so the burst drains by one chip a
+period while its carrier stays close to 9 pending chips. With a limit of 8
+the next word of that carrier would have been dropped.
+
+The chip counter value at a drop is the first chip after the gap. Each
+carrier holds one gap until the carrier is muted at it (see Despreader).
+Further drops while a gap is held add nothing. If a frame marker is written
+between two such drops, the frame start ends the mute and the chips after
+the second gap are sent one chip off. Only traffic far outside the input
+contract can do this.
 
 Alignment delay and bank conflicts
 ----------------------------------
 
-A CARRIER_CFG write with a DELAY above 488 gets SLVERR and changes nothing,
-GAIN_SHIFT included. A write with DELAY up to 488 responds OKAY.
+A CARRIER_CFG write with a DELAY above 480 gets SLVERR and changes nothing,
+GAIN_SHIFT included. A write with DELAY up to 480 responds OKAY.
 
 The limit keeps a read and a write of one address out of the same cycle,
 where the read data of the macro would be undefined. The oldest chip that a
 read can still need is the first window chip of the oldest pending chip,
 c_head - 15 - DELAY. The newest chip that can be written while that read is
-in flight is at most c_head + 8, because at most 8 chips are pending. A read
-and a write meet on one bank and address only when their chips are a
-multiple of 512 apart. With DELAY at most 512 - 16 - 8 = 488 they are at most
-511 chips apart, so they never meet.
+in flight is at most c_head + 16, because at most 16 chips are pending. A
+read and a write meet on one bank and address only when their chips are a
+multiple of 512 apart. With DELAY at most 512 - 16 - 16 = 480 they are at
+most 511 chips apart, so they never meet.
 
 Two reads never share a bank in one cycle, because the scheduler gives the
 second grant only to a read that does not overlap the first.
@@ -450,8 +477,8 @@ Frame markers
 -------------
 
 A marker is stored when its word is written and is used when the equalized
-chip whose window ends at the marked chip reaches the descrambler, DELAY
-chips later. At that chip the generator is loaded and the symbol chip index
+chip whose reference chip is the marked chip reaches the descrambler, DELAY
++ 7 chips later. At that chip the generator is loaded and the symbol chip index
 restarts.
 
 * A marker that comes early, before the current symbol is complete,
@@ -499,6 +526,12 @@ cycle before rst_n asserts may be lost, although its response is still
 delivered. In the same way, a write accepted less than one core cycle
 before s_axil_aresetn asserts may be lost, and one accepted earlier is
 applied even when the lite reset cuts off its response.
+
+Neither reset applies a write that was not accepted, and neither applies an
+accepted write a second time. This holds for a reset pulse of any length,
+one shorter than a cycle of clk included. The core ignores the write toggle
+from the assertion of either reset until two core cycles after both have
+ended, and its copy of the toggle follows the toggle meanwhile.
 
 The banks are not cleared by reset. An equalized chip whose window holds a
 chip that has not been written since the last core reset is undefined, and
