@@ -77,7 +77,7 @@ $(FLOW_BUILD)/6_scan_stitch.odb: $(FLOW_BUILD)/sums/scan_stitch.sum
 
 # Resizing and timing repair
 repair: $(FLOW_BUILD)/7_repair.odb
-$(FLOW_BUILD)/sums/repair.sum: flow/repair.tcl flow/scheduler_reserve.tcl $(FLOW_SESSION) $(FLOW_BUILD)/6_scan_stitch.odb FLOW_FORCE
+$(FLOW_BUILD)/sums/repair.sum: flow/repair.tcl flow/reset_tree.tcl flow/scheduler_reserve.tcl $(FLOW_SESSION) $(FLOW_BUILD)/6_scan_stitch.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/7_repair.odb: $(FLOW_BUILD)/sums/repair.sum
 	@$(call FLOW_STAGE,repair)

@@ -3,6 +3,9 @@
 source flow/libraries.tcl
 read_db build/flow/6_scan_stitch.odb
 source flow/timing_setup.tcl
+
+# Build the core reset tree from the middle of the die
+source flow/reset_tree.tcl
 estimate_parasitics -placement
 
 # Hand the read address registers back to the legalizer

@@ -90,11 +90,12 @@ set middle_level [list $branch_master 8 0.15]
 set upper_level [list $branch_master 8 0.15]
 
 # Find the clock gates on each tap
-# Every register must see the same number of cells below its tap: an upper buffer, a middle
-# buffer and a leaf. A gate whose registers lie close enough drives them itself and stands in
-# for a leaf. A gate with spread registers drives leaves of its own and stands in for a middle
-# buffer. A gate that feeds more than 64 pins hangs on the hub in place of a tap and drives one
-# buffer, which drives its middle level.
+# Every register must see the same number of cells below its tap: a middle buffer and a leaf.
+# A gate whose registers lie close enough drives them itself and stands in for a leaf. A gate
+# with spread registers drives leaves of its own and stands in for a middle buffer. A gate that
+# feeds more than 64 pins hangs on the hub in place of a tap and drives its middle level.
+# An upper level is added only where a tap would drive more than 8 middle buffers. With it, each
+# tap drove a single upper buffer, which cost a stage of about 0.45 ns on every sink.
 set gate_count 0
 set compact_count 0
 foreach tap_name $tap_nets {
@@ -133,7 +134,10 @@ foreach tap_name $tap_nets {
         }
         incr gate_count
         if {[llength $gated_nodes] > 64} {
-            set tops [list [drive_group $branch_master [build_levels $gated_nodes [concat $leaf_level $middle_level] 1]]]
+            set tops [build_levels $gated_nodes [concat $leaf_level $middle_level] 1]
+            if {[llength $tops] > 4} {
+                set tops [list [drive_group $branch_master $tops]]
+            }
             lappend upper_nodes [node_point $iterm]
         } elseif {[llength $gated_nodes] > 40 || [group_load $gated_nodes] > 0.07} {
             set tops [build_levels $gated_nodes $gated_leaf_level 1]
@@ -160,8 +164,10 @@ foreach tap_name $tap_nets {
     if {[llength $leaf_nodes]} {
         set middle_nodes [concat [build_levels $leaf_nodes $middle_level] $middle_nodes]
     }
-    if {[llength $middle_nodes]} {
+    if {[llength $middle_nodes] > 8 || ([llength $middle_nodes] && [group_load $middle_nodes] > 0.3)} {
         set upper_nodes [concat [build_levels $middle_nodes $upper_level] $upper_nodes]
+    } else {
+        set upper_nodes [concat $middle_nodes $upper_nodes]
     }
     foreach node $upper_nodes {
         set iterm [lindex $node 0]
