@@ -16,6 +16,7 @@ PENDING_LIMIT = 8
 RETIRE_TO_OUTPUT = 8
 DELAY_LIMIT = 488
 SYMBOL_CHIPS = 16
+REFERENCE_LAG = 7
 
 GOLD_PERIOD = (1 << 18) - 1
 Q_BRANCH_OFFSET = 131072
@@ -258,6 +259,8 @@ class ChipEqModel:
         self.input_drops = [0] * CARRIERS
         self.marker_chip = [0] * CARRIERS
         self.marker_valid = [False] * CARRIERS
+        self.gap_chip = [0] * CARRIERS
+        self.gap_valid = [False] * CARRIERS
 
         # Scheduler
         self.pending = [0] * CARRIERS
@@ -278,6 +281,7 @@ class ChipEqModel:
         self.x_state = [1] * CARRIERS
         self.y_state = [Y_LOAD] * CARRIERS
         self.symbol_chips = [[] for _ in range(CARRIERS)]
+        self.muted = [False] * CARRIERS
 
         # Results
         self.trace = []
@@ -292,6 +296,10 @@ class ChipEqModel:
             "read_write_hazards": 0,
             "descrambler_overflows": 0,
             "priority_cycles": 0,
+            "frame_starts": [0] * CARRIERS,
+            "gaps": [0] * CARRIERS,
+            "muted_chips": [0] * CARRIERS,
+            "muted_symbols": [0] * CARRIERS,
         }
 
     def window_start(self, k):
@@ -402,14 +410,24 @@ class ChipEqModel:
 
     def descramble(self, chip):
         k = chip["carrier"]
+        reference = (chip["window_end"] - REFERENCE_LAG) % CHIP_MODULUS
 
-        # Load the code and restart the symbol at a frame start
-        if self.marker_valid[k] and chip["window_end"] == self.marker_chip[k]:
+        # Release the gap at the first chip after it and mute the carrier from there
+        if self.gap_valid[k] and reference == self.gap_chip[k]:
+            self.gap_valid[k] = False
+            self.muted[k] = True
+
+        # Load the code and restart the symbol at a frame start, which also ends a mute
+        if self.marker_valid[k] and reference == self.marker_chip[k]:
             self.marker_valid[k] = False
             self.x_state[k] = self.config.scramble_x[k]
             self.y_state[k] = Y_LOAD
             self.symbol_chips[k] = []
+            self.muted[k] = False
+            self.stats["frame_starts"][k] += 1
             chip["frame"] = True
+        chip["muted"] = self.muted[k]
+        self.stats["muted_chips"][k] += chip["muted"]
 
         z_i, z_q = scramble_bits(self.x_state[k], self.y_state[k])
         sign_i = -1 if z_i else 1
@@ -424,10 +442,13 @@ class ChipEqModel:
         self.x_state[k] = next_x(self.x_state[k])
         self.y_state[k] = next_y(self.y_state[k])
 
-        # Collect sixteen chips and transform
+        # Collect sixteen chips and transform, unless one of them is muted
         self.symbol_chips[k].append(chip)
         if len(self.symbol_chips[k]) == SYMBOL_CHIPS:
-            self.transform(k, self.symbol_chips[k])
+            if any(item["muted"] for item in self.symbol_chips[k]):
+                self.stats["muted_symbols"][k] += 1
+            else:
+                self.transform(k, self.symbol_chips[k])
             self.symbol_chips[k] = []
 
     def transform(self, k, chips):
@@ -466,6 +487,12 @@ class ChipEqModel:
             k = user & 3
             if valid and self.pending[k] == PENDING_LIMIT:
                 self.input_drops[k] = min(255, self.input_drops[k] + 1)
+
+                # Hold the first chip after the gap until the carrier is muted there
+                if not self.gap_valid[k]:
+                    self.gap_chip[k] = self.chip_count[k] % CHIP_MODULUS
+                    self.gap_valid[k] = True
+                    self.stats["gaps"][k] += 1
             elif valid:
                 chip = self.chip_count[k] % CHIP_MODULUS
                 self.writes_due[cycle + 1] = (chip % BANKS, (k << 6) | (chip >> 3), data)

@@ -14,6 +14,7 @@ import chip_eq_model as model
 PERIOD = 20
 CODE_NUMBERS = (0, 16, 4096, 8176)
 TAIL_CYCLES = 200
+REFERENCE_WINDOW_CHIP = 8
 
 
 def random_config(generator, delays, gains):
@@ -131,6 +132,57 @@ def latency_dual_retire(generator):
     return config, words
 
 
+def fill_free(schedule, k, start, size):
+    taken = {cycle for cycle, _ in schedule}
+    cycles = []
+    cycle = start
+    while len(cycles) < size:
+        if cycle not in taken:
+            cycles.append(cycle)
+        cycle += 1
+    return [(cycle, k) for cycle in cycles]
+
+
+def first_drop(config, words, k):
+    run = model.ChipEqModel(config).run(words)
+    sent = 0
+    for cycle, (valid, user, _) in enumerate(words[:-1]):
+        if valid and user & 3 == k:
+            if run.arrived[cycle + 1] != k:
+                return sent
+            sent += 1
+    raise ValueError(f"carrier {k} drops no word")
+
+
+def drop(generator):
+    cycles = 3600
+    phases = (0, 10, 13, 16)
+    last = cycles - TAIL_CYCLES
+    size = 24
+    burst_periods = (40, 90)
+
+    # Skip 23 periods of carriers 0 and 1, then send the missed words back to back in free cycles
+    schedule = periodic(2, phases[2], 0, last) + periodic(3, phases[3], 0, last)
+    for k, period in enumerate(burst_periods):
+        schedule += [(cycle, k) for cycle, _ in periodic(k, phases[k], 0, last)
+                     if not period - size < cycle // PERIOD <= period]
+    schedule += fill_free(schedule, 0, burst_periods[0] * PERIOD, size)
+
+    # Mute carrier 0 from its gap until the marker of word 80
+    # Repeat the marker of carrier 2 three words later, so that only the second starts a frame.
+    markers = [(20, 80), (24,), (30, 33), (36,)]
+    config = random_config(generator, delays=(6, 7, 2, 4), gains=(10, 9, 11, 10))
+
+    # End the burst of carrier 1 at its first drop and mark the next word, the first chip after the gap
+    first_word = burst_periods[1] - size + 1
+    trial = schedule + fill_free(schedule, 1, burst_periods[1] * PERIOD, size)
+    dropped = first_drop(config, place_words(random.Random(0), cycles, trial, markers), 1)
+    schedule += fill_free(schedule, 1, burst_periods[1] * PERIOD, dropped - first_word + 1)
+    markers[1] += (dropped + 1,)
+    words = place_words(generator, cycles, schedule, markers)
+    return config, words
+
+
 WORKLOADS = {
     "sustained": (sustained, "four carriers, one word every 20 cycles, bank collisions, frame markers"),
     "burst": (burst, "sustained plus carrier 0 bursts of 3, 5 and 8 words after gaps"),
@@ -138,6 +190,8 @@ WORKLOADS = {
     "latency_collision": (latency_collision, "carriers 0 and 1, 4 cycles apart, colliding banks, DELAY 0"),
     "latency_delay": (latency_delay, "four carriers 5 cycles apart, DELAY 2, 0, 1, 3"),
     "latency_dual_retire": (latency_dual_retire, "carrier 0 burst of 8 among three periodic carriers, two chips in one cycle"),
+    "drop": (drop, "carriers 0 and 1 burst past the pending limit, carrier 0 muted until its next marker, "
+                   "carrier 1 marked at its gap, carrier 2 with a repeated marker"),
 }
 
 
@@ -148,7 +202,43 @@ def latencies(run):
             for chip in run.chips if chip["input_cycle"] is not None]
 
 
-def check_runs(name, config, runs):
+def marked_chips(words, run):
+    chips = [[] for _ in range(model.CARRIERS)]
+    written = [0] * model.CARRIERS
+    for cycle, (valid, user, _) in enumerate(words[:-1]):
+        k = user & 3
+        if valid and run.arrived[cycle + 1] == k:
+            if user & 4:
+                chips[k].append(written[k] % model.CHIP_MODULUS)
+            written[k] += 1
+    return chips
+
+
+def frame_chips(run):
+    chips = [[] for _ in range(model.CARRIERS)]
+    for chip in run.chips:
+        if chip.get("frame"):
+            chips[chip["carrier"]].append((chip["window_end"] - 15 + REFERENCE_WINDOW_CHIP) % model.CHIP_MODULUS)
+    return chips
+
+
+def check_mute(run, problems):
+    chips = [chip for chip in run.chips if chip["carrier"] == 0]
+    muted = [i for i, chip in enumerate(chips) if chip["muted"]]
+    if not muted or muted != list(range(muted[0], muted[-1] + 1)):
+        problems.append(f"carrier 0 is not muted in one run of chips ({len(muted)} muted)")
+        return
+    if muted[-1] + 1 >= len(chips) or not chips[muted[-1] + 1].get("frame"):
+        problems.append("the mute of carrier 0 does not end at a frame start")
+        return
+    restart = chips[muted[-1] + 1]["window_end"]
+    if not any(symbol["first_chip"] == restart for symbol in run.symbols[0]):
+        problems.append("carrier 0 sends no symbol from the frame start that ends its mute")
+    if not run.stats["muted_symbols"][0]:
+        problems.append("carrier 0 holds back no symbol")
+
+
+def check_runs(name, config, words, runs):
     problems = []
     base = runs["base"]
     eco = runs["eco"]
@@ -157,8 +247,14 @@ def check_runs(name, config, runs):
             problems.append(f"{revision} run not drained at the end")
         if run.stats["read_write_hazards"]:
             problems.append(f"{revision} run reads an address while it is written")
-        if sum(run.input_drops):
+        if sum(run.input_drops) and name != "drop":
             problems.append(f"{revision} run drops words {run.input_drops}")
+
+    # Start a frame at every marked chip where symbols are compared
+    marked = marked_chips(words, base)
+    started = frame_chips(base)
+    if name in ("sustained", "burst") and started != marked:
+        problems.append(f"frames start at chips {started}, the marked chips are {marked}")
 
     # Check the facts that each workload exists to show
     if name == "sustained":
@@ -186,6 +282,18 @@ def check_runs(name, config, runs):
     if name == "latency_delay":
         if any(value != 14 + PERIOD * config.delay[k] for k, value in latencies(base)):
             problems.append("latency is not 14 + 20 * DELAY for every chip")
+    if name == "drop":
+        if not all(base.input_drops[:2]) or any(base.input_drops[2:]):
+            problems.append(f"drops {base.input_drops}, expected on carriers 0 and 1 only")
+        if base.stats["gaps"] != [1, 1, 0, 0]:
+            problems.append(f"gaps held {base.stats['gaps']}, expected one on carriers 0 and 1")
+        check_mute(base, problems)
+        if any(base.stats["muted_chips"][1:]):
+            problems.append(f"muted chips {base.stats['muted_chips']} on carriers other than 0")
+        if started[:2] != marked[:2] or started[3] != marked[3]:
+            problems.append(f"frames start at chips {started}, the marked chips are {marked}")
+        if len(marked[2]) != 2 or started[2] != marked[2][1:]:
+            problems.append(f"carrier 2 starts frames at chips {started[2]}, not at the second of {marked[2]}")
     return problems
 
 
@@ -223,13 +331,15 @@ def main():
               f"pending up to {base.stats['max_pending']}, {base.stats['collision_cycles']} collision cycles, "
               f"{base.stats['dual_retire_cycles']} dual retirements, "
               f"{base.stats['descrambler_overflows']} descrambler saturations, largest latency {worst}")
+        print(f"{name}: frame starts {base.stats['frame_starts']}, drops {base.input_drops}, "
+              f"muted chips {base.stats['muted_chips']}, muted symbols {base.stats['muted_symbols']}")
         if base.trace != runs["eco"].trace:
             first = next(t for t, (a, b) in enumerate(zip(base.trace, runs["eco"].trace)) if a != b)
             print(f"{name}: revision traces differ from cycle {first}, "
                   f"{runs['eco'].stats['priority_cycles']} cycles with carrier 0 put first, "
                   f"{runs['eco'].stats['dual_retire_cycles']} dual retirements in revision B")
 
-        problems = check_runs(name, config, runs)
+        problems = check_runs(name, config, words, runs)
         for problem in problems:
             print(f"{name}: FAIL {problem}")
         failures += len(problems)
