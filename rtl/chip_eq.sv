@@ -63,8 +63,11 @@ module chip_eq #(
     logic [7:0][31:0]    bank_dout1;
     logic [3:0][7:0]     input_drops;
     logic [3:0]          marker_clear;
-    logic [3:0][8:0]     marker_chip;
+    logic [3:0][8:0]     marker_end;
     logic [3:0]          marker_valid;
+    logic [3:0]          gap_clear;
+    logic [3:0][8:0]     gap_end;
+    logic [3:0]          gap_valid;
 
     logic [1:0]          rd_valid;
     logic [1:0][1:0]     rd_carrier;
@@ -146,8 +149,11 @@ module chip_eq #(
         .bank_din0      (bank_din0),
         .input_drops    (input_drops),
         .marker_clear   (marker_clear),
-        .marker_chip    (marker_chip),
-        .marker_valid   (marker_valid)
+        .marker_end     (marker_end),
+        .marker_valid   (marker_valid),
+        .gap_clear      (gap_clear),
+        .gap_end        (gap_end),
+        .gap_valid      (gap_valid)
     );
 
     // Grant two reads a cycle
@@ -326,9 +332,12 @@ module chip_eq #(
         .eq_i           (eq_i),
         .eq_q           (eq_q),
         .eq_window_end  (eq_window_end),
-        .marker_chip    (marker_chip),
+        .marker_end     (marker_end),
         .marker_valid   (marker_valid),
         .marker_clear   (marker_clear),
+        .gap_end        (gap_end),
+        .gap_valid      (gap_valid),
+        .gap_clear      (gap_clear),
         .chip_valid     (chip_valid),
         .chip_carrier   (chip_carrier),
         .chip_i         (chip_i),

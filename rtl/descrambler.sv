@@ -12,9 +12,13 @@ module descrambler (
     input  logic [1:0][11:0]     eq_q,
     input  logic [1:0][8:0]      eq_window_end,
 
-    input  logic [3:0][8:0]      marker_chip,
+    input  logic [3:0][8:0]      marker_end,
     input  logic [3:0]           marker_valid,
     output logic [3:0]           marker_clear,
+
+    input  logic [3:0][8:0]      gap_end,
+    input  logic [3:0]           gap_valid,
+    output logic [3:0]           gap_clear,
 
     output logic [1:0]           chip_valid,
     output logic [1:0][1:0]      chip_carrier,
@@ -26,10 +30,14 @@ module descrambler (
     localparam logic [17:0] X_RESET = 18'h00001;
     localparam logic [17:0] Y_START = 18'h3FFFF;
 
+    logic [1:0]       restart;
+    logic [1:0]       gap_reached;
+    logic [1:0]       mute;
     logic [3:0]       take;
     logic [3:0]       take_second;
-    logic [1:0][3:0]  match;
     logic [3:0]       frame;
+    logic [3:0]       gap;
+    logic [3:0]       muted;
     logic [3:0][17:0] x_state;
     logic [3:0][17:0] y_state;
     logic [3:0][17:0] x_used;
@@ -50,12 +58,13 @@ module descrambler (
         end
     end
 
-    // Compare each slot with every marker
+    // Compare each slot with the marker and gap of its carrier
+    // A frame start at the gap's own chip wins, and the carrier stays unmuted.
     always_comb begin
         for (int h = 0; h < 2; h++) begin
-            for (int k = 0; k < 4; k++) begin
-                match[h][k] = eq_window_end[h] == marker_chip[k];
-            end
+            restart[h] = marker_valid[eq_carrier[h]] && eq_window_end[h] == marker_end[eq_carrier[h]];
+            gap_reached[h] = gap_valid[eq_carrier[h]] && eq_window_end[h] == gap_end[eq_carrier[h]];
+            mute[h] = !restart[h] && (gap_reached[h] || muted[eq_carrier[h]]);
         end
     end
 
@@ -65,13 +74,30 @@ module descrambler (
         for (int k = 0; k < 4; k++) begin
             take_second[k] = eq_valid[1] && eq_carrier[1] == 2'(k);
             take[k] = take_second[k] || (eq_valid[0] && eq_carrier[0] == 2'(k));
-            frame[k] = take[k] && marker_valid[k] && (take_second[k] ? match[1][k] : match[0][k]);
+            frame[k] = take[k] && (take_second[k] ? restart[1] : restart[0]);
+            gap[k] = take[k] && (take_second[k] ? gap_reached[1] : gap_reached[0]);
             x_used[k] = frame[k] ? cfg_scramble_x[k] : x_state[k];
             y_used[k] = frame[k] ? Y_START : y_state[k];
         end
     end
 
     assign marker_clear = frame;
+    assign gap_clear = gap;
+
+    // Mute from a gap to the next frame start
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            muted <= 4'd0;
+        end else begin
+            for (int k = 0; k < 4; k++) begin
+                if (frame[k]) begin
+                    muted[k] <= 1'b0;
+                end else if (gap[k]) begin
+                    muted[k] <= 1'b1;
+                end
+            end
+        end
+    end
 
     // Step the generators
     always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +121,6 @@ module descrambler (
     // negated sum can leave 13 bits (both parts at -2048 give 4096), and it saturates to 4095.
     for (genvar h = 0; h < 2; h++) begin : g_slot
         logic [1:0]  carrier;
-        logic        restart;
         logic [1:0]  code;
         logic [12:0] value_i;
         logic [12:0] value_q;
@@ -106,8 +131,7 @@ module descrambler (
         logic [13:0] minus_minus_wide;
 
         assign carrier = eq_carrier[h];
-        assign restart = marker_valid[carrier] && match[h][carrier];
-        assign code = restart ? load_code[carrier] : state_code[carrier];
+        assign code = restart[h] ? load_code[carrier] : state_code[carrier];
         assign value_i = 13'(signed'(eq_i[h]));
         assign value_q = 13'(signed'(eq_q[h]));
         assign plus_plus = value_i + value_q;
@@ -118,7 +142,7 @@ module descrambler (
 
         always_ff @(posedge clk) begin
             chip_carrier[h] <= carrier;
-            chip_frame[h] <= restart;
+            chip_frame[h] <= restart[h];
             case (code)
                 2'b00: begin
                     chip_i[h] <= plus_plus;
@@ -141,11 +165,13 @@ module descrambler (
     end
 
     // Register the slot valid bits
+    // Hold back every muted chip. fht16 then never completes a symbol that holds one, and the frame
+    // start that ends the mute discards the partly collected symbol as usual.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chip_valid <= 2'd0;
         end else begin
-            chip_valid <= eq_valid;
+            chip_valid <= eq_valid & ~mute;
         end
     end
 

@@ -19,8 +19,12 @@ module sample_writer (
     output logic [3:0][7:0]      input_drops,
 
     input  logic [3:0]           marker_clear,
-    output logic [3:0][8:0]      marker_chip,
-    output logic [3:0]           marker_valid
+    output logic [3:0][8:0]      marker_end,
+    output logic [3:0]           marker_valid,
+
+    input  logic [3:0]           gap_clear,
+    output logic [3:0][8:0]      gap_end,
+    output logic [3:0]           gap_valid
 );
 
     logic            port_valid;
@@ -29,6 +33,7 @@ module sample_writer (
     logic [31:0]     port_data;
     logic [3:0][8:0] chip_count;
     logic [8:0]      chip;
+    logic [8:0]      reference_end;
     logic            drop;
 
     // Register the port word
@@ -62,12 +67,20 @@ module sample_writer (
         assign bank_csb0[b] = ~(arrive_valid & (chip[2:0] == 3'(b)));
     end
 
+    // Store markers and gaps as a window end
+    // The chip is window chip 8 of the equalized chip whose window ends 7 chips later, so the
+    // descrambler compares the stored value with its window end and needs no adder.
+    assign reference_end = chip + 9'd7;
+
     for (genvar k = 0; k < 4; k++) begin : g_carrier
         logic       selected;
         logic [8:0] count;
         logic [7:0] drops;
         logic       mark_valid;
-        logic [8:0] mark_chip;
+        logic [8:0] mark_end;
+        logic       gap_held;
+        logic       gap_open;
+        logic [8:0] gap_chip_end;
 
         assign selected = port_carrier == 2'(k);
 
@@ -99,14 +112,37 @@ module sample_writer (
 
         always_ff @(posedge clk) begin
             if (arrive_valid && selected && port_frame) begin
-                mark_chip <= count;
+                mark_end <= reference_end;
+            end
+        end
+
+        // Hold the first gap after a drop
+        // Later drops leave the held gap alone. A drop in the cycle that releases the gap opens a
+        // new one, because the released gap is already behind the descrambler.
+        assign gap_open = drop && selected && (!gap_held || gap_clear[k]);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                gap_held <= 1'b0;
+            end else if (gap_open) begin
+                gap_held <= 1'b1;
+            end else if (gap_clear[k]) begin
+                gap_held <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (gap_open) begin
+                gap_chip_end <= reference_end;
             end
         end
 
         assign chip_count[k] = count;
         assign input_drops[k] = drops;
         assign marker_valid[k] = mark_valid;
-        assign marker_chip[k] = mark_chip;
+        assign marker_end[k] = mark_end;
+        assign gap_valid[k] = gap_held;
+        assign gap_end[k] = gap_chip_end;
     end
 
 endmodule
