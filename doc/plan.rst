@@ -35,7 +35,8 @@ The units, in the order in which the data passes them:
 
 1. sample_writer registers each word at the port and writes it one cycle
    later through port 0 of the bank that holds it. It keeps the chip
-   counters, the drop counters and the frame-start markers.
+   counters, the drop counters, the frame-start markers and the gap that a
+   drop leaves in each carrier.
 2. sram_bank (eight copies) wraps one sky130_sram_1kbyte_1rw1r_32x256_8.
    Port 0 only writes and port 1 only reads, so a read never waits for a
    write.
@@ -52,9 +53,11 @@ The units, in the order in which the data passes them:
    carriers in one cycle.
 7. descrambler multiplies each equalized chip by the conjugate of its
    carrier's scrambling code. It has two input slots, so it takes both chips
-   when two finish together.
+   when two finish together. It finds the frame starts and holds back the
+   chips of a carrier that is muted after a gap.
 8. fht16 collects 16 descrambled chips of a carrier and transforms them in
-   one shared radix-2 engine.
+   one shared radix-2 engine. A frame start discards a partly collected
+   symbol.
 9. symbol_packer queues the symbols and sends them on the AXI4-Stream
    master.
 10. axil_regs is the AXI4-Lite slave on lite_clk. It holds the per-carrier
@@ -293,6 +296,66 @@ produces the output chip whose window ends at chip e when chip e + d
 arrives. At the nominal rate the latency from the word of chip e is then
 14 + 20d cycles. The delay holds a carrier back by whole chip periods on
 purpose, to line its frames up with those of the latest carrier.
+
+Frame starts and gaps
+=====================
+
+Frame starts
+------------
+
+The reference chip of an equalized chip is window chip 8, chip e - 7 of the
+window that ends at chip e. A marked chip m therefore starts a frame at the
+equalized chip whose window ends at m + 7, which is DELAY + 7 chips after m
+is written. sample_writer stores m + 7 when the marked word is written, so
+the descrambler compares the stored value with eq_window_end directly and
+needs no adder. Each carrier holds one marker, and a new marker replaces
+one that has not been used yet.
+
+Each of the two descrambler slots compares its window end only with the
+marker of its own carrier, which costs one 9-bit comparator per slot. At a
+match the generator is loaded, chip_frame is set toward fht16 and the
+marker is cleared.
+
+A 9-bit compare cannot match a chip of the previous lap of the 512-chip
+counter. When chip m is written, at most 15 older chips are pending and at
+most two retired chips are still on their way to the descrambler, so every
+chip that the descrambler sees after the marker is stored is at least chip
+m - 17. Its reference chip is at least m - 17 - 480 - 7 = m - 504 at the
+largest DELAY, so the first match is at chip m itself.
+
+Gaps and muting
+---------------
+
+A dropped word leaves a gap, and the carrier's code and symbol boundaries
+after it are one chip off. When a word is dropped, sample_writer holds the
+chip counter value, the first chip after the gap, as the carrier's gap. It
+is stored as that chip plus 7, like a marker. Further drops leave a held gap
+unchanged. A drop in the cycle in which the gap is released opens a new
+gap, because the released one has already reached the descrambler.
+
+The descrambler compares each slot with the gap of its carrier in the same
+way as with the marker. At a match it releases the gap and sets the
+carrier's mute bit. A frame start at the same chip wins, so the gap is
+released and the carrier is not muted. A frame start clears the mute bit.
+
+A muted chip leaves the descrambler with chip_valid low and never reaches
+fht16. The symbol that it belongs to is therefore never completed, and the
+frame start that ends the mute discards the partly collected chips as at any
+frame start. No group is sent for such a symbol and SYMBOL_DROPS does not
+count one. The generator keeps stepping during the mute, which does no harm
+because the frame start reloads it. The gap slots and mute bits add 44
+flops (a valid bit and a 9-bit chip for each carrier's gap, and four mute
+bits).
+
+One gap per carrier is enough within the input contract, which drops no
+word. Far outside it, a marker written between two drops of a carrier ends
+the mute that the first gap started, and the chips after the second gap are
+then sent one chip off.
+
+The reference model's drop workload exercises these rules. Carrier 0 bursts
+past the pending limit and is muted until its next marker, carrier 1 is
+marked at the first chip after its gap and stays unmuted, and carrier 2
+gets a second marker before its first is used.
 
 Throughput
 ==========
