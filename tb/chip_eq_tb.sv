@@ -119,6 +119,7 @@ module chip_eq_tb;
   bit coefficient_known [CARRIERS][TAPS];
   int code_of_state [logic [17:0]];
   int writes_accepted;
+  int writes_since_reset;
 
   // Register port agents
   localparam int REQUEST_BEGIN = 0;
@@ -169,8 +170,12 @@ module chip_eq_tb;
   bit marker_valid [CARRIERS];
   int marker_chip [CARRIERS];
   longint retire_log_cycle [CARRIERS][$];
-  int retire_log_end [CARRIERS][$];
+  int retire_log_reference [CARRIERS][$];
   int retire_log_marker [CARRIERS][$];
+  bit gap_held [CARRIERS];
+  int gap_chip [CARRIERS];
+  bit muted [CARRIERS];
+  bit core_reset_pulse;
 
   // Descrambler and transform model
   int frame_code [CARRIERS];
@@ -179,6 +184,7 @@ module chip_eq_tb;
   int symbol_i [CARRIERS][16];
   int symbol_q [CARRIERS][16];
   bit symbol_known [CARRIERS];
+  bit symbol_muted [CARRIERS];
   pattern_tag_t symbol_tag [CARRIERS][16];
   int symbol_frame_index [CARRIERS][16];
   int group_number [CARRIERS];
@@ -192,12 +198,17 @@ module chip_eq_tb;
   int retired_chips;
   int overflow_chips;
   int emitted_groups;
+  int muted_groups;
   int verified_codes [16];
+  int verified_groups;
+  int verified_full_scale;
+  int verified_saturated;
 
   // Symbol monitor
   bit checks_armed;
   logic [80:0] settled_outputs;
   logic [1:0] settled_resets;
+  bit reset_since_fall;
   bit allow_group_drops;
   int next_code [CARRIERS];
   logic [14:0][31:0] collected [CARRIERS];
@@ -206,6 +217,7 @@ module chip_eq_tb;
   logic [5:0] stall_user;
   logic stall_last;
   int groups_compared;
+  int carrier_groups_compared [CARRIERS];
   int groups_unchecked;
   int groups_dropped;
   int symbol_drops;
@@ -220,12 +232,12 @@ module chip_eq_tb;
   bit marker_next [CARRIERS];
   int marker_words [CARRIERS][$];
   int words_sent [CARRIERS];
-  bit pattern_on [CARRIERS];
+  int pattern_mode [CARRIERS];
+  bit pattern_exact [CARRIERS];
   int pattern_position [CARRIERS];
   int pattern_code [CARRIERS];
   int pattern_frame_code [CARRIERS];
-  int pattern_amplitude_i [CARRIERS];
-  int pattern_amplitude_q [CARRIERS];
+  pattern_symbol_t pattern_symbols [CARRIERS][$];
   int sample_limit;
   int flood_carrier;
   int script_carrier [longint];
@@ -330,17 +342,27 @@ module chip_eq_tb;
       marker_next[k] = 1'b0;
       marker_words[k].delete();
       words_sent[k] = 0;
-      pattern_on[k] = 1'b0;
+      pattern_mode[k] = PATTERN_OFF;
+      pattern_exact[k] = 1'b1;
       pattern_position[k] = 0;
       pattern_code[k] = 4 * k;
       pattern_frame_code[k] = 0;
-      pattern_amplitude_i[k] = 0;
-      pattern_amplitude_q[k] = 0;
+      pattern_symbols[k].delete();
+      carrier_groups_compared[k] = 0;
+      gap_held[k] = 1'b0;
+      muted[k] = 1'b0;
     end
     for (int n = 0; n < 16; n++)
       verified_codes[n] = 0;
+    verified_groups = 0;
+    verified_full_scale = 0;
+    verified_saturated = 0;
+    muted_groups = 0;
+    core_reset_pulse = 1'b0;
+    reset_since_fall = 1'b0;
     code_of_state[scramble_state(0)] = 0;
     writes_accepted = 0;
+    writes_since_reset = 0;
     collisions = 0;
     dual_retires = 0;
     saturated_chips = 0;
@@ -370,6 +392,10 @@ module chip_eq_tb;
     for (int k = 0; k < CARRIERS; k++) begin
       if (marker_valid[k] && !reference_in_reset)
         fail($sformatf("stimulus leaves an unused marker on carrier %0d at a core reset", k));
+
+      // Keep resets away from a gap, whose fate at a core reset the interface leaves open
+      if ((gap_held[k] || muted[k]) && !reference_in_reset)
+        fail($sformatf("stimulus leaves carrier %0d muted or with a gap at a core reset", k));
       register_delay[k] = 0;
       register_gain[k] = 0;
       register_scramble[k] = 18'h00001;
@@ -384,12 +410,15 @@ module chip_eq_tb;
       marker_valid[k] = 1'b0;
       marker_chip[k] = 0;
       retire_log_cycle[k].delete();
-      retire_log_end[k].delete();
+      retire_log_reference[k].delete();
       retire_log_marker[k].delete();
+      gap_held[k] = 1'b0;
+      muted[k] = 1'b0;
       frame_code[k] = 0;
       frame_index[k] = 0;
       symbol_index[k] = 0;
       symbol_known[k] = 1'b1;
+      symbol_muted[k] = 1'b0;
       expected_groups[k].delete();
       next_code[k] = 1;
     end
@@ -414,26 +443,71 @@ module chip_eq_tb;
     return distance == 0 || distance == 1 || distance == 7;
   endfunction
 
+  // Check a symbol of a clean pattern group against the amplitudes that built it
+  function automatic void check_pattern_symbol(int carrier, int code, pattern_symbol_t pattern, int value_i,
+                                               int value_q);
+    int amplitude_i;
+    int amplitude_q;
+    bit good;
+    amplitude_i = int'(signed'(pattern.amplitude_i[code]));
+    amplitude_q = int'(signed'(pattern.amplitude_q[code]));
+    case (int'(pattern.mode))
+      PATTERN_FULL: begin
+        good = value_i == amplitude_i * FULL_SCALE_SYMBOL && value_q == amplitude_q * FULL_SCALE_SYMBOL;
+      end
+      PATTERN_SATURATE: begin
+        good = near_saturated(value_i, amplitude_i) && near_saturated(value_q, amplitude_q);
+      end
+      default: begin
+        good = value_i == 16 * amplitude_i && value_q == 16 * amplitude_q;
+      end
+    endcase
+    if (!good)
+      fail($sformatf("reference check: carrier %0d code %0d of a pattern with amplitudes %0d,%0d gives %0d,%0d",
+                     carrier, code, amplitude_i, amplitude_q, value_i, value_q));
+  endfunction
+
+  // Saturated chips leave at most 8 on codes and axes without amplitude
+  function automatic bit near_saturated(int value, int amplitude);
+    if (amplitude == 0)
+      return value >= -8 && value <= 8;
+    return amplitude * value >= SATURATED_SYMBOL_MIN && amplitude * value <= SATURATED_SYMBOL_MAX;
+  endfunction
+
   // Emit one symbol group
   function automatic void emit_group(int carrier);
     symbol_group_t group;
+    pattern_symbol_t pattern;
+    pattern_tag_t first;
+    int number;
     int row;
     int sum_i;
     int sum_q;
     int value_i;
     int value_q;
     bit clean;
-    pattern_tag_t first;
 
+    // Send nothing for a symbol that holds a muted chip
+    if (symbol_muted[carrier]) begin
+      muted_groups++;
+      return;
+    end
+
+    // Find a symbol that its pattern predicts exactly
     first = symbol_tag[carrier][0];
-    clean = symbol_known[carrier] && first.valid && first.code != 0;
+    clean = symbol_known[carrier] && first.valid && int'(first.symbol) < pattern_symbols[carrier].size();
     for (int i = 0; i < 16; i++) begin
       pattern_tag_t tag;
       tag = symbol_tag[carrier][i];
-      if (!tag.valid || tag.code != first.code || tag.amplitude_i != first.amplitude_i
-          || tag.amplitude_q != first.amplitude_q || int'(tag.position) != symbol_frame_index[carrier][i]
+      if (!tag.valid || tag.symbol != first.symbol || int'(tag.position) != symbol_frame_index[carrier][i]
           || int'(tag.position) % 16 != i)
         clean = 1'b0;
+    end
+    pattern = '0;
+    if (clean) begin
+      number = int'(first.symbol);
+      pattern = pattern_symbols[carrier][number];
+      clean = pattern.exact;
     end
 
     group.carrier = 2'(carrier);
@@ -450,21 +524,22 @@ module chip_eq_tb;
       end
       value_i = sum_i >>> 1;
       value_q = sum_q >>> 1;
+      if (value_i > 32767 || value_i < -32768 || value_q > 32767 || value_q < -32768)
+        fail($sformatf("reference check: carrier %0d code %0d symbol %0d,%0d is beyond 16 bits", carrier, code,
+                       value_i, value_q));
       group.words[code - 1] = {16'(value_q), 16'(value_i)};
-
-      // Check against the OVSF code tree
       if (clean) begin
-        int want_i;
-        int want_q;
-        want_i = code == int'(first.code) ? 16 * int'(first.amplitude_i) : 0;
-        want_q = code == int'(first.code) ? 16 * int'(first.amplitude_q) : 0;
-        if (value_i != want_i || value_q != want_q)
-          fail($sformatf("reference check: carrier %0d code %0d of a code-%0d pattern gives %0d,%0d, not %0d,%0d",
-                         carrier, code, first.code, value_i, value_q, want_i, want_q));
+        check_pattern_symbol(carrier, code, pattern, value_i, value_q);
+        if (pattern.amplitude_i[code] != 0 || pattern.amplitude_q[code] != 0)
+          verified_codes[code]++;
       end
     end
     if (clean)
-      verified_codes[first.code]++;
+      verified_groups++;
+    if (clean && int'(pattern.mode) == PATTERN_FULL)
+      verified_full_scale++;
+    if (clean && int'(pattern.mode) == PATTERN_SATURATE)
+      verified_saturated++;
     emitted_groups++;
     expected_groups[carrier].push_back(group);
   endfunction
@@ -472,6 +547,7 @@ module chip_eq_tb;
   // Retire the oldest pending chip
   function automatic void retire_chip(int carrier);
     int window_end;
+    int reference;
     int chip;
     int sum_i;
     int sum_q;
@@ -511,18 +587,29 @@ module chip_eq_tb;
       saturated_chips++;
     retired_chips++;
 
-    // Compare with the stored marker
-    frame_start = marker_valid[carrier] && marker_chip[carrier] == window_end;
+    // Compare the reference chip with the stored marker
+    reference = wrap_chip(window_end - REFERENCE_LAG);
+    frame_start = marker_valid[carrier] && marker_chip[carrier] == reference;
     retire_log_cycle[carrier].push_back(cycle);
-    retire_log_end[carrier].push_back(window_end);
+    retire_log_reference[carrier].push_back(reference);
     retire_log_marker[carrier].push_back(marker_valid[carrier] ? marker_chip[carrier] : -1);
     if (retire_log_cycle[carrier].size() > 8) begin
       void'(retire_log_cycle[carrier].pop_front());
-      void'(retire_log_end[carrier].pop_front());
+      void'(retire_log_reference[carrier].pop_front());
       void'(retire_log_marker[carrier].pop_front());
+    end
+
+    // Mute from the first chip after a gap until a frame start
+    // The interface does not say which wins when that chip is also marked, so stimulus must avoid it.
+    if (gap_held[carrier] && gap_chip[carrier] == reference) begin
+      if (frame_start)
+        fail($sformatf("stimulus marks the first chip after a gap on carrier %0d", carrier));
+      gap_held[carrier] = 1'b0;
+      muted[carrier] = 1'b1;
     end
     if (frame_start) begin
       marker_valid[carrier] = 1'b0;
+      muted[carrier] = 1'b0;
       frame_code[carrier] = register_code[carrier];
       frame_index[carrier] = 0;
       symbol_index[carrier] = 0;
@@ -538,22 +625,27 @@ module chip_eq_tb;
       code_q = scramble_q(frame_code[carrier], frame_index[carrier]);
     end
 
-    // Leave +4096 undefined, since it does not fit the 13-bit descrambler output
+    // Saturate +4096, the one result beyond 13 bits
     descrambled_i = value_i * code_i + value_q * code_q;
     descrambled_q = value_q * code_i - value_i * code_q;
-    if (descrambled_i > 4095 || descrambled_q > 4095) begin
-      known = 1'b0;
+    if (descrambled_i > 4095 || descrambled_q > 4095)
       overflow_chips++;
-    end
+    if (descrambled_i > 4095)
+      descrambled_i = 4095;
+    if (descrambled_q > 4095)
+      descrambled_q = 4095;
 
     // Collect into the symbol
     slot = symbol_index[carrier];
-    if (slot == 0)
+    if (slot == 0) begin
       symbol_known[carrier] = 1'b1;
+      symbol_muted[carrier] = 1'b0;
+    end
     symbol_known[carrier] &= known;
+    symbol_muted[carrier] |= muted[carrier];
     symbol_i[carrier][slot] = descrambled_i;
     symbol_q[carrier][slot] = descrambled_q;
-    symbol_tag[carrier][slot] = known ? bank_tag[carrier][window_end] : '0;
+    symbol_tag[carrier][slot] = known ? bank_tag[carrier][reference] : '0;
     symbol_frame_index[carrier][slot] = frame_index[carrier];
     frame_index[carrier]++;
     symbol_index[carrier] = (slot + 1) % 16;
@@ -566,7 +658,8 @@ module chip_eq_tb;
   function automatic void check_marker_timing(int carrier, int chip);
     for (int i = 0; i < retire_log_cycle[carrier].size(); i++) begin
       if (cycle - retire_log_cycle[carrier][i] <= 10
-          && (retire_log_end[carrier][i] == chip || retire_log_end[carrier][i] == retire_log_marker[carrier][i]))
+          && (retire_log_reference[carrier][i] == chip
+              || retire_log_reference[carrier][i] == retire_log_marker[carrier][i]))
         fail($sformatf("stimulus writes a marker on carrier %0d too close to the use of another", carrier));
     end
   endfunction
@@ -585,9 +678,12 @@ module chip_eq_tb;
     bit arrive;
     bit drop;
 
-    if (!rst_n) begin
+    // Take a pulse between two samples as a reset
+    if (!rst_n || core_reset_pulse) begin
       reset_reference();
-      return;
+      core_reset_pulse = 1'b0;
+      if (!rst_n)
+        return;
     end
     reference_in_reset = 1'b0;
 
@@ -669,9 +765,13 @@ module chip_eq_tb;
       void'(arrival[k].pop_front());
     end
 
-    // Write or drop the port word
+    // Write or drop the port word. The counter value at the first drop is the first chip after the gap.
     if (drop && input_drops[port_carrier] < 255)
       input_drops[port_carrier]++;
+    if (drop && !gap_held[port_carrier]) begin
+      gap_held[port_carrier] = 1'b1;
+      gap_chip[port_carrier] = chip_counter[port_carrier];
+    end
     if (arrive) begin
       int chip;
       chip = chip_counter[port_carrier];
@@ -724,6 +824,7 @@ module chip_eq_tb;
       return;
     end
     groups_compared++;
+    carrier_groups_compared[carrier]++;
     for (int code = 1; code <= CODES; code++) begin
       if (collected[carrier][code - 1] !== expected.words[code - 1]) begin
         fail($sformatf("carrier %0d group %0d code %0d is %s, expected %s", carrier, expected.number, code,
@@ -794,7 +895,7 @@ module chip_eq_tb;
   function automatic void monitor_stream();
     if (!checks_armed)
       return;
-    if (!rst_n) begin
+    if (!rst_n || core_reset_pulse) begin
       if (m_axis_tvalid)
         fail("m_axis_tvalid is high while the core is in reset");
       stall_seen = 1'b0;
@@ -814,10 +915,23 @@ module chip_eq_tb;
   endfunction
 
   always @(core_sample) begin
-    if (checks_armed && settled_resets == 2'b11 && rst_n && s_axil_aresetn && output_values() !== settled_outputs)
+    if (checks_armed && settled_resets == 2'b11 && rst_n && s_axil_aresetn && !reset_since_fall
+        && output_values() !== settled_outputs)
       fail("an output changed between a falling edge and the next rising edge");
     monitor_stream();
     step_reference();
+  end
+
+  // Catch reset pulses shorter than a cycle
+  always @(negedge rst_n) begin
+    core_reset_pulse = 1'b1;
+    reset_since_fall = 1'b1;
+    writes_since_reset = 0;
+  end
+
+  always @(negedge s_axil_aresetn) begin
+    reset_since_fall = 1'b1;
+    writes_since_reset = 0;
   end
 
   // Register port in reset
@@ -836,10 +950,52 @@ module chip_eq_tb;
     return 8'(random_range(STREAM_TRAFFIC, -sample_limit, sample_limit));
   endfunction
 
-  // Scramble a single-code chip in advance, so that the descrambler returns the amplitude times the code
+  // Draw the code amplitudes of the next pattern symbol
+  function automatic pattern_symbol_t draw_pattern_symbol(int carrier);
+    pattern_symbol_t pattern;
+    int code;
+    int sign;
+
+    pattern = '0;
+    pattern.mode = 3'(pattern_mode[carrier]);
+    pattern.exact = pattern_exact[carrier];
+    pattern_code[carrier] = pattern_code[carrier] % CODES + 1;
+    code = pattern_code[carrier];
+    sign = next_random(STREAM_TRAFFIC) % 2 == 1 ? -1 : 1;
+    case (pattern_mode[carrier])
+      PATTERN_FULL, PATTERN_SATURATE: begin
+        if (next_random(STREAM_TRAFFIC) % 2 == 1)
+          pattern.amplitude_q[code] = 8'(sign);
+        else
+          pattern.amplitude_i[code] = 8'(sign);
+      end
+
+      // Add two more codes, keeping each sample within 8 bits
+      PATTERN_MULTI: begin
+        pattern.amplitude_i[code] = 8'(sign * random_range(STREAM_TRAFFIC, 1, 20));
+        pattern.amplitude_q[code] = 8'(random_range(STREAM_TRAFFIC, -20, 20));
+        for (int extra = 0; extra < 2; extra++) begin
+          code = random_range(STREAM_TRAFFIC, 1, CODES);
+          if (pattern.amplitude_i[code] == 0 && pattern.amplitude_q[code] == 0) begin
+            pattern.amplitude_i[code] = 8'(random_range(STREAM_TRAFFIC, -20, 20));
+            pattern.amplitude_q[code] = 8'(random_range(STREAM_TRAFFIC, -20, 20));
+          end
+        end
+      end
+      default: begin
+        pattern.amplitude_i[code] = 8'(sign * random_range(STREAM_TRAFFIC, 1, 48));
+        pattern.amplitude_q[code] = 8'(random_range(STREAM_TRAFFIC, -48, 48));
+      end
+    endcase
+    return pattern;
+  endfunction
+
+  // Scramble a pattern chip in advance, so that the descrambler returns the sum of its codes
   function automatic logic [15:0] pattern_sample(int carrier, bit marker, output pattern_tag_t tag);
+    pattern_symbol_t pattern;
     int position;
-    int chip_sign;
+    int chip_i;
+    int chip_q;
     int code_i;
     int code_q;
     int value_i;
@@ -850,22 +1006,30 @@ module chip_eq_tb;
       pattern_frame_code[carrier] = register_code[carrier];
     end
     position = pattern_position[carrier];
-    if (position % 16 == 0) begin
-      pattern_code[carrier] = pattern_code[carrier] % CODES + 1;
-      pattern_amplitude_i[carrier] = 2 * random_range(STREAM_TRAFFIC, 1, 48);
-      pattern_amplitude_q[carrier] = 2 * random_range(STREAM_TRAFFIC, -48, 48);
-      if (next_random(STREAM_TRAFFIC) % 2 == 1)
-        pattern_amplitude_i[carrier] = -pattern_amplitude_i[carrier];
+    if (position % 16 == 0 || pattern_symbols[carrier].size() == 0)
+      pattern_symbols[carrier].push_back(draw_pattern_symbol(carrier));
+    pattern = pattern_symbols[carrier][$];
+
+    // Spread each code over the symbol
+    chip_i = 0;
+    chip_q = 0;
+    for (int code = 1; code <= CODES; code++) begin
+      chip_i += 2 * int'(signed'(pattern.amplitude_i[code])) * ovsf_chip(code, position % 16);
+      chip_q += 2 * int'(signed'(pattern.amplitude_q[code])) * ovsf_chip(code, position % 16);
     end
-    chip_sign = ovsf_chip(pattern_code[carrier], position % 16);
     code_i = scramble_i(pattern_frame_code[carrier], position);
     code_q = scramble_q(pattern_frame_code[carrier], position);
-    value_i = chip_sign * (pattern_amplitude_i[carrier] * code_i - pattern_amplitude_q[carrier] * code_q) / 2;
-    value_q = chip_sign * (pattern_amplitude_i[carrier] * code_q + pattern_amplitude_q[carrier] * code_i) / 2;
+    value_i = (chip_i * code_i - chip_q * code_q) / 2;
+    value_q = (chip_i * code_q + chip_q * code_i) / 2;
+
+    // Drive full scale, with -128 where the equalizer must saturate at -2048
+    if (pattern_mode[carrier] == PATTERN_FULL || pattern_mode[carrier] == PATTERN_SATURATE) begin
+      value_i = value_i > 0 ? 127 : pattern_mode[carrier] == PATTERN_SATURATE ? -128 : -127;
+      value_q = value_q > 0 ? 127 : pattern_mode[carrier] == PATTERN_SATURATE ? -128 : -127;
+    end
+
     tag.valid = 1'b1;
-    tag.code = 4'(pattern_code[carrier]);
-    tag.amplitude_i = 8'(pattern_amplitude_i[carrier] / 2);
-    tag.amplitude_q = 8'(pattern_amplitude_q[carrier] / 2);
+    tag.symbol = 16'(pattern_symbols[carrier].size() - 1);
     tag.position = 16'(position);
     pattern_position[carrier]++;
     return {8'(value_q), 8'(value_i)};
@@ -874,6 +1038,7 @@ module chip_eq_tb;
   function automatic void drive_word(int carrier, bit marker);
     pattern_tag_t tag;
     logic [15:0] first_sample;
+    logic [15:0] second_sample;
     marker |= marker_next[carrier];
     marker |= marker_interval[carrier] > 0 && words_sent[carrier] % marker_interval[carrier] == 0;
     marker_next[carrier] = 1'b0;
@@ -882,11 +1047,16 @@ module chip_eq_tb;
       void'(marker_words[carrier].pop_front());
     end
     tag = '0;
-    if (pattern_on[carrier])
+    if (pattern_mode[carrier] != PATTERN_OFF)
       first_sample = pattern_sample(carrier, marker, tag);
     else
       first_sample = {random_sample(), random_sample()};
-    s_axis_tdata = {random_sample(), random_sample(), first_sample};
+
+    // Repeat the sample where the main path spans taps 16 and 17
+    second_sample = {random_sample(), random_sample()};
+    if (pattern_mode[carrier] == PATTERN_MULTI)
+      second_sample = first_sample;
+    s_axis_tdata = {second_sample, first_sample};
     s_axis_tuser = {marker, 2'(carrier)};
     s_axis_tvalid = 1'b1;
     driven_tag = tag;
@@ -942,6 +1112,7 @@ module chip_eq_tb;
   always @(negedge clk) begin
     settled_outputs = output_values();
     settled_resets = {rst_n, s_axil_aresetn};
+    reset_since_fall = 1'b0;
     m_axis_tready = ready_percent >= 100 || random_range(STREAM_READY, 0, 99) < ready_percent;
   end
 
@@ -1044,7 +1215,6 @@ module chip_eq_tb;
     int word;
     int carrier;
     word = int'(address) / 4;
-    writes_accepted++;
     if (word >= int'(ADDRESS_CARRIER_CFG) / 4 && word < int'(ADDRESS_CARRIER_CFG) / 4 + CARRIERS) begin
       carrier = word - int'(ADDRESS_CARRIER_CFG) / 4;
       if (data[8:0] > 9'(MAX_DELAY))
@@ -1061,6 +1231,8 @@ module chip_eq_tb;
       coefficient_q[carrier][(word - int'(ADDRESS_COEF) / 4) % TAPS] = sign_extend12(data[27:16]);
       coefficient_known[carrier][(word - int'(ADDRESS_COEF) / 4) % TAPS] = 1'b1;
     end
+    writes_accepted++;
+    writes_since_reset++;
     return RESPONSE_OKAY;
   endfunction
 
@@ -1303,10 +1475,10 @@ module chip_eq_tb;
     end
   endtask
 
-  // Pass the newest sample through
-  task automatic load_single_tap(int carrier);
+  // Pass the on-time sample of the reference chip through, 64 at a GAIN_SHIFT of 6
+  task automatic load_single_tap(int carrier, logic [11:0] main_tap = 12'h040);
     for (int t = 0; t < TAPS; t++)
-      write_register(coef_address(carrier, t), t == 30 ? 32'h0000_0040 : 32'h0000_0000);
+      write_register(coef_address(carrier, t), t == 16 ? {20'h00000, main_tap} : 32'h0000_0000);
   endtask
 
   // Program each carrier. A tap limit of 0 leaves the carrier alone.
@@ -1394,8 +1566,11 @@ module chip_eq_tb;
     check_register(ADDRESS_SYMBOL_DROPS);
     note($sformatf("%0d groups compared, %0d undefined, %0d dropped", groups_compared, groups_unchecked,
                    groups_dropped));
-    note($sformatf("%0d chips, %0d saturated, %0d beyond 13 bits, %0d collisions, %0d double retirements",
+    note($sformatf("%0d chips, %0d saturated, %0d at +4096, %0d collisions, %0d double retirements",
                    retired_chips, saturated_chips, overflow_chips, collisions, dual_retires));
+    note($sformatf("%0d muted groups, drops %0d %0d %0d %0d, largest pending %0d %0d %0d %0d", muted_groups,
+                   input_drops[0], input_drops[1], input_drops[2], input_drops[3], max_pending[0], max_pending[1],
+                   max_pending[2], max_pending[3]));
     if (groups_compared < minimum_groups)
       fail($sformatf("only %0d groups were compared, at least %0d needed", groups_compared, minimum_groups));
     if (error_count == 0)
@@ -1463,11 +1638,18 @@ module chip_eq_tb;
     finish_run(40);
   endtask
 
-  // Bursts and the pending limit
+  // Bursts, the pending limit and the mute after a gap
   task automatic test_burst();
     int lengths [$] = '{3, 4, 5, 6, 7, 8, 8, 5, 8};
+    int delays [$] = '{2, 9, 0, 5};
+    int carriers [$];
+    int offsets [$];
+    bit markers [$];
+    longint base;
+    int muted_before;
+    int compared_before;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 16000;
     start_bench();
     sample_limit = 127;
     program_carriers('{2, 7, 12, 5}, '{7, 9, 11, 5}, '{0, 333, 4660, 21}, '{400, 800, 2047, 100});
@@ -1488,14 +1670,76 @@ module chip_eq_tb;
       fail($sformatf("carrier 0 reached only %0d pending chips", max_pending[0]));
     check_register(ADDRESS_INPUT_DROPS);
 
-    // Burst past the limit
-    note("carrier 0 burst of 14");
-    burst(0, 14);
-    note("carrier 3 burst of 11");
-    burst(3, 11);
+    // Put carriers 1 to 3 in cycles 0 to 2 of each period and carrier 0 in cycle 13
+    stop_traffic();
+    wait_idle();
+    for (int k = 1; k < CARRIERS; k++)
+      start_traffic(k, k - 1);
+
+    // Send 8 words of carrier 0 in cycles 3 to 10 after a silent stretch, and its next word in cycle 13
+    foreach (delays[round]) begin
+      wait_carrier_idle(0, 20);
+      configure_carrier(0, delays[round], 7);
+      base = (cycle / CHIP_PERIOD + 9) * CHIP_PERIOD;
+      note($sformatf("carrier 0 at DELAY %0d: 8 words from cycle %0d and a live word at cycle %0d", delays[round],
+                     base + 3, base + 13));
+      carriers.delete();
+      offsets.delete();
+      for (int i = 0; i < 8; i++) begin
+        carriers.push_back(0);
+        offsets.push_back(3 + i);
+      end
+      script_words_at(base, carriers, offsets, markers);
+      while (cycle < base + 11)
+        @(negedge clk);
+      start_traffic(0, 13);
+      run_cycles(14 * CHIP_PERIOD);
+      traffic_on[0] = 1'b0;
+    end
+    note($sformatf("carrier 0 reached %0d pending chips", max_pending[0]));
+    if (max_pending[0] <= 8)
+      fail($sformatf("the burst with a live word reached only %0d pending chips", max_pending[0]));
+    if (input_drops[0] != 0)
+      fail($sformatf("the model dropped %0d words of carrier 0 within the input rules", input_drops[0]));
+    check_register(ADDRESS_INPUT_DROPS);
+
+    // Burst far past the limit. Carrier 0 is muted after the gap and comes back at its next frame start.
+    stop_traffic();
+    wait_idle();
+    for (int k = 0; k < CARRIERS; k++)
+      start_traffic(k, 3 + 5 * k);
+    run_cycles(200);
+    traffic_on[0] = 1'b0;
+    muted_before = muted_groups;
+    note("carrier 0 burst of 40");
+    carriers.delete();
+    offsets.delete();
+    for (int i = 0; i < 40; i++) begin
+      carriers.push_back(0);
+      offsets.push_back(i);
+    end
+    script_words(carriers, offsets, markers);
     run_cycles(60);
-    if (input_drops[0] == 0 || input_drops[3] == 0)
-      fail("the long bursts dropped no word");
+    start_traffic(0, 3);
+    run_cycles(600);
+    if (input_drops[0] == 0)
+      fail("the burst of 40 dropped no word");
+    if (muted_groups == muted_before)
+      fail("carrier 0 was not muted after its gap");
+    check_register(ADDRESS_INPUT_DROPS);
+    note("carrier 0 marker after the gap");
+    compared_before = carrier_groups_compared[0];
+    marker_next[0] = 1'b1;
+    run_cycles(1200);
+    if (carrier_groups_compared[0] < compared_before + 2)
+      fail($sformatf("carrier 0 sent %0d groups after its frame start", carrier_groups_compared[0] - compared_before));
+
+    // Burst carrier 3 past the limit
+    note("carrier 3 burst of 24");
+    burst(3, 24);
+    run_cycles(60);
+    if (input_drops[3] == 0)
+      fail("the burst of carrier 3 dropped no word");
     check_register(ADDRESS_INPUT_DROPS);
 
     // Saturate the drop count
@@ -1503,7 +1747,7 @@ module chip_eq_tb;
     wait_idle();
     note("carrier 0 flood");
     flood_carrier = 0;
-    run_cycles(340);
+    run_cycles(420);
     flood_carrier = 2;
     run_cycles(24);
     flood_carrier = -1;
@@ -1512,10 +1756,15 @@ module chip_eq_tb;
       fail($sformatf("carrier 0 flood counted %0d drops in the model", input_drops[0]));
     check_register(ADDRESS_INPUT_DROPS);
 
-    // Resume the sustained load
+    // Resume the sustained load, with a marker on the sixth word of carrier 0 to end its mute
+    compared_before = carrier_groups_compared[0];
+    marker_words[0].push_back(words_sent[0] + 5);
     for (int k = 0; k < CARRIERS; k++)
       start_traffic(k, 3 + 5 * k);
-    run_cycles(800);
+    run_cycles(1000);
+    drain();
+    if (carrier_groups_compared[0] < compared_before + 2)
+      fail($sformatf("carrier 0 sent %0d groups after the flood", carrier_groups_compared[0] - compared_before));
     finish_run(30);
   endtask
 
@@ -1560,8 +1809,9 @@ module chip_eq_tb;
     if (dual_retires == dual_before)
       fail("no two chips retired in one cycle");
 
-    // Randomize bursts and window banks. Later segments press three carriers against the pending limit and carry
-    // no markers, because a marker written while the limit holds the carrier can meet the use of the previous one.
+    // Randomize bursts and window banks. Later segments press three carriers against the pending limit. Their only
+    // marker is on the second word of each carrier, so that it never meets the use of another or the first chip
+    // after a gap, and it ends the mute that a drop leaves.
     for (int segment = 0; segment < 100; segment++) begin
       int count [CARRIERS];
       int words;
@@ -1575,12 +1825,15 @@ module chip_eq_tb;
         banks[k] = random_range(STREAM_TEST, 0, 7);
         count[k] = 0;
         marker_interval[k] = dense ? 0 : 16;
+        marker_words[k].delete();
+        if (dense)
+          marker_words[k].push_back(words_sent[k] + 1);
       end
       set_window_banks(banks);
       carriers.delete();
       offsets.delete();
       at = 0;
-      words = random_range(STREAM_TEST, 8, dense ? 40 : 20);
+      words = random_range(STREAM_TEST, 8, dense ? 64 : 20);
       main_carrier = random_range(STREAM_TEST, 0, 3);
       second_carrier = (main_carrier + random_range(STREAM_TEST, 1, 3)) % CARRIERS;
       third_carrier = random_range(STREAM_TEST, 0, 3);
@@ -1591,7 +1844,7 @@ module chip_eq_tb;
         k = random_range(STREAM_TEST, 0, 3);
         if (dense && draw < 9)
           k = draw < 3 ? main_carrier : draw < 6 ? second_carrier : third_carrier;
-        if (count[k] < (dense ? 16 : PENDING_LIMIT)) begin
+        if (count[k] < (dense ? 28 : PENDING_LIMIT)) begin
           carriers.push_back(k);
           offsets.push_back(at);
           count[k]++;
@@ -1605,10 +1858,17 @@ module chip_eq_tb;
       if (input_drops[0] < 255 && input_drops[1] < 255 && input_drops[2] < 255 && input_drops[3] < 255)
         check_register(ADDRESS_INPUT_DROPS);
     end
+    note($sformatf("dense segments: largest pending %0d %0d %0d %0d, drops %0d %0d %0d %0d", max_pending[0],
+                   max_pending[1], max_pending[2], max_pending[3], input_drops[0], input_drops[1], input_drops[2],
+                   input_drops[3]));
+
     // Flood all carriers at random, so that every carrier waits at the limit and the age order decides each grant
     for (int segment = 0; segment < 6; segment++) begin
-      for (int k = 0; k < CARRIERS; k++)
+      for (int k = 0; k < CARRIERS; k++) begin
         banks[k] = random_range(STREAM_TEST, 0, 7);
+        marker_words[k].delete();
+        marker_words[k].push_back(words_sent[k] + 1);
+      end
       set_window_banks(banks);
       carriers.delete();
       offsets.delete();
@@ -1663,10 +1923,14 @@ module chip_eq_tb;
       start_traffic(k, 7 * k);
     end
     run_cycles(300);
-    burst(1, 13);
-    run_cycles(900);
+    burst(1, 24);
+    run_cycles(200);
     if (input_drops[1] == 0)
       fail("carrier 1 dropped no word before the reset");
+
+    // End the mute of carrier 1 before the reset
+    marker_next[1] = 1'b1;
+    run_cycles(700);
     check_register(ADDRESS_INPUT_DROPS);
 
     // Leave both responses pending
@@ -1828,6 +2092,10 @@ module chip_eq_tb;
 
   // Output queue full under backpressure
   task automatic test_backpressure();
+    int emitted_before;
+    int formed;
+    int counted;
+
     watchdog_cycles = 12000;
     start_bench();
     program_carriers('{1, 6, 3, 9}, '{8, 3, 13, 8}, '{3, 300, 2999, 12}, '{400, 25, 2047, 400});
@@ -1837,11 +2105,26 @@ module chip_eq_tb;
     end
     run_cycles(1300);
 
-    // Stall, then trickle
+    // Stall far longer than the 16-word queue lasts. The queue keeps at most one whole group, and a group can
+    // still be in the transform at either end of the stall, so all but three of the groups formed must drop.
     allow_group_drops = 1'b1;
-    note("m_axis_tready low");
+    note("m_axis_tready low for 800 cycles");
     ready_percent = 0;
+    emitted_before = emitted_groups;
+    run_cycles(800);
+    formed = emitted_groups - emitted_before;
+    request_read(REQUEST_COMPLETE, ADDRESS_SYMBOL_DROPS);
+    counted = int'(read_data[15:0]);
+    note($sformatf("SYMBOL_DROPS %0d after a stall in which %0d groups were formed", counted, formed));
+    if (counted < formed - 3 || counted > formed + 1)
+      fail($sformatf("SYMBOL_DROPS is %0d after a stall in which %0d groups were formed", counted, formed));
+
+    // Release, and compare the count once every carrier has sent a later group
+    ready_percent = 100;
     run_cycles(500);
+    check_register(ADDRESS_SYMBOL_DROPS);
+
+    // Trickle
     note("m_axis_tready at random");
     ready_percent = 30;
     run_cycles(700);
@@ -1897,7 +2180,7 @@ module chip_eq_tb;
     note("address bits 1:0, strobes and coefficients");
     addresses = '{coef_address(2, 9), coef_address(3, 31), carrier_cfg_address(0) | 12'h003,
                   carrier_cfg_address(1), scramble_x_address(3) | 12'h001};
-    values = '{32'h0ABC_0123, 32'h0800_07FF, {12'h000, 4'd15, 7'h00, 9'd488}, {12'h000, 4'd1, 7'h00, 9'd17},
+    values = '{32'h0ABC_0123, 32'h0800_07FF, {12'h000, 4'd15, 7'h00, 9'd480}, {12'h000, 4'd1, 7'h00, 9'd17},
                32'h0003_FFFF};
     strobes = '{4'hF, 4'hF, 4'hF, 4'h0, 4'h1};
     foreach (addresses[i]) begin
@@ -1916,8 +2199,8 @@ module chip_eq_tb;
 
     // Test the DELAY limit
     note("DELAY limit");
-    values = '{{12'h000, 4'd6, 7'h00, 9'd100}, {12'h000, 4'd2, 7'h00, 9'd489}, {12'h000, 4'd3, 7'h00, 9'd511},
-               {12'h000, 4'd9, 7'h00, 9'd488}, {12'h000, 4'd0, 7'h00, 9'd0}};
+    values = '{{12'h000, 4'd6, 7'h00, 9'd100}, {12'h000, 4'd2, 7'h00, 9'd481}, {12'h000, 4'd3, 7'h00, 9'd511},
+               {12'h000, 4'd9, 7'h00, 9'd480}, {12'h000, 4'd5, 7'h00, 9'd488}, {12'h000, 4'd0, 7'h00, 9'd0}};
     foreach (values[i]) begin
       write_register(carrier_cfg_address(2), values[i]);
       check_register(carrier_cfg_address(2));
@@ -2056,18 +2339,38 @@ module chip_eq_tb;
     end
     wait_idle();
 
-    // Switch to DELAY 488
-    note("carrier 0 at DELAY 488");
-    configure_carrier(0, 488, 8);
+    // Switch to DELAY 480 and refuse 481
+    note("carrier 0 at DELAY 480, then 481 refused");
+    configure_carrier(0, 480, 8);
+    check_register(carrier_cfg_address(0));
+    configure_carrier(0, 481, 3);
     check_register(carrier_cfg_address(0));
     for (int k = 0; k < CARRIERS; k++)
       start_traffic(k, 6 * k);
     run_cycles(400);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 5; i++) begin
       burst(0, 8);
       run_cycles(100);
     end
-    run_cycles(200);
+
+    // Reach 16 pending chips. The words after the gap stay muted for the rest of the run, because the next
+    // frame start of carrier 0 is 487 chips away.
+    note("carrier 0 burst of 20");
+    traffic_on[0] = 1'b0;
+    wait_carrier_idle(0, 1);
+    begin
+      int carriers [$];
+      int offsets [$];
+      bit markers [$];
+      for (int i = 0; i < 20; i++) begin
+        carriers.push_back(0);
+        offsets.push_back(i);
+      end
+      script_words(carriers, offsets, markers);
+    end
+    run_cycles(300);
+    if (max_pending[0] != PENDING_LIMIT)
+      fail($sformatf("carrier 0 reached %0d pending chips, not %0d", max_pending[0], PENDING_LIMIT));
     finish_run(25);
   endtask
 
@@ -2080,7 +2383,7 @@ module chip_eq_tb;
     for (int k = 0; k < CARRIERS; k++) begin
       load_single_tap(k);
       configure_carrier(k, delays[k], 6);
-      pattern_on[k] = 1'b1;
+      pattern_mode[k] = PATTERN_SINGLE;
     end
     set_scramble_code(0, 1234);
     set_scramble_code(1, 4800);

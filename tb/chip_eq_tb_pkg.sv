@@ -7,8 +7,9 @@ package chip_eq_tb_pkg;
   localparam int TAPS = 32;
   localparam int CODES = 15;
   localparam int CHIP_PERIOD = 20;
-  localparam int MAX_DELAY = 488;
-  localparam int PENDING_LIMIT = 8;
+  localparam int MAX_DELAY = 480;
+  localparam int PENDING_LIMIT = 16;
+  localparam int REFERENCE_LAG = 7;
 
   // Register map
   localparam logic [11:0] ADDRESS_INPUT_DROPS = 12'h000;
@@ -34,13 +35,33 @@ package chip_eq_tb_pkg;
     logic [31:0] number;
   } symbol_group_t;
 
+  // Pattern chips carry their symbol number and frame position through the banks
   typedef struct packed {
     logic valid;
-    logic [3:0] code;
-    logic signed [7:0] amplitude_i;
-    logic signed [7:0] amplitude_q;
+    logic [15:0] symbol;
     logic [15:0] position;
   } pattern_tag_t;
+
+  // Half the descrambled amplitude of each code
+  typedef struct packed {
+    logic [2:0] mode;
+    logic exact;
+    logic [15:1][7:0] amplitude_i;
+    logic [15:1][7:0] amplitude_q;
+  } pattern_symbol_t;
+
+  // Pattern modes
+  localparam int PATTERN_OFF = 0;
+  localparam int PATTERN_SINGLE = 1;
+  localparam int PATTERN_MULTI = 2;
+  localparam int PATTERN_FULL = 3;
+  localparam int PATTERN_SATURATE = 4;
+
+  // A sample of 127 through a tap of 2047 at a GAIN_SHIFT of 7 rounds to 2031
+  localparam int FULL_SCALE_CHIP = 2031;
+  localparam int FULL_SCALE_SYMBOL = 16 * 2 * FULL_SCALE_CHIP / 2;
+  localparam int SATURATED_SYMBOL_MIN = 16 * 4094 / 2;
+  localparam int SATURATED_SYMBOL_MAX = (8 * 4095 + 8 * 4096) / 2;
 
   bit gold_x [GOLD_LENGTH + 18];
   bit gold_y [GOLD_LENGTH + 18];
