@@ -58,7 +58,10 @@
       "+test=backpressure",
       "+test=registers",
       "+test=delay_max",
-      "+test=frames"
+      "+test=frames",
+      "+test=full_scale",
+      "+test=frame_reference",
+      "+test=core_reset_writes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1481,6 +1481,17 @@ module chip_eq_tb;
       write_register(coef_address(carrier, t), t == 16 ? {20'h00000, main_tap} : 32'h0000_0000);
   endtask
 
+  // Split the reference chip over taps 16 and 17, with echoes up to the limit on the other taps
+  task automatic load_main_path(int carrier, int echo_limit);
+    int tap_i;
+    int tap_q;
+    for (int t = 0; t < TAPS; t++) begin
+      tap_i = t == 16 || t == 17 ? 32 : random_range(STREAM_TEST, -echo_limit, echo_limit);
+      tap_q = t == 16 || t == 17 ? 0 : random_range(STREAM_TEST, -echo_limit, echo_limit);
+      write_register(coef_address(carrier, t), {4'h0, 12'(tap_q), 4'h0, 12'(tap_i)});
+    end
+  endtask
+
   // Program each carrier. A tap limit of 0 leaves the carrier alone.
   task automatic program_carriers(int delays [CARRIERS], int gains [CARRIERS], int codes [CARRIERS],
                                   int limits [CARRIERS]);
@@ -2428,6 +2439,157 @@ module chip_eq_tb;
     finish_run(30);
   endtask
 
+  // Full-scale and saturated symbols
+  // No marker is sent, so every code comes from the generator loaded at reset and the run does not depend on the
+  // frame reference. Equalized chip n then carries chip n - 7 - DELAY, and the pattern starts at that position.
+  task automatic test_full_scale();
+    int modes [CARRIERS] = '{PATTERN_FULL, PATTERN_SATURATE, PATTERN_FULL, PATTERN_SATURATE};
+    int delays [CARRIERS] = '{0, 3, 11, 6};
+
+    watchdog_cycles = 9000;
+    start_bench();
+    for (int k = 0; k < CARRIERS; k++) begin
+      load_single_tap(k, 12'h7FF);
+      configure_carrier(k, delays[k], modes[k] == PATTERN_FULL ? 7 : 6);
+      pattern_mode[k] = modes[k];
+      pattern_position[k] = REFERENCE_LAG + delays[k];
+    end
+    note("carriers 0 and 2 at 2031, carriers 1 and 3 saturated");
+    for (int k = 0; k < CARRIERS; k++)
+      start_traffic(k, 5 * k);
+    while (words_sent[3] < 320)
+      @(negedge clk);
+    drain();
+    note($sformatf("%0d full-scale and %0d saturated groups checked against their amplitudes, %0d chips at +4096",
+                   verified_full_scale, verified_saturated, overflow_chips));
+    if (verified_full_scale < 24 || verified_saturated < 24)
+      fail("too few full-scale or saturated groups were checked");
+    if (overflow_chips == 0)
+      fail("no chip reached +4096 in the descrambler");
+    finish_run(60);
+  endtask
+
+  // Symbol boundaries and code loads at the reference chip
+  // Markers sit away from multiples of 16, so a design that restarts at another window chip sends every later
+  // symbol shifted. Carriers 2 and 3 add echoes on every other tap.
+  task automatic test_frame_reference();
+    int delays [CARRIERS] = '{0, 9, 4, 23};
+    int codes [CARRIERS] = '{300, 4444, 12, 6000};
+
+    watchdog_cycles = 9000;
+    start_bench();
+    for (int k = 0; k < CARRIERS; k++) begin
+      load_main_path(k, k < 2 ? 0 : 5);
+      configure_carrier(k, delays[k], 6);
+      set_scramble_code(k, codes[k]);
+      pattern_mode[k] = PATTERN_MULTI;
+      pattern_exact[k] = k < 2;
+    end
+    marker_words[0] = '{0, 37, 90, 141, 203};
+    marker_words[1] = '{3, 70, 133, 190};
+    marker_words[2] = '{0, 50, 115, 180};
+    marker_words[3] = '{5, 77, 150};
+    for (int k = 0; k < CARRIERS; k++)
+      start_traffic(k, 5 * k + 2);
+
+    // Change the codes well before the next marker of each carrier
+    while (words_sent[3] < 55)
+      @(negedge clk);
+    note("new scrambling codes for the next frames");
+    set_scramble_code(1, 5555);
+    set_scramble_code(3, 7);
+    while (words_sent[3] < 125)
+      @(negedge clk);
+    set_scramble_code(0, 8100);
+    set_scramble_code(2, 2);
+    while (words_sent[0] < 240)
+      @(negedge clk);
+    drain();
+    note($sformatf("%0d groups checked against their code amplitudes", verified_groups));
+    if (verified_groups < 20)
+      fail("too few groups were checked against their code amplitudes");
+    finish_run(40);
+  endtask
+
+  // Pulse rst_n a given time after a rising edge of the lite clock
+  task automatic pulse_core_reset(real offset, real width);
+    wait_lite_drive();
+    #(offset - half_period);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+  endtask
+
+  // Short core resets after register writes
+  // A reset that cleared the write toggle while the core still compared it would repeat the last write.
+  task automatic test_core_reset_writes();
+    real widths [$] = '{2.5, 11.0};
+    real offset;
+    int carrier;
+
+    watchdog_cycles = 12000;
+    start_bench();
+    load_single_tap(0, 12'h000);
+
+    // End on a CARRIER_CFG write after an odd number of writes
+    foreach (widths[w]) begin
+      for (int phase = 0; phase < 13; phase++) begin
+        offset = half_period + 0.9 + 2.0 * phase;
+        carrier = phase % CARRIERS;
+        if (writes_since_reset % 2 == 1)
+          set_scramble_code(carrier, 11 * phase + 1);
+        configure_carrier(carrier, 17 + 19 * phase, 1 + phase % 15);
+        run_cycles(6);
+        note($sformatf("%0.1f ns pulse %0.1f ns after a lite clock edge, write count %0d since the last reset",
+                       widths[w], offset - 2.0 * period_ns * $floor(offset / (2.0 * period_ns)), writes_since_reset));
+        pulse_core_reset(offset, widths[w]);
+        run_cycles(8);
+        check_register(carrier_cfg_address(carrier));
+      end
+      check_all_registers();
+    end
+
+    // Repeat once with an even number of writes and once with a long pulse
+    note("short pulse after an even number of writes");
+    configure_carrier(1, 40, 4);
+    configure_carrier(2, 41, 5);
+    run_cycles(6);
+    pulse_core_reset(half_period + 5.0, 2.5);
+    run_cycles(8);
+    check_all_registers();
+    note("pulse of 20 cycles after an odd number of writes");
+    configure_carrier(3, 42, 6);
+    run_cycles(6);
+    pulse_core_reset(half_period + 3.0, 20.0 * period_ns);
+    run_cycles(8);
+    check_all_registers();
+
+    // A coefficient written well before a short reset must hold its value. The response waits over the reset.
+    note("tap 16 of carrier 0 written three cycles before a short reset, response taken after it");
+    request_write(REQUEST_BEGIN, coef_address(0, 16), 32'h0000_0040, 1'b0);
+    run_cycles(3);
+    pulse_core_reset(half_period + 9.0, 2.5);
+    request_write(REQUEST_COLLECT);
+    if (write_response !== RESPONSE_OKAY)
+      fail($sformatf("the coefficient write responds %0d after the reset", write_response));
+    run_cycles(8);
+    check_all_registers();
+
+    // Send a pattern through tap 16
+    configure_carrier(0, 2, 6);
+    set_scramble_code(0, 31);
+    pattern_mode[0] = PATTERN_SINGLE;
+    marker_next[0] = 1'b1;
+    start_traffic(0, 4);
+    while (words_sent[0] < 120)
+      @(negedge clk);
+    drain();
+    note($sformatf("%0d groups checked against their code amplitudes", verified_groups));
+    if (verified_groups < 5)
+      fail("too few groups were checked after the coefficient write");
+    finish_run(5);
+  endtask
+
   // Main
 
   initial begin
@@ -2451,6 +2613,9 @@ module chip_eq_tb;
       "registers": test_registers();
       "delay_max": test_delay_max();
       "frames": test_frames();
+      "full_scale": test_full_scale();
+      "frame_reference": test_frame_reference();
+      "core_reset_writes": test_core_reset_writes();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
