@@ -66,6 +66,11 @@ trace:
 latency:
 	tests/latency/run.sh
 
+# Count register write applies across short resets
+.PHONY: resets
+resets:
+	tests/resets/run.sh
+
 # Judge the placed design's constraints and taps
 early: $(FLOW_BUILD)/6_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_scan_stitch.odb --out build/signoff/early
