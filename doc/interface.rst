@@ -307,7 +307,8 @@ of its carrier, and no group is sent for it.
 A dropped word leaves a gap in the chips of its carrier, and the code and
 the symbol boundaries after the gap are one chip off. The carrier is
 therefore muted from the equalized chip whose reference chip is the first
-chip written after the gap, up to the next frame start. No group is sent
+chip written after the gap, up to the next frame start. If that first chip
+is itself marked, its frame start wins and the carrier is not muted. No group is sent
 for a symbol that holds a muted chip, and SYMBOL_DROPS does not count it.
 The gap is covered in more detail under Pending limit.
 
@@ -506,8 +507,8 @@ while the logic behind it is in reset.
      - Words are ignored and not counted.
      - Undisturbed.
    * - Core state
-     - Chip counters, pending chips, markers, generators, symbol chip
-       indices and the output queue are cleared. INPUT_DROPS, SYMBOL_DROPS,
+     - Chip counters, pending chips, markers, gaps, mutes, generators,
+       symbol chip indices and the output queue are cleared. INPUT_DROPS, SYMBOL_DROPS,
        CARRIER_CFG and SCRAMBLE_X take their reset values. Coefficients and
        bank contents are kept.
      - No register changes.
@@ -529,9 +530,7 @@ applied even when the lite reset cuts off its response.
 
 Neither reset applies a write that was not accepted, and neither applies an
 accepted write a second time. This holds for a reset pulse of any length,
-one shorter than a cycle of clk included. The core ignores the write toggle
-from the assertion of either reset until two core cycles after both have
-ended, and its copy of the toggle follows the toggle meanwhile.
+one shorter than a cycle of clk included.
 
 The banks are not cleared by reset. An equalized chip whose window holds a
 chip that has not been written since the last core reset is undefined, and
