@@ -10,13 +10,13 @@ BACK_REPORT := $(BACK_SCRIPTS)/stage_report.tcl
 # Run one back-end stage with its log
 BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(FLOW_BUILD)/logs/$(1).log" && \
     bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
-    $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|trunk|tree|balance|Error|\[ERROR)"'
+    $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|gate clones|trunk|tree|balance|Error|\[ERROR)"'
 
 .PHONY: cts route finish check_clock
 
 # Clock trunk, trees and timing repair
 cts: $(FLOW_BUILD)/9_cts.odb
-$(FLOW_BUILD)/sums/cts.sum: $(BACK_SCRIPTS)/cts.tcl $(BACK_SCRIPTS)/trunk.tcl $(BACK_SCRIPTS)/tree.tcl \
+$(FLOW_BUILD)/sums/cts.sum: $(BACK_SCRIPTS)/cts.tcl $(BACK_SCRIPTS)/gate_clones.tcl $(BACK_SCRIPTS)/trunk.tcl $(BACK_SCRIPTS)/tree.tcl \
     $(BACK_SCRIPTS)/balance.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl $(FLOW_SESSION) $(FLOW_BUILD)/8_detail_place.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/9_cts.odb: $(FLOW_BUILD)/sums/cts.sum

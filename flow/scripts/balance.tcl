@@ -20,12 +20,21 @@ proc slow_arrival {pin {clock core_clk}} {
     return $latest
 }
 
+# Pin of a leaf buffer, or of a clock gate that stands in for one
+proc leaf_pin {leaf buffer_pin gate_pin} {
+    set iterm [$leaf findITerm $buffer_pin]
+    if {$iterm eq "NULL"} {
+        set iterm [$leaf findITerm $gate_pin]
+    }
+    return $iterm
+}
+
 # Mean arrival at the register pins of each leaf
 proc leaf_arrivals {} {
     set arrivals {}
     foreach leaf $::leaf_buffers {
         set times {}
-        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        foreach iterm [[[leaf_pin $leaf X GCLK] getNet] getITerms] {
             if {![$iterm isOutputSignal]} {
                 lappend times [slow_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
             }
@@ -38,7 +47,7 @@ proc leaf_arrivals {} {
 # Put a chain of pad buffers in front of a leaf or a tree root
 proc pad_leaf {leaf count} {
     set block [ord::get_db_block]
-    set input [$leaf findITerm A]
+    set input [leaf_pin $leaf A CLK]
     set net [$input getNet]
     $input disconnect
     lassign [$leaf getLocation] x y

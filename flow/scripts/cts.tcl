@@ -13,6 +13,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The tree is scripted rather than left to the tree builder, which puts a root buffer on every
 # gated net and clocks the registers behind the gates about one level later than the others.
 repair_clock_inverters
+source flow/scripts/gate_clones.tcl
 source flow/scripts/trunk.tcl
 source flow/scripts/tree.tcl
 detailed_placement

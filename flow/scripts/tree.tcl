@@ -4,46 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set branch_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set buffer_count 0
 set tree_nets {}
 set leaf_buffers {}
-
-# Centre of a pin or of a buffer's input
-proc node_point {iterm} {
-    set box [$iterm getBBox]
-    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Estimate the load of a group in pF from its pins and a star of wire to its centre
-# The star overstates a Steiner tree by about a third, which the 0.14 fF per um allows for.
-proc group_load {nodes} {
-    set count [llength $nodes]
-    set x [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 1}]] / $count}]
-    set y [expr {[tcl::mathop::+ {*}[lmap node $nodes {lindex $node 2}]] / $count}]
-    set wire 0
-    foreach node $nodes {
-        incr wire [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
-    }
-    return [expr {0.00014 * $wire / $::dbu + 0.003 * $count}]
-}
-
-# Split nodes by median cuts until each group is small enough
-# A node is {iterm x y}. A group stops splitting at count nodes or fewer and a load of limit pF.
-proc split_nodes {nodes count limit} {
-    if {[llength $nodes] <= 1 || ([llength $nodes] <= $count && [group_load $nodes] <= $limit)} {
-        return [list $nodes]
-    }
-    set xs [lmap node $nodes {lindex $node 1}]
-    set ys [lmap node $nodes {lindex $node 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $nodes]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_nodes [lrange $sorted 0 $half-1] $count $limit] \
-        [split_nodes [lrange $sorted $half end] $count $limit]]
-}
 
 # Drive a group of nodes from a new buffer at their centre and return the buffer's input node
 proc drive_group {master group} {
@@ -86,7 +49,7 @@ proc build_levels {nodes limits {pins 0}} {
 # Leaves below a small gate are clkbuf_16 with up to 0.12 pF, so that the weak gate drives few of them.
 set leaf_level [list $leaf_master 24 0.09]
 set gated_leaf_level [list $branch_master 40 0.12]
-set middle_level [list $branch_master 8 0.15]
+set middle_level [list $branch_master 12 0.2]
 set upper_level [list $branch_master 8 0.15]
 
 # Find the clock gates on each tap
@@ -123,7 +86,6 @@ foreach tap_name $tap_nets {
     set upper_nodes {}
     foreach iterm $gates {
         set inst [$iterm getInst]
-        $inst swapMaster $gate_master
         set gated_net [[$inst findITerm GCLK] getNet]
         lappend tree_nets [$gated_net getName]
         set gated_nodes {}
@@ -139,12 +101,13 @@ foreach tap_name $tap_nets {
                 set tops [list [drive_group $branch_master $tops]]
             }
             lappend upper_nodes [node_point $iterm]
-        } elseif {[llength $gated_nodes] > 40 || [group_load $gated_nodes] > 0.07} {
+        } elseif {[llength $gated_nodes] > 40 || [group_load $gated_nodes] > 0.09} {
             set tops [build_levels $gated_nodes $gated_leaf_level 1]
             lappend middle_nodes [node_point $iterm]
         } else {
             set tops {}
             lappend leaf_nodes [node_point $iterm]
+            lappend leaf_buffers $inst
             incr compact_count
         }
         foreach node $tops {
@@ -164,7 +127,7 @@ foreach tap_name $tap_nets {
     if {[llength $leaf_nodes]} {
         set middle_nodes [concat [build_levels $leaf_nodes $middle_level] $middle_nodes]
     }
-    if {[llength $middle_nodes] > 8 || ([llength $middle_nodes] && [group_load $middle_nodes] > 0.3)} {
+    if {[llength $middle_nodes] > 12 || ([llength $middle_nodes] && [group_load $middle_nodes] > 0.45)} {
         set upper_nodes [concat [build_levels $middle_nodes $upper_level] $upper_nodes]
     } else {
         set upper_nodes [concat $middle_nodes $upper_nodes]

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_box [$block getCoreArea]
 set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 
 # Place a cell on the nearest row that has room for it
 proc place_on_row {inst x y} {
@@ -31,16 +32,19 @@ proc place_on_row {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Add a trunk buffer fed from a net and return its output net
-# The buffer and its net must not share a name, because a SPEF reader then takes the net's
-# nodes for pins of the buffer and drops the net's parasitics.
-proc add_trunk_buffer {name x y input_net} {
+# Add a trunk buffer or inverter fed from a net and return its output net
+# The cell and its net must not share a name, because a SPEF reader then takes the net's
+# nodes for pins of the cell and drops the net's parasitics.
+proc add_trunk_buffer {name x y input_net {master {}}} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $::trunk_master ${name}_buffer]
+    if {$master eq {}} {
+        set master $::trunk_master
+    }
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
     set output_net [odb::dbNet_create $block $name]
     $output_net setSigType CLOCK
     [$inst findITerm A] connect $input_net
-    [$inst findITerm X] connect $output_net
+    [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect $output_net
     place_on_row $inst $x $y
     return $output_net
 }
@@ -144,11 +148,13 @@ proc cut_regions {nodes levels} {
     return $pieces
 }
 
-# Divide the sinks into sixteen regions of equal weight
-# Each tap then drives about 700 register pins. Neighbouring pairs of regions share a hub buffer.
+# Divide the sinks into 32 regions of equal weight
+# Each tap then drives about 200 register pins. With sixteen regions the sparse ones at the east
+# end were so wide that their taps drove 0.4 to 0.5 pF and needed an upper level below them.
+# Neighbouring pairs of regions share a hub buffer.
 set regions {}
 set index 0
-foreach piece [cut_regions $nodes 4] {
+foreach piece [cut_regions $nodes 6] {
     incr index
     dict set region_nodes $index $piece
     dict set tap_group $index pair_[expr {($index + 1) / 2}]
@@ -184,10 +190,12 @@ foreach gate $large_gates {
 
 # Lay the trunk from the pin north along the west column, then east along the channel to the hub
 # Stages stand about 1 mm apart. The first sits at the pin, so the port drives only a short stub.
+# They are clkinv_16 inverters in pairs. Driving 1 mm of wire and the hub, a clkbuf_16 took
+# 0.5 to 0.8 ns a stage and left a slew of 0.6 ns, where the inverter takes about half.
 set stage_pitch [expr {1000.0 * $dbu}]
 set rise [expr {abs($hub_y - $pin_y)}]
 set length [expr {$rise + abs($hub_x - $pin_x)}]
-set stages [expr {max(1, round($length / $stage_pitch))}]
+set stages [expr {max(2, 2 * round($length / (2 * $stage_pitch)))}]
 set trunk_nets [list $root_net]
 set net $root_net
 for {set stage 0} {$stage < $stages} {incr stage} {
@@ -200,7 +208,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
         set y $hub_y
     }
     set y [expr {max([$core_box yMin], min($y, [$core_box yMax]))}]
-    set net [add_trunk_buffer clock_trunk_$stage $x $y $net]
+    set net [add_trunk_buffer clock_trunk_$stage $x $y $net $trunk_inverter]
     lappend trunk_nets $net
     puts [format "trunk: clock_trunk_%d at %.1f %.1f um" $stage [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
