@@ -127,3 +127,75 @@ finding counts as closed only when that test or run passes.
      - The code field carries the OVSF code number, the bit reversal of the
        transform row.
      - Testbench run frames.
+
+A second review of the plan, by reading only, raised six more cases. Each
+is listed below with the test that runs it on the design.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 7 8 33 27 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Coverage
+   * - DR-13
+     - serious
+     - The plan gives no scaling after the transform. Sixteen descrambled
+       chips of up to 4095 sum to 65,520, which wraps in a 16-bit output,
+       so one strong code can be sent with the wrong sign.
+     - None needed in the design: the transform carries 18 bits and each
+       symbol is Y >>> 1, which always fits 16 bits, and +4096 from the
+       descrambler saturates to +4095.
+     - Testbench run full_scale, with chips at 2031 and at saturation.
+   * - DR-14
+     - serious
+     - Carriers 1 to 3 deliver words in cycles 0 to 2, carrier 0 releases
+       8 words in cycles 3 to 10 and its next word comes in cycle 13. Only
+       about 25 reads are granted by then, so carrier 0 still has 8 pending
+       chips and the word is dropped, which puts its code and symbols one
+       chip off until the next frame start.
+     - The pending limit is 16 chips and DELAY is limited to 480. A drop
+       beyond the input contract mutes its carrier from the gap to the
+       next frame start.
+     - Testbench run burst (the case itself at four delays, and a 40-word
+       burst with drops), model workload drop, tests/trace.
+   * - DR-15
+     - serious
+     - A lite reset that clears the write toggle and the held write at
+       once, after an odd number of writes, makes the core write address 0
+       with data 0 before the reset reaches it.
+     - None needed in the design: the toggle clears at a clock edge while
+       either reset is held, and the held write is kept.
+     - tests/resets (lite resets of 0.6 to 130 ns at 13 phases) and
+       testbench run lite_reset.
+   * - DR-16
+     - serious
+     - The frame start falls on the window whose newest chip is marked,
+       while coefficients put the main path near the middle of the window,
+       so the code and the symbol boundaries are 7 or 8 chips off with real
+       coefficients.
+     - Window chip 8 is the reference chip. A frame starts on the
+       equalized chip whose reference chip is marked, and the coefficients
+       put the main path on taps 16 and 17.
+     - Testbench run frame_reference, model check of the frame chip in
+       every workload.
+   * - DR-17
+     - serious
+     - A core reset alone, after an odd number of writes, lets the cleared
+       toggle differ from the core's copy once the core is out of reset, so
+       the last write is applied again into a freshly reset register.
+     - The core ignores the toggle until the AXI4-Lite side, which clears
+       it, has itself left reset, as seen through a core synchronizer.
+     - tests/resets (core resets of 0.6 to 130 ns at 13 phases) and
+       testbench run core_reset_writes.
+   * - DR-18
+     - serious
+     - The plan defines no outcome for a full symbol queue while
+       m_axis_tready is low, so a symbol can lose codes or its last word.
+     - None needed in the design: the specification holds 16 words,
+       drops a whole group that does not fit, counts it in SYMBOL_DROPS and
+       sets m_axis_tlast on code 15.
+     - Testbench run backpressure, with an 800-cycle stall on four
+       carriers.

@@ -84,6 +84,7 @@ run_case latency_delay --latency 54,14,34,74
 run_case latency_dual_retire --two-in-one-cycle
 run_case sustained
 run_case burst
+run_case drop
 
 # Change one known chip by one and expect the comparison to find it
 echo "checking that a planted difference is found"

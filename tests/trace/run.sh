@@ -87,7 +87,7 @@ fi
 record $status "build"
 
 # Run each workload and compare its trace
-for workload in sustained burst; do
+for workload in sustained burst drop; do
     log=$build/$workload.log
     echo "running $workload"
     rm -f "$log"
