@@ -27,7 +27,7 @@ module bank_scheduler (
     endfunction
 
     // Carrier state
-    logic [3:0][3:0]      pend;
+    logic [3:0][4:0]      pend;
     logic [3:0]           active;
     logic [3:0][8:0]      head_chip;
     logic [3:0][1:0][2:0] step;
@@ -44,7 +44,7 @@ module bank_scheduler (
 
     // ahead[p][a] counts the chips of the higher carrier of pair p that arrived
     // before pending chip a of the lower carrier. Entries at a >= pend stay zero.
-    logic [5:0][7:0][3:0] ahead;
+    logic [5:0][15:0][4:0] ahead;
 
     // older_pair[p] is set when the lower carrier of pair p has the older first
     // chip (ahead[p][0] == 0). It has its own flop to keep a compare out of the loop.
@@ -70,8 +70,8 @@ module bank_scheduler (
     logic [3:0]           retire;
 
     logic [3:0]           arrive_accept;
-    logic [3:0][3:0]      pend_kept;
-    logic [5:0][7:0][3:0] ahead_next;
+    logic [3:0][4:0]      pend_kept;
+    logic [5:0][15:0][4:0] ahead_next;
     logic [5:0]           older_next;
     logic [3:0][1:0][2:0] base_bank_next;
     logic [3:0][3:0][2:0] cross_distance_next;
@@ -89,7 +89,7 @@ module bank_scheduler (
     // Decode requests
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            pend_full[k] = pend[k] == 4'd8;
+            pend_full[k] = pend[k] == 5'd16;
             for (int h = 0; h < 2; h++) begin
                 request[k][h] = active[k] && !step[k][h][2];
                 last_read[k][h] = step[k][h] == 3'd3 && step[k][1 - h] == 3'd4;
@@ -186,7 +186,7 @@ module bank_scheduler (
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             arrive_accept[k] = arrive_valid && arrive_carrier == 2'(k) && !pend_full[k];
-            pend_kept[k] = pend[k] - {3'd0, retire[k]};
+            pend_kept[k] = pend[k] - {4'd0, retire[k]};
         end
     end
 
@@ -194,18 +194,18 @@ module bank_scheduler (
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             for (int j = i + 1; j < 4; j++) begin
-                for (int a = 0; a < 8; a++) begin
+                for (int a = 0; a < 16; a++) begin
                     if (!retire[i]) begin
                         ahead_next[pair_index(i, j)][a] = ahead[pair_index(i, j)][a];
-                    end else if (a < 7) begin
+                    end else if (a < 15) begin
                         ahead_next[pair_index(i, j)][a] = ahead[pair_index(i, j)][a + 1];
                     end else begin
-                        ahead_next[pair_index(i, j)][a] = 4'd0;
+                        ahead_next[pair_index(i, j)][a] = 5'd0;
                     end
-                    if (retire[j] && ahead_next[pair_index(i, j)][a] != 4'd0) begin
-                        ahead_next[pair_index(i, j)][a] = ahead_next[pair_index(i, j)][a] - 4'd1;
+                    if (retire[j] && ahead_next[pair_index(i, j)][a] != 5'd0) begin
+                        ahead_next[pair_index(i, j)][a] = ahead_next[pair_index(i, j)][a] - 5'd1;
                     end
-                    if (arrive_accept[i] && pend_kept[i] == 4'(a)) begin
+                    if (arrive_accept[i] && pend_kept[i] == 5'(a)) begin
                         ahead_next[pair_index(i, j)][a] = pend_kept[j];
                     end
                 end
@@ -217,12 +217,12 @@ module bank_scheduler (
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             for (int j = i + 1; j < 4; j++) begin
-                if (arrive_accept[i] && pend_kept[i] == 4'd0) begin
-                    older_next[pair_index(i, j)] = pend_kept[j] == 4'd0;
+                if (arrive_accept[i] && pend_kept[i] == 5'd0) begin
+                    older_next[pair_index(i, j)] = pend_kept[j] == 5'd0;
                 end else if (retire[i]) begin
-                    older_next[pair_index(i, j)] = ahead[pair_index(i, j)][1] == 4'd0 || (retire[j] && ahead[pair_index(i, j)][1] == 4'd1);
+                    older_next[pair_index(i, j)] = ahead[pair_index(i, j)][1] == 5'd0 || (retire[j] && ahead[pair_index(i, j)][1] == 5'd1);
                 end else begin
-                    older_next[pair_index(i, j)] = ahead[pair_index(i, j)][0] == 4'd0 || (retire[j] && ahead[pair_index(i, j)][0] == 4'd1);
+                    older_next[pair_index(i, j)] = ahead[pair_index(i, j)][0] == 5'd0 || (retire[j] && ahead[pair_index(i, j)][0] == 5'd1);
                 end
             end
         end
@@ -303,8 +303,8 @@ module bank_scheduler (
             end
         end else begin
             for (int k = 0; k < 4; k++) begin
-                pend[k] <= pend_kept[k] + {3'd0, arrive_accept[k]};
-                active[k] <= arrive_accept[k] || pend[k] > 4'd1 || (active[k] && !retire[k]);
+                pend[k] <= pend_kept[k] + {4'd0, arrive_accept[k]};
+                active[k] <= arrive_accept[k] || pend[k] > 5'd1 || (active[k] && !retire[k]);
                 head_chip[k] <= head_chip[k] + {8'd0, retire[k]};
                 for (int h = 0; h < 2; h++) begin
                     if (retire[k]) begin
