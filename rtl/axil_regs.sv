@@ -40,14 +40,14 @@ module axil_regs (
 
     localparam logic [1:0]  OKAY = 2'b00;
     localparam logic [1:0]  SLVERR = 2'b10;
-    localparam logic [8:0]  DELAY_LIMIT = 9'd488;
+    localparam logic [8:0]  DELAY_LIMIT = 9'd480;
     localparam logic [17:0] SCRAMBLE_RESET = 18'h00001;
     localparam logic [7:0]  CARRIER_CFG_GROUP = 8'h01;
     localparam logic [7:0]  SCRAMBLE_X_GROUP = 8'h02;
     localparam logic [2:0]  COEF_GROUP = 3'b010;
 
     logic        handshake_reset_n;
-    logic        lite_active;
+    logic        apply_enable;
 
     logic        write_ready;
     logic        write_offer;
@@ -75,13 +75,16 @@ module axil_regs (
         .reset_n_out (handshake_reset_n)
     );
 
-    // Follow the lite reset in the core domain
-    // This copy releases two core edges after the lite reset, one lite cycle before the readies can rise.
-    reset_sync u_lite_reset_sync (
+    // Follow the handshake reset in the core domain
+    // The toggle clears at lite edges up to the one that releases handshake_reset_n, and its copy catches up
+    // one core edge later. The gate therefore opens two core edges after that release. A gate released by the
+    // raw resets could open before the last clear after a pulse shorter than a core cycle, and apply the held
+    // write again. The readies can rise at the edge that opens the gate, so no accepted write is lost.
+    reset_sync u_apply_reset_sync (
         .clk         (clk),
-        .reset_n_in  (s_axil_aresetn),
+        .reset_n_in  (handshake_reset_n),
         .test_mode   (test_mode),
-        .reset_n_out (lite_active)
+        .reset_n_out (apply_enable)
     );
 
     // Offer and accept transfers
@@ -181,7 +184,7 @@ module axil_regs (
         toggle_seen <= write_toggle;
     end
 
-    assign write_apply = write_toggle != toggle_seen && lite_active;
+    assign write_apply = write_toggle != toggle_seen && apply_enable;
 
     // Decode the core register
     assign carrier = write_address[3:2];
@@ -208,8 +211,7 @@ module axil_regs (
     end
 
     // Pass coefficient writes to the lanes
-    // Gate the strobe with the core reset, because the lane registers have no reset of their own.
-    assign coef_write = write_apply && rst_n && write_address[11:9] == COEF_GROUP;
+    assign coef_write = write_apply && write_address[11:9] == COEF_GROUP;
     assign coef_carrier = write_address[8:7];
     assign coef_tap = write_address[6:2];
     assign coef_i = write_data[11:0];
