@@ -28,6 +28,7 @@ module axil_regs (
     input  logic [15:0]          symbol_drops,
 
     output logic [3:0][8:0]      cfg_delay,
+    output logic [3:0][8:0]      cfg_delay_next,
     output logic [3:0][3:0]      cfg_gain_shift,
     output logic [3:0][17:0]     cfg_scramble_x,
 
@@ -191,6 +192,15 @@ module axil_regs (
     assign config_write = write_apply && write_address[11:4] == CARRIER_CFG_GROUP;
     assign scramble_write = write_apply && write_address[11:4] == SCRAMBLE_X_GROUP;
 
+    // Select the next delays
+    // The scheduler loads its window registers from these, so a new delay reaches both at the same edge.
+    always_comb begin
+        cfg_delay_next = cfg_delay;
+        if (config_write) begin
+            cfg_delay_next[carrier] = write_data[8:0];
+        end
+    end
+
     // Update the core registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -200,8 +210,8 @@ module axil_regs (
                 cfg_scramble_x[k] <= SCRAMBLE_RESET;
             end
         end else begin
+            cfg_delay <= cfg_delay_next;
             if (config_write) begin
-                cfg_delay[carrier] <= write_data[8:0];
                 cfg_gain_shift[carrier] <= write_data[19:16];
             end
             if (scramble_write) begin

@@ -7,6 +7,7 @@ module bank_scheduler (
     input  logic                 arrive_valid,
     input  logic [1:0]           arrive_carrier,
     input  logic [3:0][8:0]      cfg_delay,
+    input  logic [3:0][8:0]      cfg_delay_next,
 
     output logic [3:0]           pend_full,
 
@@ -26,6 +27,11 @@ module bank_scheduler (
         return first * (7 - first) / 2 + second - first - 1;
     endfunction
 
+    // Give bits 8:3 of the chip after this one
+    function automatic logic [8:3] row_after(logic [8:0] chip);
+        return chip[8:3] + 6'(chip[2:0] == 3'd7);
+    endfunction
+
     // Carrier state
     logic [3:0][4:0]      pend;
     logic [3:0]           active;
@@ -37,9 +43,16 @@ module bank_scheduler (
     // chain out of the loop.
     logic [3:0][1:0][8:0] read_base;
 
+    // The same chip with the delay taken off, and bits 8:3 of the chip after it.
+    // They are loaded with the next delay, so that the grant only selects among
+    // values made a cycle ahead and no subtraction lies between the grant and the
+    // bank address registers.
+    logic [3:0][1:0][8:0] low_chip;
+    logic [3:0][1:0][8:3] high_chip;
+
     // Bank of the next half 1 read of carrier high less the bank of the next
-    // half 0 read of carrier low, before the delays. An overlap then needs only
-    // the 3-bit delay difference.
+    // half 0 read of carrier low, after the delays. An overlap is then a decode
+    // of these three bits.
     logic [3:0][3:0][2:0] cross_distance;
 
     // ahead[p][a] counts the chips of the higher carrier of pair p that arrived
@@ -57,10 +70,6 @@ module bank_scheduler (
     logic [3:0][1:0]      first_grant;
 
     logic [3:0][8:0]      window_end;
-    logic [3:0][1:0][8:0] low_chip;
-    logic [3:0][1:0][8:0] high_chip;
-    logic [3:0][1:0][2:0] bank_position;
-    logic [3:0][3:0][2:0] delay_distance;
     logic [3:0][3:0]      cross_overlap;
 
     logic [3:0][1:0][3:0] eligible;
@@ -73,7 +82,12 @@ module bank_scheduler (
     logic [3:0][4:0]      pend_kept;
     logic [5:0][15:0][4:0] ahead_next;
     logic [5:0]           older_next;
-    logic [3:0][1:0][2:0] base_bank_next;
+    logic [3:0][8:0]      restart_chip;
+    logic [3:0][1:0][8:0] low_hold;
+    logic [3:0][1:0][8:0] low_advance;
+    logic [3:0][1:0][8:0] low_restart;
+    logic [3:0][1:0][8:0] low_next;
+    logic [3:0][1:0][8:3] high_next;
     logic [3:0][3:0][2:0] cross_distance_next;
 
     logic [7:0]           bank_select;
@@ -122,15 +136,10 @@ module bank_scheduler (
         end
     end
 
-    // Place reads on bank pairs
+    // Find the window ends
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             window_end[k] = head_chip[k] - cfg_delay[k];
-            for (int h = 0; h < 2; h++) begin
-                low_chip[k][h] = read_base[k][h] - cfg_delay[k];
-                high_chip[k][h] = low_chip[k][h] + 9'd1;
-                bank_position[k][h] = read_base[k][h][2:0] - cfg_delay[k][2:0];
-            end
         end
     end
 
@@ -138,8 +147,7 @@ module bank_scheduler (
     always_comb begin
         for (int low = 0; low < 4; low++) begin
             for (int high = 0; high < 4; high++) begin
-                delay_distance[low][high] = cfg_delay[high][2:0] - cfg_delay[low][2:0];
-                case (3'(cross_distance[low][high] - delay_distance[low][high]))
+                case (cross_distance[low][high])
                     3'd7, 3'd0, 3'd1: cross_overlap[low][high] = 1'b1;
                     default: cross_overlap[low][high] = 1'b0;
                 endcase
@@ -228,22 +236,41 @@ module bank_scheduler (
         end
     end
 
-    // Advance the bank distances
+    // Prepare the window chips at the next delay
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            restart_chip[k] = head_chip[k] - 9'd14 - cfg_delay_next[k];
+            for (int h = 0; h < 2; h++) begin
+                low_hold[k][h] = read_base[k][h] - cfg_delay_next[k];
+                low_advance[k][h] = low_hold[k][h] + 9'd2;
+                low_restart[k][h] = restart_chip[k] + 9'(8 * h);
+            end
+        end
+    end
+
+    // Select the next window chips
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             for (int h = 0; h < 2; h++) begin
                 if (retire[k]) begin
-                    base_bank_next[k][h] = head_chip[k][2:0] + 3'd2;
+                    low_next[k][h] = low_restart[k][h];
+                    high_next[k][h] = row_after(low_restart[k][h]);
                 end else if (grant[k][h]) begin
-                    base_bank_next[k][h] = read_base[k][h][2:0] + 3'd2;
+                    low_next[k][h] = low_advance[k][h];
+                    high_next[k][h] = row_after(low_advance[k][h]);
                 end else begin
-                    base_bank_next[k][h] = read_base[k][h][2:0];
+                    low_next[k][h] = low_hold[k][h];
+                    high_next[k][h] = row_after(low_hold[k][h]);
                 end
             end
         end
+    end
+
+    // Advance the bank distances
+    always_comb begin
         for (int low = 0; low < 4; low++) begin
             for (int high = 0; high < 4; high++) begin
-                cross_distance_next[low][high] = base_bank_next[high][1] - base_bank_next[low][0];
+                cross_distance_next[low][high] = low_next[high][1][2:0] - low_next[low][0][2:0];
             end
         end
     end
@@ -255,13 +282,13 @@ module bank_scheduler (
         for (int n = 0; n < 8; n++) begin
             for (int k = 0; k < 4; k++) begin
                 for (int h = 0; h < 2; h++) begin
-                    if (grant[k][h] && bank_position[k][h] == 3'(n)) begin
+                    if (grant[k][h] && low_chip[k][h][2:0] == 3'(n)) begin
                         bank_select[n] = 1'b1;
                         bank_address[n] = bank_address[n] | {2'(k), low_chip[k][h][8:3]};
                     end
-                    if (grant[k][h] && 3'(bank_position[k][h] + 3'd1) == 3'(n)) begin
+                    if (grant[k][h] && 3'(low_chip[k][h][2:0] + 3'd1) == 3'(n)) begin
                         bank_select[n] = 1'b1;
-                        bank_address[n] = bank_address[n] | {2'(k), high_chip[k][h][8:3]};
+                        bank_address[n] = bank_address[n] | {2'(k), high_chip[k][h]};
                     end
                 end
             end
@@ -282,7 +309,7 @@ module bank_scheduler (
                     half_valid[h] = 1'b1;
                     half_carrier[h] = half_carrier[h] | 2'(k);
                     half_step[h] = half_step[h] | step[k][h][1:0];
-                    half_bank[h] = half_bank[h] | bank_position[k][h];
+                    half_bank[h] = half_bank[h] | low_chip[k][h][2:0];
                     half_retire[h] = half_retire[h] | last_read[k][h];
                     half_window_end[h] = half_window_end[h] | window_end[k];
                 end
@@ -330,11 +357,19 @@ module bank_scheduler (
         end
     end
 
-    // Track the bank distances
+    // Track the window chips and bank distances
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            for (int k = 0; k < 4; k++) begin
+                low_chip[k][0] <= 9'd497;
+                low_chip[k][1] <= 9'd505;
+                high_chip[k][0] <= row_after(9'd497);
+                high_chip[k][1] <= row_after(9'd505);
+            end
             cross_distance <= '0;
         end else begin
+            low_chip <= low_next;
+            high_chip <= high_next;
             cross_distance <= cross_distance_next;
         end
     end

@@ -107,6 +107,7 @@ module chip_eq #(
     logic [15:0]         symbol_drops;
 
     logic [3:0][8:0]     cfg_delay;
+    logic [3:0][8:0]     cfg_delay_next;
     logic [3:0][3:0]     cfg_gain_shift;
     logic [3:0][17:0]    cfg_scramble_x;
     logic                coef_write;
@@ -157,6 +158,7 @@ module chip_eq #(
         .arrive_valid   (arrive_valid),
         .arrive_carrier (arrive_carrier),
         .cfg_delay      (cfg_delay),
+        .cfg_delay_next (cfg_delay_next),
         .pend_full      (pend_full),
         .bank_csb1      (bank_csb1),
         .bank_addr1     (bank_addr1),
@@ -399,6 +401,7 @@ module chip_eq #(
         .input_drops    (input_drops),
         .symbol_drops   (symbol_drops),
         .cfg_delay      (cfg_delay),
+        .cfg_delay_next (cfg_delay_next),
         .cfg_gain_shift (cfg_gain_shift),
         .cfg_scramble_x (cfg_scramble_x),
         .coef_write     (coef_write),

@@ -5,7 +5,7 @@ module bank_scheduler_miter (
     input  logic                 rst_n,
     input  logic                 arrive_valid,
     input  logic [1:0]           arrive_carrier,
-    input  logic [3:0][8:0]      cfg_delay
+    input  logic [3:0][8:0]      cfg_delay_next
 );
 
     // Number carrier pairs as the scheduler does
@@ -33,11 +33,16 @@ module bank_scheduler_miter (
     logic [1:0]           reference_retire;
     logic [1:0][8:0]      reference_window_end;
 
+    logic [3:0][8:0]      cfg_delay;
+    logic [8:0]           high_expected;
+
     logic                 started = 1'b0;
 
     logic                 outputs_equal;
     logic                 rule_state_valid;
-    logic                 states_match;
+    logic                 carriers_match;
+    logic [5:0]           order_match;
+    logic [5:0]           first_order_match;
     logic                 grants_match;
     logic                 grants_before = 1'b1;
 
@@ -47,6 +52,7 @@ module bank_scheduler_miter (
         .arrive_valid   (arrive_valid),
         .arrive_carrier (arrive_carrier),
         .cfg_delay      (cfg_delay),
+        .cfg_delay_next (cfg_delay_next),
         .pend_full      (scheduler_pend_full),
         .bank_csb1      (scheduler_csb1),
         .bank_addr1     (scheduler_addr1),
@@ -74,6 +80,15 @@ module bank_scheduler_miter (
         .rd_retire      (reference_retire),
         .rd_window_end  (reference_window_end)
     );
+
+    // Register the delay as the register block does
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_delay <= '0;
+        end else begin
+            cfg_delay <= cfg_delay_next;
+        end
+    end
 
     // Start in reset
     always_ff @(posedge clk) begin
@@ -103,7 +118,7 @@ module bank_scheduler_miter (
     always_comb begin
         rule_state_valid = 1'b1;
         for (int k = 0; k < 4; k++) begin
-            if (reference.pend[k] > 4'd8) begin
+            if (reference.pend[k] > 5'd16) begin
                 rule_state_valid = 1'b0;
             end
             if (reference.g[k][0] > 3'd4 || reference.g[k][1] > 3'd4) begin
@@ -112,62 +127,79 @@ module bank_scheduler_miter (
             if (reference.g[k][0] == 3'd4 && reference.g[k][1] == 3'd4) begin
                 rule_state_valid = 1'b0;
             end
-            if (reference.pend[k] == 4'd0 && reference.g[k] != '0) begin
+            if (reference.pend[k] == 5'd0 && reference.g[k] != '0) begin
                 rule_state_valid = 1'b0;
             end
         end
     end
 
-    // Tie the scheduler state to the rule state
+    // Tie the carrier state to the rule state
     always_comb begin
-        states_match = 1'b1;
+        carriers_match = 1'b1;
         for (int k = 0; k < 4; k++) begin
             if (scheduler.pend[k] != reference.pend[k] || scheduler.head_chip[k] != reference.head_chip[k]) begin
-                states_match = 1'b0;
+                carriers_match = 1'b0;
             end
-            if (scheduler.active[k] != (reference.pend[k] != 4'd0)) begin
-                states_match = 1'b0;
+            if (scheduler.active[k] != (reference.pend[k] != 5'd0)) begin
+                carriers_match = 1'b0;
             end
             for (int h = 0; h < 2; h++) begin
                 if (scheduler.step[k][h] != reference.g[k][h]) begin
-                    states_match = 1'b0;
+                    carriers_match = 1'b0;
                 end
                 if (scheduler.read_base[k][h] != reference.head_chip[k] - 9'd15 + 9'(8 * h) + 9'(2 * reference.g[k][h])) begin
-                    states_match = 1'b0;
+                    carriers_match = 1'b0;
+                end
+                if (scheduler.low_chip[k][h] != scheduler.read_base[k][h] - cfg_delay[k]) begin
+                    carriers_match = 1'b0;
+                end
+                high_expected = scheduler.low_chip[k][h] + 9'd1;
+                if (scheduler.high_chip[k][h] != high_expected[8:3]) begin
+                    carriers_match = 1'b0;
                 end
             end
         end
         for (int low = 0; low < 4; low++) begin
             for (int high = 0; high < 4; high++) begin
-                if (scheduler.cross_distance[low][high] != 3'(scheduler.read_base[high][1][2:0] - scheduler.read_base[low][0][2:0])) begin
-                    states_match = 1'b0;
+                if (scheduler.cross_distance[low][high] != 3'(scheduler.low_chip[high][1][2:0] - scheduler.low_chip[low][0][2:0])) begin
+                    carriers_match = 1'b0;
                 end
             end
         end
+    end
 
-        // Read the pair counts as the arrival order of every two pending chips
+    // Read the pair counts as the arrival order of every two pending chips
+    always_comb begin
         for (int i = 0; i < 4; i++) begin
             for (int j = i + 1; j < 4; j++) begin
-                if (scheduler.older_pair[pair_index(i, j)] != (scheduler.ahead[pair_index(i, j)][0] == 4'd0)) begin
-                    states_match = 1'b0;
-                end
-                for (int a = 0; a < 8; a++) begin
+                order_match[pair_index(i, j)] = scheduler.older_pair[pair_index(i, j)] == (scheduler.ahead[pair_index(i, j)][0] == 5'd0);
+                for (int a = 0; a < 16; a++) begin
                     if (a < reference.pend[i]) begin
                         if (scheduler.ahead[pair_index(i, j)][a] > reference.pend[j]) begin
-                            states_match = 1'b0;
+                            order_match[pair_index(i, j)] = 1'b0;
                         end
                         if (a + 1 < reference.pend[i] && scheduler.ahead[pair_index(i, j)][a] > scheduler.ahead[pair_index(i, j)][a + 1]) begin
-                            states_match = 1'b0;
+                            order_match[pair_index(i, j)] = 1'b0;
                         end
-                        for (int b = 0; b < 8; b++) begin
-                            if (b < reference.pend[j] && reference.earlier[pair_index(i, j)][a][b] != (scheduler.ahead[pair_index(i, j)][a] <= 4'(b))) begin
-                                states_match = 1'b0;
+                        for (int b = 0; b < 16; b++) begin
+                            if (b < reference.pend[j] && reference.earlier[pair_index(i, j)][a][b] != (scheduler.ahead[pair_index(i, j)][a] <= 5'(b))) begin
+                                order_match[pair_index(i, j)] = 1'b0;
                             end
                         end
-                    end else if (scheduler.ahead[pair_index(i, j)][a] != 4'd0) begin
-                        states_match = 1'b0;
+                    end else if (scheduler.ahead[pair_index(i, j)][a] != 5'd0) begin
+                        order_match[pair_index(i, j)] = 1'b0;
                     end
                 end
+            end
+        end
+    end
+
+    // Compare the order of the two first chips, which is all that the grants read
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            for (int j = i + 1; j < 4; j++) begin
+                first_order_match[pair_index(i, j)] = reference.pend[i] == 5'd0 || reference.pend[j] == 5'd0
+                                                   || scheduler.older_pair[pair_index(i, j)] == reference.earlier[pair_index(i, j)][0][0];
             end
         end
     end
@@ -192,34 +224,48 @@ module bank_scheduler_miter (
         grants_before <= grants_match;
     end
 
-    // Prove all groups in one induction, or one group per task. The state of cycle
-    // t + 1 needs the state and grants of t, the grants of t + 1 need the state of
-    // t + 1, and the outputs of t + 1 need all groups of t. A task therefore takes as
-    // given only groups that an earlier link of this chain proves.
+    // Prove all groups in one induction, or one group per task. In each cycle
+    // the carrier state follows from the carrier state and grants of the cycle
+    // before, the arrival order of a pair from those and its own previous value,
+    // the grants from the carrier state and first-chip order of the same cycle,
+    // and the outputs from the carrier state, grants and outputs of the cycle
+    // before. A task therefore takes as given only groups that an earlier link of
+    // this chain proves.
 `ifdef PROVE_WHOLE
     always_comb begin
         assert (rule_state_valid);
-        assert (states_match);
+        assert (carriers_match);
+        assert (order_match == '1);
+        assert (first_order_match == '1);
         assert (grants_match);
         assert (outputs_equal);
     end
-`elsif PROVE_STATE
+`elsif PROVE_CARRIERS
     always_comb begin
         assert (rule_state_valid);
-        assert (states_match);
+        assert (carriers_match);
+        assume (grants_before);
+    end
+`elsif PROVE_ORDER
+    always_comb begin
+        assert (order_match[`ORDER_PAIR]);
+        assert (first_order_match[`ORDER_PAIR]);
+        assume (rule_state_valid);
+        assume (carriers_match);
         assume (grants_before);
     end
 `elsif PROVE_GRANTS
     always_comb begin
         assert (grants_match);
         assume (rule_state_valid);
-        assume (states_match);
+        assume (carriers_match);
+        assume (first_order_match == '1);
     end
 `else
     always_comb begin
         assert (outputs_equal);
         assume (rule_state_valid);
-        assume (states_match);
+        assume (carriers_match);
         assume (grants_before);
     end
 `endif

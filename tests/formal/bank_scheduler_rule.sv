@@ -39,19 +39,20 @@ module bank_scheduler_rule (
     endfunction
 
     // Rule state
-    logic [3:0][3:0]      pend;
+    logic [3:0][4:0]      pend;
     logic [3:0][8:0]      head_chip;
     logic [3:0][1:0][2:0] g;
 
     // earlier[p][a][b] is set when pending chip a of the lower carrier of pair p
     // arrived before pending chip b of the higher carrier. Entries of chips that
     // are not pending have no meaning.
-    logic [5:0][7:0][7:0] earlier;
+    logic [5:0][15:0][15:0] earlier;
 
-    logic [3:0][3:0]      pend_next;
+    logic [3:0][4:0]      pend_next;
     logic [3:0][8:0]      head_chip_next;
     logic [3:0][1:0][2:0] g_next;
-    logic [5:0][7:0][7:0] earlier_next;
+    logic [5:0][15:0][15:0] earlier_kept;
+    logic [5:0][15:0][15:0] earlier_next;
 
     logic [3:0][1:0]      request;
     logic [3:0][1:0][8:0] x0;
@@ -66,6 +67,8 @@ module bank_scheduler_rule (
     logic [1:0]           second_carrier;
     logic                 second_half;
     logic [3:0]           retire;
+    logic [3:0][4:0]      pend_kept;
+    logic [3:0]           arrive_accept;
 
     logic [7:0]           csb_next;
     logic [7:0][7:0]      addr_next;
@@ -83,7 +86,7 @@ module bank_scheduler_rule (
     // Report full carriers
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            pend_full[c] = pend[c] == 4'd8;
+            pend_full[c] = pend[c] == 5'd16;
         end
     end
 
@@ -93,7 +96,7 @@ module bank_scheduler_rule (
         // List the requests and their first chips
         for (int c = 0; c < 4; c++) begin
             for (int half = 0; half < 2; half++) begin
-                request[c][half] = pend[c] != 4'd0 && g[c][half] < 3'd4;
+                request[c][half] = pend[c] != 5'd0 && g[c][half] < 3'd4;
                 x0[c][half] = read_chip(head_chip[c], cfg_delay[c], half, g[c][half]);
             end
         end
@@ -162,33 +165,15 @@ module bank_scheduler_rule (
         for (int c = 0; c < 4; c++) begin
             retire[c] = g_next[c][0] == 3'd4 && g_next[c][1] == 3'd4;
             if (retire[c]) begin
-                pend_next[c] = pend[c] - 4'd1;
+                pend_next[c] = pend[c] - 5'd1;
                 head_chip_next[c] = head_chip[c] + 9'd1;
                 g_next[c][0] = 3'd0;
                 g_next[c][1] = 3'd0;
             end
         end
 
-        // Move the later chips of every retiring carrier up by one
-        earlier_next = earlier;
-        for (int i = 0; i < 4; i++) begin
-            for (int j = i + 1; j < 4; j++) begin
-                for (int a = 0; a < 8; a++) begin
-                    for (int b = 0; b < 8; b++) begin
-                        if (retire[i]) begin
-                            earlier_next[pair_index(i, j)][a][b] = a < 7 ? earlier_next[pair_index(i, j)][a + 1][b] : 1'b0;
-                        end
-                    end
-                end
-                for (int a = 0; a < 8; a++) begin
-                    for (int b = 0; b < 8; b++) begin
-                        if (retire[j]) begin
-                            earlier_next[pair_index(i, j)][a][b] = b < 7 ? earlier_next[pair_index(i, j)][a][b + 1] : 1'b0;
-                        end
-                    end
-                end
-            end
-        end
+        // Keep the counts before the arrival
+        pend_kept = pend_next;
 
         // Drive the banks and describe each half
         csb_next = '1;
@@ -221,23 +206,47 @@ module bank_scheduler_rule (
             end
         end
 
-        // Add an arrival after every pending chip unless its carrier is full
-        if (arrive_valid && pend[arrive_carrier] != 4'd8) begin
-            for (int i = 0; i < 4; i++) begin
-                for (int j = i + 1; j < 4; j++) begin
-                    for (int a = 0; a < 8; a++) begin
-                        for (int b = 0; b < 8; b++) begin
-                            if (arrive_carrier == 2'(i) && pend_next[i] == 4'(a)) begin
-                                earlier_next[pair_index(i, j)][a][b] = 1'b0;
-                            end
-                            if (arrive_carrier == 2'(j) && pend_next[j] == 4'(b)) begin
-                                earlier_next[pair_index(i, j)][a][b] = 1'b1;
-                            end
+        // Count an arrival unless its carrier is full
+        arrive_accept = '0;
+        if (arrive_valid && pend[arrive_carrier] != 5'd16) begin
+            arrive_accept[arrive_carrier] = 1'b1;
+            pend_next[arrive_carrier] = pend_next[arrive_carrier] + 5'd1;
+        end
+    end
+
+    // Move the later chips of every retiring carrier up by one
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            for (int j = i + 1; j < 4; j++) begin
+                for (int a = 0; a < 16; a++) begin
+                    for (int b = 0; b < 16; b++) begin
+                        if ((retire[i] && a == 15) || (retire[j] && b == 15)) begin
+                            earlier_kept[pair_index(i, j)][a][b] = 1'b0;
+                        end else begin
+                            earlier_kept[pair_index(i, j)][a][b] = earlier[pair_index(i, j)][a + int'(retire[i])][b + int'(retire[j])];
                         end
                     end
                 end
             end
-            pend_next[arrive_carrier] = pend_next[arrive_carrier] + 4'd1;
+        end
+    end
+
+    // Place an arrival after every pending chip
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            for (int j = i + 1; j < 4; j++) begin
+                for (int a = 0; a < 16; a++) begin
+                    for (int b = 0; b < 16; b++) begin
+                        if (arrive_accept[i] && pend_kept[i] == 5'(a)) begin
+                            earlier_next[pair_index(i, j)][a][b] = 1'b0;
+                        end else if (arrive_accept[j] && pend_kept[j] == 5'(b)) begin
+                            earlier_next[pair_index(i, j)][a][b] = 1'b1;
+                        end else begin
+                            earlier_next[pair_index(i, j)][a][b] = earlier_kept[pair_index(i, j)][a][b];
+                        end
+                    end
+                end
+            end
         end
     end
 

@@ -69,7 +69,7 @@ close $channel
 puts "planted: rule copy with half 1 ranked before half 0 written"
 
 # Prove the scheduler against the rule
-set tasks {state grants outputs}
+set tasks {carriers order01 order02 order03 order12 order13 order23 grants outputs}
 if {"whole" in $argv} {
     lappend tasks whole
 }
@@ -83,22 +83,13 @@ dict for {task outcome} $proof {
 }
 
 # Expect a counterexample against the planted rule
-set caught 0
-set planted_run [run_tasks planted {planted_state planted_grants planted_outputs}]
-dict for {task outcome} $planted_run {
-    set status [lindex $outcome 0]
-    if {$status eq "FAIL"} {
-        incr caught
-    } elseif {$status ne "PASS"} {
-        puts "planted: $task ended without a verdict"
-        incr failures
-    }
-}
-if {$caught == 0} {
-    puts "planted: no task found the planted difference"
-    incr failures
+set planted_run [run_tasks planted {planted_grants}]
+set outcome [dict get $planted_run planted_grants]
+if {[lindex $outcome 0] eq "FAIL" && [string match "counterexample*" [lindex $outcome 1]]} {
+    puts "planted: difference found ([lindex $outcome 1])"
 } else {
-    puts "planted: difference found by $caught task(s)"
+    puts "planted: grants task did not find the planted difference"
+    incr failures
 }
 
 if {$failures != 0} {
