@@ -12,7 +12,7 @@ BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
     bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
     $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|gate clones|trunk|tree|balance|Error|\[ERROR)"'
 
-.PHONY: cts route finish check_clock
+.PHONY: cts route finish check_clock handoff
 
 # Clock trunk, trees and timing repair
 cts: $(FLOW_BUILD)/9_cts.odb
@@ -41,3 +41,20 @@ $(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/sums/finish.sum
 # Insertion delay and skew of the core clock
 check_clock:
 	tests/clock/check_clock_tree.sh
+
+# Hand-off views: GDS, abstract, timing models, netlist, parasitics, constraints and pin order
+HANDOFF := build/handoff
+handoff: $(FLOW_BUILD)/11_final.gds
+	@mkdir -p $(HANDOFF)
+	VIEW_CORNER=slow openroad -no_init -no_splash -exit $(BACK_SCRIPTS)/views.tcl > $(FLOW_BUILD)/logs/views_slow.log 2>&1
+	VIEW_CORNER=fast openroad -no_init -no_splash -exit $(BACK_SCRIPTS)/views.tcl > $(FLOW_BUILD)/logs/views_fast.log 2>&1
+	cp $(FLOW_BUILD)/11_final.gds $(HANDOFF)/chip_eq.gds
+	cp $(FLOW_BUILD)/11_final.v $(HANDOFF)/chip_eq.v
+	cp $(FLOW_BUILD)/11_final_slow.spef $(HANDOFF)/chip_eq_slow.spef
+	cp $(FLOW_BUILD)/11_final_fast.spef $(HANDOFF)/chip_eq_fast.spef
+	cp constraints/chip_eq_func.sdc constraints/chip_eq_shift.sdc constraints/chip_eq_common.sdc $(HANDOFF)/
+	@for view in chip_eq.gds chip_eq.lef chip_eq_slow.lib chip_eq_fast.lib chip_eq.v chip_eq_slow.spef \
+	    chip_eq_fast.spef chip_eq_func.sdc chip_eq_shift.sdc chip_eq_pins.csv; do \
+	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: views written to $(HANDOFF)"

@@ -55,6 +55,12 @@ puts [format "cts: lite clock %.3f ns against %.3f ns for the core clock, %d pad
     $lite_mean $core_mean $count]
 detailed_placement
 
+# Buffer the enables of the cloned gates
+# An enable that fed one gate now feeds up to about 50 clones spread over its registers.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Read the constraints again with the tree built
 # The port budgets then count from the register nearest the mean clock arrival.
 set ::clock_tree_built 1

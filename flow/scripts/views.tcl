@@ -1,0 +1,45 @@
+# Hand-off views of one corner
+
+# Read only this corner's libraries
+# With both corners loaded, a timing model of the fast corner takes the slow clock-to-output
+# delays, which would hide hold misses at the parent level.
+set corner $::env(VIEW_CORNER)
+set library [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
+set_thread_count 4
+define_corners $corner
+read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/$library.lib
+read_liberty -corner $corner build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+read_db build/flow/11_final.odb
+set ::clock_tree_built 1
+read_sdc constraints/chip_eq_func.sdc
+read_spef -corner $corner build/flow/11_final_$corner.spef
+file mkdir build/handoff
+
+# Write the timing model
+# The model is written from the functional constraints with propagated clocks.
+write_timing_model -corner $corner -library_name chip_eq_$corner build/handoff/chip_eq_$corner.lib
+puts "views: written build/handoff/chip_eq_$corner.lib"
+
+# Write the abstract and the pin order once
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers build/handoff/chip_eq.lef
+    set channel [open build/handoff/chip_eq_pins.csv w]
+    puts $channel "port,direction,edge,x_um,y_um,layer"
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set edge [expr {$x <= [$die xMin] + 1000 ? "west" : $x >= [$die xMax] - 1000 ? "east" : \
+                    $y <= [$die yMin] + 1000 ? "south" : $y >= [$die yMax] - 1000 ? "north" : "inside"}]
+                puts $channel [format "%s,%s,%s,%.3f,%.3f,%s" [$bterm getName] [string tolower [$bterm getIoType]] \
+                    $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[$box getTechLayer] getName]]
+            }
+        }
+    }
+    close $channel
+    puts "views: written build/handoff/chip_eq.lef and chip_eq_pins.csv"
+}
