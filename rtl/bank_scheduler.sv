@@ -66,6 +66,10 @@ module bank_scheduler (
     logic [3:0][1:0]      request;
     logic [3:0][1:0]      last_read;
     logic [3:0][3:0]      older;
+
+    // Keep the oldest-carrier net by name through synthesis
+    // Revision B rewires its loads on the routed design, so it must survive as a net.
+    (* keep *)
     logic [3:0]           oldest;
     logic [3:0][1:0]      first_grant;
 
