@@ -467,8 +467,22 @@ The eight banks cover 8 x 479.78 µm x 397.5 µm = 1.526 mm². The cells are
 estimated at about 0.45 mm², so cells and macros need about 1.98 mm². At 45%
 utilization (cells, taps and macros over the core) the core is 1.98 / 0.45 =
 4.39 mm². A 4:3 rectangle of that area is about 2.42 mm wide and 1.81 mm high.
-The estimate is replaced by the synthesized cell area at the first placement,
-and the outline is then fixed at RTL freeze.
+The estimate was replaced by the synthesized cell area at the first placement,
+and the outline was then fixed at RTL freeze.
+
+.. list-table:: Outline fixed at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2621.64 µm x 1966.23 µm (4:3), 5.155 mm²
+   * - Core
+     - 11.04 µm and 10.88 µm inside the die, 5.048 mm²
+   * - Utilization at the first placement
+     - 44.69% (cells, taps and macros over the core)
+
+The figures come from the first placement of the frozen RTL (run flow-3).
 
 Macros
 ------
@@ -547,49 +561,63 @@ they are about 3.6 mm to 3.7 mm of wire away.
 
 A stock tree spends about 0.7 to 0.9 ns per mm at the slow corner, which is
 2.6 to 3.3 ns over that distance before a clock gate and two leaf levels are
-added. That gives 3.7 to 4.2 ns against the limit of 3.8 ns. The trunk is
-therefore built by a script instead. It has clkbuf_16 stages about 1 mm apart
-on met3 and met4, routed with a wide, double-spaced rule, from the pin to the
-centre of the central channel and on to both macro rows.
+added. That gives 3.7 to 4.2 ns against the limit of 3.8 ns. The trunk and
+the levels below it are therefore built by scripts, and the tree builder
+only serves the AXI4-Lite clock.
 
-A clkbuf_16 stage is chosen because it can drive about 1 mm of such wire. At
-twice the minimum width met3 and met4 have about 93 Ω and about 0.2 pF per mm,
-so the wire itself adds only about 10 ps to a 1 mm segment. The double spacing
-also keeps neighbouring nets from coupling onto the trunk. From the ss
-Liberty, a clkbuf_16 driving 0.2 pF with an input slew of 0.2 to 0.3 ns takes
-0.47 to 0.53 ns and gives an output slew of about 0.3 ns.
+The trunk is a pair of clkinv_16 inverters about 1 mm apart, from the pin
+north along the west column and east along the central channel to a hub at
+the middle of the taps. It is routed on met3 and met4 with a double-width,
+double-spaced rule. An inverter has about half the delay of a clkbuf_16
+into the same load (0.22 against 0.41 ns into 0.18 pF with a 0.22 ns input
+slew, ss Liberty), and the pair keeps the clock's polarity.
 
-.. list-table:: Insertion delay budget at the slow corner
+The sinks are cut into 64 regions of equal weight by weighted median cuts.
+Each region has a tap buffer at its weighted centre, and one hub buffer
+feeds each pair of taps. Below a tap, middle buffers (clkbuf_16, up to 12
+nodes and 0.2 pF) drive the leaves (clkbuf_8, up to 24 register pins and
+0.09 pF). A tap drives its middle buffers directly, and an upper level is
+added only where it would drive more than 12 of them or 0.45 pF.
+
+Each clock gate is cloned beside each group of its registers, up to 24
+pins and 0.09 pF, so that every gate drives its registers directly and
+takes the place of a leaf buffer. Gated and ungated registers then see the
+same number of stages below the tap. Without the clones a gate drove leaf
+buffers of its own and its registers were about 0.6 ns later than the
+others. No clock gate sits on a macro clock pin, and each SRAM clock pin has
+a leaf of its own.
+
+.. list-table:: Stages from the pin to the latest sink at the slow corner
    :header-rows: 1
 
-   * - Segment
-     - Length
-     - Budget
-   * - Pin to the centre of the central channel, two clkbuf_16 stages
-     - 2.1 mm
-     - 1.0 ns
-   * - Centre to the far ends of both macro rows, two clkbuf_16 stages
-     - up to 1.6 mm
-     - 1.0 ns
-   * - Tree below each tap, two leaf levels
-     - local
-     - 0.8 ns
-   * - Clock gate, for gated registers only
-     - local
-     - 0.6 ns
-   * - Slowest sink
-     - 3.7 mm
-     - 3.4 ns
+   * - Stage
+     - Cell
+     - Delay (ns)
+   * - Trunk, two stages to the hub
+     - clkinv_16
+     - 1.0
+   * - Hub, one for each pair of taps
+     - clkbuf_16
+     - 0.6 to 0.8
+   * - Tap
+     - clkbuf_16
+     - 0.4 to 0.7
+   * - Middle
+     - clkbuf_16
+     - 0.3 to 0.5
+   * - Leaf or clock gate
+     - clkbuf_8, sdlclkp_4
+     - 0.3 to 0.5
+   * - Latest sink
+     -
+     - 3.6
 
-The insertion delay must be at most 3.8 ns and the skew at most 0.6 ns over
-all core_clk sinks, the macros included. The budget leaves 0.4 ns for OCV
-and detours. The tree builder works only below the taps of the trunk, and no
-clock gate sits on a macro clock pin. Sinks near the southwest corner are fed
-from a tap of the trunk and not from the pin, so that no sink is much earlier
-than the banks. The gated registers see the clock gate that the ungated
-registers and the macros do not, so the tree below each tap must balance the
-two. The floorplan stage prints the insertion estimate from the placed macro
-positions, and the delay and skew are measured after the tree is built.
+The leaves and gates that arrive early are padded with clkbuf_2 stages to
+the 98th percentile of the arrivals, which sets the skew. The insertion
+delay must be at most 3.8 ns and the skew at most 0.6 ns over all core_clk
+sinks, the macros included. The floorplan stage prints an insertion
+estimate from the placed macro positions, and the project's own script
+measures the delay and skew after the tree and on the routed design.
 
 ECO reserve
 ===========
