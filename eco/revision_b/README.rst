@@ -108,7 +108,7 @@ checks below. It prints each result as it goes, ends with the number of
 passed and failed checks and exits non-zero on any failure. The trace,
 latency and proof scripts take their repository root from their own
 location, so they run on the patched copy and write their outputs inside it.
-A full run takes about four minutes.
+A full run takes about 15 minutes on two cores, most of it in the proof.
 
 =========================== =================================================
 Check                       Passes when
@@ -133,8 +133,9 @@ Proof                       ``tests/formal/run_formal.tcl`` passes on the
 
 In the copy, the script gives the grants tasks of the proof to Z3 and
 leaves the other tasks on Yices. With Yices, the induction step of the
-grants task did not finish on revision B within 25 minutes, while Z3 proves
-it in under a minute.
+grants task did not finish on revision B within 25 minutes at a pending
+limit of 8, while Z3 proved it in under a minute. At 16 the Z3 task takes
+about ten minutes on two shared cores.
 
 To see the checks fail, run the planted mode::
 
@@ -158,17 +159,18 @@ Burst trace against base    differs from cycle 405       differs from
                                                          cycle 404
 Latency                     pass (8 of 8)                fail (dual retire and
                                                          burst cases)
-Cell count                  +115 cells, +0 flops         +146 cells, +0 flops
-Proof                       pass (state, grants and      fail (grants task
-                            outputs by k-induction)      without a proof)
+Cell count                  -115 cells, +0 flops         -144 cells, +0 flops
+Proof                       pass (carrier, order,        fail (grants task
+                            grants and output tasks      without a proof)
+                            by k-induction)
 Script result               8 passed, 0 failed           6 passed, 3 failed
 =========================== ============================ ======================
 
 The cell count is the difference between two complete syntheses, in which
-ABC restructures the whole scheduler, and the total area falls by about
-295 um2. The logic of the change is a compare on pend[0] and one gate per
-carrier, so the figure is an upper bound for the RTL change and not the
-count of the physical ECO.
+ABC restructures the whole scheduler. The patched scheduler has 115 fewer
+cells and 22.5 um2 more area. The logic of the change is a compare on
+pend[0] and one gate per carrier, so the figure does not measure the RTL
+change and is not the count of the physical ECO.
 
 After the physical ECO
 ======================

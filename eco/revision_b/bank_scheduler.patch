@@ -1,6 +1,6 @@
 --- a/rtl/bank_scheduler.sv
 +++ b/rtl/bank_scheduler.sv
-@@ -54,6 +54,8 @@
+@@ -67,6 +67,8 @@
      logic [3:0][1:0]      last_read;
      logic [3:0][3:0]      older;
      logic [3:0]           oldest;
@@ -9,15 +9,15 @@
      logic [3:0][1:0]      first_grant;
  
      logic [3:0][8:0]      window_end;
-@@ -110,6 +112,7 @@
+@@ -124,6 +126,7 @@
  
      // Grant the oldest carrier first
      always_comb begin
-+        anchor_first = pend[0] >= 4'd3 && request[0] != '0;
++        anchor_first = pend[0] >= 5'd3 && request[0] != '0;
          for (int k = 0; k < 4; k++) begin
              oldest[k] = active[k];
              for (int j = 0; j < 4; j++) begin
-@@ -117,8 +120,11 @@
+@@ -131,8 +134,11 @@
                      oldest[k] = oldest[k] && (!active[j] || older[k][j]);
                  end
              end

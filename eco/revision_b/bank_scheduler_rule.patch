@@ -1,11 +1,11 @@
 --- a/tests/formal/bank_scheduler_rule.sv
 +++ b/tests/formal/bank_scheduler_rule.sv
-@@ -127,6 +127,13 @@
+@@ -130,6 +130,13 @@
              end
          end
  
 +        // Put carrier 0 first at three or more pending chips
-+        if (pend[0] >= 4'd3 && request[0] != '0) begin
++        if (pend[0] >= 5'd3 && request[0] != '0) begin
 +            first_valid = 1'b1;
 +            first_carrier = 2'd0;
 +            first_half = !request[0][0];

@@ -51,7 +51,7 @@ cp -r "$root/rtl" "$root/tests" "$root/model" "$copy/"
 scheduler_patch=$eco/bank_scheduler.patch
 if [ "$mode" = planted ]; then
     scheduler_patch=$work/bank_scheduler_planted.patch
-    sed "/^+ *anchor_first = /s/4'd3/4'd2/" "$eco/bank_scheduler.patch" > "$scheduler_patch"
+    sed "/^+ *anchor_first = /s/5'd3/5'd2/" "$eco/bank_scheduler.patch" > "$scheduler_patch"
     echo "planted a threshold of 2 in $scheduler_patch"
     cmp -s "$eco/bank_scheduler.patch" "$scheduler_patch"
     [ $? -eq 1 ]
