@@ -53,8 +53,9 @@ finding counts as closed only when that test or run passes.
      - serious
      - At a DELAY of 496 window chip c - 511 shares bank and address with
        chip c + 1, and the first read of chip c returns the new chip.
-     - The DELAY range leaves room for the window and 8 pending chips.
-       Larger values are refused with SLVERR.
+     - The DELAY range leaves room for the window and 16 pending chips,
+       so DELAY is at most 512 - 16 - 16 = 480. Larger values are refused
+       with SLVERR.
      - Testbench runs delay_max and registers.
    * - DR-5
      - serious

@@ -152,7 +152,7 @@ State
 
 The scheduler keeps, for each carrier k:
 
-* pend[k], the count of pending chips, 0 to 8 (pending is defined in
+* pend[k], the count of pending chips, 0 to 16 (pending is defined in
   *chip_eq ports and registers*, section Pending limit).
 * c_head[k], the chip index of the oldest pending chip.
 * g0[k] and g1[k], the read pointers of the two halves (0 to 4).
@@ -161,6 +161,13 @@ The scheduler keeps, for each carrier k:
 
 The window start in cycle t is s[k] = c_head[k] - 15 - DELAY[k] (mod 512),
 using the DELAY of the carrier as registered in that cycle.
+
+A read and a write meet on one bank and address only when their chips are a
+multiple of 512 apart. The oldest chip that a read can still need is s[k],
+and the newest chip that can be written while that read is in flight is
+c_head[k] + 16, because at most 16 chips are pending. These stay within 511
+chips of each other when DELAY is at most 512 - 16 - 16 = 480, which is
+therefore the largest DELAY accepted.
 
 Rule
 ----
@@ -217,6 +224,69 @@ The last cycle of one carrier-chip overlaps the first cycle of the next, and
 that is where reads of different carriers collide. Two chips of different
 carriers can retire in the same cycle, when the two grants carry the last
 reads of two carriers. One carrier cannot retire twice in a cycle.
+
+Loop registers
+--------------
+
+The RTL holds the loop to one cycle by keeping in registers every value that
+the grants only have to select or decode. No carry chain and no wide compare
+lies between these registers and the grants.
+
+.. list-table:: Scheduler state registers
+   :header-rows: 1
+
+   * - Register
+     - Copies
+     - Bits
+     - Content
+   * - pend
+     - 4, one per carrier
+     - 5
+     - Pending chips, 0 to 16
+   * - ahead
+     - 6 x 16, per carrier pair and pending chip of its lower carrier
+     - 5
+     - Chips of the higher carrier that arrived before that pending chip,
+       0 to 16
+   * - older_pair
+     - 6, one per carrier pair
+     - 1
+     - The lower carrier has the older first chip
+   * - read_base
+     - 8, per carrier and half
+     - 9
+     - First chip of the next read before the delay, c_head - 15 + 8h + 2g
+   * - low_chip
+     - 8, per carrier and half
+     - 9
+     - First chip of the next read, read_base - DELAY
+   * - high_chip
+     - 8, per carrier and half
+     - 6
+     - Bits 8:3 of low_chip + 1
+   * - cross_distance
+     - 16, per ordered carrier pair, a carrier with itself included
+     - 3
+     - First bank of the next half 1 read of one carrier less that of the
+       next half 0 read of the other
+
+The arrival tables take 480 flops. When a chip of the lower carrier retires,
+its table moves up by one entry. When a chip of the higher carrier retires,
+every nonzero entry falls by one. An arriving chip of the lower carrier takes
+the pending count of the higher carrier as its entry.
+
+low_chip and high_chip hold the window with the delay already taken off,
+because the bank addresses are selected from them. Taking read_base - DELAY
+in the grant cycle would put a 9-bit subtraction between the first grant and
+the bank address registers, and the registers of banks 3 and 7 lie 1.8 mm
+from the scheduler, so those paths could not keep the reserve given in
+section ECO reserve. Each cycle the grants choose the next low_chip and
+high_chip from three values made from registers: the current read, the read
+two chips on after a grant, and the first read of the next chip after a
+retirement. These values are made with the next value of DELAY, the D input
+of its register in axil_regs, so that a new DELAY still applies from the core
+cycle after its write is applied. cross_distance is taken from the low three
+bits of the chosen values, so an overlap is a decode of three register bits.
 
 Revision B
 ----------
@@ -364,10 +434,18 @@ Resets
 The block has two resets, rst_n for the core domain and s_axil_aresetn for
 the lite domain. Both are active low, asserted asynchronously and released
 through a two-flop reset_sync in their domain. Each domain's reset state
-also reaches the other domain through a synchronizer, so that the AXI4-Lite
-slave stops while the core is in reset and the core ignores the write toggle
-while the lite side is in reset. The behaviour at the ports is given in
-*chip_eq ports and registers*, section Resets.
+also reaches the other domain through a synchronizer.
+
+The AXI4-Lite slave holds its readies low while either reset is asserted,
+through a lite_clk reset_sync of the core reset and s_axil_aresetn
+(handshake_reset_n). The same signal clears the write toggle at lite_clk
+edges. The core ignores the toggle from the assertion of either reset until
+two core cycles after handshake_reset_n is released, through a core_clk
+reset_sync of handshake_reset_n. Because the core's copy of the toggle
+catches up one core cycle after the last clear, a gate released by the raw
+resets could apply the held write again after a reset pulse shorter than a
+core cycle. The behaviour at the ports is given in *chip_eq ports and
+registers*, section Resets.
 
 Modes and scan
 ==============
