@@ -1,15 +1,15 @@
 --- a/rtl/bank_scheduler.sv
 +++ b/rtl/bank_scheduler.sv
-@@ -67,6 +67,8 @@
-     logic [3:0][1:0]      last_read;
-     logic [3:0][3:0]      older;
+@@ -71,6 +71,8 @@
+     // Revision B rewires its loads on the routed design, so it must survive as a net.
+     (* keep *)
      logic [3:0]           oldest;
 +    logic                 anchor_first;
 +    logic [3:0]           first_choice;
      logic [3:0][1:0]      first_grant;
  
      logic [3:0][8:0]      window_end;
-@@ -124,6 +126,7 @@
+@@ -128,6 +130,7 @@
  
      // Grant the oldest carrier first
      always_comb begin
@@ -17,7 +17,7 @@
          for (int k = 0; k < 4; k++) begin
              oldest[k] = active[k];
              for (int j = 0; j < 4; j++) begin
-@@ -131,8 +134,11 @@
+@@ -135,8 +138,11 @@
                      oldest[k] = oldest[k] && (!active[j] || older[k][j]);
                  end
              end
