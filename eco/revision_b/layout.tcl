@@ -2,6 +2,9 @@
 
 source flow/libraries.tcl
 set source_db build/flow/11_final.odb
+if {[info exists ::env(ECO_SOURCE_DB)]} {
+    set source_db $::env(ECO_SOURCE_DB)
+}
 set work build/eco/revision_b/layout
 file mkdir $work
 read_db $source_db
@@ -11,6 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find a register's output net by its instance name
+# The database keeps the brackets of a name escaped, as in u_scheduler/pend\[0\]$_DFF_PN0_.
 proc register_output {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -51,9 +55,9 @@ proc add_net {name} {
 # Read the inputs of the new rule
 # anchor_first = pend[0] >= 3 && request[0] != 0, where request[0][h] = active[0] && !step[0][h][2].
 # pend[0] is bits 4:0 of pend, and step[0][h][2] is bit 3h + 2 of step.
-set pend_bits [lmap bit {0 1 2 3 4} {register_output "u_scheduler/pend\[$bit\]\$_DFF_PN0_"}]
-set active_0 [register_output "u_scheduler/active\[0\]\$_DFF_PN0_"]
-set step_last [lmap bit {2 5} {register_output "u_scheduler/step\[$bit\]\$_DFFE_PN0P_"}]
+set pend_bits [lmap bit {0 1 2 3 4} {register_output [format {u_scheduler/pend\[%d\]$_DFF_PN0_} $bit]}]
+set active_0 [register_output {u_scheduler/active\[0\]$_DFF_PN0_}]
+set step_last [lmap bit {2 5} {register_output [format {u_scheduler/step\[%d\]$_DFFE_PN0P_} $bit]}]
 
 # Cut each oldest net behind its driver
 # The old driver now feeds the new gate, which drives the kept net and every buffer and load on it,
@@ -61,9 +65,9 @@ set step_last [lmap bit {2 5} {register_output "u_scheduler/step\[$bit\]\$_DFFE_
 set oldest_nets {}
 set base_nets {}
 foreach k {0 1 2 3} {
-    set net [$block findNet "u_scheduler/oldest\[$k\]"]
+    set net [$block findNet [format {u_scheduler/oldest\[%d\]} $k]]
     if {$net eq "NULL"} {
-        error "eco: no net u_scheduler/oldest\[$k\]"
+        error "eco: no net for oldest $k"
     }
     set driver [net_driver $net]
     set base [add_net oldest_base_$k]
@@ -74,29 +78,43 @@ foreach k {0 1 2 3} {
     lassign [[$driver getInst] getLocation] x y
     dict set driver_points $k [list $x $y]
 }
-lassign [dict get $driver_points 0] centre_x centre_y
 
-# Build anchor_first
-set low_pair [add_net pend_low_pair]
+# Set the anchor logic at the centre of the registers that feed it
+# The first-choice gates stand at the old drivers, on the loop. anchor_first starts from registers,
+# so beside them it arrives ahead of the oldest nets.
+set xs {}
+set ys {}
+foreach net [concat $pend_bits [list $active_0] $step_last] {
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+# Build anchor_first, low when it holds
+# pend[0] >= 3 is !(!(p4 | p3 | p2) && !(p1 && p0)). NAND levels take about 0.2 ns each at the slow
+# corner, where an or4 took 0.9 ns and an and3b 0.8 ns.
+set high_none [add_net pend_high_none]
+set low_pair_n [add_net pend_low_pair_n]
 set pend_three [add_net pend_three]
 set steps_done [add_net steps_done]
-set request_0 [add_net request_0]
-set anchor_first [add_net anchor_first]
-add_cell pend_low_pair and2_1 $centre_x $centre_y [list A [lindex $pend_bits 0] B [lindex $pend_bits 1] X $low_pair]
-add_cell pend_three or4_1 $centre_x $centre_y [list A [lindex $pend_bits 2] B [lindex $pend_bits 3] \
-    C [lindex $pend_bits 4] D $low_pair X $pend_three]
-add_cell steps_done nand2_1 $centre_x $centre_y [list A [lindex $step_last 0] B [lindex $step_last 1] Y $steps_done]
-add_cell request_0 and2_1 $centre_x $centre_y [list A $active_0 B $steps_done X $request_0]
-add_cell anchor_first and2_4 $centre_x $centre_y [list A $pend_three B $request_0 X $anchor_first]
+set anchor_first_n [add_net anchor_first_n]
+add_cell pend_high_none nor3_2 $centre_x $centre_y [list A [lindex $pend_bits 2] B [lindex $pend_bits 3] \
+    C [lindex $pend_bits 4] Y $high_none]
+add_cell pend_low_pair_n nand2_2 $centre_x $centre_y [list A [lindex $pend_bits 0] B [lindex $pend_bits 1] Y $low_pair_n]
+add_cell pend_three nand2_2 $centre_x $centre_y [list A $high_none B $low_pair_n Y $pend_three]
+add_cell steps_done nand2_2 $centre_x $centre_y [list A [lindex $step_last 0] B [lindex $step_last 1] Y $steps_done]
+add_cell anchor_first_n nand3_4 $centre_x $centre_y [list A $pend_three B $active_0 C $steps_done Y $anchor_first_n]
 
 # Put carrier 0 first while anchor_first holds
 # first_choice[0] = anchor_first || oldest[0], and first_choice[k] = !anchor_first && oldest[k] for k > 0.
 foreach k {0 1 2 3} {
     lassign [dict get $driver_points $k] x y
     if {$k == 0} {
-        add_cell first_choice_$k or2_4 $x $y [list A $anchor_first B [lindex $base_nets $k] X [lindex $oldest_nets $k]]
+        add_cell first_choice_$k or2b_4 $x $y [list A [lindex $base_nets $k] B_N $anchor_first_n X [lindex $oldest_nets $k]]
     } else {
-        add_cell first_choice_$k and2b_4 $x $y [list A_N $anchor_first B [lindex $base_nets $k] X [lindex $oldest_nets $k]]
+        add_cell first_choice_$k and2_4 $x $y [list A $anchor_first_n B [lindex $base_nets $k] X [lindex $oldest_nets $k]]
     }
 }
 puts "eco: [llength $added] cells added"
@@ -122,7 +140,7 @@ global_connect
 # Route the changed nets
 # Their old wires are destroyed, and the incremental global route and the detailed router reroute them.
 set changed [concat $oldest_nets $base_nets $pend_bits [list $active_0] $step_last \
-    [list $low_pair $pend_three $steps_done $request_0 $anchor_first]]
+    [list $high_none $low_pair_n $pend_three $steps_done $anchor_first_n]]
 global_route -start_incremental
 foreach net $changed {
     if {[$net getWire] ne "NULL"} {
