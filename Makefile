@@ -11,7 +11,8 @@ KIT_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130
 include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: help tools lint doc model bench function formal trace latency test ci early signoff own_checks eco_rtl floorplan_ci
+.PHONY: help tools lint doc model bench function formal trace latency test ci early signoff own_checks eco_rtl floorplan_ci \
+    eco_synth eco_layout eco_signoff
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
@@ -90,9 +91,36 @@ ci: test
 eco_rtl:
 	eco/revision_b/run.sh
 
-# Sign off the routed design, then run the project's own netlist checks
+# Synthesize revision B from its patched copy with the base settings
+ECO_BUILD := build/eco/revision_b
+eco_synth: $(ECO_BUILD)/1_synth.v
+$(ECO_BUILD)/sums/synth.sum: flow/config.mk $(sort $(wildcard rtl/*.sv)) eco/revision_b/bank_scheduler.patch \
+    eco/revision_b/bank_scheduler_rule.patch $(FLOW_VIEWS) FLOW_FORCE
+	@$(FLOW_SUM)
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/sums/synth.sum
+	eco/revision_b/run.sh
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_BUILD)/orfs \
+	    NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO_BUILD)/patched/rtl/*.sv))" synth \
+	    > $(ECO_BUILD)/synth.log 2>&1
+	cp $(ECO_BUILD)/orfs/results/sky130hd/chip_eq/base/1_2_yosys.v $@
+
+# Make the revision B change on the routed base layout
+eco_layout: $(ECO_BUILD)/layout/11_final.gds
+$(ECO_BUILD)/sums/layout.sum: eco/revision_b/layout.tcl $(FLOW_SESSION) $(FLOW_BUILD)/11_final.gds FLOW_FORCE
+	@$(FLOW_SUM)
+$(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
+	@mkdir -p $(ECO_BUILD)/layout
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/layout.tcl > $(ECO_BUILD)/layout/layout.log 2>&1
+	@grep "^eco:" $(ECO_BUILD)/layout/layout.log
+
+# Sign off revision B
+eco_signoff: eco_synth eco_layout
+	signoff run signoff/chip_eq_b.toml -j 8 --out build/signoff/chip_eq_b; echo "signoff exit $$?" > build/signoff/chip_eq_b.exit
+
+# Sign off the routed design and revision B, then run the project's own netlist checks
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/chip_eq; echo "signoff exit $$?" > build/signoff/chip_eq.exit
+	$(MAKE) --no-print-directory eco_signoff
 	$(MAKE) --no-print-directory own_checks
 
 OWN_CHECKS := "tests/clock/check_clock_tree.sh" \

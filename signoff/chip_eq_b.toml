@@ -1,0 +1,69 @@
+include = "signoff/chip_eq.limits.toml"
+name = "chip_eq-revision_b"
+design = "eco/revision_b/design.json"
+patience = 4
+
+# The AXI4-Lite clock is divided outside from the core clock's source
+related_clocks = [["core_clk", "lite_clk"]]
+
+# Revision B is the base layout with the first-grant change made on the routed database
+[files]
+synth = "build/eco/revision_b/1_synth.v"
+odb = "build/eco/revision_b/layout/11_final.odb"
+gds = "build/eco/revision_b/layout/11_final.gds"
+
+[frozen]
+start = "build/flow/11_final.odb"
+keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
+except = ["FILLER*"]
+reason = "revision B is a change on the base layout: outline, pins, macro placement and clock tree stay, and only fill makes room for the new cells"
+
+# Revision B may add or move at most 300 cells
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 300
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chip_eq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chip_eq_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_bank_*/u_sram/addr0*", "u_bank_*/u_sram/addr1*", "u_bank_*/u_sram/wmask0*"]
+reason = "the kit view sets 0.04 ns on the address and mask pins, which no cell meets at any corner; they are held to the SDC's 0.5 ns"
+
+# Scan ports carry no data in functional mode; the SDC gives them a nominal 2 ns each way there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "test_mode passes the raw resets around their synchronizers in shift mode"
