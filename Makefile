@@ -82,7 +82,7 @@ floorplan_ci: $(FLOW_BUILD)/6_scan_stitch.odb
 	tests/floorplan/check_floorplan.sh --damaged
 
 # Run what CI runs
-test: tools lint doc model function formal trace latency early floorplan_ci
+test: tools lint doc model function formal trace latency resets early floorplan_ci
 	@echo "test: every check passed"
 
 ci: test
