@@ -129,7 +129,9 @@ OWN_CHECKS := "tests/clock/check_clock_tree.sh" \
     "tests/trace/run.sh netlist $(FLOW_BUILD)/1_synth.v" \
     "tests/trace/run.sh netlist $(FLOW_BUILD)/11_final.v" \
     "tests/floorplan/check_floorplan.sh" \
-    "eco/revision_b/run.sh"
+    "eco/revision_b/run.sh" \
+    "tests/trace/run.sh --revision eco netlist $(ECO_BUILD)/1_synth.v" \
+    "tests/trace/run.sh --revision eco netlist $(ECO_BUILD)/layout/11_final.v"
 
 own_checks:
 	@passed=0; failed=0; \

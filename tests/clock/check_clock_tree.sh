@@ -18,7 +18,7 @@ done
 
 # Take the routed database, or the clock tree stage's before routing
 if [ -z "$database" ]; then
-    for candidate in build/flow/10_route.odb build/flow/9_cts.odb; do
+    for candidate in build/flow/11_final.odb build/flow/10_route.odb build/flow/9_cts.odb; do
         if [ -f "$candidate" ]; then
             database=$candidate
             break
