@@ -97,7 +97,8 @@ $(FLOW_BUILD)/sums/place_timing.sum: flow/place_timing.tcl $(FLOW_SESSION) $(FLO
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/reports/place_timing.rpt: $(FLOW_BUILD)/sums/place_timing.sum
 	@$(call FLOW_STAGE,place_timing)
-$(FLOW_BUILD)/sums/clock_estimate.sum: flow/clock_estimate.tcl $(FLOW_SESSION) $(FLOW_BUILD)/8_detail_place.odb FLOW_FORCE
+$(FLOW_BUILD)/sums/clock_estimate.sum: flow/clock_estimate.tcl flow/scripts/gate_clones.tcl flow/scripts/trunk.tcl \
+    flow/scripts/tree.tcl flow/scripts/balance.tcl $(FLOW_SESSION) $(FLOW_BUILD)/8_detail_place.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/reports/clock_estimate.rpt: $(FLOW_BUILD)/sums/clock_estimate.sum
 	@$(call FLOW_STAGE,clock_estimate)

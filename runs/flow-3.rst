@@ -1,0 +1,70 @@
+=======================================
+flow-3: the frozen RTL, synthesis to GDS
+=======================================
+
+This run took the RTL of commit ``2bc0997`` (the registered window start,
+16 pending chips, the frame reference at window chip 8, the mute after a
+drop and the reset gate of the register block) through every stage with one
+``make finish`` on 8 threads. The flow scripts are those of the same commit.
+
+Synthesis and placement
+=======================
+
+Synthesis gave 95,774 cells and 2,144,853 µm² with the macros (619,154 µm²
+of cells), against 89,729 cells for the RTL of route-1. The scheduler grew
+from 6,834 to 12,117 cells with its 16-entry arrival table and the
+registered window. The floorplan sized the die for 45% from this area,
+2621.64 x 1966.23 µm, which is the outline fixed at RTL freeze, and the
+first placement reads 44.69% utilization.
+
+Repair with the 1.5 ns reserve on the scheduler's registers ran for 30
+minutes and stopped at -0.408 ns with the reserve (``RSZ-0062``), which is
++1.09 ns without it. After detailed placement the whole design has +0.95 ns
+of setup slack at ss with placement parasitics. The placed timing by group
+(``flow/place_timing.tcl``) against place-2:
+
+.. list-table:: Setup slack at ss on first-grant paths, placement parasitics
+   :header-rows: 1
+
+   * - Group
+     - place-2 (ns)
+     - flow-3 (ns)
+   * - Bank 3 address
+     - 0.120
+     - 1.629
+   * - Bank 4 address
+     - 0.647
+     - 1.612
+   * - Bank 5 address
+     - 1.033
+     - 3.107
+   * - Bank 6 address
+     - 1.104
+     - 1.954
+   * - Bank 7 address
+     - -0.003
+     - 1.330
+   * - low_chip (new)
+     -
+     - 1.100
+   * - high_chip (new)
+     -
+     - 0.951
+   * - cross_distance
+     - 2.441
+     - 1.182
+
+The registered window start moved the far banks from a miss to 1.33 ns or
+more, but the window registers themselves (low_chip, high_chip) and
+cross_distance now hold the grant-to-select paths at 0.95 to 1.18 ns, still
+under the 1.5 ns reserve. The floorplan check found the scheduler's middle
+cell 31 µm west of the thinned area that global placement records for it.
+
+Clock tree
+==========
+
+The tree stage took 18 minutes. Before its timing repair it left +0.872 ns
+of setup and -0.293 ns of hold; after it, +0.748 ns at ss and +0.073 ns at
+ff. ``tests/clock/check_clock_tree.sh`` on the stage's database
+(placement parasitics) read 3.680 ns of insertion and 0.498 ns of skew at
+ss, and 1.452 and 0.187 ns at ff, within 3.8 and 0.6 ns.
