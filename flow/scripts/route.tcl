@@ -52,12 +52,11 @@ if {$overflow} {
 }
 
 # Repair the timing that the global routes show, then route globally again
-# The scheduler's registers keep their 1.5 ns reserve during the repair. The second route is a
-# full one: an incremental reroute after the repair stopped with GRT-0228 (an edge usage of 65535).
-source flow/scheduler_reserve.tcl
+# The scheduler's reserve is left to placement and the tree. Held here as well, it kept repair_timing
+# in its first iteration for over 20 minutes on flow-3 without a line of progress. The second route
+# is a full one: an incremental reroute after the repair stopped with GRT-0228 (an edge usage of 65535).
 repair_design
-repair_timing -setup_margin 0.05 -hold_margin 0.1 -repair_tns 100
-set_clock_uncertainty -setup 0.4 $scheduler_clocks
+repair_timing -setup_margin 0.05 -hold_margin 0.1 -verbose
 detailed_placement
 file delete $congestion_report
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion
