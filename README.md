@@ -8,24 +8,26 @@ The picture is the routed design of run `route-1` (runs/route-1.rst): banks 0 to
 
 ## Status
 
-This repository is **not signed off**: a routed GDS exists (route-1), but no sign-off run on it has been made. The figures below come from commit `1b5dba7` (RTL, flow and scripts) and the runs named beside them, whose records are in `runs/`. Figures marked extracted come from the routed database; earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate.
+This repository is **not signed off**. The figures below come from commit `2bc0997` (the frozen RTL and the flow scripts) and the runs named beside them, whose records are in `runs/`. Figures marked extracted come from the routed database; earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS -0.062 ns (reset recovery), TNS -0.062 ns, extracted | route-1 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.070 ns, extracted | route-1 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | route-1 |
-| Scan shift on both clock ports | 50 ns | not yet timed on a routed design | none |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | SETUP_FIGURE | FIGURE_RUN |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | HOLD_FIGURE | FIGURE_RUN |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | FIGURE_RUN |
+| Scan shift on both clock ports | 50 ns | SHIFT_FIGURE | FIGURE_RUN |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 4.73 ns at ss, 1.69 ns at ff, extracted (estimate at the floorplan 4.55 ns) | route-1 |
-| Core clock skew | at most 0.6 ns | 0.89 ns at ss, 0.25 ns at ff, extracted | route-1 |
-| First-grant reserve | 1.5 ns on every first-grant path | 2.27 ns on the loop, 0.12 to 1.06 ns and -0.01 ns at banks 3 to 7 | place-1 |
-| Outline | 4:3 at 45% starting utilization | 2599.00 x 1949.25 um, 44.69% at the first placement | place-1 |
-| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | place-1 |
-| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; routed on met1 to met4 with 0 router markers and 0 antenna violations | route-1 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | not yet measured | none |
-| Cells | about 38,000 planned | 89,729 synthesized (37,701 with the stock script) | synthesis-1 |
+| Core clock insertion delay | at most 3.8 ns | INSERTION_FIGURE | CLOCK_RUN |
+| Core clock skew | at most 0.6 ns | SKEW_FIGURE | CLOCK_RUN |
+| First-grant reserve | 1.5 ns on every first-grant path | 0.95 ns (high_chip) to 1.33 ns (bank 7 address) at placement; far banks 1.33 to 4.12 ns | flow-3 |
+| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.64 x 1966.23 µm, 44.69% at the first placement | flow-3 |
+| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-3 |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | ROUTING_FIGURE | FIGURE_RUN |
+| Static IR drop | at most 3% per rail, 5 mW per macro | IR_FIGURE | FIGURE_RUN |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 95,774 synthesized | flow-3 |
+
+RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
 What is closed and what is open is listed in [Closed and open](#closed-and-open).
 
@@ -37,10 +39,13 @@ The project needs these installed tools: the sign-off command `signoff` (the pro
 
 | Command | What it does |
 | --- | --- |
-| `make test` | What CI runs: lint, documents, model self-test and cases, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace and latency tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
-| `make place` | Synthesis, floorplan, power grid, scan, placement and repair, with the placed timing report, the trunk estimate and the layout picture |
+| `make test` | What CI runs: lint, documents, model self-test and cases, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace, latency and reset tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
+| `make place` | Synthesis, floorplan, power grid, scan, placement and repair, with the placed timing report, the clock estimate and the layout picture |
 | `make finish` | The clock trunk and trees, routing, fill and the GDS (flow/backend.mk) |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off run and the project's own netlist checks |
+| `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, SDC and the pin order |
+| `make eco_rtl` | Revision B's patch on a copy, with its proof, grant-trace and latency tests |
+| `make eco_signoff` | Revision B's synthesis, its change on the routed base layout, and its sign-off run |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off runs of both revisions and the project's own checks |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
