@@ -2152,6 +2152,68 @@ module chip_eq_tb;
     finish_run(20);
   endtask
 
+  // Assert and release each reset with the synchronizers bypassed
+  // A write and a read wait at the port through each reset, so a ready that leaves reset early takes them.
+  task automatic check_test_mode_resets();
+    longint release_cycle;
+
+    note("test mode: registers written");
+    wait_lite_drive();
+    test_mode = 1'b1;
+    configure_carrier(2, 77, 5);
+    set_scramble_code(1, 321);
+    check_all_registers();
+
+    // Core reset with a write and a read offered
+    note("test mode: core reset with a write and a read offered");
+    wait_lite_drive();
+    rst_n = 1'b0;
+    fork
+      request_write(REQUEST_COMPLETE, carrier_cfg_address(0), {12'h000, 4'd3, 7'h00, 9'd12}, 1'b1, 1'b0, 4'hF, 40,
+                    1'b1);
+      request_read(REQUEST_COMPLETE, scramble_x_address(1), 1'b1, 1'b0, 40, 1'b1);
+      begin
+        repeat (12)
+          wait_lite_drive();
+        rst_n = 1'b1;
+        release_cycle = lite_cycle;
+        note("test mode: core reset released");
+      end
+    join
+    if (write_accepted_cycle - release_cycle > 8 || read_accepted_cycle - release_cycle > 8)
+      fail($sformatf("test mode: write and read accepted %0d and %0d lite cycles after the core reset",
+                     write_accepted_cycle - release_cycle, read_accepted_cycle - release_cycle));
+    check_all_registers();
+
+    // Lite reset with a write and a read offered
+    note("test mode: lite reset with a write and a read offered");
+    configure_carrier(3, 33, 2);
+    wait_lite_drive();
+    s_axil_aresetn = 1'b0;
+    fork
+      request_write(REQUEST_COMPLETE, scramble_x_address(0), 32'h0000_2345, 1'b1, 1'b0, 4'hF, 40, 1'b1);
+      request_read(REQUEST_COMPLETE, carrier_cfg_address(3), 1'b1, 1'b0, 40, 1'b1);
+      begin
+        repeat (12)
+          wait_lite_drive();
+        s_axil_aresetn = 1'b1;
+        release_cycle = lite_cycle;
+        note("test mode: lite reset released");
+      end
+    join
+    if (write_accepted_cycle - release_cycle > 8 || read_accepted_cycle - release_cycle > 8)
+      fail($sformatf("test mode: write and read accepted %0d and %0d lite cycles after the lite reset",
+                     write_accepted_cycle - release_cycle, read_accepted_cycle - release_cycle));
+    check_all_registers();
+
+    // Leave test mode
+    wait_lite_drive();
+    test_mode = 1'b0;
+    note("test mode left");
+    run_cycles(8);
+    check_all_registers();
+  endtask
+
   // Register map and channels
   task automatic test_registers();
     logic [31:0] mask;
@@ -2325,6 +2387,7 @@ module chip_eq_tb;
       idle_write_channels();
     end
     check_all_registers();
+    check_test_mode_resets();
     finish_run(0);
   endtask
 
