@@ -50,3 +50,14 @@ scheme = "other"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "test_mode passes the raw resets around their synchronizers in shift mode"
+
+# Compare the grant trace at the bank pins with the model's, cycle by cycle, on the committed workloads
+[[extra_bench]]
+top = "tb_chip_eq"
+files = ["tests/trace/bank_pin_probe.sv", "tests/trace/tb_chip_eq.sv"]
+timescale = "1ps/1ps"
+plusargs = [
+    "+vectors=tests/cases/sustained.vec +trace=tests/cases/sustained_base.trace",
+    "+vectors=tests/cases/burst.vec +trace=tests/cases/burst_base.trace",
+    "+vectors=tests/cases/drop.vec +trace=tests/cases/drop_base.trace",
+]

@@ -4,6 +4,9 @@ module tb_chip_eq;
 
     localparam int CORE_HALF_PERIOD = 6510;
     localparam int SETTLE_CYCLES = 8;
+    localparam int WATCHDOG_CYCLES = 20000;
+    localparam int BANKS = 8;
+    localparam int SHOWN_DIFFERENCES = 5;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -33,6 +36,15 @@ module tb_chip_eq;
     logic        counting = 1'b0;
     integer      cycle = -1;
     integer      errors = 0;
+
+    // Grant trace taken from the bank pins by bank_pin_probe
+    logic [8:0]  bank_pins [BANKS];
+    logic        bank_probed [BANKS];
+    logic        checking = 1'b0;
+    logic [7:0]  expected_csb1 [$];
+    logic [63:0] expected_addr1 [$];
+    integer      compared = 0;
+    integer      differences = 0;
 
     chip_eq dut (
         .clk            (clk),
@@ -94,6 +106,67 @@ module tb_chip_eq;
             cycle <= cycle + 1;
     end
 
+    // Stop a run that hangs
+    initial begin
+        #(2 * CORE_HALF_PERIOD * WATCHDOG_CYCLES);
+        $display("BENCH FAIL: watchdog expired after %0d cycles", WATCHDOG_CYCLES);
+        $finish;
+    end
+
+    // Read the expected trace, one line per cycle from cycle 0
+    task automatic read_trace(input string path);
+        string       line;
+        integer      file;
+        logic [7:0]  csb1;
+        logic [63:0] addr1;
+
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            $display("ERROR cannot open %0s", path);
+            errors = errors + 1;
+            return;
+        end
+        while (!$feof(file)) begin
+            if ($fgets(line, file) == 0)
+                break;
+            if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
+                continue;
+            if ($sscanf(line, "%h %h", csb1, addr1) != 2) begin
+                $display("ERROR unreadable trace line: %0s", line);
+                errors = errors + 1;
+                continue;
+            end
+            expected_csb1.push_back(csb1);
+            expected_addr1.push_back(addr1);
+        end
+        $fclose(file);
+        $display("read %0d trace cycles from %0s", expected_csb1.size(), path);
+    endtask
+
+    // Compare the pins of the last falling edge with the trace
+    // The probes sample at the falling edge, as the macro does, and are read at the next rising edge.
+    always @(posedge clk) begin
+        logic [7:0]  csb1;
+        logic [63:0] addr1;
+
+        if (checking && counting && cycle >= 0) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+                csb1[bank] = bank_pins[bank][8];
+                addr1[8 * bank +: 8] = bank_pins[bank][7:0];
+            end
+            if (cycle >= expected_csb1.size()) begin
+                $display("ERROR cycle %0d is beyond the %0d cycles of the trace", cycle, expected_csb1.size());
+                errors = errors + 1;
+            end else if (csb1 !== expected_csb1[cycle] || addr1 !== expected_addr1[cycle]) begin
+                if (differences < SHOWN_DIFFERENCES)
+                    $display("difference at cycle %0d: expected csb1 %h addr1 %h, pins csb1 %h addr1 %h",
+                             cycle, expected_csb1[cycle], expected_addr1[cycle], csb1, addr1);
+                differences = differences + 1;
+            end
+            compared = compared + 1;
+        end
+    end
+
     // Write one register and wait for its response
     task automatic axil_write(input logic [11:0] address, input logic [31:0] data);
         integer waited;
@@ -126,6 +199,7 @@ module tb_chip_eq;
     initial begin : apply
         string       line;
         string       path;
+        string       trace_path;
         integer      file;
         integer      writes;
         integer      lines;
@@ -138,6 +212,12 @@ module tb_chip_eq;
         if (!$value$plusargs("vectors=%s", path)) begin
             $display("ERROR no +vectors=FILE given");
             $finish;
+        end
+
+        // Check the grant trace in the simulation when one is given
+        if ($value$plusargs("trace=%s", trace_path)) begin
+            read_trace(trace_path);
+            checking = 1'b1;
         end
         file = $fopen(path, "r");
         if (file == 0) begin
@@ -181,6 +261,26 @@ module tb_chip_eq;
         @(posedge clk);
         s_axis_tvalid = 1'b0;
         $display("END %0t after %0d cycles, %0d errors", $time, lines, errors);
+
+        // Judge the trace after its last comparison
+        if (checking) begin
+            @(negedge clk);
+            for (int bank = 0; bank < BANKS; bank++) begin
+                if (bank_probed[bank] !== 1'b1) begin
+                    $display("ERROR bank %0d has no pin probe", bank);
+                    errors = errors + 1;
+                end
+            end
+            if (compared != expected_csb1.size()) begin
+                $display("ERROR %0d cycles compared, the trace has %0d", compared, expected_csb1.size());
+                errors = errors + 1;
+            end
+            $display("%0d cycles compared, %0d differ", compared, differences);
+            if (errors == 0 && differences == 0 && compared > 0)
+                $display("BENCH PASS");
+            else
+                $display("BENCH FAIL: %0d differing cycles, %0d errors", differences, errors);
+        end
         $finish;
     end
 
