@@ -122,9 +122,8 @@ module tb_chip_eq;
 
         file = $fopen(path, "r");
         if (file == 0) begin
-            $display("ERROR cannot open %0s", path);
-            errors = errors + 1;
-            return;
+            $display("BENCH FAIL: cannot open %0s", path);
+            $finish;
         end
         while (!$feof(file)) begin
             if ($fgets(line, file) == 0)
@@ -155,7 +154,8 @@ module tb_chip_eq;
                 addr1[8 * bank +: 8] = bank_pins[bank][7:0];
             end
             if (cycle >= expected_csb1.size()) begin
-                $display("ERROR cycle %0d is beyond the %0d cycles of the trace", cycle, expected_csb1.size());
+                if (cycle == expected_csb1.size())
+                    $display("ERROR cycle %0d is beyond the %0d cycles of the trace", cycle, expected_csb1.size());
                 errors = errors + 1;
             end else if (csb1 !== expected_csb1[cycle] || addr1 !== expected_addr1[cycle]) begin
                 if (differences < SHOWN_DIFFERENCES)
