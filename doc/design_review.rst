@@ -62,12 +62,14 @@ finding counts as closed only when that test or run passes.
      - A stock clock tree over the 3.6 mm from the southwest pin to the
        northeast banks gives 3.7 to 4.2 ns at the slow corner, against a
        limit of 3.8 ns.
-     - A scripted trunk of clkbuf_16 stages about 1 mm apart on met3 and
-       met4, with a delay budget per segment and no clock gate on a macro
-       clock pin.
-     - Insertion estimate of the floorplan (flow/clock_estimate.tcl) gives
-       4.55 ns, over the limit (place-1). The measurement after the tree,
-       tests/clock, has not yet run on a routed design. Open.
+     - A scripted trunk about 1 mm a stage on met3 and met4 and a scripted
+       tree below its taps, with no clock gate on a macro clock pin. The
+       trunk of clkbuf_16 stages gave 4.73 ns (route-1), so the trunk became
+       a clkinv_16 pair and the gates are cloned beside their registers
+       (cts-2).
+     - tests/clock after the tree stage of flow-3: 3.680 ns and 0.498 ns of
+       skew at ss with placement parasitics. Not yet measured on a
+       routed design, listed in signoff/pending.
    * - DR-6
      - serious
      - A lite reset alone after an odd number of writes flips the write
@@ -103,9 +105,11 @@ finding counts as closed only when that test or run passes.
        longer than the loop.
      - Every path through the first grant, the bank address registers
        included, keeps 1.5 ns of setup slack in the base design.
-     - Placed timing of the first-grant paths (place-1): the scheduler's
-       own registers keep 2.27 ns, but the address registers of banks 3 to
-       7 keep 0.12 to 1.06 ns and -0.01 ns. Open, pending an RTL change.
+     - Placed timing of the first-grant paths. With the window start
+       computed in the grant cycle (place-2) the address registers of banks
+       3 to 7 kept 0.12 to 1.10 ns and -0.003 ns. With it registered
+       (flow-3) they keep 1.33 to 4.12 ns, but the window registers keep
+       0.95 to 1.18 ns. Open, listed in signoff/pending.
    * - DR-10
      - minor
      - Seven of the nine read-control pins of each macro are on its east

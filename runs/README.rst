@@ -55,3 +55,39 @@ are beside this file.
      - 0
      - 0 from the router, 6 from the checker
      - 
+   * - place-2
+     - 487dfa8, flow of 567d7f3
+     - detailed placement
+     - -0.003
+     - -0.003
+     - not timed
+     -
+     -
+     - 775,137
+   * - cts-2
+     - 487dfa8, flow of 2c5771b
+     - clock tree (on place-2)
+     - +0.808
+     - 0
+     - +0.072
+     -
+     -
+     -
+   * - route-2
+     - 487dfa8, flow of 567d7f3
+     - detailed route, stopped in its second pass
+     - +0.018 at global route
+     - 0
+     - +0.024 at global route
+     - 0
+     - 50,072 after the first pass
+     -
+   * - flow-3
+     - 2bc0997
+     - global route; detailed routing still running
+     - -0.114 at global route (+0.748 after the tree)
+     - -0.191 at global route
+     - +0.060 at global route
+     - 0
+     - not routed
+     - 818,206 at placement

@@ -1,6 +1,6 @@
-=======================================
+========================================
 flow-3: the frozen RTL, synthesis to GDS
-=======================================
+========================================
 
 This run took the RTL of commit ``2bc0997`` (the registered window start,
 16 pending chips, the frame reference at window chip 8, the mute after a
@@ -68,3 +68,28 @@ of setup and -0.293 ns of hold; after it, +0.748 ns at ss and +0.073 ns at
 ff. ``tests/clock/check_clock_tree.sh`` on the stage's database
 (placement parasitics) read 3.680 ns of insertion and 0.498 ns of skew at
 ss, and 1.452 and 0.187 ns at ff, within 3.8 and 0.6 ns.
+
+Routing
+=======
+
+Global routing ended with no overflow after extra iterations, at -0.114 ns
+of setup (TNS -0.191 ns) at ss and +0.060 ns of hold at ff with
+global-route parasitics::
+
+    global_route: slow       -0.114     -0.191      0.301      0.000
+    global_route: fast        4.185      0.000      0.060      0.000
+    global_route: global route overflow 0, router violations not routed
+
+``repair_design`` on the global routes then took about 25 minutes and
+repaired 1,165 nets. The following ``repair_timing``, which still held the
+scheduler's 1.5 ns reserve, stayed in its first iteration for over 20
+minutes without a line of progress::
+
+    0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -1.365 | -328.7 | -86.4 | 149 | u_scheduler/high_chip\[8\]$_DFF_PN1_/D
+
+The run was stopped, and ``route.tcl`` now leaves the reserve to placement
+and the tree stage and repairs only real slack after global routing. The
+route stage was restarted from the same tree database at 11:34. When this
+record was written it had passed global routing again with the same
+figures and was still running; detailed routing, the GDS and the sign-off
+run of the frozen RTL are not done.

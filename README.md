@@ -4,7 +4,7 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed design of run `route-1` (runs/route-1.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
+The picture is the routed design of run `route-1` (runs/route-1.rst), an earlier RTL on a slightly smaller die: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
 
 ## Status
 
@@ -12,19 +12,19 @@ This repository is **not signed off**. The figures below come from commit `2bc09
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | SETUP_FIGURE | FIGURE_RUN |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | HOLD_FIGURE | FIGURE_RUN |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | FIGURE_RUN |
-| Scan shift on both clock ports | 50 ns | SHIFT_FIGURE | FIGURE_RUN |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.748 ns after the tree stage, -0.114 ns at global route before repair; not yet extracted | flow-3 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.073 ns after the tree stage, +0.060 ns at global route | flow-3 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | flow-3 |
+| Scan shift on both clock ports | 50 ns | not yet timed on a routed design | none |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | INSERTION_FIGURE | CLOCK_RUN |
-| Core clock skew | at most 0.6 ns | SKEW_FIGURE | CLOCK_RUN |
+| Core clock insertion delay | at most 3.8 ns | 3.680 ns at ss, 1.452 ns at ff after the tree stage, placement parasitics (route-1's tree read 0.2 ns more once extracted) | flow-3 |
+| Core clock skew | at most 0.6 ns | 0.498 ns at ss, 0.187 ns at ff after the tree stage, placement parasitics | flow-3 |
 | First-grant reserve | 1.5 ns on every first-grant path | 0.95 ns (high_chip) to 1.33 ns (bank 7 address) at placement; far banks 1.33 to 4.12 ns | flow-3 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.64 x 1966.23 µm, 44.69% at the first placement | flow-3 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-3 |
-| Signal and power layers | signals met1 to met4, power met4 and met5 | ROUTING_FIGURE | FIGURE_RUN |
-| Static IR drop | at most 3% per rail, 5 mW per macro | IR_FIGURE | FIGURE_RUN |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-3 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | not yet measured | none |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,774 synthesized | flow-3 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
@@ -68,30 +68,32 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 Closed, each with the test that shows it:
 
-- The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`).
-- The specification, the interface and the design review (`doc/`).
+- The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997`.
+- The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench: `signoff run signoff/chip_eq.toml --only lock,design,bench,mutants,coverage` passes, with FIGURE chip_cycles 20.00, 100% of lines and 99.4% of branches, and 29 of 30 and 19 of 20 mutants caught.
-- The scheduler proved equal to a direct form of its rule for all inputs (`make formal`).
-- The grant trace of the RTL equal to the model's on the sustained and burst workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
-- Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`).
-- The floorplan, placement and scan chains held to their targets (`tests/floorplan`, `tests/scan` on the placed netlist).
+- The sign-off bench, 12 runs and a grant-trace extra bench: `signoff run signoff/chip_eq.toml --only lock,design,bench,mutants,coverage` passes, with FIGURE chip_cycles 20, 100% of lines and branches, and 28 of 30 and 19 of 20 mutants caught. It runs in CI.
+- The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
+- The grant trace of the RTL equal to the model's on the sustained, burst and drop workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
+- Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`).
+- Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`).
+- The clock tree within 3.8 ns and 0.6 ns at ss and ff after the tree stage of flow-3, with placement parasitics (`tests/clock`).
+- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan`, with one listed miss below).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
-- The grant trace of the synthesized netlist equal to the model's on both workloads, and the four-state check on it (`tests/trace`, `tests/xcheck`).
-- CI (`.ci/run`, which runs `make test`) passes from a clean clone in about 27 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The sign-off run on the routed GDS of route-1. Detailed routing converged only when resumed by a scratch script after the committed route.tcl was stopped, so a clean rerun of the committed flow to the GDS is still owed. The checker left 6 markers (2 met3 spacing on trunk nets, 4 li1 at one row edge), and the grant trace and four-state check have run on the synthesized netlist only.
-- Reset recovery to u_packer at -0.062 ns: repair built the reset net as a chain of about 33 buffers.
-- Core clock insertion delay 4.73 ns against 3.8 ns and skew 0.89 ns against 0.6 ns at ss. The trunk needs faster stages, and the tree must account for the clock gates.
-- The 1.5 ns first-grant reserve at the address registers of banks 3 to 7. The window start must be registered in the RTL.
-- Revision B's physical ECO, its sign-off configuration and its hand-off views.
-- RTL freeze, which waits for the two RTL changes above.
+- The full sign-off run. Routing of flow-3 was still running when this commit was made, so there is no routed GDS of the frozen RTL yet, and no sign-off run, own netlist check or hand-off view on one. The committed route script has not yet been seen to converge by itself on this design.
+- The 1.5 ns first-grant reserve: 0.95 to 1.18 ns on the window and overlap registers and 1.33 ns on the bank 7 address registers at placement.
+- The scheduler's thinned area, which misses the scheduler's middle by 31 µm.
+- Revision B's change on the routed layout (`eco/revision_b/layout.tcl`) and its sign-off (`signoff/chip_eq_b.toml`). The script has run up to placement on the tree stage's database (+0.30 ns of setup with placement parasitics), but not on a routed one.
+- `make signoff` has not yet run from a clean checkout.
 
 Weaknesses found and not yet answered:
 
-- Two mutants survive the bench: the reset of `u_scheduler.older_pair` and of `u_fht.oldest_valid`. Both registers are rewritten before any use after reset, so no test at the ports can see them; this rests on reading the RTL, not on a proof.
-- The scheduler proof uses three linked k-induction tasks. One induction over the whole design also passed, in 30 to 49 minutes, and is not run in CI. Revision B's grants task closes only with Z3.
-- The sign-off bench checks scheduler timing only through dropped words; the grant trace covers it exactly, on the RTL only so far.
-- CI takes about 30 minutes, over the aim of 20, mostly for synthesis and placement of the full design.
+- Mutant 25 of the draw (a stuck bit in the arrival-order compare of the scheduler) survives. No committed workload makes its carriers retire together in the one cycle that shows it; a random burst workload that does was found, but it is not yet in the generator.
+- Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
+- The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
+- After two drops with a frame marker between them, a carrier's symbols after the second gap are sent one chip off until the next frame start (doc/interface.rst, Pending limit). Only traffic far outside the input contract does this.
+- The scheduler proof takes about 11 minutes on two cores. Revision B's grants task closes only with Z3.
+- Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The layout script adds 9 cells.
+- CI takes well over the aim of 20 minutes, mostly for the proofs, the mutants and the placement of the full design.
