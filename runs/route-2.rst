@@ -1,6 +1,6 @@
-===================================
+====================================
 route-2: routing of place-2, stopped
-===================================
+====================================
 
 The placement of place-2 (RTL of commit ``487dfa8``) with the tree of
 route-1 was routed by the committed ``flow/scripts/route.tcl`` in a separate
