@@ -83,6 +83,33 @@ def burst(generator):
     return config, words
 
 
+def pair_retire(generator):
+    # Mix the sustained load with short bursts, mostly of carriers 0 and 2
+    # Two carriers of a pair then retire in one cycle while the lower one has a second chip pending,
+    # the one cycle in which the arrival order of the pair depends on ahead[p][1].
+    cycles = 1700
+    last = cycles - TAIL_CYCLES
+    used = set()
+    schedule = []
+    for k in range(model.CARRIERS):
+        phase = generator.randrange(PERIOD)
+        for cycle in range(phase, last, PERIOD):
+            if generator.random() < 0.85 and cycle not in used:
+                schedule.append((cycle, k))
+                used.add(cycle)
+    for _ in range(25):
+        k = generator.choice((0, 2, 0, 2, 1, 3))
+        start = generator.randrange(500, last - 60)
+        for cycle in range(start, start + generator.randrange(2, 9)):
+            if cycle not in used:
+                schedule.append((cycle, k))
+                used.add(cycle)
+    delays = [generator.randrange(8) for _ in range(model.CARRIERS)]
+    config = random_config(generator, delays=delays, gains=(10, 10, 10, 10))
+    words = place_words(generator, cycles, schedule, frame_markers(30, 60))
+    return config, words
+
+
 def latency_uncontended(generator):
     cycles = 1000
     schedule = []
@@ -192,7 +219,14 @@ WORKLOADS = {
     "latency_dual_retire": (latency_dual_retire, "carrier 0 burst of 8 among three periodic carriers, two chips in one cycle"),
     "drop": (drop, "carriers 0 and 1 burst past the pending limit, carrier 0 muted until its next marker, "
                    "carrier 1 marked at its gap, carrier 2 with a repeated marker"),
+    "pair_retire": (pair_retire, "random periodic load with bursts of carriers 0 and 2, pairs retiring together"),
 }
+
+# Draws other than the first
+# The fourth draw of pair_retire is the first, with seed 1, that retires two carriers of a pair in the
+# cycle where ahead[p][1] decides their order. It was found by simulating the RTL with that compare
+# stuck and comparing the bank pins.
+DRAWS = {"pair_retire": "-3"}
 
 
 # Checks on the model results
@@ -306,7 +340,7 @@ def main():
 
     failures = 0
     for name, (build, description) in WORKLOADS.items():
-        generator = random.Random(f"{arguments.seed}-{name}")
+        generator = random.Random(f"{arguments.seed}-{name}{DRAWS.get(name, '')}")
         config, words = build(generator)
         vector_path = os.path.join(arguments.output, f"{name}.vec")
         model.write_vectors(vector_path, f"model/gen_workloads.py --seed {arguments.seed}: {name}, {description}",

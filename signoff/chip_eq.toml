@@ -60,4 +60,5 @@ plusargs = [
     "+vectors=tests/cases/sustained.vec +trace=tests/cases/sustained_base.trace",
     "+vectors=tests/cases/burst.vec +trace=tests/cases/burst_base.trace",
     "+vectors=tests/cases/drop.vec +trace=tests/cases/drop_base.trace",
+    "+vectors=tests/cases/pair_retire.vec +trace=tests/cases/pair_retire_base.trace",
 ]

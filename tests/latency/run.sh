@@ -85,6 +85,7 @@ run_case latency_dual_retire --two-in-one-cycle
 run_case sustained
 run_case burst
 run_case drop
+run_case pair_retire
 
 # Change one known chip by one and expect the comparison to find it
 echo "checking that a planted difference is found"

@@ -87,7 +87,7 @@ fi
 record $status "build"
 
 # Run each workload and compare its trace
-for workload in sustained burst drop; do
+for workload in sustained burst drop pair_retire; do
     log=$build/$workload.log
     echo "running $workload"
     rm -f "$log"
