@@ -71,9 +71,9 @@ Closed, each with the test that shows it:
 - The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997`.
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench, 12 runs and a grant-trace extra bench: `signoff run signoff/chip_eq.toml --only lock,design,bench,mutants,coverage` passes, with FIGURE chip_cycles 20, 100% of lines and branches, and 28 of 30 and 19 of 20 mutants caught. It runs in CI.
+- The sign-off bench, 12 runs and a grant-trace extra bench: `signoff run signoff/chip_eq.toml --only lock,design,bench,mutants,coverage` passes, with FIGURE chip_cycles 20, 100% of lines and branches, and 29 of 30 and 19 of 20 mutants caught. It runs in CI.
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
-- The grant trace of the RTL equal to the model's on the sustained, burst and drop workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
+- The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`).
 - Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`).
 - The clock tree within 3.8 ns and 0.6 ns at ss and ff after the tree stage of flow-3, with placement parasitics (`tests/clock`).
@@ -90,7 +90,6 @@ Open, each listed in `signoff/pending` with its figure:
 
 Weaknesses found and not yet answered:
 
-- Mutant 25 of the draw (a stuck bit in the arrival-order compare of the scheduler) survives. No committed workload makes its carriers retire together in the one cycle that shows it; a random burst workload that does was found, but it is not yet in the generator.
 - Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
 - The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
 - After two drops with a frame marker between them, a carrier's symbols after the second gap are sent one chip off until the next frame start (doc/interface.rst, Pending limit). Only traffic far outside the input contract does this.
