@@ -17,7 +17,7 @@ file mkdir build/handoff
 
 # Write the timing model
 # The model is written from the functional constraints with propagated clocks.
-write_timing_model -corner $corner -library_name chip_eq_$corner build/handoff/chip_eq_$corner.lib
+write_timing_model -scene $corner -library_name chip_eq_$corner build/handoff/chip_eq_$corner.lib
 puts "views: written build/handoff/chip_eq_$corner.lib"
 
 # Write the abstract and the pin order once
