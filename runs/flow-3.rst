@@ -60,6 +60,10 @@ cross_distance now hold the grant-to-select paths at 0.95 to 1.18 ns, still
 under the 1.5 ns reserve. The floorplan check found the scheduler's middle
 cell 31 µm west of the thinned area that global placement records for it.
 
+The placed design is in ``runs/layout_place.png`` (``flow/layout_image.tcl``):
+the logic fills the central channel, densest in the west half around the
+lanes, with the accumulators, transform and packer toward the east.
+
 Clock tree
 ==========
 
