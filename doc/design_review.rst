@@ -108,8 +108,8 @@ finding counts as closed only when that test or run passes.
      - Placed timing of the first-grant paths. With the window start
        computed in the grant cycle (place-2) the address registers of banks
        3 to 7 kept 0.12 to 1.10 ns and -0.003 ns. With it registered
-       (flow-3) they keep 1.33 to 4.12 ns, but the window registers keep
-       0.95 to 1.18 ns. Open, listed in signoff/pending.
+       (flow-3) the worst path through the first grant keeps 1.33 ns, to
+       the bank 7 address register. Open, listed in signoff/pending.
    * - DR-10
      - minor
      - Seven of the nine read-control pins of each macro are on its east

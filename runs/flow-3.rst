@@ -54,10 +54,22 @@ of setup slack at ss with placement parasitics. The placed timing by group
      - 2.441
      - 1.182
 
-The registered window start moved the far banks from a miss to 1.33 ns or
-more, but the window registers themselves (low_chip, high_chip) and
-cross_distance now hold the grant-to-select paths at 0.95 to 1.18 ns, still
-under the 1.5 ns reserve. The floorplan check found the scheduler's middle
+The table groups paths by their end register, so it also counts paths
+that do not pass the first grant. The worst of high_chip, low_chip and
+cross_distance come from the register block's write path (cfg_delay_next)
+and, with test_mode free as in the flow, from rst_n through the reset
+synchronizer's test bypass; with test_mode held at 0 they keep 2.60, 2.75
+and 2.61 ns. The paths that do pass the first grant all cross the kept
+``u_scheduler/oldest`` nets, and timed through those nets they keep::
+
+    fg: oldest[0] worst slack 1.386 ns to u_scheduler/bank_addr1[61]$_DFFE_PN0P_/D
+    fg: oldest[1] worst slack 1.442 ns to u_scheduler/bank_addr1[61]$_DFFE_PN0P_/D
+    fg: oldest[2] worst slack 1.355 ns to u_scheduler/bank_addr1[61]$_DFFE_PN0P_/D
+    fg: oldest[3] worst slack 1.330 ns to u_scheduler/bank_addr1[61]$_DFFE_PN0P_/D
+
+The registered window start moved the first-grant paths from -0.003 to
+1.33 ns, 0.17 ns short of the 1.5 ns reserve, at the bank 7 address
+register. The floorplan check found the scheduler's middle
 cell 31 µm west of the thinned area that global placement records for it.
 
 The placed design is in ``runs/layout_place.png`` (``flow/layout_image.tcl``):

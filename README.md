@@ -20,7 +20,7 @@ This repository is **not signed off**. The figures below come from commit `2bc09
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
 | Core clock insertion delay | at most 3.8 ns | 3.680 ns at ss, 1.452 ns at ff after the tree stage, placement parasitics (route-1's tree read 0.2 ns more once extracted) | flow-3 |
 | Core clock skew | at most 0.6 ns | 0.498 ns at ss, 0.187 ns at ff after the tree stage, placement parasitics | flow-3 |
-| First-grant reserve | 1.5 ns on every first-grant path | 0.95 ns (high_chip) to 1.33 ns (bank 7 address) at placement; far banks 1.33 to 4.12 ns | flow-3 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.33 ns at placement, on the path through the first grant to the bank 7 address register | flow-3 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.64 x 1966.23 µm, 44.69% at the first placement | flow-3 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-3 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-3 |
@@ -83,7 +83,7 @@ Closed, each with the test that shows it:
 Open, each listed in `signoff/pending` with its figure:
 
 - The full sign-off run. Routing of flow-3 was still running when this commit was made, so there is no routed GDS of the frozen RTL yet, and no sign-off run, own netlist check or hand-off view on one. The committed route script has not yet been seen to converge by itself on this design.
-- The 1.5 ns first-grant reserve: 0.95 to 1.18 ns on the window and overlap registers and 1.33 ns on the bank 7 address registers at placement.
+- The 1.5 ns first-grant reserve: the worst path through the first grant keeps 1.33 ns at placement, to the bank 7 address register.
 - The scheduler's thinned area, which misses the scheduler's middle by 31 µm.
 - Revision B's change on the routed layout (`eco/revision_b/layout.tcl`) and its sign-off (`signoff/chip_eq_b.toml`). The script has run up to placement on the tree stage's database (+0.30 ns of setup with placement parasitics), but not on a routed one.
 - `make signoff` has not yet run from a clean checkout.
