@@ -77,4 +77,20 @@ foreach group [lsort [dict keys $worst]] {
 close $channel
 report_checks -path_delay max -corner slow -to $scheduler_pins -group_path_count 10 -format end >> $report
 report_checks -path_delay max -corner slow -to $scheduler_pins -fields {fanout cap slew} -digits 3 >> $report
+
+# Time the paths through the first grant, 1.5 ns needed
+# Every such path crosses one of the oldest-carrier nets, which synthesis keeps by name.
+set channel [open $report a]
+foreach k {0 1 2 3} {
+    set net [get_nets -quiet [format {u_scheduler/oldest[%d]} $k]]
+    if {$net eq ""} {
+        error "place_timing: no net u_scheduler/oldest\[$k\]"
+    }
+    set path [lindex [find_timing_paths -through $net -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set line [format "place_timing: first grant through oldest\[%d\] %7.3f ns to %s" $k [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    puts $line
+    puts $channel $line
+}
+close $channel
 puts "place_timing: written $report"
