@@ -96,6 +96,10 @@ global-route parasitics::
     global_route: fast        4.185      0.000      0.060      0.000
     global_route: global route overflow 0, router violations not routed
 
+Both failing paths start at rst_n and pass the reset synchronizer's test
+bypass, which the flow times because it leaves test_mode free. In the
+functional mode test_mode is held at 0 and these paths do not exist.
+
 ``repair_design`` on the global routes then took about 25 minutes and
 repaired 1,165 nets. The following ``repair_timing``, which still held the
 scheduler's 1.5 ns reserve, stayed in its first iteration for over 20
