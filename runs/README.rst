@@ -84,10 +84,10 @@ are beside this file.
      -
    * - flow-3
      - 2bc0997
-     - global route; detailed routing still running
-     - -0.114 at global route (+0.748 after the tree)
-     - -0.191 at global route
-     - +0.060 at global route
+     - global route and antenna repair; detailed routing still running
+     - -0.263 after global route and repair, on test-bypass paths (+0.748 after the tree)
+     - -1.012 after global route and repair
+     - +0.059 after global route and repair
      - 0
      - not routed
      - 818,206 at placement

@@ -109,7 +109,18 @@ minutes without a line of progress::
 
 The run was stopped, and ``route.tcl`` now leaves the reserve to placement
 and the tree stage and repairs only real slack after global routing. The
-route stage was restarted from the same tree database at 11:34. When this
-record was written it had passed global routing again with the same
-figures and was still running; detailed routing, the GDS and the sign-off
-run of the frozen RTL are not done.
+route stage was restarted from the same tree database at 11:34. It passed
+global routing again with the same figures, and ``repair_design`` again
+took about 25 minutes. ``repair_timing`` without the reserve then ended at
+once with +0.136 ns of setup and +0.101 ns of hold. After the second global
+route, five rounds of antenna repair (2,286 diodes in the first, 26 in the
+last) and decap, the figures were::
+
+    global_route_repaired: slow       -0.263     -1.012      0.437      0.000
+    global_route_repaired: fast        4.069      0.000      0.059      0.000
+    global_route_repaired: global route overflow 0, router violations not routed
+
+Again the failing paths start at rst_n and pass the test bypass. Detailed
+routing started at about 12:37 and was still in its first pass when this
+record was written, so the GDS, the extracted timing and clock, and the
+sign-off run of the frozen RTL are not done.
