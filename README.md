@@ -12,8 +12,8 @@ This repository is **not signed off**. The figures below come from commit `2bc09
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.748 ns after the tree stage; -0.114 ns at global route before repair, on rst_n through the test bypass that the flow times with test_mode free; not yet extracted | flow-3 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.073 ns after the tree stage, +0.060 ns at global route | flow-3 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.748 ns after the tree stage; -0.263 ns after global routing and repair, on rst_n through the test bypass that the flow times with test_mode free; not yet extracted | flow-3 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.073 ns after the tree stage, +0.059 ns after global routing and repair | flow-3 |
 | AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | flow-3 |
 | Scan shift on both clock ports | 50 ns | not yet timed on a routed design | none |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
