@@ -12,7 +12,7 @@ BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
     bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
     $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|gate clones|trunk|tree|balance|Error|\[ERROR)"'
 
-.PHONY: cts route finish check_clock handoff
+.PHONY: cts route_global route finish check_clock handoff
 
 # Clock trunk, trees and timing repair
 cts: $(FLOW_BUILD)/9_cts.odb
@@ -22,10 +22,18 @@ $(FLOW_BUILD)/sums/cts.sum: $(BACK_SCRIPTS)/cts.tcl $(BACK_SCRIPTS)/gate_clones.
 $(FLOW_BUILD)/9_cts.odb: $(FLOW_BUILD)/sums/cts.sum
 	@$(call BACK_STAGE,cts)
 
-# Global and detailed routing with antenna repair
+# Global routing, repair on the global routes, antenna repair and decap
+route_global: $(FLOW_BUILD)/10_global_route.odb
+$(FLOW_BUILD)/sums/route_global.sum: $(BACK_SCRIPTS)/route_global.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) \
+    $(FLOW_SESSION) $(FLOW_BUILD)/9_cts.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/sums/route_global.sum
+	@$(call BACK_STAGE,route_global)
+
+# Detailed routing with antenna repair
 route: $(FLOW_BUILD)/10_route.odb
-$(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl $(FLOW_SESSION) \
-    $(FLOW_BUILD)/9_cts.odb FLOW_FORCE
+$(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) $(FLOW_SESSION) \
+    $(FLOW_BUILD)/10_global_route.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/sums/route.sum
 	@$(call BACK_STAGE,route)

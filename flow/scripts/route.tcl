@@ -1,133 +1,20 @@
-# Routing
+# Detailed routing and antenna repair on the detailed routes
 
 source flow/libraries.tcl
-read_db build/flow/9_cts.odb
+read_db build/flow/10_global_route.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 source flow/scripts/stage_report.tcl
+source flow/scripts/route_fill.tcl
 file mkdir build/flow/reports
 
-# Pad tie cells
-# A conb_1 that abuts some cells (o21ai_0, and3_1) breaks the kit's npc.2 rule.
+# Pad tie cells, as in global routing, for the legalization in antenna repair
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# Reserve routing capacity on the lower layers
-# Heavier adjustments on met1 and met2 than the platform's flat 0.2 leave the detailed router
-# room for pin access. The lighter set that suits flat sky130hd blocks with SRAMs is used, since
-# 0.6 and 0.45 on met1 and met2 left this block overflowing. met2 takes 0.3, because the dense
-# row of south-edge pins in the southwest corner overflowed one edge at 0.35.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-
-# Keep signals on met1 to met4 and clocks on met3 and met4
-# met5 carries only the power grid and the block's supply pins.
 set_routing_layers -signal met1-met4 -clock met3-met4
+set reserve [scheduler_area route]
 
-# Route globally
-pin_access
-set congestion_report build/flow/reports/route_congestion.rpt
-file delete $congestion_report
-global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
-
-# Count the overflowed edges on routing layers from the congestion report
-# An entry without a layer ("on Layer -") comes from the two-dimensional pass. The router's final
-# report by layer showed no overflow where such an entry stood alone, so it is left out.
-proc overflow_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set count [regexp -all -line {^\s*bbox = .* on Layer met[0-9]} [read $channel]]
-    close $channel
-    return $count
-}
-set overflow [overflow_count $congestion_report]
-estimate_parasitics -global_routing
-report_stage global_route $overflow
-if {$overflow} {
-    write_db build/flow/10_global_route.odb
-    error "route: $overflow congested edges after global routing, see $congestion_report"
-}
-
-# Repair the timing that the global routes show, then route globally again
-# The scheduler's reserve is left to placement and the tree. Held here as well, it kept repair_timing
-# in its first iteration for over 20 minutes on flow-3 without a line of progress. The second route
-# is a full one: an incremental reroute after the repair stopped with GRT-0228 (an edge usage of 65535).
-repair_design
-repair_timing -setup_margin 0.05 -hold_margin 0.1 -verbose
-detailed_placement
-file delete $congestion_report
-global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion
-set overflow [overflow_count $congestion_report]
-if {$overflow} {
-    write_db build/flow/10_global_route.odb
-    error "route: $overflow congested edges after the repair, see $congestion_report"
-}
-
-# Repair antennas on the global routes
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-
-# Find the scheduler's area, which holds room for the revision B change
-# It is the box over the middle 80% of the scheduler's cells in each direction, so that the
-# address registers beside the banks stay out of it.
-set block [ord::get_db_block]
-set scheduler_xs {}
-set scheduler_ys {}
-foreach inst [$block getInsts] {
-    if {[string match u_scheduler/* [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend scheduler_xs $x
-        lappend scheduler_ys $y
-    }
-}
-if {![llength $scheduler_xs]} {
-    error "route: no cells under u_scheduler"
-}
-set scheduler_xs [lsort -integer $scheduler_xs]
-set scheduler_ys [lsort -integer $scheduler_ys]
-set low [expr {[llength $scheduler_xs] / 10}]
-set high [expr {[llength $scheduler_xs] * 9 / 10}]
-set reserve [list [lindex $scheduler_xs $low] [lindex $scheduler_ys $low] [lindex $scheduler_xs $high] [lindex $scheduler_ys $high]]
-puts [format "route: scheduler area %.1f %.1f to %.1f %.1f um" {*}[lmap value $reserve {expr {double($value) / [$block getDbUnitsPerMicron]}}]]
-
-# Fill the gaps with decap ahead of detailed routing
-# Decap cells placed after routing can break spacing to the wires. Gaps under three sites take
-# fill cells, since the filler must close every gap. The scheduler's area is left empty.
-proc fill_with_decap {reserve} {
-    filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
-        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    lassign $reserve x0 y0 x1 y1
-    set removed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![string match *__decap_* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-    }
-    global_connect
-    puts "route: decap and fill placed, $removed taken out of the scheduler's area"
-}
-
-# Take the decap and fill out again
-proc remove_decap {} {
-    remove_fillers
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match *__decap_* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-}
-fill_with_decap $reserve
-estimate_parasitics -global_routing
-report_stage global_route_repaired $overflow
-write_db build/flow/10_global_route.odb
+# The global routing stage writes its database only without overflow
+set overflow 0
 
 # Route in detail
 set drc_report build/flow/reports/route_drc.rpt

@@ -11,7 +11,14 @@ read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/l
 read_liberty -corner $corner build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 read_db build/flow/11_final.odb
 set ::clock_tree_built 1
+# Read the functional constraints without the port drivers
+# write_timing_model counts a clock port's driving cell into every arc, so the parent level would
+# read hold from the model better than from flat timing. The parent applies its own drivers.
+rename set_driving_cell sta_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc constraints/chip_eq_func.sdc
+rename set_driving_cell {}
+rename sta_set_driving_cell set_driving_cell
 read_spef -corner $corner build/flow/11_final_$corner.spef
 file mkdir build/handoff
 
