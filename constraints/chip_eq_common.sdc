@@ -27,9 +27,15 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_1kbyte_1r
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # Slew limit
-# The SRAM address and mask pins carry a 0.04 ns limit in the kit view that no driver meets,
-# so they are held to this design limit instead, which equals the view's default for its other inputs.
-set_max_transition 0.5 [current_design]
+# 1.5 ns, the cell library's own default at ss. A design-wide 0.5 ns made repair cut every long net
+# into buffers about 70 um apart: 22 buffers and 4.9 ns from the scheduler to bank 4's address
+# register in flow-3, against 6 buffers and 1.7 ns under this limit (runs/flow-4.rst).
+# The SRAM address and mask pins carry a 0.04 ns limit in the kit view that no driver meets. The
+# flow's run-time copy of the view drops it, so there they take the view's 0.5 ns default, as the
+# SRAM's other inputs do; sign-off holds them to this limit.
+set_max_transition 1.5 [current_design]
+# Clock paths keep 0.5 ns, so the tree's edges stay as sharp as before.
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

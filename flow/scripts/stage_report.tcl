@@ -24,4 +24,17 @@ proc report_stage {stage {overflow "not routed"} {violations "not routed"}} {
     report_clock_latency -scenes slow >> $report
     report_clock_latency -scenes fast >> $report
     puts "$stage: worst paths in $report"
+
+    # Time the paths through the first grant, which keep 1.5 ns for revision B
+    # Every such path crosses one of the oldest-carrier nets, which synthesis keeps by name.
+    foreach k {0 1 2 3} {
+        set net [get_nets -quiet [format {u_scheduler/oldest[%d]} $k]]
+        if {$net eq ""} {
+            error "$stage: no net u_scheduler/oldest\[$k\]"
+        }
+        set path [lindex [find_timing_paths -through $net -path_delay max -scenes slow -group_path_count 1 \
+            -sort_by_slack] 0]
+        puts [format "$stage: first grant through oldest\[%d\] %7.3f ns to %s (1.5 ns needed)" $k \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
 }
