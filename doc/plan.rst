@@ -491,6 +491,13 @@ dout1 to its capture register in read_crossbar has half a period (6.5 ns),
 and no logic is placed in front of that register. The SRAM Liberty is typical
 only, so any figure that rests on it is an estimate.
 
+Data nets may take up to 1.5 ns of slew, the cell library's own limit at
+ss, and clock paths 0.5 ns. The SRAM view's 0.04 ns on its address and mask
+pins lies below what any driver gives; the flow holds those pins to the
+view's 0.5 ns default for its other inputs. A design-wide 0.5 ns limit was
+tried first and made repair cut long nets into repeaters about 70 µm apart,
+which cost the first-grant paths to the far banks about 3 ns (runs/flow-4.rst).
+
 Resets
 ======
 
@@ -714,6 +721,13 @@ therefore keeps at least 1.5 ns of setup slack at the slow corner in the
 base design. That leaves about 0.6 ns after the mux. The scheduler's region
 is also kept below the placement density of its neighbours, so that the
 cells of the change can be placed beside the first-grant logic.
+
+The flow holds the reserve as an extra 1.5 ns of setup uncertainty on the
+scheduler's registers while it repairs timing at placement and after the
+tree. Repair after global routing leaves it out, since with scan_en and
+test_mode free it stalled on paths that no repair can mend. The timing ECO
+stage on the routed database then restores it on extracted parasitics, in
+the functional mode, moving only new and resized cells.
 
 For the ECO the outline, the pins, the macro placement and the clock tree are
 frozen. The change may add or move at most 300 cells, and any new flop joins

@@ -12,7 +12,7 @@ BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
     bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
     $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|gate clones|trunk|tree|balance|Error|\[ERROR)"'
 
-.PHONY: cts route_global route finish check_clock handoff
+.PHONY: cts route_global route eco finish check_clock handoff
 
 # Clock trunk, trees and timing repair
 cts: $(FLOW_BUILD)/9_cts.odb
@@ -37,6 +37,15 @@ $(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_SCRIPTS)/route_fi
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/sums/route.sum
 	@$(call BACK_STAGE,route)
+
+# Timing ECO on the routed database
+# Not yet in the chain to the GDS: it has not run on a routed database.
+eco: $(FLOW_BUILD)/10_eco.odb
+$(FLOW_BUILD)/sums/eco.sum: $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl \
+    $(FLOW_SESSION) $(FLOW_BUILD)/10_route.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum
+	@$(call BACK_STAGE,eco)
 
 # Fill, final checks, final views and the GDS
 finish: $(FLOW_BUILD)/11_final.gds

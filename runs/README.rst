@@ -84,10 +84,19 @@ are beside this file.
      -
    * - flow-3
      - 2bc0997
-     - global route and antenna repair; detailed routing still running
+     - detailed route, stalled at 1,790 markers after ten passes and stopped
      - -0.263 after global route and repair, on test-bypass paths (+0.748 after the tree)
      - -1.012 after global route and repair
      - +0.059 after global route and repair
      - 0
-     - not routed
+     - 1,790 when stopped
      - 818,206 at placement
+   * - flow-4
+     - 2bc0997, flow and constraints of db464d0
+     - detailed route; stopped by mistake at 241 markers and started again
+     - +0.286 after global route and repair (+0.661 after the tree)
+     - 0
+     - +0.087 after global route and repair
+     - 0
+     - 241 when stopped
+     - 

@@ -121,6 +121,55 @@ last) and decap, the figures were::
     global_route_repaired: global route overflow 0, router violations not routed
 
 Again the failing paths start at rst_n and pass the test bypass. Detailed
-routing started at about 12:37 and was still in its first pass when this
-record was written, so the GDS, the extracted timing and clock, and the
-sign-off run of the frozen RTL are not done.
+routing started at about 12:37 and was stopped by the end of that session
+in its first pass.
+
+Detailed routing, resumed
+=========================
+
+The next session split ``route.tcl`` into a global stage, whose database
+``10_global_route.odb`` this run had already written, and a detailed stage
+(commit ``2172174``), and ran the detailed stage from that database on 8
+threads. Its passes left these markers, with the time of each pass:
+
+.. list-table:: Detailed routing of flow-3
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Minutes
+   * - 0
+     - 55,741
+     - 17
+   * - 1
+     - 30,956
+     - 20
+   * - 2
+     - 29,244
+     - 17
+   * - 3
+     - 8,351
+     - 27
+   * - 4
+     - 2,886
+     - 17
+   * - 5 to 9
+     - 2,256, 2,068, 1,814, 1,792, 1,790
+     - 12 to 20 each
+
+From the fifth pass on the router used less than two of its eight threads
+(20 to 25 minutes of processor time a pass), and the markers, almost all
+met1 shorts and spacing, stopped falling::
+
+    Viol/Layer        mcon   met1   met2   met3   met4
+    Metal Spacing        0    359    162     25      2
+    Short                0   1169    303     38      8
+
+The run was stopped in its eleventh pass, after 3 h 40 min, once flow-4
+(the same RTL under a 1.5 ns slew limit, ``runs/flow-4.rst``) had come down
+to 241 markers in its sixth pass. A count of cell area in 20 µm bins on the
+global-route database found 548 bins above 80% in flow-3 and 329 in
+flow-4; repair under the 0.5 ns limit had added 6,771 buffers at placement.
+No router report was written before the stop (it writes one every ten
+passes), so where the last markers stood is not known. flow-3 has no
+routed database, GDS or sign-off run.

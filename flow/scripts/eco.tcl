@@ -1,0 +1,120 @@
+# Timing ECO on the routed database
+# Restores the first-grant reserve and mends any setup or hold miss left by routing, on extracted
+# parasitics. Only new and resized cells move, and only their nets are routed again.
+
+source flow/libraries.tcl
+read_db build/flow/10_route.odb
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+source flow/scripts/stage_report.tcl
+source flow/scripts/route_fill.tcl
+file mkdir build/flow/reports build/flow/eco
+set block [ord::get_db_block]
+
+# Extract each corner with its own rules, as the finish stage does
+proc extract_corners {} {
+    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef build/flow/eco/$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner build/flow/eco/$corner.spef
+    }
+}
+define_process_corner -ext_model_index 0 X
+extract_corners
+report_stage eco_before 0 0
+
+# Record each cell's master and place
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+
+# Free the gaps for resized and new cells
+# Decap and fill leave no room beside a cell; they are placed again after the change.
+remove_decap
+set before [cell_states]
+global_route -start_incremental
+
+# Repair setup in the functional mode with the scheduler's reserve
+# Sign-off's functional mode holds scan_en and test_mode at 0. With them free, paths from rst_n
+# through the reset synchronizer's test bypass, which no repair can mend, held repair_timing in its
+# first pass for over 20 minutes in flow-3's global-route stage.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+source flow/scheduler_reserve.tcl
+repair_timing -setup -setup_margin 0.05 -max_passes 200 -verbose
+set_clock_uncertainty -setup 0.4 $scheduler_clocks
+
+# Repair hold with the scan inputs free again, so that shift paths are mended too
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Legalize the changed cells only
+# Every unchanged cell is locked while the legalizer runs, and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that the change added, resized or moved, and take the wires off their nets
+set changed_cells 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+set removed 0
+dict for {name net} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+foreach net [dict values $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict size $changed_nets] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental
+fill_with_decap [scheduler_area eco]
+global_connect
+detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file build/flow/reports/eco_antennas.rpt]
+puts "eco: $violations router violations, $antennas antenna violations"
+
+# Report on fresh extraction
+extract_corners
+report_stage eco 0 $violations
+write_db build/flow/10_eco.odb
+puts "eco: written build/flow/10_eco.odb"

@@ -8,22 +8,22 @@ The picture is the routed design of run `route-1` (runs/route-1.rst), an earlier
 
 ## Status
 
-This repository is **not signed off**. The figures below come from commit `2bc0997` (the frozen RTL and the flow scripts) and the runs named beside them, whose records are in `runs/`. Figures marked extracted come from the routed database; earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The figures below come from the frozen RTL of commit `2bc0997` with the flow and constraints of commit `db464d0` (run flow-4) unless another run is named, whose records are in `runs/`. Figures marked extracted come from the routed database; earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.748 ns after the tree stage; -0.263 ns after global routing and repair, on rst_n through the test bypass that the flow times with test_mode free; not yet extracted | flow-3 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.073 ns after the tree stage, +0.059 ns after global routing and repair | flow-3 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | flow-3 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.661 ns after the tree stage, +0.286 ns after global routing and repair; not yet extracted | flow-4 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.080 ns after the tree stage, +0.087 ns after global routing and repair | flow-4 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same runs | flow-4 |
 | Scan shift on both clock ports | 50 ns | not yet timed on a routed design | none |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.680 ns at ss, 1.452 ns at ff after the tree stage, placement parasitics (route-1's tree read 0.2 ns more once extracted) | flow-3 |
-| Core clock skew | at most 0.6 ns | 0.498 ns at ss, 0.187 ns at ff after the tree stage, placement parasitics | flow-3 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.33 ns at placement, on the path through the first grant to the bank 7 address register | flow-3 |
-| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.64 x 1966.23 µm, 44.69% at the first placement | flow-3 |
-| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-3 |
-| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-3 |
+| Core clock insertion delay | at most 3.8 ns | 3.539 ns at ss, 1.440 ns at ff after the tree stage, placement parasitics (route-1's tree read 0.2 ns more once extracted) | flow-4 |
+| Core clock skew | at most 0.6 ns | 0.408 ns at ss, 0.198 ns at ff after the tree stage, placement parasitics | flow-4 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.71 ns after the tree stage; 0.689 ns after global routing and repair, to u_scheduler/cross_distance[32] | flow-4 |
+| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.64 x 1966.23 µm, 44.69% at the first placement | flow-3, flow-4 |
+| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-4 |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-4 |
 | Static IR drop | at most 3% per rail, 5 mW per macro | not yet measured | none |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,774 synthesized | flow-3 |
 
@@ -41,7 +41,7 @@ The project needs these installed tools: the sign-off command `signoff` (the pro
 | --- | --- |
 | `make test` | What CI runs: lint, documents, model self-test and cases, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace, latency and reset tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair, with the placed timing report, the clock estimate and the layout picture |
-| `make finish` | The clock trunk and trees, routing, fill and the GDS (flow/backend.mk) |
+| `make finish` | The clock trunk and trees, global routing with its repair, detailed routing, the timing ECO on the routed database (first-grant reserve, setup and hold on extracted parasitics), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, SDC and the pin order |
 | `make eco_rtl` | Revision B's patch on a copy, with its proof, grant-trace and latency tests |
 | `make eco_signoff` | Revision B's synthesis, its change on the routed base layout, and its sign-off run |
@@ -76,20 +76,23 @@ Closed, each with the test that shows it:
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`).
 - Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`).
-- The clock tree within 3.8 ns and 0.6 ns at ss and ff after the tree stage of flow-3, with placement parasitics (`tests/clock`).
+- The clock tree within 3.8 ns and 0.6 ns at ss and ff after the tree stage of flow-4, with placement parasitics (`tests/clock`).
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan`, with one listed miss below).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
 - CI (`.ci/run`, which runs `make test`) passes from a clean clone with an empty HOME, in about 22 minutes on a loaded machine.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The full sign-off run. Routing of flow-3 was still running when this commit was made, so there is no routed GDS of the frozen RTL yet, and no sign-off run, own netlist check or hand-off view on one. The committed route script has not yet been seen to converge by itself on this design.
-- The 1.5 ns first-grant reserve: the worst path through the first grant keeps 1.33 ns at placement, to the bank 7 address register.
-- The scheduler's thinned area, which misses the scheduler's middle by 31 µm.
-- Revision B's change on the routed layout (`eco/revision_b/layout.tcl`) and its sign-off (`signoff/chip_eq_b.toml`). The script has run up to placement on the tree stage's database (+0.30 ns of setup with placement parasitics), but not on a routed one.
+- The full sign-off run. There is no routed GDS of the frozen RTL yet, and no sign-off run, own netlist check or hand-off view on one. flow-3's detailed routing stalled at 1,790 markers and was stopped; flow-4's came down to 241 markers in seven passes, was stopped by mistake, and was running again from its global-route database when this commit was made (runs/flow-3.rst, runs/flow-4.rst).
+- The 1.5 ns first-grant reserve: after the tree stage the worst path through the first grant keeps 1.71 ns, but after global routing and repair 0.689 ns. The timing ECO stage on the routed database (`flow/scripts/eco.tcl`, `make eco`) is written to restore it and has not yet run; it is not yet in the chain to the GDS.
+- The scheduler's thinned area, which misses the scheduler's middle by 22 µm in flow-4.
+- Revision B's change on the routed layout (`eco/revision_b/layout.tcl`) and its sign-off (`signoff/chip_eq_b.toml`). The script has run up to placement on flow-3's tree-stage database (+0.30 ns of setup with placement parasitics), but not on a routed one.
 - `make signoff` has not yet run from a clean checkout.
 
 Weaknesses found and not yet answered:
+
+- Sign-off holds the SRAM address and mask pins to the constraints' 1.5 ns slew limit, while the flow holds them to the view's 0.5 ns default. The view's timing tables end at 0.04 ns, so every SRAM figure at those pins is extrapolated either way.
+- The timing ECO stage (`flow/scripts/eco.tcl`) has not run, and the chain to the GDS leaves it out until it has.
 
 - Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
 - The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
