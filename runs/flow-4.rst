@@ -131,7 +131,26 @@ global routing::
 Repair after global routing does not hold the reserve (``runs/flow-3.rst``).
 A timing ECO stage on the routed database (``flow/scripts/eco.tcl``) is
 written to restore it on extracted parasitics in the functional mode, but
-has not yet run.
+has not yet run on a routed database.
+
+Its repair step was tried on flow-4's ``10_global_route.odb`` with
+global-route parasitics, decap and fill taken out first, scan_en and
+test_mode held at 0 and the 1.5 ns reserve on the scheduler's registers
+(a scratch script, not committed). The reserve took the worst slack from
++0.29 to -0.95 ns; ``repair_timing`` ended in 54 seconds at +0.001 ns with
+the reserve, after resizing 51 cells, adding 15 buffers and cloning 6
+gates, and the first-grant paths then kept::
+
+    try: oldest[0]   1.645 ns to u_scheduler/bank_addr1[56]$_DFFE_PN0P_/D
+    try: oldest[1]   2.004 ns to u_scheduler/cross_distance[32]$_DFF_PN0_/D
+    try: oldest[2]   1.657 ns to u_scheduler/bank_addr1[33]$_DFFE_PN0P_/D
+    try: oldest[3]   1.737 ns to u_scheduler/ahead[13]$_DFF_PN0_/D
+
+So the stall that made ``route.tcl`` drop the reserve came from the paths
+through the test bypass, which the functional mode removes, and not from
+the reserve itself. Destroying the decap after the parasitics were
+estimated stopped the first try with ``EST-0104`` (inconsistent parasitics
+state), so the ECO stage now takes decap and fill out before it extracts.
 
 Detailed routing converged where flow-3's stalled, with the passes taking
 12, 21, 21, 18, 22, 7, 4 and 3 minutes::

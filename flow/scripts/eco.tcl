@@ -22,6 +22,11 @@ proc extract_corners {} {
         read_spef -corner $corner build/flow/eco/$corner.spef
     }
 }
+
+# Free the gaps for resized and new cells
+# Decap and fill leave no room beside a cell; they are placed again after the change. They go
+# before extraction: destroying cells after it left the parasitics inconsistent (EST-0104).
+remove_decap
 define_process_corner -ext_model_index 0 X
 extract_corners
 report_stage eco_before 0 0
@@ -35,9 +40,6 @@ proc cell_states {} {
     return $states
 }
 
-# Free the gaps for resized and new cells
-# Decap and fill leave no room beside a cell; they are placed again after the change.
-remove_decap
 set before [cell_states]
 global_route -start_incremental
 
