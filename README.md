@@ -79,7 +79,7 @@ Closed, each with the test that shows it:
 - The clock tree within 3.8 ns and 0.6 ns at ss and ff after the tree stage of flow-4, with placement parasitics (`tests/clock`).
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan`, with one listed miss below).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
-- CI (`.ci/run`, which runs `make test`) passes from a clean clone with an empty HOME, in about 22 minutes on a loaded machine.
+- CI (`.ci/run`, which runs `make test`) passes from a clean clone of commit `9bc08ae` with an empty HOME, in about 31 minutes beside a detailed-routing run on 8 threads.
 
 Open, each listed in `signoff/pending` with its figure:
 
