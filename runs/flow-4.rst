@@ -152,6 +152,21 @@ the reserve itself. Destroying the decap after the parasitics were
 estimated stopped the first try with ``EST-0104`` (inconsistent parasitics
 state), so the ECO stage now takes decap and fill out before it extracts.
 
+The whole stage was then run on the same global-route database in a
+scratch copy (not committed) that estimates parasitics from the global
+routes instead of extracting them and leaves out detailed routing. It
+changed 70 cells and marked 146 nets for routing again, legalized them with
+every other cell locked, routed them globally and refilled the decap::
+
+    eco: 70 cells added, resized or moved, 0 removed, 146 nets to route again
+    eco: first grant through oldest[0]   1.509 ns to u_scheduler/bank_addr1[17]$_DFFE_PN0P_/D (1.5 ns needed)
+    eco: first grant through oldest[1]   1.982 ns to u_scheduler/cross_distance[32]$_DFF_PN0_/D (1.5 ns needed)
+    eco: first grant through oldest[2]   1.657 ns to u_scheduler/bank_addr1[33]$_DFFE_PN0P_/D (1.5 ns needed)
+    eco: first grant through oldest[3]   1.737 ns to u_scheduler/ahead[13]$_DFF_PN0_/D (1.5 ns needed)
+
+Setup (+0.286 ns) and hold (+0.087 ns) were unchanged. Its extraction and
+detailed routing have not run.
+
 Detailed routing converged where flow-3's stalled, with the passes taking
 12, 21, 21, 18, 22, 7, 4 and 3 minutes::
 
