@@ -175,4 +175,11 @@ Detailed routing converged where flow-3's stalled, with the passes taking
 At 16:39 a command meant to stop flow-3's stalled router also matched this
 run's router, which stopped in its seventh pass. The detailed stage was
 started again at 16:42 from the same global-route database, on the same 8
-threads.
+threads. It repeated the first passes' counts exactly and reached no marker
+after 14 passes and 1 h 30 min, with the passes from the fourth on much
+shorter than flow-3's::
+
+    52,188  28,254  27,544  5,849  888  276  241  180  166  110  70  4  4  0
+
+check_antennas then found 71 nets (95 pins) over the ratio, and the first
+round of the stage's antenna repair began at 18:33.
