@@ -93,7 +93,7 @@ are beside this file.
      - 818,206 at placement
    * - flow-4
      - 2bc0997, flow and constraints of db464d0
-     - detailed route, 0 markers after 14 passes (started again after a mistaken stop); antenna repair running
+     - detailed route, 0 markers after 14 passes (started again after a mistaken stop); first antenna round 71 to 8 nets, second round running
      - +0.286 after global route and repair (+0.661 after the tree)
      - 0
      - +0.087 after global route and repair

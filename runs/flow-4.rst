@@ -182,4 +182,15 @@ shorter than flow-3's::
     52,188  28,254  27,544  5,849  888  276  241  180  166  110  70  4  4  0
 
 check_antennas then found 71 nets (95 pins) over the ratio, and the first
-round of the stage's antenna repair began at 18:33.
+round of the stage's antenna repair began at 18:33. A round takes out every
+decap and fill cell, inserts diodes, fills every gap again and routes in
+detail once more. The refill changed the obstructions all over the die, so
+the router started again from 8,101 markers and needed 14 passes and an
+hour to reach none::
+
+    8,101  2,257  1,929  ...  216  150  ...  6  0
+
+The round left 8 nets over the ratio, and a second round began at 19:36.
+Taking out and refilling only the gaps where diodes go, or repairing with
+more margin on the global routes so that no round is needed, would save
+most of that hour; neither has been tried.

@@ -83,7 +83,7 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The full sign-off run. There is no routed GDS of the frozen RTL yet, and no sign-off run, own netlist check or hand-off view on one. flow-3's detailed routing stalled at 1,790 markers and was stopped; flow-4's, stopped once by mistake and started again from its global-route database, reached no router marker after 14 passes, and its antenna repair was running when this commit was made (runs/flow-3.rst, runs/flow-4.rst).
+- The full sign-off run. There is no routed GDS of the frozen RTL yet, and no sign-off run, own netlist check or hand-off view on one. flow-3's detailed routing stalled at 1,790 markers and was stopped; flow-4's, stopped once by mistake and started again from its global-route database, reached no router marker after 14 passes; its first antenna round took 71 nets over the ratio down to 8 in an hour (the round refills every gap and routes the whole die again), and a second round was running when this commit was made (runs/flow-3.rst, runs/flow-4.rst).
 - The 1.5 ns first-grant reserve: after the tree stage the worst path through the first grant keeps 1.71 ns, but after global routing and repair 0.689 ns. The timing ECO stage on the routed database (`flow/scripts/eco.tcl`, `make eco`) is written to restore it and has not yet run; it is not yet in the chain to the GDS.
 - The scheduler's thinned area, which misses the scheduler's middle by 22 µm in flow-4.
 - Revision B's change on the routed layout (`eco/revision_b/layout.tcl`) and its sign-off (`signoff/chip_eq_b.toml`). The script has run up to placement on flow-3's tree-stage database (+0.30 ns of setup with placement parasitics), but not on a routed one.
