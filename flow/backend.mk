@@ -30,16 +30,15 @@ $(FLOW_BUILD)/sums/route_global.sum: $(BACK_SCRIPTS)/route_global.tcl $(BACK_SCR
 $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/sums/route_global.sum
 	@$(call BACK_STAGE,route_global)
 
-# Detailed routing with antenna repair
+# Detailed routing
 route: $(FLOW_BUILD)/10_route.odb
-$(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) $(FLOW_SESSION) \
+$(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_REPORT) $(FLOW_SESSION) \
     $(FLOW_BUILD)/10_global_route.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/sums/route.sum
 	@$(call BACK_STAGE,route)
 
-# Timing ECO on the routed database
-# Not yet in the chain to the GDS: it has not run on a routed database.
+# Timing and antenna ECO on the routed database
 eco: $(FLOW_BUILD)/10_eco.odb
 $(FLOW_BUILD)/sums/eco.sum: $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl \
     $(FLOW_SESSION) $(FLOW_BUILD)/10_route.odb FLOW_FORCE
@@ -50,7 +49,7 @@ $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 # Fill, final checks, final views and the GDS
 finish: $(FLOW_BUILD)/11_final.gds
 $(FLOW_BUILD)/sums/finish.sum: $(BACK_SCRIPTS)/finish.tcl $(BACK_SCRIPTS)/layout_image.py $(BACK_REPORT) $(FLOW_SESSION) \
-    $(FLOW_BUILD)/10_route.odb FLOW_FORCE
+    $(FLOW_BUILD)/10_eco.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/sums/finish.sum
 	@$(call BACK_STAGE,finish)

@@ -1,8 +1,12 @@
-# Timing ECO on the routed database
+# Timing and antenna ECO on the routed database
 # Restores the first-grant reserve and mends any setup or hold miss left by routing, on extracted
-# parasitics. Only new and resized cells move, and only their nets are routed again.
+# parasitics, and puts diodes on the nets that the detailed routes left over the antenna ratio.
+# Only new and resized cells move, and only their nets are routed again, in one detailed routing
+# pass for both changes.
 
 source flow/libraries.tcl
+# Detailed routing runs alone, on 12 of the 15 cores, at a fixed count so that runs repeat
+set_thread_count 12
 read_db build/flow/10_route.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
@@ -41,6 +45,16 @@ proc cell_states {} {
 }
 
 set before [cell_states]
+
+# Repair antennas on the detailed routes
+# The diodes are new cells, so their nets are routed again with the timing changes below.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set antennas_routed [check_antennas -report_file build/flow/reports/eco_antennas_routed.rpt]
+puts "eco: $antennas_routed antenna violations on the detailed routes"
+if {$antennas_routed} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    check_placement -verbose
+}
 global_route -start_incremental
 
 # Repair setup in the functional mode with the scheduler's reserve
@@ -69,7 +83,6 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -108,11 +121,25 @@ puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict
 
 # Route the changed nets
 global_route -end_incremental
-fill_with_decap [scheduler_area eco]
+set reserve [scheduler_area eco]
+fill_with_decap $reserve
 global_connect
 detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file build/flow/reports/eco_antennas.rpt]
+
+# Repair the antennas that are left, in one more round at a wider margin
+# A round frees the gaps for the diodes, fills them again and routes again in detail.
+if {$antennas} {
+    puts "eco: $antennas antenna violations after the first pass, one more round"
+    remove_decap
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+    check_placement -verbose
+    fill_with_decap $reserve
+    global_connect
+    detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file build/flow/reports/eco_antennas.rpt]
+}
+set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations router violations, $antennas antenna violations"
 
 # Report on fresh extraction
