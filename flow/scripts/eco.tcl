@@ -31,9 +31,6 @@ proc extract_corners {} {
 # Decap and fill leave no room beside a cell; they are placed again after the change. They go
 # before extraction: destroying cells after it left the parasitics inconsistent (EST-0104).
 remove_decap
-define_process_corner -ext_model_index 0 X
-extract_corners
-report_stage eco_before 0 0
 
 # Record each cell's master and place
 proc cell_states {} {
@@ -47,14 +44,22 @@ proc cell_states {} {
 set before [cell_states]
 
 # Repair antennas on the detailed routes
-# The diodes are new cells, so their nets are routed again with the timing changes below.
+# The diodes are new cells, so their nets are routed again with the timing changes below. The
+# margin is 50%, since on flow-4 a round at 30% left 8 of 71 nets over the ratio, and each further
+# round costs a detailed routing pass of about an hour; what is left is reported, not repaired.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set antennas_routed [check_antennas -report_file build/flow/reports/eco_antennas_routed.rpt]
 puts "eco: $antennas_routed antenna violations on the detailed routes"
 if {$antennas_routed} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
     check_placement -verbose
 }
+
+# Extract after the diodes are in, since cells added after it also left the parasitics
+# inconsistent (EST-0104, seen in a scratch run with global-route parasitics)
+define_process_corner -ext_model_index 0 X
+extract_corners
+report_stage eco_before 0 0
 global_route -start_incremental
 
 # Repair setup in the functional mode with the scheduler's reserve
@@ -120,30 +125,27 @@ foreach net [dict values $changed_nets] {
 puts "eco: $changed_cells cells added, resized or moved, $removed removed, [dict size $changed_nets] nets to route again"
 
 # Route the changed nets
-global_route -end_incremental
-set reserve [scheduler_area eco]
-fill_with_decap $reserve
+# Congestion left by the incremental global route is counted and left to the detailed router, which
+# reports what it cannot mend. The count takes the edges on routing layers, as the global stage does.
+set congestion_report build/flow/reports/eco_congestion.rpt
+file delete $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set overflow 0
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set overflow [regexp -all -line {^\s*bbox = .* on Layer met[0-9]} [read $channel]]
+    close $channel
+}
+puts "eco: $overflow congested edges after the incremental global route"
+fill_with_decap [scheduler_area eco]
 global_connect
 detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
 set antennas [check_antennas -report_file build/flow/reports/eco_antennas.rpt]
-
-# Repair the antennas that are left, in one more round at a wider margin
-# A round frees the gaps for the diodes, fills them again and routes again in detail.
-if {$antennas} {
-    puts "eco: $antennas antenna violations after the first pass, one more round"
-    remove_decap
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
-    check_placement -verbose
-    fill_with_decap $reserve
-    global_connect
-    detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
-    set antennas [check_antennas -report_file build/flow/reports/eco_antennas.rpt]
-}
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations router violations, $antennas antenna violations"
 
 # Report on fresh extraction
 extract_corners
-report_stage eco 0 $violations
+report_stage eco $overflow $violations
 write_db build/flow/10_eco.odb
 puts "eco: written build/flow/10_eco.odb"
