@@ -15,15 +15,15 @@ source flow/scripts/route_fill.tcl
 file mkdir build/flow/reports build/flow/eco
 set block [ord::get_db_block]
 
-# Extract each corner with its own rules, as the finish stage does
-proc extract_corners {} {
-    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-    foreach {corner rules} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef build/flow/eco/$corner.spef
-    }
+# Extract each corner with its own rules, in a session of its own on a copy of the database
+# Extraction in this session would rewrite the router's patches, which the detailed router then
+# rejects (DRT-1010 on flow-4).
+proc extract_corners {name} {
+    write_db build/flow/eco/$name.odb
+    exec env EXTRACT_DB=build/flow/eco/$name.odb EXTRACT_PREFIX=build/flow/eco/$name \
+        openroad -no_init -no_splash -threads 12 -exit flow/scripts/extract.tcl >& build/flow/logs/eco_extract_$name.log
     foreach corner {slow fast} {
-        read_spef -corner $corner build/flow/eco/$corner.spef
+        read_spef -corner $corner build/flow/eco/${name}_$corner.spef
     }
 }
 
@@ -57,8 +57,7 @@ if {$antennas_routed} {
 
 # Extract after the diodes are in, since cells added after it also left the parasitics
 # inconsistent (EST-0104, seen in a scratch run with global-route parasitics)
-define_process_corner -ext_model_index 0 X
-extract_corners
+extract_corners before
 report_stage eco_before 0 0
 global_route -start_incremental
 
@@ -144,8 +143,9 @@ set antennas [check_antennas -report_file build/flow/reports/eco_antennas.rpt]
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations router violations, $antennas antenna violations"
 
-# Report on fresh extraction
-extract_corners
-report_stage eco $overflow $violations
 write_db build/flow/10_eco.odb
 puts "eco: written build/flow/10_eco.odb"
+
+# Report on fresh extraction
+extract_corners after
+report_stage eco $overflow $violations
