@@ -93,10 +93,19 @@ are beside this file.
      - 818,206 at placement
    * - flow-4
      - 2bc0997, flow and constraints of db464d0
-     - detailed route, 0 markers after 14 passes (started again after a mistaken stop); first antenna round 71 to 8 nets, second round running
+     - detailed route, 0 markers after 14 passes (started again after a mistaken stop); first antenna round 71 to 8 nets, second round stopped by the session's end
      - +0.286 after global route and repair (+0.661 after the tree)
      - 0
      - +0.087 after global route and repair
      - 0
      - 0 before antenna repair
      - 
+   * - flow-4, routed again
+     - 2bc0997, flow of d94d94f
+     - GDS; detailed route from flow-4's global-route database (0 markers after 14 passes), timing and antenna ECO (0 markers, 16 nets over the antenna ratio), fill and GDS
+     - -0.605 extracted after the ECO (+0.531 extracted before it)
+     - -28.287 extracted after the ECO
+     - -0.103 extracted after the ECO
+     - 0
+     - 0 router markers; 378 in the finish stage's check (313 met3 spacing on clock nets, 56 minimum area, 9 li1)
+     - 2,392,777 with the SRAMs, before decap (47%)

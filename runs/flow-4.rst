@@ -194,3 +194,174 @@ The round left 8 nets over the ratio, and a second round began at 19:36.
 Taking out and refilling only the gaps where diodes go, or repairing with
 more margin on the global routes so that no round is needed, would save
 most of that hour; neither has been tried.
+
+Detailed routing again, and antennas in the ECO stage
+=====================================================
+
+The second antenna round was stopped by the end of a session at 20:02, so
+no routed database of flow-4 was written. Since a round of the route stage
+cost a full detailed routing pass (about an hour, 12 minutes of it pin
+access, with 8,101 markers to start from), the round was taken out of the
+route stage (commit ``04ecd7f``): the route stage now routes in detail,
+counts the nets over the antenna ratio and writes ``10_route.odb``; the
+timing ECO stage puts diodes on those nets ahead of its timing repair, so
+that one detailed routing pass serves both changes, and the finish stage
+reads the ECO stage's database. Both stages run on 12 threads, alone on
+the machine.
+
+The route stage ran again from the same global-route database. The counts
+matched the 8-thread run pass for pass, in 1 h 21 min of routing after
+9 min 51 s of pin access (94 minutes for the stage)::
+
+    52,188  28,254  27,544  5,849  888  276  241  180  166  110  70  4  4  0
+    route: 0 router violations in build/flow/reports/route_drc.rpt, 71 antenna violations left to the ECO stage
+    route: slow        0.286      0.000      0.404      0.000
+    route: fast        4.021      0.000      0.087      0.000
+
+These figures use global-route parasitics. The first pass took 19 min 46 s
+on 12 threads against 18 min 17 s on 8, with two simulations beside it;
+the later passes were a quarter to a third shorter.
+
+A scratch run of the ECO stage on the global-route database (global-route
+parasitics, no detailed routing; not committed) stopped twice before the
+stage was run for real: with ``EST-0104`` when diodes were added after the
+parasitics were estimated, and with ``GRT-0116`` when the incremental global
+route of 4,462 nets ended with congestion. The diodes now go in before the
+parasitics, and the incremental route counts its congested edges into the
+stage report and leaves them to the detailed router (commit ``d63e17e``).
+
+The first real run of the ECO stage then stopped in the detailed router's
+first pass::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(210.91, 817.19) end=(211.37, 817.53), layer met2 on net clock_tree_30
+
+on nets that the change had not touched. The extraction in the same session
+had rewritten the router's patches (the finish stage already writes its
+database ahead of extraction for the same reason). The stage now extracts a
+written copy in a session of its own (``flow/scripts/extract.tcl``) and
+writes ``10_eco.odb`` ahead of its final extraction.
+
+Its second run read, on extracted parasitics with the 71 nets' diodes in::
+
+    eco: 71 antenna violations on the detailed routes
+    eco_before: slow        0.531      0.000     -0.102     -0.102
+    eco_before: fast        4.430      0.000     -0.111     -3.378
+    eco_before: first grant through oldest[0]   1.164 ns to u_scheduler/bank_addr1[18]$_DFFE_PN0P_/D (1.5 ns needed)
+    eco_before: first grant through oldest[1]   1.037 ns to u_scheduler/cross_distance[26]$_DFF_PN0_/D (1.5 ns needed)
+    eco_before: first grant through oldest[2]   1.168 ns to u_scheduler/bank_addr1[33]$_DFFE_PN0P_/D (1.5 ns needed)
+    eco_before: first grant through oldest[3]   1.175 ns to u_scheduler/bank_addr1[18]$_DFFE_PN0P_/D (1.5 ns needed)
+
+Extraction gave setup 0.245 ns more than the global-route estimate, and
+hold 0.19 ns less: the worst hold paths are scan shift paths between
+neighbouring flops (``u_packer/g_entry[12].word[32]`` to
+``g_entry[7].word[20]``, -0.076 ns) and input ports (``s_axis_tuser[2]`` to
+``u_writer/port_frame``, -0.111 ns). ``repair_antennas`` at a 50% margin
+found 886 violations on its own estimate and inserted 4,158 diodes (at 30%
+in the route stage's round it had found 150 and inserted 392). Setup repair
+with the reserve ended at -0.274 ns on ``u_scheduler/bank_addr1[62]``, that
+is 1.226 ns of reserve, after resizing 15 cells, swapping pins on 8 and
+cloning 6; ``makeBufferedNet`` failed on three scheduler drivers, and the
+new nets had only wire-load estimates (``EST-0027``), since the stage reads
+extracted parasitics and estimates none. Hold repair inserted 204 buffers.
+In all 4,383 cells were added, resized or moved and 1,353 nets were routed
+again, with no congested edge after the incremental global route.
+
+The detailed router then routed the changed nets in 14 passes and 46
+minutes after 8 min 31 s of pin access, from 12,551 markers to none; the
+stage took 68 minutes::
+
+    12,551  3,775  3,485  614  291  203  125  108  79  56  19  6  1  1  0
+    eco: 0 router violations, 16 antenna violations
+    eco: slow       -0.605    -28.287     -0.037     -0.091
+    eco: fast        4.425      0.000     -0.103     -3.108
+    eco: first grant through oldest[0]   0.533 ns to u_scheduler/bank_addr1[18]$_DFFE_PN0P_/D (1.5 ns needed)
+    eco: first grant through oldest[1]   1.382 ns to u_scheduler/bank_addr1[18]$_DFFE_PN0P_/D (1.5 ns needed)
+    eco: first grant through oldest[2]   1.043 ns to u_scheduler/bank_addr1[33]$_DFFE_PN0P_/D (1.5 ns needed)
+    eco: first grant through oldest[3]   0.696 ns to u_scheduler/bank_addr1[18]$_DFFE_PN0P_/D (1.5 ns needed)
+
+The ECO made setup worse, from +0.531 to -0.605 ns. The worst path runs
+from ``u_scheduler/step[11]`` to ``u_scheduler/ahead[315]``; on it the
+``nor4_1`` ``u_scheduler/_11345_`` drives 71 fF with a 4.72 ns slew and
+takes 3.88 ns::
+
+     2    0.071    4.722    3.883    7.739 ^ u_scheduler/_11345_/Y (sky130_fd_sc_hd__nor4_1)
+
+Its net ``u_scheduler/_03753_`` carries no diode. It now drives
+``clone3395``, a ``nand2_4`` that the setup repair cloned and placed at
+(1737.4, 720.8) µm, 140 µm east and 80 µm south of the driver at
+(1599.4, 799.7) µm. The repair saw that net only through wire-load
+estimates (``EST-0027``): the stage reads extracted parasitics and estimates
+none for the nets that it changes, so the repair judged the clone's wire
+free. Hold stays at -0.103 ns at the fast corner, now between coefficient
+registers of ``u_lane[6].u_mac`` (``g_coef[7].stored_q[11]`` to
+``g_coef[4].stored_q[11]``). 16 nets stay over the antenna ratio after 4,158
+more diodes; some nets carry up to 78 diodes (``net573``), from the global
+stage's repair and this one together.
+
+Next for this stage: estimate parasitics for the nets that the repair
+changes (or keep the repair to sizing, without cloning and buffering, on
+extracted parasitics), repair hold on those figures, and give the antenna
+round a margin between 30% and 50% or a diode limit per net. The routed
+database of this run is the one signed off below.
+
+Finish stage and the first full sign-off run
+============================================
+
+The finish stage filled the gaps, checked and wrote the final views and
+the GDS in 11 minutes. Its router check found what the router had not
+reported::
+
+    finish: 378 routing violations in build/flow/reports/finish_drc.rpt, 16 antenna violations
+
+313 of them are met3 spacing on the clock trunk and hub nets (those with the
+double-width, double-spacing rule), 56 minimum area, 9 on li1.
+
+``signoff run signoff/chip_eq.toml -j 8`` then ran on that GDS, both modes,
+every corner. Its lines (failing items shortened)::
+
+    PASS  lock, design, size, bench, coverage, mutants, equiv, rtl, gatesim
+    PASS  grid, macros, placement, corners, sdc, constrained, exceptions, power, ir
+    FAIL  structure    4 of 6 items passed   3 constant outputs, 18 unread inputs not listed under [[allow]]
+    FAIL  crossings    3 of 4 items passed   reset/rst_n: s_axil_aresetn to u_regs.s_axil_bvalid, s_axil_bresp[1], s_axil_rvalid
+    FAIL  antenna      0 of 1 items passed   16 nets, e.g. net91 on met3 (10009.67, at most 7651.16)
+    FAIL  parasitics   0 of 3 items passed   26 of 101254 loaded nets partial: clock_trunk_0, clock_trunk_1, clock_hub_pair_*
+    FAIL  electrical   7 of 19 items passed  worst slew u_scheduler/_11345_/Y 4.722 ns at ss; clone3397/Y 184.6 fF
+    FAIL  slack        38 of 45 items passed setup/func/ss -0.604 ns; hold/func/ff -0.107 ns, hold/func/tt -0.116 ns
+    FAIL  clocks       14 of 16 items passed slew at tt 213.73 ps (at most 150), 1075 of 11268 clock pins
+    FAIL  routing      4 of 7 items passed   26 signal nets open (clock_trunk_1_buffer/Y does not reach ...)
+    FAIL  lvs          9 of 10 items passed  26 opens: clock_trunk_0 in 2 pieces, ...
+
+The 26 open nets are the clock trunk and hub nets: each driver pin on li1
+no longer reaches its wire. The ECO stage changed none of their cells and
+put no diode on them, and the route stage's database, extracted in the
+same way, has no partially annotated net (``report_parasitic_annotation``
+in a scratch session: 0 partial drivers on ``10_route.odb``, 26 on
+``10_eco.odb``). Their wires did change in the ECO stage: ``clock_trunk_1``
+went from 1,105 wire elements and 2,733 µm to 1,356 and 3,323 µm, and
+``clock_hub_pair_1`` from 1,273 to 1,610 µm. So the detailed router, which
+ripped up and routed again around the new diodes and buffers, rerouted parts
+of these nets, which carry the trunk's double-width rule, and left their
+driver pins unconnected without a marker. Holding those wires fixed during
+the ECO's routing, or routing them again on their own afterwards, has not
+been tried. The project's clock check reads the same::
+
+    clock: slow        3.384      2.995      0.388     (10_route.odb, PASS)
+    clock: slow        2.967      1.958      1.009     (11_final.odb, FAIL)
+
+Structure failed on AXI4-Lite inputs and response bits that the interface
+specification leaves unused; they are now listed under ``[[allow]]`` with
+the specification's reasons, and ``--only structure`` passes. The crossings
+failure is real: the response registers take s_axil_aresetn as their
+asynchronous reset and are released by it directly, while the crossing
+entry and the constraints treat both resets as released through
+``reset_sync``, and the constraints take hold from the port off.
+
+The project's own checks on the final netlist and database passed: scan
+shift through all chains (9 passed), the four-state simulation (50 passed),
+the grant trace of the synthesized and final netlists on all four workloads
+(6 passed each), the floorplan check (one listed miss). The clock check
+failed on the final database as above.
+
+Revision B's layout script ran on this database and stopped in detailed
+routing with ``DRT-0206`` (checkConnectivity) on ``clock_hub_pair_8``, one
+of the open trunk nets.

@@ -56,6 +56,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the eight chains are added by the flow after synthesis"
 
+# Ports that the interface leaves unused (interface specification, AXI4-Lite port table and register map)
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-addressed, so address bits 1:0 are ignored; protection and write strobes are ignored and every write updates the whole register; no register field lies above bit 27, and bits outside the fields are ignored on writes"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "a write responds OKAY (00) or SLVERR (10) and a read always OKAY, so these bits are always 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
