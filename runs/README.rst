@@ -107,5 +107,5 @@ are beside this file.
      - -28.287 extracted after the ECO
      - -0.103 extracted after the ECO
      - 0
-     - 0 router markers; 378 in the finish stage's check (313 met3 spacing on clock nets, 56 minimum area, 9 li1)
+     - 0 router markers; 378 in the finish stage's check (313 met3 spacing on clock nets, 56 minimum area, 9 li1); the kit's deck in the sign-off run: 32 m3.6 and 24 m4.4a, nothing else
      - 2,392,777 with the SRAMs, before decap (47%)

@@ -330,6 +330,21 @@ every corner. Its lines (failing items shortened)::
     FAIL  clocks       14 of 16 items passed slew at tt 213.73 ps (at most 150), 1075 of 11268 clock pins
     FAIL  routing      4 of 7 items passed   26 signal nets open (clock_trunk_1_buffer/Y does not reach ...)
     FAIL  lvs          9 of 10 items passed  26 opens: clock_trunk_0 in 2 pieces, ...
+    FAIL  drc          3 of 5 items passed   32 m3.6 and 24 m4.4a (minimum area) on the clock hub nets
+    N/A   levels, faults, frozen, rebuilt
+    PASS  goals
+    ERROR record       runs/signoff.csv has no row for chip_eq
+    figures: bench_chip_cycles=20 synth_cells=95766 die_area_um2=5.1547e+06 core_area_um2=5.0484e+06 cell_area_um2=8.1307e+05 wire_length_um=3.5593e+06 power_mw=136.66 period_ns=13.021 setup_slack_ns=-0.60439 hold_slack_ns=-0.11569 timed_endpoints=51769 exceptions=6 excepted_endpoints=4842 max_delays_ns=63.021
+    SIGNOFF FAIL chip_eq (not signed off): 19 passed; failed: structure, crossings, routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The record check failed because ``runs/signoff.csv`` had no row yet. It
+was then written, on the same GDS, by ``signoff run signoff/chip_eq.toml
+--record --only bench,size,placement,routing,power,slack,exceptions``
+(13 figures, SIGNOFF PARTIAL with routing and slack open under their
+pending rows). The full run took 72 minutes, 4,330 seconds of it in the
+kit's DRC deck. Apart
+from the minimum-area shapes on the rerouted clock nets the deck found
+nothing in the 5.15 mm² GDS (density is not checked by the command).
 
 The 26 open nets are the clock trunk and hub nets: each driver pin on li1
 no longer reaches its wire. The ECO stage changed none of their cells and
@@ -341,9 +356,17 @@ went from 1,105 wire elements and 2,733 µm to 1,356 and 3,323 µm, and
 ``clock_hub_pair_1`` from 1,273 to 1,610 µm. So the detailed router, which
 ripped up and routed again around the new diodes and buffers, rerouted parts
 of these nets, which carry the trunk's double-width rule, and left their
-driver pins unconnected without a marker. Holding those wires fixed during
-the ECO's routing, or routing them again on their own afterwards, has not
-been tried. The project's clock check reads the same::
+driver pins unconnected without a marker. A scratch session (not
+committed) took the final ECO database, destroyed the wires of all 34
+clock trunk and hub nets and routed them again on their own: 0 markers
+after five passes (481, 16, 17, 1, 0) in 10 min 40 s after pin access, and
+no partially annotated net once extracted. The clock check on that scratch
+database read 3.611 ns of insertion and 0.602 ns of skew at ss (1.372 and
+0.255 ns at ff), just over the 0.6 ns limit, against 3.384 and 0.388 ns on
+the route stage's database: routed alone, the trunk to ``u_writer`` came out
+longer. Holding those wires fixed during
+the ECO's routing, or routing them again in the stage itself, is the fix to
+make next; neither is in the flow yet. The project's clock check reads the same::
 
     clock: slow        3.384      2.995      0.388     (10_route.odb, PASS)
     clock: slow        2.967      1.958      1.009     (11_final.odb, FAIL)

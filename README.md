@@ -8,7 +8,7 @@ The picture is the routed design of run flow-4 (runs/flow-4.rst, detailed routin
 
 ## Status
 
-This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once on a routed GDS, that of run flow-4 routed again: the frozen RTL of commit `2bc0997` with the flow of commit `d94d94f`. Its verdict is SIGNOFF FAIL, with every failing check listed in `signoff/pending` and below. Figures marked extracted come from the routed database; earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once on a routed GDS, that of run flow-4 routed again: the frozen RTL of commit `2bc0997` with the flow of commit `d94d94f`. Its verdict is SIGNOFF FAIL (19 passed; failed: structure, crossings, routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record), with every failing check listed in `signoff/pending` and below. Figures marked extracted come from the routed database; earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -24,7 +24,7 @@ This repository is **not signed off**. The full sign-off run (`signoff run signo
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.64 x 1966.23 µm, 44.69% at the first placement | flow-3, flow-4 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-4 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-4 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | the sign-off run's ir check passes | flow-4 routed again |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.04% (0.71 mV) worst on VDD, static, fed at the 71 met5 pin shapes of each rail, at 136.66 mW (the sign-off run's power figure) | flow-4 routed again |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,774 synthesized | flow-3 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
@@ -85,7 +85,7 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The full sign-off run completed once on flow-4's routed GDS with SIGNOFF FAIL. Failing: slack (setup -0.604 ns, hold -0.107 ns at ff), clocks (clock pin slew 213.7 ps at tt against 150 ps), electrical (slew and capacitance), antenna (16 nets), parasitics, routing and lvs (26 open clock trunk nets), crossings (the AXI4-Lite response registers released by s_axil_aresetn without reset_sync). Structure failed in that run on the unused AXI4-Lite inputs and constant response bits, which the interface specification leaves unused; they are now listed under `[[allow]]` with those reasons, and `signoff run signoff/chip_eq.toml --only structure` passes. The figures and causes are in `signoff/pending` and runs/flow-4.rst.
+- The full sign-off run completed once on flow-4's routed GDS with SIGNOFF FAIL. Failing: slack (setup -0.604 ns, hold -0.107 ns at ff), clocks (clock pin slew 213.7 ps at tt against 150 ps), electrical (slew and capacitance), antenna (16 nets), parasitics, routing, lvs (26 open clock trunk nets) and drc (32 met3 and 24 met4 minimum-area shapes on those nets; nothing else), crossings (the AXI4-Lite response registers released by s_axil_aresetn without reset_sync). Structure failed in that run on the unused AXI4-Lite inputs and constant response bits, which the interface specification leaves unused; they are now listed under `[[allow]]` with those reasons, and `signoff run signoff/chip_eq.toml --only structure` passes. The record check had no row yet; `runs/signoff.csv` has since been written by `signoff run signoff/chip_eq.toml --record --only bench,size,placement,routing,power,slack,exceptions` on the same GDS (13 figures), so the next full run compares against it. The figures and causes are in `signoff/pending` and runs/flow-4.rst.
 - The timing and antenna ECO stage (`flow/scripts/eco.tcl`) made the design worse: setup from +0.531 to -0.604 ns (a clone placed 140 µm from its driver while the repair saw only wire-load estimates), 26 clock trunk nets open after its detailed routing, and 16 nets still over the antenna ratio after 4,158 diodes. The route stage's database, before it, had 71 nets over the antenna ratio, hold -0.111 ns and none of these opens.
 - The 1.5 ns first-grant reserve: 1.037 ns extracted before the ECO, 0.533 ns after it.
 - The scheduler's thinned area, which misses the scheduler's middle by 22 µm in flow-4.
