@@ -76,7 +76,7 @@ Closed, each with the test that shows it:
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`).
 - Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`).
-- The clock tree within 3.8 ns and 0.6 ns at ss and ff on the route stage's extracted database of flow-4 routed again (3.384 and 0.388 ns at ss; `tests/clock --db build/flow/10_route.odb`). On the final database it fails, see below.
+- The clock tree within 3.8 ns and 0.6 ns at ss and ff on the route stage's extracted database of flow-4 routed again (3.384 and 0.388 ns at ss; `tests/clock/check_clock_tree.sh --db build/flow/10_route.odb`). On the final database it fails, see below.
 - The sign-off run's checks that pass on flow-4's routed GDS: lock, design, size, bench, coverage, mutants, equiv, rtl, gatesim, grid, macros, placement, corners, sdc, constrained, exceptions, power and ir.
 - On the final netlist and database of flow-4 routed again: the scan shift simulation through all eight chains (`tests/scan/run.sh`, 9 passed), the four-state simulation with no unknown control output after reset (`tests/xcheck/run.sh`, 50 passed), and the grant trace equal to the model's on all four workloads for the synthesized and the final netlist (`tests/trace/run.sh netlist`, 6 passed each); revision B's synthesized netlist matches the model's revision B trace (6 passed).
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan`, with one listed miss below).
