@@ -48,6 +48,7 @@ module axil_regs (
     localparam logic [2:0]  COEF_GROUP = 3'b010;
 
     logic        handshake_reset_n;
+    logic        lite_reset_n;
     logic        apply_enable;
 
     logic        write_ready;
@@ -74,6 +75,16 @@ module axil_regs (
         .reset_n_in  (rst_n & s_axil_aresetn),
         .test_mode   (test_mode),
         .reset_n_out (handshake_reset_n)
+    );
+
+    // Release the lite reset at a lite edge
+    // The responses are cleared by the lite reset alone, and released through this synchronizer as the
+    // plan's section Resets gives; the sign-off crossings check found them released by the raw port.
+    reset_sync u_lite_reset_sync (
+        .clk         (s_axil_aclk),
+        .reset_n_in  (s_axil_aresetn),
+        .test_mode   (test_mode),
+        .reset_n_out (lite_reset_n)
     );
 
     // Follow the handshake reset in the core domain
@@ -113,8 +124,8 @@ module axil_regs (
 
     // Respond to each transfer
     // Only the lite reset clears a response. One that is pending when the core reset asserts is still delivered.
-    always_ff @(posedge s_axil_aclk or negedge s_axil_aresetn) begin
-        if (!s_axil_aresetn) begin
+    always_ff @(posedge s_axil_aclk or negedge lite_reset_n) begin
+        if (!lite_reset_n) begin
             s_axil_bvalid <= 1'b0;
             s_axil_bresp <= OKAY;
             s_axil_rvalid <= 1'b0;

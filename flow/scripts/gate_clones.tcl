@@ -60,6 +60,10 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 # A gate that drove spread registers needed leaf buffers below it, which clocked its registers
 # about 0.6 ns after the others and set the insertion delay. A clone beside each group of
 # registers drives them directly and stands in for a leaf buffer.
+# A group's estimated load is held to 0.04 pF, so that the clock pins' slew stays under the 150 ps
+# that sign-off's clocks check allows at the typical corner. On flow-4's routed database, with the
+# slow corner's extraction and the typical cells, gated nets of estimated loads up to 0.04 pF read
+# at most 124 ps at their registers, and those from 0.08 to 0.09 pF up to 224 ps (runs/flow-4.rst).
 set clone_count 0
 foreach inst $gates {
     $inst swapMaster $gate_master
@@ -70,7 +74,7 @@ foreach inst $gates {
             lappend loads [node_point $load]
         }
     }
-    set groups [split_nodes $loads 24 0.09]
+    set groups [split_nodes $loads 24 0.04]
     foreach group [lrange $groups 1 end] {
         incr clone_count
         set clone [odb::dbInst_create $block $gate_master [$inst getName]_clone$clone_count]
