@@ -11,12 +11,12 @@ KIT_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130
 include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: help tools lint doc model bench function formal trace latency test ci early signoff own_checks eco_rtl floorplan_ci \
+.PHONY: help tools lint doc model bench function formal trace latency test ci early signoff base_signoff own_checks eco_rtl floorplan_ci \
     eco_synth eco_layout eco_signoff
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
-	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off run and the own checks"
+	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off runs and the own checks (make -j 3 signoff runs those three side by side)"
 	@echo "make place      the flow through detailed placement, with its reports"
 
 # Check the installed tools
@@ -117,11 +117,12 @@ $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 eco_signoff: eco_synth eco_layout
 	signoff run signoff/chip_eq_b.toml -j 8 --out build/signoff/chip_eq_b; echo "signoff exit $$?" > build/signoff/chip_eq_b.exit
 
-# Sign off the routed design and revision B, then run the project's own netlist checks
-signoff: finish
+# Sign off the routed design and revision B, and run the project's own netlist checks
+# The three are independent once both layouts exist: make -j 3 signoff runs them side by side.
+signoff: base_signoff eco_signoff own_checks
+
+base_signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/chip_eq; echo "signoff exit $$?" > build/signoff/chip_eq.exit
-	$(MAKE) --no-print-directory eco_signoff
-	$(MAKE) --no-print-directory own_checks
 
 OWN_CHECKS := "tests/clock/check_clock_tree.sh" \
     "tests/scan/run.sh $(FLOW_BUILD)/11_final.odb" \
@@ -133,7 +134,7 @@ OWN_CHECKS := "tests/clock/check_clock_tree.sh" \
     "tests/trace/run.sh --revision eco netlist $(ECO_BUILD)/1_synth.v" \
     "tests/trace/run.sh --revision eco netlist $(ECO_BUILD)/layout/11_final.v"
 
-own_checks:
+own_checks: finish eco_synth eco_layout
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own check: $$check"; \

@@ -511,7 +511,10 @@ through a lite_clk reset_sync of the core reset and s_axil_aresetn
 (handshake_reset_n). The same signal clears the write toggle at lite_clk
 edges. The core ignores the toggle from the assertion of either reset until
 two core cycles after handshake_reset_n is released, through a core_clk
-reset_sync of handshake_reset_n. Because the core's copy of the toggle
+reset_sync of handshake_reset_n. The write and read responses are cleared
+by s_axil_aresetn alone, so that a response pending when the core reset
+asserts is still delivered, and are released through a lite_clk
+reset_sync of their own (u_lite_reset_sync). Because the core's copy of the toggle
 catches up one core cycle after the last clear, a gate released by the raw
 resets could apply the held write again after a reset pulse shorter than a
 core cycle. The behaviour at the ports is given in *chip_eq ports and
@@ -561,13 +564,17 @@ and the outline was then fixed at RTL freeze.
    * - Item
      - Value
    * - Die
-     - 2621.64 µm x 1966.23 µm (4:3), 5.155 mm²
+     - 2621.68 µm x 1966.26 µm (4:3), 5.155 mm²
    * - Core
      - 11.04 µm and 10.88 µm inside the die, 5.048 mm²
    * - Utilization at the first placement
      - 44.69% (cells, taps and macros over the core)
 
-The figures come from the first placement of the frozen RTL (run flow-3).
+The figures come from the first placement of the frozen RTL (run flow-3),
+where the die was 2621.64 µm x 1966.23 µm. The RTL change that gave the
+AXI4-Lite responses their own reset synchronizer (two flip-flops, asked for
+by the sign-off crossings check) moved the 45% outline by 0.04 µm and
+0.03 µm; the outline is fixed again at that RTL (run flow-5).
 
 Macros
 ------

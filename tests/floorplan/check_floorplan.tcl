@@ -95,8 +95,8 @@ check [expr {abs($ratio - 4.0 / 3.0) < 1e-4}] [format "die %.2f x %.2f um, 4:3" 
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 
 # Hold the outline fixed at RTL freeze
-check [expr {[$die dx] == round(2621.64 * $dbu) && [$die dy] == round(1966.23 * $dbu)}] \
-    [format "die %.2f x %.2f um, the outline fixed at RTL freeze is 2621.64 x 1966.23 um" \
+check [expr {[$die dx] == round(2621.68 * $dbu) && [$die dy] == round(1966.26 * $dbu)}] \
+    [format "die %.2f x %.2f um, the outline fixed at RTL freeze is 2621.68 x 1966.26 um" \
     [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 
 # Bank orientation, grid and channels
