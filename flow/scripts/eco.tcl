@@ -147,15 +147,22 @@ proc route_changes {round before extra_nets} {
     puts "eco: round $round, $changed_cells cells added, resized or moved, $removed removed,\
         [dict size $changed_nets] nets to route again"
 
-    set congestion_report build/flow/reports/eco_congestion_$round.rpt
-    file delete $congestion_report
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    # The router keeps the report's name as given, not a copy, and writes to it again when
+    # repair_antennas routes later in the session: passed from a procedure's variable, the name was
+    # freed, and flow-4's ECO wrote those later reports to files named after whatever came to stand
+    # in its place. The names are therefore held in global variables, and later reports go to a
+    # file of their own. The router writes no report when no edge is congested.
+    set ::eco_congestion_report build/flow/reports/eco_congestion_$round.rpt
+    file delete $::eco_congestion_report
+    global_route -end_incremental -allow_congestion -congestion_report_file $::eco_congestion_report
     set overflow 0
-    if {[file exists $congestion_report]} {
-        set channel [open $congestion_report]
+    if {[file exists $::eco_congestion_report]} {
+        set channel [open $::eco_congestion_report]
         set overflow [regexp -all -line {^\s*bbox = .* on Layer met[0-9]} [read $channel]]
         close $channel
     }
+    set ::eco_later_congestion_report build/flow/reports/eco_congestion_later_$round.rpt
+    grt::set_congestion_report_file $::eco_later_congestion_report
     puts "eco: round $round, $overflow congested edges after the incremental global route"
     fill_with_decap [scheduler_area eco]
     global_connect
