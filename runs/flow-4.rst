@@ -388,3 +388,74 @@ failed on the final database as above.
 Revision B's layout script ran on this database and stopped in detailed
 routing with ``DRT-0206`` (checkConnectivity) on ``clock_hub_pair_8``, one
 of the open trunk nets.
+
+The ECO stage in rounds, tried on this run's route database
+===========================================================
+
+The ECO stage was written again (commits ``6199a63`` and ``8897435``) and
+its first form in rounds was run on this run's ``10_route.odb`` (not by
+make, since the RTL had changed by then; 12 threads, beside flow-5's route
+stage). Its lines::
+
+    eco: 71 antenna violations on the detailed routes
+    [INFO GRT-0015] Inserted 203 diodes.                      (10% margin; 4,158 at 50% before)
+    eco_before: slow        0.364      0.000      0.041      0.000
+    eco_before: fast        4.433      0.000     -0.056     -2.919
+    [INFO RSZ-0034] Found 286 slew violations.                (repair_design)
+    [INFO RSZ-0038] Inserted 42 buffers in 180 nets.
+    [INFO RSZ-0051] Resized 19 instances: 19 up, ...           (setup, sizing only)
+    [INFO RSZ-0032] Inserted 265 hold buffers.
+    eco: round 1, 796 cells added, resized or moved, 0 removed, 1564 nets to route again
+    eco: round 1, 0 router violations
+    eco: round 1, 13 antenna violations, 0 open nets
+    eco: round 2, 41 cells added, resized or moved, 0 removed, 50 nets to route again
+    eco: round 2, 1 antenna violations, 0 open nets
+    eco: round 3, 11 cells added, resized or moved, 0 removed, 35 nets to route again
+    eco: round 3, 1 antenna violations, 0 open nets
+    eco: slow       -0.044     -0.044      0.402      0.000
+    eco: fast        4.421      0.000      0.039      0.000
+    eco: first grant through oldest[3]   0.381 ns to u_scheduler/bank_addr1[38]$_DFFE_PN0P_/D (1.5 ns needed)
+
+With the 34 clock trunk and hub nets routed again in each round, no net
+was left open (read from the partly annotated drivers of each round's
+extraction; on the earlier ECO database the same reading finds the 26
+open trunk nets). The net left over the antenna ratio is the chip select
+of bank 5 (``u_bank_5/net475`` to ``u_sram/csb0``, met4 side area 28,011
+against 13,589 with its diodes), which two rounds at 10% did not mend.
+Setup missed by 0.044 ns on one path through ``u_accumulator/_04426_``,
+whose ``a22oi_1`` drives 0.111 pF with a 3.6 ns slew at the slow corner;
+that net had taken a diode and been routed again, and in this form the
+stage repaired slew only before the first routing. Read on the result,
+151 slew and 26 capacitance misses were left at the flow's limits (which
+hold SRAM inputs to 0.5 ns). The finish stage's router check found 23
+violations, against 378 before.
+
+The stage now repairs slew, capacitance, setup and hold in every round on
+that round's extraction, takes 30% as the antenna margin after the first
+round, and stops after two rounds or when nothing is left. The global
+router also wrote two later congestion reports of this session to files
+named `` antenna violations, `` and ``sky130_fd_sc_hd__tapvpwrvgnd_1`` in
+the project's root: it keeps the report name that it is given without a
+copy, and the name had been freed with the procedure's variable. Those
+names are now held in global variables.
+
+The finish stage and the checks that the change was aimed at were then run
+on that database (``signoff run signoff/chip_eq.toml -j 6 --only
+slack,clocks,electrical,antenna,routing,parasitics,lvs,drc,crossings``,
+65 minutes, the DRC deck 3,814 s)::
+
+    FAIL  routing      6 of 7 items passed   nothing fails under the pending row chip_eq:routing: remove the row
+    FAIL  parasitics   3 of 4 items passed   nothing fails under the pending row chip_eq:parasitics: remove the row
+    FAIL  lvs          10 of 11 items passed nothing fails under the pending row chip_eq:lvs: remove the row
+    FAIL  drc          3 of 4 items passed   nothing fails under the pending row chip_eq:drc: remove the row
+    OPEN  antenna      0 of 1 items passed   u_bank_5/net475 on met4 at u_bank_5/u_sram/csb0 (ratio 28010.93, at most 13589.00)
+    OPEN  slack        44 of 45 items passed setup/func/ss -0.047 ns, 1 endpoint; hold met everywhere (+0.036 ns)
+    OPEN  electrical   7 of 19 items passed  185 slew and 26 capacitance pins at ss, e.g. u_bank_0/u_sram/csb0 4.375 ns
+    OPEN  clocks       14 of 16 items passed slew at tt 214.8 ps (at most 150), 1075 of 11268 pins (flow-4's tree)
+    OPEN  crossings    3 of 4 items passed   s_axil_aresetn to u_regs.s_axil_bvalid (flow-4's RTL)
+
+Routing, parasitics, LVS and the kit's DRC deck found nothing: each failed
+only because its pending row was still there, and those rows have been
+removed. The clock check on the final database passed: 3.469 ns of
+insertion and 0.468 ns of skew at ss, 1.309 and 0.193 ns at ff. Crossings
+and clocks read flow-4's RTL and tree, which flow-5 changes.
