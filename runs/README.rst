@@ -109,3 +109,12 @@ are beside this file.
      - 0
      - 0 router markers; 378 in the finish stage's check (313 met3 spacing on clock nets, 56 minimum area, 9 li1); the kit's deck in the sign-off run: 32 m3.6 and 24 m4.4a, nothing else
      - 2,392,777 with the SRAMs, before decap (47%)
+   * - flow-4, ECO in rounds
+     - 2bc0997, ECO stage of 6199a63 (first form, three rounds, slew repaired before the first round only)
+     - GDS from flow-4's route database; sign-off --only on routing, parasitics, lvs, drc (all clean), antenna (1 net), slack, clocks, electrical
+     - -0.047 in the sign-off run (-0.044 in the stage)
+     - -0.047
+     - +0.036 in the sign-off run
+     - 0
+     - 0 router markers; 23 in the finish stage's check; the kit's deck: none
+     - 
