@@ -3,8 +3,8 @@
 # capacitance that they and the routes add, restores the first-grant reserve by sizing, and mends
 # hold, on extracted parasitics. Only new and resized cells move, and only their nets and the clock
 # trunk's are routed again. Each round runs in a session of its own (flow/scripts/eco_round.tcl).
-# Rounds repeat, at most two, while a net stays over the antenna ratio or open after detailed
-# routing, or a slew, capacitance, setup or hold miss is left.
+# Rounds repeat, at most two, while a router marker is left, a net stays over the antenna ratio or
+# open after detailed routing, or a slew, capacitance, setup or hold miss is left.
 
 source flow/libraries.tcl
 set_thread_count 12
@@ -37,7 +37,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     set input build/flow/eco/after_$round.odb
     set opens_file build/flow/eco/round_${round}_opens.txt
-    if {[dict get $left antennas] == 0 && [dict get $left opens] == 0 && [dict get $left slew] == 0
+    if {[dict get $left violations] == 0 && [dict get $left antennas] == 0 && [dict get $left opens] == 0
+            && [dict get $left slew] == 0
             && [dict get $left capacitance] == 0 && [dict get $left setup] == 0.0
             && [dict get $left hold] == 0.0} {
         break

@@ -170,7 +170,10 @@ proc route_changes {round before extra_nets} {
     puts "eco: round $round, $overflow congested edges after the incremental global route"
     fill_with_decap [scheduler_area eco]
     global_connect
-    detailed_route -output_drc build/flow/reports/eco_drc_$round.rpt -verbose 1
+    # The passes stop at 24: on flow-5 the first round reached its last 2 markers (met4 spacing of
+    # bank_dout1[35] at a south bank's top edge, left by the route stage) in its 14th pass and ran to the 52nd
+    # without a change, and on flow-4's database the rounds reached 0 within 12 passes.
+    detailed_route -output_drc build/flow/reports/eco_drc_$round.rpt -droute_end_iter 24 -verbose 1
     set violations [drt::detailed_route_num_drvs]
     puts "eco: round $round, $violations router violations"
     return [list $changed_cells [dict size $changed_nets] $overflow $violations]
