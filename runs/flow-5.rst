@@ -1,6 +1,6 @@
-===============================================================
+========================================================================
 flow-5: a clean clone, the lite reset synchronizer and the ECO in rounds
-===============================================================
+========================================================================
 
 This run takes the RTL of commit ``4956631`` through the whole flow from a
 fresh clone, with its build folder linked to an empty cache folder. It
@@ -55,3 +55,130 @@ Stages
      - 0 overflow; before repair setup -0.819 ns, after it +0.083 ns and
        hold +0.074 ns at ff (flow-4: +0.286 and +0.087); first grant
        0.593 ns
+   * - detailed route
+     - 6,277 s (12 threads, beside the ECO trial on flow-4)
+     - 52 passes, 2 markers left (met4 spacing of ``bank_dout1[35]`` at a
+       south bank's top edge); 72 nets over the antenna ratio
+
+The ECO stage, first form
+=========================
+
+``make -j 3 signoff`` at ``8897435`` ran the ECO stage with both rounds in
+one session. Its first round::
+
+    [INFO GRT-0015] Inserted 200 diodes.
+    eco_before: slow       -0.199     -0.495      0.189      0.000
+    eco_before: fast        4.125      0.000     -0.019     -0.168
+    eco_before: first grant through oldest[2]   0.208 ns to u_scheduler/bank_addr1[17]$_DFFE_PN0P_/D (1.5 ns needed)
+    [INFO RSZ-0034] Found 269 slew violations.
+    [INFO RSZ-0051] Resized 24 instances: 24 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 88 hold buffers.
+    eco: round 1, 601 cells added, resized or moved, 0 removed, 1202 nets to route again
+    eco: round 1, 2 router violations
+    eco: round 1, 13 antenna violations, 0 open nets, 274 slew and 18 capacitance violations, setup -0.927 ns, hold 0.000 ns
+
+The setup repair, on wire-load estimates for the nets that it changed,
+ended at +0.017 ns with the reserve; extracted after routing, the worst
+path missed by 0.927 ns: an ``o2111ai_1`` (``u_scheduler/_20676_``) drove
+0.062 pF with a 1.89 ns slew into four ``wire`` repeaters to
+``bank_addr1[33]``. The second round then stopped::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 268 EST-0104
+
+once its new extraction was read into the session that had routed the first
+round (after ``estimate_parasitics -placement``, the removal of decap and
+225 new diodes). Each round now runs in a session of its own
+(``2656a32``).
+
+The second round in a session of its own
+========================================
+
+The round script of ``2656a32`` was run by hand on the first round's
+routed database (``build/flow/eco/after_1.odb`` of the clean clone, copied
+to a work folder), as the stage's driver would run it::
+
+    eco: round 2, 13 antenna violations on the routes it starts from
+    [INFO GRT-0015] Inserted 225 diodes.                         (30% margin)
+    [INFO RSZ-0034] Found 28 slew violations.
+    [INFO RSZ-0036] Found 13 capacitance violations.
+    [INFO RSZ-0094] Found 22 endpoints with setup violations.    (-1.460 ns with the reserve)
+    [INFO RSZ-0051] Resized 12 instances: 12 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+    eco: round 2, 272 cells added, resized or moved, 0 removed, 271 nets to route again
+    eco: round 2, 0 router violations
+    eco: round 2, 8 antenna violations, 0 open nets, 213 slew and 8 capacitance violations, setup 0.000 ns, hold 0.000 ns
+
+Setup and hold are met on the round's extraction, and the two markers that
+the route stage left are gone. Eight nets stay over the antenna ratio (four
+in the scheduler, one in a MAC lane, one in each of banks 4 and 5, and a
+scan enable), after 225 diodes on 13 nets. The slew and capacitance counts are at the flow's
+limits, which hold the SRAM inputs to the view's 0.5 ns.
+
+Finish stage and the checks the changes aimed at
+================================================
+
+The finish stage (by hand, on the second round's database copied to
+``10_eco.odb``) took 411 s::
+
+    finish: 51 routing violations in build/flow/reports/finish_drc.rpt, 8 antenna violations
+    finish: slow        0.018      0.000      0.426      0.000
+    finish: fast        4.380      0.000      0.079      0.000
+    finish: first grant through oldest[0]   0.018 ns to u_scheduler/bank_addr1[55]$_DFFE_PN0P_/D (1.5 ns needed)
+
+45 of the 51 are metal spacing and 6 NS metal; 45 involve the clock
+trunk and hub nets, which carry the trunk's double-width, double-spacing
+rule. The detailed router reported none.
+
+``signoff run signoff/chip_eq.toml -j 8 --only
+crossings,structure,equiv,rtl,routing,antenna,lvs,parasitics,slack,clocks,electrical,drc``
+then ran on flow-5's GDS::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    FAIL  slack        45 of 46 items passed   nothing fails under the pending row chip_eq:slack: remove the row
+    FAIL  clocks       16 of 17 items passed   nothing fails under the pending row chip_eq:clocks: remove the row
+    OPEN  antenna      0 of 1 items passed     8 nets, e.g. u_lane[1].u_mac/_05616_ on met2 (684.86, at most 400.00)
+    OPEN  electrical   9 of 19 items passed    213 slew pins at ss, worst u_scheduler/_20556_/Y 2.938 ns (103.4 fF, at most 50.36)
+
+The worst slacks in the slack check's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func
+     - ss 1.60 V 100 C
+     - +0.022
+     - +0.426
+   * - func
+     - tt 1.80 V 25 C
+     - +3.718
+     - +0.173
+   * - func
+     - ff 1.95 V -40 C
+     - +4.380
+     - +0.079
+   * - shift
+     - ss
+     - +20.505
+     - +0.426
+   * - shift
+     - tt
+     - +22.208
+     - +0.173
+   * - shift
+     - ff
+     - +22.869
+     - +0.079
+
+The slack and clocks rows came off the pending list. The project's clock
+check on the final database passed: 3.626 ns of insertion and 0.556 ns of
+skew at ss, 1.327 and 0.185 ns at ff (3.8 and 0.6 ns allowed), against
+0.468 ns of skew on flow-4's tree after the ECO in rounds.

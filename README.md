@@ -4,30 +4,31 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed design of run flow-4 (runs/flow-4.rst, detailed routing and the timing ECO from the frozen RTL): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
+The picture is the routed design of run flow-5 (runs/flow-5.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
 
 ## Status
 
-This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once on a routed GDS, that of run flow-4 routed again: the frozen RTL of commit `2bc0997` with the flow of commit `d94d94f`. Its verdict is SIGNOFF FAIL (19 passed; failed: structure, crossings, routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record), with every failing check listed in `signoff/pending` and below. Figures marked extracted come from the routed database; earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once, with SIGNOFF FAIL, on the GDS of run flow-4 routed again (RTL of commit `2bc0997`, flow of `d94d94f`). Three changes answer its findings: the AXI4-Lite responses are released through a reset synchronizer of their own (RTL, commit `4956631`, for the crossings check), clock gate clones drive at most 0.04 pF (for the clocks check's 150 ps at tt), and the timing and antenna ECO runs in rounds that route the clock trunk again and repair on each round's extraction (commits `6199a63` to `2656a32`). Tried on flow-4's route database, the ECO in rounds made routing, parasitics, lvs and drc pass (runs/flow-4.rst). Run flow-5 took the changed RTL from a fresh clone with an empty build folder through routing and the ECO's first round by make; its second ECO round and the finish stage were run by hand from that round's database, because the stage as it then stood stopped in its second round (EST-0104; each round now has a session of its own). On flow-5's GDS a sign-off run of the checks that the changes aimed at (`--only`) passed crossings, slack (both modes, every corner), clocks, parasitics, structure, equiv and rtl; antenna (8 nets) and electrical stay open, and routing, lvs and drc had not finished at this commit. The full sign-off run on flow-5 and `make signoff` from the clean clone (started again at commit `aab4141`, with the ECO in separate sessions) have not finished at this commit. The figures below come from the run named in each row; those marked extracted come from routed databases, earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS -0.604 ns in the sign-off run, on a path that the timing ECO broke; +0.531 ns extracted on the route stage's database, before the ECO | flow-4 routed again |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS -0.107 ns in the sign-off run (-0.116 ns at tt); -0.111 ns extracted before the ECO | flow-4 routed again |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-4 routed again |
-| Scan shift on both clock ports | 50 ns | setup met in shift mode in the sign-off run; hold misses as in func | flow-4 routed again |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.022 ns in sign-off's slack check (func); +0.018 ns in the finish stage, extracted | flow-5 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.079 ns at ff, +0.173 ns at tt, in sign-off's slack check (func and shift) | flow-5 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-5 |
+| Scan shift on both clock ports | 50 ns | setup +20.5 ns at ss, hold +0.079 ns at ff, in shift mode | flow-5 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.384 ns at ss, 1.279 ns at ff, extracted on the route stage's database; 2.967 ns on the final database, where 26 trunk nets are open | flow-4 routed again |
-| Core clock skew | at most 0.6 ns | 0.388 ns at ss, 0.165 ns at ff, extracted on the route stage's database; 1.009 ns on the final database (open trunk nets) | flow-4 routed again |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.037 ns extracted on the route stage's database; 0.533 ns after the timing ECO, to u_scheduler/bank_addr1[18] | flow-4 routed again |
-| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.64 x 1966.23 µm, 44.69% at the first placement | flow-3, flow-4 |
-| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-4 |
-| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-4 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.04% (0.71 mV) worst on VDD, static, fed at the 71 met5 pin shapes of each rail, at 136.66 mW (the sign-off run's power figure) | flow-4 routed again |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 95,774 synthesized | flow-3 |
+| Core clock insertion delay | at most 3.8 ns | 3.626 ns at ss, 1.327 ns at ff, extracted on the final database (tests/clock) | flow-5 |
+| Core clock skew | at most 0.6 ns | 0.556 ns at ss, 0.185 ns at ff, extracted on the final database (tests/clock) | flow-5 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | passes in func and shift (flow-4: 213.7 ps, 1,075 pins over) | flow-5 |
+| First-grant reserve | 1.5 ns on every first-grant path | 0.018 ns extracted after the ECO rounds (finish stage), 0.593 ns after global routing | flow-5 |
+| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, 44.69% at the first placement (2621.64 x 1966.23 µm before the RTL change of `4956631`) | flow-5 |
+| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-5 |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.04% (0.71 mV) worst on VDD, static, fed at the 71 met5 pin shapes of each rail, at 136.66 mW; not yet run on flow-5 | flow-4 routed again |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 95,781 synthesized | flow-5 |
 
-RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
+RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
 What is closed and what is open is listed in [Closed and open](#closed-and-open).
 
@@ -41,11 +42,11 @@ The project needs these installed tools: the sign-off command `signoff` (the pro
 | --- | --- |
 | `make test` | What CI runs: lint, documents, model self-test and cases, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace, latency and reset tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair, with the placed timing report, the clock estimate and the layout picture |
-| `make finish` | The clock trunk and trees, global routing with its repair, detailed routing, the timing and antenna ECO on the routed database (diodes, first-grant reserve, setup and hold on extracted parasitics), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
+| `make finish` | The clock trunk and trees, global routing with its repair, detailed routing, the timing and antenna ECO on the routed database (up to two rounds, each in its own session: diodes, extraction, slew, capacitance, sizing for the first-grant reserve and setup, hold buffers, routing of the changed nets and the clock trunk, extraction), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, SDC and the pin order |
 | `make eco_rtl` | Revision B's patch on a copy, with its proof, grant-trace and latency tests |
 | `make eco_signoff` | Revision B's synthesis, its change on the routed base layout, and its sign-off run |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off runs of both revisions and the project's own checks |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off runs of both revisions and the project's own checks; `make -j 3 signoff` runs those three side by side |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
@@ -68,37 +69,39 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 Closed, each with the test that shows it:
 
-- The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997`.
+- The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997` with one later change for a sign-off finding (`4956631`).
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench, 12 runs and a grant-trace extra bench: `signoff run signoff/chip_eq.toml --only lock,design,bench,mutants,coverage` passes, with FIGURE chip_cycles 20, 100% of lines and branches, and 29 of 30 and 19 of 20 mutants caught. It runs in CI.
+- The sign-off bench, 12 runs and a grant-trace extra bench: `signoff run signoff/chip_eq.toml --only lock,design,bench,mutants,coverage` passes on the RTL of `4956631` (`make function`), with FIGURE chip_cycles 20, 100% of lines (603) and branches (193), and 29 of 30 and 19 of 20 mutants caught. It runs in CI.
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
-- Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`).
-- Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`).
-- The clock tree within 3.8 ns and 0.6 ns at ss and ff on the route stage's extracted database of flow-4 routed again (3.384 and 0.388 ns at ss; `tests/clock/check_clock_tree.sh --db build/flow/10_route.odb`). On the final database it fails, see below.
-- The sign-off run's checks that pass on flow-4's routed GDS: lock, design, size, bench, coverage, mutants, equiv, rtl, gatesim, grid, macros, placement, corners, sdc, constrained, exceptions, power and ir.
-- On the final netlist and database of flow-4 routed again: the scan shift simulation through all eight chains (`tests/scan/run.sh`, 9 passed), the four-state simulation with no unknown control output after reset (`tests/xcheck/run.sh`, 50 passed), and the grant trace equal to the model's on all four workloads for the synthesized and the final netlist (`tests/trace/run.sh netlist`, 6 passed each); revision B's synthesized netlist matches the model's revision B trace (6 passed).
-- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan`, with one listed miss below).
+- Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
+- Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`, 8 passed on the clean clone), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`, on flow-4's build).
+- On flow-5's GDS, sign-off's crossings (the AXI4-Lite responses now released through `u_regs/u_lite_reset_sync`), slack (setup +0.022 ns, hold +0.079 ns, both modes, every corner), clocks (clock pin slew within 150 ps at tt), parasitics, structure, equiv and rtl checks pass (`--only` run, runs/flow-5.rst).
+- On flow-4's route database, the ECO stage in rounds gave a layout on which sign-off's routing, parasitics, lvs and drc checks pass (runs/flow-4.rst); the open clock trunk nets of the earlier ECO are gone.
+- The clock tree within 3.8 ns and 0.6 ns at ss and ff on flow-5's final database (3.626 ns and 0.556 ns at ss; `tests/clock/check_clock_tree.sh`).
+- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-5's placement, one listed miss below).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
-- CI (`.ci/run`, which runs `make test`) passes from a clean clone of commit `9bc08ae` with an empty HOME, in about 31 minutes beside a detailed-routing run on 8 threads.
+- CI (`.ci/run`, which runs `make test`) passed at commit `cb73f00` with an empty HOME.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The full sign-off run completed once on flow-4's routed GDS with SIGNOFF FAIL. Failing: slack (setup -0.604 ns, hold -0.107 ns at ff), clocks (clock pin slew 213.7 ps at tt against 150 ps), electrical (slew and capacitance), antenna (16 nets), parasitics, routing, lvs (26 open clock trunk nets) and drc (32 met3 and 24 met4 minimum-area shapes on those nets; nothing else), crossings (the AXI4-Lite response registers released by s_axil_aresetn without reset_sync). Structure failed in that run on the unused AXI4-Lite inputs and constant response bits, which the interface specification leaves unused; they are now listed under `[[allow]]` with those reasons, and `signoff run signoff/chip_eq.toml --only structure` passes. The record check had no row yet; `runs/signoff.csv` has since been written by `signoff run signoff/chip_eq.toml --record --only bench,size,placement,routing,power,slack,exceptions` on the same GDS (13 figures), so the next full run compares against it. The figures and causes are in `signoff/pending` and runs/flow-4.rst.
-- The timing and antenna ECO stage (`flow/scripts/eco.tcl`) made the design worse: setup from +0.531 to -0.604 ns (a clone placed 140 µm from its driver while the repair saw only wire-load estimates), 26 clock trunk nets open after its detailed routing, and 16 nets still over the antenna ratio after 4,158 diodes. The route stage's database, before it, had 71 nets over the antenna ratio, hold -0.111 ns and none of these opens.
-- The 1.5 ns first-grant reserve: 1.037 ns extracted before the ECO, 0.533 ns after it.
-- The scheduler's thinned area, which misses the scheduler's middle by 22 µm in flow-4.
-- Revision B's change on the routed layout (`eco/revision_b/layout.tcl`) stopped in detailed routing with DRT-0206 (checkConnectivity) on clock_hub_pair_8, one of the base layout's open trunk nets, so revision B has no layout and `signoff/chip_eq_b.toml` has not run.
-- The hand-off views (`make handoff`) have not been written from this layout.
-- `make signoff` has not yet run from a clean checkout.
+- The full sign-off run on flow-5, and `make signoff` from a clean checkout: started again at `aab4141`, not finished at this commit. The only full run so far (flow-4 routed again) gave SIGNOFF FAIL.
+- Antenna: 8 nets over the ratio on flow-5 after two ECO rounds.
+- Electrical: slew and capacitance over at ss (213 pins) and tt, among them SRAM dout1 pins over the view's 27.56 fF, which the flow's repair has not buffered.
+- The 1.5 ns first-grant reserve: 0.018 ns on flow-5.
+- The scheduler's thinned area, which misses the scheduler's middle by 36 µm in flow-5.
+- Revision B's change on the routed layout and its sign-off run (`make eco_signoff`) have not run on flow-5.
+- The hand-off views (`make handoff`) have not been written from flow-5.
+- The full sign-off run's record row (`runs/signoff.csv`) holds flow-4's figures; it needs renewing with `--record` once a full run on flow-5 has finished.
+- The own checks of `make own_checks` other than the clock and floorplan checks (scan shift, four-state, grant traces of the final netlist, revision B's netlists) have not run on flow-5 at this commit.
 
 Weaknesses found and not yet answered:
 
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.5 ns slew limit, while the flow holds them to the view's 0.5 ns default. The view's timing tables end at 0.04 ns, so every SRAM figure at those pins is extrapolated either way.
-- The AXI4-Lite response registers (`s_axil_bvalid`, `s_axil_bresp`, `s_axil_rvalid`) take s_axil_aresetn directly, while the constraints take hold from that port off, so their reset removal is not timed (found by the sign-off run's crossings check).
-- The clock tree is built to the constraints' 0.5 ns clock-path slew at the slow corner; sign-off holds clock pins to 150 ps at tt, which 1,075 of 11,268 miss.
-
+- The ECO's setup repair sees the nets that it changes through wire-load estimates (EST-0027): flow-5's first round ended at +0.017 ns with the reserve on them, and read -0.927 ns once routed and extracted; its second round, on extraction, closed it.
+- The global stage and the ECO count congestion from the router's report file and take a missing file as no congested edge, since the router writes none then; this reading has not been seen to fail on a bad input.
+- The floorplan derives the outline from the synthesized area, so any RTL change moves it; the outline is held by the floorplan check, not set by the floorplan.
 - Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
 - The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
 - After two drops with a frame marker between them, a carrier's symbols after the second gap are sent one chip off until the next frame start (doc/interface.rst, Pending limit). Only traffic far outside the input contract does this.
