@@ -139,6 +139,8 @@ then ran on flow-5's GDS::
     PASS  crossings    4 of 4 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  rtl          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          10 of 10 items passed
     FAIL  slack        45 of 46 items passed   nothing fails under the pending row chip_eq:slack: remove the row
     FAIL  clocks       16 of 17 items passed   nothing fails under the pending row chip_eq:clocks: remove the row
     OPEN  antenna      0 of 1 items passed     8 nets, e.g. u_lane[1].u_mac/_05616_ on met2 (684.86, at most 400.00)
