@@ -184,3 +184,22 @@ The slack and clocks rows came off the pending list. The project's clock
 check on the final database passed: 3.626 ns of insertion and 0.556 ns of
 skew at ss, 1.327 and 0.185 ns at ff (3.8 and 0.6 ns allowed), against
 0.468 ns of skew on flow-4's tree after the ECO in rounds.
+
+Revision B on flow-5
+====================
+
+Revision B's layout script (``eco/revision_b/layout.tcl``) ran by hand on
+flow-5's final database in 1,390 s (the base layout's open trunk nets had
+stopped it on flow-4)::
+
+    eco: 9 cells added
+    eco: 0 router violations, 9 antenna violations
+    worst slack max -0.59
+    worst slack min -0.14
+
+The slacks are the script's own, on its extraction, with the scan inputs
+free; they have not been read path by path. The change lies on the
+first-grant paths, which keep 0.018 ns on the base layout against the
+1.5 ns reserve; whether the -0.59 ns path is one of them has not been
+read. Revision B's sign-off run (``signoff/chip_eq_b.toml``) has not
+run.

@@ -8,7 +8,7 @@ The picture is the routed design of run flow-5 (runs/flow-5.rst): banks 0 to 3 i
 
 ## Status
 
-This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once, with SIGNOFF FAIL, on the GDS of run flow-4 routed again (RTL of commit `2bc0997`, flow of `d94d94f`). Three changes answer its findings: the AXI4-Lite responses are released through a reset synchronizer of their own (RTL, commit `4956631`, for the crossings check), clock gate clones drive at most 0.04 pF (for the clocks check's 150 ps at tt), and the timing and antenna ECO runs in rounds that route the clock trunk again and repair on each round's extraction (commits `6199a63` to `2656a32`). Tried on flow-4's route database, the ECO in rounds made routing, parasitics, lvs and drc pass (runs/flow-4.rst). Run flow-5 took the changed RTL from a fresh clone with an empty build folder through routing and the ECO's first round by make; its second ECO round and the finish stage were run by hand from that round's database, because the stage as it then stood stopped in its second round (EST-0104; each round now has a session of its own). On flow-5's GDS a sign-off run of the checks that the changes aimed at (`--only`) passed crossings, slack (both modes, every corner), clocks, routing, lvs, parasitics, structure, equiv and rtl; antenna (8 nets) and electrical stay open, and the DRC deck had not finished at this commit. The full sign-off run on flow-5 and `make signoff` from the clean clone (started again at commit `aab4141`, with the ECO in separate sessions) have not finished at this commit. The figures below come from the run named in each row; those marked extracted come from routed databases, earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once, with SIGNOFF FAIL, on the GDS of run flow-4 routed again (RTL of commit `2bc0997`, flow of `d94d94f`). Three changes answer its findings: the AXI4-Lite responses are released through a reset synchronizer of their own (RTL, commit `4956631`, for the crossings check), clock gate clones drive at most 0.04 pF (for the clocks check's 150 ps at tt), and the timing and antenna ECO runs in rounds that route the clock trunk again and repair on each round's extraction (commits `6199a63` to `2656a32`). Tried on flow-4's route database, the ECO in rounds made routing, parasitics, lvs and drc pass (runs/flow-4.rst). Run flow-5 (RTL of `4956631`, ECO round script of `2656a32`) took the changed RTL from a fresh clone with an empty build folder through routing and the ECO's first round by make; its second ECO round and the finish stage were run by hand from that round's database, because the stage as it then stood stopped in its second round (EST-0104; each round now has a session of its own). On flow-5's GDS a sign-off run of the checks that the changes aimed at (`--only`) passed crossings, slack (both modes, every corner), clocks, routing, lvs, parasitics, structure, equiv and rtl; antenna (8 nets) and electrical stay open, and the DRC deck had not finished at this commit. The full sign-off run on flow-5 and `make signoff` from the clean clone (started again at commit `aab4141`, with the ECO in separate sessions) have not finished at this commit. The figures below come from the run named in each row; those marked extracted come from routed databases, earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -92,7 +92,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Electrical: slew and capacitance over at ss (213 pins) and tt, among them SRAM dout1 pins over the view's 27.56 fF, which the flow's repair has not buffered.
 - The 1.5 ns first-grant reserve: 0.018 ns on flow-5.
 - The scheduler's thinned area, which misses the scheduler's middle by 36 µm in flow-5.
-- Revision B's change on the routed layout and its sign-off run (`make eco_signoff`) have not run on flow-5.
+- Revision B: its layout script ran by hand on flow-5's final database (0 router markers, 9 nets over the antenna ratio, worst setup -0.59 ns and hold -0.14 ns in the script's own session, with the scan inputs free); its sign-off run (`signoff/chip_eq_b.toml`) has not run. The first-grant reserve that it needs is not kept (above).
 - The hand-off views (`make handoff`) have not been written from flow-5.
 - The full sign-off run's record row (`runs/signoff.csv`) holds flow-4's figures; it needs renewing with `--record` once a full run on flow-5 has finished.
 - The own checks of `make own_checks` other than the clock, floorplan and scan checks (four-state, grant traces of the final netlist, revision B's netlists) have not run on flow-5 at this commit.
