@@ -183,7 +183,11 @@ The worst slacks in the slack check's reports:
 The slack and clocks rows came off the pending list. The project's clock
 check on the final database passed: 3.626 ns of insertion and 0.556 ns of
 skew at ss, 1.327 and 0.185 ns at ff (3.8 and 0.6 ns allowed), against
-0.468 ns of skew on flow-4's tree after the ECO in rounds.
+0.468 ns of skew on flow-4's tree after the ECO in rounds. The DRC deck had
+not finished when this record was written. The project's scan shift
+simulation passed on the final database (``tests/scan/run.sh``), and the
+grant trace of the final netlist matched the model's on all four workloads
+(``tests/trace/run.sh netlist``, 6 passed).
 
 Revision B on flow-5
 ====================
