@@ -185,7 +185,8 @@ check on the final database passed: 3.626 ns of insertion and 0.556 ns of
 skew at ss, 1.327 and 0.185 ns at ff (3.8 and 0.6 ns allowed), against
 0.468 ns of skew on flow-4's tree after the ECO in rounds. The DRC deck had
 not finished when this record was written. The project's scan shift
-simulation passed on the final database (``tests/scan/run.sh``), and the
+simulation passed on the final database (``tests/scan/run.sh``), as did
+the four-state simulation (``tests/xcheck/run.sh``, 50 passed), and the
 grant trace of the final netlist matched the model's on all four workloads
 (``tests/trace/run.sh netlist``, 6 passed).
 

@@ -78,7 +78,7 @@ Closed, each with the test that shows it:
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
 - Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`, 8 passed on the clean clone), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`, on flow-4's build).
 - On flow-5's GDS, sign-off's crossings (the AXI4-Lite responses now released through `u_regs/u_lite_reset_sync`), slack (setup +0.022 ns, hold +0.079 ns, both modes, every corner), clocks (clock pin slew within 150 ps at tt), routing, lvs, parasitics, structure, equiv and rtl checks pass (`--only` run, runs/flow-5.rst).
-- The scan shift simulation through all eight chains on flow-5's final database (`tests/scan/run.sh`), and the grant trace of flow-5's final netlist equal to the model's on all four workloads (`tests/trace/run.sh netlist`, 6 passed).
+- The scan shift simulation through all eight chains on flow-5's final database (`tests/scan/run.sh`), the four-state simulation with no unknown control output after reset (`tests/xcheck/run.sh`, 50 passed), and the grant trace of flow-5's final netlist equal to the model's on all four workloads (`tests/trace/run.sh netlist`, 6 passed).
 - On flow-4's route database, the ECO stage in rounds gave a layout on which sign-off's routing, parasitics, lvs and drc checks pass (runs/flow-4.rst); the open clock trunk nets of the earlier ECO are gone.
 - The clock tree within 3.8 ns and 0.6 ns at ss and ff on flow-5's final database (3.626 ns and 0.556 ns at ss; `tests/clock/check_clock_tree.sh`).
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-5's placement, one listed miss below).
@@ -95,7 +95,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Revision B: its layout script ran by hand on flow-5's final database (0 router markers, 9 nets over the antenna ratio, worst setup -0.59 ns and hold -0.14 ns in the script's own session, with the scan inputs free); its sign-off run (`signoff/chip_eq_b.toml`) has not run. The first-grant reserve that it needs is not kept (above).
 - The hand-off views (`make handoff`) have not been written from flow-5.
 - The full sign-off run's record row (`runs/signoff.csv`) holds flow-4's figures; it needs renewing with `--record` once a full run on flow-5 has finished.
-- The own checks of `make own_checks` other than the clock, floorplan, scan and final-netlist trace checks (the four-state simulation, the synthesized netlist's trace, revision B's netlists) have not run on flow-5 at this commit.
+- The own checks of `make own_checks` on flow-5's synthesized netlist and on revision B's netlists (grant traces) have not run at this commit.
 - The kit's DRC deck on flow-5's GDS had not finished at this commit (it found nothing on flow-4's ECO in rounds).
 
 Weaknesses found and not yet answered:
