@@ -120,7 +120,7 @@ are beside this file.
      - 
    * - flow-5
      - 4956631 from a fresh clone, by make to the ECO's first round at 8897435; second ECO round (script of 2656a32) and finish by hand
-     - GDS; detailed route 2 markers after 52 passes, ECO round 1 (200 diodes, 2 markers, 13 antenna nets), round 2 (225 diodes, 0 markers, 8 antenna nets, 0 open nets); sign-off --only: crossings, slack, clocks, routing, lvs, parasitics, structure, equiv, rtl pass; drc not finished
+     - GDS; detailed route 2 markers after 52 passes, ECO round 1 (200 diodes, 2 markers, 13 antenna nets), round 2 (225 diodes, 0 markers, 8 antenna nets, 0 open nets); sign-off --only: crossings, slack, clocks, routing, lvs, drc, parasitics, structure, equiv, rtl pass
      - +0.022 in the sign-off run (+0.018 in the finish stage, -0.927 after round 1)
      - 0
      - +0.079 in the sign-off run

@@ -141,6 +141,7 @@ then ran on flow-5's GDS::
     PASS  rtl          7 of 7 items passed
     PASS  routing      6 of 6 items passed
     PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed     (3,873 s)
     FAIL  slack        45 of 46 items passed   nothing fails under the pending row chip_eq:slack: remove the row
     FAIL  clocks       16 of 17 items passed   nothing fails under the pending row chip_eq:clocks: remove the row
     OPEN  antenna      0 of 1 items passed     8 nets, e.g. u_lane[1].u_mac/_05616_ on met2 (684.86, at most 400.00)
@@ -183,8 +184,7 @@ The worst slacks in the slack check's reports:
 The slack and clocks rows came off the pending list. The project's clock
 check on the final database passed: 3.626 ns of insertion and 0.556 ns of
 skew at ss, 1.327 and 0.185 ns at ff (3.8 and 0.6 ns allowed), against
-0.468 ns of skew on flow-4's tree after the ECO in rounds. The DRC deck had
-not finished when this record was written. The project's scan shift
+0.468 ns of skew on flow-4's tree after the ECO in rounds. The project's scan shift
 simulation passed on the final database (``tests/scan/run.sh``), as did
 the four-state simulation (``tests/xcheck/run.sh``, 50 passed), and the
 grant trace of the final netlist matched the model's on all four workloads

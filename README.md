@@ -8,7 +8,7 @@ The picture is the routed design of run flow-5 (runs/flow-5.rst): banks 0 to 3 i
 
 ## Status
 
-This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once, with SIGNOFF FAIL, on the GDS of run flow-4 routed again (RTL of commit `2bc0997`, flow of `d94d94f`). Three changes answer its findings: the AXI4-Lite responses are released through a reset synchronizer of their own (RTL, commit `4956631`, for the crossings check), clock gate clones drive at most 0.04 pF (for the clocks check's 150 ps at tt), and the timing and antenna ECO runs in rounds that route the clock trunk again and repair on each round's extraction (commits `6199a63` to `2656a32`). Tried on flow-4's route database, the ECO in rounds made routing, parasitics, lvs and drc pass (runs/flow-4.rst). Run flow-5 (RTL of `4956631`, ECO round script of `2656a32`) took the changed RTL from a fresh clone with an empty build folder through routing and the ECO's first round by make; its second ECO round and the finish stage were run by hand from that round's database, because the stage as it then stood stopped in its second round (EST-0104; each round now has a session of its own). On flow-5's GDS a sign-off run of the checks that the changes aimed at (`--only`) passed crossings, slack (both modes, every corner), clocks, routing, lvs, parasitics, structure, equiv and rtl; antenna (8 nets) and electrical stay open, and the DRC deck had not finished at this commit. The full sign-off run on flow-5 and `make signoff` from the clean clone (started again at commit `aab4141`, with the ECO in separate sessions) have not finished at this commit. The figures below come from the run named in each row; those marked extracted come from routed databases, earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once, with SIGNOFF FAIL, on the GDS of run flow-4 routed again (RTL of commit `2bc0997`, flow of `d94d94f`). Three changes answer its findings: the AXI4-Lite responses are released through a reset synchronizer of their own (RTL, commit `4956631`, for the crossings check), clock gate clones drive at most 0.04 pF (for the clocks check's 150 ps at tt), and the timing and antenna ECO runs in rounds that route the clock trunk again and repair on each round's extraction (commits `6199a63` to `2656a32`). Tried on flow-4's route database, the ECO in rounds made routing, parasitics, lvs and drc pass (runs/flow-4.rst). Run flow-5 (RTL of `4956631`, ECO round script of `2656a32`) took the changed RTL from a fresh clone with an empty build folder through routing and the ECO's first round by make; its second ECO round and the finish stage were run by hand from that round's database, because the stage as it then stood stopped in its second round (EST-0104; each round now has a session of its own). On flow-5's GDS a sign-off run of the checks that the changes aimed at (`--only`) passed crossings, slack (both modes, every corner), clocks, routing, lvs, drc, parasitics, structure, equiv and rtl; antenna (8 nets) and electrical stay open. The full sign-off run on flow-5 and `make signoff` from the clean clone (started again at commit `aab4141`, with the ECO in separate sessions) have not finished at this commit. The figures below come from the run named in each row; those marked extracted come from routed databases, earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -77,7 +77,7 @@ Closed, each with the test that shows it:
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
 - Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`, 8 passed on the clean clone), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`, on flow-4's build).
-- On flow-5's GDS, sign-off's crossings (the AXI4-Lite responses now released through `u_regs/u_lite_reset_sync`), slack (setup +0.022 ns, hold +0.079 ns, both modes, every corner), clocks (clock pin slew within 150 ps at tt), routing, lvs, parasitics, structure, equiv and rtl checks pass (`--only` run, runs/flow-5.rst).
+- On flow-5's GDS, sign-off's crossings (the AXI4-Lite responses now released through `u_regs/u_lite_reset_sync`), slack (setup +0.022 ns, hold +0.079 ns, both modes, every corner), clocks (clock pin slew within 150 ps at tt), routing, lvs, drc (the kit's deck, no marker), parasitics, structure, equiv and rtl checks pass (`--only` run, runs/flow-5.rst).
 - The scan shift simulation through all eight chains on flow-5's final database (`tests/scan/run.sh`), the four-state simulation with no unknown control output after reset (`tests/xcheck/run.sh`, 50 passed), and the grant trace of flow-5's final netlist equal to the model's on all four workloads (`tests/trace/run.sh netlist`, 6 passed).
 - On flow-4's route database, the ECO stage in rounds gave a layout on which sign-off's routing, parasitics, lvs and drc checks pass (runs/flow-4.rst); the open clock trunk nets of the earlier ECO are gone.
 - The clock tree within 3.8 ns and 0.6 ns at ss and ff on flow-5's final database (3.626 ns and 0.556 ns at ss; `tests/clock/check_clock_tree.sh`).
@@ -96,7 +96,6 @@ Open, each listed in `signoff/pending` with its figure:
 - The hand-off views (`make handoff`) have not been written from flow-5.
 - The full sign-off run's record row (`runs/signoff.csv`) holds flow-4's figures; it needs renewing with `--record` once a full run on flow-5 has finished.
 - The own checks of `make own_checks` on flow-5's synthesized netlist and on revision B's netlists (grant traces) have not run at this commit.
-- The kit's DRC deck on flow-5's GDS had not finished at this commit (it found nothing on flow-4's ECO in rounds).
 
 Weaknesses found and not yet answered:
 
