@@ -12,7 +12,7 @@ include flow/flow.mk
 -include flow/backend.mk
 
 .PHONY: help tools lint doc model bench function formal trace latency test ci early signoff base_signoff own_checks eco_rtl floorplan_ci \
-    eco_synth eco_layout eco_signoff
+    eco_synth eco_layout eco_signoff eco_readers
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
@@ -21,12 +21,16 @@ help:
 
 # Check the installed tools
 tools:
-	@for tool in signoff verilator iverilog yosys sby openroad klayout python3; do \
+	@for tool in signoff verilator iverilog yosys sby openroad klayout python3 tclsh; do \
 	    command -v $$tool > /dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
 	    echo "tools: $$tool found"; \
 	done
 	@test -d "$(PDK_ROOT)/sky130A" || { echo "tools: PDK_ROOT does not hold sky130A"; exit 1; }
 	@test -d "$(FLOW_HOME)" || { echo "tools: FLOW_HOME is not set"; exit 1; }
+
+# The ECO's report readers on a known report and on bad ones
+eco_readers:
+	tclsh tests/eco/check_report_readers.tcl
 
 # Lint the RTL
 lint:
@@ -82,7 +86,7 @@ floorplan_ci: $(FLOW_BUILD)/6_scan_stitch.odb
 	tests/floorplan/check_floorplan.sh --damaged
 
 # Run what CI runs
-test: tools lint doc model function formal trace latency resets early floorplan_ci
+test: tools lint doc model function formal trace latency resets eco_readers early floorplan_ci
 	@echo "test: every check passed"
 
 ci: test

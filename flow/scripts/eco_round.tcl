@@ -1,7 +1,8 @@
 # One round of the timing and antenna ECO, in a session of its own
 # Frees the gaps, puts diodes on the nets over the antenna ratio, extracts, repairs slew,
 # capacitance, setup and hold, routes the changed nets, the clock trunk's and those that the last
-# round left open, and extracts again. flow/scripts/eco.tcl runs the rounds and reads what each left.
+# round left open, and extracts again. Rounds after the second repair slew and capacitance by their
+# own steps in place of the resizer's (closing rounds, below). flow/scripts/eco.tcl runs the rounds and reads what each left.
 # Environment: ECO_ROUND, the round's number; ECO_INPUT, the routed database that it starts from;
 # ECO_OPEN_NETS, a file naming the nets that the last round left open (empty for the first round).
 
@@ -207,6 +208,11 @@ proc round_misses {} {
 # covers the typical corner, which the session does not load and sign-off times.
 proc repair_round {} {
     repair_design -slew_margin 10 -cap_margin 10
+    repair_slack
+}
+
+# Repair setup and hold; the second half of repair_round, and the closing rounds' last step
+proc repair_slack {} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
     source flow/scheduler_reserve.tcl
@@ -216,6 +222,355 @@ proc repair_round {} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     repair_timing -hold -hold_margin 0.08 -verbose
+}
+
+# Closing rounds
+# Rounds after the second mend what the resizer's rounds leave. On flow-5 the second round left
+# 8 nets over the antenna ratio, 213 slew and 8 capacitance misses at the slow corner. Most of the
+# slew misses lay on five SRAM address nets that carried 32 to 88 diodes each: an SRAM input has a
+# gate area of 0.06 um2 (flow/macro_views.sh), so a long met3 or met4 wire into it stays over the
+# side-area ratio whatever the number of diodes, and every antenna repair added more of them, whose
+# load then slowed the address pins to 2.7 ns. Two of the 8 nets left over the ratio end on an SRAM's
+# csb0. The capacitance misses were SRAM dout1 pins (27.56 fF limit, up to 64 fF) and drivers of one
+# drive strength on long routes. The resizer sees none of it on a changed net, which it times on
+# wire-load estimates (EST-0027). A closing round therefore puts a buffer beside each SRAM input
+# whose net is over the ratio or carries more than 8 diodes, takes that net's diodes off, buffers
+# each SRAM output over its capacitance limit at the pin, and gives each other driver with a slew or
+# capacitance miss on the extracted routes the next larger drive of its family until its net has
+# none, or a buffer where its largest drive leaves a miss; then it repairs setup and hold as the
+# earlier rounds do. On flow-5, SRAM inputs had 3.3 ns of setup slack or more and dout1 2.0 ns.
+
+set ::closing_diode_limit 8
+set ::closing_input_buffer sky130_fd_sc_hd__buf_2
+set ::closing_output_buffer sky130_fd_sc_hd__buf_4
+set ::closing_split_buffer sky130_fd_sc_hd__buf_8
+
+# The nets over the antenna ratio, each with its violating pins, read from a check_antennas report
+# Every line of the report must be one of its known kinds.
+proc antenna_violations {report} {
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set nets [dict create]
+    set net ""
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^Net: (\S+)$} $line -> net]} {
+            dict set nets $net {}
+            set pin ""
+        } elseif {[regexp {^  Pin: +(\S+) \(\S+\)$} $line -> pin]} {
+            if {$net eq ""} {
+                error "eco: pin $pin before any net in $report"
+            }
+        } elseif {[regexp {^      Required ratio: +[0-9.]+ \([A-Za-z ]+\) \(VIOLATED\)$} $line]} {
+            if {$pin eq ""} {
+                error "eco: violation before any pin in $report"
+            }
+            if {$pin ni [dict get $nets $net]} {
+                dict lappend nets $net $pin
+            }
+        } elseif {![regexp {^(|    Layer: \S+|      (Partial|Cumulative) area ratio: +[0-9.]+|      Required ratio: +[0-9.]+ \([A-Za-z ]+\) ?)$} $line]} {
+            error "eco: unknown line in $report: $line"
+        }
+    }
+    return $nets
+}
+
+# Find a database net by the name that a report gives, which escapes the brackets of a hierarchy
+proc report_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+proc is_diode {inst} {
+    return [string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]
+}
+
+# The database terminal of a pin that a report names, with the brackets of a hierarchy escaped
+proc report_iterm {name} {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance for the pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $name"
+    }
+    return $iterm
+}
+
+# Put a diode beside each standard cell input over the antenna ratio, for the legalizer to place
+# repair_antennas stopped with SIGSEGV (in RepairAntennas::setDiodeLoc, dbInst::getBBox) on flow-5's
+# third round's database, whose violating inputs were the third round's new SRAM input buffers.
+# One diode_2 lifts the side-area limit from 400 to about 2,774 and adds 0.43 um2 of gate area;
+# the inputs left over the ratio after the third round on flow-5 read at most 2,689. SRAM inputs
+# are buffered instead (sram_inputs_to_buffer).
+proc place_diodes {violations round} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    if {$master eq "NULL"} {
+        error "eco: no sky130_fd_sc_hd__diode_2 in the libraries"
+    }
+    set placed 0
+    set diodes [dict create]
+    dict for {name pins} $violations {
+        set net [report_net $name]
+        foreach pin $pins {
+            set iterm [report_iterm $pin]
+            set gate [$iterm getInst]
+            if {[[$gate getMaster] getType] eq "BLOCK"} {
+                continue
+            }
+            set diode_name closing_diode_${round}_$placed
+            if {[$block findInst $diode_name] ne "NULL"} {
+                error "eco: $diode_name exists already"
+            }
+            set diode [odb::dbInst_create $block $master $diode_name]
+            [$diode findITerm DIODE] connect $net
+            set location [$gate getLocation]
+            $diode setLocation [lindex $location 0] [lindex $location 1]
+            $diode setPlacementStatus PLACED
+            dict set diodes $diode_name 1
+            incr placed
+        }
+    }
+    # Legalize the diodes alone before the extraction: placed on their gates, they shorted the
+    # gates' wires (ODB-0390 in the extraction of flow-5's fourth round)
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $diodes [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "eco: $placed diodes put beside inputs over the antenna ratio"
+}
+
+# The SRAM inputs to buffer: every data, address and control input whose net is over the antenna
+# ratio or carries more than the diode limit
+proc sram_inputs_to_buffer {violations} {
+    set violating [dict create]
+    dict for {name pins} $violations {
+        dict set violating [[report_net $name] getName] 1
+    }
+    set chosen {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL}
+                    || [string match clk* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set diodes 0
+            foreach other [$net getITerms] {
+                incr diodes [is_diode [$other getInst]]
+            }
+            if {[dict exists $violating [$net getName]] || $diodes > $::closing_diode_limit} {
+                lappend chosen $iterm
+            }
+        }
+    }
+    return $chosen
+}
+
+# Take the diodes off the nets of the chosen SRAM inputs; returns those nets
+proc remove_diodes {iterms} {
+    set nets [dict create]
+    foreach iterm $iterms {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    set removed 0
+    foreach net [dict values $nets] {
+        foreach iterm [$net getITerms] {
+            if {[is_diode [$iterm getInst]]} {
+                odb::dbInst_destroy [$iterm getInst]
+                incr removed
+            }
+        }
+    }
+    puts "eco: $removed diodes taken off [dict size $nets] SRAM input nets"
+    return [dict values $nets]
+}
+
+# The STA pin of a database instance terminal
+proc sta_pin {iterm} {
+    set name [[$iterm getMTerm] getName]
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+        if {[get_property $pin lib_pin_name] eq $name} {
+            return $pin
+        }
+    }
+    error "eco: no pin $name on [[$iterm getInst] getName]"
+}
+
+# A terminal's place in microns
+proc iterm_location {iterm} {
+    set xy [$iterm getAvgXY]
+    if {![lindex $xy 0]} {
+        error "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[lindex $xy 1] / double($dbu)}] [expr {[lindex $xy 2] / double($dbu)}]]
+}
+
+# The pins with a slew or capacitance miss, read from report_check_types
+proc electrical_misses {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^(\S+) +[0-9.]+ +[0-9.]+ +-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        } elseif {![regexp {^(|max slew|max capacitance|Pin +Limit +(Slew|Cap) +Slack|-+)$} $line]} {
+            error "eco: unknown line in $report: $line"
+        }
+    }
+    return $pins
+}
+
+# The pins of a net with a slew or capacitance miss
+proc net_misses {net} {
+    set report build/flow/reports/eco_net_check.rpt
+    report_check_types -max_slew -max_capacitance -violators -net $net > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^(\S+) +[0-9.]+ +[0-9.]+ +-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        } elseif {![regexp {^(|max slew|max capacitance|Pin +Limit +(Slew|Cap) +Slack|-+)$} $line]} {
+            error "eco: unknown line in $report: $line"
+        }
+    }
+    return $pins
+}
+
+# The next larger drives of a standard cell's family, smallest first
+proc larger_drives {cell} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $cell -> family drive]} {
+        return {}
+    }
+    set sizes [dict create]
+    foreach lib_cell [get_lib_cells */${family}_*] {
+        set name [get_name $lib_cell]
+        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> size] && $size > $drive
+                && ![get_property $lib_cell dont_use]} {
+            dict set sizes $size $name
+        }
+    }
+    return [lmap size [lsort -integer [dict keys $sizes]] {dict get $sizes $size}]
+}
+
+proc closing_repair {inputs} {
+    # Buffer the chosen SRAM inputs at their pins
+    set buffered_inputs 0
+    foreach iterm $inputs {
+        insert_buffer -buffer_cell $::closing_input_buffer -load_pins [sta_pin $iterm] \
+            -location [iterm_location $iterm] -buffer_name sram_input_buffer -net_name sram_input
+        incr buffered_inputs
+    }
+    # Buffer the SRAM outputs over their limits at their pins, and size up other drivers
+    set buffered_outputs 0
+    set resized 0
+    set split 0
+    set left {}
+    set done [dict create]
+    foreach name [electrical_misses build/flow/reports/eco_electrical_start.rpt] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] != 1} {
+            error "eco: cannot find $name, named by build/flow/reports/eco_electrical_start.rpt"
+        }
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {[dict exists $done $net_name]} {
+            continue
+        }
+        dict set done $net_name 1
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            lappend left $net_name
+            continue
+        }
+        set inst [get_cells -of_objects $driver]
+        set cell [get_property $inst ref_name]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[[$db_inst getMaster] getType] eq "BLOCK"} {
+            insert_buffer -buffer_cell $::closing_output_buffer -net $net \
+                -location [iterm_location [sta::sta_to_db_pin $driver]] -buffer_name sram_output_buffer \
+                -net_name sram_output
+            incr buffered_outputs
+            continue
+        }
+        set mended 0
+        foreach larger [larger_drives $cell] {
+            if {![replace_cell $inst $larger]} {
+                continue
+            }
+            if {![llength [net_misses $net]]} {
+                set mended 1
+                break
+            }
+        }
+        if {$mended} {
+            incr resized
+            continue
+        }
+        # With its largest drive the net still misses (on flow-5 a buf_16 on a long route whose far
+        # loads slewed, and a nor2_8 over its capacitance limit). Loads with a miss get a buffer at
+        # their middle; a driver with one gets a buffer beside it, which takes the whole route.
+        set loads [lsearch -all -inline -not -exact [net_misses $net] [get_full_name $driver]]
+        if {[llength $loads]} {
+            set pins [lmap load $loads {get_pins $load}]
+            set xs [lmap pin $pins {lindex [iterm_location [sta::sta_to_db_pin $pin]] 0}]
+            set ys [lmap pin $pins {lindex [iterm_location [sta::sta_to_db_pin $pin]] 1}]
+            insert_buffer -buffer_cell $::closing_split_buffer -load_pins $pins \
+                -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] -buffer_name load_split_buffer \
+                -net_name load_split
+        } else {
+            insert_buffer -buffer_cell $::closing_split_buffer -net $net \
+                -location [iterm_location [sta::sta_to_db_pin $driver]] -buffer_name driver_split_buffer \
+                -net_name driver_split
+        }
+        incr split
+        if {[llength [net_misses $net]]} {
+            lappend left $net_name
+        }
+    }
+    set named [expr {[llength $left] ? " ([join $left {, }])" : ""}]
+    puts "eco: $buffered_inputs SRAM inputs and $buffered_outputs SRAM outputs buffered at their pins,\
+        $resized drivers sized up, $split nets split by a buffer, [llength $left] nets left$named"
+    repair_slack
 }
 
 # Mend the routed design
@@ -251,17 +606,30 @@ if {$::env(ECO_OPEN_NETS) ne ""} {
 }
 remove_decap
 set before [cell_states]
-if {$antennas} {
+set closing [expr {$round > 2}]
+if {$antennas && !$closing} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [expr {$round == 1 ? 10 : 30}]
     check_placement -verbose
+}
+set sram_inputs {}
+set sram_input_nets {}
+if {$closing} {
+    set violations [antenna_violations build/flow/reports/eco_antennas_start_$round.rpt]
+    set sram_inputs [sram_inputs_to_buffer $violations]
+    set sram_input_nets [remove_diodes $sram_inputs]
+    place_diodes $violations $round
 }
 extract_corners before_$round
 if {$round == 1} {
     report_stage eco_before 0 0
 }
 global_route -start_incremental
-repair_round
-set figures [route_changes $round $before $opens_in]
+if {$closing} {
+    closing_repair $sram_inputs
+} else {
+    repair_round
+}
+set figures [route_changes $round $before [concat $opens_in $sram_input_nets]]
 set overflow [lindex $figures 2]
 set violations [lindex $figures 3]
 
