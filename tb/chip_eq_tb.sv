@@ -161,6 +161,7 @@ module chip_eq_tb;
   pattern_tag_t port_tag;
   int sync_edges;
   bit reference_in_reset;
+  bit revision_b;
   int chip_counter [CARRIERS];
   int input_drops [CARRIERS];
   int pending [CARRIERS];
@@ -714,13 +715,20 @@ module chip_eq_tb;
       end
     end
 
-    // Grant two reads
+    // Grant two reads. In revision B, carrier 0 with three or more pending chips and a request takes the first grant,
+    // on half 0 while that half has reads left and on half 1 after it (specification, section Revision B).
     first = request_count > 0 ? 0 : -1;
+    if (revision_b && pending[0] >= 3) begin
+      for (int r = request_count - 1; r >= 0; r--) begin
+        if (request_carrier[r] == 0)
+          first = r;
+      end
+    end
     second = -1;
     blocked = 1'b0;
     if (first >= 0) begin
-      for (int r = 1; r < request_count; r++) begin
-        if (request_half[r] != request_half[first] && second < 0) begin
+      for (int r = 0; r < request_count; r++) begin
+        if (r != first && request_half[r] != request_half[first] && second < 0) begin
           if (reads_overlap(request_carrier[first], request_half[first], request_carrier[r], request_half[r])) begin
             if (request_carrier[r] != request_carrier[first])
               blocked = 1'b1;
@@ -2663,6 +2671,17 @@ module chip_eq_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    // +revision=b makes the reference follow revision B's grant rule
+    begin
+      string revision;
+      revision = "a";
+      void'($value$plusargs("revision=%s", revision));
+      if (revision != "a" && revision != "b") begin
+        $display("BENCH FAIL: unknown revision %s", revision);
+        $finish;
+      end
+      revision_b = revision == "b";
+    end
     for (int stream = 0; stream < 4; stream++)
       random_state[stream] = 32'h9E37_79B9 * 32'(seed + 7 * stream + test_name.len()) | 32'h1;
     build_gold_sequences();

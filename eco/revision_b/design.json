@@ -50,18 +50,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=burst",
-      "+test=contention",
-      "+test=core_reset",
-      "+test=lite_reset",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=delay_max",
-      "+test=frames",
-      "+test=full_scale",
-      "+test=frame_reference",
-      "+test=core_reset_writes"
+      "+test=workload +revision=b",
+      "+test=burst +revision=b",
+      "+test=contention +revision=b",
+      "+test=core_reset +revision=b",
+      "+test=lite_reset +revision=b",
+      "+test=backpressure +revision=b",
+      "+test=registers +revision=b",
+      "+test=delay_max +revision=b",
+      "+test=frames +revision=b",
+      "+test=full_scale +revision=b",
+      "+test=frame_reference +revision=b",
+      "+test=core_reset_writes +revision=b"
     ],
     "timescale": "1ns/1ps"
   },

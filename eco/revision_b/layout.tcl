@@ -48,8 +48,10 @@ proc add_cell {name master_name x y connections} {
 }
 
 # Make a new net
+# Nets take eco_b_net_ and cells eco_b_: a net and a cell of one name (eco_b_anchor_first_n on
+# flow-6) stopped Yosys reading the final netlist in sign-off's crossings check.
 proc add_net {name} {
-    return [odb::dbNet_create [ord::get_db_block] eco_b_$name]
+    return [odb::dbNet_create [ord::get_db_block] eco_b_net_$name]
 }
 
 # Read the inputs of the new rule
