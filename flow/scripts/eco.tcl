@@ -3,14 +3,14 @@
 # capacitance that they and the routes add, restores the first-grant reserve by sizing, and mends
 # hold, on extracted parasitics. Only new and resized cells move, and only their nets and the clock
 # trunk's are routed again. Each round runs in a session of its own (flow/scripts/eco_round.tcl).
-# Rounds repeat, at most four (the third and fourth as closing rounds, eco_round.tcl), while a router
+# Rounds repeat, at most five (the third and later as closing rounds, eco_round.tcl), while a router
 # marker is left, a net stays over the antenna ratio or open after detailed routing, or a slew,
 # capacitance, setup or hold miss is left.
 
 source flow/libraries.tcl
 set_thread_count 12
 file mkdir build/flow/reports build/flow/eco build/flow/logs
-set max_rounds 4
+set max_rounds 5
 set input build/flow/10_route.odb
 set opens_file ""
 for {set round 1} {$round <= $max_rounds} {incr round} {

@@ -311,19 +311,24 @@ proc report_iterm {name} {
     return $iterm
 }
 
-# Put a diode beside each standard cell input over the antenna ratio, for the legalizer to place
+# Put a diode beside each standard cell input over the antenna ratio, for the legalizer to place,
+# and make a buffer whose input is over it a buf_16
 # repair_antennas stopped with SIGSEGV (in RepairAntennas::setDiodeLoc, dbInst::getBBox) on flow-5's
 # third round's database, whose violating inputs were the third round's new SRAM input buffers.
-# One diode_2 lifts the side-area limit from 400 to about 2,774 and adds 0.43 um2 of gate area;
-# the inputs left over the ratio after the third round on flow-5 read at most 2,689. SRAM inputs
-# are buffered instead (sram_inputs_to_buffer).
+# One diode_2 lifts the side-area limit from 400 to about 2,774; the inputs left over the ratio
+# after the third round on flow-5 read at most 2,689. A buffer's input can stay over it with
+# diodes: on flow-5's fourth round an SRAM input buffer read 5,132 against 4,199 on met4. A
+# buf_16's input has 9.3 times the gate area of a buf_2's (1.485 against 0.159 um2 in the kit's
+# LEF), which divides the ratio by as much. SRAM inputs are buffered instead (sram_inputs_to_buffer).
 proc place_diodes {violations round} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     if {$master eq "NULL"} {
         error "eco: no sky130_fd_sc_hd__diode_2 in the libraries"
     }
+    set ::closing_antenna_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
     set placed 0
+    set resized 0
     set diodes [dict create]
     dict for {name pins} $violations {
         set net [report_net $name]
@@ -332,6 +337,12 @@ proc place_diodes {violations round} {
             set gate [$iterm getInst]
             if {[[$gate getMaster] getType] eq "BLOCK"} {
                 continue
+            }
+            if {[regexp {^sky130_fd_sc_hd__buf_([0-9]+)$} [[$gate getMaster] getName] -> drive]
+                    && $drive < 16} {
+                $gate swapMaster $::closing_antenna_buffer_master
+                dict set diodes [$gate getName] 1
+                incr resized
             }
             set diode_name closing_diode_${round}_$placed
             if {[$block findInst $diode_name] ne "NULL"} {
@@ -346,8 +357,8 @@ proc place_diodes {violations round} {
             incr placed
         }
     }
-    # Legalize the diodes alone before the extraction: placed on their gates, they shorted the
-    # gates' wires (ODB-0390 in the extraction of flow-5's fourth round)
+    # Legalize the diodes and resized buffers alone before the extraction: placed on their gates,
+    # diodes shorted the gates' wires (ODB-0390 in the extraction of flow-5's fourth round)
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $diodes [$inst getName]]} {
@@ -360,7 +371,7 @@ proc place_diodes {violations round} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    puts "eco: $placed diodes put beside inputs over the antenna ratio"
+    puts "eco: $placed diodes put beside inputs over the antenna ratio, $resized of those inputs' buffers made buf_16"
 }
 
 # The SRAM inputs to buffer: every data, address and control input whose net is over the antenna
@@ -548,15 +559,19 @@ proc closing_repair {inputs} {
         # With its largest drive the net still misses (on flow-5 a buf_16 on a long route whose far
         # loads slewed, and a nor2_8 over its capacitance limit). Loads with a miss get a buffer at
         # their middle; a driver with one gets a buffer beside it, which takes the whole route.
+        # The buffer for loads goes halfway between the driver and their middle, which halves the
+        # route that each side drives: at the loads' middle (flow-5's fourth round) its own input
+        # slewed to 1.72 ns at the end of the long route.
         set loads [lsearch -all -inline -not -exact [net_misses $net] [get_full_name $driver]]
         if {[llength $loads]} {
             set pins [lmap load $loads {get_pins $load}]
             set xs [lmap pin $pins {lindex [iterm_location [sta::sta_to_db_pin $pin]] 0}]
             set ys [lmap pin $pins {lindex [iterm_location [sta::sta_to_db_pin $pin]] 1}]
+            set source [iterm_location [sta::sta_to_db_pin $driver]]
             insert_buffer -buffer_cell $::closing_split_buffer -load_pins $pins \
-                -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] -buffer_name load_split_buffer \
-                -net_name load_split
+                -location [list [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + [lindex $source 0]) / 2}] \
+                [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + [lindex $source 1]) / 2}]] \
+                -buffer_name load_split_buffer -net_name load_split
         } else {
             insert_buffer -buffer_cell $::closing_split_buffer -net $net \
                 -location [iterm_location [sta::sta_to_db_pin $driver]] -buffer_name driver_split_buffer \
