@@ -244,6 +244,11 @@ set ::closing_diode_limit 8
 set ::closing_input_buffer sky130_fd_sc_hd__buf_2
 set ::closing_output_buffer sky130_fd_sc_hd__buf_4
 set ::closing_split_buffer sky130_fd_sc_hd__buf_8
+# SRAM outputs are buffered from 90% of the view's 27.56 fF limit on. On flow-7's fifth round
+# u_bank_4/u_sram/dout1[6] carried 28.08 fF on the round's own extraction and sign-off's alike,
+# and report_check_types -violators and the violation count left it out while the same report
+# for its net alone marked it VIOLATED (slack -0.00); its net's load is therefore read directly.
+set ::closing_sram_output_cap_pf [expr {0.9 * 0.02756}]
 
 # The nets over the antenna ratio, each with its violating pins, read from a check_antennas report
 # Every line of the report must be one of its known kinds.
@@ -507,12 +512,32 @@ proc closing_repair {inputs} {
             -location [iterm_location $iterm] -buffer_name sram_input_buffer -net_name sram_input
         incr buffered_inputs
     }
-    # Buffer the SRAM outputs over their limits at their pins, and size up other drivers
+    # Buffer the SRAM outputs near their limit at their pins, on the first corner (slow)
     set buffered_outputs 0
+    set done [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [sta_pin $iterm]
+            set net [get_nets -of_objects $pin]
+            set load [sta::capacitance_sta_ui [sta::Net_capacitance $net [sta::cmd_scene] max]]
+            if {$load > $::closing_sram_output_cap_pf} {
+                insert_buffer -buffer_cell $::closing_output_buffer -net $net \
+                    -location [iterm_location $iterm] -buffer_name sram_output_buffer -net_name sram_output
+                dict set done [get_full_name $net] 1
+                incr buffered_outputs
+            }
+        }
+    }
+    # Buffer the other SRAM outputs over their limits at their pins, and size up other drivers
     set resized 0
     set split 0
     set left {}
-    set done [dict create]
     foreach name [electrical_misses build/flow/reports/eco_electrical_start.rpt] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
