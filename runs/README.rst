@@ -127,3 +127,21 @@ are beside this file.
      - 0
      - 0 router markers; 51 in the finish stage's check (45 on the clock trunk and hub nets)
      - 
+   * - flow-6
+     - 4e7b9eb, make -j 3 signoff in the clean clone of flow-5 (stages to routing are flow-5's)
+     - GDS and the full sign-off run: SIGNOFF FAIL, 26 passed, slack and record failed, antenna (7 nets) and electrical (213 slew pins at ss) open; drc and lvs pass
+     - -0.039 in the sign-off run (-0.043 in the finish stage)
+     - -0.039
+     - +0.079 in the sign-off run
+     - 0
+     - 0 router markers; 55 in the finish stage's check; the kit's deck: none
+     - 833,363 (sign-off's cell area)
+   * - flow-7
+     - ECO rounds 3 and 4 of bd94616 and round 5 of ee990c2 by hand on flow-6's second round, finish stage
+     - GDS; round 5 left 0 nets over the antenna ratio, 0 slew and capacitance pins, 0 router markers, 0 open nets
+     - +0.410 in the finish stage; first grant 1.458
+     - 0
+     - +0.081 in the finish stage
+     - 0
+     - 0 router markers; 45 in the finish stage's check (clock trunk and hub nets)
+     - not recorded (the full run was cut off, its folder lost)

@@ -8,25 +8,25 @@ The picture is the routed design of run flow-5 (runs/flow-5.rst): banks 0 to 3 i
 
 ## Status
 
-This repository is **not signed off**. The full sign-off run (`signoff run signoff/chip_eq.toml -j 8`) has completed once, with SIGNOFF FAIL, on the GDS of run flow-4 routed again (RTL of commit `2bc0997`, flow of `d94d94f`). Three changes answer its findings: the AXI4-Lite responses are released through a reset synchronizer of their own (RTL, commit `4956631`, for the crossings check), clock gate clones drive at most 0.04 pF (for the clocks check's 150 ps at tt), and the timing and antenna ECO runs in rounds that route the clock trunk again and repair on each round's extraction (commits `6199a63` to `2656a32`). Tried on flow-4's route database, the ECO in rounds made routing, parasitics, lvs and drc pass (runs/flow-4.rst). Run flow-5 (RTL of `4956631`, ECO round script of `2656a32`) took the changed RTL from a fresh clone with an empty build folder through routing and the ECO's first round by make; its second ECO round and the finish stage were run by hand from that round's database, because the stage as it then stood stopped in its second round (EST-0104; each round now has a session of its own). On flow-5's GDS a sign-off run of the checks that the changes aimed at (`--only`) passed crossings, slack (both modes, every corner), clocks, routing, lvs, drc, parasitics, structure, equiv and rtl; antenna (8 nets) and electrical stay open. The full sign-off run on flow-5 and `make signoff` from the clean clone (started again at commit `aab4141`, with the ECO in separate sessions) have not finished at this commit. The figures below come from the run named in each row; those marked extracted come from routed databases, earlier ones use estimated parasitics. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. `make -j 3 signoff` has run from a clean clone (run flow-6, at commit `4e7b9eb`): every stage from synthesis to GDS, the full sign-off run of the base revision, revision B's layout change and the own checks. Its full run gave SIGNOFF FAIL: 26 checks passed, drc and lvs among them; slack failed by 0.039 ns on one first-grant path, record failed on the figures of an older run (renewed since), and antenna (7 nets) and electrical (213 slew pins at ss) were open (runs/flow-6.rst). The ECO stage's closing rounds (`bd94616`, `ee990c2`) answer the last three: run by hand on flow-6's second ECO round as run flow-7, they left no net over the antenna ratio, no slew or capacitance miss on the flow's extraction and no router marker, with setup +0.410 ns and hold +0.081 ns in the finish stage. The full sign-off run on flow-7's GDS (with `--record`) gave no verdict: the machine it ran on was replaced while drc was still running, and its run folder and databases went with it. Up to then every check that had ended passed, slack (45 of 45), antenna, clocks, routing, lvs, ir, parasitics and mutants among them, except electrical, which found one SRAM output 1.9% over its capacitance limit (runs/flow-7.rst). The closing rounds now buffer SRAM outputs from 90% of that limit (`6eab3b8`, tried as a sixth round on flow-7). Run flow-8, `make -j 3 signoff` from a clean clone at `6eab3b8`, rebuilds everything with the closing rounds by make; it is running. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.022 ns in sign-off's slack check (func); +0.018 ns in the finish stage, extracted | flow-5 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.079 ns at ff, +0.173 ns at tt, in sign-off's slack check (func and shift) | flow-5 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-5 |
-| Scan shift on both clock ports | 50 ns | setup +20.5 ns at ss, hold +0.079 ns at ff, in shift mode | flow-5 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | sign-off's slack check passed, 45 of 45 (its WNS was lost with the run folder); +0.410 ns in the finish stage, extracted | flow-7 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | passed in sign-off's slack check (func and shift; figure lost with the run folder); +0.081 ns at ff in the finish stage | flow-7 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-7 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed | flow-7 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.626 ns at ss, 1.327 ns at ff, extracted on the final database (tests/clock) | flow-5 |
-| Core clock skew | at most 0.6 ns | 0.556 ns at ss, 0.185 ns at ff, extracted on the final database (tests/clock) | flow-5 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | passes in func and shift (flow-4: 213.7 ps, 1,075 pins over) | flow-5 |
-| First-grant reserve | 1.5 ns on every first-grant path | 0.018 ns extracted after the ECO rounds (finish stage), 0.593 ns after global routing | flow-5 |
-| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, 44.69% at the first placement (2621.64 x 1966.23 µm before the RTL change of `4956631`) | flow-5 |
-| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-5 |
+| Core clock insertion delay | at most 3.8 ns | 3.628 ns at ss, 1.327 ns at ff, extracted on the final database (tests/clock) | flow-7 |
+| Core clock skew | at most 0.6 ns | 0.558 ns at ss, 0.185 ns at ff, extracted on the final database (tests/clock) | flow-7 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | passes in func and shift (sign-off's clocks check) | flow-7 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.458 ns at worst (through oldest[1]; 1.618, 1.816 and 1.534 ns through the other three), extracted, finish stage | flow-7 |
+| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, 44.69% at the first placement | flow-5 (flow-6 and flow-7 share its placement) |
+| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-6 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.04% (0.71 mV) worst on VDD, static, fed at the 71 met5 pin shapes of each rail, at 136.66 mW; not yet run on flow-5 | flow-4 routed again |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 95,781 synthesized | flow-5 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check; ir passed again on flow-7, its figure lost with the run folder | flow-6 |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-6 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
@@ -40,9 +40,9 @@ The project needs these installed tools: the sign-off command `signoff` (the pro
 
 | Command | What it does |
 | --- | --- |
-| `make test` | What CI runs: lint, documents, model self-test and cases, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace, latency and reset tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
+| `make test` | What CI runs: lint, documents, model self-test and cases, the ECO's report readers on known and bad reports, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace, latency and reset tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair, with the placed timing report, the clock estimate and the layout picture |
-| `make finish` | The clock trunk and trees, global routing with its repair, detailed routing, the timing and antenna ECO on the routed database (up to four rounds, each in its own session: diodes, extraction, slew, capacitance, sizing for the first-grant reserve and setup, hold buffers, routing of the changed nets and the clock trunk, extraction; the third and fourth buffer SRAM pins, size drivers on the extracted routes and place diodes by script), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
+| `make finish` | The clock trunk and trees, global routing with its repair, detailed routing, the timing and antenna ECO on the routed database (up to five rounds, each in its own session: diodes, extraction, slew, capacitance, sizing for the first-grant reserve and setup, hold buffers, routing of the changed nets and the clock trunk, extraction; the third and later buffer SRAM pins, size drivers on the extracted routes and place diodes by script), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, SDC and the pin order |
 | `make eco_rtl` | Revision B's patch on a copy, with its proof, grant-trace and latency tests |
 | `make eco_signoff` | Revision B's synthesis, its change on the routed base layout, and its sign-off run |
@@ -57,7 +57,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 | `rtl/` | The SystemVerilog RTL, one module per file |
 | `tb/` | The self-checking top-level testbench that the sign-off command runs |
 | `model/` | The reference model and the workload generator |
-| `tests/` | Generated cases, grant-trace, latency, proof, floorplan, clock, four-state and scan checks |
+| `tests/` | Generated cases, grant-trace, latency, proof, floorplan, clock, four-state and scan checks, and the ECO's report readers |
 | `constraints/` | The SDC of each mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `eco/` | Revision B, the functional ECO, as patches applied to a copy |
@@ -72,35 +72,35 @@ Closed, each with the test that shows it:
 - The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997` with one later change for a sign-off finding (`4956631`).
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench, 12 runs and a grant-trace extra bench: `signoff run signoff/chip_eq.toml --only lock,design,bench,mutants,coverage` passes on the RTL of `4956631` (`make function`), with FIGURE chip_cycles 20, 100% of lines (603) and branches (193), and 29 of 30 and 19 of 20 mutants caught. It runs in CI.
+- The sign-off bench, 12 runs and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass in flow-6's and flow-7's full runs (100% of lines and branches; 29 of 30 and 19 of 20 mutants caught). It runs in CI.
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
-- Revision B as a patch with its proof, trace and latency tests on a patched copy (`make eco_rtl`, 8 passed on the clean clone), and its synthesized netlist's grant trace equal to the model's revision B trace (`tests/trace/run.sh --revision eco netlist`, on flow-4's build).
-- On flow-5's GDS, sign-off's crossings (the AXI4-Lite responses now released through `u_regs/u_lite_reset_sync`), slack (setup +0.022 ns, hold +0.079 ns, both modes, every corner), clocks (clock pin slew within 150 ps at tt), routing, lvs, drc (the kit's deck, no marker), parasitics, structure, equiv and rtl checks pass (`--only` run, runs/flow-5.rst).
-- The scan shift simulation through all eight chains on flow-5's final database (`tests/scan/run.sh`), the four-state simulation with no unknown control output after reset (`tests/xcheck/run.sh`, 50 passed), and the grant trace of flow-5's final netlist equal to the model's on all four workloads (`tests/trace/run.sh netlist`, 6 passed).
-- On flow-4's route database, the ECO stage in rounds gave a layout on which sign-off's routing, parasitics, lvs and drc checks pass (runs/flow-4.rst); the open clock trunk nets of the earlier ECO are gone.
-- The clock tree within 3.8 ns and 0.6 ns at ss and ff on flow-5's final database (3.626 ns and 0.556 ns at ss; `tests/clock/check_clock_tree.sh`).
-- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-5's placement, one listed miss below).
+- `make -j 3 signoff` from a clean clone runs every stage to GDS, both sign-off runs and the own checks (flow-6, at `4e7b9eb`); its full run completed in both modes at every corner, with every miss listed (runs/flow-6.rst).
+- On flow-6's GDS: drc (the kit's deck, no marker), lvs, routing, parasitics, crossings, clocks, ir, power, structure, equiv, rtl, gatesim and the rest of the full run pass, all but slack, record, antenna and electrical.
+- On flow-7's GDS, in a full run cut off before drc ended: slack, antenna, clocks, routing, lvs, ir, parasitics and mutants pass; electrical failed on one SRAM output (below).
+- Own checks on flow-6 (`make own_checks`): clock tree, scan shift through all chains, four-state simulation (50 passed), grant traces of the synthesized and final netlists, floorplan, revision B's patch tests and its synthesized netlist's trace pass; revision B's final-netlist trace fails (below). On flow-7 the clock tree (3.628 ns and 0.558 ns at ss), scan shift, four-state (50 passed) and final-netlist grant trace (6 passed) checks pass.
+- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-6's placement, one listed miss below).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
-- CI (`.ci/run`, which runs `make test`) passed at commit `cb73f00` with an empty HOME.
+- The ECO's antenna report reader, checked on a known report and three bad inputs (`make eco_readers`, in `make test`; seen to fail on a reader that skips unknown lines).
+- CI (`.ci/run`, which runs `make test`) passed at commit `cb73f00` with an empty HOME; it has not run at this commit.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
-- The full sign-off run on flow-5, and `make signoff` from a clean checkout: started again at `aab4141`, not finished at this commit. The only full run so far (flow-4 routed again) gave SIGNOFF FAIL.
-- Antenna: 8 nets over the ratio on flow-5 after two ECO rounds.
-- Electrical: slew and capacitance over at ss (213 pins) and tt, among them SRAM dout1 pins over the view's 27.56 fF, which the flow's repair has not buffered.
-- The 1.5 ns first-grant reserve: 0.018 ns on flow-5.
-- The scheduler's thinned area, which misses the scheduler's middle by 36 µm in flow-5.
-- Revision B: its layout script ran by hand on flow-5's final database (0 router markers, 9 nets over the antenna ratio, worst setup -0.59 ns and hold -0.14 ns in the script's own session, with the scan inputs free); its sign-off run (`signoff/chip_eq_b.toml`) has not run. The first-grant reserve that it needs is not kept (above).
-- The hand-off views (`make handoff`) have not been written from flow-5.
-- The full sign-off run's record row (`runs/signoff.csv`) holds flow-4's figures; it needs renewing with `--record` once a full run on flow-5 has finished.
-- The own checks of `make own_checks` on flow-5's synthesized netlist and on revision B's netlists (grant traces) have not run at this commit.
+- The closing rounds by make from a clean checkout: flow-7 ran them by hand, rounds 3 and 4 with the script of `bd94616` and round 5 with that of `ee990c2`; run flow-8 runs them all with `6eab3b8`'s and is not finished.
+- A full sign-off run with a verdict on a GDS with the closing rounds: flow-7's was cut off before drc ended.
+- Electrical: one SRAM output over its capacitance limit in flow-7's full run (`u_bank_4/u_sram/dout1[6]`, 28.08 fF against 27.56 fF at ss); the closing rounds read it under the limit on the flow's own extraction, and buffer an SRAM output with no margin. A trial that held the SRAM outputs to 90% of the limit by `sta::set_pin_capacitance_limit` buffered none of them and was stopped; the closing rounds now read each SRAM output net's load directly and buffer it from 90% of the limit (`6eab3b8`). Tried as a sixth round on flow-7, that buffered 9 SRAM outputs and left 0 antenna, slew and capacitance violations with setup and hold met; sign-off has not yet run on such a layout.
+- The 1.5 ns first-grant reserve: 1.458 ns at worst on flow-7 (through `oldest[1]`).
+- The scheduler's thinned area, which misses the scheduler's middle by 36 µm (flow-5's placement, shared by flow-6 and flow-7).
+- Revision B: flow-6's run of `make signoff` made its layout change (9 cells, 0 router markers, 8 nets over the antenna ratio) and began its sign-off run, which was stopped by hand with no verdict when the machine ran out of memory. Before that, crossings could not read its final netlist (a net and a cell of one name, now renamed in `eco/revision_b/layout.tcl`, `c8ee076`, not yet run), its bench failed test=contention on the base rule's reference (the reference follows revision B under `+revision=b` since `c8ee076`; the bench then passes 14 of 16, with the burst and contention stimulus checks, written for the base rule, failing), and routing, antenna, electrical, slack, clocks, parasitics, power, ir and frozen failed or stopped. Its final netlist's grant trace fails for the same names. The first-grant reserve that it needs is short by 0.042 ns (above).
+- The hand-off views (`make handoff`) have not been written from flow-6 or flow-7.
 
 Weaknesses found and not yet answered:
 
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.5 ns slew limit, while the flow holds them to the view's 0.5 ns default. The view's timing tables end at 0.04 ns, so every SRAM figure at those pins is extrapolated either way.
-- The ECO's setup repair sees the nets that it changes through wire-load estimates (EST-0027): flow-5's first round ended at +0.017 ns with the reserve on them, and read -0.927 ns once routed and extracted; its second round, on extraction, closed it.
+- The ECO's first two rounds repair slew, capacitance and setup on wire-load estimates of the nets they change (EST-0027): flow-6's second round ended at -0.043 ns and 213 slew pins once extracted. The closing rounds size and buffer on the extracted routes, but their setup repair still sees changed nets through estimates.
+- The closing rounds put a buffer at every SRAM input whose net carried more than 8 diodes or was over the ratio (46 in flow-7); the limit of 8 is taken from flow-5's figures, not derived.
+- `repair_antennas` stopped with SIGSEGV on flow-7's third-round database; the closing rounds place diodes by their own script, one per input over the ratio, and rely on the next round's check.
 - The global stage and the ECO count congestion from the router's report file and take a missing file as no congested edge, since the router writes none then; this reading has not been seen to fail on a bad input.
 - The floorplan derives the outline from the synthesized area, so any RTL change moves it; the outline is held by the floorplan check, not set by the floorplan.
 - Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
@@ -109,3 +109,4 @@ Weaknesses found and not yet answered:
 - The scheduler proof takes about 11 minutes on two cores. Revision B's grants task closes only with Z3.
 - Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The layout script adds 9 cells.
 - CI takes well over the aim of 20 minutes, mostly for the proofs, the mutants and the placement of the full design.
+- Two sign-off runs, an ECO round and the kit's decks side by side ran the 47 GB machine out of memory (flow-6); `make -j 3 signoff` runs the two sign-off runs side by side.
