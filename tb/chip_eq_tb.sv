@@ -1667,6 +1667,8 @@ module chip_eq_tb;
     longint base;
     int muted_before;
     int compared_before;
+    int live_carrier;
+    int phase;
 
     watchdog_cycles = 16000;
     start_bench();
@@ -1689,37 +1691,47 @@ module chip_eq_tb;
       fail($sformatf("carrier 0 reached only %0d pending chips", max_pending[0]));
     check_register(ADDRESS_INPUT_DROPS);
 
-    // Put carriers 1 to 3 in cycles 0 to 2 of each period and carrier 0 in cycle 13
+    // Under revision B, carrier 0 takes the first grant from three pending chips, so its oldest chip retires
+    // within 8 cycles and the live word finds at most 8 pending. Carrier 1 keeps the age order and takes the burst.
+    live_carrier = revision_b ? 1 : 0;
+
+    // Put the other carriers in cycles 0 to 2 of each period and the burst carrier in cycle 13
     stop_traffic();
     wait_idle();
-    for (int k = 1; k < CARRIERS; k++)
-      start_traffic(k, k - 1);
+    phase = 0;
+    for (int k = 0; k < CARRIERS; k++) begin
+      if (k != live_carrier) begin
+        start_traffic(k, phase);
+        phase++;
+      end
+    end
 
-    // Send 8 words of carrier 0 in cycles 3 to 10 after a silent stretch, and its next word in cycle 13
+    // Send 8 words in cycles 3 to 10 after a silent stretch, and the next word in cycle 13
     foreach (delays[round]) begin
-      wait_carrier_idle(0, 20);
-      configure_carrier(0, delays[round], 7);
+      wait_carrier_idle(live_carrier, 20);
+      configure_carrier(live_carrier, delays[round], register_gain[live_carrier]);
       base = (cycle / CHIP_PERIOD + 9) * CHIP_PERIOD;
-      note($sformatf("carrier 0 at DELAY %0d: 8 words from cycle %0d and a live word at cycle %0d", delays[round],
-                     base + 3, base + 13));
+      note($sformatf("carrier %0d at DELAY %0d: 8 words from cycle %0d and a live word at cycle %0d", live_carrier,
+                     delays[round], base + 3, base + 13));
       carriers.delete();
       offsets.delete();
       for (int i = 0; i < 8; i++) begin
-        carriers.push_back(0);
+        carriers.push_back(live_carrier);
         offsets.push_back(3 + i);
       end
       script_words_at(base, carriers, offsets, markers);
       while (cycle < base + 11)
         @(negedge clk);
-      start_traffic(0, 13);
+      start_traffic(live_carrier, 13);
       run_cycles(14 * CHIP_PERIOD);
-      traffic_on[0] = 1'b0;
+      traffic_on[live_carrier] = 1'b0;
     end
-    note($sformatf("carrier 0 reached %0d pending chips", max_pending[0]));
-    if (max_pending[0] <= 8)
-      fail($sformatf("the burst with a live word reached only %0d pending chips", max_pending[0]));
-    if (input_drops[0] != 0)
-      fail($sformatf("the model dropped %0d words of carrier 0 within the input rules", input_drops[0]));
+    note($sformatf("carrier %0d reached %0d pending chips", live_carrier, max_pending[live_carrier]));
+    if (max_pending[live_carrier] <= 8)
+      fail($sformatf("the burst with a live word reached only %0d pending chips", max_pending[live_carrier]));
+    if (input_drops[live_carrier] != 0)
+      fail($sformatf("the model dropped %0d words of carrier %0d within the input rules", input_drops[live_carrier],
+                     live_carrier));
     check_register(ADDRESS_INPUT_DROPS);
 
     // Burst far past the limit. Carrier 0 is muted after the gap and comes back at its next frame start.
@@ -1787,6 +1799,20 @@ module chip_eq_tb;
     finish_run(30);
   endtask
 
+  // Put the segment marker on the first word when a marker left by a short segment would be used as that word's
+  // chip retires. The old marker is otherwise used near the second word's write, in a cycle that the grant order
+  // decides. Revision B's draw meets this case and the base draw does not, so the base keeps its second-word markers.
+  function automatic void advance_segment_marker(int carrier);
+    int next_chip;
+    next_chip = chip_counter[carrier];
+    if (marker_valid[carrier] && wrap_chip(marker_chip[carrier] + register_delay[carrier] + REFERENCE_LAG) == next_chip
+        && !(gap_held[carrier] && gap_chip[carrier] == next_chip)) begin
+      marker_words[carrier][0] = words_sent[carrier];
+      note($sformatf("carrier %0d marker on the first word, since chip %0d would use the marker of chip %0d", carrier,
+                     next_chip, marker_chip[carrier]));
+    end
+  endfunction
+
   // Collisions and double retirement
   task automatic test_contention();
     int collision_banks [CARRIERS] = '{0, 6, 4, 1};
@@ -1829,8 +1855,8 @@ module chip_eq_tb;
       fail("no two chips retired in one cycle");
 
     // Randomize bursts and window banks. Later segments press three carriers against the pending limit. Their only
-    // marker is on the second word of each carrier, so that it never meets the use of another or the first chip
-    // after a gap, and it ends the mute that a drop leaves.
+    // marker is on the second word of each carrier, so that it never marks the first chip after a gap, and it ends
+    // the mute that a drop leaves. Under revision B it can move to the first word, as advance_segment_marker says.
     for (int segment = 0; segment < 100; segment++) begin
       int count [CARRIERS];
       int words;
@@ -1849,6 +1875,10 @@ module chip_eq_tb;
           marker_words[k].push_back(words_sent[k] + 1);
       end
       set_window_banks(banks);
+      if (revision_b && dense) begin
+        for (int k = 0; k < CARRIERS; k++)
+          advance_segment_marker(k);
+      end
       carriers.delete();
       offsets.delete();
       at = 0;
@@ -1889,6 +1919,10 @@ module chip_eq_tb;
         marker_words[k].push_back(words_sent[k] + 1);
       end
       set_window_banks(banks);
+      if (revision_b) begin
+        for (int k = 0; k < CARRIERS; k++)
+          advance_segment_marker(k);
+      end
       carriers.delete();
       offsets.delete();
       for (int at = 0; at < 160; at++) begin
