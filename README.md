@@ -83,7 +83,7 @@ Closed, each with the test that shows it:
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-6's placement, one listed miss below).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
 - The ECO's antenna report reader, checked on a known report and three bad inputs (`make eco_readers`, in `make test`; seen to fail on a reader that skips unknown lines).
-- CI (`.ci/run`, which runs `make test`) passed at commit `cb73f00` with an empty HOME; it has not run at this commit.
+- CI (`.ci/run`, which runs `make test`) passed at commit `6eab3b8` in a fresh clone with an empty HOME and no other environment, in 14 minutes.
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
@@ -92,7 +92,7 @@ Open, each listed in `signoff/pending` with its figure where it is a sign-off it
 - Electrical: one SRAM output over its capacitance limit in flow-7's full run (`u_bank_4/u_sram/dout1[6]`, 28.08 fF against 27.56 fF at ss); the closing rounds read it under the limit on the flow's own extraction, and buffer an SRAM output with no margin. A trial that held the SRAM outputs to 90% of the limit by `sta::set_pin_capacitance_limit` buffered none of them and was stopped; the closing rounds now read each SRAM output net's load directly and buffer it from 90% of the limit (`6eab3b8`). Tried as a sixth round on flow-7, that buffered 9 SRAM outputs and left 0 antenna, slew and capacitance violations with setup and hold met; sign-off has not yet run on such a layout.
 - The 1.5 ns first-grant reserve: 1.458 ns at worst on flow-7 (through `oldest[1]`).
 - The scheduler's thinned area, which misses the scheduler's middle by 36 µm (flow-5's placement, shared by flow-6 and flow-7).
-- Revision B: flow-6's run of `make signoff` made its layout change (9 cells, 0 router markers, 8 nets over the antenna ratio) and began its sign-off run, which was stopped by hand with no verdict when the machine ran out of memory. Before that, crossings could not read its final netlist (a net and a cell of one name, now renamed in `eco/revision_b/layout.tcl`, `c8ee076`, not yet run), its bench failed test=contention on the base rule's reference (the reference follows revision B under `+revision=b` since `c8ee076`; the bench then passes 14 of 16, with the burst and contention stimulus checks, written for the base rule, failing), and routing, antenna, electrical, slack, clocks, parasitics, power, ir and frozen failed or stopped. Its final netlist's grant trace fails for the same names. The first-grant reserve that it needs is short by 0.042 ns (above).
+- Revision B: flow-6's run of `make signoff` made its layout change (9 cells, 0 router markers, 8 nets over the antenna ratio) and began its sign-off run, which was stopped by hand with no verdict when the machine ran out of memory. Before that, crossings could not read its final netlist (a net and a cell of one name, now renamed in `eco/revision_b/layout.tcl`, `c8ee076`, not yet run), its bench failed test=contention on the base rule's reference (the reference follows revision B under `+revision=b` since `c8ee076`; the bench then passed 14 of 16, with the burst and contention stimulus goals, written for the base rule, failing; since `e0c179c` the burst run drives carrier 1 to 9 pending chips under revision B, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first; the revision B bench then passes 16 of 16 and the base bench's lines are unchanged, in `signoff --only bench` runs), and routing, antenna, electrical, slack, clocks, parasitics, power, ir and frozen failed or stopped. Its final netlist's grant trace fails for the same names. The first-grant reserve that it needs is short by 0.042 ns (above).
 - The hand-off views (`make handoff`) have not been written from flow-6 or flow-7.
 
 Weaknesses found and not yet answered:
@@ -108,5 +108,5 @@ Weaknesses found and not yet answered:
 - After two drops with a frame marker between them, a carrier's symbols after the second gap are sent one chip off until the next frame start (doc/interface.rst, Pending limit). Only traffic far outside the input contract does this.
 - The scheduler proof takes about 11 minutes on two cores. Revision B's grants task closes only with Z3.
 - Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The layout script adds 9 cells.
-- CI takes well over the aim of 20 minutes, mostly for the proofs, the mutants and the placement of the full design.
+- Under revision B the burst run passes with either grant rule in the reference: its checks do not see the rule at the outputs. In the bench only contention's drop count and symbol compare tell the two rules apart; `eco/revision_b/run.sh` also compares grant traces.
 - Two sign-off runs, an ECO round and the kit's decks side by side ran the 47 GB machine out of memory (flow-6); `make -j 3 signoff` runs the two sign-off runs side by side.
