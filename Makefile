@@ -12,7 +12,7 @@ include flow/flow.mk
 -include flow/backend.mk
 
 .PHONY: help tools lint doc model bench function formal trace latency test ci early signoff base_signoff own_checks eco_rtl floorplan_ci \
-    eco_synth eco_layout eco_signoff eco_readers
+    eco_synth eco_layout eco_handoff eco_signoff eco_readers
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
@@ -117,13 +117,17 @@ $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/layout.tcl > $(ECO_BUILD)/layout/layout.log 2>&1
 	@grep "^eco:" $(ECO_BUILD)/layout/layout.log
 
+# Hand-off views of revision B
+eco_handoff: $(ECO_BUILD)/layout/11_final.gds
+	@$(call HANDOFF_VIEWS,$(ECO_BUILD)/layout,build/handoff/revision_b,eco)
+
 # Sign off revision B
 eco_signoff: eco_synth eco_layout
 	signoff run signoff/chip_eq_b.toml -j 8 --out build/signoff/chip_eq_b; echo "signoff exit $$?" > build/signoff/chip_eq_b.exit
 
-# Sign off the routed design and revision B, and run the project's own netlist checks
+# Sign off the routed design and revision B, run the project's own netlist checks and write both hand-offs
 # The three are independent once both layouts exist: make -j 3 signoff runs them side by side.
-signoff: base_signoff eco_signoff own_checks
+signoff: base_signoff eco_signoff own_checks handoff eco_handoff
 
 base_signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/chip_eq; echo "signoff exit $$?" > build/signoff/chip_eq.exit

@@ -58,19 +58,23 @@ $(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/sums/finish.sum
 check_clock:
 	tests/clock/check_clock_tree.sh
 
-# Hand-off views: GDS, abstract, timing models, netlist, parasitics, constraints and pin order
+# Hand-off views: GDS, abstract, timing models, netlist, parasitics, constraints, pin order and grant trace
+# $(1) is the folder of the final layout, $(2) the hand-off folder, $(3) the trace test's revision.
+HANDOFF_VIEWS = mkdir -p $(2) build/logs && \
+    VIEW_SOURCE=$(1) VIEW_OUT=$(2) VIEW_CORNER=slow openroad -no_init -no_splash -exit $(BACK_SCRIPTS)/views.tcl > build/logs/views_$(3)_slow.log 2>&1 && \
+    VIEW_SOURCE=$(1) VIEW_OUT=$(2) VIEW_CORNER=fast openroad -no_init -no_splash -exit $(BACK_SCRIPTS)/views.tcl > build/logs/views_$(3)_fast.log 2>&1 && \
+    cp $(1)/11_final.gds $(2)/chip_eq.gds && \
+    cp $(1)/11_final.v $(2)/chip_eq.v && \
+    cp $(1)/11_final_slow.spef $(2)/chip_eq_slow.spef && \
+    cp $(1)/11_final_fast.spef $(2)/chip_eq_fast.spef && \
+    cp constraints/chip_eq_func.sdc constraints/chip_eq_shift.sdc constraints/chip_eq_common.sdc $(2)/ && \
+    tests/trace/run.sh --revision $(3) netlist $(1)/11_final.v > $(2)/chip_eq_grant_trace.txt 2>&1 && \
+    for view in chip_eq.gds chip_eq.lef chip_eq_slow.lib chip_eq_fast.lib chip_eq.v chip_eq_slow.spef \
+        chip_eq_fast.spef chip_eq_func.sdc chip_eq_shift.sdc chip_eq_pins.csv chip_eq_grant_trace.txt; do \
+        test -s $(2)/$$view || { echo "handoff: $(2)/$$view is missing or empty"; exit 1; }; \
+    done && \
+    echo "handoff: views written to $(2)"
+
 HANDOFF := build/handoff
 handoff: $(FLOW_BUILD)/11_final.gds
-	@mkdir -p $(HANDOFF)
-	VIEW_CORNER=slow openroad -no_init -no_splash -exit $(BACK_SCRIPTS)/views.tcl > $(FLOW_BUILD)/logs/views_slow.log 2>&1
-	VIEW_CORNER=fast openroad -no_init -no_splash -exit $(BACK_SCRIPTS)/views.tcl > $(FLOW_BUILD)/logs/views_fast.log 2>&1
-	cp $(FLOW_BUILD)/11_final.gds $(HANDOFF)/chip_eq.gds
-	cp $(FLOW_BUILD)/11_final.v $(HANDOFF)/chip_eq.v
-	cp $(FLOW_BUILD)/11_final_slow.spef $(HANDOFF)/chip_eq_slow.spef
-	cp $(FLOW_BUILD)/11_final_fast.spef $(HANDOFF)/chip_eq_fast.spef
-	cp constraints/chip_eq_func.sdc constraints/chip_eq_shift.sdc constraints/chip_eq_common.sdc $(HANDOFF)/
-	@for view in chip_eq.gds chip_eq.lef chip_eq_slow.lib chip_eq_fast.lib chip_eq.v chip_eq_slow.spef \
-	    chip_eq_fast.spef chip_eq_func.sdc chip_eq_shift.sdc chip_eq_pins.csv; do \
-	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
-	done
-	@echo "handoff: views written to $(HANDOFF)"
+	@$(call HANDOFF_VIEWS,$(FLOW_BUILD),$(HANDOFF),base)

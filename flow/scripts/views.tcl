@@ -4,12 +4,20 @@
 # With both corners loaded, a timing model of the fast corner takes the slow clock-to-output
 # delays, which would hide hold misses at the parent level.
 set corner $::env(VIEW_CORNER)
+set source build/flow
+if {[info exists ::env(VIEW_SOURCE)]} {
+    set source $::env(VIEW_SOURCE)
+}
+set out build/handoff
+if {[info exists ::env(VIEW_OUT)]} {
+    set out $::env(VIEW_OUT)
+}
 set library [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
 set_thread_count 4
 define_corners $corner
 read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/$library.lib
 read_liberty -corner $corner build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-read_db build/flow/11_final.odb
+read_db $source/11_final.odb
 set ::clock_tree_built 1
 # Read the functional constraints without the port drivers
 # write_timing_model counts a clock port's driving cell into every arc, so the parent level would
@@ -19,18 +27,18 @@ proc set_driving_cell {args} {}
 read_sdc constraints/chip_eq_func.sdc
 rename set_driving_cell {}
 rename sta_set_driving_cell set_driving_cell
-read_spef -corner $corner build/flow/11_final_$corner.spef
-file mkdir build/handoff
+read_spef -corner $corner $source/11_final_$corner.spef
+file mkdir $out
 
 # Write the timing model
 # The model is written from the functional constraints with propagated clocks.
-write_timing_model -scene $corner -library_name chip_eq_$corner build/handoff/chip_eq_$corner.lib
-puts "views: written build/handoff/chip_eq_$corner.lib"
+write_timing_model -scene $corner -library_name chip_eq_$corner $out/chip_eq_$corner.lib
+puts "views: written $out/chip_eq_$corner.lib"
 
 # Write the abstract and the pin order once
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers build/handoff/chip_eq.lef
-    set channel [open build/handoff/chip_eq_pins.csv w]
+    write_abstract_lef -bloat_occupied_layers $out/chip_eq.lef
+    set channel [open $out/chip_eq_pins.csv w]
     puts $channel "port,direction,edge,x_um,y_um,layer"
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -48,5 +56,5 @@ if {$corner eq "slow"} {
         }
     }
     close $channel
-    puts "views: written build/handoff/chip_eq.lef and chip_eq_pins.csv"
+    puts "views: written $out/chip_eq.lef and chip_eq_pins.csv"
 }
