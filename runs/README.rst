@@ -145,3 +145,12 @@ are beside this file.
      - 0
      - 0 router markers; 45 in the finish stage's check (clock trunk and hub nets)
      - not recorded (the full run was cut off, its folder lost)
+   * - flow-8
+     - 6eab3b8 from an empty build folder by make -j 3 signoff (pulled to e0c179c before its sign-off runs); base run again by hand with --record at c547392
+     - GDS and the full sign-off run: SIGNOFF FAIL, 28 passed, clocks failed (8 register clock pins at 161.98 ps at tt); ECO converged in four rounds; hand-off views written
+     - +0.151 in the sign-off run (+0.055 in the finish stage); first grant 1.648
+     - 0
+     - +0.062 in the sign-off run
+     - 0
+     - 0 router markers; 33 in the finish stage's check (clock trunk and hub nets); the kit's deck: none
+     - 833,212 (sign-off's cell area)

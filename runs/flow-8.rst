@@ -45,3 +45,186 @@ Stages
      - 3,105 s (12 threads, alone on the machine)
      - 12 passes (53,633, 28,664, 27,516, 5,634, 1,077, 304, 154, 52, 3,
        3, 3, 0 markers), none left; 58 nets over the antenna ratio
+
+ECO stage
+=========
+
+The stage took 6,133 s and stopped after four of its five rounds, when a
+round left nothing to mend::
+
+    eco: round 1, 58 antenna violations on the routes it starts from
+    eco_before: slow       -0.035     -0.035      0.414      0.000
+    eco_before: fast        4.315      0.000      0.043      0.000
+    eco: round 1, 554 cells added, resized or moved, 0 removed, 1223 nets to route again
+    eco: round 1, 15 antenna violations, 0 open nets, 181 slew and 21 capacitance violations, setup -0.853 ns, hold 0.000 ns
+    eco: round 2, 484 cells added, resized or moved, 0 removed, 618 nets to route again
+    eco: round 2, 3 antenna violations, 0 open nets, 116 slew and 9 capacitance violations, setup 0.000 ns, hold -0.051 ns
+    eco: 708 diodes taken off 21 SRAM input nets
+    eco: 2 diodes put beside inputs over the antenna ratio, 1 of those inputs' buffers made buf_16
+    eco: 47 SRAM inputs and 22 SRAM outputs buffered at their pins, 9 drivers sized up, 4 nets split by a buffer, 0 nets left
+    eco: round 3, 191 cells added, resized or moved, 708 removed, 410 nets to route again
+    eco: round 3, 13 antenna violations, 0 open nets, 16 slew and 2 capacitance violations, setup 0.000 ns, hold 0.000 ns
+    eco: 25 diodes put beside inputs over the antenna ratio, 23 of those inputs' buffers made buf_16
+    eco: 0 SRAM inputs and 0 SRAM outputs buffered at their pins, 1 drivers sized up, 1 nets split by a buffer, 1 nets left (u_scheduler/_01251_)
+    eco: round 4, 54 cells added, resized or moved, 0 removed, 82 nets to route again
+    eco: round 4, 0 antenna violations, 0 open nets, 0 slew and 0 capacitance violations, setup 0.000 ns, hold 0.000 ns
+    eco: 4 rounds, 0 router violations, 0 antenna violations, 0 open nets
+
+Every round's detailed routing ended with no marker. The first two rounds
+repeat flow-6's pattern: setup falls to -0.853 ns after the first round,
+whose repair saw the changed nets through wire-load estimates, and the
+second round restores it. The third round is the first closing round. Of
+its 22 SRAM outputs buffered at the pin, most were under the view's
+limit and over 90% of it (``6eab3b8``). The one net left in round 4
+(``u_scheduler/_01251_``) had no miss once extracted.
+
+Finish stage
+============
+
+The finish stage took 376 s::
+
+    finish: 33 routing violations in build/flow/reports/finish_drc.rpt, 0 antenna violations
+    finish: slow        0.055      0.000      0.443      0.000
+    finish: fast        4.318      0.000      0.073      0.000
+    finish: first grant through oldest[0]   1.711 ns to u_scheduler/bank_addr1[19]$_DFFE_PN0P_/D (1.5 ns needed)
+    finish: first grant through oldest[1]   1.648 ns to u_scheduler/ahead[448]$_DFF_PN0_/D (1.5 ns needed)
+    finish: first grant through oldest[2]   1.704 ns to u_scheduler/bank_addr1[19]$_DFFE_PN0P_/D (1.5 ns needed)
+    finish: first grant through oldest[3]   1.928 ns to u_scheduler/bank_addr1[55]$_DFFE_PN0P_/D (1.5 ns needed)
+
+The 33 are the finish stage's own check on the clock trunk and hub nets
+with their double-width, double-spacing rule, as in flow-5 to flow-7 (45
+there); the detailed router reported none. Every first-grant path keeps
+the 1.5 ns reserve, the first run in which all four do.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - flow-6 (two rounds)
+     - flow-7 (five rounds, by hand)
+     - flow-8 (four rounds, by make)
+   * - setup WNS at ss, finish stage
+     - -0.043 ns
+     - +0.410 ns
+     - +0.055 ns
+   * - hold WNS at ff, finish stage
+     - +0.079 ns
+     - +0.081 ns
+     - +0.073 ns
+   * - nets over the antenna ratio
+     - 7
+     - 0
+     - 0
+   * - slew and capacitance misses on the flow's extraction
+     - 213 and 8
+     - 0 and 0
+     - 0 and 0
+   * - worst first grant
+     - -0.043 ns
+     - 1.458 ns
+     - 1.648 ns
+
+The full sign-off run
+=====================
+
+The Makefile's own run of the base revision stopped at its electrical
+check, 7 minutes in, which failed only because the pending list still
+held a row for flow-7's electrical miss (``nothing fails under the
+pending row chip_eq:electrical: remove the row``). That run was stopped
+by hand, the row was removed (``c547392``), and the full run was started
+again in the same clone with ``--record``
+(``signoff run signoff/chip_eq.toml -j 8 --record``), beside revision
+B's run and the own checks. It took 56 minutes::
+
+    PASS  drc          3 of 3 items passed, 3328 s
+    PASS  lvs          10 of 10 items passed, 1568 s
+    PASS  routing      6 of 6 items passed, 1045 s
+    PASS  antenna      1 of 1 items passed, 399 s
+    PASS  electrical   19 of 19 items passed, 435 s
+    PASS  slack        45 of 45 items passed, 439 s
+    FAIL  clocks       14 of 16 items passed, 664 s
+            fail slew/func/tt_025C_1v80: 161.98 ps (at most 150), u_scheduler/low_chip[11]$_DFF_PN0_/CLK; 8 of 11270 pins over
+            fail slew/shift/tt_025C_1v80: 161.98 ps (at most 150), u_scheduler/low_chip[11]$_DFF_PN0_/CLK; 8 of 11270 pins over
+    SIGNOFF FAIL chip_eq (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, bench,
+coverage (100% of lines and branches), equiv, crossings, grid,
+placement, parasitics, macros, corners, exceptions, constrained, rtl,
+sdc, power, gatesim, mutants, ir and goals. ``--record`` wrote the run's
+figures to runs/signoff.csv.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - flow-6
+     - flow-8
+   * - setup WNS (func, ss)
+     - -0.039 ns
+     - +0.151 ns
+   * - hold WNS (ff)
+     - +0.079 ns
+     - +0.062 ns
+   * - cell area
+     - 833,363 µm²
+     - 833,212 µm²
+   * - wire length
+     - 3.616 m
+     - 3.628 m
+   * - power (typical, bench activity)
+     - 145.78 mW
+     - 145.76 mW
+   * - IR drop, worst rail
+     - 0.039%
+     - 0.039% (0.707 mV)
+   * - clock skew (sign-off's reading)
+     - not noted
+     - 0.745 ns
+   * - clock pin slew at tt
+     - under 150 ps
+     - 161.98 ps (8 pins)
+
+The clock pin miss
+==================
+
+Six of the eight pins are the loads of ``clock_tree_367``, a
+``clkbuf_8`` at (1576, 642) µm whose six scheduler registers spread
+over 135 µm. Its net carries 96 fF, and its output slews 0.267 ns at
+ss on the flow's extraction. Read with the typical cells on the slow
+extraction, its loads came out at 0.173 ns and the outputs of one gate
+clone (``u_accumulator/g_slot[0].u_output_gate/u_gate_clone1706``, a
+``sdlclkp_4`` with two registers 160 µm apart) at 0.166 ns. The tree
+stage made both nets. The ECO rounds read slew at ss and ff against the
+constraints' 0.5 ns clock limit, so they never saw the pins.
+
+A rule for the closing rounds was tried by hand in a copy of the build
+folder, as a fifth round on this run's fourth: every clock net whose
+register pins slewed over 0.22 ns at ss had its driver sized up, or,
+at the family's largest drive, a ``clkbuf_8`` put beside it. The round
+sized up ``clock_tree_367_buffer`` to ``clkbuf_16`` and buffered 7 gate
+outputs, and left no clock net over 0.22 ns, but 2 nets over the
+antenna ratio. The project's clock check then read::
+
+    clock: slow        4.030      3.063      0.967
+
+against 3.829 and 0.766 ns before the round. The six scheduler
+registers had moved from 3.37 to 4.03 ns: the resized buffer's input
+net, routed again, slewed to 0.635 ns. The rule was not committed. A
+fix must hold the parent net's route, or size the driver in place.
+
+The clock tree targets
+======================
+
+``tests/clock/check_clock_tree.sh`` on the final database fails::
+
+    clock: slow        3.829      3.063      0.766
+    clock: fast        1.424      1.137      0.287
+    clock: FAIL, insertion delay 3.829 ns at slow is over 3.800 ns
+    clock: FAIL, skew 0.766 ns at slow is over 0.600 ns
+
+The latest sinks are lane 6's coefficient registers, the earliest the
+scheduler's ``bank_addr1`` registers. After the tree stage the leaves
+lay between 3.140 and 3.631 ns on placement parasitics; flow-7, on the
+earlier machine's tree, read 3.628 and 0.558 ns on its final database.
+Where the 0.2 ns went between the tree and the final database has not
+been traced. Both misses are rows of signoff/pending.

@@ -4,28 +4,28 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed design of run flow-5 (runs/flow-5.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
+The picture is the routed design of run flow-8 (runs/flow-8.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
 
 ## Status
 
-This repository is **not signed off**. `make -j 3 signoff` has run from a clean clone (run flow-6, at commit `4e7b9eb`): every stage from synthesis to GDS, the full sign-off run of the base revision, revision B's layout change and the own checks. Its full run gave SIGNOFF FAIL: 26 checks passed, drc and lvs among them; slack failed by 0.039 ns on one first-grant path, record failed on the figures of an older run (renewed since), and antenna (7 nets) and electrical (213 slew pins at ss) were open (runs/flow-6.rst). The ECO stage's closing rounds (`bd94616`, `ee990c2`) answer the last three: run by hand on flow-6's second ECO round as run flow-7, they left no net over the antenna ratio, no slew or capacitance miss on the flow's extraction and no router marker, with setup +0.410 ns and hold +0.081 ns in the finish stage. The full sign-off run on flow-7's GDS (with `--record`) gave no verdict: the machine it ran on was replaced while drc was still running, and its run folder and databases went with it. Up to then every check that had ended passed, slack (45 of 45), antenna, clocks, routing, lvs, ir, parasitics and mutants among them, except electrical, which found one SRAM output 1.9% over its capacitance limit (runs/flow-7.rst). The closing rounds now buffer SRAM outputs from 90% of that limit (`6eab3b8`, tried as a sixth round on flow-7). Run flow-8, `make -j 3 signoff` from a clean clone at `6eab3b8`, rebuilds everything with the closing rounds by make; it is running. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. Run flow-8 is `make -j 3 signoff` from an empty build folder on a replaced machine, at commit `6eab3b8` (brought to `e0c179c` before its sign-off runs, a change of the bench and documents only): every stage from synthesis to GDS, the ECO stage's closing rounds (converged after four rounds with no net over the antenna ratio, no slew or capacitance miss and no router marker), revision B's layout change, both sign-off runs, the own checks and the hand-off views. Its full sign-off run of the base revision (restarted by hand with `--record` once a stale pending row was removed) gave SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed: clocks, where 8 of 11,270 register clock pins slew 161.98 ps at tt against 150 ps (runs/flow-8.rst). The project's own clock check also fails on flow-8 (3.829 ns of insertion and 0.766 ns of skew at ss, against 3.8 and 0.6), and revision B is not signed off (below). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | sign-off's slack check passed, 45 of 45 (its WNS was lost with the run folder); +0.410 ns in the finish stage, extracted | flow-7 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | passed in sign-off's slack check (func and shift; figure lost with the run folder); +0.081 ns at ff in the finish stage | flow-7 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-7 |
-| Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed | flow-7 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.151 ns in sign-off's slack check (func); +0.055 ns in the finish stage, extracted | flow-8 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.062 ns in sign-off's slack check (func and shift) | flow-8 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-8 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed | flow-8 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.628 ns at ss, 1.327 ns at ff, extracted on the final database (tests/clock) | flow-7 |
-| Core clock skew | at most 0.6 ns | 0.558 ns at ss, 0.185 ns at ff, extracted on the final database (tests/clock) | flow-7 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | passes in func and shift (sign-off's clocks check) | flow-7 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.458 ns at worst (through oldest[1]; 1.618, 1.816 and 1.534 ns through the other three), extracted, finish stage | flow-7 |
-| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, 44.69% at the first placement | flow-5 (flow-6 and flow-7 share its placement) |
+| Core clock insertion delay | at most 3.8 ns | **3.829 ns** at ss, 1.424 ns at ff, extracted on the final database (tests/clock); missed | flow-8 |
+| Core clock skew | at most 0.6 ns | **0.766 ns** at ss, 0.287 ns at ff (tests/clock); missed. Sign-off's clocks check reads 0.745 ns and passes its own limit | flow-8 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | **161.98 ps** on 8 of 11,270 register clock pins, in func and shift; missed | flow-8 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.648 ns at worst (through oldest[1]; 1.711, 1.704 and 1.928 ns through the other three), extracted, finish stage | flow-8 |
+| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, 44.69% at the first placement | flow-8 (as flow-5) |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-6 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check; ir passed again on flow-7, its figure lost with the run folder | flow-6 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-8 |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-6 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
@@ -43,7 +43,8 @@ The project needs these installed tools: the sign-off command `signoff` (the pro
 | `make test` | What CI runs: lint, documents, model self-test and cases, the ECO's report readers on known and bad reports, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace, latency and reset tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair, with the placed timing report, the clock estimate and the layout picture |
 | `make finish` | The clock trunk and trees, global routing with its repair, detailed routing, the timing and antenna ECO on the routed database (up to five rounds, each in its own session: diodes, extraction, slew, capacitance, sizing for the first-grant reserve and setup, hold buffers, routing of the changed nets and the clock trunk, extraction; the third and later buffer SRAM pins, size drivers on the extracted routes and place diodes by script), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
-| `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, SDC and the pin order |
+| `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, SDC, the pin order and the final netlist's grant-trace comparison |
+| `make eco_handoff` | The same views of revision B in `build/handoff/revision_b` |
 | `make eco_rtl` | Revision B's patch on a copy, with its proof, grant-trace and latency tests |
 | `make eco_signoff` | Revision B's synthesis, its change on the routed base layout, and its sign-off run |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off runs of both revisions and the project's own checks; `make -j 3 signoff` runs those three side by side |
@@ -72,13 +73,16 @@ Closed, each with the test that shows it:
 - The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997` with one later change for a sign-off finding (`4956631`).
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench, 12 runs and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass in flow-6's and flow-7's full runs (100% of lines and branches; 29 of 30 and 19 of 20 mutants caught). It runs in CI.
+- The sign-off bench, 12 runs and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass in flow-6's and flow-8's full runs (100% of lines and branches; 29 of 30 and 19 of 20 mutants caught). It runs in CI.
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
-- `make -j 3 signoff` from a clean clone runs every stage to GDS, both sign-off runs and the own checks (flow-6, at `4e7b9eb`); its full run completed in both modes at every corner, with every miss listed (runs/flow-6.rst).
-- On flow-6's GDS: drc (the kit's deck, no marker), lvs, routing, parasitics, crossings, clocks, ir, power, structure, equiv, rtl, gatesim and the rest of the full run pass, all but slack, record, antenna and electrical.
-- On flow-7's GDS, in a full run cut off before drc ended: slack, antenna, clocks, routing, lvs, ir, parasitics and mutants pass; electrical failed on one SRAM output (below).
+- `make -j 3 signoff` from a clean clone runs every stage to GDS, both sign-off runs and the own checks: flow-6 (at `4e7b9eb`, stages to routing shared with flow-5) and flow-8 (at `6eab3b8`, from an empty build folder). Both full runs completed in both modes at every corner, with every miss listed (runs/flow-6.rst, runs/flow-8.rst).
+- On flow-8's GDS: drc (the kit's deck, no marker), lvs, routing, antenna, electrical, slack (setup +0.151 ns, hold +0.062 ns), parasitics, crossings, ir, power, structure, equiv, rtl, gatesim and the rest of the full run pass, all but clocks.
+- The ECO stage's closing rounds by make: on flow-8 they converged after four rounds with no net over the antenna ratio, no slew or capacitance miss on the flow's extraction, no router marker and every first-grant path at 1.648 ns or more.
+- Electrical on flow-8: the closing rounds buffered 22 SRAM outputs that were over 90% of their capacitance limit (`6eab3b8`, after flow-7's one miss at 28.08 fF), and sign-off's electrical check passes.
+- The 1.5 ns first-grant reserve on flow-8: 1.648 ns at worst in the finish stage (flow-7: 1.458 ns).
+- The hand-off views (`make handoff`) of flow-8: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, pin order, and the final netlist's grant-trace comparison (6 passed).
 - Own checks on flow-6 (`make own_checks`): clock tree, scan shift through all chains, four-state simulation (50 passed), grant traces of the synthesized and final netlists, floorplan, revision B's patch tests and its synthesized netlist's trace pass; revision B's final-netlist trace fails (below). On flow-7 the clock tree (3.628 ns and 0.558 ns at ss), scan shift, four-state (50 passed) and final-netlist grant trace (6 passed) checks pass.
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-6's placement, one listed miss below).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
@@ -87,13 +91,10 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
-- The closing rounds by make from a clean checkout: flow-7 ran them by hand, rounds 3 and 4 with the script of `bd94616` and round 5 with that of `ee990c2`; run flow-8 runs them all with `6eab3b8`'s and is not finished.
-- A full sign-off run with a verdict on a GDS with the closing rounds: flow-7's was cut off before drc ended.
-- Electrical: one SRAM output over its capacitance limit in flow-7's full run (`u_bank_4/u_sram/dout1[6]`, 28.08 fF against 27.56 fF at ss); the closing rounds read it under the limit on the flow's own extraction, and buffer an SRAM output with no margin. A trial that held the SRAM outputs to 90% of the limit by `sta::set_pin_capacitance_limit` buffered none of them and was stopped; the closing rounds now read each SRAM output net's load directly and buffer it from 90% of the limit (`6eab3b8`). Tried as a sixth round on flow-7, that buffered 9 SRAM outputs and left 0 antenna, slew and capacitance violations with setup and hold met; sign-off has not yet run on such a layout.
-- The 1.5 ns first-grant reserve: 1.458 ns at worst on flow-7 (through `oldest[1]`).
+- Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). A closing-round rule that sized up such drivers cleared them but raised the latest insertion to 4.030 ns, since the resized buffer's input net, routed again, slewed to 0.635 ns; it was not committed.
+- The clock tree targets of the project's own check: 3.829 ns of insertion and 0.766 ns of skew at ss on flow-8's final database (flow-7: 3.628 and 0.558 ns). Where the latest sinks gained their delay after the tree stage has not been traced.
 - The scheduler's thinned area, which misses the scheduler's middle by 36 µm (flow-5's placement, shared by flow-6 and flow-7).
 - Revision B: flow-6's run of `make signoff` made its layout change (9 cells, 0 router markers, 8 nets over the antenna ratio) and began its sign-off run, which was stopped by hand with no verdict when the machine ran out of memory. Before that, crossings could not read its final netlist (a net and a cell of one name, now renamed in `eco/revision_b/layout.tcl`, `c8ee076`, not yet run), its bench failed test=contention on the base rule's reference (the reference follows revision B under `+revision=b` since `c8ee076`; the bench then passed 14 of 16, with the burst and contention stimulus goals, written for the base rule, failing; since `e0c179c` the burst run drives carrier 1 to 9 pending chips under revision B, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first; the revision B bench then passes 16 of 16 and the base bench's lines are unchanged, in `signoff --only bench` runs), and routing, antenna, electrical, slack, clocks, parasitics, power, ir and frozen failed or stopped. Its final netlist's grant trace fails for the same names. The first-grant reserve that it needs is short by 0.042 ns (above).
-- The hand-off views (`make handoff`) have not been written from flow-6 or flow-7.
 
 Weaknesses found and not yet answered:
 
