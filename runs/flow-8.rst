@@ -228,3 +228,38 @@ lay between 3.140 and 3.631 ns on placement parasitics; flow-7, on the
 earlier machine's tree, read 3.628 and 0.558 ns on its final database.
 Where the 0.2 ns went between the tree and the final database has not
 been traced. Both misses are rows of signoff/pending.
+
+Revision B
+==========
+
+``eco/revision_b/layout.tcl`` (with the net names of ``c8ee076``) ran on
+flow-8's final database::
+
+    eco: 9 cells added
+    eco: 0 router violations, 1 antenna violations
+
+Its sign-off run (``signoff run signoff/chip_eq_b.toml -j 8``, by make)
+failed. The bench passed 16 of 16 on the patched RTL, and lock, design,
+size, structure, coverage, grid, crossings, macros, electrical, corners,
+placement, mutants, exceptions, constrained, sdc, power and ir
+passed. The layout failed:
+
+- routing and lvs: 34 open nets, the new cells' nets among them
+  (``eco_b_net_oldest_base_1`` is in 2 pieces) and the clock trunk and
+  hub nets (``clock_trunk_0``), with 64 minimum-area shapes on met3 and
+  met4 of the hub nets; parasitics failed on the same 34 nets.
+- antenna: ``clock_hub_pair_11`` on met3, ratio 597.96 against 400.
+- equiv and rtl: 913 of 11,270 registers' next states differ from
+  revision B's synthesized netlist, and gatesim on the final netlist
+  fails five runs (burst, contention, core_reset, lite_reset, delay_max)
+  where the same runs pass on the RTL. The change that the script makes
+  in the netlist is therefore not the patch's function, and it was not
+  proved equal to it before layout.
+- slack: hold misses at ff, -0.047 ns on 26 endpoints in the packer.
+- clocks: the base layout's 8 clock pins (above).
+- frozen: the except list's ``FILLER*`` matched no change.
+
+Revision B is not signed off. The script's netlist edit needs a proof
+against the patched RTL (compare points, as the equivalence reference
+describes) before its layout is worth routing, and its routing must
+leave the trunk and hub nets as the base routed them.
