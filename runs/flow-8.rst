@@ -226,8 +226,33 @@ The latest sinks are lane 6's coefficient registers, the earliest the
 scheduler's ``bank_addr1`` registers. After the tree stage the leaves
 lay between 3.140 and 3.631 ns on placement parasitics; flow-7, on the
 earlier machine's tree, read 3.628 and 0.558 ns on its final database.
-Where the 0.2 ns went between the tree and the final database has not
-been traced. Both misses are rows of signoff/pending.
+The same check on the flow's earlier databases shows where the delay
+came from::
+
+    10_route.odb     clock: slow        3.516      3.054      0.462
+    eco/after_1.odb  clock: slow        3.574      3.084      0.489
+    eco/after_2.odb  clock: slow        3.792      3.068      0.724
+    eco/after_3.odb  clock: slow        3.794      3.063      0.731
+    11_final.odb     clock: slow        3.829      3.063      0.766
+
+The routed design met both targets, and the second ECO round added
+0.22 ns to the latest sinks. Along the clock path of
+``u_lane[6].u_mac/g_coef[1].stored_i[3]``, every stage is unchanged
+between the first and second rounds except the hub net
+``clock_hub_pair_2``, a ``clkbuf_16`` at (1531, 968) µm that drives two
+taps 1.1 and 1.3 mm away::
+
+    after_1  clock_hub_pair_2_buffer/X  arrival 2.078 ns  slew 0.563 ns  load 0.345 pF  4 diodes
+    after_2  clock_hub_pair_2_buffer/X  arrival 2.283 ns  slew 0.892 ns  load 0.495 pF  5 diodes
+
+The second round put a fifth diode on the net and, as every round does,
+routed the trunk and hub nets again; the new route carries 0.15 pF more.
+The rounds route those nets again since flow-4's ECO left 26 of them open
+when their wires had changed. The fix is to keep the
+trunk and hub routes (repair their antennas without routing them
+again, or route them with their non-default rule and the first route's
+layers), and to give the long hub nets a drive that holds their slew.
+Both misses are rows of signoff/pending.
 
 Revision B
 ==========

@@ -92,7 +92,7 @@ Closed, each with the test that shows it:
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
 - Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). A closing-round rule that sized up such drivers cleared them but raised the latest insertion to 4.030 ns, since the resized buffer's input net, routed again, slewed to 0.635 ns; it was not committed.
-- The clock tree targets of the project's own check: 3.829 ns of insertion and 0.766 ns of skew at ss on flow-8's final database (flow-7: 3.628 and 0.558 ns). Where the latest sinks gained their delay after the tree stage has not been traced.
+- The clock tree targets of the project's own check: 3.829 ns of insertion and 0.766 ns of skew at ss on flow-8's final database (flow-7: 3.628 and 0.558 ns). The routed design met both (3.516 and 0.462 ns); the ECO's second round put a diode on the hub net `clock_hub_pair_2` and routed it again, as every round routes the trunk and hub nets, and the new route carries 0.15 pF more, which delays the taps behind it by 0.2 to 0.3 ns.
 - The scheduler's thinned area, which misses the scheduler's middle by 36 µm (flow-5's placement, shared by flow-6 and flow-7).
 - `make eco_handoff` has not been run, since revision B's layout is wrong.
 - Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). The netlist edit has never been proved equal to the patch.
