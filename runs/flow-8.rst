@@ -283,8 +283,20 @@ passed. The layout failed:
 - slack: hold misses at ff, -0.047 ns on 26 endpoints in the packer.
 - clocks: the base layout's 8 clock pins (above).
 - frozen: the except list's ``FILLER*`` matched no change.
+- drc: 32 minimum-area shapes on met3 and 32 on met4 (m3.6, m4.4a),
+  on the same hub nets.
 
 Revision B is not signed off. The script's netlist edit needs a proof
 against the patched RTL (compare points, as the equivalence reference
 describes) before its layout is worth routing, and its routing must
 leave the trunk and hub nets as the base routed them.
+
+Own checks
+==========
+
+``make own_checks`` on flow-8: ``tests/scan/run.sh`` PASS (every chain
+shifts), ``tests/xcheck/run.sh`` PASS, the grant traces of the
+synthesized and final netlists PASS (6 passed each), the floorplan check
+PASS (the scheduler's middle cell at (1655.4, 705.3) µm now lies in its
+thinned area, which flow-5's placement missed by 36 µm), revision B's
+patch tests PASS, and the clock check FAIL (above). OWN_B_TRACES

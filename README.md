@@ -23,10 +23,10 @@ This repository is **not signed off**. Run flow-8 is `make -j 3 signoff` from an
 | Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | **161.98 ps** on 8 of 11,270 register clock pins, in func and shift; missed | flow-8 |
 | First-grant reserve | 1.5 ns on every first-grant path | 1.648 ns at worst (through oldest[1]; 1.711, 1.704 and 1.928 ns through the other three), extracted, finish stage | flow-8 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, 44.69% at the first placement | flow-8 (as flow-5) |
-| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-6 |
+| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-8 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
 | Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-8 |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-6 |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-8 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
@@ -84,7 +84,7 @@ Closed, each with the test that shows it:
 - The 1.5 ns first-grant reserve on flow-8: 1.648 ns at worst in the finish stage (flow-7: 1.458 ns).
 - The hand-off views (`make handoff`) of flow-8: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, pin order, and the final netlist's grant-trace comparison (6 passed).
 - Own checks on flow-6 (`make own_checks`): clock tree, scan shift through all chains, four-state simulation (50 passed), grant traces of the synthesized and final netlists, floorplan, revision B's patch tests and its synthesized netlist's trace pass; revision B's final-netlist trace fails (below). On flow-7 the clock tree (3.628 ns and 0.558 ns at ss), scan shift, four-state (50 passed) and final-netlist grant trace (6 passed) checks pass.
-- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-6's placement, one listed miss below).
+- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-8's placement, where the scheduler's middle cell now lies in its thinned area; flow-5's placement, shared by flow-6 and flow-7, missed it by 36 µm).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
 - The ECO's antenna report reader, checked on a known report and three bad inputs (`make eco_readers`, in `make test`; seen to fail on a reader that skips unknown lines).
 - CI (`.ci/run`, which runs `make test`) passed at commit `6eab3b8` in a fresh clone with an empty HOME and no other environment, in 14 minutes.
@@ -93,9 +93,8 @@ Open, each listed in `signoff/pending` with its figure where it is a sign-off it
 
 - Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). A closing-round rule that sized up such drivers cleared them but raised the latest insertion to 4.030 ns, since the resized buffer's input net, routed again, slewed to 0.635 ns; it was not committed.
 - The clock tree targets of the project's own check: 3.829 ns of insertion and 0.766 ns of skew at ss on flow-8's final database (flow-7: 3.628 and 0.558 ns). The routed design met both (3.516 and 0.462 ns); the ECO's second round put a diode on the hub net `clock_hub_pair_2` and routed it again, as every round routes the trunk and hub nets, and the new route carries 0.15 pF more, which delays the taps behind it by 0.2 to 0.3 ns.
-- The scheduler's thinned area, which misses the scheduler's middle by 36 µm (flow-5's placement, shared by flow-6 and flow-7).
 - `make eco_handoff` has not been run, since revision B's layout is wrong.
-- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). The netlist edit has never been proved equal to the patch.
+- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, drc (minimum-area shapes on the hub nets), parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). The netlist edit has never been proved equal to the patch.
 
 Weaknesses found and not yet answered:
 
