@@ -299,4 +299,9 @@ shifts), ``tests/xcheck/run.sh`` PASS, the grant traces of the
 synthesized and final netlists PASS (6 passed each), the floorplan check
 PASS (the scheduler's middle cell at (1655.4, 705.3) µm now lies in its
 thinned area, which flow-5's placement missed by 36 µm), revision B's
-patch tests PASS, and the clock check FAIL (above). OWN_B_TRACES
+patch tests PASS, and the clock check FAIL (above). Revision B's synthesized netlist
+passes its grant trace (6 passed). Its final netlist fails it, 3 passed
+and 3 failed: the sustained trace and the planted difference pass, and
+burst, drop and pair_retire differ from cycles 405, 806 and 738 on, in
+line with the equiv and gatesim failures of its sign-off run. Of the
+nine own checks, 7 passed and 2 failed.

@@ -83,7 +83,7 @@ Closed, each with the test that shows it:
 - Electrical on flow-8: the closing rounds buffered 22 SRAM outputs that were over 90% of their capacitance limit (`6eab3b8`, after flow-7's one miss at 28.08 fF), and sign-off's electrical check passes.
 - The 1.5 ns first-grant reserve on flow-8: 1.648 ns at worst in the finish stage (flow-7: 1.458 ns).
 - The hand-off views (`make handoff`) of flow-8: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, pin order, and the final netlist's grant-trace comparison (6 passed).
-- Own checks on flow-6 (`make own_checks`): clock tree, scan shift through all chains, four-state simulation (50 passed), grant traces of the synthesized and final netlists, floorplan, revision B's patch tests and its synthesized netlist's trace pass; revision B's final-netlist trace fails (below). On flow-7 the clock tree (3.628 ns and 0.558 ns at ss), scan shift, four-state (50 passed) and final-netlist grant trace (6 passed) checks pass.
+- Own checks on flow-8 (`make own_checks`, 7 of 9 pass): scan shift through all chains, four-state simulation (50 passed), grant traces of the synthesized and final netlists (6 passed each), floorplan, revision B's patch tests and its synthesized netlist's trace pass; the clock check and revision B's final-netlist trace fail (below).
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-8's placement, all met, with the scheduler's middle cell in its thinned area).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
 - The ECO's antenna report reader, checked on a known report and three bad inputs (`make eco_readers`, in `make test`; seen to fail on a reader that skips unknown lines).
@@ -95,7 +95,7 @@ Open, each listed in `signoff/pending` with its figure where it is a sign-off it
 - The clock tree targets of the project's own check: 3.829 ns of insertion and 0.766 ns of skew at ss on flow-8's final database (flow-7: 3.628 and 0.558 ns). The routed design met both (3.516 and 0.462 ns); the ECO's second round put a diode on the hub net `clock_hub_pair_2` and routed it again, as every round routes the trunk and hub nets, and the new route carries 0.15 pF more, which delays the taps behind it by 0.2 to 0.3 ns.
 - The scheduler's thinned area: CI's placements at `6eab3b8` and `284242e` put the scheduler's middle cell 39 and 34 µm west of it, while flow-8's placement of the same netlist met it. Global placement did not repeat between these runs at one thread count, so the floorplan check meets or misses this item by run; it is listed in signoff/pending so that CI counts it apart.
 - `make eco_handoff` has not been run, since revision B's layout is wrong.
-- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, drc (minimum-area shapes on the hub nets), parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). The netlist edit has never been proved equal to the patch.
+- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, drc (minimum-area shapes on the hub nets), parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). Its final netlist's grant trace differs on burst, drop and pair_retire. The netlist edit has never been proved equal to the patch.
 
 Weaknesses found and not yet answered:
 
