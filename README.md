@@ -87,7 +87,7 @@ Closed, each with the test that shows it:
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-8's placement, all met, with the scheduler's middle cell in its thinned area).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
 - The ECO's antenna report reader, checked on a known report and three bad inputs (`make eco_readers`, in `make test`; seen to fail on a reader that skips unknown lines).
-- CI (`.ci/run`, which runs `make test`) passed at commit `6eab3b8` in a fresh clone with an empty HOME and no other environment, in 14 minutes.
+- CI (`.ci/run`, which runs `make test`) passed at commit `a1dd2dc` in a fresh clone with an empty HOME and no other environment, in 18 minutes. At `284242e`, with the scheduler-area row taken out, it failed on that item (above).
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
