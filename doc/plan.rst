@@ -576,6 +576,17 @@ AXI4-Lite responses their own reset synchronizer (two flip-flops, asked for
 by the sign-off crossings check) moved the 45% outline by 0.04 µm and
 0.03 µm; the outline is fixed again at that RTL (run flow-5).
 
+The floorplan script sets these figures directly, so that a later synthesis
+or a revision cannot move the outline. They were derived from the frozen
+netlist's area as follows. The core area needed is the cell area plus the
+macro area less the tap share of the rows (a tap of 0.46 µm every 27.5 µm,
+1.67%), over 45% less the tap share. The die is the 4:3 rectangle whose
+core, 11.04 µm (24 sites) and 10.88 µm (4 rows) inside it, has that area,
+with the width rounded up to 0.04 µm so that the height stays on the 0.01 µm
+grid. The die area is 5,154,818 µm², inside the sign-off goal of 5,154,000 to
+5,156,000 µm². The floorplan stage still reports the area that 45% would
+need, for comparison.
+
 Macros
 ------
 

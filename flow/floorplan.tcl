@@ -55,23 +55,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core for 45% utilization
-# A tap (0.46 um) every 27.5 um of row takes 1.67% of the rows, which lie outside the macros.
+# Set the outline fixed at RTL freeze
+# The die was derived once from the frozen netlist's area at 45% utilization and 4:3, and is now held
+# fixed, so that a later synthesis or revision cannot move it. The 45% figure is still reported.
+set width 2621.68
+set height 1966.26
+set margin_x 11.04
+set margin_y 10.88
 set utilization 0.45
 set tap_share 0.0167
 set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-
-# Derive the 4:3 die around it
-# The margins are whole sites (0.46 um) across and whole rows (2.72 um) up. The width is rounded up
-# to 0.04 um so that the height stays on the 0.01 um grid.
-set margin_x 11.04
-set margin_y 10.88
-set linear [expr {2.0 * $margin_y + 0.75 * 2.0 * $margin_x}]
-set constant [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set width [expr {($linear + sqrt($linear ** 2 - 3.0 * $constant)) / 1.5}]
-set width [expr {ceil($width / 0.04) * 0.04}]
-set height [expr {$width * 0.75}]
-set die [list 0 0 [format %.3f $width] [format %.3f $height]]
+set die [list 0 0 $width $height]
 set core [list $margin_x $margin_y [format %.3f [expr {$width - $margin_x}]] [format %.3f [expr {$height - $margin_y}]]]
 initialize_floorplan -die_area $die -core_area $core -site unithd
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl

@@ -78,3 +78,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_chip_cycles"
 max = 20.0
+
+# Outline fixed at RTL freeze: 2621.68 x 1966.26 um, 4:3 at 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5154000.0
+max = 5156000.0
