@@ -230,7 +230,8 @@ dict for {number inst} $banks {
             lappend registers [driving_register $iterm]
         }
     }
-    set registers [lsort -unique $registers]
+    # Sort by name, since a sort of the database handles follows their addresses, which change from run to run
+    set registers [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     set left [expr {[$box xMax] + $halo}]

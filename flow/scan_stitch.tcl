@@ -18,7 +18,8 @@ foreach clock {core_clk lite_clk} {
             lappend found $inst
         }
     }
-    dict set flops $clock [lsort -unique $found]
+    # Sort by name, since a sort of the database handles follows their addresses
+    dict set flops $clock [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
     puts "scan_stitch: [llength $found] scan flops on $clock"
 }
 set all_scan {}
