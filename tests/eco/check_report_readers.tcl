@@ -2,12 +2,18 @@
 # Loads the procedures of flow/scripts/eco_round.tcl without running the round, and reads:
 # a check_antennas report with two nets over the ratio, which must give those nets and pins;
 # the same report with one unknown line, and with a violation ahead of any pin, each of which must
-# stop the reader. Run with tclsh; exits 1 on any miss. An argument names another copy of the
-# round script to load.
+# stop the reader. Then reads router logs with overflow_in_log from flow/scripts/overflow.tcl.
+# Run with tclsh; exits 1 on any miss. Arguments name other copies of the round script and of
+# the overflow script to load.
 
-set script [file join [file dirname [info script]] .. .. flow scripts eco_round.tcl]
-if {$argc} {
+set folder [file dirname [info script]]
+set script [file join $folder .. .. flow scripts eco_round.tcl]
+if {$argc > 0} {
     set script [lindex $argv 0]
+}
+set overflow_script [file join $folder .. .. flow scripts overflow.tcl]
+if {$argc > 1} {
+    set overflow_script [lindex $argv 1]
 }
 set channel [open $script]
 set text [read $channel]
@@ -87,6 +93,57 @@ foreach {name text} [list \
         puts "PASS: $name stops the reader ($message)"
     } else {
         puts "FAIL: $name was read without an error"
+        incr failed
+    }
+}
+# Load the overflow reader
+source $overflow_script
+if {[info procs overflow_in_log] eq ""} {
+    puts "FAIL: no proc overflow_in_log in $overflow_script"
+    exit 1
+}
+proc read_log {name} {
+    set channel [open [file join $::folder $name]]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Read known router logs
+# global_route_overflow_none.log is the global route stage's first route in flow-8
+# (route_global.log). global_route_overflow_congested.log comes from an incremental route
+# with -verbose on flow-8's routed database (10_route.odb), after the 4,065 cells in the
+# scheduler's area were piled on one point to force congestion.
+foreach {name expected} {global_route_overflow_none.log 0 global_route_overflow_congested.log 2037} {
+    if {[catch {overflow_in_log [read_log $name]} overflow]} {
+        puts "FAIL: $name stops the overflow reader ($overflow)"
+        incr failed
+    } elseif {$overflow != $expected} {
+        puts "FAIL: $name read as overflow $overflow, expected $expected"
+        incr failed
+    } else {
+        puts "PASS: $name gives overflow $overflow"
+    }
+}
+
+# Read bad router logs
+# global_route_overflow_eco_round.log is from flow-8's first ECO round (eco_round_1.log): the
+# incremental route without -verbose warned of congestion and printed no table.
+set congested [read_log global_route_overflow_congested.log]
+set none [read_log global_route_overflow_none.log]
+foreach {name text} [list \
+        empty_log "" \
+        no_table [read_log global_route_overflow_eco_round.log] \
+        garbled_layer [string map {"2 / 247 / 938" "2 / 247 / 9 38"} $congested] \
+        layer_sum [string map {"2 / 247 / 938" "2 / 247 / 937"} $congested] \
+        garbled_total [string map {"392 / 298 / 2037" "392 / 298 /"} $congested] \
+        unclosed_table [join [lrange [split $congested "\n"] 0 [lsearch -regexp [split $congested "\n"] {^met4 }]] "\n"] \
+        warning_without_overflow "$none\n\[WARNING GRT-0115\] Global routing finished with congestion.\n" \
+        two_tables "$none\n$none"] {
+    if {[catch {overflow_in_log $text} message]} {
+        puts "PASS: $name stops the overflow reader ($message)"
+    } else {
+        puts "FAIL: $name was read as overflow $message"
         incr failed
     }
 }
