@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import compare  # noqa: E402
@@ -88,8 +89,9 @@ def main():
         for grant in grants[1:]:
             print(f"       and {grant}")
     print()
-    print(f"The traces agree up to cycle {cycle - 1} and differ in {len(differing)} of their "
-          f"{len(base)} cycles. The table was written by tests/trace/divergence.py from {arguments.source}.")
+    print(textwrap.fill(f"The traces agree up to cycle {cycle - 1} and differ in {len(differing)} of their "
+                        f"{len(base)} cycles. The table was written by tests/trace/divergence.py from "
+                        f"{arguments.source}.", width=76))
     return 0
 
 

@@ -210,6 +210,10 @@ fi
 
 # Compare the RTL and both netlists, and write the comparison file
 build=$work/trace_comparison_${revision}
+commit=$(git -C "$root" rev-parse --short HEAD 2>/dev/null || echo unknown)
+if [ "$commit" != unknown ] && ! git -C "$root" diff --quiet HEAD -- rtl tests eco 2>/dev/null; then
+    commit="$commit with local changes"
+fi
 partial=$output.partial
 mkdir -p "$build"
 if ! : > "$partial"; then
@@ -251,10 +255,6 @@ done
 run_views "${views[@]/#/$build/}"
 
 # Write the header
-commit=$(git -C "$root" rev-parse --short HEAD 2>/dev/null || echo unknown)
-if [ "$commit" != unknown ] && ! git -C "$root" diff --quiet HEAD 2>/dev/null; then
-    commit="$commit with local changes"
-fi
 describe_netlist() {
     if [ -s "$1" ]; then
         echo "$1 (sha256 $(sha256sum "$1" | cut -c1-16)), Icarus Verilog"
