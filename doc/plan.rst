@@ -309,17 +309,52 @@ The RTL may restructure the loop as long as its register outputs stay
 cycle-exact with the rule. The grant trace is observed at the csb1 and addr1
 pins of the eight macros, which keep their names in the RTL and in all
 netlists, so the same comparison serves the RTL, the synthesized netlist and
-the final netlist. It is compared with the reference model on two workloads:
+the final netlist. It is compared with the reference model on four
+workloads. Two of them are built for the rule:
 
 * The sustained workload has one word per carrier every 20 cycles, with the
   carriers at different phases and DELAY values that cause bank collisions.
 * The burst workload adds bursts of up to 8 words of carrier 0, so that
   carrier 0 reaches three or more pending chips.
 
-Both revisions are compared on both workloads, because revision B acts only
-when carrier 0 has three or more pending chips, which the sustained workload
-never gives. The restructured scheduler is also proved sequentially
-equivalent to a direct transcription of the rule kept with the formal tests.
+The drop workload (section Gaps and muting) and the pair_retire workload, in
+which two carriers of a pair retire in the cycle that decides their order,
+complete the set. Both revisions are compared on every workload, because
+revision B acts only when carrier 0 has three or more pending chips, which
+the sustained workload never gives. The restructured scheduler is also
+proved sequentially equivalent to a direct transcription of the rule kept
+with the formal tests.
+
+Under revision B the testbench's output checks of the burst run pass with
+either rule, so the grant trace is the test that tells the two rules apart.
+The table gives the first cycle in which the RTL traces of the two revisions
+differ on the burst workload, and the grants that each shows at the bank
+pins there. The pins of cycle 405 hold the grants made in cycle 404, the
+first cycle in which carrier 0 has three pending chips in the reference
+model. The base revision gives the first grant to carrier 3, the oldest
+carrier, and revision B gives it to carrier 0. Both give the second grant to
+the same half-1 read of carrier 3. Both RTL traces equal the reference
+model's.
+
+.. list-table:: First divergence on the burst workload, cycle 405
+   :header-rows: 1
+
+   * - Revision
+     - csb1 and addr1 (bank 7 to 0)
+     - Grants seen at the bank pins
+   * - Base
+     - ``c3 8100c0c0c1c1c1c1``
+     - carrier 3, chips 4 and 5 (banks 4 and 5)
+       and carrier 3, chips 10 and 11 (banks 2 and 3)
+   * - Revision B
+     - ``93 813f3f81c1c1c1c1``
+     - carrier 0, chips 509 and 510 (banks 5 and 6)
+       and carrier 3, chips 10 and 11 (banks 2 and 3)
+
+The traces agree up to cycle 404 and differ in 178 of their 2400 cycles. The
+table was written by tests/trace/divergence.py from the RTL burst runs of
+tests/trace/run.sh --revision base comparison and --revision eco comparison
+at commit a6a0878.
 
 Latency
 =======
