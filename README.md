@@ -63,7 +63,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `eco/` | Revision B, the functional ECO, as patches applied to a copy |
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
-| `doc/` | The specification, the interface and the design review |
+| `doc/` | The specification, the interface, the design review and the integration notes for placing the block ([doc/integration.rst](doc/integration.rst)) |
 | `runs/` | The run table, the run records and report excerpts |
 
 ## Closed and open
