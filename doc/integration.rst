@@ -17,8 +17,9 @@ Outline and pins
 ================
 
 The block uses met1 to met4 for signals and met4 and met5 for power. The
-abstract LEF has obstructions on every layer from li1 to met5 over the whole
-outline, so the parent routes no signal across the block. The supply pins
+abstract LEF has obstructions on every layer from li1 to met5 across the
+full width of the block and from its south edge to just below its north edge
+(section Figures), so the parent routes no signal across the block. The supply pins
 VDD and VSS are the block's met5 straps inside the outline, so you can drop
 the parent's grid onto them anywhere along the block.
 
@@ -302,6 +303,9 @@ read rate.
      - flow-8
    * - East pins (met3)
      - y from 956.42 to 1010.82 µm, 1.36 µm apart
+     - flow-8
+   * - Abstract obstructions, li1 to met5
+     - x from 0 to 2621.68 µm, y from 0 to 1953.2 µm
      - flow-8
 
 The block was held to 3% of the supply per rail on its own, as if it were
