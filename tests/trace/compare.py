@@ -31,7 +31,10 @@ def read_log(path):
                 end = int(fields[1])
             elif fields[0].startswith("ERROR") or "%Error" in line or "$error" in line:
                 errors.append(line.rstrip())
-            elif fields[0] == "SRAM" and len(fields) == 5:
+            elif fields[0] == "SRAM":
+                if len(fields) != 5 or not fields[1].isdigit():
+                    errors.append(f"unreadable SRAM line '{line.rstrip()}'")
+                    continue
                 time = int(fields[1])
                 match = BANK_PATTERN.search(fields[2])
                 if not match:
