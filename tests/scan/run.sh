@@ -40,10 +40,14 @@ finish() {
 }
 
 # Count the result lines of one step
+# A step that stopped before its summary line, or left no log, counts as a failure of its own.
 count() {
-    if [ -f "$1" ]; then
+    if [ -f "$1" ] && grep -q "^chains: [0-9]* passed, [0-9]* failed$" "$1"; then
         passed=$((passed + $(grep -c "^PASS" "$1")))
         failed=$((failed + $(grep -c "^FAIL" "$1")))
+    else
+        [ -f "$1" ] && tail -n 5 "$1"
+        record 1 "$(basename "$1" .log) step ran to its summary"
     fi
 }
 
@@ -88,7 +92,7 @@ if [ "$plant" = swap ]; then
     echo "leaving out the shift simulation"
 elif [ -n "$cycles" ]; then
     echo "building the shift simulation in $build"
-    rm -f "$build/simulation.log"
+    rm -f "$build/simulation.log" "$build/compare.log"
     iverilog -g2012 -DFUNCTIONAL "-DUNIT_DELAY=#1" -s scan_tb -o "$build/simulation.vvp" \
         "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$netlist" \
         "$root/tests/models/sram_four_state.v" "$root/tests/scan/scan_tb.sv" > "$build/build.log" 2>&1

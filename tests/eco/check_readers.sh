@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Report readers on known, missing and garbled input
+set -u
+cd "$(dirname "$0")/../.."
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+failed=0
+
+# Expect a command to pass or to fail
+expect() {
+    local wanted=$1 name=$2
+    shift 2
+    "$@" > "$scratch/$name.out" 2>&1
+    local status=$?
+    if { [ "$wanted" = pass ] && [ $status -eq 0 ]; } || { [ "$wanted" = fail ] && [ $status -ne 0 ]; }; then
+        echo "PASS: $name, expected to $wanted ($(tail -n 1 "$scratch/$name.out"))"
+    else
+        echo "FAIL: $name should ${wanted} and exited $status"
+        cat "$scratch/$name.out"
+        failed=$((failed + 1))
+    fi
+}
+
+# Write a grant trace log of one cycle
+printf 'ff 0000000000000000\n' > "$scratch/expected.trace"
+{
+    echo "CYCLE0 10"
+    for bank in 0 1 2 3 4 5 6 7; do
+        echo "SRAM 20 tb.dut.u_bank_$bank.u_sram 1 00"
+    done
+    echo "END 30 after 1 cycles, 0 errors"
+} > "$scratch/good.log"
+sed 's/^SRAM 20 tb.dut.u_bank_3.u_sram 1 00$/SRAM 20 tb.dut.u_bank_3.u_sram 1/' "$scratch/good.log" > "$scratch/garbled.log"
+
+# Compare grant traces
+echo "readers: tests/trace/compare.py"
+expect pass trace_known python3 tests/trace/compare.py "$scratch/expected.trace" "$scratch/good.log"
+expect fail trace_missing python3 tests/trace/compare.py "$scratch/expected.trace" "$scratch/missing.log"
+expect fail trace_garbled python3 tests/trace/compare.py "$scratch/expected.trace" "$scratch/garbled.log"
+
+# Read shift logs
+echo "readers: tests/scan/chains.py compare"
+echo '{"cycles": 2, "chains": [], "patterns": []}' > "$scratch/chains.json"
+printf 'SHIFT 0 00000000\nSHIFT 1 00000000\n' > "$scratch/shift.log"
+printf 'SHIFT 0 00000000\nSHIFT one 00000000\n' > "$scratch/shift_garbled.log"
+expect pass shift_known python3 -B tests/scan/chains.py compare "$scratch" "$scratch/shift.log"
+expect fail shift_missing python3 -B tests/scan/chains.py compare "$scratch" "$scratch/missing.log"
+expect fail shift_garbled python3 -B tests/scan/chains.py compare "$scratch" "$scratch/shift_garbled.log"
+
+# Count the scan steps' logs with run.sh's own functions
+echo "readers: tests/scan/run.sh count"
+sed -n '/^record() {/,/^}/p;/^count() {/,/^}/p' tests/scan/run.sh > "$scratch/count.sh"
+printf 'PASS chain 0 traced\nchains: 1 passed, 0 failed\n' > "$scratch/trace.log"
+printf 'Traceback (most recent call last):\nValueError: one\n' > "$scratch/compare.log"
+count_logs() {
+    local passed=0 failed=0
+    source "$scratch/count.sh"
+    for log in "$@"; do
+        count "$log"
+    done
+    echo "$passed passed, $failed failed"
+    [ "$passed" -gt 0 ] && [ "$failed" -eq 0 ]
+}
+expect pass count_known count_logs "$scratch/trace.log"
+expect fail count_missing count_logs "$scratch/trace.log" "$scratch/absent.log"
+expect fail count_crashed count_logs "$scratch/trace.log" "$scratch/compare.log"
+
+echo "readers: $failed failed"
+[ $failed -eq 0 ]
