@@ -16,26 +16,55 @@ global_placement -density 0.60
 # The placer fills a partial blockage to well under its stated figure, so 80% is asked for here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set xs {}
-set ys {}
-set scheduler_area 0.0
-foreach inst [$block getInsts] {
-    if {[string match u_scheduler/* [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
-        set master [$inst getMaster]
-        set scheduler_area [expr {$scheduler_area + double([$master getWidth]) * [$master getHeight] / $dbu ** 2}]
+
+# Middle of the scheduler's cells, their count and area
+proc scheduler_middle {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match u_scheduler/* [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu ** 2}]
+        }
     }
+    set count [llength $xs]
+    return [list [lindex [lsort -integer $xs] [expr {$count / 2}]] [lindex [lsort -integer $ys] [expr {$count / 2}]] \
+        $count $area]
 }
-set count [llength $xs]
-set centre_x [lindex [lsort -integer $xs] [expr {$count / 2}]]
-set centre_y [lindex [lsort -integer $ys] [expr {$count / 2}]]
+
+# Place again until the middle lies in the inner half of its thinned area
+# The blockage pushes scheduler cells out, and the middle moved 270 um west of the first one on a
+# run at this netlist, out of the area. Each pass centres the area on the last middle.
+lassign [scheduler_middle] centre_x centre_y count scheduler_area
 set side [expr {sqrt($scheduler_area * (1.0 + 300.0 / $count) / 0.40) * $dbu}]
-set box [lmap value [list [expr {$centre_x - $side / 2}] [expr {$centre_y - $side / 2}] [expr {$centre_x + $side / 2}] \
-    [expr {$centre_y + $side / 2}]] {format %.3f [expr {$value / $dbu}]}]
-create_blockage -region $box -max_density 80
-global_placement -skip_initial_place -density 0.60
+for {set pass 1} {1} {incr pass} {
+    set box [lmap value [list [expr {$centre_x - $side / 2}] [expr {$centre_y - $side / 2}] \
+        [expr {$centre_x + $side / 2}] [expr {$centre_y + $side / 2}]] {format %.3f [expr {$value / $dbu}]}]
+    create_blockage -region $box -max_density 80
+    global_placement -skip_initial_place -density 0.60
+    lassign [scheduler_middle] middle_x middle_y
+    set offset [expr {max(abs($middle_x - $centre_x), abs($middle_y - $centre_y)) / $dbu}]
+    puts [format "global_place: pass %d, scheduler middle %.1f um from the centre of its area" $pass $offset]
+    if {$offset <= $side / $dbu / 4} {
+        break
+    }
+    if {$pass == 4} {
+        error "global_place: the scheduler's middle stays [format %.1f $offset] um from its thinned area's centre"
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    set centre_x $middle_x
+    set centre_y $middle_y
+}
 
 # Record the scheduler's area and take its blockage away
 # The legalizer would treat a partial blockage as a full one.
