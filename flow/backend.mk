@@ -14,17 +14,25 @@ BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
 
 .PHONY: cts route_global route eco finish check_clock handoff
 
+# Report the register clock pins' slew at the typical corner, failing over sign-off's 150 ps
+CLOCK_SLEW = CLOCK_SLEW_DB=$(1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(BACK_SCRIPTS)/clock_slew.tcl \
+    > $(FLOW_BUILD)/logs/$(2)_clock_slew.log 2>&1; status=$$?; grep "^clock_slew" $(FLOW_BUILD)/logs/$(2)_clock_slew.log; \
+    [ $$status -eq 0 ] && grep -q "^clock_slew: .* register clock pins" $(FLOW_BUILD)/logs/$(2)_clock_slew.log && \
+    ! grep -q "^clock_slew: FAIL" $(FLOW_BUILD)/logs/$(2)_clock_slew.log
+
 # Clock trunk, trees and timing repair
 cts: $(FLOW_BUILD)/9_cts.odb
 $(FLOW_BUILD)/sums/cts.sum: $(BACK_SCRIPTS)/cts.tcl $(BACK_SCRIPTS)/gate_clones.tcl $(BACK_SCRIPTS)/trunk.tcl $(BACK_SCRIPTS)/tree.tcl \
-    $(BACK_SCRIPTS)/balance.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl $(FLOW_SESSION) $(FLOW_BUILD)/8_detail_place.odb FLOW_FORCE
+    $(BACK_SCRIPTS)/balance.tcl $(BACK_SCRIPTS)/clock_slew.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl $(FLOW_SESSION) \
+    $(FLOW_BUILD)/8_detail_place.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/9_cts.odb: $(FLOW_BUILD)/sums/cts.sum
 	@$(call BACK_STAGE,cts)
+	@$(call CLOCK_SLEW,$(FLOW_BUILD)/9_cts.odb,cts) || { rm -f $@; exit 1; }
 
 # Global routing, repair on the global routes, antenna repair and decap
 route_global: $(FLOW_BUILD)/10_global_route.odb
-$(FLOW_BUILD)/sums/route_global.sum: $(BACK_SCRIPTS)/route_global.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) \
+$(FLOW_BUILD)/sums/route_global.sum: $(BACK_SCRIPTS)/route_global.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_REPORT) \
     $(FLOW_SESSION) $(FLOW_BUILD)/9_cts.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/sums/route_global.sum
@@ -40,7 +48,7 @@ $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/sums/route.sum
 
 # Timing and antenna ECO on the routed database
 eco: $(FLOW_BUILD)/10_eco.odb
-$(FLOW_BUILD)/sums/eco.sum: $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/eco_round.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl \
+$(FLOW_BUILD)/sums/eco.sum: $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/eco_round.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl \
     $(FLOW_SESSION) $(FLOW_BUILD)/10_route.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum
@@ -56,7 +64,7 @@ $(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/sums/finish.sum
 
 # Insertion delay and skew of the core clock
 check_clock:
-	tests/clock/check_clock_tree.sh
+	tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb
 
 # Hand-off views: GDS, abstract, timing models, netlist, parasitics, constraints, pin order and grant trace
 # $(1) is the folder of the final layout, $(2) the hand-off folder, $(3) the trace test's revision.

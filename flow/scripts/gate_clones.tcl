@@ -60,10 +60,9 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 # A gate that drove spread registers needed leaf buffers below it, which clocked its registers
 # about 0.6 ns after the others and set the insertion delay. A clone beside each group of
 # registers drives them directly and stands in for a leaf buffer.
-# A group's estimated load is held to 0.04 pF, so that the clock pins' slew stays under the 150 ps
-# that sign-off's clocks check allows at the typical corner. On flow-4's routed database, with the
-# slow corner's extraction and the typical cells, gated nets of estimated loads up to 0.04 pF read
-# at most 124 ps at their registers, and those from 0.08 to 0.09 pF up to 224 ps (runs/flow-4.rst).
+# A group's estimated load is held to 0.03 pF, where an sdlclkp_4 slews about 0.18 ns at the slow
+# corner, under the 0.2 ns that keeps the clock pins under 150 ps at the typical one. At 0.04 pF,
+# two clones on flow-8 read 162 ps at the typical corner in sign-off.
 set clone_count 0
 foreach inst $gates {
     $inst swapMaster $gate_master
@@ -74,7 +73,7 @@ foreach inst $gates {
             lappend loads [node_point $load]
         }
     }
-    set groups [split_nodes $loads 24 0.04]
+    set groups [split_nodes $loads 24 0.03]
     foreach group [lrange $groups 1 end] {
         incr clone_count
         set clone [odb::dbInst_create $block $gate_master [$inst getName]_clone$clone_count]

@@ -44,11 +44,11 @@ proc build_levels {nodes limits {pins 0}} {
 }
 
 # Group limits of each level
-# The loads keep every stage near 0.45 ns at the slow corner: a leaf (clkbuf_8) drives up to
-# 24 register clock pins and 0.09 pF, a middle or upper buffer (clkbuf_16) up to 8 nodes and 0.15 pF.
-# Leaves below a small gate are clkbuf_16 with up to 0.12 pF, so that the weak gate drives few of them.
-set leaf_level [list $leaf_master 24 0.09]
-set gated_leaf_level [list $branch_master 40 0.12]
+# A leaf is a clkbuf_16 with up to 24 register clock pins and 0.09 pF, so that the pins slew under
+# the 0.2 ns at the slow corner that keeps them under 150 ps at the typical one. A clkbuf_8 leaf of
+# 0.09 pF read 0.27 ns on flow-8. A middle or upper buffer (clkbuf_16) drives up to 12 or 8 nodes.
+set leaf_level [list $branch_master 24 0.09]
+set gated_leaf_level [list $branch_master 32 0.09]
 set middle_level [list $branch_master 12 0.2]
 set upper_level [list $branch_master 8 0.15]
 
@@ -101,7 +101,7 @@ foreach tap_name $tap_nets {
                 set tops [list [drive_group $branch_master $tops]]
             }
             lappend upper_nodes [node_point $iterm]
-        } elseif {[llength $gated_nodes] > 40 || [group_load $gated_nodes] > 0.09} {
+        } elseif {[llength $gated_nodes] > 24 || [group_load $gated_nodes] > 0.03} {
             set tops [build_levels $gated_nodes $gated_leaf_level 1]
             lappend middle_nodes [node_point $iterm]
         } else {

@@ -148,16 +148,14 @@ proc cut_regions {nodes levels} {
     return $pieces
 }
 
-# Divide the sinks into 32 regions of equal weight
-# Each tap then drives about 200 register pins. With sixteen regions the sparse ones at the east
+# Divide the sinks into 64 regions of equal weight
+# Each tap then drives about 175 register pins. With sixteen regions the sparse ones at the east
 # end were so wide that their taps drove 0.4 to 0.5 pF and needed an upper level below them.
-# Neighbouring pairs of regions share a hub buffer.
 set regions {}
 set index 0
 foreach piece [cut_regions $nodes 6] {
     incr index
     dict set region_nodes $index $piece
-    dict set tap_group $index pair_[expr {($index + 1) / 2}]
     lappend regions $index
 }
 
@@ -189,17 +187,18 @@ foreach gate $large_gates {
 }
 
 # Lay the trunk from the pin north along the west column, then east along the channel to the hub
-# Stages stand about 1 mm apart. The first sits at the pin, so the port drives only a short stub.
-# They are clkinv_16 inverters in pairs. Driving 1 mm of wire and the hub, a clkbuf_16 took
-# 0.5 to 0.8 ns a stage and left a slew of 0.6 ns, where the inverter takes about half.
-set stage_pitch [expr {1000.0 * $dbu}]
+# The stages are clkinv_16 inverters in pairs, from the pin to the hub and at most 0.9 mm apart, so that
+# each drives about 0.17 pF and slews near 0.2 ns at the slow corner. The last gap is half as long,
+# since the last stage's four inverters load it. With 1 mm between stages and the last one 1.1 mm
+# short of the hub, that one drove 0.59 pF and slewed 0.79 ns at the hub (run flow-8).
+set stage_pitch [expr {900.0 * $dbu}]
 set rise [expr {abs($hub_y - $pin_y)}]
 set length [expr {$rise + abs($hub_x - $pin_x)}]
-set stages [expr {max(2, 2 * round($length / (2 * $stage_pitch)))}]
+set stages [expr {max(2, 2 * int(ceil(($length / $stage_pitch + 1.5) / 2.0)))}]
 set trunk_nets [list $root_net]
 set net $root_net
-for {set stage 0} {$stage < $stages} {incr stage} {
-    set distance [expr {$length * $stage / $stages}]
+for {set stage 0} {$stage < $stages - 1} {incr stage} {
+    set distance [expr {$length * $stage / ($stages - 1.5)}]
     if {$distance <= $rise} {
         set x $pin_x
         set y [expr {$pin_y + ($hub_y > $pin_y ? 1 : -1) * $distance}]
@@ -213,19 +212,42 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     puts [format "trunk: clock_trunk_%d at %.1f %.1f um" $stage [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Add the hub buffers and the taps, then move each region's sinks onto its tap
-# One hub buffer feeds each pair of taps, and the buffers stand in a row at the hub.
+# Set the hub buffers in a block at the hub, one for each tap
+# Four inverters form the trunk's last stage, each driving sixteen hub buffers, since one inverter
+# cannot drive 64 of them within 0.2 ns.
 set site [expr {round(0.46 * $dbu)}]
-set offset 0
-foreach group [lsort -unique [dict values $tap_group]] {
-    dict set group_nets $group [add_trunk_buffer clock_hub_$group [expr {$hub_x + $offset}] $hub_y $net]
-    lappend trunk_nets [dict get $group_nets $group]
-    incr offset [expr {30 * $site}]
-}
-set tap_nets {}
+set row_height [expr {round(2.72 * $dbu)}]
+set hub_slots {}
+set index 0
 foreach region $regions {
+    set column [expr {$index % 8}]
+    set row [expr {$index / 8}]
+    dict set hub_slots $region [list [expr {$hub_x + ($column - 4) * 24 * $site}] \
+        [expr {$hub_y + ($row - 4) * 2 * $row_height}]]
+    incr index
+}
+set hub_inputs {}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set x [expr {$hub_x + (2 * $quarter - 3) * 24 * $site}]
+    dict set hub_inputs $quarter [add_trunk_buffer clock_trunk_[expr {$stages - 1}]_$quarter $x $hub_y $net \
+        $trunk_inverter]
+    lappend trunk_nets [dict get $hub_inputs $quarter]
+}
+puts [format "trunk: %d stages to the hub, the last one four inverters" $stages]
+
+# Add a hub buffer for each tap, then move each region's sinks onto its tap
+# A relay midway to the farther taps kept their slew under 0.2 ns, but added 0.4 ns to the latest
+# leaves at the tree stage, so the hub buffer drives its tap directly.
+set tap_nets {}
+set index 0
+foreach region $regions {
+    lassign [dict get $hub_slots $region] hub_slot_x hub_slot_y
+    set quarter [expr {($index % 8) / 2}]
+    incr index
+    set hub_net [add_trunk_buffer clock_hub_$region $hub_slot_x $hub_slot_y [dict get $hub_inputs $quarter]]
+    lappend trunk_nets $hub_net
     lassign [dict get $tap_points $region] x y
-    set tap_net [add_trunk_buffer clock_tap_$region $x $y [dict get $group_nets [dict get $tap_group $region]]]
+    set tap_net [add_trunk_buffer clock_tap_$region $x $y $hub_net]
     foreach node [dict get $region_nodes $region] {
         set iterm [lindex $node 0]
         $iterm disconnect
@@ -237,7 +259,7 @@ foreach region $regions {
         [tcl::mathop::+ {*}[lmap node [dict get $region_nodes $region] {lindex $node 3}]]]
 }
 if {[dict exists $region_nodes gates]} {
-    set gate_net [add_trunk_buffer clock_hub_gates [expr {$hub_x + $offset}] $hub_y $net]
+    set gate_net [add_trunk_buffer clock_hub_gates $hub_x [expr {$hub_y + 5 * 2 * $row_height}] [dict get $hub_inputs 0]]
     foreach node [dict get $region_nodes gates] {
         set iterm [lindex $node 0]
         $iterm disconnect
