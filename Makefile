@@ -31,6 +31,7 @@ tools:
 # The ECO's report readers on a known report and on bad ones
 eco_readers:
 	tclsh tests/eco/check_report_readers.tcl
+	tests/eco/check_readers.sh
 
 # Lint the RTL
 lint:
@@ -132,7 +133,7 @@ signoff: base_signoff eco_signoff own_checks handoff eco_handoff
 base_signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/chip_eq; echo "signoff exit $$?" > build/signoff/chip_eq.exit
 
-OWN_CHECKS := "tests/clock/check_clock_tree.sh" \
+OWN_CHECKS := "tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb" \
     "tests/scan/run.sh $(FLOW_BUILD)/11_final.odb" \
     "tests/xcheck/run.sh $(FLOW_BUILD)/11_final.odb" \
     "tests/trace/run.sh netlist $(FLOW_BUILD)/1_synth.v" \

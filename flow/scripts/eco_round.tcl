@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 source flow/timing_setup.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/route_fill.tcl
+source flow/scripts/overflow.tcl
 file mkdir build/flow/reports build/flow/eco
 set block [ord::get_db_block]
 # Extract each corner with its own rules, in a session of its own on a copy of the database
@@ -156,19 +157,14 @@ proc route_changes {round before extra_nets} {
     # repair_antennas routes later in the session: passed from a procedure's variable, the name was
     # freed, and flow-4's ECO wrote those later reports to files named after whatever came to stand
     # in its place. The names are therefore held in global variables, and later reports go to a
-    # file of their own. The router writes no report when no edge is congested.
+    # file of their own. The incremental route writes no report file, even when congested, so the
+    # overflow is read from the router's own table.
     set ::eco_congestion_report build/flow/reports/eco_congestion_$round.rpt
-    file delete $::eco_congestion_report
-    global_route -end_incremental -allow_congestion -congestion_report_file $::eco_congestion_report
-    set overflow 0
-    if {[file exists $::eco_congestion_report]} {
-        set channel [open $::eco_congestion_report]
-        set overflow [regexp -all -line {^\s*bbox = .* on Layer met[0-9]} [read $channel]]
-        close $channel
-    }
+    set overflow [global_route_overflow [list global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::eco_congestion_report]]
     set ::eco_later_congestion_report build/flow/reports/eco_congestion_later_$round.rpt
     grt::set_congestion_report_file $::eco_later_congestion_report
-    puts "eco: round $round, $overflow congested edges after the incremental global route"
+    puts "eco: round $round, overflow $overflow after the incremental global route"
     fill_with_decap [scheduler_area eco]
     global_connect
     # The passes stop at 24: on flow-5 the first round reached its last 2 markers (met4 spacing of
@@ -251,8 +247,10 @@ set ::closing_split_buffer sky130_fd_sc_hd__buf_8
 set ::closing_sram_output_cap_pf [expr {0.9 * 0.02756}]
 
 # The nets over the antenna ratio, each with its violating pins, read from a check_antennas report
-# Every line of the report must be one of its known kinds.
-proc antenna_violations {report} {
+# Every line of the report must be one of its known kinds, every net must have a violating pin,
+# and the nets must number as many as check_antennas counted: the report of a clean design is
+# empty, so an empty or cut report cannot be told from it otherwise.
+proc antenna_violations {report expected} {
     set channel [open $report]
     set lines [split [read $channel] "\n"]
     close $channel
@@ -277,6 +275,14 @@ proc antenna_violations {report} {
         } elseif {![regexp {^(|    Layer: \S+|      (Partial|Cumulative) area ratio: +[0-9.]+|      Required ratio: +[0-9.]+ \([A-Za-z ]+\) ?)$} $line]} {
             error "eco: unknown line in $report: $line"
         }
+    }
+    dict for {name pins} $nets {
+        if {![llength $pins]} {
+            error "eco: net $name has no violating pin in $report"
+        }
+    }
+    if {[dict size $nets] != $expected} {
+        error "eco: $report lists [dict size $nets] nets over the antenna ratio, check_antennas counted $expected"
     }
     return $nets
 }
@@ -654,7 +660,7 @@ if {$antennas && !$closing} {
 set sram_inputs {}
 set sram_input_nets {}
 if {$closing} {
-    set violations [antenna_violations build/flow/reports/eco_antennas_start_$round.rpt]
+    set violations [antenna_violations build/flow/reports/eco_antennas_start_$round.rpt $antennas]
     set sram_inputs [sram_inputs_to_buffer $violations]
     set sram_input_nets [remove_diodes $sram_inputs]
     place_diodes $violations $round

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/timing_setup.tcl
 source flow/scripts/stage_report.tcl
 source flow/scripts/route_fill.tcl
+source flow/scripts/overflow.tcl
 file mkdir build/flow/reports
 
 # Pad tie cells
@@ -29,27 +30,13 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Route globally
 pin_access
 set congestion_report build/flow/reports/route_congestion.rpt
-file delete $congestion_report
-global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion -verbose
-
-# Count the overflowed edges on routing layers from the congestion report
-# An entry without a layer ("on Layer -") comes from the two-dimensional pass. The router's final
-# report by layer showed no overflow where such an entry stood alone, so it is left out.
-proc overflow_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set count [regexp -all -line {^\s*bbox = .* on Layer met[0-9]} [read $channel]]
-    close $channel
-    return $count
-}
-set overflow [overflow_count $congestion_report]
+set overflow [global_route_overflow [list global_route -congestion_iterations 100 -congestion_report_file $congestion_report \
+    -allow_congestion -verbose]]
 estimate_parasitics -global_routing
 report_stage global_route $overflow
 if {$overflow} {
     write_db build/flow/10_global_route_failed.odb
-    error "route: $overflow congested edges after global routing, see $congestion_report"
+    error "route: overflow $overflow after global routing, see $congestion_report"
 }
 
 # Repair the timing that the global routes show, then route globally again
@@ -59,12 +46,11 @@ if {$overflow} {
 repair_design
 repair_timing -setup_margin 0.05 -hold_margin 0.1 -verbose
 detailed_placement
-file delete $congestion_report
-global_route -congestion_iterations 100 -congestion_report_file $congestion_report -allow_congestion
-set overflow [overflow_count $congestion_report]
+set overflow [global_route_overflow [list global_route -congestion_iterations 100 -congestion_report_file $congestion_report \
+    -allow_congestion]]
 if {$overflow} {
     write_db build/flow/10_global_route_failed.odb
-    error "route: $overflow congested edges after the repair, see $congestion_report"
+    error "route: overflow $overflow after the repair, see $congestion_report"
 }
 
 # Repair antennas on the global routes

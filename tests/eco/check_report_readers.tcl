@@ -70,7 +70,7 @@ proc write_report {name text} {
     return $path
 }
 
-set nets [antenna_violations [write_report good $good]]
+set nets [antenna_violations [write_report good $good] 2]
 set expected [dict create {u_lane\[1\].u_mac/_05616_} {{u_lane\[1\].u_mac/_08631_/A1}} \
     u_bank_5/net493 {u_bank_5/u_sram/csb0}]
 if {$nets ne $expected} {
@@ -83,13 +83,15 @@ if {$nets ne $expected} {
 foreach {name text} [list \
         unknown_line [string map {"    Layer: met4" "    Layer: met4\nsomething else"} $good] \
         violation_before_pin "Net: n1\n      Required ratio:  400.00 (Side area) (VIOLATED)\n" \
-        missing_report ""] {
+        missing_report "" \
+        empty_report "" \
+        cut_report [lindex [split $good "\n"] 0]\n] {
     if {$name eq "missing_report"} {
         set path /nonexistent/eco_reader.rpt
     } else {
         set path [write_report $name $text]
     }
-    if {[catch {antenna_violations $path} message]} {
+    if {[catch {antenna_violations $path 2} message]} {
         puts "PASS: $name stops the reader ($message)"
     } else {
         puts "FAIL: $name was read without an error"
