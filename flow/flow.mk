@@ -20,7 +20,7 @@ FLOW_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
     flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | { grep --line-buffered -E "^(flow|$(1)|worst slack|tns|Error|\[ERROR)" || true; }'
 
 .PHONY: FLOW_FORCE flow_views synth floorplan pdn scan_swap global_place scan_stitch repair detail_place \
-    place place_reports check_floorplan
+    place place_reports place_checksum check_floorplan
 FLOW_FORCE:
 
 # SRAM views
@@ -90,7 +90,15 @@ $(FLOW_BUILD)/8_detail_place.odb: $(FLOW_BUILD)/sums/detail_place.sum
 	@$(call FLOW_STAGE,detail_place)
 
 # Placed timing, clock trunk estimate and layout picture
-place: place_reports
+place: place_reports place_checksum
+
+# Sum the placed cells, so that two runs of one netlist can be compared cell for cell
+place_checksum: $(FLOW_BUILD)/8_detail_place.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	@CHECKSUM_DB=$(FLOW_BUILD)/8_detail_place.odb CHECKSUM_LIST=$(FLOW_BUILD)/reports/place_cells.txt \
+	    openroad -no_init -no_splash -exit flow/scripts/place_checksum.tcl > $(FLOW_BUILD)/logs/place_checksum.log 2>&1; \
+	    status=$$?; grep "^place_checksum" $(FLOW_BUILD)/logs/place_checksum.log; \
+	    [ $$status -eq 0 ] && grep -q "^place_checksum: [0-9a-f]\{64\} over" $(FLOW_BUILD)/logs/place_checksum.log
 place_reports: $(FLOW_BUILD)/reports/place_timing.rpt $(FLOW_BUILD)/reports/clock_estimate.rpt \
     $(FLOW_BUILD)/reports/layout_place.png
 $(FLOW_BUILD)/sums/place_timing.sum: flow/place_timing.tcl $(FLOW_SESSION) $(FLOW_BUILD)/8_detail_place.odb FLOW_FORCE
