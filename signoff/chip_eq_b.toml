@@ -41,7 +41,7 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_bank_*/u_sram/addr0*", "u_bank_*/u_sram/addr1*", "u_bank_*/u_sram/wmask0*"]
-reason = "the kit view sets 0.04 ns on the address and mask pins, which no cell meets at any corner; they are held to the SDC's 0.5 ns"
+reason = "the kit view sets 0.04 ns on the address and mask pins, which no cell meets at any corner; sign-off holds them to the SDC's 1.5 ns, and the flow to the view's 0.5 ns default for its inputs"
 
 # Scan ports carry no data in functional mode; the SDC gives them a nominal 2 ns each way there
 [[timing.port]]
