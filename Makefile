@@ -12,7 +12,7 @@ include flow/flow.mk
 -include flow/backend.mk
 
 .PHONY: help tools lint doc model bench function formal trace latency test ci early signoff base_signoff own_checks eco_rtl floorplan_ci \
-    eco_synth eco_layout eco_handoff eco_signoff eco_readers
+    eco_synth eco_edit eco_proof eco_proof_planted eco_layout eco_handoff eco_signoff eco_readers
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
@@ -109,18 +109,60 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/sums/synth.sum
 	    > $(ECO_BUILD)/synth.log 2>&1
 	cp $(ECO_BUILD)/orfs/results/sky130hd/chip_eq/base/1_2_yosys.v $@
 
-# Make the revision B change on the routed base layout
+# Make revision B's netlist edit on the base's final database, placing and routing nothing
+# ECO_SOURCE_DB names another base database (flow-8's, say); ECO_EDIT_VARIANT=anchor_swapped makes
+# the wrong edit that eco_proof must reject. Each variant has its own folder.
+ECO_PROOF := build/eco/revision_b_proof
+ECO_SOURCE_DB ?= $(FLOW_BUILD)/11_final.odb
+ECO_EDIT_VARIANT ?= patch
+ECO_EDIT := $(ECO_PROOF)/$(ECO_EDIT_VARIANT)
+ECO_PROOF_TIMEOUT ?= 1800
+ECO_EDIT_SCRIPTS := eco/revision_b/edit.tcl eco/revision_b/plan.py eco/revision_b/patch_rule.v
+ECO_PROVE_SCRIPTS := eco/revision_b/prove.py eco/revision_b/lec_cells.v
+eco_edit: $(ECO_EDIT)/eco_edit.v
+$(ECO_EDIT)/sums/edit.sum: $(ECO_EDIT_SCRIPTS) \
+    $(if $(filter $(FLOW_BUILD)/11_final.odb,$(ECO_SOURCE_DB)),$(FLOW_BUILD)/11_final.gds,$(ECO_SOURCE_DB)) FLOW_FORCE
+	@$(FLOW_SUM)
+$(ECO_EDIT)/eco_edit.v: $(ECO_EDIT)/sums/edit.sum
+	@mkdir -p $(ECO_EDIT)
+	@rm -f $@
+	@echo "eco: editing $(ECO_SOURCE_DB) ($(ECO_EDIT_VARIANT)), log in $(ECO_EDIT)/edit.log"
+	@ECO_SOURCE_DB=$(ECO_SOURCE_DB) ECO_EDIT_DIR=$(ECO_EDIT) ECO_EDIT_VARIANT=$(ECO_EDIT_VARIANT) \
+	    openroad -no_init -no_splash -threads 1 -exit eco/revision_b/edit.tcl > $(ECO_EDIT)/edit.log 2>&1 && test -s $@ \
+	    || { tail -20 $(ECO_EDIT)/edit.log; exit 1; }
+	@grep -E "^(eco|plan):" $(ECO_EDIT)/edit.log
+
+# Prove the edited netlist equal to revision B's synthesized netlist and to its patched RTL
+# Every register and output is a compare point, scan_en and test_mode are held at 0, and a point
+# that differs or is left undecided, or a run past ECO_PROOF_TIMEOUT seconds, fails the proof.
+eco_proof: $(ECO_EDIT)/proof.ok
+$(ECO_EDIT)/proof.ok: $(ECO_EDIT)/eco_edit.v $(ECO_BUILD)/1_synth.v $(ECO_PROVE_SCRIPTS)
+	@rm -f $@
+	python3 eco/revision_b/prove.py --gold-netlist $(ECO_BUILD)/1_synth.v --gate $(ECO_EDIT)/eco_edit.v \
+	    --out $(ECO_EDIT)/proof_synth --timeout $(ECO_PROOF_TIMEOUT)
+	python3 eco/revision_b/prove.py --gold-rtl $(ECO_BUILD)/patched/rtl --gate $(ECO_EDIT)/eco_edit.v \
+	    --out $(ECO_EDIT)/proof_rtl --timeout $(ECO_PROOF_TIMEOUT)
+	@touch $@
+
+# Show that the proof rejects a wrong edit: passes only when eco_proof fails on anchor_first swapped
+eco_proof_planted:
+	@if $(MAKE) --no-print-directory eco_proof ECO_EDIT_VARIANT=anchor_swapped; then \
+	    echo "eco_proof_planted: the proof passed a wrong edit"; exit 1; \
+	else echo "eco_proof_planted: the proof rejected the edit with anchor_first swapped"; fi
+
+# Place and route the proved edit on the base layout
 eco_layout: $(ECO_BUILD)/layout/11_final.gds
-$(ECO_BUILD)/sums/layout.sum: eco/revision_b/layout.tcl $(FLOW_SESSION) $(FLOW_BUILD)/11_final.gds FLOW_FORCE
+$(ECO_BUILD)/sums/layout.sum: eco/revision_b/layout.tcl $(FLOW_SESSION) $(ECO_EDIT)/proof.ok $(ECO_EDIT)/eco_edit.v FLOW_FORCE
 	@$(FLOW_SUM)
 $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	@mkdir -p $(ECO_BUILD)/layout
-	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/layout.tcl > $(ECO_BUILD)/layout/layout.log 2>&1
+	ECO_EDITED_DB=$(ECO_EDIT)/eco_edit.odb openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/layout.tcl \
+	    > $(ECO_BUILD)/layout/layout.log 2>&1
 	@grep "^eco:" $(ECO_BUILD)/layout/layout.log
 
 # Hand-off views of revision B
-eco_handoff: $(ECO_BUILD)/layout/11_final.gds
-	@$(call HANDOFF_VIEWS,$(ECO_BUILD)/layout,build/handoff/revision_b,eco)
+eco_handoff: $(ECO_BUILD)/layout/11_final.gds $(ECO_BUILD)/1_synth.v
+	@$(call HANDOFF_VIEWS,$(ECO_BUILD)/layout,build/handoff/revision_b,eco,$(ECO_BUILD)/1_synth.v)
 
 # Sign off revision B
 eco_signoff: eco_synth eco_layout

@@ -67,7 +67,8 @@ check_clock:
 	tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb
 
 # Hand-off views: GDS, abstract, timing models, netlist, parasitics, constraints, pin order and grant trace
-# $(1) is the folder of the final layout, $(2) the hand-off folder, $(3) the trace test's revision.
+# $(1) is the folder of the final layout, $(2) the hand-off folder, $(3) the trace test's revision,
+# $(4) the synthesized netlist.
 HANDOFF_VIEWS = mkdir -p $(2) build/logs && \
     VIEW_SOURCE=$(1) VIEW_OUT=$(2) VIEW_CORNER=slow openroad -no_init -no_splash -exit $(BACK_SCRIPTS)/views.tcl > build/logs/views_$(3)_slow.log 2>&1 && \
     VIEW_SOURCE=$(1) VIEW_OUT=$(2) VIEW_CORNER=fast openroad -no_init -no_splash -exit $(BACK_SCRIPTS)/views.tcl > build/logs/views_$(3)_fast.log 2>&1 && \
@@ -76,7 +77,7 @@ HANDOFF_VIEWS = mkdir -p $(2) build/logs && \
     cp $(1)/11_final_slow.spef $(2)/chip_eq_slow.spef && \
     cp $(1)/11_final_fast.spef $(2)/chip_eq_fast.spef && \
     cp constraints/chip_eq_func.sdc constraints/chip_eq_shift.sdc constraints/chip_eq_common.sdc $(2)/ && \
-    tests/trace/run.sh --revision $(3) netlist $(1)/11_final.v > $(2)/chip_eq_grant_trace.txt 2>&1 && \
+    tests/trace/run.sh --revision $(3) --jobs 3 comparison $(4) $(1)/11_final.v $(2)/chip_eq_grant_trace.txt > build/logs/grant_trace_$(3).log 2>&1 && \
     for view in chip_eq.gds chip_eq.lef chip_eq_slow.lib chip_eq_fast.lib chip_eq.v chip_eq_slow.spef \
         chip_eq_fast.spef chip_eq_func.sdc chip_eq_shift.sdc chip_eq_pins.csv chip_eq_grant_trace.txt; do \
         test -s $(2)/$$view || { echo "handoff: $(2)/$$view is missing or empty"; exit 1; }; \
@@ -85,4 +86,4 @@ HANDOFF_VIEWS = mkdir -p $(2) build/logs && \
 
 HANDOFF := build/handoff
 handoff: $(FLOW_BUILD)/11_final.gds
-	@$(call HANDOFF_VIEWS,$(FLOW_BUILD),$(HANDOFF),base)
+	@$(call HANDOFF_VIEWS,$(FLOW_BUILD),$(HANDOFF),base,$(FLOW_BUILD)/1_synth.v)
