@@ -1,7 +1,7 @@
 # Detailed routing
-# Antennas that the detailed routes leave are repaired in the timing ECO stage, which routes its
-# changed nets again anyway: a round of its own here cost a full detailed routing pass (about an
-# hour on flow-4, 12 minutes of it pin access).
+# Antennas that the detailed routes leave on signal nets are repaired in the timing ECO stage, which
+# routes its changed nets again anyway: a round of its own here cost a full detailed routing pass
+# (about an hour on flow-4, 12 minutes of it pin access).
 
 source flow/libraries.tcl
 # Detailed routing runs alone, on 12 of the 15 cores, at a fixed count so that runs repeat
@@ -21,8 +21,46 @@ set overflow 0
 set drc_report build/flow/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -output_maze build/flow/reports/route_maze.log -drc_report_iter_step 10 -verbose 1
 
-# Count the antenna violations for the timing ECO stage
-set antennas [check_antennas -report_file build/flow/reports/route_antennas.rpt]
+# Repair antennas here while any clock trunk or hub net is over the ratio
+# The ECO rounds hold those nets' wires as routed here, so they must meet the ratio now. The nets
+# that take diodes are routed again through an incremental global route, as in the ECO rounds.
+proc antenna_nets {report} {
+    set names {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $channel
+    return $names
+}
+for {set pass 1} {1} {incr pass} {
+    set antennas [check_antennas -report_file build/flow/reports/route_antennas.rpt]
+    set names [antenna_nets build/flow/reports/route_antennas.rpt]
+    if {[llength $names] != $antennas} {
+        error "route: build/flow/reports/route_antennas.rpt names [llength $names] nets, check_antennas counted $antennas"
+    }
+    set held [lsearch -all -inline -regexp $names {^(clk|clock_trunk_.*|clock_hub_.*)$}]
+    puts "route: $antennas nets over the antenna ratio, [llength $held] of them trunk or hub nets[expr {[llength $held] ? \
+        " ([join $held {, }])" : ""}]"
+    if {![llength $held] || $pass > 2} {
+        break
+    }
+    global_route -start_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "route: no net $name, named in build/flow/reports/route_antennas.rpt"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+}
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations router violations in $drc_report, $antennas antenna violations left to the ECO stage"
 
