@@ -76,10 +76,16 @@ HANDOFF_VIEWS = mkdir -p $(2) build/logs && \
     cp $(1)/11_final.v $(2)/chip_eq.v && \
     cp $(1)/11_final_slow.spef $(2)/chip_eq_slow.spef && \
     cp $(1)/11_final_fast.spef $(2)/chip_eq_fast.spef && \
-    cp constraints/chip_eq_func.sdc constraints/chip_eq_shift.sdc constraints/chip_eq_common.sdc $(2)/ && \
     tests/trace/run.sh --revision $(3) --jobs 3 comparison $(4) $(1)/11_final.v $(2)/chip_eq_grant_trace.txt > build/logs/grant_trace_$(3).log 2>&1 && \
+    for corner in slow fast; do \
+        VIEW_OUT=$(2) VIEW_CORNER=$$corner VIEW_SRAM_LIB=build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+            sta -no_init -no_splash -exit $(BACK_SCRIPTS)/views_readback.tcl > build/logs/readback_$(3)_$$corner.log 2>&1 || \
+            { echo "handoff: the $$corner views do not read back, log in build/logs/readback_$(3)_$$corner.log" >&2; exit 1; }; \
+        grep "^readback:" build/logs/readback_$(3)_$$corner.log; \
+    done > $(2)/chip_eq_readback.txt && cat $(2)/chip_eq_readback.txt && \
     for view in chip_eq.gds chip_eq.lef chip_eq_slow.lib chip_eq_fast.lib chip_eq.v chip_eq_slow.spef \
-        chip_eq_fast.spef chip_eq_func.sdc chip_eq_shift.sdc chip_eq_pins.csv chip_eq_grant_trace.txt; do \
+        chip_eq_fast.spef chip_eq_func.sdc chip_eq_shift.sdc chip_eq_common.sdc chip_eq_pins.csv chip_eq_grant_trace.txt \
+        chip_eq_readback.txt; do \
         test -s $(2)/$$view || { echo "handoff: $(2)/$$view is missing or empty"; exit 1; }; \
     done && \
     echo "handoff: views written to $(2)"

@@ -57,4 +57,61 @@ if {$corner eq "slow"} {
     }
     close $channel
     puts "views: written $out/chip_eq.lef and chip_eq_pins.csv"
+
+    # Write constraints that stand on their own
+    # The project's constraints take each clock's port budget from the register nearest its mean
+    # arrival, found at run time by the sign-off tool's helper. The delivered copy names the register
+    # that this layout gave in the functional mode, for both modes.
+    set references {}
+    foreach {key pin} [array get ::clock_arrival::chosen] {
+        lassign [split $key ,] clock label
+        dict set references $clock [string map {[ \\[ ] \\]} $label]
+    }
+    foreach clock {core_clk lite_clk} {
+        if {![dict exists $references $clock]} {
+            error "views: no reference register found for $clock"
+        }
+    }
+    set channel [open constraints/chip_eq_common.sdc]
+    set text [read $channel]
+    close $channel
+    set built "if {\[info exists ::clock_tree_built\] && \$::clock_tree_built} {\n    set_propagated_clock \[all_clocks\]\n}"
+    if {[string first $built $text] < 0} {
+        error "views: constraints/chip_eq_common.sdc does not propagate its clocks as expected"
+    }
+    set text [string map [list $built {set_propagated_clock [all_clocks]}] $text]
+    set replaced 0
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {$line eq "source /opt/signoff/sdc.tcl"} {
+            incr replaced
+            continue
+        }
+        foreach {variable clock} {core_outside core_clk lite_outside lite_clk} {
+            if {$line eq "set $variable \[at_mean_arrival $clock\]"} {
+                set line "set $variable \[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]"
+                incr replaced
+            }
+        }
+        lappend lines $line
+    }
+    if {$replaced != 3} {
+        error "views: $replaced of the 3 port budget lines found in constraints/chip_eq_common.sdc"
+    }
+    set channel [open $out/chip_eq_common.sdc w]
+    puts -nonewline $channel [join $lines "\n"]
+    close $channel
+    foreach mode {func shift} {
+        set channel [open constraints/chip_eq_$mode.sdc]
+        set text [read $channel]
+        close $channel
+        set from "source constraints/chip_eq_common.sdc"
+        if {[string first $from $text] < 0} {
+            error "views: constraints/chip_eq_$mode.sdc does not source the common constraints"
+        }
+        set channel [open $out/chip_eq_$mode.sdc w]
+        puts -nonewline $channel [string map [list $from {source [file join [file dirname [info script]] chip_eq_common.sdc]}] $text]
+        close $channel
+    }
+    puts "views: written $out/chip_eq_func.sdc, chip_eq_shift.sdc and chip_eq_common.sdc"
 }
