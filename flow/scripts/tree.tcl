@@ -30,6 +30,16 @@ proc drive_group {master group} {
     return [node_point [$inst findITerm A]]
 }
 
+# Driver of a net
+proc net_driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "tree: net [$net getName] has no driver"
+}
+
 # Build levels of buffers over nodes, one level per limit triple, and return the top nodes
 # With pins set, the nodes are register pins and the first level is recorded as leaves.
 proc build_levels {nodes limits {pins 0}} {
@@ -132,14 +142,29 @@ foreach tap_name $tap_nets {
     } else {
         set upper_nodes [concat $middle_nodes $upper_nodes]
     }
-    foreach node $upper_nodes {
-        set iterm [lindex $node 0]
-        if {[$iterm getNet] ne "NULL"} {
-            $iterm disconnect
+    # Share a heavy tap's nodes among taps on the same hub net
+    # A tap drives up to 0.25 pF. On flow-9's first tree the taps of the read address registers beside
+    # the banks drove up to 0.45 pF, slewed 0.56 ns and set the latest leaves 0.3 ns after the rest.
+    set groups [split_nodes $upper_nodes 12 0.25]
+    set hub_net [[[net_driver_iterm $tap_net] getInst] findITerm A]
+    set hub_net [$hub_net getNet]
+    set split 0
+    foreach group $groups {
+        set net $tap_net
+        if {$split} {
+            set net [add_trunk_buffer ${tap_name}_$split {*}[group_centre $group] $hub_net]
+            lappend tap_nets [$net getName]
         }
-        $iterm connect $tap_net
+        incr split
+        foreach node $group {
+            set iterm [lindex $node 0]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $net
+        }
     }
-    puts "tree: $tap_name drives [llength $upper_nodes] upper nodes for [llength $register_nodes] register pins\
-        and [llength $gates] gates"
+    puts "tree: $tap_name drives [llength $upper_nodes] upper nodes on [llength $groups] taps for\
+        [llength $register_nodes] register pins and [llength $gates] gates"
 }
 puts "tree: $buffer_count buffers added, $gate_count gates resized to sdlclkp_4, $compact_count of them drive their registers"
