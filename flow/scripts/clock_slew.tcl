@@ -8,6 +8,8 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/chip_eq_func.sdc
 set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Estimate the wires, or extract them once routed
 # Sign-off holds register clock pins to 150 ps at the typical corner. The flow's own limit at the
