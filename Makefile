@@ -118,7 +118,7 @@ ECO_EDIT_VARIANT ?= patch
 ECO_EDIT := $(ECO_PROOF)/$(ECO_EDIT_VARIANT)
 ECO_PROOF_TIMEOUT ?= 1800
 ECO_EDIT_SCRIPTS := eco/revision_b/edit.tcl eco/revision_b/plan.py eco/revision_b/patch_rule.v
-ECO_PROVE_SCRIPTS := eco/revision_b/prove.py eco/revision_b/lec_cells.v
+ECO_PROVE_SCRIPTS := eco/revision_b/prove.py eco/revision_b/lec_cells.v tests/eco/check_lec_cells.sh
 eco_edit: $(ECO_EDIT)/eco_edit.v
 $(ECO_EDIT)/sums/edit.sum: $(ECO_EDIT_SCRIPTS) \
     $(if $(filter $(FLOW_BUILD)/11_final.odb,$(ECO_SOURCE_DB)),$(FLOW_BUILD)/11_final.gds,$(ECO_SOURCE_DB)) FLOW_FORCE
@@ -138,6 +138,7 @@ $(ECO_EDIT)/eco_edit.v: $(ECO_EDIT)/sums/edit.sum
 eco_proof: $(ECO_EDIT)/proof.ok
 $(ECO_EDIT)/proof.ok: $(ECO_EDIT)/eco_edit.v $(ECO_BUILD)/1_synth.v $(ECO_PROVE_SCRIPTS)
 	@rm -f $@
+	tests/eco/check_lec_cells.sh > $(ECO_EDIT)/lec_cells.log 2>&1 || { cat $(ECO_EDIT)/lec_cells.log; exit 1; }
 	python3 eco/revision_b/prove.py --gold-netlist $(ECO_BUILD)/1_synth.v --gate $(ECO_EDIT)/eco_edit.v \
 	    --out $(ECO_EDIT)/proof_synth --timeout $(ECO_PROOF_TIMEOUT)
 	python3 eco/revision_b/prove.py --gold-rtl $(ECO_BUILD)/patched/rtl --gate $(ECO_EDIT)/eco_edit.v \
@@ -176,6 +177,7 @@ base_signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/chip_eq; echo "signoff exit $$?" > build/signoff/chip_eq.exit
 
 OWN_CHECKS := "tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb" \
+    "tests/clock/compare_wires.sh $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/11_final.odb" \
     "tests/scan/run.sh $(FLOW_BUILD)/11_final.odb" \
     "tests/xcheck/run.sh $(FLOW_BUILD)/11_final.odb" \
     "tests/trace/run.sh netlist $(FLOW_BUILD)/1_synth.v" \

@@ -1,8 +1,8 @@
 # Timing and antenna ECO on the routed database
 # Puts diodes on the nets that the detailed routes left over the antenna ratio, mends the slew and
 # capacitance that they and the routes add, restores the first-grant reserve by sizing, and mends
-# hold, on extracted parasitics. Only new and resized cells move, and only their nets and the clock
-# trunk's are routed again. Each round runs in a session of its own (flow/scripts/eco_round.tcl).
+# hold, on extracted parasitics. Only new and resized cells move, and only their nets are routed
+# again. Each round runs in a session of its own (flow/scripts/eco_round.tcl).
 # Rounds repeat, at most five (the third and later as closing rounds, eco_round.tcl), while a router
 # marker is left, a net stays over the antenna ratio or open after detailed routing, or a slew,
 # capacitance, setup or hold miss is left.

@@ -1,7 +1,7 @@
 # One round of the timing and antenna ECO, in a session of its own
 # Frees the gaps, puts diodes on the nets over the antenna ratio, extracts, repairs slew,
-# capacitance, setup and hold, routes the changed nets, the clock trunk's and those that the last
-# round left open, and extracts again. Rounds after the second repair slew and capacitance by their
+# capacitance, setup and hold, routes the changed nets and those that the last round left open,
+# and extracts again. Rounds after the second repair slew and capacitance by their
 # own steps in place of the resizer's (closing rounds, below). flow/scripts/eco.tcl runs the rounds and reads what each left.
 # Environment: ECO_ROUND, the round's number; ECO_INPUT, the routed database that it starts from;
 # ECO_OPEN_NETS, a file naming the nets that the last round left open (empty for the first round).
@@ -84,21 +84,12 @@ proc cell_states {} {
     return $states
 }
 
-# Find the clock trunk and hub nets
-# Their wires carry the trunk's non-default rule. On flow-4 the ECO's detailed routing left 26 of
-# them open, two of them with new diodes and the rest with no change of their own; routed again
-# on their own they closed with no violation. They are therefore routed again in every round.
-proc trunk_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[string match clock_trunk_* [$net getName]] || [string match clock_hub_pair_* [$net getName]]} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-# Legalize the changed cells and route their nets, the trunk nets and any open net again
+# Legalize the changed cells and route their nets and any open net again
+# The clock trunk and hub nets keep the wires of the route stage, which tests/clock/compare_wires.sh
+# compares with the final database. flow-4 to flow-8 routed them again in every round, since on
+# flow-4 the router had left 26 of them open; on flow-8 the second round's new route of
+# clock_hub_pair_2 carried 0.15 pF more and moved the insertion delay from 3.516 to 3.829 ns.
+# A net that a round leaves open is still routed again in the next one.
 # Every unchanged cell is locked while the legalizer runs, and placed again after it. Congestion
 # left by the incremental global route is counted and left to the detailed router, which reports
 # what it cannot mend; the count takes the edges on routing layers, as the global stage does.
@@ -142,7 +133,7 @@ proc route_changes {round before extra_nets} {
             incr removed
         }
     }
-    foreach net [concat [trunk_nets] $extra_nets] {
+    foreach net $extra_nets {
         dict set changed_nets [$net getName] $net
     }
     foreach net [dict values $changed_nets] {
