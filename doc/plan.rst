@@ -703,52 +703,98 @@ added. That gives 3.7 to 4.2 ns against the limit of 3.8 ns. The trunk and
 the levels below it are therefore built by scripts, and the tree builder
 only serves the AXI4-Lite clock.
 
-The trunk is a pair of clkinv_16 inverters about 1 mm apart, from the pin
-north along the west column and east along the central channel to a hub at
-the middle of the taps. It is routed on met3 and met4 with a double-width,
-double-spaced rule. An inverter has about half the delay of a clkbuf_16
-into the same load (0.22 against 0.41 ns into 0.18 pF with a 0.22 ns input
-slew, ss Liberty), and the pair keeps the clock's polarity.
+Sign-off holds every register clock pin to 150 ps of slew at the typical
+corner, while the constraints hold clock paths to 0.5 ns at the slow and
+fast corners. The tree is built to a slow-corner limit that keeps the first
+with margin. In the kit's tables, at the same load and a typical input
+slew, the slow corner's output transition is 1.50 to 1.62 times the typical
+one for clkbuf_8 and clkbuf_16, and 1.58 to 1.71 times for sdlclkp_4, the
+larger ratios at the smaller loads. A slow-corner limit of 0.2 ns therefore
+gives at most 0.2 / 1.71 = 117 ps to 0.2 / 1.50 = 133 ps at the typical
+corner, 17 ps or more below sign-off's limit. The tree's loads follow from
+it.
+
+.. list-table:: Loads for 0.2 ns at the slow corner (ss Liberty, 0.3 ns input slew)
+   :header-rows: 1
+
+   * - Cell
+     - Load at 0.2 ns
+     - Used for
+   * - clkbuf_16
+     - 0.11 to 0.12 pF
+     - taps, middle, leaves
+   * - clkbuf_8
+     - 0.07 pF
+     - not used below the taps
+   * - sdlclkp_4
+     - 0.035 pF
+     - gate clones
+   * - clkinv_16
+     - 0.19 pF
+     - trunk
+
+The trunk is a chain of clkinv_16 inverters in pairs, from the pin north
+along the west column and east along the central channel to a hub at the
+middle of the taps, at most 0.9 mm apart. The last gap is half as long,
+because the trunk's last stage is four inverters side by side, each driving
+sixteen hub buffers. The trunk is routed on met3 and met4 with a
+double-width, double-spaced rule, and the pairs keep the clock's polarity.
+On flow-8 two stages 1 mm apart left the hub 1.1 mm from the last one, which
+drove 0.59 pF and slewed 0.79 ns.
 
 The sinks are cut into 64 regions of equal weight by weighted median cuts.
-Each region has a tap buffer at its weighted centre, and one hub buffer
-feeds each pair of taps. Below a tap, middle buffers (clkbuf_16, up to 12
-nodes and 0.2 pF) drive the leaves (clkbuf_8, up to 24 register pins and
-0.09 pF). A tap drives its middle buffers directly, and an upper level is
-added only where it would drive more than 12 of them or 0.45 pF.
+Each region has a tap buffer at its weighted centre and a hub buffer of its
+own at the hub, which drives the tap directly. Below a tap, middle buffers
+(clkbuf_16, up to 12 nodes and 0.2 pF) drive the leaves (clkbuf_16, up to
+24 register pins and 0.09 pF). An upper level is added only where a tap
+would drive more than 12 middle buffers or 0.45 pF, and a tap whose nodes
+load it with more than 0.25 pF shares them with further taps on its hub net.
 
-Each clock gate is cloned beside each group of its registers, up to 24
-pins and 0.09 pF, so that every gate drives its registers directly and
-takes the place of a leaf buffer. Gated and ungated registers then see the
-same number of stages below the tap. Without the clones a gate drove leaf
-buffers of its own and its registers were about 0.6 ns later than the
+The hub nets are the one place where the 0.2 ns is not met. The farthest
+taps lie 1.1 to 1.2 mm from the hub, and a clkbuf_16 driving that wire
+slews 0.3 to 0.5 ns at the tap. A relay buffer midway to each tap kept every
+hub net under 0.2 ns on flow-8's placement, but the extra stage moved the
+tree stage's 98th percentile of the leaves from 3.41 to 3.62 ns, too close
+to the insertion limit. The hub nets drive only tap buffers, so their slew
+reaches no register pin.
+
+Each clock gate is cloned beside each group of its registers, up to 24 pins
+and an estimated 0.03 pF, so that every gate drives its registers directly
+and takes the place of a leaf buffer. Gated and ungated registers then see
+the same number of stages below the tap. Without the clones a gate drove
+leaf buffers of its own and its registers were about 0.6 ns later than the
 others. No clock gate sits on a macro clock pin, and each SRAM clock pin has
-a leaf of its own.
+a leaf of its own. The group loads are estimated from the pins and a star
+of wire to the group's centre, which read low on flow-8: a leaf estimated at
+0.09 pF carried 96 fF once routed.
 
-.. list-table:: Stages from the pin to the latest sink at the slow corner
+.. list-table:: Stages from the pin to the latest sink at the slow corner (run flow-9, tree stage)
    :header-rows: 1
 
    * - Stage
      - Cell
      - Delay (ns)
-   * - Trunk, two stages to the hub
+   * - Pin and trunk, four stages to the hub
      - clkinv_16
-     - 1.0
-   * - Hub, one for each pair of taps
+     - 1.4
+   * - Hub, one for each tap
      - clkbuf_16
-     - 0.6 to 0.8
+     - 0.4 to 0.6
    * - Tap
      - clkbuf_16
-     - 0.4 to 0.7
+     - 0.4 to 0.6
    * - Middle
      - clkbuf_16
-     - 0.3 to 0.5
+     - 0.3 to 0.4
    * - Leaf or clock gate
-     - clkbuf_8, sdlclkp_4
-     - 0.3 to 0.5
+     - clkbuf_16, sdlclkp_4
+     - 0.3 to 0.4
    * - Latest sink
      -
-     - 3.6
+     - 3.7
+
+The tree stage reports the slew at every register clock pin at the typical
+corner on its placement estimate, and stops the flow above 150 ps.
 
 The leaves and gates that arrive early are padded with clkbuf_2 stages to
 the 98th percentile of the arrivals, which sets the skew. The insertion
