@@ -175,7 +175,7 @@ change and is not the count of the physical ECO.
 After the physical ECO
 ======================
 
-The patch was checked at the RTL only. Section 5 of the multibit split ECO
+The netlist edit is proved before layout (below). Section 5 of the multibit split ECO
 document names three gates that an ECO netlist must pass. For this change
 they are the following:
 
@@ -191,3 +191,56 @@ Also repeat the grant-trace comparison on the final netlist with
 ``tests/trace/run.sh --revision eco netlist FILE``, and the clock tree
 check, whose insertion delay and skew must match the base database because
 no clock sink was added.
+
+The netlist edit and its proof
+==============================
+
+The change is made on the base's final database in two sessions. The first
+places and routes nothing, and its netlist is proved before the second runs:
+
+============================ ===============================================
+Step                         What it does
+============================ ===============================================
+``make eco_edit``            ``edit.tcl`` writes the base netlist,
+                             ``plan.py`` plans the edit on it and
+                             ``edit.tcl`` makes it: ``eco_edit.odb``,
+                             ``eco_edit.nets`` and ``eco_edit.v`` in
+                             ``build/eco/revision_b_proof/patch``
+``make eco_proof``           ``prove.py`` proves ``eco_edit.v`` equal to
+                             revision B's synthesized netlist and to its
+                             patched RTL
+``make eco_layout``          depends on ``eco_proof``; ``layout.tcl`` places
+                             the added cells and reroutes the listed nets of
+                             ``eco_edit.odb``
+``make eco_proof_planted``   passes only when ``eco_proof`` rejects the wrong
+                             edit ``ECO_EDIT_VARIANT=anchor_swapped``
+============================ ===============================================
+
+The base is ``build/flow/11_final.odb`` unless ``ECO_SOURCE_DB`` names
+another database. Each ``ECO_EDIT_VARIANT`` (``patch``, ``anchor_swapped``,
+and the diagnostics ``first_grant_only`` and ``oldest_nets``) has its own
+folder under ``build/eco/revision_b_proof``.
+
+Where the edit lands. Synthesis keeps a net named ``oldest[k]``, but the net
+is not the only place where the oldest carrier is decided, and the logic
+after it is only right for the values that ``oldest`` can take. ``plan.py``
+therefore finds, by simulating the netlist on random register values
+against the rule, the nets that carry each ``first_grant[k][h]`` and
+``grant[k][h]`` (19 on flow-8's base) and the gates beside them that form
+the same grant from their drivers' inputs (3). The patch, mapped by Yosys
+and ABC from ``patch_rule.v``, puts the grants of the rule with carrier 0
+first on those nets while anchor_first holds and passes the base grants
+otherwise: 73 cells on flow-8's base, no flop. The reasoning and the runs are
+in ``runs/revision_b_edit.rst``.
+
+The proof. ``prove.py`` reads both sides with the sky130_fd_sc_hd functional
+models, with ``lec_cells.v`` in place of the primitives that Yosys does not
+read. Every register is a key point, as in *Functional ECO fundamentals:
+logic equivalence checking (logic cones, keypoint mapping, formal
+verification)*, sections Logic cone and Keypoint mapping: its D, CLK and
+asynchronous RESET or SET pins are compare points, its output is a cut
+point matched by name, and so are the SRAM macros (black boxes) and the
+outputs. scan_en and test_mode are held at 0, as section 5 of the multibit
+split ECO document asks, scan_in is left free and scan_out is not compared.
+A point that differs or is left undecided, an unmatched register, or a run
+past ``ECO_PROOF_TIMEOUT`` fails the proof, and with it ``make eco_layout``.
