@@ -40,7 +40,8 @@ The nets that the edit reads are right: ``pend[0..4]``, ``active[0]``,
 ``sdfrtp`` cells), and ``oldest[k]`` is carrier k's (its values equal the
 rule's ``oldest[k]`` on 8,192 random register states). Scan insertion and the
 ECO rounds did not change this logic: the gates below carry the instance
-names that synthesis gave them in ``1_synth.v`` (``_11122_`` at line 20572,
+names that synthesis gave them in flow-8's ``1_synth.v``, module
+``bank_scheduler`` (``_11122_`` at line 20572,
 ``_11241_`` at 21177, ``_11501_`` at 22485, ``_11098_`` at 20455, ``_11473_``
 at 22332), and the repair only buffered the grant nets after them (for example
 ``u_scheduler/wire537``, a ``buf_16`` after the ``grant[0][1]`` driver).
