@@ -27,6 +27,19 @@ max = 300
 figure = "cells_moved"
 max = 300
 
+# Compare the grant trace at the bank pins with revision B's model, cycle by cycle, on the committed workloads
+# The bench's output checks pass under either rule, so this trace is the test that tells them apart.
+[[extra_bench]]
+top = "tb_chip_eq"
+files = ["tests/trace/bank_pin_probe.sv", "tests/trace/tb_chip_eq.sv"]
+timescale = "1ps/1ps"
+plusargs = [
+    "+vectors=tests/cases/sustained.vec +trace=tests/cases/sustained_eco.trace",
+    "+vectors=tests/cases/burst.vec +trace=tests/cases/burst_eco.trace",
+    "+vectors=tests/cases/drop.vec +trace=tests/cases/drop_eco.trace",
+    "+vectors=tests/cases/pair_retire.vec +trace=tests/cases/pair_retire_eco.trace",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chip_eq_func.sdc"]
