@@ -40,7 +40,7 @@ $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/sums/route_global.sum
 
 # Detailed routing
 route: $(FLOW_BUILD)/10_route.odb
-$(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_REPORT) $(FLOW_SESSION) \
+$(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) $(FLOW_SESSION) \
     $(FLOW_BUILD)/10_global_route.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/sums/route.sum

@@ -10,6 +10,7 @@ read_db build/flow/10_global_route.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 source flow/scripts/stage_report.tcl
+source flow/scripts/route_fill.tcl
 file mkdir build/flow/reports
 
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -23,7 +24,9 @@ detailed_route -output_drc $drc_report -output_maze build/flow/reports/route_maz
 
 # Repair antennas here while any clock trunk or hub net is over the ratio
 # The ECO rounds hold those nets' wires as routed here, so they must meet the ratio now. The nets
-# that take diodes are routed again through an incremental global route, as in the ECO rounds.
+# that take diodes are routed again through an incremental global route, as in the ECO rounds, with
+# the decap taken out for the diodes and put back before routing. On flow-9 the diodes found no
+# room with the decap in place (DPL-0036), which stopped the stage after its detailed routing.
 proc antenna_nets {report} {
     set names {}
     set channel [open $report]
@@ -47,8 +50,13 @@ for {set pass 1} {1} {incr pass} {
     if {![llength $held] || $pass > 2} {
         break
     }
+    if {$pass == 1} {
+        write_db build/flow/10_route_detailed.odb
+    }
+    remove_decap
     global_route -start_incremental
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    check_placement -verbose
     foreach name $names {
         set net [[ord::get_db_block] findNet $name]
         if {$net eq "NULL"} {
@@ -59,6 +67,8 @@ for {set pass 1} {1} {incr pass} {
         }
     }
     global_route -end_incremental -allow_congestion
+    fill_with_decap [scheduler_area route]
+    global_connect
     detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]
