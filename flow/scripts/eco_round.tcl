@@ -643,6 +643,11 @@ if {$::env(ECO_OPEN_NETS) ne ""} {
 }
 remove_decap
 set before [cell_states]
+
+# Legalize with the tie cells' padding
+# flow-9's route stage put diodes beside tie cells without it, which check_placement then refused.
+# Cells moved here count as changed, so their nets are routed again.
+detailed_placement
 set closing [expr {$round > 2}]
 if {$antennas && !$closing} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [expr {$round == 1 ? 10 : 30}]
