@@ -1,0 +1,182 @@
+==========================================================
+flow-9: a repeatable placement and a tree built for 0.2 ns
+==========================================================
+
+This run is ``make`` from an empty build folder in a fresh clone, brought
+forward by ``git pull`` between its stages. Each time, make went on from
+the first stage whose inputs had changed and reused the rest by their
+checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Commit
+     - Stages run
+   * - ``make route``
+     - ``dd219d6``
+     - synthesis to detailed placement (then stopped in the tree stage)
+   * - ``make route``
+     - ``ed090b7``
+     - tree and global route (the tree's scripts had changed), then the
+       route stage, which stopped after its detailed routing (below)
+   * - ``make route``
+     - ``758d5f4``
+     - the route stage
+   * - ``make -j 3 signoff``
+     - ``84fdf54``
+     - the ECO stage to GDS, both sign-off runs, the own checks and the
+       hand-off views (its first start at ``7a56a0d`` stopped in the ECO's
+       first round, below)
+
+Thread counts are the committed ones: 8 for the flow stages and 12 for
+detailed routing and the ECO rounds.
+
+Placement that repeats
+======================
+
+flow-8 and three CI runs placed one netlist with the scheduler's thinned
+area at 1648.8, 1686.5, 1689.0 and 1693.8 µm. Two global placements of
+flow-8's netlist here, at 8 threads and at 1 thread, matched each other and
+flow-8 cell for cell, so the thread count was not the cause. The same
+stages run under ``env -i``, as CI runs them, placed the area at 1693.0 µm.
+The first placement that differed was the floorplan's: the bank read
+address registers are placed in the order of ``lsort -unique`` over their
+database handles, and a handle's text is its memory address, which moves
+with the environment. The floorplans of flow-8 (first line) and of the run
+under ``env -i`` (second line) differ in 72 such registers::
+
+    I u_scheduler/bank_addr1\[0\]$_DFFE_PN0P_ sky130_fd_sc_hd__dfrtp_1 954500 293760 R0 FIRM
+    I u_scheduler/bank_addr1\[0\]$_DFFE_PN0P_ sky130_fd_sc_hd__dfrtp_1 968300 296480 MX FIRM
+
+The registers and the scan flops (``scan_stitch.tcl`` sorted them the same
+way) are now sorted by name (``3c2408b``). With that, a run under ``env -i``
+and one in a normal shell placed the scheduler's area at the same
+1697.1 µm.
+
+The check then still missed: the scheduler's middle cell lay at 1654.2 µm,
+43 µm west of the area. The partial blockage pushes scheduler cells out of
+the area, and the middle moved 267 µm west of where the area had been
+centred. Global placement now centres the area again on the middle it left
+and places again until the middle lies in the inner half of the area
+(``fcf41d1``); the second pass left it 21 µm from the centre.
+
+.. list-table:: Placed cells of one netlist at ``dd219d6`` (``make place_checksum``)
+   :header-rows: 1
+
+   * - Run
+     - Environment
+     - Checksum of 141,046 placed cells
+   * - flow-9
+     - shell
+     - ``7bb9bf2d30f24968123d70876c1010a3827173f97bcfd7aae6cd4edb62a483d7``
+   * - repeat
+     - ``env -i``, as CI, at lower priority
+     - ``7bb9bf2d30f24968123d70876c1010a3827173f97bcfd7aae6cd4edb62a483d7``
+
+The floorplan check passes on the repeat (the middle at 1632.4 µm, inside
+an area from 1430.0 µm, at 26% density). The checksum script was seen to
+fail on a database that does not exist.
+
+Clock tree
+==========
+
+The tree is built to 0.2 ns of slew at the slow corner, which keeps register
+clock pins near 125 ps at the typical corner (doc/plan.rst, Clock tree).
+The trunk now has four clkinv_16 stages to the hub, the last one four
+inverters side by side, and each tap has a hub buffer of its own; leaves are
+clkbuf_16, gate clones are held to 0.03 pF, and a tap above 0.25 pF shares
+its nodes with further taps on its hub net.
+
+A relay buffer midway from the hub to each tap was tried on flow-8's
+placement at the tree stage: it kept every hub net under 0.2 ns at the slow
+corner, but the 98th percentile of the leaves rose from 3.41 to 3.62 ns and
+the latest to 4.05 ns. Without it the hub nets to the farthest taps slew up
+to 0.50 ns on the placement estimate (43 of 66 hub pins over 0.2 ns), and
+the percentile stays at flow-8's. The first tree of this run left the read
+address registers' taps at 0.45 pF (0.56 ns) and the latest leaves at
+3.823 ns; sharing heavy taps moved them to 3.674 ns.
+
+.. list-table:: Tree stage at the slow corner, placement estimate
+   :header-rows: 1
+
+   * - Figure
+     - flow-8
+     - flow-9
+   * - Gate clones
+     - 1,761
+     - 2,403
+   * - Tree buffers
+     - 607
+     - 746 and 2 shared taps
+   * - Pad buffers
+     - 3,575
+     - 4,701
+   * - Leaves, earliest to latest
+     - 3.140 to 3.631 ns
+     - 3.172 to 3.671 ns
+   * - Trunk's last net slew
+     - 0.79 ns
+     - 0.27 ns
+   * - Register clock pins at tt (tree stage report)
+     - not reported
+     - 0.126 ns at worst
+
+The tree stage's report was seen to fail on the placed database before the
+tree (the register clock pins read up to 60 ns).
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis
+     - 100 s
+     - the same netlist as flow-8
+   * - floorplan to detailed placement
+     - 14 min
+     - die 2621.68 x 1966.26 µm as fixed; 44.69% at the first placement;
+       7,032 of 12,117 scheduler cells in its area at 25%
+   * - clock tree
+     - 332 s
+     - setup +1.007 ns, hold +0.079 ns at ff; first grant 1.878 ns
+   * - global route
+     - 1,939 s
+     - overflow 0 (read from the router's table); before repair setup
+       -0.150 ns, after it +0.120 ns and hold +0.050 ns at ff; first grant
+       0.761 ns; 3,751 diodes on the global routes
+
+The first route stage stopped after its detailed routing (1,923 s, 0
+markers): seven hub nets were over the antenna ratio (clock_hub_9, 17, 23,
+27, 28, 41 and 54, of 82 nets), and repair_antennas found no room for their
+diodes with the decap in place::
+
+    route: 82 nets over the antenna ratio, 7 of them trunk or hub nets (clock_hub_9, ...)
+    [ERROR DPL-0036] Detailed placement failed.
+
+The stage wrote no database, so its routing was lost. It now saves the
+detailed routes first and takes the decap out for the diodes, as the ECO
+rounds do (``758d5f4``), and ran again.
+
+The second route stage repaired the 82 nets' antennas with 462 diodes and
+routed them again, leaving 4 nets over the ratio (none of them a trunk or
+hub net) and 0 markers, in 2,819 s for both passes. Its diodes were placed
+without the tie cells' padding, which the ECO's first round refused
+(``[ERROR DPL-0033]``, two tie cells in banks 0 and 5); the rounds now
+legalize with the padding before they add diodes (``84fdf54``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - detailed route
+     - 2,819 s (12 threads)
+     - 0 markers; 82 nets over the antenna ratio after the first routing,
+       4 after the repair; setup +0.120 ns, hold +0.029 ns at ff on the
+       global-route estimate
