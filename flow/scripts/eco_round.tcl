@@ -161,7 +161,29 @@ proc route_changes {round before extra_nets} {
     # The passes stop at 24: on flow-5 the first round reached its last 2 markers (met4 spacing of
     # bank_dout1[35] at a south bank's top edge, left by the route stage) in its 14th pass and ran to the 52nd
     # without a change, and on flow-4's database the rounds reached 0 within 12 passes.
-    detailed_route -output_drc build/flow/reports/eco_drc_$round.rpt -droute_end_iter 24 -verbose 1
+    # A pin that loses its access point stops the router (DRT-1231), on flow-9's first round on a
+    # register beside new cells, whose own net had not changed. Its net's wire is destroyed and the
+    # router starts again, up to five times.
+    for {set attempt 1} {1} {incr attempt} {
+        set ::eco_route_output ""
+        if {![catch {tee -variable ::eco_route_output [list detailed_route -output_drc build/flow/reports/eco_drc_$round.rpt \
+                -droute_end_iter 24 -verbose 1]} message]} {
+            break
+        }
+        if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} "$::eco_route_output $message" -> pin_name]} {
+            error $message
+        }
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 $slash-1]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name $slash+1 end]]] eq "NULL"
+                || [set net [$iterm getNet]] eq "NULL"} {
+            error "eco: round $round, no net on $pin_name, which has no access point"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: round $round, $pin_name has no access point, [$net getName] routed again"
+    }
     set violations [drt::detailed_route_num_drvs]
     puts "eco: round $round, $violations router violations"
     return [list $changed_cells [dict size $changed_nets] $overflow $violations]
