@@ -24,10 +24,10 @@ checksums:
      - ``758d5f4``
      - the route stage
    * - ``make -j 3 signoff``
-     - ``84fdf54``
+     - ``9607636``
      - the ECO stage to GDS, both sign-off runs, the own checks and the
-       hand-off views (its first start at ``7a56a0d`` stopped in the ECO's
-       first round, below)
+       hand-off views (its starts at ``7a56a0d`` and ``84fdf54`` stopped
+       in the ECO's first round, below)
 
 Thread counts are the committed ones: 8 for the flow stages and 12 for
 detailed routing and the ECO rounds.
@@ -167,7 +167,14 @@ routed them again, leaving 4 nets over the ratio (none of them a trunk or
 hub net) and 0 markers, in 2,819 s for both passes. Its diodes were placed
 without the tie cells' padding, which the ECO's first round refused
 (``[ERROR DPL-0033]``, two tie cells in banks 0 and 5); the rounds now
-legalize with the padding before they add diodes (``84fdf54``).
+legalize with the padding before they add diodes (``84fdf54``). The next
+start's first round then stopped in its detailed routing on a pin of an
+unchanged register beside new cells::
+
+    [ERROR DRT-1231] Pin u_scheduler/ahead\[443\]$_DFF_PN0_/RESET_B does not have access point
+
+A round now destroys such a pin's net's wire and routes again, up to five
+times (``9607636``).
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +187,26 @@ legalize with the padding before they add diodes (``84fdf54``).
      - 0 markers; 82 nets over the antenna ratio after the first routing,
        4 after the repair; setup +0.120 ns, hold +0.029 ns at ff on the
        global-route estimate
+
+Clock tree on the routed design
+===============================
+
+tests/clock on the route stage's database (its own extraction at ss and
+ff) reads 3.671 ns of insertion, under the 3.8 ns limit, but 0.684 ns of
+skew, over the 0.6 ns limit (flow-8's routed database read 3.516 and
+0.462 ns)::
+
+    clock: corner  insertion   earliest       skew   (ns)
+    clock: slow        3.671      2.987      0.684
+    clock: fast        1.367      1.140      0.227
+
+The latest sinks are seven buffer entries of the transform (u_fht, carrier 1
+buffer 1 at 3.671 ns, carrier 0 buffer 0 at 3.605 ns), behind gate clones
+that the tree stage padded with three clkbuf_2 stages (0.87 ns) to reach
+its target on placement parasitics. Routed, their tap and middle buffers
+came out 0.2 ns later than that estimate, while the earliest, packer
+entries behind tap 42's shared tap with no pad, came out 0.2 ns earlier
+(2.987 ns). The pads are set on placement parasitics, which are off by
+±0.2 ns per branch once routed. The fix that this points to is to set the
+pads again on the global routes, in the global-route stage, before the
+trunk and hub wires are fixed by detailed routing; it is not in this run.
