@@ -15,16 +15,27 @@ set input build/flow/10_route.odb
 set opens_file ""
 for {set round 1} {$round <= $max_rounds} {incr round} {
     set log build/flow/logs/eco_round_$round.log
-    file delete build/flow/eco/round_$round.txt
-    set status [catch {exec env ECO_ROUND=$round ECO_INPUT=$input ECO_OPEN_NETS=$opens_file \
-        openroad -no_init -no_splash -threads 12 -exit flow/scripts/eco_round.tcl >& $log} message]
-    set channel [open $log]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^(eco|eco_before|\[ERROR|Error)} $line]} {
-            puts $line
+    set access build/flow/eco/round_${round}_access.txt
+    file delete build/flow/eco/round_$round.txt $access
+
+    # Run the round again while it names a net whose pin lost its access point, at most five times
+    for {set attempt 1} {1} {incr attempt} {
+        set named [expr {[file exists $access] ? [llength [split [string trim [read [set channel [open $access]]][close $channel]] "\n"]] : 0}]
+        set status [catch {exec env ECO_ROUND=$round ECO_INPUT=$input ECO_OPEN_NETS=$opens_file ECO_ACCESS_NETS=$access \
+            openroad -no_init -no_splash -threads 12 -exit flow/scripts/eco_round.tcl >& $log} message]
+        set channel [open $log]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^(eco|eco_before|\[ERROR|Error)} $line]} {
+                puts $line
+            }
         }
+        close $channel
+        set now [expr {[file exists $access] ? [llength [split [string trim [read [set channel [open $access]]][close $channel]] "\n"]] : 0}]
+        if {!$status || $now == $named || $attempt == 5} {
+            break
+        }
+        file copy -force $log build/flow/logs/eco_round_${round}_attempt_$attempt.log
     }
-    close $channel
     if {$status || ![file exists build/flow/eco/round_$round.txt]} {
         error "eco: round $round stopped, log in $log"
     }

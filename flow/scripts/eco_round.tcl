@@ -136,6 +136,17 @@ proc route_changes {round before extra_nets} {
     foreach net $extra_nets {
         dict set changed_nets [$net getName] $net
     }
+    if {[info exists ::env(ECO_ACCESS_NETS)] && [file exists $::env(ECO_ACCESS_NETS)]} {
+        set channel [open $::env(ECO_ACCESS_NETS)]
+        foreach name [split [string trim [read $channel]] "\n"] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: round $round, no net $name, named in $::env(ECO_ACCESS_NETS)"
+            }
+            dict set changed_nets $name $net
+        }
+        close $channel
+    }
     foreach net [dict values $changed_nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -162,27 +173,25 @@ proc route_changes {round before extra_nets} {
     # bank_dout1[35] at a south bank's top edge, left by the route stage) in its 14th pass and ran to the 52nd
     # without a change, and on flow-4's database the rounds reached 0 within 12 passes.
     # A pin that loses its access point stops the router (DRT-1231), on flow-9's first round on a
-    # register beside new cells, whose own net had not changed. Its net's wire is destroyed and the
-    # router starts again, up to five times.
-    for {set attempt 1} {1} {incr attempt} {
-        set ::eco_route_output ""
-        if {![catch {tee -variable ::eco_route_output [list detailed_route -output_drc build/flow/reports/eco_drc_$round.rpt \
-                -droute_end_iter 24 -verbose 1]} message]} {
-            break
+    # register beside new cells, whose own net had not changed. Its net is named in a file, and
+    # flow/scripts/eco.tcl runs the round again in a new session with that net's wire destroyed too:
+    # a second detailed_route in the same session left 4,332 shorts that no pass mended (flow-9).
+    set ::eco_route_output ""
+    if {[catch {tee -variable ::eco_route_output [list detailed_route -output_drc build/flow/reports/eco_drc_$round.rpt \
+            -droute_end_iter 24 -verbose 1]} message]} {
+        if {[regexp {Pin (\S+) does not have access point} "$::eco_route_output $message" -> pin_name]} {
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 $slash-1]]
+            if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name $slash+1 end]]] eq "NULL"
+                    || [set net [$iterm getNet]] eq "NULL"} {
+                error "eco: round $round, no net on $pin_name, which has no access point"
+            }
+            set channel [open build/flow/eco/round_${round}_access.txt a]
+            puts $channel [$net getName]
+            close $channel
+            puts "eco: round $round, $pin_name has no access point, [$net getName] named for the round's next session"
         }
-        if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} "$::eco_route_output $message" -> pin_name]} {
-            error $message
-        }
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 $slash-1]]
-        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name $slash+1 end]]] eq "NULL"
-                || [set net [$iterm getNet]] eq "NULL"} {
-            error "eco: round $round, no net on $pin_name, which has no access point"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: round $round, $pin_name has no access point, [$net getName] routed again"
+        error $message
     }
     set violations [drt::detailed_route_num_drvs]
     puts "eco: round $round, $violations router violations"
