@@ -8,7 +8,7 @@ The picture is the routed design of run flow-8 (runs/flow-8.rst): banks 0 to 3 i
 
 ## Status
 
-This repository is **not signed off**. Run flow-8 is `make -j 3 signoff` from an empty build folder on a replaced machine, at commit `6eab3b8` (brought to `e0c179c` before its sign-off runs, a change of the bench and documents only): every stage from synthesis to GDS, the ECO stage's closing rounds (converged after four rounds with no net over the antenna ratio, no slew or capacitance miss and no router marker), revision B's layout change, both sign-off runs, the own checks and the hand-off views. Its full sign-off run of the base revision (restarted by hand with `--record` once a stale pending row was removed) gave SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed: clocks, where 8 of 11,270 register clock pins slew 161.98 ps at tt against 150 ps (runs/flow-8.rst). The project's own clock check also fails on flow-8 (3.829 ns of insertion and 0.766 ns of skew at ss, against 3.8 and 0.6), and revision B is not signed off (below). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The last full sign-off run is flow-8's (`make -j 3 signoff` from an empty build folder at `6eab3b8`, runs/flow-8.rst): SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed, clocks (8 of 11,270 register clock pins at 161.98 ps of slew at tt against 150 ps). Run flow-9 (runs/flow-9.rst) rebuilds the base with the clock tree built for 0.2 ns at ss, a placement that repeats cell for cell, the outline set as fixed and clock trunk and hub nets that the ECO rounds no longer route again. Its route stage ran at `758d5f4` (0 markers, 4 nets over the antenna ratio left to the ECO), and its ECO stage was running at `449fd49` when this README was written; it has no sign-off result. On its routed database the clock tree reads 3.671 ns of insertion and 0.684 ns of skew at ss, so the skew target is missed there. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -18,12 +18,12 @@ This repository is **not signed off**. Run flow-8 is `make -j 3 signoff` from an
 | Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed | flow-8 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | **3.829 ns** at ss, 1.424 ns at ff, extracted on the final database (tests/clock); missed | flow-8 |
-| Core clock skew | at most 0.6 ns | **0.766 ns** at ss, 0.287 ns at ff (tests/clock); missed. Sign-off's clocks check reads 0.745 ns and passes its own limit | flow-8 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | **161.98 ps** on 8 of 11,270 register clock pins, in func and shift; missed | flow-8 |
+| Core clock insertion delay | at most 3.8 ns | 3.671 ns at ss, 1.367 ns at ff, extracted on the routed database before the ECO (tests/clock); flow-8's final database read **3.829 ns** | flow-9 (route stage) |
+| Core clock skew | at most 0.6 ns | **0.684 ns** at ss, 0.227 ns at ff on the routed database (tests/clock); missed. flow-8's final database read 0.766 ns, where sign-off's clocks check read 0.745 ns and passed its own limit | flow-9 (route stage) |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | **161.98 ps** on 8 of 11,270 register clock pins, in func and shift; missed. flow-9's tree stage reads 0.126 ns at worst on placement parasitics, not yet a sign-off figure | flow-8 |
 | First-grant reserve | 1.5 ns on every first-grant path | 1.648 ns at worst (through oldest[1]; 1.711, 1.704 and 1.928 ns through the other three), extracted, finish stage | flow-8 |
-| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, 44.69% at the first placement | flow-8 (as flow-5) |
-| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | flow-8 |
+| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | flow-9 |
+| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan, which passes on a placement that repeats cell for cell | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
 | Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-8 |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-8 |
@@ -84,18 +84,21 @@ Closed, each with the test that shows it:
 - The 1.5 ns first-grant reserve on flow-8: 1.648 ns at worst in the finish stage (flow-7: 1.458 ns).
 - The hand-off views (`make handoff`) of flow-8: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, pin order, and the final netlist's grant-trace comparison (6 passed).
 - Own checks on flow-8 (`make own_checks`, 7 of 9 pass): scan shift through all chains, four-state simulation (50 passed), grant traces of the synthesized and final netlists (6 passed each), floorplan, revision B's patch tests and its synthesized netlist's trace pass; the clock check and revision B's final-netlist trace fail (below).
-- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze (`tests/floorplan` on flow-8's placement, all met, with the scheduler's middle cell in its thinned area).
+- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze, which the floorplan now sets directly (`tests/floorplan`, all met on flow-9's placement and on CI's, with the scheduler's middle cell in its thinned area).
+- A placement that repeats: two placements of one netlist, one under `env -i` as CI runs, gave the same checksum over 141,046 placed cells (`make place_checksum`, runs/flow-9.rst). Cells had been placed in the order of their database handles, which follow memory addresses.
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
-- The ECO's antenna report reader, checked on a known report and three bad inputs (`make eco_readers`, in `make test`; seen to fail on a reader that skips unknown lines).
-- CI (`.ci/run`, which runs `make test`) passed at commit `a1dd2dc` in a fresh clone with an empty HOME and no other environment, in 18 minutes. At `284242e`, with the scheduler-area row taken out, it failed on that item (above).
+- The report readers fail when they cannot read: global-route overflow is read from the router's own table in the global stage and the ECO rounds (the incremental route writes no report file, so flow-8's rounds read 0 where the router warned of congestion), the antenna reader is held to check_antennas's count, and the scan check fails on a step without its summary (`make eco_readers`, in `make test`, with eleven bad inputs).
+- Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` finds 24,477 compare points equal against revision B's synthesized netlist and its patched RTL on flow-8's base, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst, which also gives why flow-8's 9-cell edit changed 913 registers).
+- Hand-off views with constraints that stand on their own and are read back in OpenSTA (on flow-8's views: setup +0.102 ns at ss and hold +0.044 ns at ff in the functional mode, against sign-off's +0.151 and +0.062 ns; the difference is listed below), the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and integration notes (doc/integration.rst).
+- CI (`.ci/run`, which runs `make test`) passed at commit `bde4dfe` in a fresh clone with an empty HOME and no other environment, in 19 minutes.
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
-- Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). A closing-round rule that sized up such drivers cleared them but raised the latest insertion to 4.030 ns, since the resized buffer's input net, routed again, slewed to 0.635 ns; it was not committed.
-- The clock tree targets of the project's own check: 3.829 ns of insertion and 0.766 ns of skew at ss on flow-8's final database (flow-7: 3.628 and 0.558 ns). The routed design met both (3.516 and 0.462 ns); the ECO's second round put a diode on the hub net `clock_hub_pair_2` and routed it again, as every round routes the trunk and hub nets, and the new route carries 0.15 pF more, which delays the taps behind it by 0.2 to 0.3 ns.
-- The scheduler's thinned area: CI's placements at `6eab3b8` and `284242e` put the scheduler's middle cell 39 and 34 µm west of it, while flow-8's placement of the same netlist met it. Global placement did not repeat between these runs at one thread count, so the floorplan check meets or misses this item by run; it is listed in signoff/pending so that CI counts it apart.
-- `make eco_handoff` has not been run, since revision B's layout is wrong.
-- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, drc (minimum-area shapes on the hub nets), parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). Its final netlist's grant trace differs on burst, drop and pair_retire. The netlist edit has never been proved equal to the patch.
+- Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). flow-9's tree is built to 0.2 ns at ss, which keeps the pins near 125 ps at tt (doc/plan.rst, Clock tree); no sign-off run has read it yet.
+- The clock tree targets of the project's own check: on flow-9's routed database 3.671 ns of insertion and 0.684 ns of skew at ss (flow-8's final database: 3.829 and 0.766 ns). The pads that balance the leaves are set at the tree stage on placement parasitics, which are off by about 0.2 ns per branch once routed; setting them again on the global routes is the next step.
+- The clock trunk and hub wires held through the ECO: the rounds no longer route them again, but the router can still move them (on flow-8, 37 of 99 changed). Two ways of holding them as special wires while a round routes were tried and not committed (runs/flow-9.rst, signoff/pending).
+- `make eco_handoff` has not been run on a correct revision B layout.
+- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, drc (minimum-area shapes on the hub nets), parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). Its final netlist's grant trace differs on burst, drop and pair_retire. The new, proved edit (73 cells, no flop) has not yet been laid out on a closed base.
 
 Weaknesses found and not yet answered:
 
@@ -103,8 +106,6 @@ Weaknesses found and not yet answered:
 - The ECO's first two rounds repair slew, capacitance and setup on wire-load estimates of the nets they change (EST-0027): flow-6's second round ended at -0.043 ns and 213 slew pins once extracted. The closing rounds size and buffer on the extracted routes, but their setup repair still sees changed nets through estimates.
 - The closing rounds put a buffer at every SRAM input whose net carried more than 8 diodes or was over the ratio (46 in flow-7, 47 in flow-8); the limit of 8 is taken from flow-5's figures, not derived.
 - `repair_antennas` stopped with SIGSEGV on flow-7's third-round database; the closing rounds place diodes by their own script, one per input over the ratio, and rely on the next round's check.
-- The global stage and the ECO count congestion from the router's report file and take a missing file as no congested edge, since the router writes none then; this reading has not been seen to fail on a bad input.
-- The floorplan derives the outline from the synthesized area, so any RTL change moves it; the outline is held by the floorplan check, not set by the floorplan.
 - Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
 - The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
 - After two drops with a frame marker between them, a carrier's symbols after the second gap are sent one chip off until the next frame start (doc/interface.rst, Pending limit). Only traffic far outside the input contract does this.
@@ -112,4 +113,7 @@ Weaknesses found and not yet answered:
 - Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The layout script adds 9 cells.
 - Under revision B the burst run passes with either grant rule in the reference: its checks do not see the rule at the outputs. In the bench only contention's drop count and symbol compare tell the two rules apart; `eco/revision_b/run.sh` also compares grant traces.
 - Two sign-off runs, an ECO round and the kit's decks side by side ran the 47 GB machine out of memory (flow-6); `make -j 3 signoff` runs the two sign-off runs side by side. In flow-8 the two sign-off runs, the own checks and one more finish stage reached 40 GB, and the extra stage was stopped.
-- The ECO rounds read clock pins only against the constraints' 0.5 ns clock slew limit at ss and ff, so they cannot see the 150 ps limit at tt that sign-off applies.
+- The ECO rounds read clock pins only against the constraints' 0.5 ns clock slew limit at ss and ff, so they cannot see the 150 ps limit at tt that sign-off applies; the tree stage reports it on placement parasitics only.
+- The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree).
+- The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-8's views the read-back slack is 49 ps (setup) and 18 ps (hold) below sign-off's.
+- The route stage placed its diodes without the tie cells' padding on flow-9; the ECO's first round now legalizes them, and the route stage still lacks the padding.
