@@ -24,10 +24,11 @@ checksums:
      - ``758d5f4``
      - the route stage
    * - ``make -j 3 signoff``
-     - ``9607636``
+     - ``449fd49``
      - the ECO stage to GDS, both sign-off runs, the own checks and the
-       hand-off views (its starts at ``7a56a0d`` and ``84fdf54`` stopped
-       in the ECO's first round, below)
+       hand-off views (its starts at ``7a56a0d``, ``84fdf54`` and
+       ``9607636`` stopped or were stopped in the ECO's first round,
+       below)
 
 Thread counts are the committed ones: 8 for the flow stages and 12 for
 detailed routing and the ECO rounds.
@@ -173,8 +174,13 @@ unchanged register beside new cells::
 
     [ERROR DRT-1231] Pin u_scheduler/ahead\[443\]$_DFF_PN0_/RESET_B does not have access point
 
-A round now destroys such a pin's net's wire and routes again, up to five
-times (``9607636``).
+At ``9607636`` the round destroyed that net's wire and ran the router again
+in the same session. It met a second such pin (u_descrambler/x_state[70])
+and, on its third start, left 4,332 shorts that 24 passes did not reduce,
+so the run was stopped. A round that meets such a pin now names its net and
+fails, and the ECO stage runs the round again in a new session from the
+same input with that net's wire destroyed too, at most five times
+(``449fd49``).
 
 .. list-table::
    :header-rows: 1
