@@ -216,3 +216,27 @@ entries behind tap 42's shared tap with no pad, came out 0.2 ns earlier
 ±0.2 ns per branch once routed. The fix that this points to is to set the
 pads again on the global routes, in the global-route stage, before the
 trunk and hub wires are fixed by detailed routing; it is not in this run.
+
+ECO stage
+=========
+
+The first round ran three times, the first two stopping on a pin without
+an access point (core_reset_tree_52, then core_reset_tree_19, whose wires
+the next session destroyed). Its third session routed with 0 markers, but
+left 55 nets open, every one of them a hub net or the trunk's net to the
+hub::
+
+    eco: round 1, 0 router violations
+    eco: round 1, 14 antenna violations, 55 open nets (clock_hub_10, clock_hub_11, ..., clock_trunk_2),
+        64 slew and 6 capacitance violations, setup 0.000 ns, hold -0.084 ns
+
+The round destroyed none of their wires. tests/clock/compare_wires.sh
+between the route stage's database and the round's finds 71 of 138 held
+nets changed, every hub net among them with most of its wire gone (for
+example clock_hub_62, 155 of 175 items gone and 165 new), and the four
+last-stage trunk nets barely touched (5 to 17 items). So the detailed
+router, run incrementally, rips up the nets that carry the trunk's
+non-default rule and does not finish them, as flow-4's rounds had shown
+(which is why flow-4 to flow-8 routed them again in every round). The
+next round routes the open nets again, so the hub wires of this run will
+not be the route stage's.
