@@ -8,7 +8,7 @@ The picture is the routed design of run flow-8 (runs/flow-8.rst): banks 0 to 3 i
 
 ## Status
 
-This repository is **not signed off**. The last full sign-off run is flow-8's (`make -j 3 signoff` from an empty build folder at `6eab3b8`, runs/flow-8.rst): SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed, clocks (8 of 11,270 register clock pins at 161.98 ps of slew at tt against 150 ps). Run flow-9 (runs/flow-9.rst) rebuilds the base with the clock tree built for 0.2 ns at ss, a placement that repeats cell for cell, the outline set as fixed and clock trunk and hub nets that the ECO rounds no longer route again. Its route stage ran at `758d5f4` (0 markers, 4 nets over the antenna ratio left to the ECO), and its ECO stage was running at `449fd49` when this README was written; it has no sign-off result. On its routed database the clock tree reads 3.671 ns of insertion and 0.684 ns of skew at ss, so the skew target is missed there. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The last full sign-off run is flow-8's (`make -j 3 signoff` from an empty build folder at `6eab3b8`, runs/flow-8.rst): SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed, clocks (8 of 11,270 register clock pins at 161.98 ps of slew at tt against 150 ps). Run flow-9 (runs/flow-9.rst) rebuilds the base with the clock tree built for 0.2 ns at ss, a placement that repeats cell for cell, the outline set as fixed and clock trunk and hub nets that the ECO rounds no longer route again. Its route stage ran at `758d5f4` (0 markers, 4 nets over the antenna ratio left to the ECO), and its ECO stage was in its third round at `449fd49` when this README was written; it has no sign-off result. On its routed database the clock tree reads 3.671 ns of insertion and 0.684 ns of skew at ss, so the skew target is missed there. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -96,7 +96,7 @@ Open, each listed in `signoff/pending` with its figure where it is a sign-off it
 
 - Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). flow-9's tree is built to 0.2 ns at ss, which keeps the pins near 125 ps at tt (doc/plan.rst, Clock tree); no sign-off run has read it yet.
 - The clock tree targets of the project's own check: on flow-9's routed database 3.671 ns of insertion and 0.684 ns of skew at ss (flow-8's final database: 3.829 and 0.766 ns). The pads that balance the leaves are set at the tree stage on placement parasitics, which are off by about 0.2 ns per branch once routed; setting them again on the global routes is the next step.
-- The clock trunk and hub wires held through the ECO: the rounds no longer route them again, but the router can still move them (on flow-8, 37 of 99 changed). Two ways of holding them as special wires while a round routes were tried and not committed (runs/flow-9.rst, signoff/pending).
+- The clock trunk and hub wires held through the ECO: the rounds no longer route them again, but the detailed router, run incrementally, rips up the nets that carry the trunk's non-default rule and leaves them open (flow-9's first round: 55 open, 71 of 138 held nets changed; flow-8: 37 of 99 changed), so the next round routes them again. Two ways of holding them as special wires while a round routes were tried and not committed (runs/flow-9.rst, signoff/pending).
 - `make eco_handoff` has not been run on a correct revision B layout.
 - Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, drc (minimum-area shapes on the hub nets), parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). Its final netlist's grant trace differs on burst, drop and pair_retire. The new, proved edit (73 cells, no flop) has not yet been laid out on a closed base.
 
