@@ -240,3 +240,17 @@ non-default rule and does not finish them, as flow-4's rounds had shown
 (which is why flow-4 to flow-8 routed them again in every round). The
 next round routes the open nets again, so the hub wires of this run will
 not be the route stage's.
+
+The second round (two sessions, the first stopping on the same
+u_descrambler/x_state[70] pin) routed the 55 open nets again and left 6
+other hub nets open::
+
+    eco: round 2, 363 cells added, resized or moved, 0 removed, 653 nets to route again
+    eco: round 2, 0 router violations
+    eco: round 2, 3 antenna violations, 6 open nets (clock_hub_18, clock_hub_37, clock_hub_38, clock_hub_44,
+        clock_hub_5, clock_trunk_1), 50 slew and 4 capacitance violations, setup 0.000 ns, hold -0.030 ns
+
+The third round, the first closing round, was running when this record was
+written, and the run had reached neither the finish stage nor a sign-off
+run. Its build folder is kept, so a later ``make -j 3 signoff`` at the same
+inputs goes on from the route stage's database.
