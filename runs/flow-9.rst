@@ -250,7 +250,17 @@ other hub nets open::
     eco: round 2, 3 antenna violations, 6 open nets (clock_hub_18, clock_hub_37, clock_hub_38, clock_hub_44,
         clock_hub_5, clock_trunk_1), 50 slew and 4 capacitance violations, setup 0.000 ns, hold -0.030 ns
 
-The third round, the first closing round, was running when this record was
-written, and the run had reached neither the finish stage nor a sign-off
-run. Its build folder is kept, so a later ``make -j 3 signoff`` at the same
-inputs goes on from the route stage's database.
+The third round, the first closing round, stopped in its detailed routing
+on two hub nets that the router could not connect, which ended the ECO
+stage after 3,631 s and the run with it::
+
+    eco: round 3, 169 cells added, resized or moved, 371 removed, 329 nets to route again
+    Error: clock_hub_12 2 pin not visited #guides = 49
+    Error: clock_hub_32 2 pin not visited #guides = 41
+    [ERROR DRT-0206] checkConnectivity error.
+
+flow-9 therefore reached neither the finish stage nor a sign-off run. Its
+build folder is kept. The hub nets are the cause in every stop of this
+stage: the incremental router rips up the nets that carry the trunk's
+non-default rule, leaves them open, and here could not route two of them
+again.
