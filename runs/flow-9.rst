@@ -264,3 +264,15 @@ build folder is kept. The hub nets are the cause in every stop of this
 stage: the incremental router rips up the nets that carry the trunk's
 non-default rule, leaves them open, and here could not route two of them
 again.
+
+A probe on a copy of the route stage's database took the non-default rule
+off its 74 nets, destroyed the wires of 40 transform nets and of the two
+reset-tree nets with the unreachable pins, and ran the incremental global
+route and detailed routing (12 passes, 0 markers). tests/clock/compare_wires.sh
+still found 72 of 138 held nets changed, every hub net among them, so the
+rule is not what makes the router take them up. Whether the incremental
+global route gives these nets new guides, which the detailed router then
+follows, has not been checked. The same probe without the two reset-tree
+nets stopped on u_scheduler/ahead[443]/RESET_B (DRT-1231), so that pin has
+no access point in the route stage's database itself, with no ECO cell
+beside it.
