@@ -156,7 +156,7 @@ are beside this file.
      - 833,212 (sign-off's cell area)
    * - flow-9
      - dd219d6 (placement), ed090b7 (tree, global route), 758d5f4 (route), then make -j 3 signoff at 449fd49 from the ECO stage, in one build folder that started empty
-     - detailed route; ECO stage running when recorded. Placement repeats cell for cell; the tree is built for 0.2 ns at ss; routed clock tree 3.671 ns insertion, 0.684 ns skew at ss
+     - detailed route; the ECO stopped in its third round (DRT-0206 on two hub nets). Placement repeats cell for cell; the tree is built for 0.2 ns at ss; routed clock tree 3.671 ns insertion, 0.684 ns skew at ss
      - +0.120 on the global-route estimate after routing; first grant 0.759 before the ECO
      - 
      - +0.029 at ff, global-route estimate

@@ -8,7 +8,7 @@ The picture is the routed design of run flow-8 (runs/flow-8.rst): banks 0 to 3 i
 
 ## Status
 
-This repository is **not signed off**. The last full sign-off run is flow-8's (`make -j 3 signoff` from an empty build folder at `6eab3b8`, runs/flow-8.rst): SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed, clocks (8 of 11,270 register clock pins at 161.98 ps of slew at tt against 150 ps). Run flow-9 (runs/flow-9.rst) rebuilds the base with the clock tree built for 0.2 ns at ss, a placement that repeats cell for cell, the outline set as fixed and clock trunk and hub nets that the ECO rounds no longer route again. Its route stage ran at `758d5f4` (0 markers, 4 nets over the antenna ratio left to the ECO), and its ECO stage was in its third round at `449fd49` when this README was written; it has no sign-off result. On its routed database the clock tree reads 3.671 ns of insertion and 0.684 ns of skew at ss, so the skew target is missed there. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The last full sign-off run is flow-8's (`make -j 3 signoff` from an empty build folder at `6eab3b8`, runs/flow-8.rst): SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed, clocks (8 of 11,270 register clock pins at 161.98 ps of slew at tt against 150 ps). Run flow-9 (runs/flow-9.rst) rebuilds the base with the clock tree built for 0.2 ns at ss, a placement that repeats cell for cell, the outline set as fixed and clock trunk and hub nets that the ECO rounds no longer route again. Its route stage ran at `758d5f4` (0 markers, 4 nets over the antenna ratio left to the ECO), and its ECO stage (at `449fd49`) stopped in its third round, where the detailed router could not connect two clock hub nets (DRT-0206); it has no finish stage and no sign-off result. On its routed database the clock tree reads 3.671 ns of insertion and 0.684 ns of skew at ss, so the skew target is missed there. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
