@@ -60,7 +60,7 @@ if {$corner eq "slow"} {
 
     # Write constraints that stand on their own
     # The project's constraints take each clock's port budget from the register nearest its mean
-    # arrival, found at run time by the sign-off tool's helper. The delivered copy names the register
+    # arrival, found at run time by a procedure of the sign-off tool. The delivered copy names the register
     # that this layout gave in the functional mode, for both modes.
     set references {}
     foreach {key pin} [array get ::clock_arrival::chosen] {
