@@ -90,7 +90,7 @@ Closed, each with the test that shows it:
 - The report readers fail when they cannot read: global-route overflow is read from the router's own table in the global stage and the ECO rounds (the incremental route writes no report file, so flow-8's rounds read 0 where the router warned of congestion), the antenna reader is held to check_antennas's count, and the scan check fails on a step without its summary (`make eco_readers`, in `make test`, with eleven bad inputs).
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` finds 24,477 compare points equal against revision B's synthesized netlist and its patched RTL on flow-8's base, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst, which also gives why flow-8's 9-cell edit changed 913 registers).
 - Hand-off views with constraints that stand on their own and are read back in OpenSTA (on flow-8's views: setup +0.102 ns at ss and hold +0.044 ns at ff in the functional mode, against sign-off's +0.151 and +0.062 ns; the difference is listed below), the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and integration notes (doc/integration.rst).
-- CI (`.ci/run`, which runs `make test`) passed at commit `bde4dfe` in a fresh clone with an empty HOME and no other environment, in 19 minutes.
+- CI (`.ci/run`, which runs `make test`) passed at commits `bde4dfe` and `8169779` in a fresh clone with an empty HOME and no other environment, in about 19 minutes; the later commits change only comments and documents.
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
