@@ -32,7 +32,7 @@ $(FLOW_BUILD)/9_cts.odb: $(FLOW_BUILD)/sums/cts.sum
 
 # Global routing, repair on the global routes, antenna repair and decap
 route_global: $(FLOW_BUILD)/10_global_route.odb
-$(FLOW_BUILD)/sums/route_global.sum: $(BACK_SCRIPTS)/route_global.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_REPORT) \
+$(FLOW_BUILD)/sums/route_global.sum: $(BACK_SCRIPTS)/route_global.tcl $(BACK_SCRIPTS)/rebalance.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_REPORT) \
     $(FLOW_SESSION) $(FLOW_BUILD)/9_cts.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/sums/route_global.sum

@@ -15,6 +15,11 @@ file mkdir build/flow/reports
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# Pad tie cells
+# The antenna pass below legalizes its diodes, and a conb_1 that abuts some cells breaks npc.2.
+# flow-9's diodes were placed without it, and the ECO's first round then refused two tie cells.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # The global routing stage writes its database only without overflow
 set overflow 0
 

@@ -39,6 +39,23 @@ if {$overflow} {
     error "route: overflow $overflow after global routing, see $congestion_report"
 }
 
+# Balance the clock leaves on the global routes
+# Pads are added and taken off in two rounds, and their nets routed incrementally.
+source flow/scripts/rebalance.tcl
+foreach round {1 2} {
+    set leaves [rebalance_leaves]
+    set target [rebalance_target $leaves]
+    global_route -start_incremental
+    lassign [rebalance_apply $leaves $target] added removed
+    rebalance_legalize
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts [format "balance: round %d on the global routes, leaves from %.3f to %.3f ns toward %.3f ns,\
+        %d pads added, %d taken off" $round [lindex $leaves 0 1] [lindex $leaves end 1] $target $added $removed]
+}
+set leaves [rebalance_leaves]
+puts [format "balance: leaves from %.3f to %.3f ns on the global routes" [lindex $leaves 0 1] [lindex $leaves end 1]]
+
 # Repair the timing that the global routes show, then route globally again
 # The scheduler's reserve is left to placement and the tree. Held here as well, it kept repair_timing
 # in its first iteration for over 20 minutes on flow-3 without a line of progress. The second route
