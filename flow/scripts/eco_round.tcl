@@ -697,12 +697,27 @@ if {$round == 1} {
     report_stage eco_before 0 0
 }
 global_route -start_incremental
+
+# Balance the clock leaves on the first round's extraction
+# The global-route stage set the pads on global routes, which placed some branches 0.3 ns early or
+# 0.15 ns late once routed on flow-9. Pads on held clock nets are left as they are.
+set rebalance_nets {}
+if {$round == 1} {
+    source flow/scripts/rebalance.tcl
+    set leaves [rebalance_leaves]
+    set target [rebalance_target $leaves]
+    lassign [rebalance_apply $leaves $target 1] added removed skipped
+    puts [format "balance: round 1 on the extracted routes, leaves from %.3f to %.3f ns toward %.3f ns,\
+        %d pads added, %d taken off, %d leaves on held nets left" [lindex $leaves 0 1] [lindex $leaves end 1] \
+        $target $added $removed $skipped]
+}
+
 if {$closing} {
     closing_repair $sram_inputs
 } else {
     repair_round
 }
-set figures [route_changes $round $before [concat $opens_in $sram_input_nets]]
+set figures [route_changes $round $before [concat $opens_in $sram_input_nets $rebalance_nets]]
 set overflow [lindex $figures 2]
 set violations [lindex $figures 3]
 
