@@ -700,16 +700,24 @@ global_route -start_incremental
 
 # Balance the clock leaves on the first round's extraction
 # The global-route stage set the pads on global routes, which placed some branches 0.3 ns early or
-# 0.15 ns late once routed on flow-9. Pads on held clock nets are left as they are.
+# 0.15 ns late once routed on flow-9. Pads on held clock nets are left as they are. The second pass
+# corrects for the load that the first one's pads took off or put on their branches; new pad nets
+# are timed on wire-load estimates until the next extraction.
 set rebalance_nets {}
 if {$round == 1} {
     source flow/scripts/rebalance.tcl
     set leaves [rebalance_leaves]
+    rebalance_measure_pad $leaves
     set target [rebalance_target $leaves]
-    lassign [rebalance_apply $leaves $target 1] added removed skipped
-    puts [format "balance: round 1 on the extracted routes, leaves from %.3f to %.3f ns toward %.3f ns,\
-        %d pads added, %d taken off, %d leaves on held nets left" [lindex $leaves 0 1] [lindex $leaves end 1] \
-        $target $added $removed $skipped]
+    foreach pass {1 2} {
+        lassign [rebalance_apply $leaves $target 1] added removed skipped
+        set after [rebalance_leaves]
+        puts [format "balance: pass %d on the extracted routes, leaves from %.3f to %.3f ns toward %.3f ns,\
+            %d pads added, %d taken off, %d leaves on held nets left, now %.3f to %.3f ns" $pass \
+            [lindex $leaves 0 1] [lindex $leaves end 1] $target $added $removed $skipped \
+            [lindex $after 0 1] [lindex $after end 1]]
+        set leaves $after
+    }
 }
 
 if {$closing} {

@@ -7,34 +7,39 @@
 # front of early leaves and taking them off late ones. The global-route stage and the ECO's first
 # round use them.
 
-# A clkbuf_2 that drives one clock input takes about 0.28 ns at the slow corner
 set rebalance_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set rebalance_pad_delay 0.28
 set rebalance_count 0
 set rebalance_new [dict create]
 set rebalance_nets {}
 
+# Latest slow arrival of the core clock's rising edge at a pin, or an empty string
+proc rebalance_arrival {pin edge} {
+    set clock [sta::find_clock core_clk]
+    set latest {}
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ core_clk \S+ \(clock prop\)} [$path tag]]} {
+            set time [sta::time_sta_ui [expr {[$path arrival] - [$clock time $edge]}]]
+            if {$latest eq {} || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    $paths finish
+    return $latest
+}
+
 # Mean slow arrival at the register clock pins of each leaf, with the leaf's database instance
 # A leaf is the cell that drives core clock register pins. An SRAM clock pin counts on its falling
 # edge, from half the period.
 proc rebalance_leaves {} {
     sta::worst_slack_cmd max
-    set clock [sta::find_clock core_clk]
     set times [dict create]
     foreach edge {rise fall} {
         foreach pin [all_registers -${edge}_clock core_clk -clock_pins] {
-            set latest {}
-            set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {[regexp {^\S+ slow \S+ core_clk \S+ \(clock prop\)} [$path tag]]} {
-                    set time [sta::time_sta_ui [expr {[$path arrival] - [$clock time $edge]}]]
-                    if {$latest eq {} || $time > $latest} {
-                        set latest $time
-                    }
-                }
-            }
-            $paths finish
+            set latest [rebalance_arrival $pin $edge]
             if {$latest eq {}} {
                 error "balance: no slow core_clk arrival at [get_full_name $pin]"
             }
@@ -42,7 +47,7 @@ proc rebalance_leaves {} {
             if {[llength $driver] != 1} {
                 error "balance: [get_full_name $pin] has [llength $driver] drivers"
             }
-            dict lappend times [sta::sta_to_db_inst [get_cells -of_objects $driver]] $time
+            dict lappend times [sta::sta_to_db_inst [get_cells -of_objects $driver]] $latest
         }
     }
     set leaves {}
@@ -50,6 +55,29 @@ proc rebalance_leaves {} {
         lappend leaves [list $inst [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]]
     }
     return [lsort -real -index 1 $leaves]
+}
+
+# Measure the mean delay of the pads right in front of leaves
+# The tree stage takes 0.28 ns for a pad; flow-8's sign-off timed its pads at 0.17 to 0.21 ns at the
+# slow corner, so a pad count from the nominal figure overshoots.
+proc rebalance_measure_pad {leaves} {
+    set delays {}
+    foreach entry $leaves {
+        set pad [rebalance_last_pad [lindex $entry 0]]
+        if {$pad eq "NULL"} {
+            continue
+        }
+        set input [rebalance_arrival [sta::find_pin [$pad getName]/A] rise]
+        set output [rebalance_arrival [sta::find_pin [$pad getName]/X] rise]
+        if {$input ne {} && $output ne {}} {
+            lappend delays [expr {$output - $input}]
+        }
+    }
+    if {[llength $delays] < 10} {
+        error "balance: only [llength $delays] pads in front of leaves could be timed"
+    }
+    set ::rebalance_pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    puts [format "balance: %d pads timed, %.3f ns each on average" [llength $delays] $::rebalance_pad_delay]
 }
 
 # Clock input of a leaf: a buffer's A or a clock gate's CLK

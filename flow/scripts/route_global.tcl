@@ -44,6 +44,7 @@ if {$overflow} {
 source flow/scripts/rebalance.tcl
 foreach round {1 2} {
     set leaves [rebalance_leaves]
+    rebalance_measure_pad $leaves
     set target [rebalance_target $leaves]
     global_route -start_incremental
     lassign [rebalance_apply $leaves $target] added removed
