@@ -12,7 +12,7 @@ BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
     bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
     $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|gate clones|trunk|tree|balance|Error|\[ERROR)"'
 
-.PHONY: cts route_global route eco finish check_clock handoff
+.PHONY: cts route_balance route_global route eco finish check_clock handoff
 
 # Report the register clock pins' slew at the typical corner, failing over sign-off's 150 ps
 CLOCK_SLEW = CLOCK_SLEW_DB=$(1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(BACK_SCRIPTS)/clock_slew.tcl \
@@ -30,10 +30,18 @@ $(FLOW_BUILD)/9_cts.odb: $(FLOW_BUILD)/sums/cts.sum
 	@$(call BACK_STAGE,cts)
 	@$(call CLOCK_SLEW,$(FLOW_BUILD)/9_cts.odb,cts) || { rm -f $@; exit 1; }
 
-# Global routing, repair on the global routes, antenna repair and decap
+# Global routing and clock leaf balance
+route_balance: $(FLOW_BUILD)/9_balance.odb
+$(FLOW_BUILD)/sums/route_balance.sum: $(BACK_SCRIPTS)/route_balance.tcl $(BACK_SCRIPTS)/rebalance.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_REPORT) \
+    $(FLOW_SESSION) $(FLOW_BUILD)/9_cts.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/9_balance.odb: $(FLOW_BUILD)/sums/route_balance.sum
+	@$(call BACK_STAGE,route_balance)
+
+# Repair on the global routes, global routing again, antenna repair and decap
 route_global: $(FLOW_BUILD)/10_global_route.odb
 $(FLOW_BUILD)/sums/route_global.sum: $(BACK_SCRIPTS)/route_global.tcl $(BACK_SCRIPTS)/rebalance.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_REPORT) \
-    $(FLOW_SESSION) $(FLOW_BUILD)/9_cts.odb FLOW_FORCE
+    $(FLOW_SESSION) $(FLOW_BUILD)/9_balance.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/sums/route_global.sum
 	@$(call BACK_STAGE,route_global)

@@ -1,7 +1,7 @@
-# Global routing, timing repair on the global routes, antenna repair and decap
+# Timing repair on the global routes, global routing, antenna repair and decap
 
 source flow/libraries.tcl
-read_db build/flow/9_cts.odb
+read_db build/flow/9_balance.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 source flow/scripts/stage_report.tcl
@@ -27,33 +27,12 @@ set_global_routing_layer_adjustment met4 0.1
 # met5 carries only the power grid and the block's supply pins.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Route globally
+# Time on the balance stage's global routes
 pin_access
 set congestion_report build/flow/reports/route_congestion.rpt
-set overflow [global_route_overflow [list global_route -congestion_iterations 100 -congestion_report_file $congestion_report \
-    -allow_congestion -verbose]]
+set overflow 0
 estimate_parasitics -global_routing
-report_stage global_route $overflow
-if {$overflow} {
-    write_db build/flow/10_global_route_failed.odb
-    error "route: overflow $overflow after global routing, see $congestion_report"
-}
-
-# Balance the clock leaves on the global routes
-# Pads are added and taken off in two rounds, and their nets routed incrementally.
 source flow/scripts/rebalance.tcl
-foreach round {1 2} {
-    set leaves [rebalance_leaves]
-    rebalance_measure_pad $leaves
-    set target [rebalance_target $leaves]
-    global_route -start_incremental
-    lassign [rebalance_apply $leaves $target] added removed
-    rebalance_legalize
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    puts [format "balance: round %d on the global routes, leaves from %.3f to %.3f ns toward %.3f ns,\
-        %d pads added, %d taken off" $round [lindex $leaves 0 1] [lindex $leaves end 1] $target $added $removed]
-}
 set leaves [rebalance_leaves]
 puts [format "balance: leaves from %.3f to %.3f ns on the global routes" [lindex $leaves 0 1] [lindex $leaves end 1]]
 
