@@ -40,33 +40,110 @@ foreach name [split [string trim [read $handle]] \n] {
 close $handle
 puts "eco: [llength $added] added cells, [llength $changed] changed nets"
 
+# Record each cell's master and place
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+
+# Legalize the cells that are not as recorded, with every other cell locked
+proc legalize_changed {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
 # Place the new cells without moving any other
-# Fill is taken out first, and every other cell is locked while the legalizer runs.
+# Fill is taken out first. The base left the scheduler's area without decap for this change.
 remove_fillers
-set locked {}
+set base [cell_states]
+foreach inst $added {
+    dict unset base [$inst getName]
+}
+legalize_changed $base
+set placed [cell_states]
+
+# Time the change on the base's extraction
+# Unchanged nets keep the base's parasitics; the new and cut nets are timed on wire-load estimates
+# until they are extracted below.
+set base_flow build/flow
+if {[info exists ::env(ECO_BASE_FLOW)]} {
+    set base_flow $::env(ECO_BASE_FLOW)
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $base_flow/11_final_$corner.spef
+}
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+puts [format "eco: before repair, setup %.3f ns at the slow corner" [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
+
+# Repair setup by sizing, then hold with the scan inputs free
+# Sizing keeps every net's wires, and hold buffers stay beside their loads; both count against the
+# 300-cell allowance.
+repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05
+puts [format "eco: after repair, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+    [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+legalize_changed $placed
+
+# Collect the nets of every new, resized or moved cell
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set name [$inst getName]
+    if {[dict exists $placed $name]
+            && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $changed $net] < 0} {
+            lappend changed $net
+        }
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+set resized 0
+set moved 0
+dict for {name state} $base {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    if {[[$inst getMaster] getName] ne [lindex $state 0]} {
+        incr resized
+    } elseif {[$inst getLocation] ne [lindex $state 1]} {
+        incr moved
+    }
 }
-check_placement -verbose
+set new_cells [expr {[llength [$block getInsts]] - [dict size $base]}]
+puts "eco: [llength $added] edit cells, $new_cells cells added in all, $resized resized, $moved moved,\
+    [llength $changed] nets to route"
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 
 # Route the changed nets
 # Their old wires are destroyed, and the incremental global route and the detailed router reroute them.
-global_route -start_incremental
 foreach net $changed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $work/route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $work/antennas.rpt]
