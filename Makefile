@@ -157,9 +157,15 @@ $(ECO_BUILD)/sums/layout.sum: eco/revision_b/layout.tcl $(FLOW_SESSION) $(ECO_ED
 	@$(FLOW_SUM)
 $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	@mkdir -p $(ECO_BUILD)/layout
-	ECO_EDITED_DB=$(ECO_EDIT)/eco_edit.odb openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/layout.tcl \
-	    > $(ECO_BUILD)/layout/layout.log 2>&1
-	@grep "^eco:" $(ECO_BUILD)/layout/layout.log
+	@rm -f $(ECO_BUILD)/layout/access_nets.txt
+	@for attempt in 1 2 3 4 5; do \
+	    echo "eco: layout, session $$attempt, log in $(ECO_BUILD)/layout/layout.log"; \
+	    if ECO_EDITED_DB=$(ECO_EDIT)/eco_edit.odb openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	        eco/revision_b/layout.tcl > $(ECO_BUILD)/layout/layout.log 2>&1; then \
+	        grep "^eco:" $(ECO_BUILD)/layout/layout.log; exit 0; fi; \
+	    grep -E "^eco:|ERROR|^Error" $(ECO_BUILD)/layout/layout.log; \
+	    grep -q "named for the next session" $(ECO_BUILD)/layout/layout.log || exit 1; \
+	done; exit 1
 
 # Hand-off views of revision B
 eco_handoff: $(ECO_BUILD)/layout/11_final.gds $(ECO_BUILD)/1_synth.v

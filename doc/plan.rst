@@ -799,7 +799,21 @@ corner on its placement estimate, and stops the flow above 150 ps.
 The leaves and gates that arrive early are padded with clkbuf_2 stages to
 the 98th percentile of the arrivals, which sets the skew. The insertion
 delay must be at most 3.8 ns and the skew at most 0.6 ns over all core_clk
-sinks, the macros included. The floorplan stage prints an insertion
+sinks, the macros included.
+
+Pads set on placement parasitics are off once routed. On flow-9 the
+transform's buffer entries, behind three pads, came out latest at 3.671 ns
+and the packer's entries earliest at 2.987 ns, 0.684 ns of skew. The pads are
+therefore set twice more. The balance stage after the first global route
+adds a pad in front of each leaf that arrives more than half a pad early and
+takes pads off those more than half a pad late, in two rounds with the
+changed nets routed incrementally. The target lies half a pad below the
+latest leaf that has no pad, since only a padded leaf can be made earlier.
+The ECO's first round does the same on its extraction of the detailed
+routes, in two passes, without touching a pad on a trunk, hub or tap net.
+A pad counts at its measured mean delay (0.21 ns at the slow corner), not
+at its nominal 0.28 ns. Within a leaf the sinks spread by under 12 ps, so
+the leaves' means set the skew. The floorplan stage prints an insertion
 estimate from the placed macro positions, and the project's own script
 measures the delay and skew after the tree and on the routed design.
 

@@ -136,15 +136,53 @@ puts "eco: [llength $added] edit cells, $new_cells cells added in all, $resized 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 
-# Route the changed nets
-# Their old wires are destroyed, and the incremental global route and the detailed router reroute them.
+# Route the changed nets, the clock trunk and hub nets, and any net named for a pin without access
+# Their old wires are destroyed, and the incremental global route and the detailed router reroute
+# them. The router rips up the trunk and hub nets wherever it works and leaves some open, as in the
+# base's ECO rounds, so they are routed again here too. A pin that loses its access point stops the
+# router (DRT-1231): its net is named in a file, and make runs this script again with that net's
+# wire destroyed too.
+foreach net [$block getNets] {
+    if {[regexp {^clock_(trunk|hub)_} [$net getName]] && [lsearch -exact $changed $net] < 0} {
+        lappend changed $net
+    }
+}
+set access_file $work/access_nets.txt
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    foreach name [split [string trim [read $handle]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name, named in $access_file"
+        }
+        if {[lsearch -exact $changed $net] < 0} {
+            lappend changed $net
+        }
+    }
+    close $handle
+}
 foreach net $changed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $work/route_drc.rpt -verbose 1
+set route_output ""
+if {[catch {tee -variable route_output [list detailed_route -output_drc $work/route_drc.rpt -verbose 1]} message]} {
+    if {[regexp {Pin (\S+) does not have access point} "$route_output $message" -> pin_name]} {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 $slash-1]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name $slash+1 end]]] eq "NULL"
+                || [set net [$iterm getNet]] eq "NULL"} {
+            error "eco: no net on $pin_name, which has no access point"
+        }
+        set handle [open $access_file a]
+        puts $handle [$net getName]
+        close $handle
+        puts "eco: $pin_name has no access point, [$net getName] named for the next session"
+    }
+    error $message
+}
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $work/antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"

@@ -1,7 +1,7 @@
 # One round of the timing and antenna ECO, in a session of its own
 # Frees the gaps, puts diodes on the nets over the antenna ratio, extracts, repairs slew,
-# capacitance, setup and hold, routes the changed nets and those that the last round left open,
-# and extracts again. Rounds after the second repair slew and capacitance by their
+# capacitance, setup and hold, routes the changed nets, the clock trunk's and those that the last
+# round left open, and extracts again. Rounds after the second repair slew and capacitance by their
 # own steps in place of the resizer's (closing rounds, below). flow/scripts/eco.tcl runs the rounds and reads what each left.
 # Environment: ECO_ROUND, the round's number; ECO_INPUT, the routed database that it starts from;
 # ECO_OPEN_NETS, a file naming the nets that the last round left open (empty for the first round).
@@ -84,12 +84,23 @@ proc cell_states {} {
     return $states
 }
 
-# Legalize the changed cells and route their nets and any open net again
-# The clock trunk and hub nets keep the wires of the route stage, which tests/clock/compare_wires.sh
-# compares with the final database. flow-4 to flow-8 routed them again in every round, since on
-# flow-4 the router had left 26 of them open; on flow-8 the second round's new route of
-# clock_hub_pair_2 carried 0.15 pF more and moved the insertion delay from 3.516 to 3.829 ns.
-# A net that a round leaves open is still routed again in the next one.
+# Find the clock trunk and hub nets
+# The incremental detailed router rips them up wherever it works, whether or not their wires were
+# destroyed, and leaves some open: 55 on flow-9's first round, and two that it could not connect
+# in its third (DRT-0206). No way of holding their wires served (runs/flow-10.rst), so they are
+# routed again in every round, as flow-4 to flow-8 did, and tests/clock/compare_wires.sh reports
+# how many changed.
+proc trunk_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp {^clock_(trunk|hub)_} [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Legalize the changed cells and route their nets, the trunk and hub nets and any open net again
 # Every unchanged cell is locked while the legalizer runs, and placed again after it. Congestion
 # left by the incremental global route is counted and left to the detailed router, which reports
 # what it cannot mend; the count takes the edges on routing layers, as the global stage does.
@@ -133,7 +144,7 @@ proc route_changes {round before extra_nets} {
             incr removed
         }
     }
-    foreach net $extra_nets {
+    foreach net [concat [trunk_nets] $extra_nets] {
         dict set changed_nets [$net getName] $net
     }
     if {[info exists ::env(ECO_ACCESS_NETS)] && [file exists $::env(ECO_ACCESS_NETS)]} {
