@@ -97,6 +97,8 @@ eco_rtl:
 	eco/revision_b/run.sh
 
 # Synthesize revision B from its patched copy with the base settings
+# The flow's make runs its steps one at a time: under make -j 3 signoff it took the job server and
+# ran two Yosys steps in one folder at once, which broke the memory dump's file.
 ECO_BUILD := build/eco/revision_b
 eco_synth: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/sums/synth.sum: flow/config.mk $(sort $(wildcard rtl/*.sv)) eco/revision_b/bank_scheduler.patch \
@@ -104,7 +106,8 @@ $(ECO_BUILD)/sums/synth.sum: flow/config.mk $(sort $(wildcard rtl/*.sv)) eco/rev
 	@$(FLOW_SUM)
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/sums/synth.sum
 	eco/revision_b/run.sh
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_BUILD)/orfs \
+	rm -rf $(ECO_BUILD)/orfs
+	MAKEFLAGS= make -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_BUILD)/orfs \
 	    NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_BUILD)/patched/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" synth \
 	    > $(ECO_BUILD)/synth.log 2>&1
 	cp $(ECO_BUILD)/orfs/results/sky130hd/chip_eq/base/1_2_yosys.v $@
