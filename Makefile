@@ -107,7 +107,7 @@ $(ECO_BUILD)/sums/synth.sum: flow/config.mk $(sort $(wildcard rtl/*.sv)) eco/rev
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/sums/synth.sum
 	eco/revision_b/run.sh
 	rm -rf $(ECO_BUILD)/orfs
-	MAKEFLAGS= make -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_BUILD)/orfs \
+	env MAKEFLAGS= make -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_BUILD)/orfs \
 	    NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_BUILD)/patched/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" synth \
 	    > $(ECO_BUILD)/synth.log 2>&1
 	cp $(ECO_BUILD)/orfs/results/sky130hd/chip_eq/base/1_2_yosys.v $@

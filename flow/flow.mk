@@ -4,7 +4,7 @@ FLOW_BUILD := build/flow
 FLOW_THREADS := 8
 # The flow's make runs its steps one at a time even under make -j, since two Yosys steps in one
 # folder at once broke the memory dump's file.
-FLOW_ORFS := MAKEFLAGS= make -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_ORFS := env MAKEFLAGS= make -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
     WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(FLOW_THREADS)
 FLOW_ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/sky130hd/chip_eq/base
 FLOW_VIEWS := $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
