@@ -18,6 +18,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set access build/flow/eco/round_${round}_access.txt
     file delete build/flow/eco/round_$round.txt $access
 
+    # Start from the nets that earlier rounds named
+    # On flow-10 the same reset-tree pins lost their access points in every round, and each new
+    # session cost about ten minutes of pin access and routing before it stopped.
+    if {$round > 1 && [file exists build/flow/eco/round_[expr {$round - 1}]_access.txt]} {
+        file copy build/flow/eco/round_[expr {$round - 1}]_access.txt $access
+    }
+
     # Run the round again while it names a net whose pin lost its access point, at most five times
     for {set attempt 1} {1} {incr attempt} {
         set named [expr {[file exists $access] ? [llength [split [string trim [read [set channel [open $access]]][close $channel]] "\n"]] : 0}]
