@@ -4,11 +4,11 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed design of run flow-8 (runs/flow-8.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
+The picture is the routed design of run flow-10 (runs/flow-10.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
 
 ## Status
 
-This repository is **not signed off**. The last full sign-off run is flow-8's (`make -j 3 signoff` from an empty build folder at `6eab3b8`, runs/flow-8.rst): SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed, clocks (8 of 11,270 register clock pins at 161.98 ps of slew at tt against 150 ps). Run flow-9 (runs/flow-9.rst) rebuilds the base with the clock tree built for 0.2 ns at ss, a placement that repeats cell for cell, the outline set as fixed and clock trunk and hub nets that the ECO rounds no longer route again. Its route stage ran at `758d5f4` (0 markers, 4 nets over the antenna ratio left to the ECO), and its ECO stage (at `449fd49`) stopped in its third round, where the detailed router could not connect two clock hub nets (DRT-0206); it has no finish stage and no sign-off result. On its routed database the clock tree reads 3.671 ns of insertion and 0.684 ns of skew at ss, so the skew target is missed there. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The last full sign-off run with a result is flow-8's (`make -j 3 signoff` from an empty build folder at `6eab3b8`, runs/flow-8.rst): SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed, clocks (8 of 11,270 register clock pins at 161.98 ps of slew at tt against 150 ps). Run flow-10 (runs/flow-10.rst) rebuilds the base from an empty build folder with the tree built for 0.2 ns at ss, a placement that repeats cell for cell (the same checksum as flow-9's), the clock leaves balanced again after the first global route and on the ECO's first extraction, and the clock trunk and hub nets routed again in every ECO round. Its ECO stage ended after five rounds with no router marker, no open net, no antenna, slew or capacitance miss and setup +0.426 ns and hold +0.080 ns on its own extraction, and the finish stage wrote the GDS; its sign-off runs were still running at this commit. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -18,11 +18,11 @@ This repository is **not signed off**. The last full sign-off run is flow-8's (`
 | Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed | flow-8 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.671 ns at ss, 1.367 ns at ff, extracted on the routed database before the ECO (tests/clock); flow-8's final database read **3.829 ns** | flow-9 (route stage) |
-| Core clock skew | at most 0.6 ns | **0.684 ns** at ss, 0.227 ns at ff on the routed database (tests/clock); missed. flow-8's final database read 0.766 ns, where sign-off's clocks check read 0.745 ns and passed its own limit | flow-9 (route stage) |
+| Core clock insertion delay | at most 3.8 ns | **4.600 ns** at ss, 1.642 ns at ff after the ECO's third round (tests/clock); missed. The route stage's database read 3.710 ns, and flow-8's final database 3.829 ns | flow-10 |
+| Core clock skew | at most 0.6 ns | **1.437 ns** at ss, 0.444 ns at ff after the ECO's third round (tests/clock); missed, by nine pad nets that the ECO's incremental global route sent on detours (runs/flow-10.rst). The route stage's database read 0.658 ns, flow-8's final database 0.766 ns | flow-10 |
 | Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | **161.98 ps** on 8 of 11,270 register clock pins, in func and shift; missed. flow-9's tree stage reads 0.126 ns at worst on placement parasitics, not yet a sign-off figure | flow-8 |
 | First-grant reserve | 1.5 ns on every first-grant path | 1.648 ns at worst (through oldest[1]; 1.711, 1.704 and 1.928 ns through the other three), extracted, finish stage | flow-8 |
-| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | flow-9 |
+| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | flow-9, flow-10 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan, which passes on a placement that repeats cell for cell | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
 | Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-8 |
@@ -85,18 +85,19 @@ Closed, each with the test that shows it:
 - The hand-off views (`make handoff`) of flow-8: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, pin order, and the final netlist's grant-trace comparison (6 passed).
 - Own checks on flow-8 (`make own_checks`, 7 of 9 pass): scan shift through all chains, four-state simulation (50 passed), grant traces of the synthesized and final netlists (6 passed each), floorplan, revision B's patch tests and its synthesized netlist's trace pass; the clock check and revision B's final-netlist trace fail (below).
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze, which the floorplan now sets directly (`tests/floorplan`, all met on flow-9's placement and on CI's, with the scheduler's middle cell in its thinned area).
-- A placement that repeats: two placements of one netlist, one under `env -i` as CI runs, gave the same checksum over 141,046 placed cells (`make place_checksum`, runs/flow-9.rst). Cells had been placed in the order of their database handles, which follow memory addresses.
+- A placement that repeats: three placements of one netlist (flow-9, its repeat under `env -i` as CI runs, and flow-10) gave the same checksum over 141,046 placed cells (`make place_checksum`, runs/flow-9.rst, runs/flow-10.rst). Cells had been placed in the order of their database handles, which follow memory addresses.
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
 - The report readers fail when they cannot read: global-route overflow is read from the router's own table in the global stage and the ECO rounds (the incremental route writes no report file, so flow-8's rounds read 0 where the router warned of congestion), the antenna reader is held to check_antennas's count, and the scan check fails on a step without its summary (`make eco_readers`, in `make test`, with eleven bad inputs).
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` finds 24,477 compare points equal against revision B's synthesized netlist and its patched RTL on flow-8's base, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst, which also gives why flow-8's 9-cell edit changed 913 registers).
 - Hand-off views with constraints that stand on their own and are read back in OpenSTA (on flow-8's views: setup +0.102 ns at ss and hold +0.044 ns at ff in the functional mode, against sign-off's +0.151 and +0.062 ns; the difference is listed below), the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and integration notes (doc/integration.rst).
-- CI (`.ci/run`, which runs `make test`) passed at commits `bde4dfe` and `8169779` in a fresh clone with an empty HOME and no other environment, in about 19 minutes; the later commits change only comments and documents.
+- CI (`.ci/run`, which runs `make test`) passed at commit `659b309` in a fresh clone with an empty HOME and no other environment (and before at `bde4dfe` and `8169779`); the later commits change the ECO stage's start of each round, the run records and documents.
+- The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round, since the incremental detailed router rips them up wherever it works (flow-10's five rounds: 0 open nets, 0 router markers).
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
-- Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). flow-9's tree is built to 0.2 ns at ss, which keeps the pins near 125 ps at tt (doc/plan.rst, Clock tree); no sign-off run has read it yet.
-- The clock tree targets of the project's own check: on flow-9's routed database 3.671 ns of insertion and 0.684 ns of skew at ss (flow-8's final database: 3.829 and 0.766 ns). The pads that balance the leaves are set at the tree stage on placement parasitics, which are off by about 0.2 ns per branch once routed; setting them again on the global routes is the next step.
-- The clock trunk and hub wires held through the ECO: the rounds no longer route them again, but the detailed router, run incrementally, rips up the nets that carry the trunk's non-default rule and leaves them open (flow-9's first round: 55 open, 71 of 138 held nets changed; flow-8: 37 of 99 changed), so the next round routes them again. Two ways of holding them as special wires while a round routes were tried and not committed (runs/flow-9.rst, signoff/pending).
+- Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). Since flow-9 the tree is built to 0.2 ns at ss, which keeps the pins near 125 ps at tt (doc/plan.rst, Clock tree).
+- The clock tree targets of the project's own check: on flow-10, 4.600 ns of insertion and 1.437 ns of skew at ss after the ECO's third round (its route stage: 3.710 and 0.658 ns; flow-8's final database: 3.829 and 0.766 ns). The pads set again on the global routes did not carry over to the detailed routes (branches moved by up to 0.3 ns), and those set on the ECO's first extraction balanced the leaves within 0.2 ns on its estimate, but nine of their nets, kept on met3 and met4 as clock nets, took detours in the round's incremental global route (up to 0.102 pF on a clkbuf_2). Routing the pad nets on the lower layers is the next step (runs/flow-10.rst).
+- The clock trunk and hub wires held through the ECO: the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides (flow-9's first round: 55 open, 71 of 138 held nets changed). Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst, signoff/pending). The rounds now route them again, so compare_wires fails.
 - `make eco_handoff` has not been run on a correct revision B layout.
 - Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, drc (minimum-area shapes on the hub nets), parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). Its final netlist's grant trace differs on burst, drop and pair_retire. The new, proved edit (73 cells, no flop) has not yet been laid out on a closed base.
 
@@ -116,4 +117,5 @@ Weaknesses found and not yet answered:
 - The ECO rounds read clock pins only against the constraints' 0.5 ns clock slew limit at ss and ff, so they cannot see the 150 ps limit at tt that sign-off applies; the tree stage reports it on placement parasitics only.
 - The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree).
 - The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-8's views the read-back slack is 49 ps (setup) and 18 ps (hold) below sign-off's.
-- The route stage placed its diodes without the tie cells' padding on flow-9; the ECO's first round now legalizes them, and the route stage still lacks the padding.
+- The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
+- Each ECO round met pins of unchanged reset-tree loads without an access point (DRT-1231) and ran again in a new session, about ten minutes each time; the cause at the pin was not found.
