@@ -68,8 +68,12 @@ proc legalize_changed {before} {
 }
 
 # Place the new cells without moving any other
-# Fill is taken out first. The base left the scheduler's area without decap for this change.
+# Fill is taken out first. The base left the scheduler's area without decap for this change. The
+# incremental global route starts ahead of the placement: it routes only the nets that change in
+# its session, and on flow-10 the edit's 70 new nets, made in the edit's own session and placed
+# before it started, were left without guides and open.
 remove_fillers
+global_route -start_incremental
 set base [cell_states]
 foreach inst $added {
     dict unset base [$inst getName]
@@ -87,7 +91,6 @@ if {[info exists ::env(ECO_BASE_FLOW)]} {
 foreach corner {slow fast} {
     read_spef -corner $corner $base_flow/11_final_$corner.spef
 }
-global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 puts [format "eco: before repair, setup %.3f ns at the slow corner" [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
