@@ -163,3 +163,12 @@ are beside this file.
      - 0
      - 0 router markers; 4 nets over the antenna ratio
      - 
+   * - flow-10
+     - 02a733d (to the tree), b6cd839 (balance, global route, route), 27e40d8 (ECO), then make -j 3 signoff at 659b309, in one build folder that started empty
+     - GDS and both sign-off runs. Base: SIGNOFF FAIL, 27 passed, clocks open (150.95 ps on 4 pins at tt), record failed (figures moved, renewed); clock tree 4.603 ns insertion, 1.440 ns skew at ss; revision B's new nets left unrouted
+     - +0.403 (sign-off, func)
+     - 0.000
+     - +0.080 at ff (sign-off)
+     - 0
+     - 0 router markers; 38 in the finish stage's check; the kit's deck: none
+     - 871,236 (sign-off's cell area)

@@ -231,6 +231,187 @@ lists 38 markers (flow-8's finish listed 33 of the same kinds, and its
 sign-off drc, on the kit's deck, passed); the GDS is judged by sign-off's
 drc. The picture (runs/layout_final.png) is this run's final layout.
 
-The sign-off runs and the own checks had not ended when this record was
-written.
+Sign-off of the base, from ``build/signoff/chip_eq``::
 
+    OPEN  clocks       14 of 16 items passed, 587 s
+            fail slew/func/tt_025C_1v80: 150.95 ps (at most 150), u_fht/g_carrier[1].g_buffer[0].entry[203]$_DFF_P_/CLK; 4 of 11270 pins over
+    PASS  drc          3 of 3 items passed, 1760 s
+    FAIL  record       11 of 16 items passed, 0 s
+            fail cell_area_um2: 8.7124e+05, recorded as 8.3321e+05 (within 1.67e+04)
+            fail power_mw: 161.82, recorded as 145.76 (within 2.92)
+    SIGNOFF FAIL chip_eq (not signed off): 27 passed; failed: record; open: clocks; ...
+
+Every other check passed, slack, electrical, antenna, lvs and drc among
+them. The record check compares the run's main figures with flow-8's in
+runs/signoff.csv; they moved with the new tree (5,587 pads against 3,575,
+clock power 49.7 mW of 161.8 mW), and were renewed from this run
+(``signoff run --record --only`` on structure, placement, power, routing,
+constrained and exceptions). The clocks check is on signoff/pending: four
+register clock pins of the transform's carrier 1, buffer 0 slew 150.95 ps
+at tt, 0.95 ps over the limit (flow-8: 8 pins at 161.98 ps).
+
+.. list-table:: Sign-off against flow-8
+   :header-rows: 1
+
+   * - Figure
+     - flow-8
+     - flow-10
+   * - Setup slack at ss (func)
+     - +0.151 ns
+     - +0.403 ns
+   * - Hold slack at ff (func and shift)
+     - +0.062 ns
+     - +0.080 ns
+   * - Register clock pin slew at tt
+     - 161.98 ps, 8 pins over
+     - 150.95 ps, 4 pins over
+   * - Clock skew (sign-off's figure)
+     - 0.745 ns
+     - 1.374 ns
+   * - Insertion and skew at ss (tests/clock)
+     - 3.829 and 0.766 ns
+     - 4.603 and 1.440 ns
+   * - Trunk, hub and tap nets changed (compare_wires)
+     - 37 of 99
+     - 72 of 138
+   * - First grant, worst of four (finish stage)
+     - 1.648 ns
+     - 1.582 ns
+   * - Power
+     - 145.8 mW
+     - 161.8 mW
+   * - Cell area
+     - 833,212 um2
+     - 871,236 um2
+
+.. list-table:: Worst setup paths at ss_100C_1v60
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Mode
+     - Group
+     - Startpoint
+     - Endpoint
+   * - +0.403
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/stored[2]$_DFF_PN0_``
+   * - +0.604
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/stored[3]$_DFF_PN0_``
+   * - +0.623
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/stored[1]$_DFF_PN0_``
+   * - +0.633
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/m_axis_tlast$_DFFE_PN0P_``
+   * - +0.648
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/m_axis_tuser[0]$_DFFE_PN0P_``
+
+.. list-table:: Worst hold paths at ff_n40C_1v95
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Mode
+     - Group
+     - Startpoint
+     - Endpoint
+   * - +0.080
+     - func
+     - core_clk
+     - ``u_fht/g_carrier[0].g_buffer[1].entry[339]$_DFF_P_``
+     - ``u_fht/g_carrier[0].g_buffer[1].entry[313]$_DFF_P_``
+   * - +0.080
+     - shift
+     - core_clk
+     - ``u_fht/g_carrier[0].g_buffer[1].entry[339]$_DFF_P_``
+     - ``u_fht/g_carrier[0].g_buffer[1].entry[313]$_DFF_P_``
+   * - +0.080
+     - func
+     - core_clk
+     - ``u_lane[1].u_mac/g_coef[0].stored_q[1]$_DFF_P_``
+     - ``u_lane[1].u_mac/g_coef[10].stored_q[1]$_DFF_P_``
+   * - +0.080
+     - shift
+     - core_clk
+     - ``u_lane[1].u_mac/g_coef[0].stored_q[1]$_DFF_P_``
+     - ``u_lane[1].u_mac/g_coef[10].stored_q[1]$_DFF_P_``
+   * - +0.081
+     - func
+     - core_clk
+     - ``u_fht/outer_line[131]$_DFF_P_``
+     - ``u_fht/outer_line[145]$_DFF_P_``
+
+The tables above are written by ``runs/worst_paths.py build/signoff/chip_eq``.
+
+The worst setup paths start at the input ``m_axis_tready`` and are timed
+against its port budget; no repair stage changed them in a way this record
+traced. The worst hold paths are neighbours in the transform's and the
+lanes' shift registers, mended by the ECO rounds' hold repair (the first
+round left -0.109 ns at ff on its extraction, the second none). The
+first-grant paths were brought back above 1.5 ns by the ECO rounds' sizing
+under the scheduler reserve (0.716 ns at the route stage, 1.582 ns after
+the ECO).
+
+The hand-off views were written and read back in OpenSTA: setup +0.399 ns
+at ss and hold +0.058 ns at ff in the functional mode, 4 ps and 22 ps below
+sign-off's (the port-budget registers differ, as listed in the README).
+
+Own checks on the final netlist and database (``make own_checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tests/clock (insertion at most 3.8 ns, skew at most 0.6 ns at ss)
+     - fail: 4.603 ns and 1.440 ns (fast corner 1.643 and 0.446 ns)
+   * - tests/clock/compare_wires.sh against the route stage
+     - fail: 72 of 138 trunk, hub and tap nets changed, since the ECO rounds
+       route them again
+   * - tests/scan, shift through every chain
+     - pass
+   * - tests/xcheck, four-state simulation
+     - pass
+   * - grant traces of the synthesized and final netlists, four workloads
+     - pass
+   * - tests/floorplan
+     - pass
+   * - revision B's patch tests and traces
+     - patch tests pass; the traces of its netlists had not ended when this record was written
+
+Revision B
+==========
+
+``make eco_proof`` proved the 73-cell edit on this run's final database
+(no flop; three side gates removed, 19 nets cut), and ``make eco_layout``
+placed it and sized one cell (setup +0.185 ns at ss on the base's
+extraction with the new nets on estimates). Its sign-off run failed::
+
+    FAIL  routing      5 of 6 items passed, 564 s
+            fail opens: 70 of 106810 signal nets open: eco_b_net_old_11 (u_scheduler/_11343_/Y on li1 at 1580.260 738.655 um does not reach eco_b_patch_35/A), ...
+    FAIL  slack        44 of 45 items passed, 258 s
+            fail setup/func/ss_100C_1v60: -1.5183 ns (at least 0), u_scheduler/pend[1]$_DFF_PN0_/Q to u_scheduler/ahead[298]$_DFF_PN0_/D; 322 of 25694 endpoints miss
+    FAIL  frozen       4 of 6 items passed, 336 s
+            fail placement: 4 changes: u_scheduler._11193_ (removed), u_scheduler._11320_ (removed), u_scheduler._11619_ (removed), u_scheduler._15679_ (was 1827.12 786.08 MX, is 1826.66 786.08 MX)
+
+The edit's 70 new nets were never routed. The edit is made in a session of
+its own, and the layout script placed the new cells before it started the
+incremental global route, which only routes nets that change in its own
+session, so they had no guides and the detailed router left them alone.
+Routing, lvs, parasitics, electrical and slack fail through them; antenna
+fails on one net of the edit (661 against 400 on met3), clocks on the
+base's 0.95 ps, and frozen on the three gates that the edit removes and one
+that the legalizer moved, which the [frozen] table does not list. The
+layout script now starts the incremental route ahead of the placement
+(``0775885``).

@@ -8,25 +8,25 @@ The picture is the routed design of run flow-10 (runs/flow-10.rst): banks 0 to 3
 
 ## Status
 
-This repository is **not signed off**. The last full sign-off run with a result is flow-8's (`make -j 3 signoff` from an empty build folder at `6eab3b8`, runs/flow-8.rst): SIGNOFF FAIL with 28 checks passed, drc, lvs, antenna, electrical and slack among them, and one failed, clocks (8 of 11,270 register clock pins at 161.98 ps of slew at tt against 150 ps). Run flow-10 (runs/flow-10.rst) rebuilds the base from an empty build folder with the tree built for 0.2 ns at ss, a placement that repeats cell for cell (the same checksum as flow-9's), the clock leaves balanced again after the first global route and on the ECO's first extraction, and the clock trunk and hub nets routed again in every ECO round. Its ECO stage ended after five rounds with no router marker, no open net, no antenna, slew or capacitance miss and setup +0.426 ns and hold +0.080 ns on its own extraction, and the finish stage wrote the GDS; its sign-off runs were still running at this commit. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The last full sign-off run is flow-10's (runs/flow-10.rst): `make` from an empty build folder in a fresh clone, brought forward between stages and ending with `make -j 3 signoff` at `659b309`. Its base sign-off gave SIGNOFF FAIL with 27 checks passed, slack (setup +0.403 ns, hold +0.080 ns), electrical, antenna, lvs and drc among them, clocks open on signoff/pending (4 of 11,270 register clock pins at 150.95 ps of slew at tt against 150 ps) and record failed (its main figures had moved from flow-8's in runs/signoff.csv, which is renewed from this run). The project's clock check fails (4.603 ns of insertion and 1.440 ns of skew at ss), and so does the trunk-wire comparison (72 of 138 nets changed), since the ECO rounds route the trunk and hub nets again. Revision B's proved 73-cell edit was laid out on that base, but its 70 new nets were left unrouted, so its sign-off run failed (routing, lvs, slack and five more); the layout script is corrected at `0775885` and not yet rerun in a full run. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.151 ns in sign-off's slack check (func); +0.055 ns in the finish stage, extracted | flow-8 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.062 ns in sign-off's slack check (func and shift) | flow-8 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-8 |
-| Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed | flow-8 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.403 ns in sign-off's slack check (func); +0.426 ns in the finish stage, extracted | flow-10 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.080 ns in sign-off's slack check (func and shift) | flow-10 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-10 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed; shift through all chains passes (tests/scan) | flow-10 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | **4.600 ns** at ss, 1.642 ns at ff after the ECO's third round (tests/clock); missed. The route stage's database read 3.710 ns, and flow-8's final database 3.829 ns | flow-10 |
-| Core clock skew | at most 0.6 ns | **1.437 ns** at ss, 0.444 ns at ff after the ECO's third round (tests/clock); missed, by nine pad nets that the ECO's incremental global route sent on detours (runs/flow-10.rst). The route stage's database read 0.658 ns, flow-8's final database 0.766 ns | flow-10 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | **161.98 ps** on 8 of 11,270 register clock pins, in func and shift; missed. flow-9's tree stage reads 0.126 ns at worst on placement parasitics, not yet a sign-off figure | flow-8 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.648 ns at worst (through oldest[1]; 1.711, 1.704 and 1.928 ns through the other three), extracted, finish stage | flow-8 |
+| Core clock insertion delay | at most 3.8 ns | **4.603 ns** at ss, 1.643 ns at ff on the final database (tests/clock); missed. The route stage's database read 3.710 ns, and flow-8's final database 3.829 ns | flow-10 |
+| Core clock skew | at most 0.6 ns | **1.440 ns** at ss, 0.446 ns at ff on the final database (tests/clock; sign-off's clocks check reads 1.374 ns); missed, by nine pad nets that the ECO's incremental global route sent on detours (runs/flow-10.rst). The route stage's database read 0.658 ns, flow-8's final database 0.766 ns | flow-10 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | **150.95 ps** on 4 of 11,270 register clock pins (the transform's carrier 1, buffer 0), in func and shift; missed by 0.95 ps. flow-8 read 161.98 ps on 8 pins | flow-10 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.582 ns at worst (through oldest[0]; 2.021, 1.654 and 1.612 ns through the other three), extracted, finish stage | flow-10 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | flow-9, flow-10 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan, which passes on a placement that repeats cell for cell | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-8 |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-8 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-10 |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-8, flow-10 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
@@ -77,29 +77,28 @@ Closed, each with the test that shows it:
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
-- `make -j 3 signoff` from a clean clone runs every stage to GDS, both sign-off runs and the own checks: flow-6 (at `4e7b9eb`, stages to routing shared with flow-5) and flow-8 (at `6eab3b8`, from an empty build folder). Both full runs completed in both modes at every corner, with every miss listed (runs/flow-6.rst, runs/flow-8.rst).
-- On flow-8's GDS: drc (the kit's deck, no marker), lvs, routing, antenna, electrical, slack (setup +0.151 ns, hold +0.062 ns), parasitics, crossings, ir, power, structure, equiv, rtl, gatesim and the rest of the full run pass, all but clocks.
-- The ECO stage's closing rounds by make: on flow-8 they converged after four rounds with no net over the antenna ratio, no slew or capacitance miss on the flow's extraction, no router marker and every first-grant path at 1.648 ns or more.
+- `make -j 3 signoff` from a clean clone runs every stage to GDS, both sign-off runs and the own checks: flow-6 (at `4e7b9eb`, stages to routing shared with flow-5), flow-8 (at `6eab3b8`, from an empty build folder) and flow-10 (from an empty build folder, brought forward between stages to `659b309`). Each full run completed in both modes at every corner, with every miss listed (runs/flow-6.rst, runs/flow-8.rst, runs/flow-10.rst).
+- On flow-10's GDS: drc (the kit's deck, no marker), lvs, routing, antenna, electrical, slack (setup +0.403 ns, hold +0.080 ns), parasitics, crossings, ir, power, structure, equiv, rtl, gatesim and the rest of the full run pass, all but clocks (0.95 ps over on 4 pins) and record (renewed from this run).
+- The ECO stage's closing rounds by make: on flow-10 they converged after five rounds with no net over the antenna ratio, no open net, no slew or capacitance miss on the flow's extraction, no router marker and every first-grant path at 1.582 ns or more (flow-8: four rounds, 1.648 ns).
 - Electrical on flow-8: the closing rounds buffered 22 SRAM outputs that were over 90% of their capacitance limit (`6eab3b8`, after flow-7's one miss at 28.08 fF), and sign-off's electrical check passes.
-- The 1.5 ns first-grant reserve on flow-8: 1.648 ns at worst in the finish stage (flow-7: 1.458 ns).
-- The hand-off views (`make handoff`) of flow-8: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, pin order, and the final netlist's grant-trace comparison (6 passed).
-- Own checks on flow-8 (`make own_checks`, 7 of 9 pass): scan shift through all chains, four-state simulation (50 passed), grant traces of the synthesized and final netlists (6 passed each), floorplan, revision B's patch tests and its synthesized netlist's trace pass; the clock check and revision B's final-netlist trace fail (below).
+- The 1.5 ns first-grant reserve: 1.582 ns at worst in flow-10's finish stage (flow-8: 1.648 ns, flow-7: 1.458 ns).
+- The hand-off views (`make handoff`) of flow-10: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, pin order, the grant-trace comparison, and a read-back in OpenSTA (setup +0.399 ns, hold +0.058 ns, against sign-off's +0.403 and +0.080 ns).
+- Own checks on flow-10 (`make own_checks`): scan shift through all chains, the four-state simulation, the grant traces of the synthesized and final netlists, the floorplan check and revision B's patch tests pass; the clock check (4.603 ns, 1.440 ns) and the trunk-wire comparison (72 of 138 changed) fail.
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze, which the floorplan now sets directly (`tests/floorplan`, all met on flow-9's placement and on CI's, with the scheduler's middle cell in its thinned area).
 - A placement that repeats: three placements of one netlist (flow-9, its repeat under `env -i` as CI runs, and flow-10) gave the same checksum over 141,046 placed cells (`make place_checksum`, runs/flow-9.rst, runs/flow-10.rst). Cells had been placed in the order of their database handles, which follow memory addresses.
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
 - The report readers fail when they cannot read: global-route overflow is read from the router's own table in the global stage and the ECO rounds (the incremental route writes no report file, so flow-8's rounds read 0 where the router warned of congestion), the antenna reader is held to check_antennas's count, and the scan check fails on a step without its summary (`make eco_readers`, in `make test`, with eleven bad inputs).
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` finds 24,477 compare points equal against revision B's synthesized netlist and its patched RTL on flow-8's base, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst, which also gives why flow-8's 9-cell edit changed 913 registers).
 - Hand-off views with constraints that stand on their own and are read back in OpenSTA (on flow-8's views: setup +0.102 ns at ss and hold +0.044 ns at ff in the functional mode, against sign-off's +0.151 and +0.062 ns; the difference is listed below), the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and integration notes (doc/integration.rst).
-- CI (`.ci/run`, which runs `make test`) passed at commit `659b309` in a fresh clone with an empty HOME and no other environment (and before at `bde4dfe` and `8169779`); the later commits change the ECO stage's start of each round, the run records and documents.
+- CI (`.ci/run`, which runs `make test`) passed at commit `659b309` in a fresh clone with an empty HOME and no other environment (and before at `bde4dfe` and `8169779`); the later commits change the ECO stage's start of each round, revision B's layout script, the run records and documents, none of which CI runs.
 - The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round, since the incremental detailed router rips them up wherever it works (flow-10's five rounds: 0 open nets, 0 router markers).
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
-- Clocks: 8 of 11,270 register clock pins over 150 ps of slew at tt in flow-8's full run (161.98 ps at worst, six of them behind `clock_tree_367`, a `clkbuf_8` carrying 96 fF). Since flow-9 the tree is built to 0.2 ns at ss, which keeps the pins near 125 ps at tt (doc/plan.rst, Clock tree).
-- The clock tree targets of the project's own check: on flow-10, 4.600 ns of insertion and 1.437 ns of skew at ss after the ECO's third round (its route stage: 3.710 and 0.658 ns; flow-8's final database: 3.829 and 0.766 ns). The pads set again on the global routes did not carry over to the detailed routes (branches moved by up to 0.3 ns), and those set on the ECO's first extraction balanced the leaves within 0.2 ns on its estimate, but nine of their nets, kept on met3 and met4 as clock nets, took detours in the round's incremental global route (up to 0.102 pF on a clkbuf_2). Routing the pad nets on the lower layers is the next step (runs/flow-10.rst).
+- Clocks: 4 of 11,270 register clock pins at 150.95 ps of slew at tt in flow-10's full run, 0.95 ps over the limit (flow-8: 8 pins at 161.98 ps). Since flow-9 the tree is built to 0.2 ns at ss, which the tree stage reads as 0.126 ns at tt on placement parasitics; the routed loads of one transform clone came out heavier.
+- The clock tree targets of the project's own check: on flow-10's final database, 4.603 ns of insertion and 1.440 ns of skew at ss (its route stage: 3.710 and 0.658 ns; flow-8's final database: 3.829 and 0.766 ns). The pads set again on the global routes did not carry over to the detailed routes (branches moved by up to 0.3 ns), and those set on the ECO's first extraction balanced the leaves within 0.2 ns on its estimate, but nine of their nets, kept on met3 and met4 as clock nets, took detours in the round's incremental global route (up to 0.102 pF on a clkbuf_2). Routing the pad nets on the lower layers is the next step (runs/flow-10.rst).
 - The clock trunk and hub wires held through the ECO: the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides (flow-9's first round: 55 open, 71 of 138 held nets changed). Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst, signoff/pending). The rounds now route them again, so compare_wires fails.
-- `make eco_handoff` has not been run on a correct revision B layout.
-- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`, where the burst run drives carrier 1 to 9 pending chips, since carrier 0's priority retires its oldest chip within 8 cycles, and contention moves a segment's marker to its first word where an unused one would otherwise be used first). Its layout change on flow-8 (9 cells) is wrong: the final netlist differs from revision B's synthesized netlist in 913 registers' next states, gatesim fails five runs on it, and 34 nets are left open, the new cells' and the clock trunk and hub nets, so routing, lvs, drc (minimum-area shapes on the hub nets), parasitics, antenna, equiv, rtl, gatesim, slack (hold -0.047 ns at ff), clocks and frozen fail (runs/flow-8.rst, section Revision B). Its final netlist's grant trace differs on burst, drop and pair_retire. The new, proved edit (73 cells, no flop) has not yet been laid out on a closed base.
+- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`). On flow-10 its proved edit (73 cells, no flop) was laid out on the final base with one cell sized, but its 70 new nets were never routed: the layout script placed the cells before the incremental global route started, which then gave them no guides. Its sign-off run failed on routing, lvs, parasitics, electrical and slack through those nets, on antenna (one edit net at 661 against 400), on the base's clocks item, and on frozen (three removed gates and one moved cell not listed under except) (runs/flow-10.rst, section Revision B). `make eco_handoff` has not been run on a correct layout.
 
 Weaknesses found and not yet answered:
 
@@ -111,11 +110,11 @@ Weaknesses found and not yet answered:
 - The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
 - After two drops with a frame marker between them, a carrier's symbols after the second gap are sent one chip off until the next frame start (doc/interface.rst, Pending limit). Only traffic far outside the input contract does this.
 - The scheduler proof takes about 11 minutes on two cores. Revision B's grants task closes only with Z3.
-- Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The layout script adds 9 cells.
+- Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The proved edit adds 73 cells and removes three.
 - Under revision B the burst run passes with either grant rule in the reference: its checks do not see the rule at the outputs. In the bench only contention's drop count and symbol compare tell the two rules apart; `eco/revision_b/run.sh` also compares grant traces.
 - Two sign-off runs, an ECO round and the kit's decks side by side ran the 47 GB machine out of memory (flow-6); `make -j 3 signoff` runs the two sign-off runs side by side. In flow-8 the two sign-off runs, the own checks and one more finish stage reached 40 GB, and the extra stage was stopped.
 - The ECO rounds read clock pins only against the constraints' 0.5 ns clock slew limit at ss and ff, so they cannot see the 150 ps limit at tt that sign-off applies; the tree stage reports it on placement parasitics only.
 - The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree).
-- The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-8's views the read-back slack is 49 ps (setup) and 18 ps (hold) below sign-off's.
+- The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-10's views the read-back slack is 4 ps (setup) and 22 ps (hold) below sign-off's (flow-8: 49 and 18 ps).
 - The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
 - Each ECO round met pins of unchanged reset-tree loads without an access point (DRT-1231) and ran again in a new session, about ten minutes each time; the cause at the pin was not found.
