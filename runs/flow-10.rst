@@ -388,7 +388,7 @@ Own checks on the final netlist and database (``make own_checks``):
    * - tests/floorplan
      - pass
    * - revision B's patch tests and traces
-     - patch tests pass; the traces of its netlists had not ended when this record was written
+     - patch tests pass, and the grant traces of its synthesized and final netlists against revision B's model pass (the final netlist is written whether or not its nets are routed)
 
 Revision B
 ==========
@@ -414,4 +414,14 @@ fails on one net of the edit (661 against 400 on met3), clocks on the
 base's 0.95 ps, and frozen on the three gates that the edit removes and one
 that the legalizer moved, which the [frozen] table does not list. The
 layout script now starts the incremental route ahead of the placement
-(``0775885``).
+(``0775885``). Run by hand on this run's edited database with that script
+(not by make, and not signed off), it routed 56 of the 70 nets with 0
+router markers and one antenna violation; 14 two-pin nets between
+neighbouring new cells (for example ``eco_b_net_patch__044_``, from
+eco_b_patch_4 to eco_b_patch_43) still had neither guide nor wire. Moving
+every new cell by one site and back after the route started did not change
+that, and was not kept. Whether the global router leaves a net inside one
+of its cells without a guide in an incremental route has not been checked.
+
+The hand-off views of revision B were written from the layout with open
+nets (read back at -1.475 ns of setup), so they are not a delivery.

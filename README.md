@@ -8,7 +8,7 @@ The picture is the routed design of run flow-10 (runs/flow-10.rst): banks 0 to 3
 
 ## Status
 
-This repository is **not signed off**. The last full sign-off run is flow-10's (runs/flow-10.rst): `make` from an empty build folder in a fresh clone, brought forward between stages and ending with `make -j 3 signoff` at `659b309`. Its base sign-off gave SIGNOFF FAIL with 27 checks passed, slack (setup +0.403 ns, hold +0.080 ns), electrical, antenna, lvs and drc among them, clocks open on signoff/pending (4 of 11,270 register clock pins at 150.95 ps of slew at tt against 150 ps) and record failed (its main figures had moved from flow-8's in runs/signoff.csv, which is renewed from this run). The project's clock check fails (4.603 ns of insertion and 1.440 ns of skew at ss), and so does the trunk-wire comparison (72 of 138 nets changed), since the ECO rounds route the trunk and hub nets again. Revision B's proved 73-cell edit was laid out on that base, but its 70 new nets were left unrouted, so its sign-off run failed (routing, lvs, slack and five more); the layout script is corrected at `0775885` and not yet rerun in a full run. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+This repository is **not signed off**. The last full sign-off run is flow-10's (runs/flow-10.rst): `make` from an empty build folder in a fresh clone, brought forward between stages and ending with `make -j 3 signoff` at `659b309`. Its base sign-off gave SIGNOFF FAIL with 27 checks passed, slack (setup +0.403 ns, hold +0.080 ns), electrical, antenna, lvs and drc among them, clocks open on signoff/pending (4 of 11,270 register clock pins at 150.95 ps of slew at tt against 150 ps) and record failed (its main figures had moved from flow-8's in runs/signoff.csv, which is renewed from this run). The project's clock check fails (4.603 ns of insertion and 1.440 ns of skew at ss), and so does the trunk-wire comparison (72 of 138 nets changed), since the ECO rounds route the trunk and hub nets again. Revision B's proved 73-cell edit was laid out on that base, but its 70 new nets were left unrouted, so its sign-off run failed (routing, lvs, slack and five more); the layout script starts the incremental route first since `0775885`, which routed 56 of the 70 nets when run by hand, and 14 still have no route. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -98,7 +98,7 @@ Open, each listed in `signoff/pending` with its figure where it is a sign-off it
 - Clocks: 4 of 11,270 register clock pins at 150.95 ps of slew at tt in flow-10's full run, 0.95 ps over the limit (flow-8: 8 pins at 161.98 ps). Since flow-9 the tree is built to 0.2 ns at ss, which the tree stage reads as 0.126 ns at tt on placement parasitics; the routed loads of one transform clone came out heavier.
 - The clock tree targets of the project's own check: on flow-10's final database, 4.603 ns of insertion and 1.440 ns of skew at ss (its route stage: 3.710 and 0.658 ns; flow-8's final database: 3.829 and 0.766 ns). The pads set again on the global routes did not carry over to the detailed routes (branches moved by up to 0.3 ns), and those set on the ECO's first extraction balanced the leaves within 0.2 ns on its estimate, but nine of their nets, kept on met3 and met4 as clock nets, took detours in the round's incremental global route (up to 0.102 pF on a clkbuf_2). Routing the pad nets on the lower layers is the next step (runs/flow-10.rst).
 - The clock trunk and hub wires held through the ECO: the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides (flow-9's first round: 55 open, 71 of 138 held nets changed). Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst, signoff/pending). The rounds now route them again, so compare_wires fails.
-- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`). On flow-10 its proved edit (73 cells, no flop) was laid out on the final base with one cell sized, but its 70 new nets were never routed: the layout script placed the cells before the incremental global route started, which then gave them no guides. Its sign-off run failed on routing, lvs, parasitics, electrical and slack through those nets, on antenna (one edit net at 661 against 400), on the base's clocks item, and on frozen (three removed gates and one moved cell not listed under except) (runs/flow-10.rst, section Revision B). `make eco_handoff` has not been run on a correct layout.
+- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`). On flow-10 its proved edit (73 cells, no flop) was laid out on the final base with one cell sized, but its 70 new nets were never routed: the layout script placed the cells before the incremental global route started, which then gave them no guides. With the route started first (`0775885`, run by hand) 56 of the 70 were routed and 14 two-pin nets between neighbouring new cells still had no route. Its sign-off run failed on routing, lvs, parasitics, electrical and slack through those nets, on antenna (one edit net at 661 against 400), on the base's clocks item, and on frozen (three removed gates and one moved cell not listed under except) (runs/flow-10.rst, section Revision B). `make eco_handoff` has not been run on a correct layout.
 
 Weaknesses found and not yet answered:
 
