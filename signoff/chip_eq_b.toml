@@ -15,8 +15,8 @@ gds = "build/eco/revision_b/layout/11_final.gds"
 [frozen]
 start = "build/flow/11_final.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "revision B is a change on the base layout: outline, pins, macro placement and clock tree stay, and only fill makes room for the new cells"
+except = ["u_scheduler._11193_", "u_scheduler._11320_", "u_scheduler._11619_"]
+reason = "revision B is a change on the base layout: outline, pins, macro placement and clock tree stay, new cells take fill space, and no base cell moves; the three excepted gates are the ones that the edit removes, since their only loads were the nets that it cuts (build/eco/revision_b_proof/patch/edit.rpt)"
 
 # Revision B may add or move at most 300 cells
 [[goal]]

@@ -98,7 +98,21 @@ puts [format "eco: before repair, setup %.3f ns at the slow corner" [sta::time_s
 # Repair setup by sizing, then hold with the scan inputs free
 # Sizing keeps every net's wires, and hold buffers stay beside their loads; both count against the
 # 300-cell allowance.
+# Only the edit's own cells are sized. On flow-10 the repair sized a base cell whose larger master
+# no longer fitted, the legalizer moved it by 0.46 um, and sign-off's frozen check counted the move:
+# a base cell must keep its place. Base cells are therefore held with dont_touch while setup is
+# repaired, and set free again for the hold repair, which only inserts buffers.
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match eco_b_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
 repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05
@@ -170,6 +184,56 @@ foreach net $changed {
     }
 }
 global_route -end_incremental -allow_congestion
+
+# Give guides to the changed nets that the incremental route left without any
+# On flow-10's edited database 14 two-pin nets between neighbouring new cells, each inside one
+# global-route cell, came out of the incremental route with neither guide nor wire, while the
+# full route gives such local nets a guide of their own. Each gets guides on met1 and met2 over the
+# global-route cells that its pins span, which is what the detailed router needs.
+proc grid_span {lines low high} {
+    set from [lindex $lines 0]
+    set to [lindex $lines end]
+    foreach line $lines {
+        if {$line <= $low} {
+            set from $line
+        }
+    }
+    foreach line [lreverse $lines] {
+        if {$line > $high} {
+            set to $line
+        }
+    }
+    return [list $from $to]
+}
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set tech [[ord::get_db] getTech]
+set guided 0
+foreach net $changed {
+    if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    lassign [grid_span $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
+    lassign [grid_span $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
+    foreach name {met1 met2} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr guided
+}
+puts "eco: $guided changed nets without guides after the incremental global route given guides over their cells"
+
 set route_output ""
 if {[catch {tee -variable route_output [list detailed_route -output_drc $work/route_drc.rpt -verbose 1]} message]} {
     if {[regexp {Pin (\S+) does not have access point} "$route_output $message" -> pin_name]} {
@@ -189,6 +253,22 @@ if {[catch {tee -variable route_output [list detailed_route -output_drc $work/ro
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $work/antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
+
+# Mend the antenna ratio on the rerouted nets
+# On flow-10 one of the edit's rerouted nets, u_scheduler/_03758_, read 661 against 400 on met3.
+# The diodes need room: fill is taken out, the diodes placed, fill put back, and the router run
+# again on the changed nets, at most three times.
+for {set pass 1} {$antennas && $pass <= 3} {incr pass} {
+    remove_fillers
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    check_placement -verbose
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    detailed_route -output_drc $work/route_drc_antenna_$pass.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $work/antennas.rpt]
+    puts "eco: antenna pass $pass, $violations router violations, $antennas antenna violations"
+}
 write_db $work/11_final.odb
 puts "eco: written $work/11_final.odb"
 
