@@ -260,8 +260,30 @@ puts "eco: $violations router violations, $antennas antenna violations"
 # again on the changed nets, at most three times.
 for {set pass 1} {$antennas && $pass <= 3} {incr pass} {
     remove_fillers
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] 1
+    }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     check_placement -verbose
+    # The nets that took a diode are routed again within their guides
+    set diode_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set diode_nets [$net getName] $net
+                }
+            }
+        }
+    }
+    foreach net [dict values $diode_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: antenna pass $pass, [dict size $diode_nets] nets took diodes"
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     detailed_route -output_drc $work/route_drc_antenna_$pass.rpt -verbose 1
