@@ -100,7 +100,24 @@ proc trunk_nets {} {
     return $nets
 }
 
-# Legalize the changed cells and route their nets, the trunk and hub nets and any open net again
+# Find the core reset tree's nets
+# On flow-9 and flow-10 pins of unchanged reset-tree loads lost their access points in the ECO's
+# rounds (DRT-1231 on core_reset_tree_52 and _35 in flow-10's first round, _35 again in its second),
+# and each time the round ran again in a new session with the net's wire destroyed, about ten
+# minutes of pin access and routing each. The 72 reset-tree nets, about 1,500 pins, are therefore
+# routed again in every round, as the trunk and hub nets are.
+proc reset_tree_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp {^core_reset_tree_[0-9]+$} [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Legalize the changed cells and route their nets, the trunk, hub and reset-tree nets and any open
+# net again
 # Every unchanged cell is locked while the legalizer runs, and placed again after it. Congestion
 # left by the incremental global route is counted and left to the detailed router, which reports
 # what it cannot mend; the count takes the edges on routing layers, as the global stage does.
@@ -144,7 +161,7 @@ proc route_changes {round before extra_nets} {
             incr removed
         }
     }
-    foreach net [concat [trunk_nets] $extra_nets] {
+    foreach net [concat [trunk_nets] [reset_tree_nets] $extra_nets] {
         dict set changed_nets [$net getName] $net
     }
     if {[info exists ::env(ECO_ACCESS_NETS)] && [file exists $::env(ECO_ACCESS_NETS)]} {
