@@ -183,12 +183,6 @@ proc route_changes {round before extra_nets} {
     puts "eco: round $round, $changed_cells cells added, resized or moved, $removed removed,\
         [dict size $changed_nets] nets to route again"
 
-    # The router keeps the report's name as given, not a copy, and writes to it again when
-    # repair_antennas routes later in the session: passed from a procedure's variable, the name was
-    # freed, and flow-4's ECO wrote those later reports to files named after whatever came to stand
-    # in its place. The names are therefore held in global variables, and later reports go to a
-    # file of their own. The incremental route writes no report file, even when congested, so the
-    # overflow is read from the router's own table.
     # Route the changed clock nets below the taps on the signal layers
     # The global router keeps a clock net that drives no register clock pin (a pad's, a middle
     # buffer's) on the clock layers, met3 and met4. On flow-10's first round nine new pad nets,
@@ -205,6 +199,13 @@ proc route_changes {round before extra_nets} {
             lappend relaxed $net
         }
     }
+
+    # The router keeps the report's name as given, not a copy, and writes to it again when
+    # repair_antennas routes later in the session: passed from a procedure's variable, the name was
+    # freed, and flow-4's ECO wrote those later reports to files named after whatever came to stand
+    # in its place. The names are therefore held in global variables, and later reports go to a
+    # file of their own. The incremental route writes no report file, even when congested, so the
+    # overflow is read from the router's own table.
     set ::eco_congestion_report build/flow/reports/eco_congestion_$round.rpt
     set overflow [global_route_overflow [list global_route -end_incremental -allow_congestion \
         -congestion_report_file $::eco_congestion_report]]
