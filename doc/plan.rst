@@ -812,23 +812,7 @@ latest leaf that has no pad, since only a padded leaf can be made earlier.
 The ECO's first round does the same on its extraction of the detailed
 routes, in two passes, without touching a pad on a trunk, hub or tap net.
 A pad counts at its measured mean delay (0.21 ns at the slow corner), not
-at its nominal 0.28 ns. On flow-10 nine of the ECO's new pad nets took
-detours of up to 0.102 pF in the round's incremental global route, which
-keeps a clock net that drives no register on met3 and met4, and no later
-round set the leaves again. The ECO therefore routes its changed clock nets
-below the taps globally on the signal layers (met1 to met4), marked as
-clock nets again before detailed routing, and balances once more in its
-second round, on the first round's routed extraction, with the target held
-at or below the 95th percentile of the leaves.
-
-Routed loads come out heavier than the tree stage's estimate: on flow-10
-four pins behind one gate clone read 150.95 ps at the typical corner. The
-ECO's first two rounds read the slew at every register clock pin at the
-slow corner on their extraction, and split each leaf or gate clone with a
-pin over 0.215 ns: a twin of the same cell on the same inputs takes the half
-of its loads on one side of the median cut. The slow corner's transition is
-at least 1.50 times the typical one for these cells, so 0.215 ns keeps the
-pins at or under 143 ps at the typical corner. Within a leaf the sinks spread by under 12 ps, so
+at its nominal 0.28 ns. Within a leaf the sinks spread by under 12 ps, so
 the leaves' means set the skew. The floorplan stage prints an insertion
 estimate from the placed macro positions, and the project's own script
 measures the delay and skew after the tree and on the routed design.

@@ -56,7 +56,7 @@ $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/sums/route.sum
 
 # Timing and antenna ECO on the routed database
 eco: $(FLOW_BUILD)/10_eco.odb
-$(FLOW_BUILD)/sums/eco.sum: $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/eco_round.tcl $(BACK_SCRIPTS)/rebalance.tcl $(BACK_SCRIPTS)/leaf_split.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl \
+$(FLOW_BUILD)/sums/eco.sum: $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/eco_round.tcl $(BACK_SCRIPTS)/rebalance.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl \
     $(FLOW_SESSION) $(FLOW_BUILD)/10_route.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum

@@ -32,7 +32,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             openroad -no_init -no_splash -threads 12 -exit flow/scripts/eco_round.tcl >& $log} message]
         set channel [open $log]
         foreach line [split [read $channel] "\n"] {
-            if {[regexp {^(eco|eco_before|balance|leaf split|\[ERROR|Error)} $line]} {
+            if {[regexp {^(eco|eco_before|balance|\[ERROR|Error)} $line]} {
                 puts $line
             }
         }

@@ -183,23 +183,6 @@ proc route_changes {round before extra_nets} {
     puts "eco: round $round, $changed_cells cells added, resized or moved, $removed removed,\
         [dict size $changed_nets] nets to route again"
 
-    # Route the changed clock nets below the taps on the signal layers
-    # The global router keeps a clock net that drives no register clock pin (a pad's, a middle
-    # buffer's) on the clock layers, met3 and met4. On flow-10's first round nine new pad nets,
-    # 27 um or so long, took detours of several hundred microns there through the congestion
-    # around the transform, up to 0.102 pF on a clkbuf_2. Such nets are marked as signal nets for
-    # the incremental global route, which then may use met1 to met4, and marked as clock nets
-    # again before detailed routing, which follows the guides. The trunk, hub and tap nets stay on
-    # the clock layers.
-    set relaxed {}
-    foreach net [dict values $changed_nets] {
-        if {[$net getSigType] eq "CLOCK" && ![regexp {^clock_(trunk|hub|tap)_} [$net getName]]
-                && ![llength [$net getBTerms]]} {
-            $net setSigType SIGNAL
-            lappend relaxed $net
-        }
-    }
-
     # The router keeps the report's name as given, not a copy, and writes to it again when
     # repair_antennas routes later in the session: passed from a procedure's variable, the name was
     # freed, and flow-4's ECO wrote those later reports to files named after whatever came to stand
@@ -209,10 +192,6 @@ proc route_changes {round before extra_nets} {
     set ::eco_congestion_report build/flow/reports/eco_congestion_$round.rpt
     set overflow [global_route_overflow [list global_route -end_incremental -allow_congestion \
         -congestion_report_file $::eco_congestion_report]]
-    foreach net $relaxed {
-        $net setSigType CLOCK
-    }
-    puts "eco: round $round, [llength $relaxed] clock nets below the taps routed globally on the signal layers"
     set ::eco_later_congestion_report build/flow/reports/eco_congestion_later_$round.rpt
     grt::set_congestion_report_file $::eco_later_congestion_report
     puts "eco: round $round, overflow $overflow after the incremental global route"
@@ -752,29 +731,12 @@ global_route -start_incremental
 # 0.15 ns late once routed on flow-9. Pads on held clock nets are left as they are. The second pass
 # corrects for the load that the first one's pads took off or put on their branches; new pad nets
 # are timed on wire-load estimates until the next extraction.
-# Leaves whose register clock pins slew over the limit are split first (flow/scripts/leaf_split.tcl),
-# so that the balance times the split leaves.
-# flow-10's balance ran in the first round only. Nine of its new pad nets took detours of up to
-# 0.102 pF in the round's incremental global route, which set the routed leaves from 3.162 to
-# 4.597 ns, and no later round set them again. The second round therefore balances once more on the
-# first round's routed extraction. Its target is held at or below the 95th percentile of the
-# leaves, so that one late leaf without a pad cannot ask for pads on all the others.
 set rebalance_nets {}
-set split_nets {}
-if {$round <= 2} {
-    source flow/scripts/leaf_split.tcl
-    set split_nets [split_slow_leaves $round]
+if {$round == 1} {
     source flow/scripts/rebalance.tcl
     set leaves [rebalance_leaves]
     rebalance_measure_pad $leaves
     set target [rebalance_target $leaves]
-    if {$round == 2} {
-        set ceiling [lindex $leaves [expr {int(0.95 * ([llength $leaves] - 1))}] 1]
-        if {$target > $ceiling} {
-            puts [format "balance: target %.3f ns held to the 95th percentile, %.3f ns" $target $ceiling]
-            set target $ceiling
-        }
-    }
     foreach pass {1 2} {
         lassign [rebalance_apply $leaves $target 1] added removed skipped
         set after [rebalance_leaves]
@@ -791,7 +753,7 @@ if {$closing} {
 } else {
     repair_round
 }
-set figures [route_changes $round $before [concat $opens_in $sram_input_nets $rebalance_nets $split_nets]]
+set figures [route_changes $round $before [concat $opens_in $sram_input_nets $rebalance_nets]]
 set overflow [lindex $figures 2]
 set violations [lindex $figures 3]
 
