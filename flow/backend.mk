@@ -12,7 +12,7 @@ BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
     bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
     $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|gate clones|trunk|tree|balance|Error|\[ERROR)"'
 
-.PHONY: cts route_balance route_global route eco finish check_clock handoff
+.PHONY: cts route_balance route_global route eco clock_fix finish check_clock handoff
 
 # Report the register clock pins' slew at the typical corner, failing over sign-off's 150 ps
 CLOCK_SLEW = CLOCK_SLEW_DB=$(1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(BACK_SCRIPTS)/clock_slew.tcl \
@@ -62,10 +62,19 @@ $(FLOW_BUILD)/sums/eco.sum: $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/eco_round.tc
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 	@$(call BACK_STAGE,eco)
 
+# Clock pin slew repair on the routed database: sinks of a gate clone over the limit move to a sibling
+clock_fix: $(FLOW_BUILD)/10_clock.odb
+$(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/clock_slew.tcl $(BACK_REPORT) $(FLOW_SESSION) \
+    $(FLOW_BUILD)/10_eco.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/10_clock.odb: $(FLOW_BUILD)/sums/clock_fix.sum
+	@$(call BACK_STAGE,clock_fix)
+	@$(call CLOCK_SLEW,$(FLOW_BUILD)/10_clock.odb,clock_fix) || { rm -f $@; exit 1; }
+
 # Fill, final checks, final views and the GDS
 finish: $(FLOW_BUILD)/11_final.gds
 $(FLOW_BUILD)/sums/finish.sum: $(BACK_SCRIPTS)/finish.tcl $(BACK_SCRIPTS)/layout_image.py $(BACK_REPORT) $(FLOW_SESSION) \
-    $(FLOW_BUILD)/10_eco.odb FLOW_FORCE
+    $(FLOW_BUILD)/10_clock.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/sums/finish.sum
 	@$(call BACK_STAGE,finish)
