@@ -1,5 +1,263 @@
-# Clock pin slew repair on the routed database (first version: passes the ECO's database through)
+# Clock pin slew repair on the routed database
+# Sign-off holds register clock pins to 150 ps at the typical corner. The tree stage builds every
+# gate clone and leaf to 0.2 ns at the slow corner (doc/plan.rst, Clock tree), but the routed load of
+# a few of them comes out heavier than the estimate: on flow-10 four pins behind one gate clone of
+# the transform read 150.95 ps in sign-off. This stage measures every register clock pin at the
+# typical corner on the ECO's routes. Where a driver has a pin over the repair limit, the quarter of
+# its registers that lie nearest a sibling move to that sibling: a clone of the same clock gate (same
+# enable and test enable) or a buffer on the same input net, so each register keeps its clock and
+# enable. Only the two nets are routed again; no cell is added or moved.
+# Without a pin over the limit the database passes through unchanged. A driver without a sibling
+# is left as it is and named; the make rule's check after the stage fails on any pin over 150 ps.
+
 source flow/libraries.tcl
-read_db build/flow/10_eco.odb
-write_db build/flow/10_clock.odb
-puts "clock_fix: written build/flow/10_clock.odb"
+# Detailed routing at a fixed count of threads, as in the route and ECO stages
+set_thread_count 12
+set input build/flow/10_eco.odb
+set output build/flow/10_clock.odb
+# A trial on another database names it, and may stop before routing (CLOCK_FIX_TRIAL=select)
+if {[info exists ::env(CLOCK_FIX_INPUT)]} {
+    set input $::env(CLOCK_FIX_INPUT)
+    set output $::env(CLOCK_FIX_OUTPUT)
+}
+file mkdir build/flow/reports build/flow/logs build/flow/clock_fix
+
+# The repair limit leaves 10 ps under sign-off's 150 ps for the difference between this extraction
+# and sign-off's. A sibling takes registers only while its own worst pin is at most 0.125 ns and it
+# lies within 200 um of the driver.
+set limit 0.140
+if {[info exists ::env(CLOCK_FIX_LIMIT)]} {
+    set limit $::env(CLOCK_FIX_LIMIT)
+}
+set sibling_limit 0.125
+set sibling_reach 200.0
+set share 0.25
+
+# Measure the pins in a session of its own, with the typical library
+proc measure {database out} {
+    exec env CLOCK_FIX_DB=$database CLOCK_FIX_OUT=$out openroad -no_init -no_splash -threads 12 -exit \
+        flow/scripts/clock_fix_measure.tcl >& build/flow/logs/clock_fix_measure.log
+    set pins {}
+    set channel [open $out]
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {![regexp {^([0-9.]+) (\S+) (\S+) (\S+)$} $line -> slew pin driver master]} {
+            error "clock_fix: cannot read the line '$line' of $out"
+        }
+        lappend pins [list $slew $pin $driver $master]
+    }
+    close $channel
+    if {[llength $pins] < 1000} {
+        error "clock_fix: $out lists only [llength $pins] register clock pins"
+    }
+    return $pins
+}
+
+# The worst pin of each driver
+proc driver_worst {pins} {
+    set worst [dict create]
+    foreach entry $pins {
+        lassign $entry slew pin driver
+        if {![dict exists $worst $driver] || [dict get $worst $driver] < $slew} {
+            dict set worst $driver $slew
+        }
+    }
+    return $worst
+}
+
+set pins [measure $input build/flow/clock_fix/before.txt]
+set worst [driver_worst $pins]
+set over [dict filter $worst script {driver slew} {expr {$slew > $limit}}]
+puts [format "clock_fix: %d register clock pins, worst %.3f ns at the typical corner, %d drivers over %.3f ns" \
+    [llength $pins] [tcl::mathfunc::max {*}[dict values $worst]] [dict size $over] $limit]
+if {![dict size $over]} {
+    file copy -force $input $output
+    puts "clock_fix: nothing to repair, written $output"
+    exit
+}
+
+read_db $input
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+source flow/scripts/stage_report.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc inst_point {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc iterm_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "clock_fix: [$inst getName] has no output"
+}
+
+# The nets on which a driver's function depends: a clock gate's enable and test enable, or a
+# buffer's input
+proc function_key {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+        set pins {GATE SCE}
+    } elseif {[regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_} $master]} {
+        set pins {A}
+    } else {
+        return ""
+    }
+    set key [regsub {_[0-9]+$} $master ""]
+    foreach name $pins {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            return ""
+        }
+        lappend key [[$iterm getNet] getName]
+    }
+    return $key
+}
+
+# Group the drivers of register clock pins by function
+set families [dict create]
+foreach driver [dict keys $worst] {
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL"} {
+        error "clock_fix: no instance $driver in $input"
+    }
+    set key [function_key $inst]
+    if {$key ne ""} {
+        dict lappend families $key $inst
+    }
+}
+
+global_route -start_incremental
+set changed [dict create]
+set drivers {}
+set moved_total 0
+dict for {driver slew} $over {
+    set inst [$block findInst $driver]
+    set key [function_key $inst]
+    if {$key eq ""} {
+        puts "clock_fix: $driver ([[$inst getMaster] getName]) has a pin at $slew ns and is neither a clock gate nor a buffer, left"
+        continue
+    }
+    set here [inst_point $inst]
+    set best ""
+    foreach other [dict get $families $key] {
+        set name [$other getName]
+        if {$name eq $driver || [dict exists $changed [[output_iterm $other] getNet]]
+                || [dict get $worst $name] > $sibling_limit} {
+            continue
+        }
+        set reach [expr {[distance $here [inst_point $other]] / $dbu}]
+        if {$reach <= $sibling_reach && ($best eq "" || $reach < [lindex $best 1])} {
+            set best [list $other $reach]
+        }
+    }
+    if {$best eq ""} {
+        puts "clock_fix: $driver has a pin at $slew ns and no sibling within $sibling_reach um at $sibling_limit ns or less, left"
+        continue
+    }
+    lassign $best sibling reach
+    set there [inst_point $sibling]
+    set from_net [[output_iterm $inst] getNet]
+    set to_net [[output_iterm $sibling] getNet]
+    set sinks {}
+    foreach iterm [$from_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set point [iterm_point $iterm]
+            lappend sinks [list $iterm [expr {[distance $point $there] - [distance $point $here]}]]
+        }
+    }
+    set count [expr {max(1, int(ceil($share * [llength $sinks])))}]
+    foreach entry [lrange [lsort -real -index 1 $sinks] 0 $count-1] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $to_net
+    }
+    incr moved_total $count
+    dict set changed $from_net 1
+    dict set changed $to_net 1
+    lappend drivers $driver [$sibling getName]
+    puts [format "clock_fix: %s (%s, worst %.3f ns) gives %d of %d loads to %s (worst %.3f ns, %.1f um away)" \
+        $driver [[$inst getMaster] getName] $slew $count [llength $sinks] [$sibling getName] \
+        [dict get $worst [$sibling getName]] $reach]
+}
+if {[info exists ::env(CLOCK_FIX_TRIAL)] && $::env(CLOCK_FIX_TRIAL) eq "select"} {
+    puts "clock_fix: trial stopped before routing"
+    exit
+}
+foreach net [dict keys $changed] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+source flow/scripts/overflow.tcl
+set overflow [global_route_overflow [list global_route -end_incremental -allow_congestion \
+    -congestion_report_file build/flow/reports/clock_fix_congestion.rpt]]
+puts "clock_fix: [dict size $changed] nets routed again, $moved_total loads moved, overflow $overflow after the incremental global route"
+
+# Each changed net must have guides that stay near its pins
+# On flow-11's first ECO the incremental route gave new clock nets in the transform region detours
+# of several hundred microns (69 guide boxes on one pad net). A net whose guides reach beyond its
+# pins' box by more than 50 um, or that has none, stops the stage.
+foreach net [dict keys $changed] {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        error "clock_fix: [$net getName] has no guide after the incremental global route"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [iterm_point $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set gxs {}
+    set gys {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        lappend gxs [$box xMin] [$box xMax]
+        lappend gys [$box yMin] [$box yMax]
+    }
+    set beyond [expr {max([tcl::mathfunc::min {*}$xs] - [tcl::mathfunc::min {*}$gxs],
+        [tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::max {*}$xs],
+        [tcl::mathfunc::min {*}$ys] - [tcl::mathfunc::min {*}$gys],
+        [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::max {*}$ys]) / $dbu}]
+    puts [format "clock_fix: %s, %d guide boxes, reaching %.1f um beyond its pins" [$net getName] [llength $guides] $beyond]
+    if {$beyond > 50.0} {
+        error "clock_fix: the guides of [$net getName] reach [format %.1f $beyond] um beyond its pins"
+    }
+}
+
+set drc_report build/flow/reports/clock_fix_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 24 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file build/flow/reports/clock_fix_antennas.rpt]
+puts "clock_fix: $violations router violations, $antennas antenna violations"
+if {$antennas} {
+    error "clock_fix: $antennas nets over the antenna ratio after routing, in build/flow/reports/clock_fix_antennas.rpt"
+}
+write_db $output
+puts "clock_fix: written $output"
+
+# Measure the repaired database and report the stage on its extraction
+set after [measure $output build/flow/clock_fix/after.txt]
+set worst_after [driver_worst $after]
+puts [format "clock_fix: after the repair, worst %.3f ns at the typical corner" [tcl::mathfunc::max {*}[dict values $worst_after]]]
+foreach name $drivers {
+    puts [format "clock_fix:   %s now at %.3f ns" $name [dict get $worst_after $name]]
+}
+exec env EXTRACT_DB=$output EXTRACT_PREFIX=build/flow/clock_fix/after \
+    openroad -no_init -no_splash -threads 12 -exit flow/scripts/extract.tcl >& build/flow/logs/clock_fix_extract.log
+foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/clock_fix/after_$corner.spef
+}
+report_stage clock_fix $overflow $violations
