@@ -206,35 +206,68 @@ puts "clock_fix: [dict size $changed] nets routed again, $moved_total loads move
 
 # Each changed net must have guides that stay near its pins
 # On flow-11's first ECO the incremental route gave new clock nets in the transform region detours
-# of several hundred microns (69 guide boxes on one pad net). A net whose guides reach beyond its
-# pins' box by more than 50 um, or that has none, stops the stage.
-foreach net [dict keys $changed] {
-    set guides [$net getGuides]
-    if {![llength $guides]} {
-        error "clock_fix: [$net getName] has no guide after the incremental global route"
+# of several hundred microns (69 guide boxes on one pad net), and on flow-10's revision B layout it
+# left some changed nets with no guide. A net whose guides reach more than 20 um beyond its pins'
+# box, or that has none, gets guides on met1 to met4 over the global-route cells that its pins span
+# in their place, which keeps its wire inside that box.
+proc grid_span {lines low high} {
+    set from [lindex $lines 0]
+    set to [lindex $lines end]
+    foreach line $lines {
+        if {$line <= $low} {
+            set from $line
+        }
     }
+    foreach line [lreverse $lines] {
+        if {$line > $high} {
+            set to $line
+        }
+    }
+    return [list $from $to]
+}
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set tech [[ord::get_db] getTech]
+foreach net [dict keys $changed] {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
-        lassign [iterm_point $iterm] x y
-        lappend xs $x
-        lappend ys $y
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
     }
-    set gxs {}
-    set gys {}
-    foreach guide $guides {
-        set box [$guide getBox]
-        lappend gxs [$box xMin] [$box xMax]
-        lappend gys [$box yMin] [$box yMax]
+    set guides [$net getGuides]
+    set beyond -1
+    if {[llength $guides]} {
+        set gxs {}
+        set gys {}
+        foreach guide $guides {
+            set box [$guide getBox]
+            lappend gxs [$box xMin] [$box xMax]
+            lappend gys [$box yMin] [$box yMax]
+        }
+        set beyond [expr {max([tcl::mathfunc::min {*}$xs] - [tcl::mathfunc::min {*}$gxs],
+            [tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::max {*}$xs],
+            [tcl::mathfunc::min {*}$ys] - [tcl::mathfunc::min {*}$gys],
+            [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::max {*}$ys]) / double($dbu)}]
     }
-    set beyond [expr {max([tcl::mathfunc::min {*}$xs] - [tcl::mathfunc::min {*}$gxs],
-        [tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::max {*}$xs],
-        [tcl::mathfunc::min {*}$ys] - [tcl::mathfunc::min {*}$gys],
-        [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::max {*}$ys]) / $dbu}]
-    puts [format "clock_fix: %s, %d guide boxes, reaching %.1f um beyond its pins" [$net getName] [llength $guides] $beyond]
-    if {$beyond > 50.0} {
-        error "clock_fix: the guides of [$net getName] reach [format %.1f $beyond] um beyond its pins"
+    if {$beyond >= 0 && $beyond <= 20.0} {
+        puts [format "clock_fix: %s, %d guide boxes, reaching %.1f um beyond its pins" [$net getName] [llength $guides] $beyond]
+        continue
     }
+    $net clearGuides
+    lassign [grid_span $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
+    lassign [grid_span $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
+    foreach name {met1 met2 met3 met4} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    puts [format "clock_fix: %s, %d guide boxes %s, given guides over its pins' cells" [$net getName] [llength $guides] \
+        [expr {$beyond < 0 ? "" : [format "reaching %.1f um beyond its pins" $beyond]}]]
 }
 
 set drc_report build/flow/reports/clock_fix_drc.rpt
