@@ -7,8 +7,9 @@
 # its registers that lie nearest a sibling move to that sibling: a clone of the same clock gate (same
 # enable and test enable) or a buffer on the same input net, so each register keeps its clock and
 # enable. Only the two nets are routed again; no cell is added or moved.
-# Without a pin over the limit the database passes through unchanged. A driver without a sibling
-# is left as it is and named; the make rule's check after the stage fails on any pin over 150 ps.
+# A driver without a sibling is left as it is and named; the make rule's check after the stage
+# fails on any pin over 150 ps. Clock nets of two or three pins whose wires detour are routed again
+# too (below). With nothing to mend the database passes through unchanged.
 
 source flow/libraries.tcl
 # Detailed routing at a fixed count of threads, as in the route and ECO stages
@@ -69,11 +70,6 @@ set worst [driver_worst $pins]
 set over [dict filter $worst script {driver slew} {expr {$slew > $limit}}]
 puts [format "clock_fix: %d register clock pins, worst %.3f ns at the typical corner, %d drivers over %.3f ns" \
     [llength $pins] [tcl::mathfunc::max {*}[dict values $worst]] [dict size $over] $limit]
-if {![dict size $over]} {
-    file copy -force $input $output
-    puts "clock_fix: nothing to repair, written $output"
-    exit
-}
 
 read_db $input
 set ::clock_tree_built 1
@@ -190,6 +186,46 @@ dict for {driver slew} $over {
         $driver [[$inst getMaster] getName] $slew $count [llength $sinks] [$sibling getName] \
         [dict get $worst [$sibling getName]] $reach]
 }
+# Route again the clock nets of two or three pins whose wires detour
+# The ECO's first round sets clock pads on its extraction and routes their nets through an
+# incremental global route, which in the crowded transform region sent some of them hundreds of
+# microns round (flow-10: nine pad nets, up to 0.102 pF on a clkbuf_2, the transform's buffer
+# entries 0.9 ns late, 1.44 ns of skew). A net of two or three pins whose wire is longer than 1.3
+# times its pins' half perimeter and 30 um is routed again inside its pins' box.
+set detoured 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [llength [$net getBTerms]]
+            || [regexp {^clock_(trunk|hub)_} [$net getName]] || [dict exists $changed $net]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength $iterms] > 3} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [iterm_point $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set length [expr {[[$net getWire] getLength] / double($dbu)}]
+    if {$length > 1.3 * $span + 30.0} {
+        dict set changed $net 1
+        incr detoured
+        puts [format "clock_fix: %s, %.1f um of wire over a half perimeter of %.1f um, routed again" \
+            [$net getName] $length $span]
+    }
+}
+puts "clock_fix: $detoured detoured clock nets to route again"
+if {![dict size $changed]} {
+    file copy -force $input $output
+    puts "clock_fix: nothing to repair, written $output"
+    exit
+}
+
 if {[info exists ::env(CLOCK_FIX_TRIAL)] && $::env(CLOCK_FIX_TRIAL) eq "select"} {
     puts "clock_fix: trial stopped before routing"
     exit
