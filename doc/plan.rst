@@ -796,6 +796,21 @@ of wire to the group's centre, which read low on flow-8: a leaf estimated at
 The tree stage reports the slew at every register clock pin at the typical
 corner on its placement estimate, and stops the flow above 150 ps.
 
+The routed loads of a few gate clones still come out heavier than the
+estimate: on flow-10, four pins behind one clone of the transform's carrier 1
+read 150.95 ps in sign-off. A clock_fix stage after the ECO therefore
+measures every register clock pin at the typical corner on an extraction of
+the routes. Where a driver has a pin over 0.140 ns, the quarter of its
+registers that lie nearest a sibling move to it. The sibling is a clone of
+the same gate (the same enable and test enable) or a buffer on the same
+input net, has no pin over 0.125 ns and lies within 200 um. Each register
+keeps its clock and its enable, and no cell is added or moved. The same stage
+routes again, inside their pins' box, the clock nets of two or three pins
+whose wires are longer than 1.3 times their half perimeter plus 30 um, which
+is what the ECO's incremental global route leaves behind on pad nets in the
+transform region. Only the changed nets are routed again, and the make rule
+checks every clock pin against 150 ps after the stage.
+
 The leaves and gates that arrive early are padded with clkbuf_2 stages to
 the 98th percentile of the arrivals, which sets the skew. The insertion
 delay must be at most 3.8 ns and the skew at most 0.6 ns over all core_clk
