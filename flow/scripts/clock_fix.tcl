@@ -33,6 +33,10 @@ if {[info exists ::env(CLOCK_FIX_LIMIT)]} {
 set sibling_limit 0.125
 set sibling_reach 200.0
 set share 0.25
+# Among siblings whose registers' mean clock arrival lies within 30 ps of the driver's, the nearest
+# is taken, so that the moved registers' setup and hold stay nearly as they were; failing that, the
+# one nearest in arrival.
+set arrival_match 0.030
 
 # Measure the pins in a session of its own, with the typical library
 proc measure {database out} {
@@ -41,16 +45,27 @@ proc measure {database out} {
     set pins {}
     set channel [open $out]
     foreach line [split [string trim [read $channel]] "\n"] {
-        if {![regexp {^([0-9.]+) (\S+) (\S+) (\S+)$} $line -> slew pin driver master]} {
+        if {![regexp {^([0-9.]+) (\S+) (\S+) (\S+) (-?[0-9.]+)$} $line -> slew pin driver master arrival]} {
             error "clock_fix: cannot read the line '$line' of $out"
         }
-        lappend pins [list $slew $pin $driver $master]
+        lappend pins [list $slew $pin $driver $master $arrival]
     }
     close $channel
     if {[llength $pins] < 1000} {
         error "clock_fix: $out lists only [llength $pins] register clock pins"
     }
     return $pins
+}
+
+# The mean clock arrival at each driver's pins at the typical corner
+proc driver_arrival {pins} {
+    set sums [dict create]
+    foreach entry $pins {
+        lassign $entry slew pin driver master arrival
+        dict incr counts $driver
+        dict set sums $driver [expr {[dict exists $sums $driver] ? [dict get $sums $driver] + $arrival : $arrival}]
+    }
+    return [dict map {driver sum} $sums {expr {$sum / [dict get $counts $driver]}}]
 }
 
 # The worst pin of each driver
@@ -67,6 +82,7 @@ proc driver_worst {pins} {
 
 set pins [measure $input build/flow/clock_fix/before.txt]
 set worst [driver_worst $pins]
+set arrivals [driver_arrival $pins]
 set over [dict filter $worst script {driver slew} {expr {$slew > $limit}}]
 puts [format "clock_fix: %d register clock pins, worst %.3f ns at the typical corner, %d drivers over %.3f ns" \
     [llength $pins] [tcl::mathfunc::max {*}[dict values $worst]] [dict size $over] $limit]
@@ -153,15 +169,17 @@ dict for {driver slew} $over {
             continue
         }
         set reach [expr {[distance $here [inst_point $other]] / $dbu}]
-        if {$reach <= $sibling_reach && ($best eq "" || $reach < [lindex $best 1])} {
-            set best [list $other $reach]
+        set apart [expr {abs([dict get $arrivals $name] - [dict get $arrivals $driver])}]
+        set score [expr {($apart > $arrival_match ? 1.0e6 * $apart : 0.0) + $reach}]
+        if {$reach <= $sibling_reach && ($best eq "" || $score < [lindex $best 3])} {
+            set best [list $other $reach $apart $score]
         }
     }
     if {$best eq ""} {
         puts "clock_fix: $driver has a pin at $slew ns and no sibling within $sibling_reach um at $sibling_limit ns or less, left"
         continue
     }
-    lassign $best sibling reach
+    lassign $best sibling reach apart
     set there [inst_point $sibling]
     set from_net [[output_iterm $inst] getNet]
     set to_net [[output_iterm $sibling] getNet]
@@ -182,9 +200,9 @@ dict for {driver slew} $over {
     dict set changed $from_net 1
     dict set changed $to_net 1
     lappend drivers $driver [$sibling getName]
-    puts [format "clock_fix: %s (%s, worst %.3f ns) gives %d of %d loads to %s (worst %.3f ns, %.1f um away)" \
+    puts [format "clock_fix: %s (%s, worst %.3f ns) gives %d of %d loads to %s (worst %.3f ns, %.1f um away, %s)" \
         $driver [[$inst getMaster] getName] $slew $count [llength $sinks] [$sibling getName] \
-        [dict get $worst [$sibling getName]] $reach]
+        [dict get $worst [$sibling getName]] $reach [format "clock %+.3f ns" [expr {[dict get $arrivals [$sibling getName]] - [dict get $arrivals $driver]}]]]
 }
 # Route again the clock nets of two or three pins whose wires detour
 # The ECO's first round sets clock pads on its extraction and routes their nets through an

@@ -1,6 +1,6 @@
 # Register clock pin slew at the typical corner, with each pin's driving cell, for the clock_fix stage
 # Environment: CLOCK_FIX_DB, the routed database; CLOCK_FIX_OUT, the file written, one line a pin:
-# slew in ns, the pin, the driving instance, its master.
+# slew in ns, the pin, the driving instance, its master, the clock's rising arrival in ns.
 # The corner, the rules and the constraints are those of flow/scripts/clock_slew.tcl, which the
 # stage's make rule runs on the repaired database.
 
@@ -43,7 +43,11 @@ foreach pin [all_registers -clock_pins] {
     if {$driver eq ""} {
         error "clock_fix: no driver on the net of [get_full_name $pin]"
     }
-    puts $channel [format "%.4f %s %s %s" $slew [get_full_name $pin] [$driver getName] [[$driver getMaster] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "clock_fix: no arrival at [get_full_name $pin]"
+    }
+    puts $channel [format "%.4f %s %s %s %.4f" $slew [get_full_name $pin] [$driver getName] [[$driver getMaster] getName] $arrival]
     incr count
 }
 close $channel
