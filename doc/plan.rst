@@ -808,8 +808,8 @@ keeps its clock and its enable, and no cell is added or moved. The same stage
 routes again, inside their pins' box, the clock nets of two or three pins
 whose wires are longer than 1.3 times their half perimeter plus 30 um, which
 is what the ECO's incremental global route leaves behind on pad nets in the
-transform region. Only the changed nets are routed again, and the make rule
-checks every clock pin against 150 ps after the stage.
+transform region. Only the changed nets are routed again, and the stage
+measures every clock pin again and fails above 150 ps.
 
 The leaves and gates that arrive early are padded with clkbuf_2 stages to
 the 98th percentile of the arrivals, which sets the skew. The insertion

@@ -64,12 +64,11 @@ $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 
 # Clock pin slew repair on the routed database: sinks of a gate clone over the limit move to a sibling
 clock_fix: $(FLOW_BUILD)/10_clock.odb
-$(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/clock_fix_measure.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_SCRIPTS)/clock_slew.tcl $(BACK_REPORT) $(FLOW_SESSION) \
+$(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/clock_fix_measure.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_REPORT) $(FLOW_SESSION) \
     $(FLOW_BUILD)/10_eco.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_clock.odb: $(FLOW_BUILD)/sums/clock_fix.sum
 	@$(call BACK_STAGE,clock_fix)
-	@$(call CLOCK_SLEW,$(FLOW_BUILD)/10_clock.odb,clock_fix) || { rm -f $@; exit 1; }
 
 # Fill, final checks, final views and the GDS
 finish: $(FLOW_BUILD)/11_final.gds

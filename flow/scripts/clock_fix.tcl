@@ -7,8 +7,8 @@
 # its registers that lie nearest a sibling move to that sibling: a clone of the same clock gate (same
 # enable and test enable) or a buffer on the same input net, so each register keeps its clock and
 # enable. Only the two nets are routed again; no cell is added or moved.
-# A driver without a sibling is left as it is and named; the make rule's check after the stage
-# fails on any pin over 150 ps. Clock nets of two or three pins whose wires detour are routed again
+# A driver without a sibling is left as it is and named; the stage fails when any pin is left over
+# 150 ps, measured again on the repaired routes. Clock nets of two or three pins whose wires detour are routed again
 # too (below). With nothing to mend the database passes through unchanged.
 
 source flow/libraries.tcl
@@ -161,6 +161,10 @@ dict for {driver slew} $over {
         continue
     }
     set here [inst_point $inst]
+    set from_net [[output_iterm $inst] getNet]
+    set sink_iterms [lmap iterm [$from_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set centre [list [expr {[tcl::mathop::+ 0.0 {*}[lmap iterm $sink_iterms {lindex [iterm_point $iterm] 0}]] / [llength $sink_iterms]}] \
+        [expr {[tcl::mathop::+ 0.0 {*}[lmap iterm $sink_iterms {lindex [iterm_point $iterm] 1}]] / [llength $sink_iterms]}]]
     set best ""
     foreach other [dict get $families $key] {
         set name [$other getName]
@@ -168,7 +172,7 @@ dict for {driver slew} $over {
                 || [dict get $worst $name] > $sibling_limit} {
             continue
         }
-        set reach [expr {[distance $here [inst_point $other]] / $dbu}]
+        set reach [expr {[distance $centre [inst_point $other]] / $dbu}]
         set apart [expr {abs([dict get $arrivals $name] - [dict get $arrivals $driver])}]
         set score [expr {($apart > $arrival_match ? 1.0e6 * $apart : 0.0) + $reach}]
         if {$reach <= $sibling_reach && ($best eq "" || $score < [lindex $best 3])} {
@@ -176,22 +180,25 @@ dict for {driver slew} $over {
         }
     }
     if {$best eq ""} {
-        puts "clock_fix: $driver has a pin at $slew ns and no sibling within $sibling_reach um at $sibling_limit ns or less, left"
+        puts "clock_fix: $driver has a pin at $slew ns and no sibling within $sibling_reach um of its registers at $sibling_limit ns or less, left"
         continue
     }
     lassign $best sibling reach apart
     set there [inst_point $sibling]
-    set from_net [[output_iterm $inst] getNet]
     set to_net [[output_iterm $sibling] getNet]
     set sinks {}
-    foreach iterm [$from_net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            set point [iterm_point $iterm]
-            lappend sinks [list $iterm [expr {[distance $point $there] - [distance $point $here]}]]
-        }
+    foreach iterm $sink_iterms {
+        set point [iterm_point $iterm]
+        lappend sinks [list $iterm [expr {[distance $point $there] - [distance $point $here]}]]
     }
-    set count [expr {max(1, int(ceil($share * [llength $sinks])))}]
-    foreach entry [lrange [lsort -real -index 1 $sinks] 0 $count-1] {
+    set sinks [lsort -real -index 1 $sinks]
+    set nearer [llength [lmap entry $sinks {expr {[lindex $entry 1] < 0 ? 1 : [continue]}}]]
+    set count [expr {min([llength $sinks] - 1, max($nearer, int(ceil($share * [llength $sinks]))))}]
+    if {$count < 1} {
+        puts "clock_fix: $driver has a pin at $slew ns and a single register, left"
+        continue
+    }
+    foreach entry [lrange $sinks 0 $count-1] {
         set iterm [lindex $entry 0]
         $iterm disconnect
         $iterm connect $to_net
@@ -200,45 +207,69 @@ dict for {driver slew} $over {
     dict set changed $from_net 1
     dict set changed $to_net 1
     lappend drivers $driver [$sibling getName]
-    puts [format "clock_fix: %s (%s, worst %.3f ns) gives %d of %d loads to %s (worst %.3f ns, %.1f um away, %s)" \
+    puts [format "clock_fix: %s (%s, worst %.3f ns) gives %d of %d loads to %s (worst %.3f ns, %.1f um from their centre, %s)" \
         $driver [[$inst getMaster] getName] $slew $count [llength $sinks] [$sibling getName] \
         [dict get $worst [$sibling getName]] $reach [format "clock %+.3f ns" [expr {[dict get $arrivals [$sibling getName]] - [dict get $arrivals $driver]}]]]
 }
-# Route again the clock nets of two or three pins whose wires detour
+# Route again the clock nets of two or three pins whose routes detour
 # The ECO's first round sets clock pads on its extraction and routes their nets through an
 # incremental global route, which in the crowded transform region sent some of them hundreds of
 # microns round (flow-10: nine pad nets, up to 0.102 pF on a clkbuf_2, the transform's buffer
-# entries 0.9 ns late, 1.44 ns of skew). A net of two or three pins whose wire is longer than 1.3
-# times its pins' half perimeter and 30 um is routed again inside its pins' box.
+# entries 0.9 ns late, 1.44 ns of skew). The detailed routes follow the global route's guides, so
+# a net of two or three pins whose guides reach more than 30 um beyond its pins' box is routed
+# again inside that box.
+proc guide_reach {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        return -1
+    }
+    set gxs {}
+    set gys {}
+    foreach guide $guides {
+        set box [$guide getBox]
+        lappend gxs [$box xMin] [$box xMax]
+        lappend gys [$box yMin] [$box yMax]
+    }
+    return [expr {max([tcl::mathfunc::min {*}$xs] - [tcl::mathfunc::min {*}$gxs],
+        [tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::max {*}$xs],
+        [tcl::mathfunc::min {*}$ys] - [tcl::mathfunc::min {*}$gys],
+        [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::max {*}$ys]) / double($::dbu)}]
+}
 set detoured 0
+set unguided 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [llength [$net getBTerms]]
             || [regexp {^clock_(trunk|hub)_} [$net getName]] || [dict exists $changed $net]} {
         continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] < 2 || [llength $iterms] > 3} {
+    set count [llength [$net getITerms]]
+    if {$count < 2 || $count > 3} {
         continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [iterm_point $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    set length [expr {[[$net getWire] getLength] / double($dbu)}]
-    if {$length > 1.3 * $span + 30.0} {
+    set reach [guide_reach $net]
+    if {$reach < 0} {
+        incr unguided
+    } elseif {$reach > 30.0} {
         dict set changed $net 1
         incr detoured
-        puts [format "clock_fix: %s, %.1f um of wire over a half perimeter of %.1f um, routed again" \
-            [$net getName] $length $span]
+        puts [format "clock_fix: %s, guides reaching %.1f um beyond its pins, routed again" [$net getName] $reach]
     }
+}
+if {$unguided} {
+    puts "clock_fix: $unguided clock nets of two or three pins have no guides, so their routes were not judged"
 }
 puts "clock_fix: $detoured detoured clock nets to route again"
 if {![dict size $changed]} {
+    if {[tcl::mathfunc::max {*}[dict values $worst]] > 0.150} {
+        error "clock_fix: a register clock pin is over 0.150 ns and nothing could be repaired"
+    }
     file copy -force $input $output
     puts "clock_fix: nothing to repair, written $output"
     exit
@@ -295,20 +326,7 @@ foreach net [dict keys $changed] {
         lappend ys [$box yMin] [$box yMax]
     }
     set guides [$net getGuides]
-    set beyond -1
-    if {[llength $guides]} {
-        set gxs {}
-        set gys {}
-        foreach guide $guides {
-            set box [$guide getBox]
-            lappend gxs [$box xMin] [$box xMax]
-            lappend gys [$box yMin] [$box yMax]
-        }
-        set beyond [expr {max([tcl::mathfunc::min {*}$xs] - [tcl::mathfunc::min {*}$gxs],
-            [tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::max {*}$xs],
-            [tcl::mathfunc::min {*}$ys] - [tcl::mathfunc::min {*}$gys],
-            [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::max {*}$ys]) / double($dbu)}]
-    }
+    set beyond [guide_reach $net]
     if {$beyond >= 0 && $beyond <= 20.0} {
         puts [format "clock_fix: %s, %d guide boxes, reaching %.1f um beyond its pins" [$net getName] [llength $guides] $beyond]
         continue
@@ -338,7 +356,8 @@ puts "clock_fix: written $output"
 # Measure the repaired database and report the stage on its extraction
 set after [measure $output build/flow/clock_fix/after.txt]
 set worst_after [driver_worst $after]
-puts [format "clock_fix: after the repair, worst %.3f ns at the typical corner" [tcl::mathfunc::max {*}[dict values $worst_after]]]
+set worst_now [tcl::mathfunc::max {*}[dict values $worst_after]]
+puts [format "clock_fix: after the repair, worst %.3f ns at the typical corner" $worst_now]
 foreach name $drivers {
     puts [format "clock_fix:   %s now at %.3f ns" $name [dict get $worst_after $name]]
 }
@@ -348,3 +367,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner build/flow/clock_fix/after_$corner.spef
 }
 report_stage clock_fix $overflow $violations
+if {$worst_now > 0.150} {
+    file delete $output
+    error [format "clock_fix: a register clock pin is at %.3f ns at the typical corner, over 0.150 ns" $worst_now]
+}

@@ -1,8 +1,8 @@
 # Register clock pin slew at the typical corner, with each pin's driving cell, for the clock_fix stage
 # Environment: CLOCK_FIX_DB, the routed database; CLOCK_FIX_OUT, the file written, one line a pin:
 # slew in ns, the pin, the driving instance, its master, the clock's rising arrival in ns.
-# The corner, the rules and the constraints are those of flow/scripts/clock_slew.tcl, which the
-# stage's make rule runs on the repaired database.
+# The typical corner and the nominal extraction rules stand in for sign-off's, whose own extraction
+# read 1.7 ps more than this one on flow-10's and flow-12's worst pins.
 
 foreach name {CLOCK_FIX_DB CLOCK_FIX_OUT} {
     if {![info exists ::env($name)]} {
@@ -20,6 +20,11 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+# The timer sees the extraction only once it is read back as SPEF: without this step the pins read
+# the same slew on the routed database as on an unrouted one (0.060 ns at worst on flow-12's route
+# stage, against 0.126 ns on the tree stage's placement estimate).
+write_spef $::env(CLOCK_FIX_OUT).spef
+read_spef $::env(CLOCK_FIX_OUT).spef
 sta::worst_slack_cmd max
 
 set channel [open $::env(CLOCK_FIX_OUT) w]
