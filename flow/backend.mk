@@ -63,8 +63,10 @@ $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 	@$(call BACK_STAGE,eco)
 
 # Clock pin slew repair on the routed database: sinks of a gate clone over the limit move to a sibling
+# The stage also runs extract.tcl and overflow.tcl, which are the ECO stage's inputs and so reach it
+# through 10_eco.odb; clock_slew.tcl is the tree stage's check, whose corner and rules this one keeps.
 clock_fix: $(FLOW_BUILD)/10_clock.odb
-$(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/clock_fix_measure.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_REPORT) $(FLOW_SESSION) \
+$(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/clock_slew.tcl $(BACK_REPORT) $(FLOW_SESSION) \
     $(FLOW_BUILD)/10_eco.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_clock.odb: $(FLOW_BUILD)/sums/clock_fix.sum

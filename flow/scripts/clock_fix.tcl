@@ -1,15 +1,77 @@
 # Clock pin slew repair on the routed database
 # Sign-off holds register clock pins to 150 ps at the typical corner. The tree stage builds every
-# gate clone and leaf to 0.2 ns at the slow corner (doc/plan.rst, Clock tree), but the routed load of
-# a few of them comes out heavier than the estimate: on flow-10 four pins behind one gate clone of
-# the transform read 150.95 ps in sign-off. This stage measures every register clock pin at the
-# typical corner on the ECO's routes. Where a driver has a pin over the repair limit, the quarter of
-# its registers that lie nearest a sibling move to that sibling: a clone of the same clock gate (same
-# enable and test enable) or a buffer on the same input net, so each register keeps its clock and
-# enable. Only the two nets are routed again; no cell is added or moved.
+# gate clone and leaf to 0.2 ns at the slow corner (doc/plan.rst, Clock tree), but a few clones end
+# up far from their registers: on flow-12's route stage the clone with the worst pins (0.149 ns)
+# stood 100 to 130 um east of its four registers, in the crowded transform region. This stage
+# measures every register clock pin at the typical corner on the ECO's routes. Where a driver has a
+# pin over the repair limit, a sibling near its registers takes those of them that lie nearer to it
+# (at least a quarter, and never the last one). A sibling is a clone of the same clock gate (the
+# same enable and test enable) or a buffer on the same input net, so each register keeps its clock
+# and enable. No cell is added or moved, and only the changed nets are routed again.
 # A driver without a sibling is left as it is and named; the stage fails when any pin is left over
-# 150 ps, measured again on the repaired routes. Clock nets of two or three pins whose wires detour are routed again
-# too (below). With nothing to mend the database passes through unchanged.
+# 150 ps, measured again on the repaired routes. Clock nets of two or three pins whose routes detour
+# are routed again too (below). With nothing to mend the database passes through unchanged.
+
+# Measuring session: the register clock pins' slew at the typical corner, with each pin's driving
+# cell, written one line a pin: slew in ns, the pin, the driving instance, its master, the clock's
+# rising arrival in ns. The stage runs this file again in a session of its own for it, with
+# CLOCK_FIX_MEASURE_DB naming the routed database and CLOCK_FIX_MEASURE_OUT the file written.
+# The typical corner and the nominal extraction rules stand in for sign-off's, whose own extraction
+# read 1.7 ps more than this one on flow-10's and flow-12's worst pins.
+if {[info exists ::env(CLOCK_FIX_MEASURE_DB)]} {
+    set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+    read_liberty $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+    read_liberty build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+    read_db $::env(CLOCK_FIX_MEASURE_DB)
+    set ::clock_tree_built 1
+    read_sdc constraints/chip_eq_func.sdc
+    set_propagated_clock [all_clocks]
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+    # The timer sees the extraction only once it is read back as SPEF: without this step the pins read
+    # the same slew on the routed database as on an unrouted one (0.060 ns at worst on flow-12's route
+    # stage, against 0.126 ns on the tree stage's placement estimate).
+    write_spef $::env(CLOCK_FIX_MEASURE_OUT).spef
+    read_spef $::env(CLOCK_FIX_MEASURE_OUT).spef
+    sta::worst_slack_cmd max
+
+    set channel [open $::env(CLOCK_FIX_MEASURE_OUT) w]
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set slew 0.0
+        foreach edge {rise fall} {
+            set value [get_property $pin slew_max_$edge]
+            if {![string is double -strict $value]} {
+                error "clock_fix: no slew at [get_full_name $pin]"
+            }
+            set slew [expr {max($slew, $value)}]
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock_fix: no driver on the net of [get_full_name $pin]"
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "clock_fix: no arrival at [get_full_name $pin]"
+        }
+        puts $channel [format "%.4f %s %s %s %.4f" $slew [get_full_name $pin] [$driver getName] [[$driver getMaster] getName] $arrival]
+        incr count
+    }
+    close $channel
+    if {$count < 1000} {
+        error "clock_fix: only $count register clock pins found"
+    }
+    puts "clock_fix: $count register clock pins measured at the typical corner"
+    exit
+}
 
 source flow/libraries.tcl
 # Detailed routing at a fixed count of threads, as in the route and ECO stages
@@ -40,8 +102,8 @@ set arrival_match 0.030
 
 # Measure the pins in a session of its own, with the typical library
 proc measure {database out} {
-    exec env CLOCK_FIX_DB=$database CLOCK_FIX_OUT=$out openroad -no_init -no_splash -threads 12 -exit \
-        flow/scripts/clock_fix_measure.tcl >& build/flow/logs/clock_fix_measure.log
+    exec env CLOCK_FIX_MEASURE_DB=$database CLOCK_FIX_MEASURE_OUT=$out openroad -no_init -no_splash -threads 12 -exit \
+        flow/scripts/clock_fix.tcl >& build/flow/logs/clock_fix_measure.log
     set pins {}
     set channel [open $out]
     foreach line [split [string trim [read $channel]] "\n"] {
