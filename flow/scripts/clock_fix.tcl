@@ -341,6 +341,21 @@ if {[info exists ::env(CLOCK_FIX_TRIAL)] && $::env(CLOCK_FIX_TRIAL) eq "select"}
     puts "clock_fix: trial stopped before routing"
     exit
 }
+# Route the clock trunk, hub and core reset-tree nets again, as every ECO round does
+# A session's detailed route on flow-12's routed database stopped with DRT-1231 on a reset-tree
+# pin (u_scheduler/ahead[443] RESET_B) that nothing here had touched; the ECO rounds met the same
+# on flow-9 and flow-10 and route these nets again each time (flow/scripts/eco_round.tcl).
+set held_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^(clock_(trunk|hub)_.*|core_reset_tree_[0-9]+)$} [$net getName]]} {
+        lappend held_nets $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "clock_fix: [llength $held_nets] trunk, hub and reset-tree nets routed again"
+
 foreach net [dict keys $changed] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -407,6 +422,10 @@ foreach net [dict keys $changed] {
 set drc_report build/flow/reports/clock_fix_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 24 -verbose 1
 set violations [drt::detailed_route_num_drvs]
+set unrouted [lmap net [concat [dict keys $changed] $held_nets] {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+if {[llength $unrouted]} {
+    error "clock_fix: [llength $unrouted] nets left without a wire: [join [lrange $unrouted 0 9] {, }]"
+}
 set antennas [check_antennas -report_file build/flow/reports/clock_fix_antennas.rpt]
 puts "clock_fix: $violations router violations, $antennas antenna violations"
 if {$antennas} {
