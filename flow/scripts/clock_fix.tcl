@@ -211,6 +211,7 @@ foreach driver [dict keys $worst] {
     }
 }
 
+set antennas_before [check_antennas -report_file build/flow/reports/clock_fix_antennas_before.rpt]
 global_route -start_incremental
 set changed [dict create]
 set drivers {}
@@ -427,9 +428,45 @@ if {[llength $unrouted]} {
     error "clock_fix: [llength $unrouted] nets left without a wire: [join [lrange $unrouted 0 9] {, }]"
 }
 set antennas [check_antennas -report_file build/flow/reports/clock_fix_antennas.rpt]
-puts "clock_fix: $violations router violations, $antennas antenna violations"
-if {$antennas} {
-    error "clock_fix: $antennas nets over the antenna ratio after routing, in build/flow/reports/clock_fix_antennas.rpt"
+puts "clock_fix: $violations router violations, $antennas antenna violations (the ECO's database had $antennas_before)"
+
+# Mend any net that the new routes took over the antenna ratio
+# Decap is taken out for the diodes and put back before routing, as in the ECO rounds; the nets that
+# took a diode are routed again. At most two passes; more violations than the ECO left stop the stage.
+source flow/scripts/route_fill.tcl
+for {set pass 1} {$antennas > $antennas_before && $pass <= 2} {incr pass} {
+    remove_decap
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] 1
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    check_placement -verbose
+    set diode_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells_before [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set diode_nets [$net getName] $net
+                }
+            }
+        }
+    }
+    foreach net [dict values $diode_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    fill_with_decap [scheduler_area clock_fix]
+    global_connect
+    detailed_route -output_drc build/flow/reports/clock_fix_drc_antenna_$pass.rpt -droute_end_iter 24 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set antennas [check_antennas -report_file build/flow/reports/clock_fix_antennas.rpt]
+    puts "clock_fix: antenna pass $pass, [dict size $diode_nets] nets took diodes, $violations router violations, $antennas antenna violations"
+}
+if {$antennas > $antennas_before} {
+    error "clock_fix: $antennas nets over the antenna ratio after routing, $antennas_before before, in build/flow/reports/clock_fix_antennas.rpt"
 }
 write_db $output
 puts "clock_fix: written $output"
