@@ -1,0 +1,103 @@
+=========================================================
+flow-12: a clock_fix stage after the ECO, on a new machine
+=========================================================
+
+This run is ``make -j 3 signoff`` from an empty build folder in a fresh
+clone on a new machine (nothing was reused). It started at ``1d59508``, was
+stopped during global placement and started again at ``61ebc32`` with the
+new clock_fix stage in the make graph, and was brought forward by
+``git pull`` to the clock_fix stage's script of ``dcd47fd`` before that stage
+ran. Every stage input from the first stage to finish is that of
+``dcd47fd``; later commits change documents and records only, unless named
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis to detailed placement
+     - about 10 min
+     - the same inputs as flow-10 and flow-11
+   * - clock tree
+     - 224 s
+     - leaves 3.172 to 3.671 ns on placement parasitics, 4,701 pads, clock
+       pins at most 0.126 ns at tt on the placement estimate (as flow-11)
+   * - balance
+     - 850 s
+     - overflow 0; leaves 3.156 to 3.481 ns on the global routes (as flow-11)
+   * - global route
+     - 3,005 s
+     - overflow 0 (as flow-11)
+   * - route
+     - 3,805 s
+     - 79 nets over the antenna ratio, 4 of them hub nets, then 10 left to
+       the ECO (as flow-11)
+   * - ECO
+     - 3,999 s
+     - five rounds; 0 router violations, 0 antenna violations, 0 open nets;
+       setup +0.429 ns at ss, hold +0.080 ns at ff; first grant 1.601,
+       2.084, 1.712 and 1.632 ns (as flow-11)
+   * - clock_fix (third try)
+     - 673 s
+     - one clone moved, 13 detoured pad nets and the 143 trunk, hub and
+       reset-tree nets routed again; 0 router and 0 antenna violations;
+       worst clock pin 0.149 to 0.140 ns at tt; setup +0.429 ns, hold
+       +0.002 ns at ff
+   * - finish
+     - about 4 min
+     - 33 markers in the finish stage's check, 0 antenna violations; setup
+       +0.429 ns, hold +0.002 ns; first grant 1.601, 2.082, 1.712 and
+       1.632 ns
+
+The clock_fix stage
+===================
+
+flow-10 and flow-11 missed sign-off's clock pin limit by 0.95 ps on four
+registers of the transform's carrier 1, buffer 0. A new stage after the ECO
+measures every register clock pin at the typical corner on an extraction of
+the routes, and mends the drivers over 0.140 ns.
+
+Its first measurement read 0.060 ns at worst on the routed database, the
+same as on an unrouted one: the timer sees openrcx's extraction only once
+it is written and read back as SPEF. With that step, the route stage's
+database read::
+
+    0.1492 u_fht/g_carrier[1].g_buffer[0].entry[77]$_DFF_P_/CLK   u_gate_clone1978 (sdlclkp_4)
+    0.1401 u_fht/g_carrier[0].g_buffer[1].entry[184]$_DFF_P_/CLK  u_gate_clone2107 (sdlclkp_4)
+
+``u_gate_clone1978`` drives four registers and stood 122 um from their
+centre (at x = 1727.8 um, the registers at 1597.6 to 1635.8 um); its slew
+comes from the wire, not the load. flow/scripts/clock_slew.tcl, the tree
+stage's check, has the same gap in its branch for a routed database; the
+flow runs it only on the tree stage's database, which is not routed.
+
+Three tries on the ECO's database:
+
+1. Give a quarter of the driver's registers to the nearest sibling (a clone
+   of the same gate). A trial on the route stage's database stopped in
+   detailed routing with DRT-1231 on a reset-tree pin that nothing had
+   touched; the stage now routes the trunk, hub and core reset-tree nets
+   again, as every ECO round does.
+2. Give the sibling chosen near the registers those of them that lie nearer
+   to it. The nearest sibling lay 76 um from them, and it went from 0.103
+   to 0.189 ns; the stage stopped, as written, with the pin over 150 ps.
+3. Move the driver itself to its registers' centre, with the decap taken
+   out and every other cell locked. The legalizer found room 66.6 um from
+   the centre (122.3 um before). The clone's pins read 0.101 ns, and the
+   worst pin of the design 0.140 ns.
+
+The same stage routes again, inside their pins' box, the clock nets of two
+or three pins whose global-route guides reach more than 30 um beyond their
+pins: 13 pad nets on this run (up to 93.3 um, ``clock_repad_1252``).
+
+The cost is hold: the moved clone's input net is longer, so its four
+registers are clocked later, and their inputs read +0.002 ns at ff
+(``u_fht/g_carrier[1].g_buffer[0].entry[77]$_DFF_P_/D``), against +0.080 ns
+before the stage. The stage does not repair hold.
+
+Sign-off
+========
+
+(Filled in below once the runs have ended.)
