@@ -115,7 +115,11 @@ foreach inst $held {
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05
+# Hold is repaired to sign-off's bar, with no margin: the base stands at +0.002 ns at ff on four
+# transform registers behind the clone that the clock_fix stage moved (flow-12), and a margin of
+# 0.05 ns put five buffers beside them, in the transform region, where the legalizer found no
+# room for them (DPL-0036). The edit's own paths are repaired all the same.
+repair_timing -hold -hold_margin 0.0
 puts [format "eco: after repair, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
     [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
 legalize_changed $placed
