@@ -1,15 +1,15 @@
 name,figure,value
 chip_eq,bench_chip_cycles,20
-chip_eq,cell_area_um2,871236
+chip_eq,cell_area_um2,871191
 chip_eq,core_area_um2,5.04836e+06
 chip_eq,die_area_um2,5.1549e+06
 chip_eq,excepted_endpoints,5674
 chip_eq,exceptions,6
-chip_eq,hold_slack_ns,0.079781
+chip_eq,hold_slack_ns,0.001891
 chip_eq,max_delays_ns,63.0208
 chip_eq,period_ns,13.0208
-chip_eq,power_mw,161.815
-chip_eq,setup_slack_ns,0.403364
+chip_eq,power_mw,161.709
+chip_eq,setup_slack_ns,0.401416
 chip_eq,synth_cells,95773
 chip_eq,timed_endpoints,54475
-chip_eq,wire_length_um,3.7893e+06
+chip_eq,wire_length_um,3.78698e+06
