@@ -97,7 +97,48 @@ registers are clocked later, and their inputs read +0.002 ns at ff
 (``u_fht/g_carrier[1].g_buffer[0].entry[77]$_DFF_P_/D``), against +0.080 ns
 before the stage. The stage does not repair hold.
 
+Clock tree on the final database
+================================
+
+tests/clock on the ECO's database and on the final one (the stage between
+them is clock_fix)::
+
+    10_eco.odb:    slow  insertion 4.599  earliest 3.164  skew 1.435 (ns)
+                   fast  insertion 1.641  earliest 1.197  skew 0.444
+    11_final.odb:  slow  insertion 3.708  earliest 3.163  skew 0.545
+                   fast  insertion 1.376  earliest 1.197  skew 0.179
+    clock: PASS, insertion delay and skew within 3.800 ns and 0.600 ns at both corners
+
+On the ECO's database the latest sinks were the transform's carrier 1,
+buffer 1 entries at 4.599 ns, behind pad nets that the ECO's incremental
+global route had sent up to 93 um beyond their pins. Routed again inside
+their pins' box, they no longer set the insertion. The latest sinks are now
+the four registers behind the moved clone (3.708 ns), whose input net grew.
+
 Sign-off
 ========
 
-(Filled in below once the runs have ended.)
+First base run (``build/signoff/chip_eq``, pending at ``dcd47fd``)::
+
+    PASS  slack        45 of 45 items passed, 351 s
+    FAIL  clocks       16 of 17 items passed, 575 s
+            pass slew/func/tt_025C_1v80: 140.66 ps (at most 150), u_fht/g_carrier[0].g_buffer[1].entry[184]$_DFF_P_/CLK; 0 of 11270 pins over
+            pass port_skew/func/ss_100C_1v60/core_clk: 0.091694 ns (at most 0.5) ...
+            fail pending/*: nothing fails under the pending row chip_eq:clocks: remove the row
+    PASS  drc          3 of 3 items passed, 2010 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL chip_eq (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every item of the clocks check passed; the one failure was the pending row,
+which was taken off (``1644816``). Sign-off's figures: setup +0.401 ns at ss,
+hold +0.0019 ns at ff (func and shift), clock skew 0.519 ns, port skew
+0.092 ns, clock pin slew 140.66 ps, power 161.7 mW. runs/signoff.csv was
+renewed from them (``e9dafe4``).
+
+Revision B's first layout session stopped: its hold repair, with a margin
+of 0.05 ns, put five buffers beside the base's +0.002 ns transform
+registers, where the legalizer found no room (DPL-0036). The layout now
+repairs hold to sign-off's bar without margin (``b77a929``), and
+``make -j 3 signoff`` was run again in the same build folder: only the
+stages after finish that depend on the layout script, and the sign-off
+runs, ran again.
