@@ -172,3 +172,21 @@ are beside this file.
      - 0
      - 0 router markers; 38 in the finish stage's check; the kit's deck: none
      - 871,236 (sign-off's cell area)
+   * - flow-11
+     - make -j 3 signoff from an empty build folder at 005a7ac, brought forward to 1d2cdef before the ECO
+     - GDS and the base's sign-off: SIGNOFF FAIL, 28 passed, clocks failed; a leaf-split ECO tried and undone (runs/flow-11.rst)
+     - +0.429 (finish stage)
+     - 0.000
+     - +0.080 at ff (finish stage)
+     - 0
+     - 40 in the finish stage's check
+     - 
+   * - flow-12
+     - make -j 3 signoff from an empty build folder, started at 1d59508, restarted at 61ebc32 and brought forward to dcd47fd before clock_fix (b77a929 for revision B's layout)
+     - GDS; base SIGNOFF PASS (29 passed); clock tree 3.708 ns insertion, 0.545 ns skew at ss; clock pins 140.66 ps at tt; revision B laid out, its sign-off not ended at this row
+     - +0.401 (sign-off, func)
+     - 0.000
+     - +0.002 at ff (sign-off)
+     - 0
+     - 0 router markers in clock_fix; 33 in the finish stage's check; the kit's deck: none
+     - 871,191 (sign-off's cell area)

@@ -142,3 +142,121 @@ repairs hold to sign-off's bar without margin (``b77a929``), and
 ``make -j 3 signoff`` was run again in the same build folder: only the
 stages after finish that depend on the layout script, and the sign-off
 runs, ran again.
+
+Second base run, after the pending row came off (``build/signoff/chip_eq``,
+at ``e9dafe4``; the database is the same)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS chip_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+(lock is not applicable in a clone outside the project's folder, where the
+locked limits are not found; ``signoff lock`` in the project compares them.)
+
+Worst paths of the passing run
+------------------------------
+
+Written by ``runs/worst_paths.py build/signoff/chip_eq``. The setup paths
+are the output handshake's budget (``m_axis_tready`` into the packer),
+which the ECO's closing rounds hold; the hold paths are the four transform
+registers behind the clone that clock_fix moved, which no stage repaired
+after it.
+
+.. list-table:: Worst setup paths at ss_100C_1v60
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Mode
+     - Group
+     - Startpoint
+     - Endpoint
+   * - +0.401
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/stored[2]$_DFF_PN0_``
+   * - +0.602
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/stored[3]$_DFF_PN0_``
+   * - +0.621
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/stored[1]$_DFF_PN0_``
+   * - +0.635
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/m_axis_tlast$_DFFE_PN0P_``
+   * - +0.649
+     - func
+     - core_clk
+     - ``m_axis_tready``
+     - ``u_packer/m_axis_tuser[0]$_DFFE_PN0P_``
+
+.. list-table:: Worst hold paths at ff_n40C_1v95
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Mode
+     - Group
+     - Startpoint
+     - Endpoint
+   * - +0.002
+     - func
+     - core_clk
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[103]$_DFF_P_``
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[77]$_DFF_P_``
+   * - +0.002
+     - shift
+     - core_clk
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[103]$_DFF_P_``
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[77]$_DFF_P_``
+   * - +0.018
+     - func
+     - core_clk
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[181]$_DFF_P_``
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[155]$_DFF_P_``
+   * - +0.018
+     - shift
+     - core_clk
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[181]$_DFF_P_``
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[155]$_DFF_P_``
+   * - +0.034
+     - func
+     - core_clk
+     - ``u_fht/g_carrier[0].g_buffer[1].entry[311]$_DFF_P_``
+     - ``u_fht/g_carrier[1].g_buffer[0].entry[207]$_DFF_P_``
+
+
+Before and after, against flow-8
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flow-8
+     - flow-10
+     - flow-12
+   * - Sign-off verdict (base)
+     - FAIL (clocks)
+     - FAIL (clocks, record)
+     - PASS
+   * - Clock pin slew at tt, worst
+     - 161.98 ps
+     - 150.95 ps
+     - 140.66 ps
+   * - Insertion / skew at ss (tests/clock, final database)
+     - 3.829 / 0.766 ns
+     - 4.603 / 1.440 ns
+     - 3.708 / 0.545 ns
+   * - Setup at ss / hold at ff (sign-off)
+     - +0.151 / +0.062 ns
+     - +0.403 / +0.080 ns
+     - +0.401 / +0.002 ns
+   * - First grant, worst of four (finish stage)
+     - 1.648 ns
+     - 1.582 ns
+     - 1.601 ns
