@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 flow-12: a clock_fix stage after the ECO, on a new machine
-=========================================================
+==========================================================
 
 This run is ``make -j 3 signoff`` from an empty build folder in a fresh
 clone on a new machine (nothing was reused). It started at ``1d59508``, was
