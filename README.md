@@ -4,28 +4,28 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed design of run flow-10 (runs/flow-10.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
+The picture is the routed design of run flow-12 (runs/flow-12.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
 
 ## Status
 
-This repository is **not signed off**. The last full sign-off run is flow-10's (runs/flow-10.rst): `make` from an empty build folder in a fresh clone, brought forward between stages and ending with `make -j 3 signoff` at `659b309`. Its base sign-off gave SIGNOFF FAIL with 27 checks passed, slack (setup +0.403 ns, hold +0.080 ns), electrical, antenna, lvs and drc among them, clocks open on signoff/pending (4 of 11,270 register clock pins at 150.95 ps of slew at tt against 150 ps) and record failed (its main figures had moved from flow-8's in runs/signoff.csv, which is renewed from this run). The project's clock check fails (4.603 ns of insertion and 1.440 ns of skew at ss), and so does the trunk-wire comparison (72 of 138 nets changed), since the ECO rounds route the trunk and hub nets again. Revision B's proved 73-cell edit was laid out on that base, but its 70 new nets were left unrouted, so its sign-off run failed (routing, lvs, slack and five more); the layout script starts the incremental route first since `0775885`, which routed 56 of the 70 nets when run by hand, and 14 still have no route. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+The base revision is **signed off**: run flow-12 (runs/flow-12.rst), `make -j 3 signoff` from an empty build folder on a new machine, its stage inputs those of `dcd47fd`, gave SIGNOFF PASS for chip_eq with 29 checks passed (setup +0.401 ns at ss, hold +0.002 ns at ff, clock pins at most 140.66 ps at tt, drc, lvs, antenna and record among them), on its second sign-off run at `e9dafe4` (the first failed only because the pending row of the clocks check was still listed). The project's clock check passes on the final database (3.708 ns of insertion and 0.545 ns of skew at ss). Revision B is **not signed off**: its proved 73-cell edit is laid out on flow-12's base, but its sign-off run had not ended when this was written, and there is no release yet. The trunk-wire comparison fails (signoff/pending, clock_wires_held), since the ECO rounds route the trunk and hub nets again. These figures are from commit `e9dafe4` and later document commits. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.403 ns in sign-off's slack check (func); +0.426 ns in the finish stage, extracted | flow-10 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.080 ns in sign-off's slack check (func and shift) | flow-10 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-10 |
-| Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed; shift through all chains passes (tests/scan) | flow-10 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.401 ns in sign-off's slack check (func); +0.429 ns in the finish stage, extracted | flow-12 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.002 ns in sign-off's slack check (func and shift), on four transform registers behind the clone that clock_fix moved (+0.080 ns before that stage) | flow-12 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-12 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed | flow-12 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | **4.603 ns** at ss, 1.643 ns at ff on the final database (tests/clock); missed. The route stage's database read 3.710 ns, and flow-8's final database 3.829 ns | flow-10 |
-| Core clock skew | at most 0.6 ns | **1.440 ns** at ss, 0.446 ns at ff on the final database (tests/clock; sign-off's clocks check reads 1.374 ns); missed, by nine pad nets that the ECO's incremental global route sent on detours (runs/flow-10.rst). The route stage's database read 0.658 ns, flow-8's final database 0.766 ns | flow-10 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | **150.95 ps** on 4 of 11,270 register clock pins (the transform's carrier 1, buffer 0), in func and shift; missed by 0.95 ps. flow-8 read 161.98 ps on 8 pins | flow-10 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.582 ns at worst (through oldest[0]; 2.021, 1.654 and 1.612 ns through the other three), extracted, finish stage | flow-10 |
+| Core clock insertion delay | at most 3.8 ns | 3.708 ns at ss, 1.376 ns at ff on the final database (tests/clock); the ECO's database read 4.599 ns before clock_fix routed 13 detoured pad nets again | flow-12 |
+| Core clock skew | at most 0.6 ns | 0.545 ns at ss, 0.179 ns at ff on the final database (tests/clock); sign-off's clocks check reads 0.519 ns | flow-12 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 140.66 ps at worst on 11,270 register clock pins, in func and shift (flow-10: 150.95 ps) | flow-12 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.601 ns at worst (through oldest[0]; 2.082, 1.712 and 1.632 ns through the other three), extracted, finish stage | flow-12 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | flow-9, flow-10 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan, which passes on a placement that repeats cell for cell | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-10 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-12 |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-8, flow-10 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
@@ -70,6 +70,9 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 Closed, each with the test that shows it:
 
+- The base revision signed off: SIGNOFF PASS for chip_eq on flow-12's GDS (29 checks passed), `make -j 3 signoff` from an empty build folder on a new machine (runs/flow-12.rst).
+- Clock pin slew at tt: 140.66 ps at worst in sign-off on flow-12, after the clock_fix stage moved the one gate clone that stood 122 um from its registers (flow-10: 150.95 ps).
+- The clock tree targets of the project's own check: 3.708 ns of insertion and 0.545 ns of skew at ss on flow-12's final database, after the clock_fix stage routed again 13 pad nets whose guides reached up to 93 um beyond their pins (4.599 and 1.435 ns on the ECO's database).
 - The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997` with one later change for a sign-off finding (`4956631`).
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
@@ -95,10 +98,8 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
-- Clocks: 4 of 11,270 register clock pins at 150.95 ps of slew at tt in flow-10's full run, 0.95 ps over the limit (flow-8: 8 pins at 161.98 ps). Since flow-9 the tree is built to 0.2 ns at ss, which the tree stage reads as 0.126 ns at tt on placement parasitics; the routed loads of one transform clone came out heavier.
-- The clock tree targets of the project's own check: on flow-10's final database, 4.603 ns of insertion and 1.440 ns of skew at ss (its route stage: 3.710 and 0.658 ns; flow-8's final database: 3.829 and 0.766 ns). The pads set again on the global routes did not carry over to the detailed routes (branches moved by up to 0.3 ns), and those set on the ECO's first extraction balanced the leaves within 0.2 ns on its estimate, but nine of their nets, kept on met3 and met4 as clock nets, took detours in the round's incremental global route (up to 0.102 pF on a clkbuf_2). Routing the pad nets on the lower layers is the next step (runs/flow-10.rst).
-- The clock trunk and hub wires held through the ECO: the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides (flow-9's first round: 55 open, 71 of 138 held nets changed). Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst, signoff/pending). The rounds now route them again, so compare_wires fails.
-- Revision B: its patch, proofs and bench pass on the RTL (the bench 16 of 16 since `e0c179c`). On flow-10 its proved edit (73 cells, no flop) was laid out on the final base with one cell sized, but its 70 new nets were never routed: the layout script placed the cells before the incremental global route started, which then gave them no guides. With the route started first (`0775885`, run by hand) 56 of the 70 were routed and 14 two-pin nets between neighbouring new cells still had no route. Its sign-off run failed on routing, lvs, parasitics, electrical and slack through those nets, on antenna (one edit net at 661 against 400), on the base's clocks item, and on frozen (three removed gates and one moved cell not listed under except) (runs/flow-10.rst, section Revision B). `make eco_handoff` has not been run on a correct layout.
+- The clock trunk and hub wires held through the ECO: the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides (flow-9's first round: 55 open, 71 of 138 held nets changed). Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst, signoff/pending). The ECO rounds and the clock_fix stage route them again, so compare_wires fails.
+- Revision B: its patch, proofs and bench pass on the RTL, and `make eco_proof` proves the 73-cell edit on flow-12's final base before layout. On flow-12 it was laid out with 73 cells added, none resized or moved, and 0 router violations; its sign-off run, `make eco_handoff` and the own checks on its netlist had not ended when this was written (runs/flow-12.rst). There is no release and no v1.0 tag.
 
 Weaknesses found and not yet answered:
 
@@ -113,7 +114,8 @@ Weaknesses found and not yet answered:
 - Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The proved edit adds 73 cells and removes three.
 - Under revision B the burst run passes with either grant rule in the reference: its checks do not see the rule at the outputs. In the bench only contention's drop count and symbol compare tell the two rules apart; `eco/revision_b/run.sh` also compares grant traces.
 - Two sign-off runs, an ECO round and the kit's decks side by side ran the 47 GB machine out of memory (flow-6); `make -j 3 signoff` runs the two sign-off runs side by side. In flow-8 the two sign-off runs, the own checks and one more finish stage reached 40 GB, and the extra stage was stopped.
-- The ECO rounds read clock pins only against the constraints' 0.5 ns clock slew limit at ss and ff, so they cannot see the 150 ps limit at tt that sign-off applies; the tree stage reports it on placement parasitics only.
+- The ECO rounds read clock pins only against the constraints' 0.5 ns clock slew limit at ss and ff; the 150 ps limit at tt is measured by the tree stage on placement parasitics and by the clock_fix stage on the routed design. flow/scripts/clock_slew.tcl, the tree stage's check, reads a routed database without applying its extraction (the timer sees it only once read back as SPEF); the flow runs it only on the unrouted tree database.
+- The clock_fix stage moved one clone 56 um toward its registers and does not repair hold after it: those four registers hold +0.002 ns at ff in sign-off, the design's worst hold slack.
 - The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree).
 - The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-10's views the read-back slack is 4 ps (setup) and 22 ps (hold) below sign-off's (flow-8: 49 and 18 ps).
 - The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
