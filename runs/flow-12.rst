@@ -260,3 +260,27 @@ Before and after, against flow-8
      - 1.648 ns
      - 1.582 ns
      - 1.601 ns
+
+Revision B
+==========
+
+The edit (``make eco_edit``) on flow-12's final database: 73 cells added,
+3 removed (``u_scheduler/_11193_``, ``_11320_`` and ``_11619_``, the names
+that signoff/chip_eq_b.toml excepts), 19 nets cut; ``make eco_proof`` proved
+it before layout. The second layout session (``b77a929``)::
+
+    eco: before repair, setup -1.043 ns at the slow corner
+    eco: after repair, setup 0.091 ns at the slow corner, hold 0.002 ns at the fast corner
+    eco: 73 edit cells, 73 cells added in all, 0 resized, 0 moved, 145 nets to route
+    eco: 15 changed nets without guides after the incremental global route given guides over their cells
+    eco: 0 router violations, 3 antenna violations
+    eco: antenna pass 1, 9 nets took diodes
+    [ERROR DRT-0352] Input route guides are congested.
+
+The incremental global route had ended with congestion
+(``-allow_congestion``, GRT-0115). The first detailed route of the session
+took its guides; the second, in the antenna pass after the diodes, refused
+them. Revision B therefore has no final database on flow-12, and its
+sign-off, own checks and hand-off did not run. Not tried yet: the antenna
+pass in a session of its own, as the ECO rounds do, or the diodes placed
+before the session's one detailed route.

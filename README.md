@@ -8,7 +8,7 @@ The picture is the routed design of run flow-12 (runs/flow-12.rst): banks 0 to 3
 
 ## Status
 
-The base revision is **signed off**: run flow-12 (runs/flow-12.rst), `make -j 3 signoff` from an empty build folder on a new machine, its stage inputs those of `dcd47fd`, gave SIGNOFF PASS for chip_eq with 29 checks passed (setup +0.401 ns at ss, hold +0.002 ns at ff, clock pins at most 140.66 ps at tt, drc, lvs, antenna and record among them), on its second sign-off run at `e9dafe4` (the first failed only because the pending row of the clocks check was still listed). The project's clock check passes on the final database (3.708 ns of insertion and 0.545 ns of skew at ss). Revision B is **not signed off**: its proved 73-cell edit is laid out on flow-12's base, but its sign-off run had not ended when this was written, and there is no release yet. The trunk-wire comparison fails (signoff/pending, clock_wires_held), since the ECO rounds route the trunk and hub nets again. These figures are from commit `e9dafe4` and later document commits. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+The base revision is **signed off**: run flow-12 (runs/flow-12.rst), `make -j 3 signoff` from an empty build folder on a new machine, its stage inputs those of `dcd47fd`, gave SIGNOFF PASS for chip_eq with 29 checks passed (setup +0.401 ns at ss, hold +0.002 ns at ff, clock pins at most 140.66 ps at tt, drc, lvs, antenna and record among them), on its second sign-off run at `e9dafe4` (the first failed only because the pending row of the clocks check was still listed). The project's clock check passes on the final database (3.708 ns of insertion and 0.545 ns of skew at ss). Revision B is **not signed off**: its proved 73-cell edit was placed and routed on flow-12's base, but the layout stopped in its antenna pass, so it has no final database or sign-off run, and there is no release yet. The own checks of `make own_checks` did not run on flow-12 (they wait for revision B's layout); the clock check was run by hand on the final database. The trunk-wire comparison fails (signoff/pending, clock_wires_held), since the ECO rounds route the trunk and hub nets again. These figures are from commit `e9dafe4` and later document commits. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -99,7 +99,7 @@ Closed, each with the test that shows it:
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
 
 - The clock trunk and hub wires held through the ECO: the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides (flow-9's first round: 55 open, 71 of 138 held nets changed). Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst, signoff/pending). The ECO rounds and the clock_fix stage route them again, so compare_wires fails.
-- Revision B: its patch, proofs and bench pass on the RTL, and `make eco_proof` proves the 73-cell edit on flow-12's final base before layout. On flow-12 it was laid out with 73 cells added, none resized or moved, and 0 router violations; its sign-off run, `make eco_handoff` and the own checks on its netlist had not ended when this was written (runs/flow-12.rst). There is no release and no v1.0 tag.
+- Revision B: its patch, proofs and bench pass on the RTL, and `make eco_proof` proves the 73-cell edit on flow-12's final base before layout. On flow-12 it was laid out with 73 cells added, none resized or moved, and 0 router violations, but its antenna pass (3 nets over the ratio) stopped in its second detailed route with DRT-0352, since the incremental global route had marked its guides congested. Revision B therefore has no final database on flow-12, and its sign-off, `make eco_handoff` and the own checks on its netlist did not run (runs/flow-12.rst, section Revision B). There is no release and no v1.0 tag.
 
 Weaknesses found and not yet answered:
 
