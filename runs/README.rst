@@ -183,7 +183,7 @@ are beside this file.
      - 
    * - flow-12
      - make -j 3 signoff from an empty build folder, started at 1d59508, restarted at 61ebc32 and brought forward to dcd47fd before clock_fix (b77a929 for revision B's layout)
-     - GDS; base SIGNOFF PASS (29 passed); clock tree 3.708 ns insertion, 0.545 ns skew at ss; clock pins 140.66 ps at tt; revision B laid out, its sign-off not ended at this row
+     - GDS; base SIGNOFF PASS (29 passed); clock tree 3.708 ns insertion, 0.545 ns skew at ss; clock pins 140.66 ps at tt; revision B placed and routed, then stopped in its antenna pass (DRT-0352), no sign-off
      - +0.401 (sign-off, func)
      - 0.000
      - +0.002 at ff (sign-off)
