@@ -284,3 +284,21 @@ them. Revision B therefore has no final database on flow-12, and its
 sign-off, own checks and hand-off did not run. Not tried yet: the antenna
 pass in a session of its own, as the ECO rounds do, or the diodes placed
 before the session's one detailed route.
+
+Own checks, run by hand
+=======================
+
+``make own_checks`` waits for revision B's layout, so it did not run. On
+the base's final database these were run by hand in the build folder::
+
+    PASS tests/clock/check_clock_tree.sh --db build/flow/11_final.odb
+    PASS tests/scan/run.sh build/flow/11_final.odb
+    PASS tests/floorplan/check_floorplan.sh
+    PASS tests/xcheck/run.sh build/flow/11_final.odb
+
+The grant trace of the final netlist (``tests/trace/run.sh netlist``) and
+the trunk-wire comparison had not ended when this record was written; the
+comparison is expected to fail, since the ECO rounds and clock_fix route the
+trunk and hub nets again.
+
+CI (``.ci/run``) passed at ``42654db`` and, before, at ``8db24b5``.

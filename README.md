@@ -8,7 +8,7 @@ The picture is the routed design of run flow-12 (runs/flow-12.rst): banks 0 to 3
 
 ## Status
 
-The base revision is **signed off**: run flow-12 (runs/flow-12.rst), `make -j 3 signoff` from an empty build folder on a new machine, its stage inputs those of `dcd47fd`, gave SIGNOFF PASS for chip_eq with 29 checks passed (setup +0.401 ns at ss, hold +0.002 ns at ff, clock pins at most 140.66 ps at tt, drc, lvs, antenna and record among them), on its second sign-off run at `e9dafe4` (the first failed only because the pending row of the clocks check was still listed). The project's clock check passes on the final database (3.708 ns of insertion and 0.545 ns of skew at ss). Revision B is **not signed off**: its proved 73-cell edit was placed and routed on flow-12's base, but the layout stopped in its antenna pass, so it has no final database or sign-off run, and there is no release yet. The own checks of `make own_checks` did not run on flow-12 (they wait for revision B's layout); the clock check was run by hand on the final database. The trunk-wire comparison fails (signoff/pending, clock_wires_held), since the ECO rounds route the trunk and hub nets again. These figures are from commit `e9dafe4` and later document commits. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+The base revision is **signed off**: run flow-12 (runs/flow-12.rst), `make -j 3 signoff` from an empty build folder on a new machine, its stage inputs those of `dcd47fd`, gave SIGNOFF PASS for chip_eq with 29 checks passed (setup +0.401 ns at ss, hold +0.002 ns at ff, clock pins at most 140.66 ps at tt, drc, lvs, antenna and record among them), on its second sign-off run at `e9dafe4` (the first failed only because the pending row of the clocks check was still listed). The project's clock check passes on the final database (3.708 ns of insertion and 0.545 ns of skew at ss). Revision B is **not signed off**: its proved 73-cell edit was placed and routed on flow-12's base, but the layout stopped in its antenna pass, so it has no final database or sign-off run, and there is no release yet. `make own_checks` did not run on flow-12, since it waits for revision B's layout; on the base's final database the clock check, scan shift through every chain, the four-state simulation and the floorplan check were run by hand and pass (runs/flow-12.rst), and the grant trace of the final netlist had not ended when this was written. The trunk-wire comparison fails (signoff/pending, clock_wires_held), since the ECO rounds route the trunk and hub nets again. These figures are from commit `e9dafe4` and later document commits. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -93,7 +93,7 @@ Closed, each with the test that shows it:
 - The report readers fail when they cannot read: global-route overflow is read from the router's own table in the global stage and the ECO rounds (the incremental route writes no report file, so flow-8's rounds read 0 where the router warned of congestion), the antenna reader is held to check_antennas's count, and the scan check fails on a step without its summary (`make eco_readers`, in `make test`, with eleven bad inputs).
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` finds 24,477 compare points equal against revision B's synthesized netlist and its patched RTL on flow-8's base, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst, which also gives why flow-8's 9-cell edit changed 913 registers).
 - Hand-off views with constraints that stand on their own and are read back in OpenSTA (on flow-8's views: setup +0.102 ns at ss and hold +0.044 ns at ff in the functional mode, against sign-off's +0.151 and +0.062 ns; the difference is listed below), the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and integration notes (doc/integration.rst).
-- CI (`.ci/run`, which runs `make test`) passed at commit `659b309` in a fresh clone with an empty HOME and no other environment (and before at `bde4dfe` and `8169779`); the later commits change the ECO stage's start of each round, revision B's layout script, the run records and documents, none of which CI runs.
+- CI (`.ci/run`, which runs `make test`) passed at commit `42654db` in a fresh clone with an empty HOME and no other environment (and before at `8db24b5`, `659b309`, `bde4dfe` and `8169779`); the later commits change run records and documents only.
 - The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round, since the incremental detailed router rips them up wherever it works (flow-10's five rounds: 0 open nets, 0 router markers).
 
 Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
