@@ -12,10 +12,182 @@ if {[info exists ::env(ECO_EDITED_DB)]} {
 }
 set work build/eco/revision_b/layout
 file mkdir $work
+# Session 0 places the edit's cells and routes the changed nets. A session that leaves nets over
+# the antenna ratio writes its database as routed.odb and names the next antenna session; make
+# runs that session (ECO_ANTENNA_SESSION=1, 2, 3) on routed.odb.
+set antenna_session 0
+if {[info exists ::env(ECO_ANTENNA_SESSION)]} {
+    set antenna_session $::env(ECO_ANTENNA_SESSION)
+}
+if {$antenna_session > 0} {
+    set edited_db $work/routed.odb
+}
 read_db $edited_db
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 set block [ord::get_db_block]
+
+# Route with the detailed router, and name a net whose pin has no access point
+# A pin that loses its access point stops the router (DRT-1231): its net is named in the session's
+# file, and make runs the session again with that net's wire destroyed too.
+proc route_named {report access_file} {
+    set block [ord::get_db_block]
+    set ::eco_route_report $report
+    set ::eco_route_output ""
+    if {[catch {tee -variable ::eco_route_output [list detailed_route -output_drc $::eco_route_report -verbose 1]} message]} {
+        if {[regexp {Pin (\S+) does not have access point} "$::eco_route_output $message" -> pin_name]} {
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 $slash-1]]
+            if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name $slash+1 end]]] eq "NULL"
+                    || [set net [$iterm getNet]] eq "NULL"} {
+                error "eco: no net on $pin_name, which has no access point"
+            }
+            set handle [open $access_file a]
+            puts $handle [$net getName]
+            close $handle
+            puts "eco: $pin_name has no access point, [$net getName] named for the next session"
+        }
+        error $message
+    }
+    return [drt::detailed_route_num_drvs]
+}
+
+# Read the nets named in a session's access file
+proc access_nets {access_file} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {[file exists $access_file]} {
+        set handle [open $access_file]
+        foreach name [split [string trim [read $handle]] \n] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: no net $name, named in $access_file"
+            }
+            lappend nets $net
+        }
+        close $handle
+    }
+    return $nets
+}
+
+# End the session: hand the routes to the next antenna session, or write the final views
+# At most three antenna sessions follow the first; a net still over the ratio after the third
+# stops the layout.
+proc end_session {work session antennas} {
+    if {$antennas} {
+        if {$session >= 3} {
+            error "eco: $antennas antenna violations after antenna session $session"
+        }
+        write_db $work/routed.odb
+        puts "eco: $antennas antenna violations, routes written to $work/routed.odb,\
+            diodes in antenna session [expr {$session + 1}] next"
+        return
+    }
+    write_outputs $work
+}
+
+proc write_outputs {work} {
+    set block [ord::get_db_block]
+    write_db $work/11_final.odb
+    puts "eco: written $work/11_final.odb"
+
+    # Write the netlist, the DEF and the parasitics
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+                || [string match sky130_fd_sc_hd__decap_* [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_def $work/11_final.def
+    write_verilog -remove_cells $physical $work/11_final.v
+    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $work/11_final_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $work/11_final_$corner.spef
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    puts "eco: written $work/11_final.def, .v and the parasitics"
+
+    # Stream the GDS with the base run's KLayout technology
+    set cell_gds [list $::env(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds]
+    exec klayout -zz -rd design_name=[$block getName] -rd in_def=$work/11_final.def -rd in_files=[join $cell_gds] \
+        -rd seal_file= -rd out_file=$work/11_final.gds -rd tech_file=build/flow/klayout.lyt -rd layer_map= \
+        -r $::env(FLOW_HOME)/util/def2stream.py >& $work/gds.log
+    puts "eco: written $work/11_final.gds"
+}
+
+# Mend the antenna ratio on routes written by the session before
+# On flow-10 one of the edit's rerouted nets, u_scheduler/_03758_, read 661 against 400 on met3. On
+# flow-12 the first session left three nets over the ratio; diodes placed in that same session,
+# whose global route had ended with congestion, were refused by its second detailed route
+# (DRT-0352, input route guides are congested). The diodes are therefore placed in a session of
+# their own on the written routes, in the order of the base's ECO rounds (flow/scripts/eco_round.tcl):
+# the diodes are placed first, the incremental global route started after them, the wires of the
+# nets that took a diode destroyed, and only those nets routed again.
+if {$antenna_session > 0} {
+    set antennas [check_antennas -report_file $work/antennas_start_$antenna_session.rpt]
+    puts "eco: antenna session $antenna_session, $antennas antenna violations on the routes it starts from"
+    if {$antennas == 0} {
+        error "eco: antenna session $antenna_session named, but no net is over the ratio"
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    remove_fillers
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    check_placement -verbose
+    # The nets of the diodes, and of any cell that the diodes' legalization moved, are routed again
+    set diode_nets [dict create]
+    set diodes 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            incr diodes
+        } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            incr moved
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set diode_nets [$net getName] $net
+            }
+        }
+    }
+    set access_file $work/access_nets_$antenna_session.txt
+    foreach net [access_nets $access_file] {
+        dict set diode_nets [$net getName] $net
+    }
+    puts "eco: antenna session $antenna_session, $diodes diodes added, $moved cells moved,\
+        [dict size $diode_nets] nets to route again"
+    global_route -start_incremental
+    foreach net [dict values $diode_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    set violations [route_named $work/route_drc_antenna_$antenna_session.rpt $access_file]
+    set antennas [check_antennas -report_file $work/antennas.rpt]
+    puts "eco: antenna session $antenna_session, $violations router violations, $antennas antenna violations"
+    end_session $work $antenna_session $antennas
+    exit
+}
 
 # Find the edit's cells and the nets to reroute
 # edit.tcl names its cells eco_b_* and lists the nets that it made or changed beside the database.
@@ -168,19 +340,11 @@ foreach net [$block getNets] {
         lappend changed $net
     }
 }
-set access_file $work/access_nets.txt
-if {[file exists $access_file]} {
-    set handle [open $access_file]
-    foreach name [split [string trim [read $handle]] \n] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: no net $name, named in $access_file"
-        }
-        if {[lsearch -exact $changed $net] < 0} {
-            lappend changed $net
-        }
+set access_file $work/access_nets_0.txt
+foreach net [access_nets $access_file] {
+    if {[lsearch -exact $changed $net] < 0} {
+        lappend changed $net
     }
-    close $handle
 }
 foreach net $changed {
     if {[$net getWire] ne "NULL"} {
@@ -238,95 +402,7 @@ foreach net $changed {
 }
 puts "eco: $guided changed nets without guides after the incremental global route given guides over their cells"
 
-set route_output ""
-if {[catch {tee -variable route_output [list detailed_route -output_drc $work/route_drc.rpt -verbose 1]} message]} {
-    if {[regexp {Pin (\S+) does not have access point} "$route_output $message" -> pin_name]} {
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 $slash-1]]
-        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name $slash+1 end]]] eq "NULL"
-                || [set net [$iterm getNet]] eq "NULL"} {
-            error "eco: no net on $pin_name, which has no access point"
-        }
-        set handle [open $access_file a]
-        puts $handle [$net getName]
-        close $handle
-        puts "eco: $pin_name has no access point, [$net getName] named for the next session"
-    }
-    error $message
-}
-set violations [drt::detailed_route_num_drvs]
+set violations [route_named $work/route_drc.rpt $access_file]
 set antennas [check_antennas -report_file $work/antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
-
-# Mend the antenna ratio on the rerouted nets
-# On flow-10 one of the edit's rerouted nets, u_scheduler/_03758_, read 661 against 400 on met3.
-# The diodes need room: fill is taken out, the diodes placed, fill put back, and the router run
-# again on the changed nets, at most three times.
-for {set pass 1} {$antennas && $pass <= 3} {incr pass} {
-    remove_fillers
-    set cells_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] 1
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    check_placement -verbose
-    # The nets that took a diode are routed again within their guides
-    set diode_nets [dict create]
-    foreach inst [$block getInsts] {
-        if {![dict exists $cells_before [$inst getName]]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set diode_nets [$net getName] $net
-                }
-            }
-        }
-    }
-    foreach net [dict values $diode_nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: antenna pass $pass, [dict size $diode_nets] nets took diodes"
-    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    global_connect
-    detailed_route -output_drc $work/route_drc_antenna_$pass.rpt -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    set antennas [check_antennas -report_file $work/antennas.rpt]
-    puts "eco: antenna pass $pass, $violations router violations, $antennas antenna violations"
-}
-write_db $work/11_final.odb
-puts "eco: written $work/11_final.odb"
-
-# Write the netlist, the DEF and the parasitics
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
-            || [string match sky130_fd_sc_hd__decap_* [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_def $work/11_final.def
-write_verilog -remove_cells $physical $work/11_final.v
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-define_process_corner -ext_model_index 0 X
-foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $work/11_final_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $work/11_final_$corner.spef
-}
-report_worst_slack -max
-report_worst_slack -min
-puts "eco: written $work/11_final.def, .v and the parasitics"
-
-# Stream the GDS with the base run's KLayout technology
-set cell_gds [list $::env(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
-    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds]
-exec klayout -zz -rd design_name=[$block getName] -rd in_def=$work/11_final.def -rd in_files=[join $cell_gds] \
-    -rd seal_file= -rd out_file=$work/11_final.gds -rd tech_file=build/flow/klayout.lyt -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py >& $work/gds.log
-puts "eco: written $work/11_final.gds"
+end_session $work 0 $antennas
