@@ -192,12 +192,17 @@ OWN_CHECKS := "tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb" 
     "tests/clock/compare_wires.sh $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/11_final.odb" \
     "tests/scan/run.sh $(FLOW_BUILD)/11_final.odb" \
     "tests/xcheck/run.sh $(FLOW_BUILD)/11_final.odb" \
-    "tests/trace/run.sh netlist $(FLOW_BUILD)/1_synth.v" \
-    "tests/trace/run.sh netlist $(FLOW_BUILD)/11_final.v" \
+    "tests/trace/run.sh --jobs 4 netlist $(FLOW_BUILD)/1_synth.v" \
+    "tests/trace/run.sh --jobs 4 netlist $(FLOW_BUILD)/11_final.v" \
     "tests/floorplan/check_floorplan.sh" \
     "eco/revision_b/run.sh" \
-    "tests/trace/run.sh --revision eco netlist $(ECO_BUILD)/1_synth.v" \
-    "tests/trace/run.sh --revision eco netlist $(ECO_BUILD)/layout/11_final.v"
+    "tests/clock/check_clock_tree.sh --db $(ECO_BUILD)/layout/11_final.odb" \
+    "tests/clock/compare_wires.sh $(FLOW_BUILD)/10_route.odb $(ECO_BUILD)/layout/11_final.odb" \
+    "tests/scan/run.sh $(ECO_BUILD)/layout/11_final.odb" \
+    "tests/xcheck/run.sh $(ECO_BUILD)/layout/11_final.odb" \
+    "tests/floorplan/check_floorplan.sh $(ECO_BUILD)/layout/11_final.odb" \
+    "tests/trace/run.sh --jobs 4 --revision eco netlist $(ECO_BUILD)/1_synth.v" \
+    "tests/trace/run.sh --jobs 4 --revision eco netlist $(ECO_BUILD)/layout/11_final.v"
 
 own_checks: finish eco_synth eco_layout
 	@passed=0; failed=0; \
