@@ -139,7 +139,8 @@ if {$antenna_session > 0} {
     if {$antennas == 0} {
         error "eco: antenna session $antenna_session named, but no net is over the ratio"
     }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    # No placement padding is set here: with the tie cells' padding of the base's ECO rounds,
+    # check_placement refused 30 tie cells that the base had placed (DPL-0033 on flow-12's routes).
     remove_fillers
     set cells_before [dict create]
     foreach inst [$block getInsts] {
