@@ -125,14 +125,62 @@ proc write_outputs {work} {
     puts "eco: written $work/11_final.gds"
 }
 
+proc grid_span {lines low high} {
+    set from [lindex $lines 0]
+    set to [lindex $lines end]
+    foreach line $lines {
+        if {$line <= $low} {
+            set from $line
+        }
+    }
+    foreach line [lreverse $lines] {
+        if {$line > $high} {
+            set to $line
+        }
+    }
+    return [list $from $to]
+}
+
+# Give guides on met1 and met2 over their pins' global-route cells to routed-again nets without any
+proc guide_unguided {changed} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set die [$block getDieArea]
+    lappend grid_x [$die xMax]
+    lappend grid_y [$die yMax]
+    set tech [[ord::get_db] getTech]
+    set guided 0
+    foreach net $changed {
+        if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        lassign [grid_span $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
+        lassign [grid_span $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
+        foreach name {met1 met2} {
+            set layer [$tech findLayer $name]
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        incr guided
+    }
+    return $guided
+}
+
 # Mend the antenna ratio on routes written by the session before
 # On flow-10 one of the edit's rerouted nets, u_scheduler/_03758_, read 661 against 400 on met3. On
 # flow-12 the first session left three nets over the ratio; diodes placed in that same session,
 # whose global route had ended with congestion, were refused by its second detailed route
 # (DRT-0352, input route guides are congested). The diodes are therefore placed in a session of
-# their own on the written routes, in the order of the base's ECO rounds (flow/scripts/eco_round.tcl):
-# the diodes are placed first, the incremental global route started after them, the wires of the
-# nets that took a diode destroyed, and only those nets routed again.
+# their own on the written routes: repair_antennas places them and routes their nets globally, and
+# the wires of those nets and of the trunk and hub nets are destroyed and routed again.
 if {$antenna_session > 0} {
     set antennas [check_antennas -report_file $work/antennas_start_$antenna_session.rpt]
     puts "eco: antenna session $antenna_session, $antennas antenna violations on the routes it starts from"
@@ -172,15 +220,33 @@ if {$antenna_session > 0} {
     foreach net [access_nets $access_file] {
         dict set diode_nets [$net getName] $net
     }
+    # The trunk and hub nets are routed again too, as in the first session and in every round of the
+    # base's ECO, whose sessions start the same way. On flow-12 the first
+    # antenna session routed only the diode nets; the detailed router ripped up and rerouted hub
+    # nets around them, which left five hub nets over the ratio, and the second session found 30
+    # trunk and hub nets whose guides no longer reached their pins and stopped with open hub nets
+    # (DRT-0206).
+    set clock_nets 0
+    foreach net [$block getNets] {
+        if {[regexp {^clock_(trunk|hub)_} [$net getName]] && ![dict exists $diode_nets [$net getName]]} {
+            dict set diode_nets [$net getName] $net
+            incr clock_nets
+        }
+    }
     puts "eco: antenna session $antenna_session, $diodes diodes added, $moved cells moved,\
-        [dict size $diode_nets] nets to route again"
-    global_route -start_incremental
+        [dict size $diode_nets] nets to route again ($clock_nets trunk and hub nets among them)"
+    # No incremental global route is run here. In a fresh session after repair_antennas, which
+    # routes the diode nets globally itself, the incremental route wrote guides for every net
+    # again beside the old ones (1,426,228 guides before it and 2,097,457 after, on flow-12's
+    # routes), and the detailed router then found trunk and hub pins outside their guides. The
+    # nets keep their guides, and the detailed router routes them within those.
     foreach net [dict values $diode_nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion
+    set guided [guide_unguided [dict values $diode_nets]]
+    puts "eco: antenna session $antenna_session, $guided nets without guides after the incremental global route given guides over their cells"
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     set violations [route_named $work/route_drc_antenna_$antenna_session.rpt $access_file]
@@ -359,48 +425,7 @@ global_route -end_incremental -allow_congestion
 # global-route cell, came out of the incremental route with neither guide nor wire, while the
 # full route gives such local nets a guide of their own. Each gets guides on met1 and met2 over the
 # global-route cells that its pins span, which is what the detailed router needs.
-proc grid_span {lines low high} {
-    set from [lindex $lines 0]
-    set to [lindex $lines end]
-    foreach line $lines {
-        if {$line <= $low} {
-            set from $line
-        }
-    }
-    foreach line [lreverse $lines] {
-        if {$line > $high} {
-            set to $line
-        }
-    }
-    return [list $from $to]
-}
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set die [$block getDieArea]
-lappend grid_x [$die xMax]
-lappend grid_y [$die yMax]
-set tech [[ord::get_db] getTech]
-set guided 0
-foreach net $changed {
-    if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    lassign [grid_span $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
-    lassign [grid_span $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
-    foreach name {met1 met2} {
-        set layer [$tech findLayer $name]
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
-    incr guided
-}
+set guided [guide_unguided $changed]
 puts "eco: $guided changed nets without guides after the incremental global route given guides over their cells"
 
 set violations [route_named $work/route_drc.rpt $access_file]
