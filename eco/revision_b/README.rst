@@ -244,3 +244,32 @@ outputs. scan_en and test_mode are held at 0, as section 5 of the multibit
 split ECO document asks, scan_in is left free and scan_out is not compared.
 A point that differs or is left undecided, an unmatched register, or a run
 past ``ECO_PROOF_TIMEOUT`` fails the proof, and with it ``make eco_layout``.
+
+The layout
+==========
+
+``make eco_layout`` runs ``layout.tcl`` in one or more OpenROAD sessions on
+``eco_edit.odb``, with every base cell locked, and writes
+``build/eco/revision_b/layout/11_final.*`` (database, DEF, netlist, SPEF at
+ss and ff, GDS).
+
+* Session 0 takes the fill out, places the added cells in the free space,
+  sizes only the edit's own cells for setup, repairs hold with buffers
+  (without margin, since the base's worst hold endpoints stand at +0.002 ns
+  and the transform's rows have no room for buffers beside them), destroys
+  the wires of the changed nets and of the clock trunk and hub nets, routes
+  them globally and then in detail, and checks the antenna ratio.
+* A net over the ratio ends the session: its routes are written to
+  ``routed.odb``, and make runs an antenna session on them (at most three).
+  repair_antennas places the diodes, and the diode, trunk and hub nets are
+  routed again in detail within their guides. A second detailed route in
+  session 0 was refused (DRT-0352, congested guides), and an incremental
+  global route after repair_antennas wrote every net's guides a second time
+  (runs/flow-13.rst).
+* A pin without an access point (DRT-1231) names its net in the session's
+  file, and make runs the same session again with that net's wire
+  destroyed too.
+
+Each session's log is ``build/eco/revision_b/layout/layout_N.log``; its
+``eco:`` lines give the cells added, resized and moved, the nets routed
+again, the router's violations and the antenna count.
