@@ -246,7 +246,7 @@ if {$antenna_session > 0} {
         }
     }
     set guided [guide_unguided [dict values $diode_nets]]
-    puts "eco: antenna session $antenna_session, $guided nets without guides after the incremental global route given guides over their cells"
+    puts "eco: antenna session $antenna_session, $guided nets without guides given guides over their cells"
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     set violations [route_named $work/route_drc_antenna_$antenna_session.rpt $access_file]
