@@ -12,7 +12,7 @@ include flow/flow.mk
 -include flow/backend.mk
 
 .PHONY: help tools lint doc model bench function formal trace latency test ci early signoff base_signoff own_checks eco_rtl floorplan_ci \
-    eco_synth eco_edit eco_proof eco_proof_planted eco_layout eco_handoff eco_signoff eco_readers
+    eco_synth eco_edit eco_proof eco_proof_planted eco_layout eco_rerouted eco_handoff eco_signoff eco_readers
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
@@ -172,6 +172,11 @@ $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	    grep -E "^eco:|ERROR|^Error" $$log; \
 	    grep -q "named for the next session" $$log || exit 1; \
 	done; exit 1
+
+# Count the nets whose wires revision B's layout changed against the base's final layout
+eco_rerouted: $(ECO_BUILD)/layout/11_final.gds
+	python3 tests/eco/count_rerouted.py $(FLOW_BUILD)/11_final.def $(ECO_BUILD)/layout/11_final.def \
+	    $(ECO_BUILD)/layout/rerouted.txt
 
 # Hand-off views of revision B
 eco_handoff: $(ECO_BUILD)/layout/11_final.gds $(ECO_BUILD)/1_synth.v
