@@ -320,9 +320,13 @@ foreach inst $added {
 legalize_changed $base
 set placed [cell_states]
 
-# Time the change on the base's extraction
-# Unchanged nets keep the base's parasitics; the new and cut nets are timed on wire-load estimates
-# until they are extracted below.
+# Repair hold on the base's extraction, with the scan inputs free
+# Unchanged nets keep the base's parasitics. A net that the edit cut or made is not timed rightly
+# on them: its driver is not in the base's network, so it sees almost no load.
+# Hold is repaired to sign-off's bar, with no margin: the base stands at +0.002 ns at ff on four
+# transform registers behind the clone that the clock_fix stage moved (flow-12), and a margin of
+# 0.05 ns put five buffers beside them, in the transform region, where the legalizer found no
+# room for them (DPL-0036). The edit's own paths are repaired all the same.
 set base_flow build/flow
 if {[info exists ::env(ECO_BASE_FLOW)]} {
     set base_flow $::env(ECO_BASE_FLOW)
@@ -330,37 +334,66 @@ if {[info exists ::env(ECO_BASE_FLOW)]} {
 foreach corner {slow fast} {
     read_spef -corner $corner $base_flow/11_final_$corner.spef
 }
+puts [format "eco: on the base's extraction, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+    [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+repair_timing -hold -hold_margin 0.0
+puts [format "eco: after the hold repair, hold %.3f ns at the fast corner" \
+    [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+
+# Repair the edit's nets for slew, capacitance and setup on placement estimates
+# On flow-12 the edit's cells were sized on the base's extraction alone: the layout read +0.091 ns
+# of setup, while sign-off on the routed result read -5.6 ns, with 112 pins over the slew limit and
+# 16 over the capacitance limit at ss (eco_b_patch_71, an o21ai_4, drove 296 fF against 137 fF),
+# since the cut nets' new drivers had seen almost no load. Every net is therefore estimated from
+# the placement here. Only the edit's own cells may be sized and only the nets that they drive
+# buffered: base cells and every other net are held with dont_touch. On flow-10 the repair sized a
+# base cell whose larger master no longer fitted, the legalizer moved it by 0.46 um, and
+# sign-off's frozen check counted the move: a base cell must keep its place. Buffers count
+# against the 300-cell allowance.
+estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-puts [format "eco: before repair, setup %.3f ns at the slow corner" [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
-
-# Repair setup by sizing, then hold with the scan inputs free
-# Sizing keeps every net's wires, and hold buffers stay beside their loads; both count against the
-# 300-cell allowance.
-# Only the edit's own cells are sized. On flow-10 the repair sized a base cell whose larger master
-# no longer fitted, the legalizer moved it by 0.46 um, and sign-off's frozen check counted the move:
-# a base cell must keep its place. Base cells are therefore held with dont_touch while setup is
-# repaired, and set free again for the hold repair, which only inserts buffers.
-set held {}
+puts [format "eco: on placement estimates, before repair, setup %.3f ns at the slow corner" \
+    [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
+set held_insts {}
 foreach inst [$block getInsts] {
     if {![string match eco_b_* [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
-        lappend held $inst
+        lappend held_insts $inst
     }
 }
-repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
-foreach inst $held {
+set held_nets {}
+set edit_nets 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set driven 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match eco_b_* [[$iterm getInst] getName]]} {
+            set driven 1
+        }
+    }
+    if {$driven} {
+        incr edit_nets
+    } else {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "eco: $edit_nets nets driven by the edit's cells open to repair, [llength $held_nets] nets held"
+repair_design
+repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_gate_cloning -skip_buffer_removal
+foreach inst $held_insts {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-# Hold is repaired to sign-off's bar, with no margin: the base stands at +0.002 ns at ff on four
-# transform registers behind the clone that the clock_fix stage moved (flow-12), and a margin of
-# 0.05 ns put five buffers beside them, in the transform region, where the legalizer found no
-# room for them (DPL-0036). The edit's own paths are repaired all the same.
-repair_timing -hold -hold_margin 0.0
-puts [format "eco: after repair, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
-    [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+puts [format "eco: on placement estimates, after repair, setup %.3f ns at the slow corner" \
+    [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
 legalize_changed $placed
 
 # Collect the nets of every new, resized or moved cell
