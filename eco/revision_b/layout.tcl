@@ -346,7 +346,8 @@ puts [format "eco: after the hold repair, hold %.3f ns at the fast corner" \
 # 16 over the capacitance limit at ss (eco_b_patch_71, an o21ai_4, drove 296 fF against 137 fF),
 # since the cut nets' new drivers had seen almost no load. Every net is therefore estimated from
 # the placement here. Only the edit's own cells may be sized and only the nets that they drive
-# buffered: base cells and every other net are held with dont_touch. On flow-10 the repair sized a
+# buffered: every other net is held with dont_touch, and the base cells too while setup is repaired
+# by sizing. On flow-10 the repair sized a
 # base cell whose larger master no longer fitted, the legalizer moved it by 0.46 um, and
 # sign-off's frozen check counted the move: a base cell must keep its place. Buffers count
 # against the 300-cell allowance.
@@ -355,13 +356,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 puts [format "eco: on placement estimates, before repair, setup %.3f ns at the slow corner" \
     [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
-set held_insts {}
-foreach inst [$block getInsts] {
-    if {![string match eco_b_* [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_insts $inst
-    }
-}
 set held_nets {}
 set edit_nets 0
 foreach net [$block getNets] {
@@ -382,8 +376,18 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $edit_nets nets driven by the edit's cells open to repair, [llength $held_nets] nets held"
+# The base cells stay free while the edit's nets are buffered: a buffer cannot go in front of a
+# dont_touch load (RSZ-3006 on flow-12's base, at u_scheduler/_21102_). With every other net held,
+# repair_design sizes and buffers only the nets that the edit's cells drive.
 repair_design
-repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_gate_cloning -skip_buffer_removal
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {![string match eco_b_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 foreach inst $held_insts {
     $inst setDoNotTouch 0
 }
