@@ -379,7 +379,12 @@ puts "eco: $edit_nets nets driven by the edit's cells open to repair, [llength $
 # The base cells stay free while the edit's nets are buffered: a buffer cannot go in front of a
 # dont_touch load (RSZ-3006 on flow-12's base, at u_scheduler/_21102_). With every other net held,
 # repair_design sizes and buffers only the nets that the edit's cells drive.
+# The nets are set free again before setup is repaired, since its pin swaps on the edit's cells
+# reconnect the base nets at their inputs (ODB-0372 with those nets held); the base cells are held.
 repair_design
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 set held_insts {}
 foreach inst [$block getInsts] {
     if {![string match eco_b_* [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -390,9 +395,6 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 foreach inst $held_insts {
     $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
