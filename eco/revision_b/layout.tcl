@@ -345,12 +345,7 @@ puts [format "eco: after the hold repair, hold %.3f ns at the fast corner" \
 # of setup, while sign-off on the routed result read -5.6 ns, with 112 pins over the slew limit and
 # 16 over the capacitance limit at ss (eco_b_patch_71, an o21ai_4, drove 296 fF against 137 fF),
 # since the cut nets' new drivers had seen almost no load. Every net is therefore estimated from
-# the placement here. Only the edit's own cells may be sized and only the nets that they drive
-# buffered: every other net is held with dont_touch, and the base cells too while setup is repaired
-# by sizing. On flow-10 the repair sized a
-# base cell whose larger master no longer fitted, the legalizer moved it by 0.46 um, and
-# sign-off's frozen check counted the move: a base cell must keep its place. Buffers count
-# against the 300-cell allowance.
+# the placement here. Buffers count against the 300-cell allowance.
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -379,23 +374,47 @@ puts "eco: $edit_nets nets driven by the edit's cells open to repair, [llength $
 # The base cells stay free while the edit's nets are buffered: a buffer cannot go in front of a
 # dont_touch load (RSZ-3006 on flow-12's base, at u_scheduler/_21102_). With every other net held,
 # repair_design sizes and buffers only the nets that the edit's cells drive.
-# The nets are set free again before setup is repaired, since its pin swaps on the edit's cells
-# reconnect the base nets at their inputs (ODB-0372 with those nets held); the base cells are held.
+# Setup is then repaired with every move: sizing, buffering and cloning, on base cells too. With the
+# edit's cells alone sized (base cells held), flow-12's base read -1.922 ns on these estimates
+# after repair, on the paths from pend through the new first grant to the ahead and
+# cross_distance registers; with base cells free it read +0.069 ns, having sized six scheduler
+# cells (four pend registers among them) and added nine buffers. A base cell keeps its place: one
+# whose new master overlaps a base neighbour is given its old master back (on flow-10 a sized base
+# cell that no longer fitted was moved by the legalizer, which sign-off's frozen check counted).
 repair_design
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
-set held_insts {}
-foreach inst [$block getInsts] {
-    if {![string match eco_b_* [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_insts $inst
+# No buffer is removed, since a removed base cell counts in the frozen check as a moved one.
+repair_timing -setup -setup_margin 0.1 -max_passes 200 -skip_buffer_removal
+set kept 0
+set reverted 0
+dict for {name state} $placed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [string match eco_b_* $name] || [[$inst getMaster] getName] eq [lindex $state 0]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set overlap 0
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [string match eco_b_* [$other getName]] || ![dict exists $placed [$other getName]]} {
+            continue
+        }
+        set obox [$other getBBox]
+        if {[$obox xMin] < [$box xMax] && [$box xMin] < [$obox xMax]
+                && [$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]} {
+            set overlap 1
+            break
+        }
+    }
+    if {$overlap} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $state 0]]
+        incr reverted
+    } else {
+        incr kept
     }
 }
-repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
-foreach inst $held_insts {
-    $inst setDoNotTouch 0
-}
+puts "eco: base cells sized in place $kept, given their old master back $reverted"
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 puts [format "eco: on placement estimates, after repair, setup %.3f ns at the slow corner" \
