@@ -15,11 +15,18 @@ file mkdir $work
 # Session 0 places the edit's cells and routes the changed nets. A session that leaves nets over
 # the antenna ratio writes its database as routed.odb and names the next antenna session; make
 # runs that session (ECO_ANTENNA_SESSION=1, 2, 3) on routed.odb.
+# Session 0 ends by naming the timing session, which repairs the edit's paths on an extraction of
+# its routes (ECO_TIMING_SESSION=1).
 set antenna_session 0
 if {[info exists ::env(ECO_ANTENNA_SESSION)]} {
     set antenna_session $::env(ECO_ANTENNA_SESSION)
 }
-if {$antenna_session > 0} {
+set timing_session 0
+if {[info exists ::env(ECO_TIMING_SESSION)]} {
+    set timing_session $::env(ECO_TIMING_SESSION)
+}
+set nets_file [file rootname $edited_db].nets
+if {$antenna_session > 0 || $timing_session} {
     set edited_db $work/routed.odb
 }
 read_db $edited_db
@@ -174,6 +181,89 @@ proc guide_unguided {changed} {
     return $guided
 }
 
+
+# The cells that the layout added: the edit's cells, and those named in the session's added-cell file
+set ::added_cells [dict create]
+proc is_added {name} {
+    return [expr {[string match eco_b_* $name] || [dict exists $::added_cells $name]}]
+}
+
+# Repair the nets that added cells drive, for slew and capacitance, then setup on every path
+# placed holds each cell's master and place before the repair. Every net that no added cell drives
+# is held while repair_design runs. Setup is repaired by sizing, buffering and cloning, base cells
+# included, but no buffer is removed, since a removed base cell counts in the frozen check as a
+# moved one. A base cell keeps its place: one whose new master overlaps a base neighbour is given
+# its old master back (on flow-10 a sized base cell that no longer fitted was moved by the
+# legalizer, which sign-off's frozen check counted). The base cells stay free while nets are
+# buffered, since a buffer cannot go in front of a dont_touch load (RSZ-3006).
+proc repair_edit {placed} {
+    set block [ord::get_db_block]
+    set held_nets {}
+    set edit_nets 0
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driven 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [is_added [[$iterm getInst] getName]]} {
+                set driven 1
+            }
+        }
+        if {$driven} {
+            incr edit_nets
+        } else {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    puts "eco: $edit_nets nets driven by the edit's cells open to repair, [llength $held_nets] nets held"
+    # The base cells stay free while the edit's nets are buffered: a buffer cannot go in front of a
+    # dont_touch load (RSZ-3006 on flow-12's base, at u_scheduler/_21102_). With every other net held,
+    # repair_design sizes and buffers only the nets that the edit's cells drive.
+    # Setup is then repaired with every move: sizing, buffering and cloning, on base cells too. With the
+    # edit's cells alone sized (base cells held), flow-12's base read -1.922 ns on these estimates
+    # after repair, on the paths from pend through the new first grant to the ahead and
+    # cross_distance registers; with base cells free it read +0.069 ns, having sized six scheduler
+    # cells (four pend registers among them) and added nine buffers. A base cell keeps its place: one
+    # whose new master overlaps a base neighbour is given its old master back (on flow-10 a sized base
+    # cell that no longer fitted was moved by the legalizer, which sign-off's frozen check counted).
+    repair_design
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    # No buffer is removed, since a removed base cell counts in the frozen check as a moved one.
+    repair_timing -setup -setup_margin 0.1 -max_passes 200 -skip_buffer_removal
+    set kept 0
+    set reverted 0
+    dict for {name state} $placed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [is_added $name] || [[$inst getMaster] getName] eq [lindex $state 0]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set overlap 0
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [is_added [$other getName]] || ![dict exists $placed [$other getName]]} {
+                continue
+            }
+            set obox [$other getBBox]
+            if {[$obox xMin] < [$box xMax] && [$box xMin] < [$obox xMax]
+                    && [$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]} {
+                set overlap 1
+                break
+            }
+        }
+        if {$overlap} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $state 0]]
+            incr reverted
+        } else {
+            incr kept
+        }
+    }
+    puts "eco: base cells sized in place $kept, given their old master back $reverted"
+}
+
 # Mend the antenna ratio on routes written by the session before
 # On flow-10 one of the edit's rerouted nets, u_scheduler/_03758_, read 661 against 400 on met3. On
 # flow-12 the first session left three nets over the ratio; diodes placed in that same session,
@@ -268,7 +358,7 @@ if {[llength $added] == 0} {
     error "eco: no eco_b_ cell in $edited_db"
 }
 set changed {}
-set handle [open [file rootname $edited_db].nets]
+set handle [open $nets_file]
 foreach name [split [string trim [read $handle]] \n] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -304,6 +394,97 @@ proc legalize_changed {before} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+}
+
+# Repair the edit's paths on an extraction of the routes
+# On flow-12's base, session 0's repair on placement estimates read +0.278 ns of setup at ss, and
+# the same paths read -2.727 ns once routed and extracted: the edit's nets run long through the
+# scheduler's crowded area (eco_b_patch_36, a nand2_1 with three loads, drove 89 fF and slewed
+# 1.455 ns). This session extracts the routes written by session 0 with the kit's rules, repairs
+# the nets that the layout's added cells drive and then setup, as session 0 did, legalizes the
+# changed cells with every other cell locked, and routes their nets and the trunk and hub nets
+# again in detail within their guides (new nets get guides over their pins' cells).
+if {$timing_session} {
+    set handle [open $work/added_cells.txt]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set ::added_cells $name 1
+    }
+    close $handle
+    remove_fillers
+    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+        write_spef $work/timing_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $work/timing_$corner.spef
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    puts [format "eco: timing session, on the extracted routes, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+        [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+    set before [cell_states]
+    repair_edit $before
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    puts [format "eco: timing session, after repair, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+        [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+    legalize_changed $before
+    set reroute [dict create]
+    set new_cells 0
+    set resized 0
+    set moved 0
+    set handle [open $work/added_cells.txt a]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            incr new_cells
+            puts $handle $name
+        } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+            incr moved
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set reroute [$net getName] $net
+            }
+        }
+    }
+    close $handle
+    puts "eco: timing session, $new_cells cells added, $resized resized, $moved moved, [dict size $reroute] nets to route again"
+    set access_file $work/access_nets_t.txt
+    if {[dict size $reroute]} {
+        foreach net [$block getNets] {
+            if {[regexp {^clock_(trunk|hub)_} [$net getName]]} {
+                dict set reroute [$net getName] $net
+            }
+        }
+    }
+    foreach net [access_nets $access_file] {
+        dict set reroute [$net getName] $net
+    }
+    foreach net [dict values $reroute] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set guided [guide_unguided [dict values $reroute]]
+    puts "eco: timing session, $guided nets without guides given guides over their cells"
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    set violations 0
+    if {[dict size $reroute]} {
+        set violations [route_named $work/route_drc_timing.rpt $access_file]
+    }
+    set antennas [check_antennas -report_file $work/antennas.rpt]
+    puts "eco: timing session, $violations router violations, $antennas antenna violations"
+    end_session $work 0 $antennas
+    exit
 }
 
 # Place the new cells without moving any other
@@ -351,70 +532,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 puts [format "eco: on placement estimates, before repair, setup %.3f ns at the slow corner" \
     [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
-set held_nets {}
-set edit_nets 0
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set driven 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match eco_b_* [[$iterm getInst] getName]]} {
-            set driven 1
-        }
-    }
-    if {$driven} {
-        incr edit_nets
-    } else {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
-puts "eco: $edit_nets nets driven by the edit's cells open to repair, [llength $held_nets] nets held"
-# The base cells stay free while the edit's nets are buffered: a buffer cannot go in front of a
-# dont_touch load (RSZ-3006 on flow-12's base, at u_scheduler/_21102_). With every other net held,
-# repair_design sizes and buffers only the nets that the edit's cells drive.
-# Setup is then repaired with every move: sizing, buffering and cloning, on base cells too. With the
-# edit's cells alone sized (base cells held), flow-12's base read -1.922 ns on these estimates
-# after repair, on the paths from pend through the new first grant to the ahead and
-# cross_distance registers; with base cells free it read +0.069 ns, having sized six scheduler
-# cells (four pend registers among them) and added nine buffers. A base cell keeps its place: one
-# whose new master overlaps a base neighbour is given its old master back (on flow-10 a sized base
-# cell that no longer fitted was moved by the legalizer, which sign-off's frozen check counted).
-repair_design
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-# No buffer is removed, since a removed base cell counts in the frozen check as a moved one.
-repair_timing -setup -setup_margin 0.1 -max_passes 200 -skip_buffer_removal
-set kept 0
-set reverted 0
-dict for {name state} $placed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [string match eco_b_* $name] || [[$inst getMaster] getName] eq [lindex $state 0]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set overlap 0
-    foreach other [$block getInsts] {
-        if {$other eq $inst || [string match eco_b_* [$other getName]] || ![dict exists $placed [$other getName]]} {
-            continue
-        }
-        set obox [$other getBBox]
-        if {[$obox xMin] < [$box xMax] && [$box xMin] < [$obox xMax]
-                && [$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]} {
-            set overlap 1
-            break
-        }
-    }
-    if {$overlap} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $state 0]]
-        incr reverted
-    } else {
-        incr kept
-    }
-}
-puts "eco: base cells sized in place $kept, given their old master back $reverted"
+repair_edit $placed
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 puts [format "eco: on placement estimates, after repair, setup %.3f ns at the slow corner" \
@@ -489,4 +607,12 @@ puts "eco: $guided changed nets without guides after the incremental global rout
 set violations [route_named $work/route_drc.rpt $access_file]
 set antennas [check_antennas -report_file $work/antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
-end_session $work 0 $antennas
+set handle [open $work/added_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $base [$inst getName]]} {
+        puts $handle [$inst getName]
+    }
+}
+close $handle
+write_db $work/routed.odb
+puts "eco: routes written to $work/routed.odb, timing session next"
