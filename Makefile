@@ -161,13 +161,13 @@ $(ECO_BUILD)/sums/layout.sum: eco/revision_b/layout.tcl $(FLOW_SESSION) $(ECO_ED
 $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	@mkdir -p $(ECO_BUILD)/layout
 	@rm -f $(ECO_BUILD)/layout/access_nets_*.txt $(ECO_BUILD)/layout/routed.odb $(ECO_BUILD)/layout/added_cells.txt $@
-	@session=0; timing=0; for attempt in 1 2 3 4 5 6 7 8 9; do \
-	    log=$(ECO_BUILD)/layout/layout_$$session$$(test $$timing = 1 && echo _timing).log; \
+	@session=0; timing=0; for attempt in 1 2 3 4 5 6 7 8 9 10 11; do \
+	    log=$(ECO_BUILD)/layout/layout_$$session$$(test $$timing -gt 0 && echo _timing_$$timing).log; \
 	    echo "eco: layout, attempt $$attempt, session $$session (timing $$timing), log in $$log"; \
 	    if ECO_EDITED_DB=$(ECO_EDIT)/eco_edit.odb ECO_ANTENNA_SESSION=$$session ECO_TIMING_SESSION=$$timing \
 	        openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/layout.tcl > $$log 2>&1; then \
 	        grep "^eco:" $$log; \
-	        if grep -q "timing session next" $$log; then timing=1; continue; fi; \
+	        if grep -q "timing session next" $$log; then timing=$$((timing + 1)); continue; fi; \
 	        if grep -q "diodes in antenna session" $$log; then session=$$((session + 1)); timing=0; continue; fi; \
 	        test -s $@ && exit 0; echo "eco: session $$session ended without $@"; exit 1; fi; \
 	    grep -E "^eco:|ERROR|^Error" $$log; \

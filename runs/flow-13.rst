@@ -59,3 +59,45 @@ against 400).
        base's ECO rounds route the trunk and hub nets in every round
      - 11 diodes on 9 nets, 0 cells moved, 1,090,636 guides; 0 router
        violations and 0 antenna violations in the first antenna session
+
+The four tries above ended with routes that sign-off's drc, lvs, routing,
+antenna, frozen, clocks and gatesim checks pass (a full sign-off run of
+revision B on try 4's layout, in flow-12's clone), but slack and electrical
+failed: setup -5.601 ns at ss, 112 pins over the slew limit and 16 over
+the capacitance limit (``eco_b_patch_71``, an o21ai_4, drove 296.2 fF
+against 137.3 fF). The layout had read +0.091 ns: its repair timed the
+edit on the base's extraction, where a net that the edit cut keeps the
+base's parasitic network, whose driver is no longer on the net, so the
+new driver saw almost no load. Three repairs followed, each laid out on
+flow-12's database:
+
+.. list-table:: Timing repair of revision B's layout on flow-12's database
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Try
+     - Method
+     - Outcome
+   * - 5 (``187b1ff``)
+     - every net estimated from the placement; repair_design on the nets
+       that the edit's cells drive (every other net held), then setup by
+       sizing the edit's cells only
+     - 5 cells sized and 4 buffers; setup -1.922 ns on the estimates, on
+       paths from the pend registers through the new first grant to the
+       ahead and cross_distance registers. The same repair with base cells
+       free read +0.069 ns in a scratch session (six scheduler cells
+       sized, nine buffers)
+   * - 6 (``202bbc2``)
+     - as 5, then setup by sizing, buffering and cloning with base cells
+       free (no buffer removed), a sized base cell that overlaps a base
+       neighbour given its old master back
+     - 89 cells added, 3 base cells sized in place (2 given their old
+       master back), +0.278 ns on the estimates; routed and extracted,
+       -2.727 ns: the edit's nets run long through the scheduler's crowded
+       area (``eco_b_patch_36``, a nand2_1 with three loads, drove 89 fF
+       and slewed 1.455 ns at ss)
+   * - 7 (``67e88f8``)
+     - as 6, then a timing session on an extraction of session 0's
+       routes: the same repair on the extracted nets, the changed cells
+       legalized with every other cell locked, and their nets routed again
+     - TIMING_PENDING

@@ -428,8 +428,9 @@ if {$timing_session} {
     repair_edit $before
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+    set setup_after [sta::time_sta_ui [sta::worst_slack_scene slow max]]
     puts [format "eco: timing session, after repair, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
-        [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+        $setup_after [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
     legalize_changed $before
     set reroute [dict create]
     set new_cells 0
@@ -457,7 +458,7 @@ if {$timing_session} {
     }
     close $handle
     puts "eco: timing session, $new_cells cells added, $resized resized, $moved moved, [dict size $reroute] nets to route again"
-    set access_file $work/access_nets_t.txt
+    set access_file $work/access_nets_t$timing_session.txt
     if {[dict size $reroute]} {
         foreach net [$block getNets] {
             if {[regexp {^clock_(trunk|hub)_} [$net getName]]} {
@@ -479,10 +480,17 @@ if {$timing_session} {
     global_connect
     set violations 0
     if {[dict size $reroute]} {
-        set violations [route_named $work/route_drc_timing.rpt $access_file]
+        set violations [route_named $work/route_drc_timing_$timing_session.rpt $access_file]
     }
     set antennas [check_antennas -report_file $work/antennas.rpt]
-    puts "eco: timing session, $violations router violations, $antennas antenna violations"
+    puts "eco: timing session $timing_session, $violations router violations, $antennas antenna violations"
+    # Another timing session follows, on the new routes, while the repair left setup short, at most
+    # three in all: on flow-12's base the first read -2.734 ns before its repair and -0.683 ns after.
+    if {$setup_after < 0 && $timing_session < 3 && [dict size $reroute]} {
+        write_db $work/routed.odb
+        puts "eco: routes written to $work/routed.odb, timing session next"
+        exit
+    }
     end_session $work 0 $antennas
     exit
 }
