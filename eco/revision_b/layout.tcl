@@ -411,12 +411,20 @@ if {$timing_session} {
     }
     close $handle
     remove_fillers
-    set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-    define_process_corner -ext_model_index 0 X
+    # The routes are extracted by an OpenROAD of its own, since extract_parasitics rewrites the wires
+    # that it reads: in this session's first run on flow-12's base the detailed router then stopped
+    # on 143 non-orthogonal wires of untouched nets (DRT-1010).
+    set handle [open $work/timing_extract.tcl w]
+    puts $handle "source flow/libraries.tcl"
+    puts $handle "read_db $work/routed.odb"
+    puts $handle "define_process_corner -ext_model_index 0 X"
     foreach {corner rules} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $work/timing_$corner.spef
+        puts $handle "extract_parasitics -ext_model_file \$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre"
+        puts $handle "write_spef $work/timing_$corner.spef"
     }
+    close $handle
+    file delete $work/timing_slow.spef $work/timing_fast.spef
+    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $work/timing_extract.tcl >& $work/timing_extract.log
     foreach corner {slow fast} {
         read_spef -corner $corner $work/timing_$corner.spef
     }
