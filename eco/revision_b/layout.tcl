@@ -410,7 +410,12 @@ if {$timing_session} {
         dict set ::added_cells $name 1
     }
     close $handle
+    # As in session 0, the incremental global route starts before any cell changes and ends after
+    # the changed nets' wires are destroyed, so that every net whose pins the repair changed gets
+    # new guides: on flow-12's base, a net split by a repair buffer kept its old guides, which
+    # missed a load's pin, and the detailed router left it open (DRT-0206 on u_scheduler/net516).
     remove_fillers
+    global_route -start_incremental
     # The routes are extracted by an OpenROAD of its own, since extract_parasitics rewrites the wires
     # that it reads: in this session's first run on flow-12's base the detailed router then stopped
     # on 143 non-orthogonal wires of untouched nets (DRT-1010).
@@ -482,8 +487,9 @@ if {$timing_session} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    global_route -end_incremental -allow_congestion
     set guided [guide_unguided [dict values $reroute]]
-    puts "eco: timing session, $guided nets without guides given guides over their cells"
+    puts "eco: timing session, $guided nets without guides after the incremental global route given guides over their cells"
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     set violations 0
