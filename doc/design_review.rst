@@ -28,10 +28,13 @@ finding counts as closed only when that test or run passes.
      - The input allows bursts of up to 8 words of one carrier. A burst
        workload is added, and both revisions are compared with the model on
        both workloads.
-     - tests/trace, with both workloads: the base RTL and the synthesized
-       netlist pass, and revision B passes on its patched RTL. The final
-       netlist and revision B's netlists are not yet compared. Testbench
-       run burst passes.
+     - tests/trace on the sustained, burst, drop and pair_retire
+       workloads: the base RTL, the synthesized netlist and the final
+       netlist of release run flow-13 pass, and revision B's patched RTL
+       passes against revision B's model, whose burst trace leaves the base
+       trace at cycle 405 (doc/plan.rst). Revision B's final netlist is
+       compared by the grant-trace extra bench of its sign-off run
+       (chip_eq-revision_b), which passed in revision B's sign-off run on flow-12's base (gatesim, 24 of 24); revision B is not signed off, since its setup is not met. Testbench run burst passes.
    * - DR-2
      - serious
      - Latency at the symbol port is not fixed. Four frame-aligned
@@ -105,11 +108,12 @@ finding counts as closed only when that test or run passes.
        longer than the loop.
      - Every path through the first grant, the bank address registers
        included, keeps 1.5 ns of setup slack in the base design.
-     - Placed timing of the first-grant paths. With the window start
-       computed in the grant cycle (place-2) the address registers of banks
-       3 to 7 kept 0.12 to 1.10 ns and -0.003 ns. With it registered
-       (flow-3) the worst path through the first grant keeps 1.33 ns, to
-       the bank 7 address register. Open, listed in signoff/pending.
+     - The finish stage's timing of the four first-grant paths in release
+       run flow-13: 1.601, 2.082, 1.712 and 1.632 ns at ss on the extracted
+       routes, so the reserve is met in the base. Revision B's change used
+       it: revision B's first-grant paths were not closed: its layouts miss setup at ss by 2.727 ns at best, on the paths from the pend and step registers through the new first grant (runs/flow-13.rst). Earlier, with the window
+       start computed in the grant cycle (place-2), the address registers
+       kept as little as -0.003 ns.
    * - DR-10
      - minor
      - Seven of the nine read-control pins of each macro are on its east

@@ -64,7 +64,8 @@ are in the pin order file of the hand-off (``chip_eq_pins.csv``).
        m_axis_tvalid, m_axis_tdata[10], [1], [24], [4], m_axis_tuser[2],
        m_axis_tdata[15], [26], [11], m_axis_tready, m_axis_tdata[0]
 
-The west and east orders are those of run flow-8. Because they come from the
+The west and east orders are those of runs flow-8 to flow-13 (the pin order
+files of flow-12 and flow-13 are equal). Because they come from the
 pin placer, take them from the pin order file of the run that you integrate.
 
 Clocks
@@ -278,35 +279,35 @@ read rate.
      - Value
      - Run
    * - Power, sustained workload, tt
-     - 145.76 mW
-     - flow-8
+     - 161.7 mW
+     - flow-13
    * - Static IR drop, worst rail
      - 0.039% of 1.80 V (0.707 mV)
-     - flow-8
+     - flow-13
    * - Core clock insertion delay, ss
-     - 3.063 to 3.829 ns
-     - flow-8
+     - 3.163 to 3.708 ns
+     - flow-13
    * - Core clock insertion delay, ff
-     - 1.137 to 1.424 ns
-     - flow-8
+     - 1.197 to 1.376 ns
+     - flow-13
    * - Setup slack, functional mode, ss
-     - +0.151 ns
-     - flow-8
+     - +0.401 ns
+     - flow-13
    * - Hold slack, ff
-     - +0.062 ns
-     - flow-8
+     - +0.002 ns
+     - flow-13
    * - South pins (met2)
      - x from 195.73 to 318.09 µm, 0.92 µm apart
-     - flow-8
+     - flow-13
    * - West pins (met3)
      - y from 959.14 to 1006.74 µm, 1.36 µm apart
-     - flow-8
+     - flow-13
    * - East pins (met3)
      - y from 956.42 to 1010.82 µm, 1.36 µm apart
-     - flow-8
+     - flow-13
    * - Abstract obstructions, li1 to met5
      - x from 0 to 2621.68 µm, y from 0 to 1953.2 µm
-     - flow-8
+     - flow-13
 
 The block was held to 3% of the supply per rail on its own, as if it were
 the only level. In a chip the drop of the parent's grid up to the met5 pins
@@ -324,13 +325,15 @@ the timing of the symbol stream.
 
 The pins do not differ. Revision B is made on the base revision's routed
 database, with the outline, the pins, the macro placement and the clock tree
-frozen, and may add or move at most 300 cells. In run flow-8 the PINS
-sections of the two layouts' DEF files are identical. The change takes
-out fill where the new cells go, in the scheduler at the middle of the
-central channel, and routes the changed nets again. The
-timing models, the netlist and the parasitics of revision B are its own.
+frozen, and may add or move at most 300 cells; sign-off's frozen check
+compares its layout with the base's. The change takes out fill where the
+new cells go, in the scheduler at the middle of the central channel, sizes
+a few scheduler cells in place and routes the changed nets and the clock
+trunk and hub nets again. The timing models, the netlist and the
+parasitics of revision B are its own, and ``make eco_handoff`` writes them
+to ``build/handoff/revision_b``.
 
-Revision B is not signed off. Its layout change in run flow-8 is not the
-patch's function, its final netlist fails the grant-trace comparison on the
-burst, drop and pair_retire workloads, and its hand-off views have not been
-written.
+Revision B is not signed off in release 1.0. Its layout on the base
+passes sign-off's layout and function checks, but its setup at ss is not
+met (at best -2.727 ns on the paths through the new first grant), so its
+views are not for use yet. Integrate the base revision.

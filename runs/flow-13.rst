@@ -12,7 +12,120 @@ Every stage input is therefore that of ``cc3d516``; later commits change
 documents, records and a counting script only, unless named below. The
 base stages have the inputs of flow-12's, which ran from ``dcd47fd``.
 
-RESULTS_PENDING
+The clone was brought forward again, by ``git pull`` to ``202bbc2``, before
+revision B's layout started (its layout script only). At 01:41 a kill meant
+for a revision B session in flow-12's clone matched every OpenROAD running
+``layout.tcl`` by name and also ended this run's revision B layout session;
+make stopped after the base's sign-off and hand-off had finished. The run
+was resumed in the same build folder with
+``make -j 3 eco_signoff own_checks eco_handoff`` at ``d72f738`` (section
+Revision B's layout gives the layout changes between), which reran
+revision B's layout from its first session and nothing of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis to detailed placement
+     - about 12 min
+     - the inputs of flow-12
+   * - clock tree
+     - 282 s
+     - setup +1.007 ns at ss, hold +0.079 ns at ff on placement parasitics
+   * - balance
+     - 924 s
+     - overflow 0
+   * - global route
+     - 2,958 s
+     - overflow 0
+   * - route
+     - 3,902 s
+     - 79 nets over the antenna ratio, then 10 left to the ECO; 0 router
+       violations
+   * - ECO
+     - 4,743 s
+     - five rounds; 0 router violations, 0 antenna violations, 0 open nets;
+       setup +0.429 ns, hold +0.080 ns
+   * - clock_fix
+     - 792 s
+     - setup +0.429 ns, hold +0.002 ns at ff; 0 router violations
+   * - finish
+     - 246 s
+     - 33 markers in the finish stage's check, 0 antenna violations;
+       first grant 1.601, 2.082, 1.712 and 1.632 ns
+
+Every figure of the base equals flow-12's, and the final DEF is byte for
+byte flow-12's (MD5 43ceeeba14cda9288ad0d5f2243931fa for both). The stages
+ran at 8 threads, as in flow-12, from inputs of the same content.
+
+Base sign-off
+=============
+
+``signoff run signoff/chip_eq.toml -j 8`` (from ``make base_signoff``):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 439 s
+   PASS  electrical   19 of 19 items passed, 428 s
+   PASS  clocks       16 of 16 items passed, 787 s
+   PASS  lvs          10 of 10 items passed, 1269 s
+   PASS  drc          3 of 3 items passed, 2333 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_chip_cycles=20 synth_cells=95773 die_area_um2=5.1549e+06
+     core_area_um2=5.0484e+06 cell_area_um2=8.7119e+05 wire_length_um=3.787e+06
+     power_mw=161.71 period_ns=13.021 setup_slack_ns=0.40142
+     hold_slack_ns=0.001891 timed_endpoints=54475 exceptions=6
+     excepted_endpoints=5674 max_delays_ns=63.021
+   SIGNOFF PASS chip_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its items: setup +0.40142 ns at ss (func, m_axis_tready to
+u_packer/stored[2]), hold +0.001891 ns at ff (func and shift, a transform
+buffer entry), clock pins at most 140.66 ps at tt on 11,270 pins, port skew
+at most 0.092 ns, 161.7 mW at tt on the sustained workload, static drop
+0.039% (VDD) and 0.038% (VSS).
+
+``make handoff`` wrote the base's views, read back in OpenSTA: setup
++0.405 ns at ss and hold +0.002 ns at ff in the functional mode, against
+sign-off's +0.401 and +0.002 ns.
+
+Own checks on the base
+======================
+
+Run by hand on flow-13's final database while revision B's layout ran
+(``make own_checks`` runs them again after revision B's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tests/clock/check_clock_tree.sh on 11_final.odb
+     - PASS: insertion 3.708 ns and skew 0.545 ns at ss, 1.376 and 0.179 ns
+       at ff (131 s)
+   * - tests/clock/compare_wires.sh, 10_route.odb against 11_final.odb
+     - FAIL: 72 of 138 held nets changed (clock_wires_held)
+   * - tests/scan/run.sh on 11_final.odb
+     - PASS (536 s)
+   * - tests/xcheck/run.sh on 11_final.odb
+     - PASS (37 s)
+   * - tests/floorplan/check_floorplan.sh
+     - PASS
+   * - tests/trace/run.sh netlist 1_synth.v
+     - PASS, four workloads (270 s)
+   * - tests/trace/run.sh netlist 11_final.v
+     - PASS, four workloads (319 s)
+
+The floorplan check was also run on flow-12's final database, where its
+scheduler-reserve item reads 63% cell density against the 60% of
+placement, since repair and clock cells stand there by then; that item is
+meant for the placed design. ``make own_checks`` runs the floorplan check
+on revision B's final database too, where the same item is expected to
+miss for the same reason.
+
+``tests/eco/count_rerouted.py`` was seen to fail on a missing DEF, on a DEF
+cut short (no END NETS) and on a DEF with a garbled line in NETS.
 
 Revision B's layout
 ===================
@@ -84,9 +197,9 @@ flow-12's database:
        sizing the edit's cells only
      - 5 cells sized and 4 buffers; setup -1.922 ns on the estimates, on
        paths from the pend registers through the new first grant to the
-       ahead and cross_distance registers. The same repair with base cells
-       free read +0.069 ns in a scratch session (six scheduler cells
-       sized, nine buffers)
+       ahead and cross_distance registers; stopped during routing. The
+       same repair with base cells free read +0.069 ns in a scratch session
+       (six scheduler cells sized, nine buffers)
    * - 6 (``202bbc2``)
      - as 5, then setup by sizing, buffering and cloning with base cells
        free (no buffer removed), a sized base cell that overlaps a base
@@ -100,4 +213,32 @@ flow-12's database:
      - as 6, then a timing session on an extraction of session 0's
        routes: the same repair on the extracted nets, the changed cells
        legalized with every other cell locked, and their nets routed again
-     - TIMING_PENDING
+     - on flow-12's base: -2.734 ns on the extraction of session 0's routes,
+       -0.683 ns after the repair (7 cells added, 26 sized, 4 base cells
+       given their old master back), 0 router violations and 2 antenna
+       violations once routed again; the next timing session read
+       -6.372 ns on the extraction of those routes. The incremental global
+       route, run around the repair as in session 0, routed the changed
+       nets long through the crowded scheduler, so the repair's figure did
+       not hold once routed
+
+Revision B in this run
+======================
+
+Before the stop, the make had made revision B's edit on flow-13's base
+(73 cells added, 3 removed, 19 nets cut, 145 nets listed) and proved it
+(24,477 compare points over 11,270 registers, 8 macros and 81 output
+bits). The resumed make kept both and ran the layout with the timing
+sessions of ``d72f738``. Its first session repeated flow-12's try 6 figure for figure
+(89 cells added, 3 resized, 0 moved, 174 nets routed). At the commit that
+records this run, revision B's later sessions, its sign-off run, the own
+checks of ``make own_checks`` and ``make eco_handoff`` were still running,
+and their results are not recorded here. From the tries on flow-12's base
+(section Revision B's layout), revision B is not expected to meet setup at
+ss in this run.
+
+The nets that revision B's layout changed, counted by
+``tests/eco/count_rerouted.py`` (the script of ``make eco_rerouted``) on
+try 4's layout on flow-12's base against the base's
+final DEF: 236 nets in both with changed wires (30 of them clock nets),
+70 new nets, 0 removed.

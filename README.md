@@ -4,29 +4,32 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed design of run flow-12 (runs/flow-12.rst): banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
+The picture is the routed base design of run flow-13 (runs/flow-13.rst), the release run: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
 
 ## Status
 
-The base revision is **signed off**: run flow-12 (runs/flow-12.rst), `make -j 3 signoff` from an empty build folder on a new machine, its stage inputs those of `dcd47fd`, gave SIGNOFF PASS for chip_eq with 29 checks passed (setup +0.401 ns at ss, hold +0.002 ns at ff, clock pins at most 140.66 ps at tt, drc, lvs, antenna and record among them), on its second sign-off run at `e9dafe4` (the first failed only because the pending row of the clocks check was still listed). The project's clock check passes on the final database (3.708 ns of insertion and 0.545 ns of skew at ss). Revision B is **not signed off**: its proved 73-cell edit was placed and routed on flow-12's base, but the layout stopped in its antenna pass, so it has no final database or sign-off run, and there is no release yet. `make own_checks` did not run on flow-12, since it waits for revision B's layout; on the base's final database the clock check, scan shift through every chain, the four-state simulation and the floorplan check were run by hand and pass (runs/flow-12.rst), and the grant trace of the final netlist had not ended when this was written. The trunk-wire comparison fails (signoff/pending, clock_wires_held), since the ECO rounds route the trunk and hub nets again. These figures are from commit `e9dafe4` and later document commits. The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+Release 1.0 is tagged `v1.0` at the commit named in [Closed and open](#closed-and-open). The **base revision is signed off**: run flow-13 (runs/flow-13.rst), `make -j 3 signoff` from an empty build folder in a fresh clone, gave SIGNOFF PASS for chip_eq with 29 checks passed, and its final layout is byte for byte that of flow-12 (the same DEF checksum). **Revision B is not signed off**: its edit is proved before layout and its layout passes sign-off's drc, lvs, routing, antenna, frozen, clocks and gatesim checks, but its setup at ss is not met (section Revision B below and signoff/pending, revision_b_signoff). The trunk-wire comparison fails (signoff/pending, clock_wires_held). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.401 ns in sign-off's slack check (func); +0.429 ns in the finish stage, extracted | flow-12 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.002 ns in sign-off's slack check (func and shift), on four transform registers behind the clone that clock_fix moved (+0.080 ns before that stage) | flow-12 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock in the same run | flow-12 |
-| Scan shift on both clock ports | 50 ns | timed in shift mode in the same run, slack check passed | flow-12 |
-| Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | sign-off bench, run workload |
-| Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.708 ns at ss, 1.376 ns at ff on the final database (tests/clock); the ECO's database read 4.599 ns before clock_fix routed 13 detoured pad nets again | flow-12 |
-| Core clock skew | at most 0.6 ns | 0.545 ns at ss, 0.179 ns at ff on the final database (tests/clock); sign-off's clocks check reads 0.519 ns | flow-12 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 140.66 ps at worst on 11,270 register clock pins, in func and shift (flow-10: 150.95 ps) | flow-12 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.601 ns at worst (through oldest[0]; 2.082, 1.712 and 1.632 ns through the other three), extracted, finish stage | flow-12 |
-| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | flow-9, flow-10 |
-| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan, which passes on a placement that repeats cell for cell | flow-9 |
-| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan; global route on met1 to met4 with no overflow | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | flow-12 |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | flow-8, flow-10 |
+| Target | Specification | Base | Revision B | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | not signed off: on flow-12's base (layout at `8af324a`) SIGNOFF FAIL, 27 passed, failed slack, electrical and record | flow-13 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.401 ns in sign-off's slack check (func) | not met: -5.601 ns in that sign-off run; -2.727 ns at best on the extracted routes of a later layout (`202bbc2`), from the edit's nets routed long through the scheduler | flow-13 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.002 ns (func and shift), on four transform registers behind the clone that clock_fix moved | +0.002 ns in that sign-off run | flow-13 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-13 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed | as the base | flow-13 |
+| Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | 20.00 | sign-off bench, run workload |
+| Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | 14 cycles (eco/revision_b/run.sh) | tests/latency |
+| Core clock insertion delay | at most 3.8 ns | 3.708 ns at ss on the final database (tests/clock) | the base's tree, frozen | flow-13 |
+| Core clock skew | at most 0.6 ns | 0.545 ns at ss (tests/clock); sign-off's port skew 0.092 ns | the base's tree, frozen | flow-13 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 140.66 ps at worst on 11,270 register clock pins | clocks check passed (16 of 16) in that sign-off run | flow-13 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.601 ns at worst (2.082, 1.712 and 1.632 ns through the other three), extracted, finish stage | used by the change (its setup above) | flow-13 |
+| Cells added or moved by revision B | at most 300 | - | 100 added (73 of the edit, 16 repair buffers and clones, 11 diodes), 0 moved, 3 base cells sized in place, in the `202bbc2` layout; sign-off's frozen check passed on the `8af324a` layout | flow-12 base |
+| Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | frozen, checked by sign-off | flow-9, flow-10 |
+| Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | frozen, checked by sign-off | flow-9 |
+| Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan | as the base | flow-5 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | ir check passed in that sign-off run | flow-13 |
+| Power, sustained workload, tt | reported | 161.7 mW in sign-off's power check | 161.75 mW in that sign-off run | flow-13 |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | 95,961 synthesized | flow-13 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
@@ -68,41 +71,41 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
+These figures are from release 1.0, the commit tagged `v1.0`, whose stage inputs are those of `d72f738` (the release run flow-13 ran on them); later commits change records and documents only. CI (`.ci/run`, which runs `make test`) passed at `8e3e480` in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (11 min 46 s).
+
 Closed, each with the test that shows it:
 
-- The base revision signed off: SIGNOFF PASS for chip_eq on flow-12's GDS (29 checks passed), `make -j 3 signoff` from an empty build folder on a new machine (runs/flow-12.rst).
-- Clock pin slew at tt: 140.66 ps at worst in sign-off on flow-12, after the clock_fix stage moved the one gate clone that stood 122 um from its registers (flow-10: 150.95 ps).
-- The clock tree targets of the project's own check: 3.708 ns of insertion and 0.545 ns of skew at ss on flow-12's final database, after the clock_fix stage routed again 13 pad nets whose guides reached up to 93 um beyond their pins (4.599 and 1.435 ns on the ECO's database).
+- The base revision signed off in the release run: SIGNOFF PASS for chip_eq on flow-13's GDS (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, ir, power, equiv, gatesim and record among them), `make -j 3 signoff` from an empty build folder (runs/flow-13.rst). flow-12 had given the same verdict on the same layout.
+- A run that repeats: flow-13's final DEF has the checksum of flow-12's (43ceeeba14cda9288ad0d5f2243931fa), from stage inputs of the same content at a fixed thread count; earlier, three placements of one netlist matched cell for cell (`make place_checksum`, runs/flow-9.rst, runs/flow-10.rst).
+- Clock pin slew at tt: 140.66 ps at worst in sign-off (flow-12 and flow-13), after the clock_fix stage moved the one gate clone that stood 122 um from its registers (flow-10: 150.95 ps).
+- The clock tree targets of the project's own check: 3.708 ns of insertion and 0.545 ns of skew at ss on the final database (flow-12 and flow-13), after the clock_fix stage routed again 13 pad nets whose guides reached up to 93 um beyond their pins (4.599 and 1.435 ns on the ECO's database).
+- The 1.5 ns first-grant reserve of the base: 1.601 ns at worst in flow-13's finish stage (flow-10: 1.582 ns).
+- The base's hand-off views (`make handoff`) of flow-13: GDS, abstract LEF, Liberty at ss and ff (each corner in a session of its own), netlist, SPEF at ss and ff, constraints that stand on their own, pin order, the grant-trace comparison, and a read-back in OpenSTA (setup +0.405 ns, hold +0.002 ns, against sign-off's +0.401 and +0.002 ns).
 - The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997` with one later change for a sign-off finding (`4956631`).
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench, 12 runs and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass in flow-6's and flow-8's full runs (100% of lines and branches; 29 of 30 and 19 of 20 mutants caught). It runs in CI.
+- The sign-off bench, 12 runs and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass in flow-13's sign-off run (100% of lines and branches; survivors 21 and 91 are proved harmless, below). It runs in CI.
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
-- `make -j 3 signoff` from a clean clone runs every stage to GDS, both sign-off runs and the own checks: flow-6 (at `4e7b9eb`, stages to routing shared with flow-5), flow-8 (at `6eab3b8`, from an empty build folder) and flow-10 (from an empty build folder, brought forward between stages to `659b309`). Each full run completed in both modes at every corner, with every miss listed (runs/flow-6.rst, runs/flow-8.rst, runs/flow-10.rst).
-- On flow-10's GDS: drc (the kit's deck, no marker), lvs, routing, antenna, electrical, slack (setup +0.403 ns, hold +0.080 ns), parasitics, crossings, ir, power, structure, equiv, rtl, gatesim and the rest of the full run pass, all but clocks (0.95 ps over on 4 pins) and record (renewed from this run).
-- The ECO stage's closing rounds by make: on flow-10 they converged after five rounds with no net over the antenna ratio, no open net, no slew or capacitance miss on the flow's extraction, no router marker and every first-grant path at 1.582 ns or more (flow-8: four rounds, 1.648 ns).
-- Electrical on flow-8: the closing rounds buffered 22 SRAM outputs that were over 90% of their capacitance limit (`6eab3b8`, after flow-7's one miss at 28.08 fF), and sign-off's electrical check passes.
-- The 1.5 ns first-grant reserve: 1.582 ns at worst in flow-10's finish stage (flow-8: 1.648 ns, flow-7: 1.458 ns).
-- The hand-off views (`make handoff`) of flow-10: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF, SDC, pin order, the grant-trace comparison, and a read-back in OpenSTA (setup +0.399 ns, hold +0.058 ns, against sign-off's +0.403 and +0.080 ns).
-- Own checks on flow-10 (`make own_checks`): scan shift through all chains, the four-state simulation, the grant traces of the synthesized and final netlists, the floorplan check and revision B's patch tests pass; the clock check (4.603 ns, 1.440 ns) and the trunk-wire comparison (72 of 138 changed) fail.
-- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze, which the floorplan now sets directly (`tests/floorplan`, all met on flow-9's placement and on CI's, with the scheduler's middle cell in its thinned area).
-- A placement that repeats: three placements of one netlist (flow-9, its repeat under `env -i` as CI runs, and flow-10) gave the same checksum over 141,046 placed cells (`make place_checksum`, runs/flow-9.rst, runs/flow-10.rst). Cells had been placed in the order of their database handles, which follow memory addresses.
+- The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze, which the floorplan sets directly (`tests/floorplan`).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
-- The report readers fail when they cannot read: global-route overflow is read from the router's own table in the global stage and the ECO rounds (the incremental route writes no report file, so flow-8's rounds read 0 where the router warned of congestion), the antenna reader is held to check_antennas's count, and the scan check fails on a step without its summary (`make eco_readers`, in `make test`, with eleven bad inputs).
-- Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` finds 24,477 compare points equal against revision B's synthesized netlist and its patched RTL on flow-8's base, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst, which also gives why flow-8's 9-cell edit changed 913 registers).
-- Hand-off views with constraints that stand on their own and are read back in OpenSTA (on flow-8's views: setup +0.102 ns at ss and hold +0.044 ns at ff in the functional mode, against sign-off's +0.151 and +0.062 ns; the difference is listed below), the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and integration notes (doc/integration.rst).
-- CI (`.ci/run`, which runs `make test`) passed at commit `42654db` in a fresh clone with an empty HOME and no other environment (and before at `8db24b5`, `659b309`, `bde4dfe` and `8169779`); the later commits change run records and documents only.
-- The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round, since the incremental detailed router rips them up wherever it works (flow-10's five rounds: 0 open nets, 0 router markers).
+- The report readers fail when they cannot read (`make eco_readers`, in `make test`, with eleven bad inputs), and `tests/eco/count_rerouted.py` fails on a missing, truncated or garbled DEF (runs/flow-13.rst).
+- Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` proves the 73-cell edit equal to revision B's synthesized netlist and its patched RTL at every register and output, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst).
+- Revision B's layout, apart from its timing: on flow-12's base it added its cells in free space with no base cell moved, and sign-off's drc, lvs, routing, antenna, frozen, clocks, gatesim (with the grant trace against revision B's model on four workloads) and equiv checks passed (runs/flow-13.rst, section Revision B's layout). Its antenna repair runs in sessions of its own.
+- The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round.
 
-Open, each listed in `signoff/pending` with its figure where it is a sign-off item:
+Open, each listed in `signoff/pending`:
 
-- The clock trunk and hub wires held through the ECO: the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides (flow-9's first round: 55 open, 71 of 138 held nets changed). Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst, signoff/pending). The ECO rounds and the clock_fix stage route them again, so compare_wires fails.
-- Revision B: its patch, proofs and bench pass on the RTL, and `make eco_proof` proves the 73-cell edit on flow-12's final base before layout. On flow-12 it was laid out with 73 cells added, none resized or moved, and 0 router violations, but its antenna pass (3 nets over the ratio) stopped in its second detailed route with DRT-0352, since the incremental global route had marked its guides congested. Revision B therefore has no final database on flow-12, and its sign-off, `make eco_handoff` and the own checks on its netlist did not run (runs/flow-12.rst, section Revision B). There is no release and no v1.0 tag.
+- Revision B's sign-off (revision_b_signoff). The proved edit was laid out on flow-12's base seven times (runs/flow-13.rst, section Revision B's layout). The antenna repair now runs in sessions of its own, and the layouts pass sign-off's drc, lvs, routing, antenna, frozen, clocks, equiv and gatesim checks, but setup at ss is not met. Three well-founded timing repairs missed: sizing the edit's cells on the base's extraction (-5.601 ns in sign-off, 112 pins over the slew limit), sizing and buffering on placement estimates with base cells sized in place (+0.278 ns estimated, -2.727 ns once routed and extracted), and a repair on an extraction of the routes with the changed nets routed again (-0.683 ns before routing, -6.372 ns once routed again). Cause: the edit's nets run long through the scheduler's crowded area, where the incremental global route detours them, so no estimate before routing holds. Revision B's sign-off run, own checks and hand-off views in the release run were still running at this commit.
+- The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix stage and revision B's layout route them again, so compare_wires fails (on flow-13's base: 72 of 138 held nets changed).
+- The full release run (full_signoff_run): flow-13's make was stopped during revision B's layout by a kill that matched its session by name, and was resumed with `make -j 3 eco_signoff own_checks eco_handoff` at the release commit (runs/flow-13.rst). `signoff run --release` was therefore not run.
 
 Weaknesses found and not yet answered:
 
+- Revision B's layout repairs timing before its nets are routed, and the incremental global route then routes them through the scheduler's crowded area far longer than any estimate: a repair that read +0.278 ns on placement estimates read -2.727 ns once routed, and one that read -0.683 ns on the extracted routes read -6.372 ns once routed again. A repair whose routes are held, or a reserve of free area beside the scheduler's grant logic, is the next step.
+- The floorplan check's scheduler-reserve item reads 63% cell density on a final database, against the 60% it holds at placement, since repair and clock cells stand there by then; `make own_checks` runs it on revision B's final database, where it is expected to miss.
+- flow-13's make was stopped by a kill that matched OpenROAD sessions by the script name, not by process ID, and was resumed by hand.
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.5 ns slew limit, while the flow holds them to the view's 0.5 ns default. The view's timing tables end at 0.04 ns, so every SRAM figure at those pins is extrapolated either way.
 - The ECO's first two rounds repair slew, capacitance and setup on wire-load estimates of the nets they change (EST-0027): flow-6's second round ended at -0.043 ns and 213 slew pins once extracted. The closing rounds size and buffer on the extracted routes, but their setup repair still sees changed nets through estimates.
 - The closing rounds put a buffer at every SRAM input whose net carried more than 8 diodes or was over the ratio (46 in flow-7, 47 in flow-8); the limit of 8 is taken from flow-5's figures, not derived.
