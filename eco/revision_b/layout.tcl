@@ -636,5 +636,14 @@ foreach inst [$block getInsts] {
     }
 }
 close $handle
-write_db $work/routed.odb
-puts "eco: routes written to $work/routed.odb, timing session next"
+# The timing session runs only when ECO_TIMING_REPAIR is 1. On flow-12's base it made setup worse:
+# -2.734 ns on session 0's extracted routes, -0.683 ns after its repair, -6.372 ns once the
+# changed nets were routed again, and a second timing session stopped in repair_design
+# (RSZ-0074, no tree from the global routes for u_scheduler/pend[1]). Without it the layout ends
+# as session 0 and the antenna sessions leave it, the best routed figure so far (-2.727 ns).
+if {[info exists ::env(ECO_TIMING_REPAIR)] && $::env(ECO_TIMING_REPAIR) eq "1"} {
+    write_db $work/routed.odb
+    puts "eco: routes written to $work/routed.odb, timing session next"
+} else {
+    end_session $work 0 $antennas
+}
