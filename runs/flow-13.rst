@@ -8,9 +8,10 @@ clone. It started at ``75d10ca`` and was brought forward by ``git pull`` to
 commits between change only revision B's layout script
 (``eco/revision_b/layout.tcl``) and its README, whose fixes were being
 tried on flow-12's database at the time (section Revision B's layout).
-Every stage input is therefore that of ``cc3d516``; later commits change
-documents, records and a counting script only, unless named below. The
-base stages have the inputs of flow-12's, which ran from ``dcd47fd``.
+The base stages' inputs are those of ``cc3d516`` and of every later commit
+(the base stages have the inputs of flow-12's, which ran from
+``dcd47fd``); revision B's layout script changed again while the run went
+on, as told below, and its last layout ran at ``d927948``.
 
 The clone was brought forward again, by ``git pull`` to ``202bbc2``, before
 revision B's layout started (its layout script only). At 01:41 a kill meant
@@ -20,7 +21,11 @@ make stopped after the base's sign-off and hand-off had finished. The run
 was resumed in the same build folder with
 ``make -j 3 eco_signoff own_checks eco_handoff`` at ``d72f738`` (section
 Revision B's layout gives the layout changes between), which reran
-revision B's layout from its first session and nothing of the base.
+revision B's layout from its first session and nothing of the base. When
+the second timing session stopped with RSZ-0074 on flow-12's base, that
+make was stopped too (by process group) during its first timing session,
+and started again the same way at ``d927948``, where the timing session
+runs only on request; revision B's layout then ends as try 6's does.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +225,10 @@ flow-12's database:
        -6.372 ns on the extraction of those routes. The incremental global
        route, run around the repair as in session 0, routed the changed
        nets long through the crowded scheduler, so the repair's figure did
-       not hold once routed
+       not hold once routed. A second timing session stopped in
+       repair_design (RSZ-0074, no tree from the global routes for
+       ``u_scheduler/pend[1]``). From ``d927948`` the timing session runs
+       only with ECO_TIMING_REPAIR=1
 
 Revision B in this run
 ======================
@@ -228,9 +236,10 @@ Revision B in this run
 Before the stop, the make had made revision B's edit on flow-13's base
 (73 cells added, 3 removed, 19 nets cut, 145 nets listed) and proved it
 (24,477 compare points over 11,270 registers, 8 macros and 81 output
-bits). The resumed make kept both and ran the layout with the timing
-sessions of ``d72f738``. Its first session repeated flow-12's try 6 figure for figure
-(89 cells added, 3 resized, 0 moved, 174 nets routed). At the commit that
+bits). The resumed make kept both. Its first session at ``d72f738`` repeated
+flow-12's try 6 figure for figure (89 cells added, 3 resized, 0 moved, 174
+nets routed); the layout was then run again from its first session at
+``d927948``. At the commit that
 records this run, revision B's later sessions, its sign-off run, the own
 checks of ``make own_checks`` and ``make eco_handoff`` were still running,
 and their results are not recorded here. From the tries on flow-12's base

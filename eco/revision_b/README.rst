@@ -266,6 +266,10 @@ ss and ff, GDS).
   session 0 was refused (DRT-0352, congested guides), and an incremental
   global route after repair_antennas wrote every net's guides a second time
   (runs/flow-13.rst).
+* With ``ECO_TIMING_REPAIR=1``, session 0 names a timing session instead,
+  which repairs the edit's paths on an extraction of the routes and routes
+  the changed nets again (at most three). It is off by default: on
+  flow-12's base it left setup worse once routed again (runs/flow-13.rst).
 * A pin without an access point (DRT-1231) names its net in the session's
   file, and make runs the same session again with that net's wire
   destroyed too.
