@@ -33,8 +33,10 @@ finding counts as closed only when that test or run passes.
        netlist of release run flow-13 pass, and revision B's patched RTL
        passes against revision B's model, whose burst trace leaves the base
        trace at cycle 405 (doc/plan.rst). Revision B's final netlist is
-       compared by the grant-trace extra bench of its sign-off run
-       (chip_eq-revision_b), which passed in revision B's sign-off run on flow-12's base (gatesim, 24 of 24); revision B is not signed off, since its setup is not met. Testbench run burst passes.
+       compared in flow-13 by tests/trace (own checks and hand-off
+       comparison, four workloads, PASS) and by the grant-trace extra
+       bench of its sign-off run (gatesim, 24 of 24); revision B is not
+       signed off, since its setup is not met. Testbench run burst passes.
    * - DR-2
      - serious
      - Latency at the symbol port is not fixed. Four frame-aligned

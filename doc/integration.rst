@@ -335,5 +335,9 @@ to ``build/handoff/revision_b``.
 
 Revision B is not signed off in release 1.0. Its layout on the base
 passes sign-off's layout and function checks, but its setup at ss is not
-met (at best -2.727 ns on the paths through the new first grant), so its
-views are not for use yet. Integrate the base revision.
+met (-2.727 ns in run flow-13 on the paths through the new first grant).
+Its views were written (read back at -2.690 ns of setup at ss and
++0.002 ns of hold at ff) and its grant-trace comparison passes, but they
+are not for use until it is signed off. Integrate the base revision. In
+flow-13 the PINS sections and the pin order files of the two revisions
+are those of the base, as sign-off's frozen check found.

@@ -192,7 +192,7 @@ are beside this file.
      - 871,191 (sign-off's cell area)
    * - flow-13
      - make -j 3 signoff from an empty build folder, started at 75d10ca, brought forward to 202bbc2 before revision B's layout; stopped during that layout by a kill by name and resumed with make -j 3 eco_signoff own_checks eco_handoff at d72f738
-     - GDS; base SIGNOFF PASS (29 passed), final DEF equal to flow-12's; base own checks pass but for compare_wires; base hand-off read back at +0.405 and +0.002 ns; revision B's layout, sign-off, own checks and hand-off still running at the recording commit
+     - GDS of both revisions; base SIGNOFF PASS (29 passed), final DEF equal to flow-12's, views read back at +0.405 and +0.002 ns; revision B SIGNOFF FAIL (27 passed; setup -2.727 ns at ss, 29 slew pins, record), 100 cells added, 0 moved, views read back at -2.690 ns; own checks 12 of 15 (compare_wires on both, floorplan reserve on revision B's final database)
      - +0.401 (sign-off, func)
      - 0.000
      - +0.002 at ff (sign-off)

@@ -236,18 +236,56 @@ Revision B in this run
 Before the stop, the make had made revision B's edit on flow-13's base
 (73 cells added, 3 removed, 19 nets cut, 145 nets listed) and proved it
 (24,477 compare points over 11,270 registers, 8 macros and 81 output
-bits). The resumed make kept both. Its first session at ``d72f738`` repeated
-flow-12's try 6 figure for figure (89 cells added, 3 resized, 0 moved, 174
-nets routed); the layout was then run again from its first session at
-``d927948``. At the commit that
-records this run, revision B's later sessions, its sign-off run, the own
-checks of ``make own_checks`` and ``make eco_handoff`` were still running,
-and their results are not recorded here. From the tries on flow-12's base
-(section Revision B's layout), revision B is not expected to meet setup at
-ss in this run.
+bits). The resumed make kept both. Its first session at ``d72f738``
+repeated flow-12's try 6 figure for figure; the layout was then run again
+at ``d927948``: session 0 (73 edit cells, 89 cells added in all, 3 base
+cells sized in place, 0 moved, 174 nets routed, +0.278 ns on placement
+estimates, 0 router violations, 2 nets over the antenna ratio), then one
+antenna session (11 diodes, 0 cells moved, 80 nets routed again, 71 of them
+trunk and hub nets; 0 router and 0 antenna violations). The layout took
+about 35 minutes.
 
-The nets that revision B's layout changed, counted by
-``tests/eco/count_rerouted.py`` (the script of ``make eco_rerouted``) on
-try 4's layout on flow-12's base against the base's
-final DEF: 236 nets in both with changed wires (30 of them clock nets),
-70 new nets, 0 removed.
+``signoff run signoff/chip_eq_b.toml -j 8`` (from ``make eco_signoff``):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed, 336 s
+         fail slew/func/ss_100C_1v60: 29 pins over; worst u_scheduler/_11319_/Y 4.501 ns (at most 1.492)
+         fail capacitance/func/ss_100C_1v60: 9 pins over; worst u_scheduler/_11319_/Y 67.95 fF (at most 20.15)
+   FAIL  slack        44 of 45 items passed, 343 s
+         fail setup/func/ss_100C_1v60: -2.7265 ns (at least 0), u_scheduler/step[5]$_DFFE_PN0P_/Q
+           to u_scheduler/ahead[283]$_DFF_PN0_/D; 665 of 25694 endpoints miss, by 912.3 ns in all
+   PASS  frozen       6 of 6 items passed, 409 s
+   PASS  gatesim      24 of 24 items passed, 574 s
+   PASS  clocks       16 of 16 items passed, 624 s
+   PASS  lvs          10 of 10 items passed, 1258 s
+   PASS  drc          3 of 3 items passed, 2258 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for chip_eq-revision_b
+   figures: ... cell_area_um2=8.7197e+05 wire_length_um=3.8005e+06 power_mw=161.75
+     setup_slack_ns=-2.7265 hold_slack_ns=0.001891 ...
+   SIGNOFF FAIL chip_eq-revision_b (not signed off): 27 passed; failed: slack, electrical, record
+
+Revision B's figures were not recorded into runs/signoff.csv, since its
+slack and electrical items fail. ``make eco_handoff`` wrote its views to
+``build/handoff/revision_b``, read back in OpenSTA at -2.690 ns of setup at
+ss and +0.002 ns of hold at ff; its grant-trace comparison passes all 12
+rows (RTL, synthesized and final netlists on the four workloads, against
+revision B's model) and finds the planted difference.
+
+``make own_checks``: 12 passed, 3 failed. Passed: the clock check on both
+final databases (revision B: 3.708 ns and 0.545 ns at ss, 1.376 and
+0.179 ns at ff, as the base), scan and four-state on both, the floorplan
+check on the base's placement, revision B's patch tests
+(eco/revision_b/run.sh), and the grant traces of the base's synthesized and
+final netlists and of revision B's. Failed: compare_wires on the base (72
+of 138 held nets changed) and on revision B (73 of 138), and the floorplan
+check on revision B's final database, whose scheduler-reserve item reads
+63% against 60%, as it does on the base's final database.
+
+The nets that revision B's layout changed (nets_rerouted), counted by
+``tests/eco/count_rerouted.py`` (the script of ``make eco_rerouted``)
+against the base's final DEF: in this run 269 nets with changed wires (34
+of them clock nets) and 86 new nets, none removed; on try 4's layout on
+flow-12's base 236 changed (30 clock nets) and 70 new.

@@ -8,27 +8,27 @@ The picture is the routed base design of run flow-13 (runs/flow-13.rst), the rel
 
 ## Status
 
-Release 1.0 is tagged `v1.0` at the commit named in [Closed and open](#closed-and-open). The **base revision is signed off**: run flow-13 (runs/flow-13.rst), `make -j 3 signoff` from an empty build folder in a fresh clone, gave SIGNOFF PASS for chip_eq with 29 checks passed, and its final layout is byte for byte that of flow-12 (the same DEF checksum). **Revision B is not signed off**: its edit is proved before layout and its layout passes sign-off's drc, lvs, routing, antenna, frozen, clocks and gatesim checks, but its setup at ss is not met (section Revision B below and signoff/pending, revision_b_signoff). The trunk-wire comparison fails (signoff/pending, clock_wires_held). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+Release 1.0 is tagged `v1.0` at the commit named in [Closed and open](#closed-and-open). The **base revision is signed off**: run flow-13 (runs/flow-13.rst), `make -j 3 signoff` from an empty build folder in a fresh clone, gave SIGNOFF PASS for chip_eq with 29 checks passed, and its final layout is byte for byte that of flow-12 (the same DEF checksum). **Revision B is not signed off**: in the same run its edit is proved before layout, and its layout passes sign-off's drc, lvs, routing, antenna, frozen, clocks, equiv and gatesim checks (the grant trace against revision B's model among them), but setup at ss misses by 2.727 ns and 29 pins miss the slew limit at ss (section Revision B below and signoff/pending, revision_b_signoff). Both revisions' hand-off views were written (`make handoff`, `make eco_handoff`); revision B's are not for use until it is signed off. The trunk-wire comparison fails (signoff/pending, clock_wires_held). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | not signed off: on flow-12's base (layout at `8af324a`) SIGNOFF FAIL, 27 passed, failed slack, electrical and record | flow-13 |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.401 ns in sign-off's slack check (func) | not met: -5.601 ns in that sign-off run; -2.727 ns at best on the extracted routes of a later layout (`202bbc2`), from the edit's nets routed long through the scheduler | flow-13 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.002 ns (func and shift), on four transform registers behind the clone that clock_fix moved | +0.002 ns in that sign-off run | flow-13 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF FAIL, 27 passed; failed slack, electrical and record | flow-13 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.401 ns in sign-off's slack check (func) | not met: WNS -2.727 ns (func), 665 of 25,694 endpoints, paths from the step and pend registers through the new first grant; read back in the views at -2.690 ns | flow-13 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.002 ns (func and shift), on four transform registers behind the clone that clock_fix moved | WNS +0.002 ns (func and shift) | flow-13 |
 | AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-13 |
 | Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed | as the base | flow-13 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | 14 cycles (eco/revision_b/run.sh) | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.708 ns at ss on the final database (tests/clock) | the base's tree, frozen | flow-13 |
-| Core clock skew | at most 0.6 ns | 0.545 ns at ss (tests/clock); sign-off's port skew 0.092 ns | the base's tree, frozen | flow-13 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 140.66 ps at worst on 11,270 register clock pins | clocks check passed (16 of 16) in that sign-off run | flow-13 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.601 ns at worst (2.082, 1.712 and 1.632 ns through the other three), extracted, finish stage | used by the change (its setup above) | flow-13 |
-| Cells added or moved by revision B | at most 300 | - | 100 added (73 of the edit, 16 repair buffers and clones, 11 diodes), 0 moved, 3 base cells sized in place, in the `202bbc2` layout; sign-off's frozen check passed on the `8af324a` layout | flow-12 base |
+| Core clock insertion delay | at most 3.8 ns | 3.708 ns at ss on the final database (tests/clock) | 3.708 ns at ss (tests/clock on its final database) | flow-13 |
+| Core clock skew | at most 0.6 ns | 0.545 ns at ss (tests/clock); sign-off's port skew 0.092 ns | 0.545 ns at ss (tests/clock on its final database) | flow-13 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 140.66 ps at worst on 11,270 register clock pins | at most 150 ps: clocks check passed (16 of 16) | flow-13 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.601 ns at worst (2.082, 1.712 and 1.632 ns through the other three), extracted, finish stage | used up and missed: the paths through the new first grant miss setup (above) | flow-13 |
+| Cells added or moved by revision B | at most 300 | - | 100 added (73 of the edit, 16 repair buffers and clones, 11 diodes), 0 moved, 3 base cells sized in place; frozen check passed; 269 nets with changed wires and 86 new | flow-13 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | frozen, checked by sign-off | flow-9, flow-10 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | frozen, checked by sign-off | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan | as the base | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | ir check passed in that sign-off run | flow-13 |
-| Power, sustained workload, tt | reported | 161.7 mW in sign-off's power check | 161.75 mW in that sign-off run | flow-13 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | ir check passed | flow-13 |
+| Power, sustained workload, tt | reported | 161.7 mW in sign-off's power check | 161.75 mW in sign-off's power check | flow-13 |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | 95,961 synthesized | flow-13 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
@@ -97,9 +97,9 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending`:
 
-- Revision B's sign-off (revision_b_signoff). The proved edit was laid out on flow-12's base seven times (runs/flow-13.rst, section Revision B's layout). The antenna repair now runs in sessions of its own, and the layouts pass sign-off's drc, lvs, routing, antenna, frozen, clocks, equiv and gatesim checks, but setup at ss is not met. Three well-founded timing repairs missed: sizing the edit's cells on the base's extraction (-5.601 ns in sign-off, 112 pins over the slew limit), sizing and buffering on placement estimates with base cells sized in place (+0.278 ns estimated, -2.727 ns once routed and extracted), and a repair on an extraction of the routes with the changed nets routed again (-0.683 ns before routing, -6.372 ns once routed again). Cause: the edit's nets run long through the scheduler's crowded area, where the incremental global route detours them, so no estimate before routing holds. Revision B's sign-off run, own checks and hand-off views in the release run were still running at this commit.
+- Revision B's sign-off (revision_b_signoff). The proved edit was laid out on flow-12's base seven times (runs/flow-13.rst, section Revision B's layout). The antenna repair now runs in sessions of its own, and the layouts pass sign-off's drc, lvs, routing, antenna, frozen, clocks, equiv and gatesim checks, but setup at ss is not met. Three well-founded timing repairs missed: sizing the edit's cells on the base's extraction (-5.601 ns in sign-off, 112 pins over the slew limit), sizing and buffering on placement estimates with base cells sized in place (+0.278 ns estimated, -2.727 ns once routed and extracted), and a repair on an extraction of the routes with the changed nets routed again (-0.683 ns before routing, -6.372 ns once routed again). Cause: the edit's nets run long through the scheduler's crowded area, where the incremental global route detours them, so no estimate before routing holds. In the release run flow-13 revision B's sign-off gave SIGNOFF FAIL (27 passed; slack, electrical and record failed), its views were written and read back at -2.690 ns of setup, and `make own_checks` passed 12 of 15 (compare_wires on both revisions and the floorplan reserve on revision B's final database failed).
 - The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix stage and revision B's layout route them again, so compare_wires fails (on flow-13's base: 72 of 138 held nets changed).
-- The full release run (full_signoff_run): flow-13's make was stopped during revision B's layout by a kill that matched its session by name, and was resumed with `make -j 3 eco_signoff own_checks eco_handoff` at the release commit (runs/flow-13.rst). `signoff run --release` was therefore not run.
+- The full release run (full_signoff_run): flow-13's make was stopped during revision B's layout by a kill that matched its session by name, and was resumed twice with `make -j 3 eco_signoff own_checks eco_handoff`, last at `d927948` (runs/flow-13.rst). With revision B not signed off and rows open, `signoff run --release` was not run for either configuration.
 
 Weaknesses found and not yet answered:
 
