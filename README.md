@@ -8,7 +8,7 @@ The picture is the routed base design of run flow-13 (runs/flow-13.rst), the rel
 
 ## Status
 
-Release 1.0 is tagged `v1.0` at the commit named in [Closed and open](#closed-and-open). The **base revision is signed off**: run flow-13 (runs/flow-13.rst), `make -j 3 signoff` from an empty build folder in a fresh clone, gave SIGNOFF PASS for chip_eq with 29 checks passed, and its final layout is byte for byte that of flow-12 (the same DEF checksum). **Revision B is not signed off**: in the same run its edit is proved before layout, and its layout passes sign-off's drc, lvs, routing, antenna, frozen, clocks, equiv and gatesim checks (the grant trace against revision B's model among them), but setup at ss misses by 2.727 ns and 29 pins miss the slew limit at ss (section Revision B below and signoff/pending, revision_b_signoff). Both revisions' hand-off views were written (`make handoff`, `make eco_handoff`); revision B's are not for use until it is signed off. The trunk-wire comparison fails (signoff/pending, clock_wires_held). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+Release 1.0 is commit `2bbb25c`, tagged `v1.0`; later commits change this line and records only. The **base revision is signed off**: run flow-13 (runs/flow-13.rst), `make -j 3 signoff` from an empty build folder in a fresh clone, gave SIGNOFF PASS for chip_eq with 29 checks passed, and its final layout is byte for byte that of flow-12 (the same DEF checksum). **Revision B is not signed off**: in the same run its edit is proved before layout, and its layout passes sign-off's drc, lvs, routing, antenna, frozen, clocks, equiv and gatesim checks (the grant trace against revision B's model among them), but setup at ss misses by 2.727 ns and 29 pins miss the slew limit at ss (section Revision B below and signoff/pending, revision_b_signoff). Both revisions' hand-off views were written (`make handoff`, `make eco_handoff`); revision B's are not for use until it is signed off. The trunk-wire comparison fails (signoff/pending, clock_wires_held). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
@@ -71,7 +71,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-These figures are from release 1.0, the commit tagged `v1.0`, whose stage inputs are those of `d927948` (the release run flow-13 ran on them); later commits change CI's package install, records and documents only. CI (`.ci/run`, which runs `make test`) passed at `8e3e480` in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (11 min 46 s).
+These figures are from release 1.0, commit `2bbb25c` (tag `v1.0`), whose stage inputs are those of `d927948` (the release run flow-13 ran on them); later commits change CI's package install, records and documents only. CI (`.ci/run`, which runs `make test`) passed at `8e3e480` in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (11 min 46 s).
 
 Closed, each with the test that shows it:
 
