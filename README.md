@@ -71,7 +71,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-These figures are from release 1.0, commit `2bbb25c` (tag `v1.0`), whose stage inputs are those of `d927948` (the release run flow-13 ran on them); later commits change CI's package install, records and documents only. CI (`.ci/run`, which runs `make test`) passed at `8e3e480` in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (11 min 46 s).
+These figures are from release 1.0, commit `2bbb25c` (tag `v1.0`), whose stage inputs are those of `d927948` (the release run flow-13 ran on them); later commits change CI's package install, records and documents only. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s).
 
 Closed, each with the test that shows it:
 
