@@ -161,16 +161,21 @@ $(ECO_BUILD)/sums/layout.sum: eco/revision_b/layout.tcl $(FLOW_SESSION) $(ECO_ED
 $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	@mkdir -p $(ECO_BUILD)/layout
 	@rm -f $(ECO_BUILD)/layout/access_nets_*.txt $(ECO_BUILD)/layout/routed.odb $(ECO_BUILD)/layout/added_cells.txt $@
-	@session=0; timing=0; for attempt in 1 2 3 4 5 6 7 8 9 10 11; do \
-	    log=$(ECO_BUILD)/layout/layout_$$session$$(test $$timing -gt 0 && echo _timing_$$timing).log; \
-	    echo "eco: layout, attempt $$attempt, session $$session (timing $$timing), log in $$log"; \
-	    if ECO_EDITED_DB=$(ECO_EDIT)/eco_edit.odb ECO_ANTENNA_SESSION=$$session ECO_TIMING_SESSION=$$timing \
+	@antenna=0; sizing=0; kind=; route=0; for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15; do \
+	    log=$(ECO_BUILD)/layout/layout_0$$(test "$$kind" = antenna && echo _antenna_$$antenna)$$(test "$$kind" = sizing && echo _sizing_$$sizing).log; \
+	    echo "eco: layout, attempt $$attempt, session $${kind:-0} $$(test "$$kind" = antenna && echo $$antenna)$$(test "$$kind" = sizing && echo $$sizing), log in $$log"; \
+	    if ECO_EDITED_DB=$(ECO_EDIT)/eco_edit.odb \
+	        ECO_ANTENNA_SESSION=$$(test "$$kind" = antenna && echo $$antenna || echo 0) \
+	        ECO_SIZING_SESSION=$$(test "$$kind" = sizing && echo $$sizing || echo 0) ECO_SIZING_GLOBAL_ROUTE=$$route \
 	        openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/layout.tcl > $$log 2>&1; then \
 	        grep "^eco:" $$log; \
-	        if grep -q "timing session next" $$log; then timing=$$((timing + 1)); continue; fi; \
-	        if grep -q "diodes in antenna session" $$log; then session=$$((session + 1)); timing=0; continue; fi; \
-	        test -s $@ && exit 0; echo "eco: session $$session ended without $@"; exit 1; fi; \
-	    grep -E "^eco:|ERROR|^Error" $$log; \
+	        route=0; \
+	        if grep -q "sizing session next" $$log; then sizing=$$((sizing + 1)); kind=sizing; continue; fi; \
+	        if grep -q "diodes in antenna session" $$log; then antenna=$$((antenna + 1)); kind=antenna; continue; fi; \
+	        test -s $@ && exit 0; echo "eco: session ended without $@"; exit 1; fi; \
+	    grep -E "^eco:|ERROR|^Error|^Signal" $$log; \
+	    if test "$$kind" = sizing && test $$route = 0 && grep -q "^Signal 11 received" $$log; then \
+	        mv $$log $$log.crashed; route=1; echo "eco: sizing session stopped by a segmentation fault, run again with the incremental global route started"; continue; fi; \
 	    grep -q "named for the next session" $$log || exit 1; \
 	done; exit 1
 

@@ -254,22 +254,32 @@ The layout
 ss and ff, GDS).
 
 * Session 0 takes the fill out, places the added cells in the free space,
-  sizes only the edit's own cells for setup, repairs hold with buffers
-  (without margin, since the base's worst hold endpoints stand at +0.002 ns
-  and the transform's rows have no room for buffers beside them), destroys
-  the wires of the changed nets and of the clock trunk and hub nets, routes
-  them globally and then in detail, and checks the antenna ratio.
-* A net over the ratio ends the session: its routes are written to
-  ``routed.odb``, and make runs an antenna session on them (at most three).
-  repair_antennas places the diodes, and the diode, trunk and hub nets are
-  routed again in detail within their guides. A second detailed route in
-  session 0 was refused (DRT-0352, congested guides), and an incremental
-  global route after repair_antennas wrote every net's guides a second time
-  (runs/flow-13.rst).
-* With ``ECO_TIMING_REPAIR=1``, session 0 names a timing session instead,
-  which repairs the edit's paths on an extraction of the routes and routes
-  the changed nets again (at most three). It is off by default: on
-  flow-12's base it left setup worse once routed again (runs/flow-13.rst).
+  repairs hold with buffers (without margin, since the base's worst hold
+  endpoints stand at +0.002 ns and the transform's rows have no room for
+  buffers beside them), sizes and buffers the edit's paths on placement
+  estimates, destroys the wires of the changed nets and of the clock trunk
+  and hub nets, routes them globally and then in detail, and checks the
+  antenna ratio. Its routes are written to ``routed.odb``.
+* Routes with a net over the ratio go to an antenna session (at most five
+  in all). repair_antennas places the diodes, and the diode, trunk and hub
+  nets are routed again in detail within their guides. A second detailed
+  route in session 0 was refused (DRT-0352, congested guides), and an
+  incremental global route after repair_antennas wrote every net's guides a
+  second time (runs/flow-13.rst).
+* Routes within the ratio go to a sizing session. It extracts them with the
+  kit's rules in an OpenROAD of its own, and ends the layout, writing the
+  final views, where setup, hold and the slew and capacitance limits are met
+  on that extraction. Otherwise it repairs slew and capacitance on the
+  changed nets and the added cells' nets, then setup by sizing alone, base
+  cells included (a base cell that no longer fits beside its neighbours
+  gets its old master back and is held, and the repair runs again, at most
+  three rounds), then hold; legalizes the changed cells with every other
+  cell locked; and routes their nets, with the trunk and hub nets, again in
+  detail within their old guides, extended from any pin outside them to the
+  nearest guide. No incremental global route runs: in flow-13 one that
+  routed the repaired nets again sent them round the crowded scheduler and
+  took setup from -0.683 ns to -6.372 ns. The fourth sizing session ends
+  the layout with whatever it reads, for sign-off to judge.
 * A pin without an access point (DRT-1231) names its net in the session's
   file, and make runs the same session again with that net's wire
   destroyed too.

@@ -11,22 +11,32 @@ if {[info exists ::env(ECO_EDITED_DB)]} {
     set edited_db $::env(ECO_EDITED_DB)
 }
 set work build/eco/revision_b/layout
+if {[info exists ::env(ECO_WORK)]} {
+    set work $::env(ECO_WORK)
+}
 file mkdir $work
 # Session 0 places the edit's cells and routes the changed nets. A session that leaves nets over
 # the antenna ratio writes its database as routed.odb and names the next antenna session; make
-# runs that session (ECO_ANTENNA_SESSION=1, 2, 3) on routed.odb.
-# Session 0 ends by naming the timing session, which repairs the edit's paths on an extraction of
-# its routes (ECO_TIMING_SESSION=1).
+# runs that session (ECO_ANTENNA_SESSION=1, 2, ...) on routed.odb.
+# A session whose routes are within the antenna ratio names a sizing session (ECO_SIZING_SESSION=1,
+# 2, ...), which extracts the routes, ends the layout if timing is met on them, and otherwise sizes
+# the edit's paths and routes the changed nets again. At most five antenna sessions run.
 set antenna_session 0
 if {[info exists ::env(ECO_ANTENNA_SESSION)]} {
     set antenna_session $::env(ECO_ANTENNA_SESSION)
 }
-set timing_session 0
-if {[info exists ::env(ECO_TIMING_SESSION)]} {
-    set timing_session $::env(ECO_TIMING_SESSION)
+set sizing_session 0
+if {[info exists ::env(ECO_SIZING_SESSION)]} {
+    set sizing_session $::env(ECO_SIZING_SESSION)
+}
+if {$antenna_session > 0 && $sizing_session > 0} {
+    error "eco: an antenna session and a sizing session named at once"
+}
+if {$antenna_session > 5} {
+    error "eco: antenna session $antenna_session named; nets are still over the ratio after five"
 }
 set nets_file [file rootname $edited_db].nets
-if {$antenna_session > 0 || $timing_session} {
+if {$antenna_session > 0 || $sizing_session} {
     set edited_db $work/routed.odb
 }
 read_db $edited_db
@@ -77,20 +87,16 @@ proc access_nets {access_file} {
     return $nets
 }
 
-# End the session: hand the routes to the next antenna session, or write the final views
-# At most three antenna sessions follow the first; a net still over the ratio after the third
-# stops the layout.
-proc end_session {work session antennas} {
+# End a session that changed routes: hand them to the next session
+# Routes over the antenna ratio go to an antenna session; routes within it go to a sizing session,
+# which extracts them and ends the layout where timing is met on them.
+proc end_session {work antennas} {
+    write_db $work/routed.odb
     if {$antennas} {
-        if {$session >= 3} {
-            error "eco: $antennas antenna violations after antenna session $session"
-        }
-        write_db $work/routed.odb
-        puts "eco: $antennas antenna violations, routes written to $work/routed.odb,\
-            diodes in antenna session [expr {$session + 1}] next"
-        return
+        puts "eco: $antennas antenna violations, routes written to $work/routed.odb, diodes in antenna session next"
+    } else {
+        puts "eco: routes written to $work/routed.odb, sizing session next"
     }
-    write_outputs $work
 }
 
 proc write_outputs {work} {
@@ -342,7 +348,7 @@ if {$antenna_session > 0} {
     set violations [route_named $work/route_drc_antenna_$antenna_session.rpt $access_file]
     set antennas [check_antennas -report_file $work/antennas.rpt]
     puts "eco: antenna session $antenna_session, $violations router violations, $antennas antenna violations"
-    end_session $work $antenna_session $antennas
+    end_session $work $antennas
     exit
 }
 
@@ -396,59 +402,278 @@ proc legalize_changed {before} {
     check_placement -verbose
 }
 
-# Repair the edit's paths on an extraction of the routes
-# On flow-12's base, session 0's repair on placement estimates read +0.278 ns of setup at ss, and
-# the same paths read -2.727 ns once routed and extracted: the edit's nets run long through the
+# Give each routed-again net guides from every pin that lies outside them to its nearest guide
+# A resized or legalized cell's pins can leave the global-route cells that its nets' guides cover.
+# Each such pin gets guides on met1 to met3 over the global-route cells between the pin and the
+# nearest point of the net's guides, so that the net's guides reach every pin again.
+proc guide_pins {nets} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set die [$block getDieArea]
+    lappend grid_x [$die xMax]
+    lappend grid_y [$die yMax]
+    set tech [[ord::get_db] getTech]
+    set patched 0
+    foreach net $nets {
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {![llength $boxes]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set pin [$iterm getBBox]
+            set cx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set cy [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set nearest ""
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                set px [expr {min(max($cx, $x0), $x1)}]
+                set py [expr {min(max($cy, $y0), $y1)}]
+                set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $px $py]
+                }
+            }
+            lassign $nearest distance px py
+            if {$distance == 0} {
+                continue
+            }
+            lassign [grid_span $grid_x [expr {min($cx, $px)}] [expr {max($cx, $px)}]] x0 x1
+            lassign [grid_span $grid_y [expr {min($cy, $py)}] [expr {max($cy, $py)}]] y0 y1
+            foreach name {met1 met2 met3} {
+                set layer [$tech findLayer $name]
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            }
+            lappend boxes [list $x0 $y0 $x1 $y1]
+            incr patched
+        }
+    }
+    return $patched
+}
+
+# Index the placed cells by row, for the overlap test of a resized cell
+proc row_index {} {
+    set rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y 2720} {
+            dict lappend rows $y [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+    return $rows
+}
+
+# Give each resized base cell that overlaps a base neighbour its old master back, and hold it
+# A base cell keeps its place: on flow-10 a sized base cell that no longer fitted was moved by the
+# legalizer, which sign-off's frozen check counted.
+proc revert_overlaps {before rows} {
+    set block [ord::get_db_block]
+    set reverted {}
+    set kept 0
+    dict for {name state} $before {
+        if {[is_added $name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq [lindex $state 0]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set overlap 0
+        for {set y [$box yMin]} {$y < [$box yMax] && !$overlap} {incr y 2720} {
+            if {![dict exists $rows $y]} {
+                continue
+            }
+            foreach entry [dict get $rows $y] {
+                lassign $entry x0 x1 other
+                if {$other ne $inst && $x0 < [$box xMax] && [$box xMin] < $x1
+                        && ![is_added [$other getName]]} {
+                    set overlap 1
+                    break
+                }
+            }
+        }
+        if {$overlap} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $state 0]]
+            $inst setDoNotTouch 1
+            lappend reverted $inst
+        } else {
+            incr kept
+        }
+    }
+    return [list $kept $reverted]
+}
+
+# Count the pins over the slew or capacitance limit, from a report of the violators
+proc electrical_violations {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set handle [open $file]
+    set count [regexp -all {\(VIOLATED\)} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Size the edit's paths on an extraction of the routes, and route the changed cells' nets again
+# within their guides
+# On flow-12's base and in flow-13, session 0's repair on placement estimates read +0.278 ns of
+# setup at ss, and sign-off read -2.727 ns on the routes: the edit's nets run long through the
 # scheduler's crowded area (eco_b_patch_36, a nand2_1 with three loads, drove 89 fF and slewed
-# 1.455 ns). This session extracts the routes written by session 0 with the kit's rules, repairs
-# the nets that the layout's added cells drive and then setup, as session 0 did, legalizes the
-# changed cells with every other cell locked, and routes their nets and the trunk and hub nets
-# again in detail within their guides (new nets get guides over their pins' cells).
-if {$timing_session} {
+# 1.455 ns; u_scheduler/_11319_, a nor4_1 whose net the edit extended, slewed 4.5 ns at 68 fF,
+# since repair_design had held every net that no added cell drives). A repair on the extraction
+# that added buffers and routed the changed nets globally again read -0.683 ns and then -6.372 ns
+# once routed (flow-13, try 7): the incremental global route sent the new nets round the crowded
+# area. This session therefore keeps every route's course. It extracts the routes of the session
+# before with the kit's rules, repairs slew and capacitance on the changed nets and on the nets of
+# the added cells, and then setup by sizing alone, base cells included; a resized base cell that
+# overlaps a base neighbour gets its old master back and is held, and the repair runs again, at
+# most three rounds. Hold is then repaired without margin. The changed cells are legalized with
+# every other cell locked, and their nets, with the trunk and hub nets, are routed again in detail
+# within their old guides, which are extended to any pin outside them. On flow-13's revision B
+# routes, the repair read +0.223 ns on the extraction (71 cells sized, 1 buffer added).
+# A sizing session starts by extracting the routes and ends the layout where setup and the
+# electrical limits are met on them; after three repairs it ends the layout with the figure that
+# it reads, which sign-off then judges.
+if {$sizing_session} {
     set handle [open $work/added_cells.txt]
     foreach name [split [string trim [read $handle]] \n] {
         dict set ::added_cells $name 1
     }
     close $handle
-    # As in session 0, the incremental global route starts before any cell changes and ends after
-    # the changed nets' wires are destroyed, so that every net whose pins the repair changed gets
-    # new guides: on flow-12's base, a net split by a repair buffer kept its old guides, which
-    # missed a load's pin, and the detailed router left it open (DRT-0206 on u_scheduler/net516).
-    remove_fillers
-    global_route -start_incremental
     # The routes are extracted by an OpenROAD of its own, since extract_parasitics rewrites the wires
-    # that it reads: in this session's first run on flow-12's base the detailed router then stopped
+    # that it reads: in flow-13's timing session on flow-12's base the detailed router then stopped
     # on 143 non-orthogonal wires of untouched nets (DRT-1010).
-    set handle [open $work/timing_extract.tcl w]
+    set handle [open $work/sizing_extract.tcl w]
     puts $handle "source flow/libraries.tcl"
     puts $handle "read_db $work/routed.odb"
     puts $handle "define_process_corner -ext_model_index 0 X"
     foreach {corner rules} {slow max fast min} {
         puts $handle "extract_parasitics -ext_model_file \$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre"
-        puts $handle "write_spef $work/timing_$corner.spef"
+        puts $handle "write_spef $work/sizing_$corner.spef"
     }
     close $handle
-    file delete $work/timing_slow.spef $work/timing_fast.spef
-    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $work/timing_extract.tcl >& $work/timing_extract.log
+    file delete $work/sizing_slow.spef $work/sizing_fast.spef
+    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $work/sizing_extract.tcl >& $work/sizing_extract_$sizing_session.log
     foreach corner {slow fast} {
-        read_spef -corner $corner $work/timing_$corner.spef
+        read_spef -corner $corner $work/sizing_$corner.spef
     }
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-    puts [format "eco: timing session, on the extracted routes, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
-        [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
-    set before [cell_states]
-    repair_edit $before
+    set setup [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+    set electrical [electrical_violations $work/electrical_start_$sizing_session.rpt]
+    # Hold is read with the scan inputs free, which times the shift paths too
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene fast min]]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} -digits 3 \
+        > $work/setup_start_$sizing_session.rpt
+    puts [format "eco: sizing session %d, on the extracted routes, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner (scan inputs free), %d pins over the slew or capacitance limit" \
+        $sizing_session $setup $hold $electrical]
+    if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+        puts "eco: sizing session $sizing_session, setup, hold and the electrical limits met on the extracted routes"
+        write_outputs $work
+        exit
+    }
+    if {$sizing_session > 3} {
+        puts "eco: sizing session $sizing_session, still short after three repairs; the layout ends with these figures"
+        write_outputs $work
+        exit
+    }
+    remove_fillers
+    set before [cell_states]
+    # The nets that the edit changed or made, and every net of an added cell, are open to
+    # repair_design; every other net is held while it runs.
+    set open_nets [dict create]
+    set handle [open $nets_file]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set open_nets $name 1
+    }
+    close $handle
+    foreach inst [$block getInsts] {
+        if {[is_added [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set open_nets [$net getName] 1
+                }
+            }
+        }
+    }
+    # A sizing session that stops with a segmentation fault is run again by make with
+    # ECO_SIZING_GLOBAL_ROUTE=1, which starts the incremental global route before the repair and
+    # never ends it. On routes written by an earlier sizing session, repair_timing once stopped in
+    # the global router's callback (GlobalRouter::addDirtyNet, from swapMaster), in four variants
+    # tried on that database, and ran through with the incremental route started; the repair then
+    # estimates the nets that it changes from their guides, and no net is routed globally again.
+    if {[info exists ::env(ECO_SIZING_GLOBAL_ROUTE)] && $::env(ECO_SIZING_GLOBAL_ROUTE) eq "1"} {
+        puts "eco: sizing session $sizing_session, incremental global route started before the repair"
+        global_route -start_incremental
+    }
+    set rows [row_index]
+    set held_cells {}
+    # Round 1 sizes only. Rounds 2 and 3 buffer as well, with the base cells that did not fit held:
+    # on flow-13's revision B routes, sizing alone read -0.596 ns once the base cells that no longer
+    # fitted had their old masters back, and +0.058 ns with buffering in the later rounds.
+    for {set round 1} {$round <= 3} {incr round} {
+        set held_nets {}
+        foreach net [$block getNets] {
+            if {![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND} && ![dict exists $open_nets [$net getName]]} {
+                $net setDoNotTouch 1
+                lappend held_nets $net
+            }
+        }
+        set failed [catch {repair_design} message]
+        foreach net $held_nets {
+            $net setDoNotTouch 0
+        }
+        if {!$failed} {
+            if {$round == 1} {
+                set failed [catch {repair_timing -setup -setup_margin 0.15 -max_passes 200 -skip_buffer_removal \
+                    -skip_gate_cloning -skip_pin_swap -skip_buffering} message]
+            } else {
+                set failed [catch {repair_timing -setup -setup_margin 0.15 -max_passes 200 -skip_buffer_removal \
+                    -skip_gate_cloning -skip_pin_swap} message]
+            }
+        }
+        lassign [revert_overlaps $before $rows] kept reverted
+        lappend held_cells {*}$reverted
+        puts [format "eco: sizing session %d, round %d, setup %.3f ns at the slow corner, base cells sized in place %d, given their old master back %d" \
+            $sizing_session $round [sta::time_sta_ui [sta::worst_slack_scene slow max]] $kept [llength $reverted]]
+        # A repair that stops with an error (RSZ-0074, a net whose guides do not reach a pin, was seen
+        # with the incremental global route started) ends the rounds; its changes so far stand.
+        if {$failed} {
+            puts "eco: sizing session $sizing_session, round $round stopped: $message"
+            break
+        }
+        if {![llength $reverted] && $round > 1} {
+            break
+        }
+    }
+    # Hold is repaired with the scan inputs free, as in session 0
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_timing -hold -hold_margin 0.0
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
     set setup_after [sta::time_sta_ui [sta::worst_slack_scene slow max]]
-    puts [format "eco: timing session, after repair, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
-        $setup_after [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
+    set electrical [electrical_violations $work/electrical_after_$sizing_session.rpt]
+    report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} -digits 3 \
+        > $work/setup_after_$sizing_session.rpt
+    puts [format "eco: sizing session %d, after repair, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner, %d pins over the slew or capacitance limit (scan inputs free)" \
+        $sizing_session $setup_after [sta::time_sta_ui [sta::worst_slack_scene fast min]] $electrical]
     legalize_changed $before
     set reroute [dict create]
     set new_cells 0
     set resized 0
     set moved 0
+    set moved_base 0
     set handle [open $work/added_cells.txt a]
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -459,6 +684,9 @@ if {$timing_session} {
             incr resized
         } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
             incr moved
+            if {![is_added $name]} {
+                incr moved_base
+            }
         } else {
             continue
         }
@@ -470,13 +698,15 @@ if {$timing_session} {
         }
     }
     close $handle
-    puts "eco: timing session, $new_cells cells added, $resized resized, $moved moved, [dict size $reroute] nets to route again"
-    set access_file $work/access_nets_t$timing_session.txt
-    if {[dict size $reroute]} {
-        foreach net [$block getNets] {
-            if {[regexp {^clock_(trunk|hub)_} [$net getName]]} {
-                dict set reroute [$net getName] $net
-            }
+    if {$moved_base} {
+        error "eco: sizing session $sizing_session moved $moved_base base cells"
+    }
+    puts "eco: sizing session $sizing_session, $new_cells cells added, $resized resized, $moved added cells moved,\
+        [dict size $reroute] nets to route again"
+    set access_file $work/access_nets_s$sizing_session.txt
+    foreach net [$block getNets] {
+        if {[regexp {^clock_(trunk|hub)_} [$net getName]]} {
+            dict set reroute [$net getName] $net
         }
     }
     foreach net [access_nets $access_file] {
@@ -487,25 +717,16 @@ if {$timing_session} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion
+    set patched [guide_pins [dict values $reroute]]
     set guided [guide_unguided [dict values $reroute]]
-    puts "eco: timing session, $guided nets without guides after the incremental global route given guides over their cells"
+    puts "eco: sizing session $sizing_session, $patched pins outside their nets' guides joined to them,\
+        $guided nets without guides given guides over their cells"
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
-    set violations 0
-    if {[dict size $reroute]} {
-        set violations [route_named $work/route_drc_timing_$timing_session.rpt $access_file]
-    }
+    set violations [route_named $work/route_drc_sizing_$sizing_session.rpt $access_file]
     set antennas [check_antennas -report_file $work/antennas.rpt]
-    puts "eco: timing session $timing_session, $violations router violations, $antennas antenna violations"
-    # Another timing session follows, on the new routes, while the repair left setup short, at most
-    # three in all: on flow-12's base the first read -2.734 ns before its repair and -0.683 ns after.
-    if {$setup_after < 0 && $timing_session < 3 && [dict size $reroute]} {
-        write_db $work/routed.odb
-        puts "eco: routes written to $work/routed.odb, timing session next"
-        exit
-    }
-    end_session $work 0 $antennas
+    puts "eco: sizing session $sizing_session, $violations router violations, $antennas antenna violations"
+    end_session $work $antennas
     exit
 }
 
@@ -636,14 +857,4 @@ foreach inst [$block getInsts] {
     }
 }
 close $handle
-# The timing session runs only when ECO_TIMING_REPAIR is 1. On flow-12's base it made setup worse:
-# -2.734 ns on session 0's extracted routes, -0.683 ns after its repair, -6.372 ns once the
-# changed nets were routed again, and a second timing session stopped in repair_design
-# (RSZ-0074, no tree from the global routes for u_scheduler/pend[1]). Without it the layout ends
-# as session 0 and the antenna sessions leave it, the best routed figure so far (-2.727 ns).
-if {[info exists ::env(ECO_TIMING_REPAIR)] && $::env(ECO_TIMING_REPAIR) eq "1"} {
-    write_db $work/routed.odb
-    puts "eco: routes written to $work/routed.odb, timing session next"
-} else {
-    end_session $work 0 $antennas
-}
+end_session $work $antennas
