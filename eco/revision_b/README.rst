@@ -271,15 +271,19 @@ ss and ff, GDS).
   final views, where setup, hold and the slew and capacitance limits are met
   on that extraction. Otherwise it repairs slew and capacitance on the
   changed nets and the added cells' nets, then setup by sizing alone, base
-  cells included (a base cell that no longer fits beside its neighbours
-  gets its old master back and is held, and the repair runs again, at most
-  three rounds), then hold; legalizes the changed cells with every other
+  cells included, and from the second round buffering too (a base cell
+  that no longer fits beside its neighbours gets its old master back and
+  is held, and the repair runs again, at most four rounds), then hold; legalizes the changed cells with every other
   cell locked; and routes their nets, with the trunk and hub nets, again in
   detail within their old guides, extended from any pin outside them to the
   nearest guide. No incremental global route runs: in flow-13 one that
   routed the repaired nets again sent them round the crowded scheduler and
-  took setup from -0.683 ns to -6.372 ns. The fourth sizing session ends
-  the layout with whatever it reads, for sign-off to judge.
+  took setup from -0.683 ns to -6.372 ns. The fifth sizing session ends
+  the layout with whatever it reads, for sign-off to judge. Within a
+  session, each round after the first times the nets that earlier rounds
+  made on placement estimates, with every other net on the extraction: a
+  net split off by a repair buffer has no extracted values, and timed with
+  no wire it read clean and then missed the slew limit once routed.
 * A pin without an access point (DRT-1231) names its net in the session's
   file, and make runs the same session again with that net's wire
   destroyed too.

@@ -509,6 +509,19 @@ proc revert_overlaps {before rows} {
     return [list $kept $reverted]
 }
 
+# Time the nets that a repair made on placement estimates and every other net on the extraction
+# A net that a repair buffer splits off gets no parasitics from the extraction, and the resizer
+# times it with no wire at all: in flow-13's revision B routes a wire buffer that repair_design put
+# in front of six antenna diodes read clean in two sizing sessions and slewed 1.86 ns at 98 fF once
+# routed. Every net is estimated from the placement, and the extraction is then read again over
+# it; the nets that it names take their extracted values back (read back at the same slack).
+proc time_new_nets {work} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $work/sizing_$corner.spef
+    }
+}
+
 # Count the pins over the slew or capacitance limit, from a report of the violators
 proc electrical_violations {file} {
     report_check_types -max_slew -max_capacitance -violators > $file
@@ -531,12 +544,12 @@ proc electrical_violations {file} {
 # before with the kit's rules, repairs slew and capacitance on the changed nets and on the nets of
 # the added cells, and then setup by sizing alone, base cells included; a resized base cell that
 # overlaps a base neighbour gets its old master back and is held, and the repair runs again, at
-# most three rounds. Hold is then repaired without margin. The changed cells are legalized with
+# most four rounds. Hold is then repaired without margin. The changed cells are legalized with
 # every other cell locked, and their nets, with the trunk and hub nets, are routed again in detail
 # within their old guides, which are extended to any pin outside them. On flow-13's revision B
 # routes, the repair read +0.223 ns on the extraction (71 cells sized, 1 buffer added).
 # A sizing session starts by extracting the routes and ends the layout where setup and the
-# electrical limits are met on them; after three repairs it ends the layout with the figure that
+# electrical limits are met on them; after four repairs it ends the layout with the figure that
 # it reads, which sign-off then judges.
 if {$sizing_session} {
     set handle [open $work/added_cells.txt]
@@ -580,8 +593,8 @@ if {$sizing_session} {
         write_outputs $work
         exit
     }
-    if {$sizing_session > 3} {
-        puts "eco: sizing session $sizing_session, still short after three repairs; the layout ends with these figures"
+    if {$sizing_session > 4} {
+        puts "eco: sizing session $sizing_session, still short after four repairs; the layout ends with these figures"
         write_outputs $work
         exit
     }
@@ -617,10 +630,16 @@ if {$sizing_session} {
     }
     set rows [row_index]
     set held_cells {}
-    # Round 1 sizes only. Rounds 2 and 3 buffer as well, with the base cells that did not fit held:
+    # Round 1 sizes only. Later rounds buffer as well, with the base cells that did not fit held:
     # on flow-13's revision B routes, sizing alone read -0.596 ns once the base cells that no longer
-    # fitted had their old masters back, and +0.058 ns with buffering in the later rounds.
-    for {set round 1} {$round <= 3} {incr round} {
+    # fitted had their old masters back, and +0.058 ns with buffering in the later rounds. Each
+    # later round first times the nets that the rounds before made on placement estimates, and the
+    # rounds end after round 2 once no base cell had to be given its old master back and no pin is
+    # over the slew or capacitance limit on those estimates, or after round 4.
+    for {set round 1} {$round <= 4} {incr round} {
+        if {$round > 1} {
+            time_new_nets $work
+        }
         set held_nets {}
         foreach net [$block getNets] {
             if {![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND} && ![dict exists $open_nets [$net getName]]} {
@@ -652,9 +671,15 @@ if {$sizing_session} {
             break
         }
         if {![llength $reverted] && $round > 1} {
-            break
+            time_new_nets $work
+            set electrical [electrical_violations $work/electrical_round_${sizing_session}_$round.rpt]
+            puts "eco: sizing session $sizing_session, round $round, $electrical pins over the slew or capacitance limit with the new nets estimated"
+            if {$electrical == 0} {
+                break
+            }
         }
     }
+    time_new_nets $work
     # Hold is repaired with the scan inputs free, as in session 0
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
