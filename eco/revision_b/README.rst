@@ -270,24 +270,29 @@ ss and ff, GDS).
   kit's rules in an OpenROAD of its own, and ends the layout, writing the
   final views, where setup, hold and the slew and capacitance limits are met
   on that extraction. Otherwise it repairs slew and capacitance on the
-  changed nets and the added cells' nets, then setup by sizing alone, base
-  cells included, and from the second round buffering too (a base cell
-  that no longer fits beside its neighbours gets its old master back and
-  is held, and the repair runs again, at most four rounds), then hold; legalizes the changed cells with every other
-  cell locked; and routes their nets, with the trunk and hub nets, again in
-  detail within their old guides, extended from any pin outside them to the
-  nearest guide. No incremental global route runs: in flow-13 one that
-  routed the repaired nets again sent them round the crowded scheduler and
-  took setup from -0.683 ns to -6.372 ns. The fifth sizing session ends
-  the layout with whatever it reads, for sign-off to judge. Within a
-  session, each round after the first times the nets that earlier rounds
-  made on placement estimates, with every other net on the extraction: a
-  net split off by a repair buffer has no extracted values, and timed with
-  no wire it read clean and then missed the slew limit once routed.
+  changed nets and the added cells' nets, then setup by sizing, base cells
+  included, and from the second round by buffering too. A base cell that no
+  longer fits beside its neighbours gets its old master back and is held,
+  and the repair runs again, at most four rounds. Each round after the
+  first times the nets that earlier rounds made on placement estimates,
+  with every other net on the extraction: a net split off by a repair
+  buffer has no extracted values, and timed with no wire it read clean and
+  then missed the slew limit once routed. Hold is repaired next. The
+  changed cells are legalized with every other cell locked, and their nets,
+  with the trunk and hub nets, are routed again in detail within their old
+  guides, extended from any pin outside them to the nearest guide. No
+  incremental global route runs: in flow-13 one that routed the repaired
+  nets again sent them round the crowded scheduler and took setup from
+  -0.683 ns to -6.372 ns. The fifth sizing session ends the layout with
+  whatever it reads, for sign-off to judge.
+* A sizing session stopped by a segmentation fault is run again by make
+  with ``ECO_SIZING_GLOBAL_ROUTE=1``, which starts the incremental global
+  route before the repair (section Revision B's sizing sessions of
+  runs/flow-14.rst).
 * A pin without an access point (DRT-1231) names its net in the session's
   file, and make runs the same session again with that net's wire
   destroyed too.
 
-Each session's log is ``build/eco/revision_b/layout/layout_N.log``; its
+Each session's log is ``build/eco/revision_b/layout/layout_0*.log``; its
 ``eco:`` lines give the cells added, resized and moved, the nets routed
 again, the router's violations and the antenna count.

@@ -395,7 +395,13 @@ proc legalize_changed {before} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    # A cell that finds no free site within the placer's default reach is placed again with a reach
+    # of 100 um: flow-14's first sizing session stopped with DPL-0036 on a repair buffer
+    # (rebuffer4152) in the crowded scheduler.
+    if {[catch {detailed_placement} message]} {
+        puts "eco: detailed placement failed ($message); placed again with a reach of 100 um"
+        detailed_placement -max_displacement 100
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -509,17 +515,40 @@ proc revert_overlaps {before rows} {
     return [list $kept $reverted]
 }
 
-# Time the nets that a repair made on placement estimates and every other net on the extraction
+# Time the nets that a repair made or split on placement estimates, and every other net on the
+# extraction
 # A net that a repair buffer splits off gets no parasitics from the extraction, and the resizer
 # times it with no wire at all: in flow-13's revision B routes a wire buffer that repair_design put
 # in front of six antenna diodes read clean in two sizing sessions and slewed 1.86 ns at 98 fF once
-# routed. Every net is estimated from the placement, and the extraction is then read again over
-# it; the nets that it names take their extracted values back (read back at the same slack).
-proc time_new_nets {work} {
+# routed. The net that it was split from keeps the extracted values of the whole net, which then
+# counts its wire twice: with those values read again over placement estimates, each round of
+# flow-14's first sizing session started worse than the last ended (-0.472, -0.764 and -1.091 ns)
+# and added 11, 21 and 20 buffers. Every net is therefore estimated from the placement, and the
+# extraction is read again over it without the nets that touch a cell added in this session
+# (eco/revision_b/filter_spef.py); the others take their extracted values back.
+proc time_new_nets {work before} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set names [$net getName] 1
+            }
+        }
+    }
+    set handle [open $work/sizing_split_nets.txt w]
+    puts $handle [join [dict keys $names] \n]
+    close $handle
     estimate_parasitics -placement
     foreach corner {slow fast} {
-        read_spef -corner $corner $work/sizing_$corner.spef
+        exec python3 eco/revision_b/filter_spef.py $work/sizing_$corner.spef $work/sizing_split_nets.txt \
+            $work/sizing_kept_$corner.spef
+        read_spef -corner $corner $work/sizing_kept_$corner.spef
     }
+    puts "eco: [dict size $names] nets of added cells timed on placement estimates"
 }
 
 # Count the pins over the slew or capacitance limit, from a report of the violators
@@ -638,7 +667,7 @@ if {$sizing_session} {
     # over the slew or capacitance limit on those estimates, or after round 4.
     for {set round 1} {$round <= 4} {incr round} {
         if {$round > 1} {
-            time_new_nets $work
+            time_new_nets $work $before
         }
         set held_nets {}
         foreach net [$block getNets] {
@@ -671,7 +700,7 @@ if {$sizing_session} {
             break
         }
         if {![llength $reverted] && $round > 1} {
-            time_new_nets $work
+            time_new_nets $work $before
             set electrical [electrical_violations $work/electrical_round_${sizing_session}_$round.rpt]
             puts "eco: sizing session $sizing_session, round $round, $electrical pins over the slew or capacitance limit with the new nets estimated"
             if {$electrical == 0} {
@@ -679,7 +708,7 @@ if {$sizing_session} {
             }
         }
     }
-    time_new_nets $work
+    time_new_nets $work $before
     # Hold is repaired with the scan inputs free, as in session 0
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
