@@ -5,12 +5,22 @@ flow-14: revision B's sizing sessions on flow-13's base
 This run remakes revision B's layout, sign-off, hand-off views and own
 checks on the base database of the release run flow-13, in flow-13's clone
 and build folder. No base stage ran again: the base's stage inputs are
-unchanged since flow-13, whose final DEF is byte for byte flow-12's. The
-clone was brought forward by ``git pull`` to ``202457d``, and revision B's
-layout was made with ``make eco_layout`` there (revision B's synthesis,
-edit and proof were up to date and did not run again). A first start at
-``84be47c`` was stopped by process group during its first antenna session,
-once the probes below had shown the slew miss that ``202457d`` mends.
+unchanged since flow-13, whose final DEF is byte for byte flow-12's.
+
+* ``make eco_layout`` at ``84be47c`` was stopped by process group during
+  its first antenna session, once the probes below had shown the slew miss
+  that ``202457d`` mends.
+* ``make eco_layout`` at ``202457d`` (revision B's synthesis, edit and
+  proof were up to date and did not run again) ran session 0 and one
+  antenna session, as flow-13 had, and its first sizing session stopped
+  with DPL-0036 (below).
+* The clone was brought forward to ``51147e8``, which changes only the
+  sizing sessions (session 0 and the antenna sessions are as at
+  ``202457d``), and the layout was resumed from sizing session 1 on the
+  routes that the antenna session had written, by a shell loop that is the
+  layout rule's loop started at that session (8 threads, as make runs it).
+  The rule itself did not run again, so this layout is not yet the output
+  of one ``make eco_layout``.
 
 @@RUN@@
 
@@ -86,11 +96,29 @@ under the cache, with the layout script of the time.
      - exp2's routes after session 3, with ``202457d``'s rounds: every net
        estimated from the placement and the extraction read again over it
        before each later round
-     - @@EXP3@@
+     - the wire buffer was sized up in round 1 and round 2 read 0 pins over
+       the limits with the new nets estimated (+0.150 ns); its detailed
+       route was ended by the kernel's out-of-memory killer (12.5 GB), with
+       the preview sign-off below and the make running beside it
+   * - the make at ``202457d``, sizing session 1
+     - as exp3, on the routes of its own session 0 and antenna session,
+       which equal flow-13's
+     - each later round started worse than the last had ended (-0.472,
+       -0.764 and -1.091 ns) and added 11, 21 and 20 buffers, and after the
+       rounds the estimate read -0.903 ns; the legalization then stopped
+       with DPL-0036 (rebuffer4152 found no site). A net that a buffer
+       splits keeps the extracted values of its whole former wire, which
+       the rounds then counted twice
+   * - exp4: split nets on placement estimates
+     - as exp3, but the nets that touch a cell added in the session are left
+       out of the extraction read over the estimates
+       (``eco/revision_b/filter_spef.py``)
+     - rounds at -0.550, +0.136 and +0.159 ns, with 11 and then 2 buffers,
+       and 0 pins over the limits; stopped once seen, for the run below
 
-The sessions from ``202457d`` therefore size first, buffer from round 2,
-time the nets that the repair made on placement estimates in each later
-round, and route the changed nets within their old guides. make runs a
+The sessions from ``51147e8`` therefore size first, buffer from round 2,
+time the nets that the repair made or split on placement estimates in
+each later round, and route the changed nets within their old guides. make runs a
 sizing session stopped by a segmentation fault once more with the
 incremental global route started (``ECO_SIZING_GLOBAL_ROUTE=1``).
 

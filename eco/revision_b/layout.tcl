@@ -395,12 +395,61 @@ proc legalize_changed {before} {
             lappend locked $inst
         }
     }
-    # A cell that finds no free site within the placer's default reach is placed again with a reach
-    # of 100 um: flow-14's first sizing session stopped with DPL-0036 on a repair buffer
-    # (rebuffer4152) in the crowded scheduler.
+    # A repair buffer can be put inside a macro's outline, beside the macro's pin, farther from any
+    # row than the placer reaches: flow-14's first sizing session stopped with DPL-0036 on one
+    # (rebuffer4152), at the default reach and again at 100 um. Each cell to be placed whose
+    # origin lies in a macro or outside the core is first moved to the centre of the other cells
+    # on its nets, and a placement that still fails runs again with a reach of 300 um.
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set core [$block getCoreArea]
+    set shifted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set outside [expr {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]}]
+        foreach box $macros {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set outside 1
+            }
+        }
+        if {!$outside} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell ne $inst && ![[$cell getMaster] isBlock]} {
+                    lassign [$cell getLocation] cx cy
+                    lappend xs $cx
+                    lappend ys $cy
+                }
+            }
+        }
+        if {[llength $xs]} {
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            incr shifted
+        }
+    }
+    if {$shifted} {
+        puts "eco: $shifted cells in a macro or outside the core moved to the centre of their nets' cells before placement"
+    }
     if {[catch {detailed_placement} message]} {
-        puts "eco: detailed placement failed ($message); placed again with a reach of 100 um"
-        detailed_placement -max_displacement 100
+        puts "eco: detailed placement failed ($message); placed again with a reach of 300 um"
+        detailed_placement -max_displacement 300
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
