@@ -65,5 +65,35 @@ expect pass count_known count_logs "$scratch/trace.log"
 expect fail count_missing count_logs "$scratch/trace.log" "$scratch/absent.log"
 expect fail count_crashed count_logs "$scratch/trace.log" "$scratch/compare.log"
 
+# Filter a SPEF for revision B's sizing sessions
+echo "readers: eco/revision_b/filter_spef.py"
+cat > "$scratch/good.spef" << 'SPEF'
+*SPEF "ieee 1481-1999"
+*DESIGN "chip_eq"
+
+*NAME_MAP
+*1 net_a
+*2 u_x/net\[1\]
+*3 u_y
+
+*D_NET *1 0.001
+*CONN
+*I *3:A I
+*END
+
+*D_NET *2 0.002
+*CONN
+*I *3:B I
+*END
+SPEF
+printf 'u_x/net[1]\n' > "$scratch/split.txt"
+head -n 16 "$scratch/good.spef" > "$scratch/cut.spef"
+expect pass spef_known python3 eco/revision_b/filter_spef.py "$scratch/good.spef" "$scratch/split.txt" "$scratch/kept.spef"
+expect pass spef_left_out grep -q "^\*D_NET \*1 " "$scratch/kept.spef"
+expect fail spef_dropped grep -q "^\*D_NET \*2 " "$scratch/kept.spef"
+expect fail spef_missing python3 eco/revision_b/filter_spef.py "$scratch/absent.spef" "$scratch/split.txt" "$scratch/kept2.spef"
+expect fail spef_cut python3 eco/revision_b/filter_spef.py "$scratch/cut.spef" "$scratch/split.txt" "$scratch/kept3.spef"
+expect fail spef_no_map python3 eco/revision_b/filter_spef.py "$scratch/split.txt" "$scratch/split.txt" "$scratch/kept4.spef"
+
 echo "readers: $failed failed"
 [ $failed -eq 0 ]
