@@ -33,10 +33,11 @@ finding counts as closed only when that test or run passes.
        netlist of release run flow-13 pass, and revision B's patched RTL
        passes against revision B's model, whose burst trace leaves the base
        trace at cycle 405 (doc/plan.rst). Revision B's final netlist is
-       compared in flow-13 by tests/trace (own checks and hand-off
-       comparison, four workloads, PASS) and by the grant-trace extra
-       bench of its sign-off run (gatesim, 24 of 24); revision B is not
-       signed off, since its setup is not met. Testbench run burst passes.
+       compared in run flow-14, where revision B is signed off, by
+       tests/trace (hand-off comparison, four workloads, 12 of 12 with
+       the RTL and synthesized netlist) and by the grant-trace extra bench
+       of its sign-off run (gatesim, 24 of 24); flow-13's final netlist of
+       revision B passed the same. Testbench run burst passes.
    * - DR-2
      - serious
      - Latency at the symbol port is not fixed. Four frame-aligned
@@ -113,7 +114,11 @@ finding counts as closed only when that test or run passes.
      - The finish stage's timing of the four first-grant paths in release
        run flow-13: 1.601, 2.082, 1.712 and 1.632 ns at ss on the extracted
        routes, so the reserve is met in the base. Revision B's change used
-       it: revision B's first-grant paths were not closed: its layouts miss setup at ss by 2.727 ns at best, on the paths from the pend and step registers through the new first grant (runs/flow-13.rst). Earlier, with the window
+       it and more: in flow-13 its layout missed setup at ss by 2.727 ns
+       on the paths from the pend and step registers through the new first
+       grant, and in run flow-14 its sizing sessions closed those paths
+       (setup +0.204 ns at ss in its sign-off run; runs/flow-14.rst).
+       Earlier, with the window
        start computed in the grant cycle (place-2), the address registers
        kept as little as -0.003 ns.
    * - DR-10

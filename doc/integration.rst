@@ -328,16 +328,17 @@ database, with the outline, the pins, the macro placement and the clock tree
 frozen, and may add or move at most 300 cells; sign-off's frozen check
 compares its layout with the base's. The change takes out fill where the
 new cells go, in the scheduler at the middle of the central channel, sizes
-a few scheduler cells in place and routes the changed nets and the clock
-trunk and hub nets again. The timing models, the netlist and the
-parasitics of revision B are its own, and ``make eco_handoff`` writes them
-to ``build/handoff/revision_b``.
+scheduler cells in place, buffers some of the edit's and the scheduler's
+nets, and routes the changed nets and the clock trunk and hub nets again.
+The timing models, the netlist and the parasitics of revision B are its
+own, and ``make eco_handoff`` writes them to ``build/handoff/revision_b``.
 
-Revision B is not signed off in release 1.0. Its layout on the base
-passes sign-off's layout and function checks, but its setup at ss is not
-met (-2.727 ns in run flow-13 on the paths through the new first grant).
-Its views were written (read back at -2.690 ns of setup at ss and
-+0.002 ns of hold at ff) and its grant-trace comparison passes, but they
-are not for use until it is signed off. Integrate the base revision. In
-flow-13 the PINS sections and the pin order files of the two revisions
-are those of the base, as sign-off's frozen check found.
+Revision B is signed off in run flow-14 (SIGNOFF PASS, on release 1.0's
+base database), after release 1.0: setup +0.204 ns at ss and hold
++0.002 ns at ff in sign-off, and its views read back at +0.212 ns and
++0.002 ns. Its grant-trace comparison passes on the four workloads for the
+RTL, the synthesized and the final netlists. Its clock tree is the base's:
+3.163 to 3.707 ns of insertion at ss and 1.197 to 1.376 ns at ff. In
+flow-14, as in flow-13, the PINS sections and the pin order files of the
+two revisions are equal, as sign-off's frozen check found. Its power on the
+sustained workload is 161.77 mW at tt.

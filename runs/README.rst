@@ -199,3 +199,12 @@ are beside this file.
      - 0
      - 0 router markers in clock_fix; 33 in the finish stage's check; the kit's deck: none
      - 871,191 (sign-off's cell area)
+   * - flow-14
+     - in flow-13's clone on its base database: make eco_layout at 202457d (session 0 and antenna session 1; its sizing session 1 stopped with DPL-0036), then the sizing sessions resumed by a shell loop at b5fcbb5; sign-off, hand-off and own checks by hand and with make -o
+     - revision B: SIGNOFF PASS (29 passed), 109 cells added, 0 moved, 36 sized in place; views read back at +0.212 and +0.002 ns; grant-trace comparison 12 of 12; own checks: clock, scan and four-state pass, compare_wires (73 of 138) and the floorplan reserve item (64%) miss
+     - +0.204 (sign-off, func)
+     - 0.000
+     - +0.002 at ff (sign-off)
+     - 0
+     - 0 router markers in the sessions; the kit's deck: none
+     - 872,397 (sign-off's cell area)

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 flow-14: revision B's sizing sessions on flow-13's base
-=====================================================
+=======================================================
 
 This run remakes revision B's layout, sign-off, hand-off views and own
 checks on the base database of the release run flow-13, in flow-13's clone
@@ -17,12 +17,175 @@ unchanged since flow-13, whose final DEF is byte for byte flow-12's.
 * The clone was brought forward to ``51147e8``, which changes only the
   sizing sessions (session 0 and the antenna sessions are as at
   ``202457d``), and the layout was resumed from sizing session 1 on the
-  routes that the antenna session had written, by a shell loop that is the
+  routes that antenna session 1 had written, by a shell loop that is the
   layout rule's loop started at that session (8 threads, as make runs it).
-  The rule itself did not run again, so this layout is not yet the output
-  of one ``make eco_layout``.
+  Its sizing session 1 stopped with DPL-0036 at the legalization, at the
+  default reach and at 100 um (its log is kept as
+  ``layout_0_sizing_1.log.51147e8``).
+* At ``b5fcbb5``, which places a cell that is in a macro or outside the
+  core at its nets' centre first and then tries a reach of 300 um, the loop
+  was started again the same way, on the same routes. It ran sizing
+  session 1, antenna session 2 and sizing sessions 2 and 3, from 07:31 to
+  08:33, and wrote revision B's final views.
+* The layout rule itself did not run again, so this layout is not the
+  output of one ``make eco_layout``: session 0 and antenna session 1 ran in
+  the make at ``202457d``, whose code for them ``b5fcbb5`` keeps, and the
+  rest in the loop at ``b5fcbb5``. The hand-off views and the rerouted-net
+  count were made with ``make -o`` naming the layout's sum, its GDS and
+  revision B's synthesized netlist as old, so that make did not lay out or
+  synthesize again; sign-off and revision B's own checks were run by hand
+  with the commands that make runs.
 
-@@RUN@@
+Revision B's layout in this run
+===============================
+
+Session 0 and antenna session 1 repeated flow-13's figure for figure (73
+edit cells, 89 cells added in all, 3 base cells sized in place, +0.278 ns on
+placement estimates, 0 router violations, 2 nets over the antenna ratio;
+then 11 diodes, 0 router and 0 antenna violations). The sizing sessions
+(``eco:`` lines of ``build/eco/revision_b/layout/layout_0_sizing_N.log``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Session
+     - On the extraction of the routes it starts from
+     - Repair and routes
+   * - sizing 1
+     - setup -2.727 ns at ss, hold +0.002 ns at ff, 38 pins over the slew
+       or capacitance limit
+     - rounds at -0.550, +0.136 and +0.159 ns (31 base cells sized in
+       place, 35 given their old masters back in round 1 and 1 in round
+       2), 0 pins over with the new nets estimated; legalization failed at
+       the default reach (DPL-0036, rebuffer4152) and passed at 300 um; 15
+       cells added, 53 sized, 0 moved, 151 nets routed again (82 pins
+       joined to their guides, 15 new nets guided); 0 router violations, 1
+       net over the antenna ratio
+   * - antenna 2
+     - 1 net over the ratio
+     - 3 diodes, 73 nets routed again (71 trunk and hub nets); 0 router and
+       0 antenna violations
+   * - sizing 2
+     - setup -0.149 ns (``u_scheduler/cross_distance[5]`` to
+       ``cross_distance[26]``), hold +0.002 ns, 3 pins over (eco_b_patch_60
+       1.54 ns, eco_b_patch_25 1.49 ns)
+     - stopped by a segmentation fault in its first repair; make's rule
+       runs it again with the incremental global route started, as here:
+       rounds at +0.014 and +0.182 ns, 0 pins over; 5 cells added, 6 sized,
+       30 nets routed again (10 pins joined to their guides, 5 new nets
+       guided); 0 router and 0 antenna violations
+   * - sizing 3
+     - setup +0.203 ns at ss, hold +0.002 ns at ff, 0 pins over
+     - none: the limits are met on the extraction, and the session wrote
+       ``11_final`` (database, DEF, netlist, SPEF at ss and ff, GDS)
+
+The first run of sizing session 2 stopped with ``Signal 11 received`` in
+its first repair_timing (its log is kept as
+``layout_0_sizing_2.log.crashed``); the second, with
+``ECO_SIZING_GLOBAL_ROUTE=1``, ran through. Over the three sizing sessions
+setup at ss went from -2.727 ns to +0.203 ns on the extraction of the
+routes. The loop at ``b5fcbb5`` took 62 minutes; session 0 and antenna
+session 1 took about 35 minutes in the make before it.
+
+Revision B's sign-off
+=====================
+
+``signoff run signoff/chip_eq_b.toml -j 8 --record --out
+build/signoff/chip_eq_b`` (the command of ``make eco_signoff`` with
+``--record``), 08:35 to 09:10:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 70 s
+   PASS  equiv        6 of 6 items passed, 163 s
+   PASS  antenna      1 of 1 items passed, 173 s
+   PASS  electrical   19 of 19 items passed, 307 s
+   PASS  slack        45 of 45 items passed, 310 s
+   PASS  frozen       6 of 6 items passed, 383 s
+   PASS  clocks       16 of 16 items passed, 511 s
+   PASS  gatesim      24 of 24 items passed, 544 s
+   PASS  power        4 of 4 items passed, 607 s
+   PASS  routing      6 of 6 items passed, 665 s
+   PASS  ir           2 of 2 items passed, 684 s
+   PASS  lvs          10 of 10 items passed, 1093 s
+   PASS  drc          3 of 3 items passed, 1991 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=8.724e+05 wire_length_um=3.8014e+06 power_mw=161.77
+     setup_slack_ns=0.20357 hold_slack_ns=0.001891 ...
+   SIGNOFF PASS chip_eq-revision_b: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The other fifteen checks passed too (design, size, structure, crossings,
+coverage, grid, placement, parasitics, corners, macros, rtl, mutants,
+exceptions, constrained, sdc). lock is not applicable in the clone, which
+has no locked limits beside it; ``signoff lock`` in the repository passes.
+The run wrote revision B's 14 figures to ``runs/signoff.csv``, which is
+committed, so the record item compares them from the next run on.
+
+Its frozen check counts 109 cells added, 3 removed (the gates that the edit
+takes out, listed under ``except``), 36 resized and 0 moved. The worst
+setup path at ss runs from ``u_scheduler/pend[1]`` through the new first
+grant to ``u_scheduler/ahead[269]`` (+0.2036 ns); hold is +0.002 ns at ff.
+Power on the sustained workload is 161.77 mW at tt, static drop 0.039%
+(0.707 mV), clock pin slew at most 140.66 ps at tt.
+
+Setup at ss before and after: -2.727 ns in flow-13's sign-off of revision
+B, -2.727 ns on the extraction at the start of this run's first sizing
+session, +0.203 ns on the extraction at the start of its third, and
++0.204 ns in sign-off.
+
+Hand-off views, rerouted nets and own checks
+============================================
+
+``make -o build/eco/revision_b/sums/layout.sum -o
+build/eco/revision_b/layout/11_final.gds -o build/eco/revision_b/1_synth.v
+eco_handoff eco_rerouted`` wrote revision B's views to
+``build/handoff/revision_b`` and read them back in OpenSTA:
+
+.. code-block:: text
+
+   readback: slow corner, worst setup slack 0.212 ns in the functional mode
+   readback: fast corner, worst hold slack 0.002 ns in the functional mode
+   handoff: views written to build/handoff/revision_b
+   rerouted: 106739 nets before, 106845 after, 106739 in both
+   rerouted: 450 nets in both with changed wires, 106 new nets, 0 nets removed
+   rerouted: 34 of the changed nets are clock nets
+
+The read-back agrees with sign-off within 9 ps of setup and 0 ps of hold.
+The grant-trace comparison (``chip_eq_grant_trace.txt``) passes 12 of 12:
+the RTL, the synthesized and the final netlist on the sustained, burst,
+drop and pair_retire workloads against revision B's model, and it finds
+the planted difference. The pin order file equals the base's.
+
+Revision B's own checks of ``make own_checks`` were run by hand on its
+final database, two or three side by side (the base's items ran in flow-13
+on the same base database, and ``eco/revision_b/run.sh`` has no layout
+input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - tests/clock/check_clock_tree.sh
+     - PASS: insertion 3.707 ns and skew 0.544 ns at ss, 1.376 and
+       0.179 ns at ff
+   * - tests/scan/run.sh
+     - PASS (``chains: 9 passed, 0 failed``): each chain shifts its
+       pattern out after as many cycles as it has flops
+   * - tests/xcheck/run.sh
+     - PASS
+   * - tests/clock/compare_wires.sh, the base's 10_route.odb against it
+     - FAIL: 73 of 138 held nets changed (clock_wires_held)
+   * - tests/floorplan/check_floorplan.sh on it
+     - FAIL: 1 miss, the scheduler-reserve item at 64% cell density
+       against 60% (a placement figure; the base's final reads 63%)
+
+The picture ``runs/layout_revision_b.png`` is this run's final layout,
+drawn by flow/scripts/layout_image.py with the command that the finish
+stage runs for the base (``klayout -zz -rd gds=... -rd layers=... -rd
+image=... -r flow/scripts/layout_image.py``).
 
 Why revision B missed in flow-13
 ================================
@@ -126,4 +289,27 @@ A sign-off run of exp2's final layout (``signoff run signoff/chip_eq_b.toml
 -j 4`` in a scratch clone whose build folder pointed at flow-13's base and
 exp2's layout):
 
-@@PREVIEW@@
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 388 s
+   FAIL  electrical   13 of 19 items passed, 684 s
+         fail slew/func/ss_100C_1v60: 7 pins over; worst ANTENNA_3379/DIODE 1.812 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst wire4159/X 98.71 fF (at most 81.49)
+         fail capacitance/func/tt_025C_1v80: 1 pins over; worst u_bank_2/u_sram/dout1[26] 27.59 fF (at most 27.56)
+   PASS  slack        45 of 45 items passed, 686 s
+   PASS  clocks       16 of 16 items passed, 1221 s
+   PASS  lvs          10 of 10 items passed, 1527 s
+   PASS  routing      6 of 6 items passed, 1614 s
+   PASS  gatesim      24 of 24 items passed, 1748 s
+   PASS  drc          3 of 3 items passed, 2362 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... setup_slack_ns=0.14904 hold_slack_ns=0.001891 cells_added=109 cells_resized=37 cells_moved=0
+   SIGNOFF FAIL chip_eq-revision_b (not signed off): 28 passed; failed: electrical, record
+
+Setup at ss was met there (+0.149 ns, against OpenROAD's +0.150 ns on the
+same extraction). Besides the wire buffer's net, one SRAM output at tt was
+0.03 fF over its limit: ``bank_dout1[90]`` (``u_bank_2/u_sram/dout1[26]`` to
+``wire2350``) keeps its cells and master, but its route changed, since the
+detailed router rips up and routes again nets beside those it is given
+(compare the base, whose worst SRAM output reads 23.98 fF at tt). The
+sessions time only the slow and fast corners, so they do not see it.

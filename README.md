@@ -4,32 +4,32 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed base design of run flow-13 (runs/flow-13.rst), the release run: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them.
+The picture is the routed base design of run flow-13 (runs/flow-13.rst), the release run: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them. Revision B's final layout of run flow-14, drawn the same way, is runs/layout_revision_b.png.
 
 ## Status
 
-Release 1.0 is commit `2bbb25c`, tagged `v1.0`; later commits change this line and records only. The **base revision is signed off**: run flow-13 (runs/flow-13.rst), `make -j 3 signoff` from an empty build folder in a fresh clone, gave SIGNOFF PASS for chip_eq with 29 checks passed, and its final layout is byte for byte that of flow-12 (the same DEF checksum). **Revision B is not signed off**: in the same run its edit is proved before layout, and its layout passes sign-off's drc, lvs, routing, antenna, frozen, clocks, equiv and gatesim checks (the grant trace against revision B's model among them), but setup at ss misses by 2.727 ns and 29 pins miss the slew limit at ss (section Revision B below and signoff/pending, revision_b_signoff). Both revisions' hand-off views were written (`make handoff`, `make eco_handoff`); revision B's are not for use until it is signed off. The trunk-wire comparison fails (signoff/pending, clock_wires_held). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+Release 1.0 is commit `2bbb25c`, tagged `v1.0`, with the base revision signed off and revision B not. Since then **revision B is signed off too**, in run flow-14 (runs/flow-14.rst) at commit `b5fcbb5`: SIGNOFF PASS for chip_eq-revision_b, 29 checks passed, on flow-13's base database. Its layout now sizes and buffers the edit's paths on an extraction of its own routes and routes the changed nets again within their guides; setup at ss went from -2.727 ns (flow-13) to +0.204 ns. flow-14's layout was resumed by hand from its first sizing session after a stop (runs/flow-14.rst), so no single `make signoff` from an empty build folder has yet built both signed-off revisions, and release 1.0's tag stays on `2bbb25c` (signoff/pending, full_signoff_run). The **base revision is signed off**: run flow-13 (runs/flow-13.rst), `make -j 3 signoff` from an empty build folder in a fresh clone, gave SIGNOFF PASS for chip_eq with 29 checks passed, and its final layout is byte for byte that of flow-12 (the same DEF checksum). Both revisions' hand-off views were written (`make handoff` in flow-13, `make eco_handoff` in flow-14). The trunk-wire comparison fails on both revisions (signoff/pending, clock_wires_held), and so does the floorplan check's reserve item on the final databases (below). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF FAIL, 27 passed; failed slack, electrical and record | flow-13 |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.401 ns in sign-off's slack check (func) | not met: WNS -2.727 ns (func), 665 of 25,694 endpoints, paths from the step and pend registers through the new first grant; read back in the views at -2.690 ns | flow-13 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.002 ns (func and shift), on four transform registers behind the clone that clock_fix moved | WNS +0.002 ns (func and shift) | flow-13 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-13 |
-| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed | as the base | flow-13 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | flow-13 (base), flow-14 (revision B) |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.401 ns in sign-off's slack check (func) | WNS +0.204 ns (func), from `u_scheduler/pend[1]` through the new first grant to `u_scheduler/ahead[269]`; read back in the views at +0.212 ns (flow-13's layout: -2.727 ns) | flow-13, flow-14 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.002 ns (func and shift), on four transform registers behind the clone that clock_fix moved | WNS +0.002 ns (func and shift), the same registers | flow-13, flow-14 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-13, flow-14 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed | as the base | flow-13, flow-14 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | 14 cycles (eco/revision_b/run.sh) | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.708 ns at ss on the final database (tests/clock) | 3.708 ns at ss (tests/clock on its final database) | flow-13 |
-| Core clock skew | at most 0.6 ns | 0.545 ns at ss (tests/clock); sign-off's port skew 0.092 ns | 0.545 ns at ss (tests/clock on its final database) | flow-13 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 140.66 ps at worst on 11,270 register clock pins | at most 150 ps: clocks check passed (16 of 16) | flow-13 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.601 ns at worst (2.082, 1.712 and 1.632 ns through the other three), extracted, finish stage | used up and missed: the paths through the new first grant miss setup (above) | flow-13 |
-| Cells added or moved by revision B | at most 300 | - | 100 added (73 of the edit, 16 repair buffers and clones, 11 diodes), 0 moved, 3 base cells sized in place; frozen check passed; 269 nets with changed wires and 86 new | flow-13 |
+| Core clock insertion delay | at most 3.8 ns | 3.708 ns at ss on the final database (tests/clock) | 3.707 ns at ss (tests/clock on its final database) | flow-13, flow-14 |
+| Core clock skew | at most 0.6 ns | 0.545 ns at ss (tests/clock); sign-off's port skew 0.092 ns | 0.544 ns at ss (tests/clock); sign-off's port skew 0.094 ns | flow-13, flow-14 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 140.66 ps at worst on 11,270 register clock pins | 140.66 ps at worst (clocks check, 16 of 16) | flow-13, flow-14 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.601 ns at worst (2.082, 1.712 and 1.632 ns through the other three), extracted, finish stage | spent by the change, as planned: the paths through the new first grant meet setup (the design's worst, +0.204 ns) | flow-13, flow-14 |
+| Cells added or moved by revision B | at most 300 | - | 109 added and 0 moved in sign-off's frozen check, 36 base cells sized in place, the edit's 3 gates removed; 450 nets with changed wires (34 of them clock nets) and 106 new | flow-14 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | frozen, checked by sign-off | flow-9, flow-10 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | frozen, checked by sign-off | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan | as the base | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | ir check passed | flow-13 |
-| Power, sustained workload, tt | reported | 161.7 mW in sign-off's power check | 161.75 mW in sign-off's power check | flow-13 |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | 95,961 synthesized | flow-13 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | 0.039% (0.707 mV), ir check passed | flow-13, flow-14 |
+| Power, sustained workload, tt | reported | 161.7 mW in sign-off's power check | 161.77 mW in sign-off's power check | flow-13, flow-14 |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | 95,961 synthesized | flow-13, flow-14 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
@@ -71,7 +71,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-These figures are from release 1.0, commit `2bbb25c` (tag `v1.0`), whose stage inputs are those of `d927948` (the release run flow-13 ran on them); later commits change CI's package install, records and documents only. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s).
+The base's figures are from release 1.0, commit `2bbb25c` (tag `v1.0`), whose stage inputs are those of `d927948` (the release run flow-13 ran on them); revision B's are from run flow-14 at `b5fcbb5`, on flow-13's base database, whose stage inputs `b5fcbb5` keeps. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s); CI at the commit that records flow-14 is named in [Closed and open](#closed-and-open) once run.
 
 Closed, each with the test that shows it:
 
@@ -90,21 +90,22 @@ Closed, each with the test that shows it:
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze, which the floorplan sets directly (`tests/floorplan`).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
-- The report readers fail when they cannot read (`make eco_readers`, in `make test`, with eleven bad inputs), and `tests/eco/count_rerouted.py` fails on a missing, truncated or garbled DEF (runs/flow-13.rst).
+- The report readers fail when they cannot read (`make eco_readers`, in `make test`, with fourteen bad inputs, three of them for `eco/revision_b/filter_spef.py`), and `tests/eco/count_rerouted.py` fails on a missing, truncated or garbled DEF (runs/flow-13.rst).
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` proves the 73-cell edit equal to revision B's synthesized netlist and its patched RTL at every register and output, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst).
-- Revision B's layout, apart from its timing: on flow-12's base it added its cells in free space with no base cell moved, and sign-off's drc, lvs, routing, antenna, frozen, clocks, gatesim (with the grant trace against revision B's model on four workloads) and equiv checks passed (runs/flow-13.rst, section Revision B's layout). Its antenna repair runs in sessions of its own.
+- Revision B signed off: SIGNOFF PASS for chip_eq-revision_b in run flow-14 (runs/flow-14.rst), 29 checks passed, drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, equiv, gatesim (with the grant trace against revision B's model on four workloads) among them, its figures written to runs/signoff.csv by that run (`--record`); setup +0.204 ns at ss and hold +0.002 ns at ff, 109 cells added, 3 removed (the edit's), 36 base cells sized in place and 0 moved in its frozen check. Its layout sizes and buffers the edit's paths on an extraction of its own routes in sessions of their own, and routes the changed nets again in detail within their old guides (eco/revision_b/README.rst). Its views (`make eco_handoff`) read back at +0.212 ns of setup and +0.002 ns of hold, its grant-trace comparison passes 12 of 12, and its pin order equals the base's. Its own checks on the final database pass for the clock tree (3.707 ns insertion, 0.544 ns skew at ss), scan and the four-state simulation.
 - The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round.
 
 Open, each listed in `signoff/pending`:
 
-- Revision B's sign-off (revision_b_signoff). The proved edit was laid out on flow-12's base seven times (runs/flow-13.rst, section Revision B's layout). The antenna repair now runs in sessions of its own, and the layouts pass sign-off's drc, lvs, routing, antenna, frozen, clocks, equiv and gatesim checks, but setup at ss is not met. Three well-founded timing repairs missed: sizing the edit's cells on the base's extraction (-5.601 ns in sign-off, 112 pins over the slew limit), sizing and buffering on placement estimates with base cells sized in place (+0.278 ns estimated, -2.727 ns once routed and extracted), and a repair on an extraction of the routes with the changed nets routed again (-0.683 ns before routing, -6.372 ns once routed again). Cause: the edit's nets run long through the scheduler's crowded area, where the incremental global route detours them, so no estimate before routing holds. In the release run flow-13 revision B's sign-off gave SIGNOFF FAIL (27 passed; slack, electrical and record failed), its views were written and read back at -2.690 ns of setup, and `make own_checks` passed 12 of 15 (compare_wires on both revisions and the floorplan reserve on revision B's final database failed).
-- The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix stage and revision B's layout route them again, so compare_wires fails (on flow-13's base: 72 of 138 held nets changed).
-- The full release run (full_signoff_run): flow-13's make was stopped during revision B's layout by a kill that matched its session by name, and was resumed twice with `make -j 3 eco_signoff own_checks eco_handoff`, last at `d927948` (runs/flow-13.rst). With revision B not signed off and rows open, `signoff run --release` was not run for either configuration.
+- The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix stage and revision B's layout route them again, so compare_wires fails (on flow-13's base: 72 of 138 held nets changed; on flow-14's revision B: 73 of 138). The clock check passes on both final databases.
+- The full release run (full_signoff_run): flow-13's make was stopped during revision B's layout by a kill that matched its session by name, and was resumed twice (runs/flow-13.rst); flow-14's revision B layout was resumed by a shell loop from its first sizing session after make's layout rule stopped there (DPL-0036), and its views and checks were made with `make -o` and by hand (runs/flow-14.rst). No single `make signoff` from an empty build folder has yet built both signed-off revisions, and with clock_wires_held open, `signoff run --release` was not run for either configuration.
 
 Weaknesses found and not yet answered:
 
-- Revision B's layout repairs timing before its nets are routed, and the incremental global route then routes them through the scheduler's crowded area far longer than any estimate: a repair that read +0.278 ns on placement estimates read -2.727 ns once routed, and one that read -0.683 ns on the extracted routes read -6.372 ns once routed again. A repair whose routes are held, or a reserve of free area beside the scheduler's grant logic, is the next step.
-- The floorplan check's scheduler-reserve item reads 63% cell density on a final database, against the 60% it holds at placement, since repair and clock cells stand there by then; `make own_checks` runs it on revision B's final database, where it is expected to miss.
+- Revision B's sizing sessions time only the slow and fast corners. On a preview layout of flow-14 (exp2, runs/flow-14.rst) an SRAM output, `u_bank_2/u_sram/dout1[26]`, read 27.59 fF at tt in sign-off against its 27.56 fF limit: its net kept its cells, but the detailed router, which rips up and routes again nets beside those it is given, lengthened its route. The sessions would not have seen it.
+- In revision B's sizing sessions, repair_timing on routes that an earlier sizing session wrote stopped with a segmentation fault in the global router's callback (GlobalRouter::addDirtyNet, from swapMaster); make's layout rule then runs the session again with the incremental global route started, which flow-14 needed once. The cause inside OpenROAD was not found.
+- A repair buffer of flow-14's first sizing session found no free site within the detailed placer's default reach or 100 um (DPL-0036), and was placed with a reach of 300 um.
+- The floorplan check's scheduler-reserve item reads 63% cell density on the base's final database and 64% on revision B's (flow-14), against the 60% it holds at placement, since repair and clock cells stand there by then; `make own_checks` runs it on revision B's final database, where it misses. It stays in as a listed miss.
 - flow-13's make was stopped by a kill that matched OpenROAD sessions by the script name, not by process ID, and was resumed by hand.
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.5 ns slew limit, while the flow holds them to the view's 0.5 ns default. The view's timing tables end at 0.04 ns, so every SRAM figure at those pins is extrapolated either way.
 - The ECO's first two rounds repair slew, capacitance and setup on wire-load estimates of the nets they change (EST-0027): flow-6's second round ended at -0.043 ns and 213 slew pins once extracted. The closing rounds size and buffer on the extracted routes, but their setup repair still sees changed nets through estimates.
