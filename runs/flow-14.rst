@@ -88,6 +88,14 @@ setup at ss went from -2.727 ns to +0.203 ns on the extraction of the
 routes. The loop at ``b5fcbb5`` took 62 minutes; session 0 and antenna
 session 1 took about 35 minutes in the make before it.
 
+make's own loop (the layout rule's recipe, expanded by ``make -n``) was
+run at ``576cdea`` with a stand-in ``openroad`` that answers each session
+as flow-14's did: session 0, antenna session 1, sizing session 1 stopped
+by ``Signal 11 received``, sizing session 1 again with
+``ECO_SIZING_GLOBAL_ROUTE=1``, and sizing session 2 writing the final
+views; the loop took each branch in that order, kept the stopped session's
+log as ``.crashed`` and ended with status 0.
+
 Revision B's sign-off
 =====================
 

@@ -287,8 +287,8 @@ ss and ff, GDS).
   whatever it reads, for sign-off to judge.
 * A sizing session stopped by a segmentation fault is run again by make
   with ``ECO_SIZING_GLOBAL_ROUTE=1``, which starts the incremental global
-  route before the repair (section Revision B's sizing sessions of
-  runs/flow-14.rst).
+  route before the repair (runs/flow-14.rst, sections Probes on flow-13's
+  routes and Revision B's layout in this run).
 * A pin without an access point (DRT-1231) names its net in the session's
   file, and make runs the same session again with that net's wire
   destroyed too.
@@ -296,3 +296,8 @@ ss and ff, GDS).
 Each session's log is ``build/eco/revision_b/layout/layout_0*.log``; its
 ``eco:`` lines give the cells added, resized and moved, the nets routed
 again, the router's violations and the antenna count.
+
+In run flow-14 these sessions took revision B's setup at ss from -2.727 ns
+to +0.203 ns on the extraction of its routes, in three sizing sessions and
+one more antenna session, and revision B's sign-off run gave SIGNOFF PASS
+(+0.204 ns; runs/flow-14.rst).
