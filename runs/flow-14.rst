@@ -129,7 +129,10 @@ coverage, grid, placement, parasitics, corners, macros, rtl, mutants,
 exceptions, constrained, sdc). lock is not applicable in the clone, which
 has no locked limits beside it; ``signoff lock`` in the repository passes.
 The run wrote revision B's 14 figures to ``runs/signoff.csv``, which is
-committed, so the record item compares them from the next run on.
+committed, so the record item compares them from the next run on. A run
+of ``--only slack,record`` afterwards (its own ``--out``) gave PASS slack
+45 of 45 and PASS record 4 of 4 against the committed rows (SIGNOFF
+PARTIAL, as ``--only`` gives).
 
 Its frozen check counts 109 cells added, 3 removed (the gates that the edit
 takes out, listed under ``except``), 36 resized and 0 moved. The worst
