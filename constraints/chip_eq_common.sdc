@@ -42,8 +42,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Resets
-# rst_n and s_axil_aresetn assert asynchronously and are released through reset_sync, so their
-# paths keep only a bound of one core period and no removal check.
+# rst_n and s_axil_aresetn reach only the first stage of a reset_sync, which takes them asynchronously
+# and hands them to its second stage at a clock edge, so their paths keep only a bound of one core
+# period and no removal check.
 set_input_delay -clock core_clk 0 [get_ports rst_n]
 set_input_delay -clock lite_clk 0 [get_ports s_axil_aresetn]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n s_axil_aresetn}]

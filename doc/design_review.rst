@@ -82,8 +82,10 @@ finding counts as closed only when that test or run passes.
        toggle and writes 0 to address 0. A core reset alone lets two writes
        complete with OKAY and vanish.
      - Each domain's reset state reaches the other through a synchronizer.
-       The readies are low while either reset is asserted, and the core
-       reloads its toggle copy without writing during a lite reset.
+       The readies stop rising within two lite edges of either reset
+       asserting, every handshake that the master sees is answered, and
+       the core reloads its toggle copy without writing during a lite
+       reset.
      - Testbench runs core_reset and lite_reset.
    * - DR-7
      - serious

@@ -230,8 +230,8 @@ s_axis_tuser[1:0] as two samples, each with 8-bit signed I and Q.
      - Q of sample 1
 
 The design is built for one word per carrier per chip period on average,
-with bursts of up to 8 words of one carrier after a gap. Longer bursts are
-taken as well until the pending limit is reached.
+with bursts of up to 8 words of one carrier after a gap, one carrier at a
+time. Longer bursts are taken as well until the pending limit is reached.
 
 Each carrier has a 9-bit chip counter. It is 0 after a core reset and
 advances by one on each written word of its carrier. A dropped word does not
@@ -336,7 +336,8 @@ its input, because the carriers share one transform engine and one output
 queue.
 
 The port follows the AXI4-Stream handshake. m_axis_tready may be low for any
-length of time. The output queue holds 16 words. When a group is ready and
+length of time. The output queue holds 16 words, the one on the m_axis
+outputs included. When a group is ready and
 the queue has fewer than 15 free entries, the whole group is dropped and
 SYMBOL_DROPS counts it. A delivered group is therefore always whole. With
 m_axis_tready high in every cycle no group is dropped.
@@ -344,15 +345,16 @@ m_axis_tready high in every cycle no group is dropped.
 Register interface
 ==================
 
-The AXI4-Lite slave accepts a write when AWVALID and WVALID are both high, no
-write response is pending and neither domain is in reset. AWREADY and WREADY
-are then high together for one cycle. The register holds the new value by
-the time BVALID rises, in the cycle after the handshake, and BVALID stays
-high until BREADY. A read is accepted when ARVALID is high, no read
-response is pending and neither domain is in reset, with ARREADY high for
-one cycle. RVALID and
-RDATA follow in the next cycle and stay until RREADY. Reads and writes are
-independent channels and can be accepted in the same cycle.
+AWREADY and WREADY rise at the first rising edge of s_axil_aclk at which
+AWVALID and WVALID are both high while AWREADY and BVALID are low and neither
+domain is in reset, and the write is accepted at the next edge. ARREADY
+rises in the same way with ARVALID, ARREADY and RVALID. A ready is high only
+in the cycle of its handshake. The register holds the new value by the time
+BVALID rises, in the cycle after the handshake, and BVALID stays high until
+BREADY. RVALID and RDATA follow a read handshake in the next cycle and stay
+until RREADY. RDATA holds the value that the register had just before the
+rising edge of the read handshake. Reads and writes are independent
+channels and can be accepted in the same cycle.
 
 Addresses are byte addresses of 32-bit registers. Bits of a register outside
 its fields read as 0 and are ignored on writes.
@@ -398,7 +400,9 @@ section 5.2.2, that starts with x(0) = 1 and x(1) to x(17) = 0. The reset
 value is code 0.
 
 COEF registers read as 0 and are not reset, so you must write all 32 taps of
-a carrier before its output is meaningful. A core reset leaves them
+a carrier before its output is meaningful. A dropped word is counted in
+INPUT_DROPS at the rising edge of clk that ends the cycle after the word is
+on the port. A core reset leaves them
 unchanged. Writes to INPUT_DROPS and SYMBOL_DROPS are ignored. Other
 addresses read as 0 and ignore writes. All of these respond OKAY.
 
@@ -421,19 +425,24 @@ word is on the port, counted before any chip retires in that cycle. A
 dropped word is not written, does not advance the chip counter and does not
 mark a frame start. INPUT_DROPS counts it.
 
-Within the input contract no word is dropped. The worst case is a burst of
+Within the input contract no word is dropped. No word is dropped while
+every carrier keeps the contract. Under revision B a carrier 0 that stays
+beyond it takes the first grant whenever it holds three or more pending
+chips, and the other carriers can then drop words. The worst case is a burst of
 8 words of one carrier while the other three carriers are due, followed by
 the carrier's next word at the usual rate. The other carriers take up to 24
 of the 40 grant slots of a chip period, so the burst drains by one chip a
 period while its carrier stays close to 9 pending chips. With a limit of 8
 the next word of that carrier would have been dropped.
 
-The chip counter value at a drop is the first chip after the gap. Each
-carrier holds one gap until the carrier is muted at it (see Despreader).
-Further drops while a gap is held add nothing. If a frame marker is written
-between two such drops, the frame start ends the mute and the chips after
-the second gap are sent one chip off. Only traffic far outside the input
-contract can do this.
+The chip counter value at a drop is the first chip after the gap. A carrier
+holds one gap at a time, until the carrier is muted at it (see
+Despreader). A drop while a gap is held opens no second gap, because the
+carrier stays muted from the held gap to its next frame start. Such a drop
+discards a stored marker that was written after the held gap, so the mute
+lasts until the frame start of a marker written after the last drop. A
+marker written before the held gap is kept, and a drop in the cycle in which
+the held gap is reached opens a new gap.
 
 Alignment delay and bank conflicts
 ----------------------------------
@@ -490,11 +499,25 @@ restarts.
 * If a marker is missing, the generator and the symbol chip index run on
   without a restart.
 
+A CARRIER_CFG write that changes DELAY discards a stored marker or gap of
+its carrier that no later equalized chip takes as its reference chip. With
+the carrier idle and its chip counter at c, the next equalized chip is c,
+with reference chip c - DELAY - 7 for the new DELAY. A marker or gap at chip
+m is kept when (m - (c - DELAY - 7)) mod 512 is at most DELAY + 7, and is
+otherwise discarded. Only a lower DELAY can discard one. A discarded gap
+mutes nothing and leaves the carrier free to hold the next gap. After any
+DELAY change the code and the symbol boundaries of the carrier are aligned
+again only at its next frame start.
+
 Resets
 ======
 
-Each reset acts on its domain. A transfer is not accepted on a port
-while the logic behind it is in reset.
+Each reset acts on its domain. Both resets are asynchronous inputs. Each is
+caught at once, even a pulse shorter than a clock period, and takes effect
+at the first or second rising edge of its domain's clock after it asserts.
+Every register and every output of the block therefore changes only at a
+clock edge. A transfer is not accepted on a port while the logic behind it
+is in reset.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -516,10 +539,12 @@ while the logic behind it is in reset.
      - m_axis_tvalid is low. A group that was being sent is cut off.
      - Undisturbed.
    * - AXI4-Lite
-     - All readies fall at once and stay low until the core is out of
-       reset. A response that is already pending is still delivered.
-     - All readies, BVALID and RVALID are low. A transaction in progress is
-       abandoned.
+     - The readies rise at no edge of s_axil_aclk later than the second
+       after rst_n asserts, and stay low until the core is out of reset. A
+       response that is already pending is still delivered.
+     - The readies rise at no edge of s_axil_aclk later than the second
+       after s_axil_aresetn asserts. BVALID and RVALID are low from the
+       first or second edge. A transaction in progress is abandoned.
 
 A write that has received its response is not lost to a core reset, and a
 coefficient it wrote keeps its value. A write accepted less than one core
@@ -527,6 +552,15 @@ cycle before rst_n asserts may be lost, although its response is still
 delivered. In the same way, a write accepted less than one core cycle
 before s_axil_aresetn asserts may be lost, and one accepted earlier is
 applied even when the lite reset cuts off its response.
+
+A ready that rose before its reset took effect still completes its
+handshake at the next edge, up to the third edge of s_axil_aclk after the
+reset asserts, because the master takes that handshake too. After rst_n,
+such a read returns the register's old value or its reset value, and such a
+write gets its response and changes no register other than a coefficient.
+After s_axil_aresetn, such a write is applied, and its response is cut off.
+A write is always applied whole or not at all, because every register and
+clock gate that it loads takes the same decision at one core edge.
 
 Neither reset applies a write that was not accepted, and neither applies an
 accepted write a second time. This holds for a reset pulse of any length,

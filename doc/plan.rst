@@ -421,12 +421,24 @@ marker of its own carrier, which costs one 9-bit comparator per slot. At a
 match the generator is loaded, chip_frame is set toward fht16 and the
 marker is cleared.
 
-A 9-bit compare cannot match a chip of the previous lap of the 512-chip
-counter. When chip m is written, at most 15 older chips are pending and at
-most two retired chips are still on their way to the descrambler, so every
-chip that the descrambler sees after the marker is stored is at least chip
-m - 17. Its reference chip is at least m - 17 - 480 - 7 = m - 504 at the
-largest DELAY, so the first match is at chip m itself.
+While DELAY is constant, a 9-bit compare cannot match a chip of the
+previous lap of the 512-chip counter. When chip m is written, at most 15
+older chips are pending and at most two retired chips are still on their way
+to the descrambler, so every chip that the descrambler sees after the marker
+is stored is at least chip m - 17. Its reference chip is at least
+m - 17 - 480 - 7 = m - 504 at the largest DELAY, so the first match is at
+chip m itself.
+
+A lower DELAY moves the window ends forward, and a stored value that they
+pass without meeting would match 512 chips later. sample_writer therefore
+checks the stored marker and gap of a carrier in the cycle in which a write
+changes its DELAY. The next equalized chip is the chip counter c, whose
+window ends at c - DELAY, and a stored value is reached only if it lies at
+most DELAY + 7 past that end (the most for a gap whose first chip is not yet
+written). A value further on, which in 9 bits is one behind, is discarded.
+This takes a 9-bit subtraction and a 10-bit comparison for each marker and
+gap, and it is exact while the carrier is idle, as it must be for the
+write.
 
 Gaps and muting
 ---------------
@@ -435,8 +447,13 @@ A dropped word leaves a gap, and the carrier's code and symbol boundaries
 after it are one chip off. When a word is dropped, sample_writer holds the
 chip counter value, the first chip after the gap, as the carrier's gap. It
 is stored as that chip plus 7, like a marker. Further drops leave a held gap
-unchanged. A drop in the cycle in which the gap is released opens a new
-gap, because the released one has already reached the descrambler.
+unchanged, because the carrier stays muted from that gap to its next frame
+start. Such a drop discards a stored marker written after the held gap,
+since that marker's frame start would end the mute with the chips after the
+new gap one chip off. A flag for each carrier records whether the stored
+marker came after the held gap. A drop in the cycle in which the gap is
+released opens a new gap, because the released one has already reached the
+descrambler.
 
 The descrambler compares each slot with the gap of its carrier in the same
 way as with the marker. At a match it releases the gap and sets the
@@ -448,14 +465,9 @@ fht16. The symbol that it belongs to is therefore never completed, and the
 frame start that ends the mute discards the partly collected chips as at any
 frame start. No group is sent for such a symbol and SYMBOL_DROPS does not
 count one. The generator keeps stepping during the mute, which does no harm
-because the frame start reloads it. The gap slots and mute bits add 44
-flops (a valid bit and a 9-bit chip for each carrier's gap, and four mute
-bits).
-
-One gap per carrier is enough within the input contract, which drops no
-word. Far outside it, a marker written between two drops of a carrier ends
-the mute that the first gap started, and the chips after the second gap are
-then sent one chip off.
+because the frame start reloads it. The gap slots, marker flags and mute bits add 48
+flops (a valid bit, a 9-bit chip and a marker flag for each carrier, and
+four mute bits).
 
 The reference model's drop workload exercises these rules. Carrier 0 bursts
 past the pending limit and is muted until its next marker, carrier 1 is
@@ -537,23 +549,31 @@ Resets
 ======
 
 The block has two resets, rst_n for the core domain and s_axil_aresetn for
-the lite domain. Both are active low, asserted asynchronously and released
-through a two-flop reset_sync in their domain. Each domain's reset state
-also reaches the other domain through a synchronizer.
+the lite domain. Both are active low and asynchronous. Each passes through a reset_sync in
+its domain, whose first flop is cleared at once and whose second flop
+follows it at clock edges, so the reset both asserts and releases at an
+edge of its domain's clock. Registers that a reset does not clear, such as
+the AXI4-Lite handshake, the write toggle and the coefficient clock gates,
+sample signals from registers that it does. A reset that took effect
+between edges could reach those loads, and a parent that samples the ports
+at its own edge, at different times within one cycle, so they would take
+different decisions. Each domain's reset state also reaches the other
+domain through a synchronizer.
 
-The AXI4-Lite slave holds its readies low while either reset is asserted,
-through a lite_clk reset_sync of the core reset and s_axil_aresetn
-(handshake_reset_n). The same signal clears the write toggle at lite_clk
-edges. The core ignores the toggle from the assertion of either reset until
-two core cycles after handshake_reset_n is released, through a core_clk
-reset_sync of handshake_reset_n. The write and read responses are cleared
-by s_axil_aresetn alone, so that a response pending when the core reset
-asserts is still delivered, and are released through a lite_clk
-reset_sync of their own (u_lite_reset_sync). Because the core's copy of the toggle
-catches up one core cycle after the last clear, a gate released by the raw
-resets could apply the held write again after a reset pulse shorter than a
-core cycle. The behaviour at the ports is given in *chip_eq ports and
-registers*, section Resets.
+The AXI4-Lite slave stops raising its readies through a lite_clk reset_sync
+of the core reset and s_axil_aresetn (handshake_reset_n), which feeds the
+readies' D inputs. A ready raised at the edge at which handshake_reset_n
+falls is taken at the next edge. One lite cycle later write_reset_n follows
+handshake_reset_n, so that last write still flips the toggle. write_reset_n
+clears the write toggle at lite_clk edges, and a core_clk reset_sync of it
+gates the core's write strobe. The gate closes one core cycle after
+write_reset_n falls and opens at the lite edge after its release, so no
+clear of the toggle is taken as a write. It changes only at core edges, so
+every register and clock gate that a write loads sees one value. The write
+and read responses are cleared by s_axil_aresetn alone, through a lite_clk
+reset_sync of their own (u_lite_reset_sync), so that a response pending
+when the core reset asserts is still delivered. The behaviour at the ports
+is given in *chip_eq ports and registers*, section Resets.
 
 Modes and scan
 ==============

@@ -48,6 +48,7 @@ module axil_regs (
     localparam logic [2:0]  COEF_GROUP = 3'b010;
 
     logic        handshake_reset_n;
+    logic        write_reset_n;
     logic        lite_reset_n;
     logic        apply_enable;
 
@@ -77,9 +78,7 @@ module axil_regs (
         .reset_n_out (handshake_reset_n)
     );
 
-    // Release the lite reset at a lite edge
-    // The responses are cleared by the lite reset alone, and released through this synchronizer as the
-    // plan's section Resets gives; the sign-off crossings check found them released by the raw port.
+    // Clear the responses on the lite reset alone
     reset_sync u_lite_reset_sync (
         .clk         (s_axil_aclk),
         .reset_n_in  (s_axil_aresetn),
@@ -87,14 +86,21 @@ module axil_regs (
         .reset_n_out (lite_reset_n)
     );
 
-    // Follow the handshake reset in the core domain
-    // The toggle clears at lite edges up to the one that releases handshake_reset_n, and its copy catches up
-    // one core edge later. The gate therefore opens two core edges after that release. A gate released by the
-    // raw resets could open before the last clear after a pulse shorter than a core cycle, and apply the held
-    // write again. The readies can rise at the edge that opens the gate, so no accepted write is lost.
+    // Delay the handshake reset by one lite cycle for the write path
+    // A ready raised at the edge at which handshake_reset_n falls is taken at the next edge, and that write
+    // must still flip the toggle and be applied.
+    always_ff @(posedge s_axil_aclk) begin
+        write_reset_n <= handshake_reset_n;
+    end
+
+    // Follow the write reset in the core domain
+    // The toggle clears at the lite edges at which write_reset_n is low, and its copy catches up one core edge
+    // later. This gate closes one core edge after write_reset_n falls and opens at the lite edge after its
+    // release, so no clear is taken as a write. The gate changes only at core edges, so every load of one
+    // write sees the same value.
     reset_sync u_apply_reset_sync (
         .clk         (clk),
-        .reset_n_in  (handshake_reset_n),
+        .reset_n_in  (write_reset_n),
         .test_mode   (test_mode),
         .reset_n_out (apply_enable)
     );
@@ -106,14 +112,11 @@ module axil_regs (
     assign read_accept = s_axil_arready && s_axil_arvalid;
 
     // Raise the readies for one cycle
-    always_ff @(posedge s_axil_aclk or negedge handshake_reset_n) begin
-        if (!handshake_reset_n) begin
-            write_ready <= 1'b0;
-            s_axil_arready <= 1'b0;
-        end else begin
-            write_ready <= write_offer;
-            s_axil_arready <= read_offer;
-        end
+    // A reset stops the readies at a lite edge instead of clearing them, so a handshake that the master
+    // sees at an edge is one that the block takes at the same edge.
+    always_ff @(posedge s_axil_aclk) begin
+        write_ready <= write_offer && handshake_reset_n;
+        s_axil_arready <= read_offer && handshake_reset_n;
     end
 
     assign s_axil_awready = write_ready;
@@ -154,7 +157,7 @@ module axil_regs (
             write_address <= s_axil_awaddr;
             write_data <= s_axil_wdata;
         end
-        if (!handshake_reset_n) begin
+        if (!write_reset_n) begin
             write_toggle <= 1'b0;
         end else if (write_accept && !write_refused) begin
             write_toggle <= !write_toggle;

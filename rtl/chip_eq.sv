@@ -143,6 +143,8 @@ module chip_eq #(
         .s_axis_tuser   (s_axis_tuser),
         .s_axis_tvalid  (s_axis_tvalid),
         .pend_full      (pend_full),
+        .cfg_delay      (cfg_delay),
+        .cfg_delay_next (cfg_delay_next),
         .arrive_valid   (arrive_valid),
         .arrive_carrier (arrive_carrier),
         .bank_csb0      (bank_csb0),

@@ -9,6 +9,8 @@ module sample_writer (
     input  logic                 s_axis_tvalid,
 
     input  logic [3:0]           pend_full,
+    input  logic [3:0][8:0]      cfg_delay,
+    input  logic [3:0][8:0]      cfg_delay_next,
     output logic                 arrive_valid,
     output logic [1:0]           arrive_carrier,
 
@@ -78,9 +80,18 @@ module sample_writer (
         logic [7:0] drops;
         logic       mark_valid;
         logic [8:0] mark_end;
+        logic       mark_after_gap;
+        logic       mark_overtaken;
         logic       gap_held;
         logic       gap_open;
         logic [8:0] gap_chip_end;
+        logic       delay_changed;
+        logic [8:0] next_end;
+        logic [8:0] mark_ahead;
+        logic [8:0] gap_ahead;
+        logic [9:0] reach_limit;
+        logic       mark_lost;
+        logic       gap_lost;
 
         assign selected = port_carrier == 2'(k);
 
@@ -99,14 +110,39 @@ module sample_writer (
             end
         end
 
+        // Find markers and gaps that a new delay puts behind the window
+        // The next equalized chip is chip count, whose window ends at count - DELAY. A stored window end up to
+        // DELAY + 7 past it is still reached, the most for a gap whose first chip is not yet written. One behind
+        // it would otherwise match 512 chips later, so it is discarded. Only a lower delay can leave one behind
+        // while the carrier is idle, as it must be for the write.
+        assign delay_changed = cfg_delay_next[k] != cfg_delay[k];
+        assign next_end = count - cfg_delay_next[k];
+        assign mark_ahead = mark_end - next_end;
+        assign gap_ahead = gap_chip_end - next_end;
+        assign reach_limit = 10'(cfg_delay_next[k]) + 10'd7;
+        assign mark_lost = delay_changed && {1'b0, mark_ahead} > reach_limit;
+        assign gap_lost = delay_changed && {1'b0, gap_ahead} > reach_limit;
+
+        // Discard a marker that a later drop overtakes
+        // The carrier is muted from the held gap to its next frame start. A marker written after that gap
+        // but before this drop would end the mute with the chips after this drop one chip off.
+        assign mark_overtaken = drop && selected && gap_held && !gap_clear[k] && !gap_lost && mark_after_gap;
+
         // Record the frame marker
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 mark_valid <= 1'b0;
+                mark_after_gap <= 1'b0;
             end else if (arrive_valid && selected && port_frame) begin
                 mark_valid <= 1'b1;
-            end else if (marker_clear[k]) begin
-                mark_valid <= 1'b0;
+                mark_after_gap <= gap_held && !gap_clear[k] && !gap_lost;
+            end else begin
+                if (marker_clear[k] || mark_overtaken || mark_lost) begin
+                    mark_valid <= 1'b0;
+                end
+                if (gap_open || gap_clear[k] || gap_lost || mark_overtaken) begin
+                    mark_after_gap <= 1'b0;
+                end
             end
         end
 
@@ -117,16 +153,15 @@ module sample_writer (
         end
 
         // Hold the first gap after a drop
-        // Later drops leave the held gap alone. A drop in the cycle that releases the gap opens a
-        // new one, because the released gap is already behind the descrambler.
-        assign gap_open = drop && selected && (!gap_held || gap_clear[k]);
+        // A drop in the cycle that releases or discards the gap opens a new one.
+        assign gap_open = drop && selected && (!gap_held || gap_clear[k] || gap_lost);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 gap_held <= 1'b0;
             end else if (gap_open) begin
                 gap_held <= 1'b1;
-            end else if (gap_clear[k]) begin
+            end else if (gap_clear[k] || gap_lost) begin
                 gap_held <= 1'b0;
             end
         end

@@ -54,7 +54,7 @@ reason = "a write responds OKAY (00) or SLVERR (10) and a read always OKAY, so t
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through reset_sync in each clock domain"
+reason = "both resets reach only the first stage of a reset_sync in each clock domain, whose second stage asserts and releases them at that domain's clock edges"
 
 [[crossing]]
 scheme = "other"

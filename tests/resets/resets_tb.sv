@@ -89,6 +89,8 @@ module resets_tb;
     int     resets = 0;
     string  context_name = "start";
     integer seed = 1;
+    int     edges_in_reset = 0;
+    real    last_assertion = -1.0e9;
 
     task automatic error(input string message);
         errors++;
@@ -97,10 +99,17 @@ module resets_tb;
 
     // Record each accepted write
     // A write that is still waiting when a newer one is accepted was lost to a reset.
+    // The readies stop rising at the second lite edge after a reset asserts, so a write can still be accepted
+    // at the third. Such a write may be lost.
     always @(posedge s_axil_aclk) begin
+        if (!rst_n || !s_axil_aresetn) begin
+            edges_in_reset++;
+        end else begin
+            edges_in_reset = 0;
+        end
         if (s_axil_awvalid && s_axil_wvalid && s_axil_awready && s_axil_wready) begin
-            if (!rst_n || !s_axil_aresetn) begin
-                error("a write was accepted while a reset was asserted");
+            if (edges_in_reset > 3) begin
+                error($sformatf("a write was accepted at the lite edge %0d after a reset asserted", edges_in_reset));
             end
             while (accept_time.size() > 0 && optional[0]) begin
                 void'(accept_time.pop_front());
@@ -108,7 +117,7 @@ module resets_tb;
                 lost++;
             end
             accept_time.push_back($realtime);
-            optional.push_back(1'b0);
+            optional.push_back(edges_in_reset > 0 || $realtime - last_assertion < 3.0 * 2.0 * PERIOD);
             accepted++;
         end
         if (s_axil_bvalid && s_axil_bresp != 2'b00) begin
@@ -145,10 +154,12 @@ module resets_tb;
     endtask
 
     always @(negedge rst_n) begin
+        last_assertion = $realtime;
         judge_reset();
     end
 
     always @(negedge s_axil_aresetn) begin
+        last_assertion = $realtime;
         judge_reset();
     end
 
@@ -274,7 +285,7 @@ module resets_tb;
         if (accept_time.size() > 0 && !optional[0]) begin
             error($sformatf("%0d accepted writes were never applied", accept_time.size()));
         end
-        $display("resets: %0d resets, %0d writes accepted with OKAY, %0d applied, %0d lost within a cycle of a reset",
+        $display("resets: %0d resets, %0d writes accepted with OKAY, %0d applied, %0d lost around a reset",
                  resets, accepted, applied, lost);
         if (errors == 0) begin
             $display("resets: PASS");
