@@ -45,16 +45,26 @@ if {$falling} {
 # Pair each synchronizer's first stage with its second
 # reset_sync names its flops stage_first and stage_second. A first stage must feed only its second stage,
 # so the pair is stitched as one link with the second behind it.
+# The two stages can differ in their suffix (a cleared and a plain flop), so the pair is found by its prefix.
 set second_of [dict create]
 foreach inst $all_scan {
     set name [$inst getName]
-    if {[string match */stage_first* $name]} {
-        set partner [$block findInst [string map {stage_first stage_second} $name]]
-        if {$partner eq "NULL"} {
-            error "scan_stitch: no second stage beside $name"
-        }
-        dict set second_of $name $partner
+    set at [string first stage_first $name]
+    if {$at < 0} {
+        continue
     }
+    set prefix [string range $name 0 [expr {$at - 1}]]
+    set partner NULL
+    foreach candidate $all_scan {
+        set other [$candidate getName]
+        if {[string equal -length [string length $prefix] $prefix $other] && [string first stage_second $other] == $at} {
+            set partner $candidate
+        }
+    }
+    if {$partner eq "NULL"} {
+        error "scan_stitch: no second stage beside $name"
+    }
+    dict set second_of $name $partner
 }
 puts "scan_stitch: [dict size $second_of] synchronizers kept in order"
 
