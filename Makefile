@@ -72,10 +72,15 @@ trace:
 latency:
 	tests/latency/run.sh
 
-# Count register write applies across short resets
+# Count register write applies across short resets, then judge handshakes and applies under clock skew
+# Every test runs even when an earlier one fails, so that each miss is reported.
 .PHONY: resets
 resets:
-	tests/resets/run.sh
+	@status=0; \
+	tests/resets/run.sh || status=1; \
+	tests/resets/handshake.sh || status=1; \
+	tests/resets/apply.sh || status=1; \
+	exit $$status
 
 # Judge the placed design's constraints and taps
 early: $(FLOW_BUILD)/6_scan_stitch.odb
