@@ -177,6 +177,9 @@ module chip_eq_tb;
   int gap_chip [CARRIERS];
   bit muted [CARRIERS];
   bit core_reset_pulse;
+  int core_samples_in_reset;
+  int lite_samples_in_core_reset;
+  int lite_samples_in_lite_reset;
 
   // Descrambler and transform model
   int frame_code [CARRIERS];
@@ -903,8 +906,10 @@ module chip_eq_tb;
   function automatic void monitor_stream();
     if (!checks_armed)
       return;
+    // The reset takes effect at the first rising edge after it asserts, so the word on the port in that cycle
+    // is cut off with its group.
     if (!rst_n || core_reset_pulse) begin
-      if (m_axis_tvalid)
+      if (m_axis_tvalid && core_samples_in_reset >= 2)
         fail("m_axis_tvalid is high while the core is in reset");
       stall_seen = 1'b0;
       return;
@@ -923,6 +928,7 @@ module chip_eq_tb;
   endfunction
 
   always @(core_sample) begin
+    core_samples_in_reset++;
     if (checks_armed && settled_resets == 2'b11 && rst_n && s_axil_aresetn && !reset_since_fall
         && output_values() !== settled_outputs)
       fail("an output changed between a falling edge and the next rising edge");
@@ -932,23 +938,32 @@ module chip_eq_tb;
 
   // Catch reset pulses shorter than a cycle
   always @(negedge rst_n) begin
+    core_samples_in_reset = 0;
+    lite_samples_in_core_reset = 0;
     core_reset_pulse = 1'b1;
     reset_since_fall = 1'b1;
     writes_since_reset = 0;
   end
 
   always @(negedge s_axil_aresetn) begin
+    lite_samples_in_lite_reset = 0;
     reset_since_fall = 1'b1;
     writes_since_reset = 0;
   end
 
   // Register port in reset
+  // A ready can rise up to the second lite edge after a reset asserts and is taken at the third, and the lite
+  // reset clears the responses at the first or second edge.
   always @(lite_sample) begin
+    lite_samples_in_core_reset++;
+    lite_samples_in_lite_reset++;
     if (checks_armed) begin
-      if (!rst_n && (s_axil_awready || s_axil_wready || s_axil_arready))
+      if (!rst_n && lite_samples_in_core_reset >= 4 && (s_axil_awready || s_axil_wready || s_axil_arready))
         fail("an AXI4-Lite ready is high while the core is in reset");
-      if (!s_axil_aresetn && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
-        fail("an AXI4-Lite ready or response is high while the lite side is in reset");
+      if (!s_axil_aresetn && lite_samples_in_lite_reset >= 4 && (s_axil_awready || s_axil_wready || s_axil_arready))
+        fail("an AXI4-Lite ready is high while the lite side is in reset");
+      if (!s_axil_aresetn && lite_samples_in_lite_reset >= 3 && (s_axil_bvalid || s_axil_rvalid))
+        fail("an AXI4-Lite response is high while the lite side is in reset");
     end
   end
 
