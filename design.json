@@ -61,7 +61,9 @@
       "+test=frames",
       "+test=full_scale",
       "+test=frame_reference",
-      "+test=core_reset_writes"
+      "+test=core_reset_writes",
+      "+test=double_gap",
+      "+test=delay_lowered"
     ],
     "timescale": "1ns/1ps"
   },

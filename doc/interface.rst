@@ -428,12 +428,18 @@ of the 40 grant slots of a chip period, so the burst drains by one chip a
 period while its carrier stays close to 9 pending chips. With a limit of 8
 the next word of that carrier would have been dropped.
 
-The chip counter value at a drop is the first chip after the gap. Each
-carrier holds one gap until the carrier is muted at it (see Despreader).
-Further drops while a gap is held add nothing. If a frame marker is written
-between two such drops, the frame start ends the mute and the chips after
-the second gap are sent one chip off. Only traffic far outside the input
-contract can do this.
+The chip counter value at a drop is the first chip after the gap. A carrier
+holds one gap at a time, until the carrier is muted at it (see Despreader).
+The gap is released when the equalized chip whose reference chip is the
+first chip after the gap reaches the descrambler, 8 cycles after the last
+read of that chip is granted.
+
+A drop while a gap is held opens no second gap, because the carrier stays
+muted from the held gap to its next frame start. Such a drop discards a
+stored marker that was written after the held gap, so the mute lasts until
+the frame start of a marker written after the last drop. A marker written
+before the held gap is kept. A drop in the cycle in which the held gap is
+released opens a new gap.
 
 Alignment delay and bank conflicts
 ----------------------------------
@@ -489,6 +495,19 @@ restarts.
   first is lost, and the carrier restarts only at the second.
 * If a marker is missing, the generator and the symbol chip index run on
   without a restart.
+
+A CARRIER_CFG write that changes DELAY discards a stored marker or gap of its
+carrier that no later equalized chip takes as its reference chip. With the
+carrier idle and chip counter c, the next equalized chip is c, and its
+reference chip is c - DELAY - 7 at the new DELAY. A marker or gap at chip m
+is kept when (m - (c - DELAY - 7)) mod 512 is at most DELAY + 7. A marker
+lies on a written chip, so it is kept up to DELAY + 6. A gap left by a
+dropped last word lies on chip c itself, which chip c + DELAY + 7 takes as
+its reference chip. Only a lower DELAY can discard anything. A discarded gap
+mutes nothing and leaves the carrier free to hold the next gap.
+
+After any DELAY change, the code and the symbol boundaries of the carrier
+are aligned again only at its next frame start.
 
 Resets
 ======

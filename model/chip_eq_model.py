@@ -181,6 +181,24 @@ def check_scheduler_cases():
     return results
 
 
+def check_double_gap():
+    config = Config()
+    config.delay[0] = 100
+
+    # Find the first drop of a burst, then take two words with the second marked and burst again
+    words = [(1, 0, 0)] * 24 + [(0, 0, 0)] * 12 + [(1, 0, 0), (1, 4, 0)] + [(1, 0, 0)] * 24
+    run = ChipEqModel(config).run(words + [(0, 0, 0)] * 4)
+    first_gap = run.gap_chip[0]
+    marker_kept = run.marker_valid[0]
+
+    # Release the gap at the usual rate and look for a frame start of the marked chip
+    words += ([(0, 0, 0)] * 19 + [(1, 0, 0)]) * 140
+    run = ChipEqModel(config).run(words + [(0, 0, 0)] * 200)
+    return [(f"a second drop discards the marker written after the gap before chip {first_gap}, "
+             f"{run.stats['frame_starts'][0]} frame starts, muted to the end",
+             run.input_drops[0] >= 2 and not marker_kept and run.stats["frame_starts"][0] == 0 and run.muted[0])]
+
+
 # Configuration
 
 class Config:
@@ -259,6 +277,7 @@ class ChipEqModel:
         self.input_drops = [0] * CARRIERS
         self.marker_chip = [0] * CARRIERS
         self.marker_valid = [False] * CARRIERS
+        self.marker_after_gap = [False] * CARRIERS
         self.gap_chip = [0] * CARRIERS
         self.gap_valid = [False] * CARRIERS
 
@@ -492,7 +511,12 @@ class ChipEqModel:
                 if not self.gap_valid[k]:
                     self.gap_chip[k] = self.chip_count[k] % CHIP_MODULUS
                     self.gap_valid[k] = True
+                    self.marker_after_gap[k] = False
                     self.stats["gaps"][k] += 1
+
+                # Drop a marker written since the held gap, so that the mute lasts past this drop too
+                elif self.marker_valid[k] and self.marker_after_gap[k]:
+                    self.marker_valid[k] = False
             elif valid:
                 chip = self.chip_count[k] % CHIP_MODULUS
                 self.writes_due[cycle + 1] = (chip % BANKS, (k << 6) | (chip >> 3), data)
@@ -500,6 +524,7 @@ class ChipEqModel:
                 if user & 4:
                     self.marker_chip[k] = chip
                     self.marker_valid[k] = True
+                    self.marker_after_gap[k] = self.gap_valid[k]
                 self.chip_count[k] += 1
                 arrival = k
 
@@ -597,7 +622,7 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.self_test:
-        results = check_gold_code() + check_ovsf_rows() + check_scheduler_cases()
+        results = check_gold_code() + check_ovsf_rows() + check_scheduler_cases() + check_double_gap()
         for name, ok in results:
             print(("PASS " if ok else "FAIL ") + name)
         failed = sum(1 for _, ok in results if not ok)

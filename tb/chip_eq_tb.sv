@@ -99,6 +99,7 @@ module chip_eq_tb;
   longint lite_cycle;
   longint watchdog_cycles;
   int error_count;
+  int fail_limit = 10;
   event core_sample;
   event lite_sample;
 
@@ -170,10 +171,13 @@ module chip_eq_tb;
   longint arrival [CARRIERS][$];
   bit marker_valid [CARRIERS];
   int marker_chip [CARRIERS];
+  bit marker_after_gap [CARRIERS];
   longint retire_log_cycle [CARRIERS][$];
   int retire_log_reference [CARRIERS][$];
   int retire_log_marker [CARRIERS][$];
   bit gap_held [CARRIERS];
+  longint gap_free_cycle [CARRIERS];
+  longint frame_start_cycle [CARRIERS];
   int gap_chip [CARRIERS];
   bit muted [CARRIERS];
   bit core_reset_pulse;
@@ -223,6 +227,7 @@ module chip_eq_tb;
   int groups_dropped;
   int symbol_drops;
   longint group_cycles [CARRIERS][$];
+  int matched_groups [CARRIERS][$];
 
   // Traffic plan
   bit traffic_on [CARRIERS];
@@ -255,7 +260,7 @@ module chip_eq_tb;
   function automatic void fail(string message);
     error_count++;
     $display("BENCH FAIL: [%0d] %s: %s", cycle, test_name, message);
-    if (error_count >= 10) begin
+    if (error_count >= fail_limit) begin
       $display("BENCH FAIL: stopped after %0d failed checks", error_count);
       $finish;
     end
@@ -335,6 +340,7 @@ module chip_eq_tb;
       max_pending[k] = 0;
       group_number[k] = 0;
       group_cycles[k].delete();
+      matched_groups[k].delete();
       traffic_on[k] = 1'b0;
       traffic_phase[k] = 5 * k;
       traffic_hold[k] = 1'b0;
@@ -410,10 +416,13 @@ module chip_eq_tb;
       arrival[k].delete();
       marker_valid[k] = 1'b0;
       marker_chip[k] = 0;
+      marker_after_gap[k] = 1'b0;
       retire_log_cycle[k].delete();
       retire_log_reference[k].delete();
       retire_log_marker[k].delete();
       gap_held[k] = 1'b0;
+      gap_free_cycle[k] = 0;
+      frame_start_cycle[k] = -100;
       muted[k] = 1'b0;
       frame_code[k] = 0;
       frame_index[k] = 0;
@@ -607,9 +616,12 @@ module chip_eq_tb;
         fail($sformatf("stimulus marks the first chip after a gap on carrier %0d", carrier));
       gap_held[carrier] = 1'b0;
       muted[carrier] = 1'b1;
+      gap_free_cycle[carrier] = cycle + RELEASE_LAG;
     end
     if (frame_start) begin
       marker_valid[carrier] = 1'b0;
+      if (marker_after_gap[carrier])
+        frame_start_cycle[carrier] = cycle;
       muted[carrier] = 1'b0;
       frame_code[carrier] = register_code[carrier];
       frame_index[carrier] = 0;
@@ -663,6 +675,18 @@ module chip_eq_tb;
               || retire_log_reference[carrier][i] == retire_log_marker[carrier][i]))
         fail($sformatf("stimulus writes a marker on carrier %0d too close to the use of another", carrier));
     end
+  endfunction
+
+  // Hold a released gap at the writer until its chip reaches the descrambler
+  function automatic bit writer_holds_gap(int carrier);
+    return gap_held[carrier] || cycle < gap_free_cycle[carrier];
+  endfunction
+
+  // Refuse a drop under a held gap soon after the frame start of a marker written after that gap. The design may
+  // still hold the marker that the reference has used, and the drop would then discard it.
+  function automatic void check_gap_timing(int carrier);
+    if (writer_holds_gap(carrier) && cycle - frame_start_cycle[carrier] <= 10)
+      fail($sformatf("stimulus drops a word of carrier %0d under a held gap too close to a frame start", carrier));
   endfunction
 
   // Step the reference one edge
@@ -773,12 +797,21 @@ module chip_eq_tb;
       void'(arrival[k].pop_front());
     end
 
-    // Write or drop the port word. The counter value at the first drop is the first chip after the gap.
+    // Write or drop the port word. The counter value at a drop is the first chip after the gap.
     if (drop && input_drops[port_carrier] < 255)
       input_drops[port_carrier]++;
-    if (drop && !gap_held[port_carrier]) begin
+    if (drop)
+      check_gap_timing(port_carrier);
+    if (drop && !writer_holds_gap(port_carrier)) begin
       gap_held[port_carrier] = 1'b1;
       gap_chip[port_carrier] = chip_counter[port_carrier];
+      marker_after_gap[port_carrier] = 1'b0;
+    end else if (drop && marker_valid[port_carrier] && marker_after_gap[port_carrier]) begin
+
+      // Discard a marker written since the held gap, so that the mute lasts until a later marker
+      marker_valid[port_carrier] = 1'b0;
+      note($sformatf("carrier %0d drop at chip %0d discards the marker of chip %0d", port_carrier,
+                     chip_counter[port_carrier], marker_chip[port_carrier]));
     end
     if (arrive) begin
       int chip;
@@ -791,6 +824,7 @@ module chip_eq_tb;
         check_marker_timing(port_carrier, chip);
         marker_valid[port_carrier] = 1'b1;
         marker_chip[port_carrier] = chip;
+        marker_after_gap[port_carrier] = writer_holds_gap(port_carrier);
       end
       arrival[port_carrier].push_back(cycle);
       pending[port_carrier]++;
@@ -840,6 +874,7 @@ module chip_eq_tb;
         return;
       end
     end
+    matched_groups[carrier].push_back(int'(expected.number));
   endfunction
 
   // Match a finished group
@@ -1227,6 +1262,8 @@ module chip_eq_tb;
       carrier = word - int'(ADDRESS_CARRIER_CFG) / 4;
       if (data[8:0] > 9'(MAX_DELAY))
         return RESPONSE_SLVERR;
+      if (int'(data[8:0]) != register_delay[carrier])
+        discard_unreachable(carrier, int'(data[8:0]));
       register_delay[carrier] = int'(data[8:0]);
       register_gain[carrier] = int'(data[19:16]);
     end else if (word >= int'(ADDRESS_SCRAMBLE_X) / 4 && word < int'(ADDRESS_SCRAMBLE_X) / 4 + CARRIERS) begin
@@ -1242,6 +1279,25 @@ module chip_eq_tb;
     writes_accepted++;
     writes_since_reset++;
     return RESPONSE_OKAY;
+  endfunction
+
+  // Discard a marker or gap that no later equalized chip takes as its reference chip at the new DELAY. The
+  // next equalized chip of an idle carrier is its chip counter c, with reference chip c - DELAY - 7, so a
+  // marker is kept up to DELAY + 6 chips past that. A gap is kept up to DELAY + 7, because a drop of the last
+  // word leaves it at c itself.
+  function automatic void discard_unreachable(int carrier, int delay);
+    int first_reference;
+    first_reference = wrap_chip(chip_counter[carrier] - delay - REFERENCE_LAG);
+    if (marker_valid[carrier] && wrap_chip(marker_chip[carrier] - first_reference) > delay + REFERENCE_LAG) begin
+      marker_valid[carrier] = 1'b0;
+      note($sformatf("carrier %0d DELAY %0d at chip %0d discards the marker of chip %0d", carrier, delay,
+                     chip_counter[carrier], marker_chip[carrier]));
+    end
+    if (gap_held[carrier] && wrap_chip(gap_chip[carrier] - first_reference) > delay + REFERENCE_LAG) begin
+      gap_held[carrier] = 1'b0;
+      note($sformatf("carrier %0d DELAY %0d at chip %0d discards the gap before chip %0d", carrier, delay,
+                     chip_counter[carrier], gap_chip[carrier]));
+    end
   endfunction
 
   // Expected read data and mask
@@ -2695,6 +2751,230 @@ module chip_eq_tb;
     finish_run(5);
   endtask
 
+  // Send one word and wait until the reference has taken or dropped it
+  task automatic send_word(int carrier, bit marker);
+    int carriers [$];
+    int offsets [$];
+    bit markers [$];
+    carriers.push_back(carrier);
+    offsets.push_back(0);
+    markers.push_back(marker);
+    script_words(carriers, offsets, markers);
+    run_cycles(4);
+  endtask
+
+  // Send a word in every cycle until one drops, and give the chip counter at the drop
+  task automatic send_until_drop(int carrier, output int chip);
+    int carriers [$];
+    int offsets [$];
+    bit markers [$];
+    int drops;
+    carriers.push_back(carrier);
+    offsets.push_back(0);
+    drops = input_drops[carrier];
+    while (input_drops[carrier] == drops) begin
+      script_words(carriers, offsets, markers);
+      @(negedge clk);
+    end
+    chip = chip_counter[carrier];
+
+    // Let the words in flight land
+    run_cycles(4);
+  endtask
+
+  // Send words one every 20 cycles, marking the given word numbers of the run
+  task automatic send_spaced(int carrier, int count, int marked [$]);
+    int first;
+    first = words_sent[carrier];
+    foreach (marked[i])
+      marker_words[carrier].push_back(first + marked[i]);
+    start_traffic(carrier, 3);
+    while (words_sent[carrier] < first + count)
+      @(negedge clk);
+    traffic_on[carrier] = 1'b0;
+  endtask
+
+  // Two drops with a marker written between them
+  // The second drop discards the marker, so carrier 0 stays muted from the first gap until the frame start of the
+  // marker written after both.
+  task automatic test_double_gap();
+    int first_gap;
+    int second_gap;
+    int late_marker;
+    int marked [$];
+
+    // Run past ten failures, so that the symptom check is reached on a failing design
+    watchdog_cycles = 16000;
+    fail_limit = 40;
+    start_bench();
+    load_random_taps(0, 400);
+    configure_carrier(0, 100, 8);
+    set_scramble_code(0, 2222);
+
+    // Fill the banks at the usual rate
+    note("carrier 0 at DELAY 100, 150 words at one every 20 cycles");
+    marked = '{0};
+    send_spaced(0, 150, marked);
+    wait_carrier_idle(0);
+
+    // Send back to back until a word drops
+    send_until_drop(0, first_gap);
+    note($sformatf("first drop, gap before chip %0d", first_gap));
+
+    // Take five chips from the gap on, the third marked. A word is sent only with room for it, so it is taken.
+    while (wrap_chip(chip_counter[0] - first_gap) < 5) begin
+      while (pending[0] > PENDING_LIMIT - 2)
+        @(negedge clk);
+      send_word(0, wrap_chip(chip_counter[0] - first_gap) == 2);
+    end
+    if (!marker_valid[0] || marker_chip[0] != wrap_chip(first_gap + 2))
+      fail($sformatf("stimulus left no marker on chip %0d", wrap_chip(first_gap + 2)));
+    note($sformatf("chips %0d to %0d taken, marker on chip %0d", first_gap, wrap_chip(first_gap + 4),
+                   wrap_chip(first_gap + 2)));
+
+    // Send back to back again until a second word drops, well before the first gap is released
+    send_until_drop(0, second_gap);
+    note($sformatf("second drop at chip %0d with the gap before chip %0d held, marker %0s", second_gap, gap_chip[0],
+                   marker_valid[0] ? "kept" : "discarded"));
+
+    // Send 200 words at the usual rate, a marked word, and words for its frame start and six groups
+    marked = '{200};
+    fork
+      send_spaced(0, 200 + 1 + REFERENCE_LAG + 100 + 6 * 16, marked);
+      begin
+        while (!muted[0])
+          @(negedge clk);
+        note($sformatf("carrier 0 muted from reference chip %0d", first_gap));
+        while (marker_words[0].size() > 0)
+          @(negedge clk);
+        run_cycles(4);
+        late_marker = marker_chip[0];
+        while (muted[0])
+          @(negedge clk);
+        note($sformatf("frame start of chip %0d ends the mute", late_marker));
+
+        // Count the groups sent by then, after those finished before the frame start have arrived
+        run_cycles(200);
+        if (group_cycles[0].size() != group_number[0])
+          fail($sformatf("carrier 0 sent %0d groups before the frame start of chip %0d, the reference %0d",
+                         group_cycles[0].size(), late_marker, group_number[0]));
+        else
+          note($sformatf("carrier 0 sent no group between reference chip %0d and the frame start of chip %0d",
+                         first_gap, late_marker));
+      end
+    join
+    drain();
+    finish_run(6);
+  endtask
+
+  // Lower DELAY to 0 over a stored gap or marker, then send 700 words
+  // The stored chip lies behind the first reference chip at DELAY 0, so neither a mute nor a frame start may
+  // follow one lap, 512 chips, later.
+  task automatic lower_delay(int stored, int marked [$]);
+    int counter;
+    int lap;
+    int lap_groups;
+    int frame_groups;
+    int frame_chip;
+    int matched;
+    int sent_before;
+    int due_before;
+
+    sent_before = group_cycles[0].size();
+    due_before = group_number[0];
+    configure_carrier(0, 0, 8);
+    counter = chip_counter[0];
+    lap = wrap_chip(stored + REFERENCE_LAG - counter);
+    note($sformatf("DELAY 0 at chip %0d, equalized chip %0d is one lap after stored chip %0d", counter,
+                   wrap_chip(counter + lap), stored));
+    fork
+      send_spaced(0, 700, marked);
+      begin
+
+        // Note the next group at the lap
+        while (wrap_chip(chip_counter[0] - counter) <= lap || pending[0] > 0)
+          @(negedge clk);
+        lap_groups = group_number[0];
+        note($sformatf("equalized chip %0d retired", wrap_chip(counter + lap)));
+
+        // Wait for the frame start of the last marker
+        frame_chip = wrap_chip(counter + marked[marked.size() - 1]);
+        while (!marker_valid[0] || marker_chip[0] != frame_chip)
+          @(negedge clk);
+        while (marker_valid[0])
+          @(negedge clk);
+        frame_groups = group_number[0];
+        note($sformatf("frame start of chip %0d, groups %0d to %0d lie between", frame_chip, lap_groups,
+                       frame_groups - 1));
+
+        // Check for a mute one lap on
+        run_cycles(200);
+        if (group_cycles[0].size() - sent_before != group_number[0] - due_before)
+          fail($sformatf("carrier 0 sent %0d groups in this run before the frame start of chip %0d, the reference %0d",
+                         group_cycles[0].size() - sent_before, frame_chip, group_number[0] - due_before));
+      end
+    join
+    drain();
+
+    // Check for a frame start one lap on, by the groups that followed
+    matched = 0;
+    foreach (matched_groups[0][i]) begin
+      if (matched_groups[0][i] >= lap_groups && matched_groups[0][i] < frame_groups)
+        matched++;
+    end
+    if (frame_groups - lap_groups < 4 || matched != frame_groups - lap_groups)
+      fail($sformatf("%0d of the %0d groups from equalized chip %0d to the frame start of chip %0d match", matched,
+                     frame_groups - lap_groups, wrap_chip(counter + lap), frame_chip));
+    else
+      note($sformatf("all %0d groups one lap after chip %0d match", matched, stored));
+  endtask
+
+  // A gap and a marker left stored by lowering DELAY from 200 to 0
+  task automatic test_delay_lowered();
+    int carriers [$];
+    int offsets [$];
+    bit markers [$];
+    int marked [$];
+
+    // Run past ten failures, so that both runs are reached on a failing design
+    watchdog_cycles = 40000;
+    fail_limit = 60;
+    start_bench();
+    load_random_taps(0, 400);
+    configure_carrier(0, 200, 8);
+    set_scramble_code(0, 3333);
+
+    // Run 1: hold a gap through the DELAY write
+    note("run 1: carrier 0 at DELAY 200, 30 words back to back");
+    for (int i = 0; i < 30; i++) begin
+      carriers.push_back(0);
+      offsets.push_back(i);
+    end
+    script_words(carriers, offsets, markers);
+    run_cycles(30 + 200);
+    if (!gap_held[0])
+      fail("stimulus: the burst of 30 left no gap");
+    note($sformatf("%0d words dropped, gap before chip %0d; 40 words at one every 20 cycles, the last marked",
+                   input_drops[0], gap_chip[0]));
+    marked = '{39};
+    send_spaced(0, 40, marked);
+    wait_carrier_idle(0);
+    marked = '{5, 650};
+    lower_delay(gap_chip[0], marked);
+
+    // Run 2: hold a marker through the DELAY write
+    note("run 2: carrier 0 at DELAY 200, 60 words at one every 20 cycles, the eleventh marked");
+    configure_carrier(0, 200, 8);
+    marked = '{10};
+    send_spaced(0, 60, marked);
+    wait_carrier_idle(0);
+    if (!marker_valid[0])
+      fail("stimulus: the marker of run 2 was used before the DELAY write");
+    marked = '{650};
+    lower_delay(marker_chip[0], marked);
+    finish_run(40);
+  endtask
+
   // Main
 
   initial begin
@@ -2732,6 +3012,8 @@ module chip_eq_tb;
       "full_scale": test_full_scale();
       "frame_reference": test_frame_reference();
       "core_reset_writes": test_core_reset_writes();
+      "double_gap": test_double_gap();
+      "delay_lowered": test_delay_lowered();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -11,6 +11,9 @@ package chip_eq_tb_pkg;
   localparam int PENDING_LIMIT = 16;
   localparam int REFERENCE_LAG = 7;
 
+  // Cycles from the last read grant of a chip to the descrambler
+  localparam int RELEASE_LAG = 8;
+
   // Register map
   localparam logic [11:0] ADDRESS_INPUT_DROPS = 12'h000;
   localparam logic [11:0] ADDRESS_SYMBOL_DROPS = 12'h004;
