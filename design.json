@@ -51,14 +51,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=burst",
+      "+test=burst +then=double_gap",
       "+test=contention",
       "+test=core_reset",
       "+test=lite_reset",
       "+test=backpressure",
       "+test=registers",
       "+test=delay_max",
-      "+test=frames",
+      "+test=frames +then=delay_lowered",
       "+test=full_scale",
       "+test=frame_reference",
       "+test=core_reset_writes"

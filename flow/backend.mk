@@ -22,7 +22,7 @@ CLOCK_SLEW = CLOCK_SLEW_DB=$(1) openroad -no_init -no_splash -threads $(FLOW_THR
 
 # Clock trunk, trees and timing repair
 cts: $(FLOW_BUILD)/9_cts.odb
-$(FLOW_BUILD)/sums/cts.sum: $(BACK_SCRIPTS)/cts.tcl $(BACK_SCRIPTS)/gate_clones.tcl $(BACK_SCRIPTS)/trunk.tcl $(BACK_SCRIPTS)/tree.tcl \
+$(FLOW_BUILD)/sums/cts.sum: $(BACK_SCRIPTS)/cts.tcl $(BACK_SCRIPTS)/lite_leaves.tcl $(BACK_SCRIPTS)/gate_clones.tcl $(BACK_SCRIPTS)/trunk.tcl $(BACK_SCRIPTS)/tree.tcl \
     $(BACK_SCRIPTS)/balance.tcl $(BACK_SCRIPTS)/clock_slew.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl $(FLOW_SESSION) \
     $(FLOW_BUILD)/8_detail_place.odb FLOW_FORCE
 	@$(FLOW_SUM)

@@ -51,14 +51,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +revision=b",
-      "+test=burst +revision=b",
+      "+test=burst +then=double_gap +revision=b",
       "+test=contention +revision=b",
       "+test=core_reset +revision=b",
       "+test=lite_reset +revision=b",
       "+test=backpressure +revision=b",
       "+test=registers +revision=b",
       "+test=delay_max +revision=b",
-      "+test=frames +revision=b",
+      "+test=frames +then=delay_lowered +revision=b",
       "+test=full_scale +revision=b",
       "+test=frame_reference +revision=b",
       "+test=core_reset_writes +revision=b"

@@ -35,6 +35,7 @@ puts "cts: tree builder on [join $builder_nets {, }]"
 clock_tree_synthesis -clk_nets [join $builder_nets " "] -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
     sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable -repair_clock_nets
 detailed_placement
+source flow/scripts/lite_leaves.tcl
 
 # Delay the lite clock to the mean arrival of the core clock
 # Lite registers such as the write data feed thousands of core registers, which would otherwise
