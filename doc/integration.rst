@@ -108,7 +108,7 @@ Resets
 
 rst_n resets the core domain and s_axil_aresetn the AXI4-Lite domain. Both
 are active low. They may be asserted at any time, without regard to either
-clock, and are released through a two-flop synchronizer in their own domain.
+clock, and pass through a two-flop synchronizer in their own domain.
 The constraints allow one core period (13.0208 ns) from each reset pin to
 its registers, with no removal check, so a reset net from the parent needs
 no clock alignment.
@@ -132,12 +132,18 @@ no clock alignment.
      - m_axis_tvalid is low, and a group being sent is cut off.
      - Undisturbed.
    * - AXI4-Lite
-     - Every ready is low until the core is out of reset. A response that is
-       already pending is still delivered.
-     - Every ready, BVALID and RVALID is low, and a transaction in progress
-       is abandoned.
+     - No ready rises after the second edge of s_axil_aclk that follows
+       the assertion, until the core is out of reset. Every handshake that
+       the master sees is answered, and a response that is already pending
+       is still delivered.
+     - No ready rises after the second edge of s_axil_aclk that follows
+       the assertion, BVALID and RVALID are low from the first or second
+       edge, and a transaction in progress is abandoned.
 
-Words at the first two rising edges of clk after rst_n rises are ignored.
+Each reset takes effect at the first or second rising edge of its domain's
+clock after it asserts, so the block's outputs change only at clock edges
+even when you assert a reset between them. Words at the first two rising
+edges of clk after rst_n rises are ignored.
 An AXI4-Lite access presented in the first cycle after either reset ends is
 accepted within eight cycles of s_axil_aclk. Neither reset applies a write
 that was not accepted, or one write twice, for a pulse of any length. The
