@@ -8,7 +8,16 @@ The picture is the routed base design of run flow-13 (runs/flow-13.rst), the rel
 
 ## Status
 
-Release 1.0 is commit `2bbb25c`, tagged `v1.0`, with the base revision signed off and revision B not. Since then **revision B is signed off too**, in run flow-14 (runs/flow-14.rst) at commit `b5fcbb5`: SIGNOFF PASS for chip_eq-revision_b, 29 checks passed, on flow-13's base database. Its layout now sizes and buffers the edit's paths on an extraction of its own routes and routes the changed nets again within their guides; setup at ss went from -2.727 ns (flow-13) to +0.204 ns. flow-14's layout was resumed by hand from its first sizing session after a stop (runs/flow-14.rst), so no single `make signoff` from an empty build folder has yet built both signed-off revisions, and release 1.0's tag stays on `2bbb25c` (signoff/pending, full_signoff_run). The **base revision is signed off**: run flow-13 (runs/flow-13.rst), `make -j 3 signoff` from an empty build folder in a fresh clone, gave SIGNOFF PASS for chip_eq with 29 checks passed, and its final layout is byte for byte that of flow-12 (the same DEF checksum). Both revisions' hand-off views were written (`make handoff` in flow-13, `make eco_handoff` in flow-14). The trunk-wire comparison fails on both revisions (signoff/pending, clock_wires_held), and so does the floorplan check's reserve item on the final databases (below). The figures below come from the run named in each row; every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+**Neither revision is signed off at the present RTL.** The RTL was mended at `1d8bf58` for four defects, with the tests that show them at `16136ce` and `6c19396`:
+
+- Two drops of one carrier with a frame marker written between them sent groups built one chip off after the second gap. A drop while a gap is held now discards a marker written after that gap (*chip_eq ports and registers*, Pending limit).
+- A stored marker or gap acted one lap of the chip counter late after DELAY was lowered. A DELAY change now discards one that no later equalized chip reaches (Frame markers).
+- A core reset that asserted between the parent's edge at the pins and the block's own edge left a register handshake without its response, and the AXI4-Lite side waited for ever. Both resets now take effect at an edge of their domain's clock, and every handshake that the master sees is answered (Resets).
+- A reset in a write's apply cycle could tear a register or a coefficient across the clock skew of its loads. The core's write strobe is now gated by a signal that changes only at core edges, so a write is applied whole or not at all (Resets).
+
+The last sign-off of each revision was of the RTL before these mends: the base in run flow-13 (runs/flow-13.rst, release 1.0, commit `2bbb25c`, tag `v1.0`) and revision B in run flow-14 (runs/flow-14.rst, at `b5fcbb5`), each SIGNOFF PASS with 29 checks passed, neither from one `make signoff` that built both. A new layout of both revisions on the mended RTL, run flow-15 (runs/flow-15.rst), was started at `1d8bf58` and brought forward to `6c19396` after two stops in its first stages; when this README was written it was in the base revision's global route, and neither revision had reached sign-off. Until a revision has one such run with SIGNOFF PASS and every own check passing, it is not signed off.
+
+The table gives the figures of those last signed-off layouts, on the RTL before the mends, from the run named in each row; flow-15's replace them once it is signed off. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
@@ -31,7 +40,7 @@ Release 1.0 is commit `2bbb25c`, tagged `v1.0`, with the base revision signed of
 | Power, sustained workload, tt | reported | 161.7 mW in sign-off's power check | 161.77 mW in sign-off's power check | flow-13, flow-14 |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | 95,961 synthesized | flow-13, flow-14 |
 
-RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; the one such change so far is `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
+RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; such changes are `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL, and `1d8bf58` (the four mends above, each with a test that fails before it). The outline, the pins and the other frozen targets stay as they are. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
 What is closed and what is open is listed in [Closed and open](#closed-and-open).
 
@@ -71,11 +80,11 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-The base's figures are from release 1.0, commit `2bbb25c` (tag `v1.0`), whose stage inputs are those of `d927948` (the release run flow-13 ran on them); revision B's are from run flow-14 at `b5fcbb5`, on flow-13's base database, whose stage inputs `b5fcbb5` keeps. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s).
+The base's figures are from release 1.0, commit `2bbb25c` (tag `v1.0`), whose stage inputs are those of `d927948` (the release run flow-13 ran on them); revision B's are from run flow-14 at `b5fcbb5`, on flow-13's base database, whose stage inputs `b5fcbb5` keeps. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s); the commits after it change documents and records only.
 
 Closed, each with the test that shows it:
 
-- The base revision signed off in the release run: SIGNOFF PASS for chip_eq on flow-13's GDS (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, ir, power, equiv, gatesim and record among them), `make -j 3 signoff` from an empty build folder (runs/flow-13.rst). flow-12 had given the same verdict on the same layout.
+- On the RTL before the mends, the base revision signed off in the release run: SIGNOFF PASS for chip_eq on flow-13's GDS (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, ir, power, equiv, gatesim and record among them), `make -j 3 signoff` from an empty build folder (runs/flow-13.rst). flow-12 had given the same verdict on the same layout.
 - A run that repeats: flow-13's final DEF has the checksum of flow-12's (43ceeeba14cda9288ad0d5f2243931fa), from stage inputs of the same content at a fixed thread count; earlier, three placements of one netlist matched cell for cell (`make place_checksum`, runs/flow-9.rst, runs/flow-10.rst).
 - Clock pin slew at tt: 140.66 ps at worst in sign-off (flow-12 and flow-13), after the clock_fix stage moved the one gate clone that stood 122 um from its registers (flow-10: 150.95 ps).
 - The clock tree targets of the project's own check: 3.708 ns of insertion and 0.545 ns of skew at ss on the final database (flow-12 and flow-13), after the clock_fix stage routed again 13 pad nets whose guides reached up to 93 um beyond their pins (4.599 and 1.435 ns on the ECO's database).
@@ -84,28 +93,30 @@ Closed, each with the test that shows it:
 - The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997` with one later change for a sign-off finding (`4956631`).
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench, 12 runs and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass in flow-13's sign-off run (100% of lines and branches; survivors 21 and 91 are proved harmless, below). It runs in CI.
+- The sign-off bench, 12 runs (two of them run a second test after the first, with `+then`, since sign-off allows twelve) and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass on the mended RTL at `6c19396` (`signoff run ... --only lock,design,bench,mutants,coverage`, survivors 21 and 91 as before, proved harmless, below). It runs in CI.
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
-- Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`make resets`, on `4956631`).
+- Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`tests/resets/run.sh`). Every register handshake answered when rst_n falls anywhere around it, with the parent clocked at the pins and the block 3.6 ns later (`tests/resets/handshake.sh`: 992 of 992 write and 992 of 992 read handshakes answered; on `a821d2d`'s RTL 30 of 248 reset instants in each pattern left one unanswered). Every write applied whole or not at all when either reset asserts around its apply edge, with the registers and clock gates spread over 0.545 ns of skew (`tests/resets/apply.sh`: 0 of 194 instants fail for CARRIER_CFG, SCRAMBLE_X and COEF writes under each reset; on `a821d2d`'s RTL the lite reset tore DELAY, GAIN_SHIFT, the scheduler's window registers, SCRAMBLE_X and a tap). All three run in `make resets`, on `6c19396`.
+- A drop while a gap is held discards a marker written after that gap: bench test double_gap (in run `test=burst,then=double_gap`) checks every group and that no group is sent before the frame start of a marker written after the second drop; on `a821d2d`'s sample writer it fails (28 groups against 16).
+- A DELAY change discards a stored marker or gap that no later chip reaches: bench test delay_lowered (in run `test=frames,then=delay_lowered`) runs both cases of lowering DELAY from 200 to 0 and checks every group; on `a821d2d`'s sample writer it fails (a mute and a frame start one lap on), and so does contention.
 - The floorplan, placement and scan chains held to their targets, the outline to the one fixed at RTL freeze, which the floorplan sets directly (`tests/floorplan`).
 - The constraints' early sign-off (`make early`) passes lock, sdc, exceptions, constrained and placement.
 - The report readers fail when they cannot read (`make eco_readers`, in `make test`, with fourteen bad inputs, three of them for `eco/revision_b/filter_spef.py`), and `tests/eco/count_rerouted.py` fails on a missing, truncated or garbled DEF (runs/flow-13.rst).
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` proves the 73-cell edit equal to revision B's synthesized netlist and its patched RTL at every register and output, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst).
-- Revision B signed off: SIGNOFF PASS for chip_eq-revision_b in run flow-14 (runs/flow-14.rst), 29 checks passed, drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, equiv, gatesim (with the grant trace against revision B's model on four workloads) among them, its figures written to runs/signoff.csv by that run (`--record`); setup +0.204 ns at ss and hold +0.002 ns at ff, 109 cells added, 3 removed (the edit's), 36 base cells sized in place and 0 moved in its frozen check. Its layout sizes and buffers the edit's paths on an extraction of its own routes in sessions of their own, and routes the changed nets again in detail within their old guides (eco/revision_b/README.rst). Its views (`make eco_handoff`) read back at +0.212 ns of setup and +0.002 ns of hold, its grant-trace comparison passes 12 of 12, and its pin order equals the base's. Its own checks on the final database pass for the clock tree (3.707 ns insertion, 0.544 ns skew at ss), scan and the four-state simulation.
+- On the RTL before the mends, revision B signed off: SIGNOFF PASS for chip_eq-revision_b in run flow-14 (runs/flow-14.rst), 29 checks passed, drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, equiv, gatesim (with the grant trace against revision B's model on four workloads) among them, its figures written to runs/signoff.csv by that run (`--record`); setup +0.204 ns at ss and hold +0.002 ns at ff, 109 cells added, 3 removed (the edit's), 36 base cells sized in place and 0 moved in its frozen check. Its layout sizes and buffers the edit's paths on an extraction of its own routes in sessions of their own, and routes the changed nets again in detail within their old guides (eco/revision_b/README.rst). Its views (`make eco_handoff`) read back at +0.212 ns of setup and +0.002 ns of hold, its grant-trace comparison passes 12 of 12, and its pin order equals the base's. Its own checks on the final database pass for the clock tree (3.707 ns insertion, 0.544 ns skew at ss), scan and the four-state simulation.
 - The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round.
 
 Open, each listed in `signoff/pending`:
 
 - The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix stage and revision B's layout route them again, so compare_wires fails (on flow-13's base: 72 of 138 held nets changed; on flow-14's revision B: 73 of 138). The clock check passes on both final databases.
-- The full release run (full_signoff_run): flow-13's make was stopped during revision B's layout by a kill that matched its session by name, and was resumed twice (runs/flow-13.rst); flow-14's revision B layout was resumed by a shell loop from its first sizing session after make's layout rule stopped there (DPL-0036), and its views and checks were made with `make -o` and by hand (runs/flow-14.rst). No single `make signoff` from an empty build folder has yet built both signed-off revisions, and with clock_wires_held open, `signoff run --release` was not run for either configuration.
+- Sign-off at the mended RTL (full_signoff_run): neither revision is signed off at `1d8bf58` or later. Run flow-15 (runs/flow-15.rst), the new layout of both revisions, was in the base revision's global route when this was written. The last SIGNOFF PASS of each revision (flow-13, flow-14) was of the RTL before the mends, and no single `make signoff` from an empty build folder has built both signed-off revisions; with clock_wires_held open, `signoff run --release` was not run for either configuration.
+- The floorplan check's scheduler-reserve item on the final databases (floorplan_reserve): 63% cell density within 100 um of the scheduler on flow-13's base and 64% on flow-14's revision B, against the 60% that it holds at placement, since repair, hold and clock cells stand there by then; `make own_checks` runs it on revision B's final database, where it misses.
 
 Weaknesses found and not yet answered:
 
 - Revision B's sizing sessions time only the slow and fast corners. On a preview layout of flow-14 (exp2, runs/flow-14.rst) an SRAM output, `u_bank_2/u_sram/dout1[26]`, read 27.59 fF at tt in sign-off against its 27.56 fF limit: its net kept its cells, but the detailed router, which rips up and routes again nets beside those it is given, lengthened its route. The sessions would not have seen it.
 - In revision B's sizing sessions, repair_timing on routes that an earlier sizing session wrote stopped with a segmentation fault in the global router's callback (GlobalRouter::addDirtyNet, from swapMaster); make's layout rule then runs the session again with the incremental global route started, which flow-14 needed once. The cause inside OpenROAD was not found.
 - A repair buffer of flow-14's first sizing session found no free site within the detailed placer's default reach or 100 um (DPL-0036), and was placed with a reach of 300 um.
-- The floorplan check's scheduler-reserve item reads 63% cell density on the base's final database and 64% on revision B's (flow-14), against the 60% it holds at placement, since repair and clock cells stand there by then; `make own_checks` runs it on revision B's final database, where it misses. It stays in as a listed miss.
 - flow-13's make was stopped by a kill that matched OpenROAD sessions by the script name, not by process ID, and was resumed by hand.
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.5 ns slew limit, while the flow holds them to the view's 0.5 ns default. The view's timing tables end at 0.04 ns, so every SRAM figure at those pins is extrapolated either way.
 - The ECO's first two rounds repair slew, capacitance and setup on wire-load estimates of the nets they change (EST-0027): flow-6's second round ended at -0.043 ns and 213 slew pins once extracted. The closing rounds size and buffer on the extracted routes, but their setup repair still sees changed nets through estimates.
@@ -113,7 +124,10 @@ Weaknesses found and not yet answered:
 - `repair_antennas` stopped with SIGSEGV on flow-7's third-round database; the closing rounds place diodes by their own script, one per input over the ratio, and rely on the next round's check.
 - Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
 - The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
-- After two drops with a frame marker between them, a carrier's symbols after the second gap are sent one chip off until the next frame start (doc/interface.rst, Pending limit). Only traffic far outside the input contract does this.
+- The bench's reference holds a released gap for 8 more cycles, the time its chip takes to reach the descrambler; 7 also passes and 9 fails, so the stimulus does not pin the value. Its DELAY rule assumes the carrier is idle, and nothing checks a DELAY write while chips are pending. Its group counts in double_gap and delay_lowered wait 200 cycles after the frame start.
+- tests/resets/apply.sh takes each register's skew from a hash of its name, not from the layout's tree, and models no setup or hold window, no metastability and no extra skew behind a clock gate; only 5 or 6 reset instants tore a coefficient on the old RTL, and another hash would move them. It reads internal net names of its Yosys netlist, so a rename stops its build. tests/resets/handshake.sh uses one insertion delay (3.6 ns), one launch time (5 ns), BREADY and RREADY held high, and sweeps rst_n only.
+- A write accepted while the lite reset asserts can flip the write toggle as it settles: that single flop takes the decision and has a core period to settle before the strobe's loads sample it, which is not timed.
+- The tree builder gave a lite register to a leaf over 400 um away in flow-15; flow/scripts/lite_leaves.tcl moves such registers to the nearest leaf of the same level, a step of the project's own that the builder's options (cluster size and diameter, tried at 10 and 30 um and 8 and 20 um) did not replace.
 - The scheduler proof takes about 11 minutes on two cores. Revision B's grants task closes only with Z3.
 - Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The proved edit adds 73 cells and removes three.
 - Under revision B the burst run passes with either grant rule in the reference: its checks do not see the rule at the outputs. In the bench only contention's drop count and symbol compare tell the two rules apart; `eco/revision_b/run.sh` also compares grant traces.
