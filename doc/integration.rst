@@ -9,9 +9,12 @@ macro from the hand-off views described below. The ports and the register
 map are specified in *chip_eq ports and registers*, and the design is
 described in *chip_eq specification*.
 
-The figures of the current layout run are kept together in section
+The figures of the last signed-off layout run are kept together in section
 Figures, so that a new run replaces them in one place. The west and east pin
-orders below come from the same run.
+orders below come from the same run. That run was made on the RTL before
+the reset, marker and gap mends described in *chip_eq ports and registers*
+(sections Resets, Pending limit and Frame markers), and the block is not yet
+signed off at the present RTL, so its views and figures will be replaced.
 
 Outline and pins
 ================
@@ -339,8 +342,8 @@ nets, and routes the changed nets and the clock trunk and hub nets again.
 The timing models, the netlist and the parasitics of revision B are its
 own, and ``make eco_handoff`` writes them to ``build/handoff/revision_b``.
 
-Revision B is signed off in run flow-14 (SIGNOFF PASS, on release 1.0's
-base database), after release 1.0: setup +0.204 ns at ss and hold
+Revision B was signed off in run flow-14 (SIGNOFF PASS, on release 1.0's
+base database), after release 1.0 and before the RTL mends: setup +0.204 ns at ss and hold
 +0.002 ns at ff in sign-off, and its views read back at +0.212 ns and
 +0.002 ns. Its grant-trace comparison passes on the four workloads for the
 RTL, the synthesized and the final netlists. Its clock tree is the base's:

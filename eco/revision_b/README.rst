@@ -300,4 +300,6 @@ again, the router's violations and the antenna count.
 In run flow-14 these sessions took revision B's setup at ss from -2.727 ns
 to +0.203 ns on the extraction of its routes, in three sizing sessions and
 one more antenna session, and revision B's sign-off run gave SIGNOFF PASS
-(+0.204 ns; runs/flow-14.rst).
+(+0.204 ns; runs/flow-14.rst) on the RTL before the reset, marker and gap
+mends. Run flow-15 makes revision B again on the base laid out from the
+mended RTL.
