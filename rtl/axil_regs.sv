@@ -98,9 +98,11 @@ module axil_regs (
     // later. This gate closes one core edge after write_reset_n falls and opens at the lite edge after its
     // release, so no clear is taken as a write. The gate changes only at core edges, so every load of one
     // write sees the same value.
+    // In test mode the gate takes the handshake reset, which then follows the reset pins, since write_reset_n
+    // is a scan flop whose shifted data would clear the gate's first stage.
     reset_sync u_apply_reset_sync (
         .clk         (clk),
-        .reset_n_in  (write_reset_n),
+        .reset_n_in  (test_mode ? handshake_reset_n : write_reset_n),
         .test_mode   (test_mode),
         .reset_n_out (apply_enable)
     );
