@@ -209,11 +209,11 @@ are beside this file.
      - 0 router markers in the sessions; the kit's deck: none
      - 872,397 (sign-off's cell area)
    * - flow-15
-     - make -j 3 signoff in a fresh clone, from 1d8bf58, brought forward to a4e1c5f (scan stitch) and 6c19396 (lite clock tree)
-     - base: clock tree; global route running when recorded
-     - +0.421 (clock tree, placement parasitics)
+     - make -j 3 signoff in a fresh clone, from 1d8bf58, brought forward to a4e1c5f (scan stitch) and 6c19396 (lite clock tree), started again from synthesis at 1d1df99 (scan chain 0)
+     - base: clock tree; balance running when recorded
+     - +0.075 (clock tree, placement parasitics)
      - 0.000
-     - +0.085 at ff (clock tree)
+     - -0.231 at ff (clock tree, one endpoint)
      - 
      - 
      - 

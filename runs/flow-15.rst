@@ -47,6 +47,35 @@ the same level. In this run it moved five::
    lite leaves: 5 registers moved to a nearer leaf
    clock_slew: 11291 register clock pins at the typical corner (estimated), worst 0.105 ns, 0 over 0.150 ns
 
+Scan chain 0
+============
+
+The project's scan shift simulation, run by hand on the balance stage's
+database while the global route went on, lost chain 0::
+
+   FAIL chain 0 shifts the pattern out after no cycles, 1600 flops traced (1612 unknown samples)
+   chains: 8 passed, 1 failed
+
+The stage's chain report put ``u_regs/u_apply_reset_sync/stage_first`` on
+chain 0 and ``u_regs/write_reset_n`` on chain 7. write_reset_n, the new
+flop that delays the handshake reset for the write path, drove that first
+stage's asynchronous clear, so in shift the data passing through it cleared
+the synchronizer. In test mode every other synchronizer takes the reset pins
+directly. ``1d1df99`` gives the write gate the handshake reset in test mode,
+which then follows the pins; the bench (16 of 16) and ``make resets`` pass
+on it. The run was stopped in its global route, by process group, and make
+was started again at ``1d1df99`` in the same build folder, which redid every
+stage from synthesis. On the new scan stitch database the shift simulation
+passes on all eight chains (40 passed, 0 failed) and the four-state
+simulation passes (50 passed, 0 failed).
+
+The stopped run's figures, kept for comparison: the clock tree stage gave
+setup +0.421 ns at ss and hold +0.085 ns at ff on placement parasitics, and
+the balance stage took 2,744 s (flow-13: 924 s), since its first global
+route needed over a hundred of the router's extra iterations, with the
+non-default rule of the clock hub nets dropped, before its overflow reached
+0; it added 3,210 pads in its first round (flow-13: 1,218).
+
 Stages
 ======
 
@@ -57,13 +86,15 @@ Stages
      - Time
      - Figures
    * - synthesis to detailed placement
-     - about 12 min
+     - about 6 min
      - 11,184 scan flops on core_clk and 91 on lite_clk
    * - clock tree
-     - 280 s
-     - setup +0.421 ns at ss, hold +0.085 ns at ff on placement parasitics
-       (flow-13: +1.007 and +0.079 ns); first grant 1.907, 2.196, 1.961
-       and 1.700 ns
+     - 305 s
+     - six lite registers moved to nearer leaves, worst register clock pin
+       0.122 ns at tt (estimated); setup +0.075 ns at ss, hold -0.231 ns
+       at ff on placement parasitics, on one endpoint
+       (``u_regs/toggle_seen``, which the repair left over its margin);
+       first grant 1.954, 2.059, 1.945 and 1.625 ns
 
 The run was still going when this record was written, in the global route
 of the base revision's balance stage, which was running the global router's

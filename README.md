@@ -8,14 +8,14 @@ The picture is the routed base design of run flow-13 (runs/flow-13.rst), the rel
 
 ## Status
 
-**Neither revision is signed off at the present RTL.** The RTL was mended at `1d8bf58` for four defects, with the tests that show them at `16136ce` and `6c19396`:
+**Neither revision is signed off at the present RTL.** The RTL was mended at `1d8bf58` for four defects, with the tests that show them at `16136ce` and `6c19396`, and at `1d1df99` for the scan chain that the first mend broke (runs/flow-15.rst):
 
 - Two drops of one carrier with a frame marker written between them sent groups built one chip off after the second gap. A drop while a gap is held now discards a marker written after that gap (*chip_eq ports and registers*, Pending limit).
 - A stored marker or gap acted one lap of the chip counter late after DELAY was lowered. A DELAY change now discards one that no later equalized chip reaches (Frame markers).
 - A core reset that asserted between the parent's edge at the pins and the block's own edge left a register handshake without its response, and the AXI4-Lite side waited for ever. Both resets now take effect at an edge of their domain's clock, and every handshake that the master sees is answered (Resets).
 - A reset in a write's apply cycle could tear a register or a coefficient across the clock skew of its loads. The core's write strobe is now gated by a signal that changes only at core edges, so a write is applied whole or not at all (Resets).
 
-The last sign-off of each revision was of the RTL before these mends: the base in run flow-13 (runs/flow-13.rst, release 1.0, commit `2bbb25c`, tag `v1.0`) and revision B in run flow-14 (runs/flow-14.rst, at `b5fcbb5`), each SIGNOFF PASS with 29 checks passed, neither from one `make signoff` that built both. A new layout of both revisions on the mended RTL, run flow-15 (runs/flow-15.rst), was started at `1d8bf58` and brought forward to `6c19396` after two stops in its first stages; when this README was written it was in the base revision's global route, and neither revision had reached sign-off. Until a revision has one such run with SIGNOFF PASS and every own check passing, it is not signed off.
+The last sign-off of each revision was of the RTL before these mends: the base in run flow-13 (runs/flow-13.rst, release 1.0, commit `2bbb25c`, tag `v1.0`) and revision B in run flow-14 (runs/flow-14.rst, at `b5fcbb5`), each SIGNOFF PASS with 29 checks passed, neither from one `make signoff` that built both. A new layout of both revisions on the mended RTL, run flow-15 (runs/flow-15.rst), was started at `1d8bf58`, brought forward to `6c19396` after two stops in its first stages and started again from synthesis at `1d1df99`; when this README was written it was in the base revision's global route, and neither revision had reached sign-off. Until a revision has one such run with SIGNOFF PASS and every own check passing, it is not signed off.
 
 The table gives the figures of those last signed-off layouts, on the RTL before the mends, from the run named in each row; flow-15's replace them once it is signed off. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
@@ -40,7 +40,7 @@ The table gives the figures of those last signed-off layouts, on the RTL before 
 | Power, sustained workload, tt | reported | 161.7 mW in sign-off's power check | 161.77 mW in sign-off's power check | flow-13, flow-14 |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | 95,961 synthesized | flow-13, flow-14 |
 
-RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; such changes are `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL, and `1d8bf58` (the four mends above, each with a test that fails before it). The outline, the pins and the other frozen targets stay as they are. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
+RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; such changes are `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL, `1d8bf58` (the four mends above, each with a test that fails before it) and `1d1df99` (the scan path through the write gate's synchronizer, found by the scan shift simulation). The outline, the pins and the other frozen targets stay as they are. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
 What is closed and what is open is listed in [Closed and open](#closed-and-open).
 
