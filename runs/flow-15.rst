@@ -95,9 +95,45 @@ Stages
        at ff on placement parasitics, on one endpoint
        (``u_regs/toggle_seen``, which the repair left over its margin);
        first grant 1.954, 2.059, 1.945 and 1.625 ns
+   * - balance
+     - 1,170 s
+     - overflow 0; leaves 3.178 to 3.582 ns on the global routes after two
+       rounds, 3,089 and 612 pads added, 24 taken off
+   * - global route
+     - 2,313 s
+     - overflow 0; setup -0.349 ns (TNS -11.6 ns) and hold -0.463 ns at
+       ss, -0.312 ns at ff, on the stage's own timing with test_mode free;
+       first grant 0.526, 0.961, 0.678 and 0.390 ns (flow-10: setup
+       +0.061 ns, hold +0.044 ns, first grant 0.718 ns)
 
-The run was still going when this record was written, in the global route
-of the base revision's balance stage, which was running the global router's
-extra iterations to remove overflow. No later stage, no sign-off and no own
-check of either revision has a result here yet.
+Global route
+============
+
+The global route stage's worst setup paths are not functional. The stage
+times with scan_en and test_mode free, and with test_mode at 1 every
+reset synchronizer passes its input straight through. The paths run from
+rst_n (under its one-period bound) or from ``u_core_reset_sync/stage_second``
+through the bypass of the core, handshake and write-gate synchronizers to
+the write strobe, and from there through cfg_delay_next and the sample
+writer's new check of stored markers and gaps::
+
+   Startpoint: u_core_reset_sync/stage_second$_DFF_P_
+   Endpoint: u_writer/g_carrier[2].gap_chip_end[6]$_DFFE_PP_
+                                        -0.349   slack (VIOLATED)
+
+Such a path exists only in shift, where the reset pins are held and the
+clock period is 50 ns, and sign-off times it in mode shift. The ECO rounds
+repair setup with test_mode at 0, as sign-off's functional mode holds it,
+so they do not chase these paths. The hold misses at ff are shift paths
+between coefficient registers and a removal check on the writer's drop
+counters, which are left to the ECO rounds' hold repair (flow-10 went
+from -0.054 ns after its route to +0.080 ns after its ECO). The first-grant
+reserve, 0.390 ns at worst, is a functional figure and is lower than
+flow-10's 0.718 ns at this stage; the ECO rounds size for it, and whether
+they reach 1.5 ns here is not known yet.
+The route stage was started on this database.
+
+The run was still going when this record was written, in the base
+revision's detailed route. No later stage, no sign-off and no own check of
+either revision has a result here yet.
 
