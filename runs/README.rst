@@ -210,10 +210,10 @@ are beside this file.
      - 872,397 (sign-off's cell area)
    * - flow-15
      - make -j 3 signoff in a fresh clone, from 1d8bf58, brought forward to a4e1c5f (scan stitch) and 6c19396 (lite clock tree), started again from synthesis at 1d1df99 (scan chain 0)
-     - base: global route; detailed route running when recorded
-     - -0.349 (global route stage, test_mode free; shift-only paths)
-     - -11.6
-     - -0.312 at ff (global route stage)
+     - base: route; ECO running when recorded
+     - -0.357 (route stage, test_mode free; shift-only paths)
+     - -12.8
+     - -0.312 at ff (route stage)
      - 0
-     - 
+     - 0 router violations; 10 antenna nets left to the ECO
      - 

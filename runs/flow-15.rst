@@ -105,6 +105,13 @@ Stages
        ss, -0.312 ns at ff, on the stage's own timing with test_mode free;
        first grant 0.526, 0.961, 0.678 and 0.390 ns (flow-10: setup
        +0.061 ns, hold +0.044 ns, first grant 0.718 ns)
+   * - route
+     - 3,534 s
+     - 0 router violations; 84 nets over the antenna ratio (one hub net),
+       then 10 left to the ECO stage; setup -0.357 ns at ss, hold
+       -0.463 ns at ss and -0.312 ns at ff on the global-route estimate,
+       with test_mode free; first grant 0.396 ns at worst (flow-10: 0
+       markers, 10 antenna nets left, setup +0.076 ns, hold -0.054 ns)
 
 Global route
 ============
@@ -134,6 +141,7 @@ they reach 1.5 ns here is not known yet.
 The route stage was started on this database.
 
 The run was still going when this record was written, in the base
-revision's detailed route. No later stage, no sign-off and no own check of
-either revision has a result here yet.
+revision's ECO stage, which started at 00:37 after the route. No later
+stage, no sign-off and no own check of either revision has a result here
+yet.
 

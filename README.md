@@ -15,7 +15,7 @@ The picture is the routed base design of run flow-13 (runs/flow-13.rst), the rel
 - A core reset that asserted between the parent's edge at the pins and the block's own edge left a register handshake without its response, and the AXI4-Lite side waited for ever. Both resets now take effect at an edge of their domain's clock, and every handshake that the master sees is answered (Resets).
 - A reset in a write's apply cycle could tear a register or a coefficient across the clock skew of its loads. The core's write strobe is now gated by a signal that changes only at core edges, so a write is applied whole or not at all (Resets).
 
-The last sign-off of each revision was of the RTL before these mends: the base in run flow-13 (runs/flow-13.rst, release 1.0, commit `2bbb25c`, tag `v1.0`) and revision B in run flow-14 (runs/flow-14.rst, at `b5fcbb5`), each SIGNOFF PASS with 29 checks passed, neither from one `make signoff` that built both. A new layout of both revisions on the mended RTL, run flow-15 (runs/flow-15.rst), was started at `1d8bf58`, brought forward to `6c19396` after two stops in its first stages and started again from synthesis at `1d1df99`; when this README was written it was in the base revision's detailed route, and neither revision had reached sign-off. Until a revision has one such run with SIGNOFF PASS and every own check passing, it is not signed off.
+The last sign-off of each revision was of the RTL before these mends: the base in run flow-13 (runs/flow-13.rst, release 1.0, commit `2bbb25c`, tag `v1.0`) and revision B in run flow-14 (runs/flow-14.rst, at `b5fcbb5`), each SIGNOFF PASS with 29 checks passed, neither from one `make signoff` that built both. A new layout of both revisions on the mended RTL, run flow-15 (runs/flow-15.rst), was started at `1d8bf58`, brought forward to `6c19396` after two stops in its first stages and started again from synthesis at `1d1df99`; when this README was written it was in the base revision's ECO stage, after a route with 0 router violations, and neither revision had reached sign-off. Until a revision has one such run with SIGNOFF PASS and every own check passing, it is not signed off.
 
 The table gives the figures of those last signed-off layouts, on the RTL before the mends, from the run named in each row; flow-15's replace them once it is signed off. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
@@ -109,7 +109,7 @@ Closed, each with the test that shows it:
 Open, each listed in `signoff/pending`:
 
 - The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix stage and revision B's layout route them again, so compare_wires fails (on flow-13's base: 72 of 138 held nets changed; on flow-14's revision B: 73 of 138). The clock check passes on both final databases.
-- Sign-off at the mended RTL (full_signoff_run): neither revision is signed off at `1d8bf58` or later. Run flow-15 (runs/flow-15.rst), the new layout of both revisions, was in the base revision's detailed route when this was written. The last SIGNOFF PASS of each revision (flow-13, flow-14) was of the RTL before the mends, and no single `make signoff` from an empty build folder has built both signed-off revisions; with clock_wires_held open, `signoff run --release` was not run for either configuration.
+- Sign-off at the mended RTL (full_signoff_run): neither revision is signed off at `1d8bf58` or later. Run flow-15 (runs/flow-15.rst), the new layout of both revisions, was in the base revision's ECO stage when this was written. The last SIGNOFF PASS of each revision (flow-13, flow-14) was of the RTL before the mends, and no single `make signoff` from an empty build folder has built both signed-off revisions; with clock_wires_held open, `signoff run --release` was not run for either configuration.
 - The floorplan check's scheduler-reserve item on the final databases (floorplan_reserve): 63% cell density within 100 um of the scheduler on flow-13's base and 64% on flow-14's revision B, against the 60% that it holds at placement, since repair, hold and clock cells stand there by then; `make own_checks` runs it on revision B's final database, where it misses.
 
 Weaknesses found and not yet answered:
@@ -127,6 +127,7 @@ Weaknesses found and not yet answered:
 - The bench's reference holds a released gap for 8 more cycles, the time its chip takes to reach the descrambler; 7 also passes and 9 fails, so the stimulus does not pin the value. Its DELAY rule assumes the carrier is idle, and nothing checks a DELAY write while chips are pending. Its group counts in double_gap and delay_lowered wait 200 cycles after the frame start.
 - tests/resets/apply.sh takes each register's skew from a hash of its name, not from the layout's tree, and models no setup or hold window, no metastability and no extra skew behind a clock gate; only 5 or 6 reset instants tore a coefficient on the old RTL, and another hash would move them. It reads internal net names of its Yosys netlist, so a rename stops its build. tests/resets/handshake.sh uses one insertion delay (3.6 ns), one launch time (5 ns), BREADY and RREADY held high, and sweeps rst_n only.
 - A write accepted while the lite reset asserts can flip the write toggle as it settles: that single flop takes the decision and has a core period to settle before the strobe's loads sample it, which is not timed.
+- In flow-15's clock tree stage the hold repair left one endpoint, `u_regs/toggle_seen` (-0.231 ns at ff on placement parasitics, from `u_regs/write_toggle` on the lite clock), over its margin (RSZ-0064); why it inserted only one buffer there was not found. The ECO rounds' hold repair has not yet run on it.
 - The tree builder gave a lite register to a leaf over 400 um away in flow-15; flow/scripts/lite_leaves.tcl moves such registers to the nearest leaf of the same level, a step of the project's own that the builder's options (cluster size and diameter, tried at 10 and 30 um and 8 and 20 um) did not replace.
 - The scheduler proof takes about 11 minutes on two cores. Revision B's grants task closes only with Z3.
 - Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The proved edit adds 73 cells and removes three.
