@@ -12,7 +12,7 @@ BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
     bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
     $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|gate clones|trunk|tree|balance|Error|\[ERROR)"'
 
-.PHONY: cts route_balance route_global route eco clock_fix finish check_clock handoff
+.PHONY: cts route_balance route_global route eco clock_fix slew_fix finish check_clock handoff
 
 # Report the register clock pins' slew at the typical corner, failing over sign-off's 150 ps
 CLOCK_SLEW = CLOCK_SLEW_DB=$(1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(BACK_SCRIPTS)/clock_slew.tcl \
@@ -72,10 +72,20 @@ $(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/
 $(FLOW_BUILD)/10_clock.odb: $(FLOW_BUILD)/sums/clock_fix.sum
 	@$(call BACK_STAGE,clock_fix)
 
+# Slew and capacitance repair on the routed database: a buffer of its own for each load with a miss
+# The stage measures in sessions of its own, as clock_fix does.
+slew_fix: $(FLOW_BUILD)/10_slew.odb
+$(FLOW_BUILD)/sums/slew_fix.sum: $(BACK_SCRIPTS)/slew_fix.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl \
+    $(BACK_REPORT) $(FLOW_SESSION) \
+    $(FLOW_BUILD)/10_clock.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/10_slew.odb: $(FLOW_BUILD)/sums/slew_fix.sum
+	@$(call BACK_STAGE,slew_fix)
+
 # Fill, final checks, final views and the GDS
 finish: $(FLOW_BUILD)/11_final.gds
 $(FLOW_BUILD)/sums/finish.sum: $(BACK_SCRIPTS)/finish.tcl $(BACK_SCRIPTS)/layout_image.py $(BACK_REPORT) $(FLOW_SESSION) \
-    $(FLOW_BUILD)/10_clock.odb FLOW_FORCE
+    $(FLOW_BUILD)/10_slew.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/sums/finish.sum
 	@$(call BACK_STAGE,finish)

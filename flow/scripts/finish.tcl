@@ -1,7 +1,7 @@
 # Final layout
 
 source flow/libraries.tcl
-read_db build/flow/10_clock.odb
+read_db build/flow/10_slew.odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
 source flow/scripts/stage_report.tcl
