@@ -66,7 +66,7 @@ $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 # The stage also runs extract.tcl and overflow.tcl, which are the ECO stage's inputs and so reach it
 # through 10_eco.odb; clock_slew.tcl is the tree stage's check, whose corner and rules this one keeps.
 clock_fix: $(FLOW_BUILD)/10_clock.odb
-$(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/clock_slew.tcl $(BACK_REPORT) $(FLOW_SESSION) \
+$(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/guides.tcl $(BACK_SCRIPTS)/clock_slew.tcl $(BACK_REPORT) $(FLOW_SESSION) \
     $(FLOW_BUILD)/10_eco.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_clock.odb: $(FLOW_BUILD)/sums/clock_fix.sum
@@ -75,7 +75,7 @@ $(FLOW_BUILD)/10_clock.odb: $(FLOW_BUILD)/sums/clock_fix.sum
 # Slew and capacitance repair on the routed database: a buffer of its own for each load with a miss
 # The stage measures in sessions of its own, as clock_fix does.
 slew_fix: $(FLOW_BUILD)/10_slew.odb
-$(FLOW_BUILD)/sums/slew_fix.sum: $(BACK_SCRIPTS)/slew_fix.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl \
+$(FLOW_BUILD)/sums/slew_fix.sum: $(BACK_SCRIPTS)/slew_fix.tcl $(BACK_SCRIPTS)/guides.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl \
     $(BACK_REPORT) $(FLOW_SESSION) \
     $(FLOW_BUILD)/10_clock.odb FLOW_FORCE
 	@$(FLOW_SUM)

@@ -6,8 +6,9 @@
 # measures every register clock pin at the typical corner on the ECO's routes, and moves each driver
 # with a pin over the repair limit to the centre of its registers (below). No cell is added, and
 # only the moved drivers' nets are routed again. Clock nets of two or three pins whose routes detour
-# are routed again too. With nothing to mend the database passes through unchanged. The stage fails
-# when the repair leaves a pin slower than before.
+# are routed again too, and a trunk or hub net whose guides detour gets guides over its pins' box
+# (flow/scripts/guides.tcl). With nothing to mend the database passes through unchanged. The stage
+# fails when the repair leaves a pin slower than before.
 
 # Measuring session: the register clock pins' slew at the typical corner, with each pin's driving
 # cell, written one line a pin: slew in ns, the pin, the driving instance, its master, the clock's
@@ -238,30 +239,7 @@ if {[llength $relocated]} {
 # entries 0.9 ns late, 1.44 ns of skew). The detailed routes follow the global route's guides, so
 # a net of two or three pins whose guides reach more than 30 um beyond its pins' box is routed
 # again inside that box.
-proc guide_reach {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    set guides [$net getGuides]
-    if {![llength $guides]} {
-        return -1
-    }
-    set gxs {}
-    set gys {}
-    foreach guide $guides {
-        set box [$guide getBox]
-        lappend gxs [$box xMin] [$box xMax]
-        lappend gys [$box yMin] [$box yMax]
-    }
-    return [expr {max([tcl::mathfunc::min {*}$xs] - [tcl::mathfunc::min {*}$gxs],
-        [tcl::mathfunc::max {*}$gxs] - [tcl::mathfunc::max {*}$xs],
-        [tcl::mathfunc::min {*}$ys] - [tcl::mathfunc::min {*}$gys],
-        [tcl::mathfunc::max {*}$gys] - [tcl::mathfunc::max {*}$ys]) / double($::dbu)}]
-}
+source flow/scripts/guides.tcl
 set detoured 0
 set unguided 0
 foreach net [$block getNets] {
@@ -286,7 +264,16 @@ if {$unguided} {
     puts "clock_fix: $unguided clock nets of two or three pins have no guides, so their routes were not judged"
 }
 puts "clock_fix: $detoured detoured clock nets to route again"
-if {![dict size $changed]} {
+# The trunk and hub nets are routed again below whenever the stage routes; one whose guides detour
+# is a reason to route (flow/scripts/guides.tcl, guard_clock_guides).
+set clock_detours 0
+foreach net [$block getNets] {
+    if {[regexp {^clock_(trunk|hub)_} [$net getName]] && [guide_reach $net] > 30.0} {
+        incr clock_detours
+        puts [format "clock_fix: %s, guides reaching %.1f um beyond its pins" [$net getName] [guide_reach $net]]
+    }
+}
+if {![dict size $changed] && !$clock_detours} {
     if {[tcl::mathfunc::max {*}[dict values $worst]] > 0.150} {
         puts "clock_fix: a register clock pin is over sign-off's 0.150 ns and nothing could be repaired"
     }
@@ -330,52 +317,18 @@ puts "clock_fix: [dict size $changed] nets routed again, [llength $relocated] dr
 # left some changed nets with no guide. A net whose guides reach more than 20 um beyond its pins'
 # box, or that has none, gets guides on met1 to met4 over the global-route cells that its pins span
 # in their place, which keeps its wire inside that box.
-proc grid_span {lines low high} {
-    set from [lindex $lines 0]
-    set to [lindex $lines end]
-    foreach line $lines {
-        if {$line <= $low} {
-            set from $line
-        }
-    }
-    foreach line [lreverse $lines] {
-        if {$line > $high} {
-            set to $line
-        }
-    }
-    return [list $from $to]
-}
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set die [$block getDieArea]
-lappend grid_x [$die xMax]
-lappend grid_y [$die yMax]
-set tech [[ord::get_db] getTech]
 foreach net [dict keys $changed] {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
     set guides [$net getGuides]
     set beyond [guide_reach $net]
     if {$beyond >= 0 && $beyond <= 20.0} {
         puts [format "clock_fix: %s, %d guide boxes, reaching %.1f um beyond its pins" [$net getName] [llength $guides] $beyond]
         continue
     }
-    $net clearGuides
-    lassign [grid_span $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
-    lassign [grid_span $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
-    foreach name {met1 met2 met3 met4} {
-        set layer [$tech findLayer $name]
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
+    box_guides $net
     puts [format "clock_fix: %s, %d guide boxes %s, given guides over its pins' cells" [$net getName] [llength $guides] \
         [expr {$beyond < 0 ? "" : [format "reaching %.1f um beyond its pins" $beyond]}]]
 }
+guard_clock_guides clock_fix 30.0
 
 if {[llength $relocated]} {
     fill_with_decap [scheduler_area clock_fix]
