@@ -941,9 +941,9 @@ foreach net $changed {
     }
 }
 global_route -end_incremental -allow_congestion
-# A trunk or hub net whose new guides detour gets guides over its pins' box (flow/scripts/guides.tcl)
+# A trunk or hub net whose new guides detour by over 300 um gets a corridor of guides (flow/scripts/guides.tcl)
 source flow/scripts/guides.tcl
-guard_clock_guides eco 30.0
+guard_clock_guides eco 300.0
 
 # Give guides to the changed nets that the incremental route left without any
 # On flow-10's edited database 14 two-pin nets between neighbouring new cells, each inside one

@@ -6,7 +6,7 @@
 # measures every register clock pin at the typical corner on the ECO's routes, and moves each driver
 # with a pin over the repair limit to the centre of its registers (below). No cell is added, and
 # only the moved drivers' nets are routed again. Clock nets of two or three pins whose routes detour
-# are routed again too, and a trunk or hub net whose guides detour gets guides over its pins' box
+# are routed again too, and a trunk or hub net whose guides detour by over 300 um gets a corridor of guides
 # (flow/scripts/guides.tcl). With nothing to mend the database passes through unchanged. The stage
 # fails when the repair leaves a pin slower than before.
 
@@ -264,11 +264,11 @@ if {$unguided} {
     puts "clock_fix: $unguided clock nets of two or three pins have no guides, so their routes were not judged"
 }
 puts "clock_fix: $detoured detoured clock nets to route again"
-# The trunk and hub nets are routed again below whenever the stage routes; one whose guides detour
-# is a reason to route (flow/scripts/guides.tcl, guard_clock_guides).
+# The trunk and hub nets are routed again below whenever the stage routes; one whose guides detour by
+# over 300 um is a reason to route (flow/scripts/guides.tcl, guard_clock_guides).
 set clock_detours 0
 foreach net [$block getNets] {
-    if {[regexp {^clock_(trunk|hub)_} [$net getName]] && [guide_reach $net] > 30.0} {
+    if {[regexp {^clock_(trunk|hub)_} [$net getName]] && [guide_reach $net] > 300.0} {
         incr clock_detours
         puts [format "clock_fix: %s, guides reaching %.1f um beyond its pins" [$net getName] [guide_reach $net]]
     }
@@ -328,7 +328,7 @@ foreach net [dict keys $changed] {
     puts [format "clock_fix: %s, %d guide boxes %s, given guides over its pins' cells" [$net getName] [llength $guides] \
         [expr {$beyond < 0 ? "" : [format "reaching %.1f um beyond its pins" $beyond]}]]
 }
-guard_clock_guides clock_fix 30.0
+guard_clock_guides clock_fix 300.0
 
 if {[llength $relocated]} {
     fill_with_decap [scheduler_area clock_fix]

@@ -72,14 +72,85 @@ proc box_guides {net} {
     }
 }
 
+# The global-route cell that holds a coordinate
+proc grid_index {lines value} {
+    set index 0
+    for {set i 0} {$i < [llength $lines] - 1} {incr i} {
+        if {[lindex $lines $i] <= $value} {
+            set index $i
+        }
+    }
+    return $index
+}
+
+# Replace a net's guides by an L-shaped corridor from its driver to each load
+# Each load gets a corridor on met3 along the driver's row of global-route cells and on met4 along
+# the load's column, each 2 * width + 1 cells wide, and each pin a stack on met1 to met4 over the
+# cells round it, in the shapes that the global router itself writes. Guides over a whole box of
+# several hundred microns stopped the detailed router (vector<bool>::_M_fill_insert in its guide
+# tiles step, on flow-15's clock_fix database), so long nets take corridors.
+proc corridor_guides {net width} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set die [$block getDieArea]
+    lappend grid_x [$die xMax]
+    lappend grid_y [$die yMax]
+    set last_x [expr {[llength $grid_x] - 2}]
+    set last_y [expr {[llength $grid_y] - 2}]
+    set tech [[ord::get_db] getTech]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set cell [list [grid_index $grid_x [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [grid_index $grid_y [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        if {[$iterm isOutputSignal]} {
+            set driver $cell
+        } else {
+            lappend loads $cell
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+        error "corridor_guides: [$net getName] has no driver or no load"
+    }
+    set rects {}
+    lassign $driver di dj
+    foreach load $loads {
+        lassign $load li lj
+        lappend rects [list met3 [expr {min($di, $li)}] [expr {$dj - $width}] [expr {max($di, $li)}] [expr {$dj + $width}]]
+        lappend rects [list met4 [expr {$li - $width}] [expr {min($dj, $lj)}] [expr {$li + $width}] [expr {max($dj, $lj)}]]
+    }
+    foreach cell [concat [list $driver] $loads] {
+        lassign $cell i j
+        foreach name {met1 met2 met3 met4} {
+            lappend rects [list $name [expr {$i - 1}] [expr {$j - 1}] [expr {$i + 1}] [expr {$j + 1}]]
+        }
+    }
+    $net clearGuides
+    foreach rect $rects {
+        lassign $rect name i0 j0 i1 j1
+        set i0 [expr {max(0, $i0)}]
+        set j0 [expr {max(0, $j0)}]
+        set i1 [expr {min($last_x, $i1)}]
+        set j1 [expr {min($last_y, $j1)}]
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect [lindex $grid_x $i0] [lindex $grid_y $j0] \
+            [lindex $grid_x [expr {$i1 + 1}]] [lindex $grid_y [expr {$j1 + 1}]]] 0
+    }
+    return [llength $rects]
+}
+
 # The clock trunk and hub nets whose guides detour
 # On flow-15's route stage the global route sent clock_hub_1, from the trunk's centre at 1308, 948 um
 # to its three taps at about 620, 590 um, round by the north-west (guides from 7 to 1552 um in x and
-# 566 to 1911 um in y): 0.648 pF of wire against 0.298 pF on clock_hub_2, whose tap stands beside
-# them. Its taps' input slewed to 0.99 ns at ss, and the registers behind them were clocked up to
-# 4.06 ns after the clock pin against the specification's 3.8 ns. Every trunk and hub net whose guides
-# reach more than the limit beyond its pins' box gets guides over that box in their place, and the
-# detailed router routes it there. Returns the number of nets given new guides.
+# 566 to 1911 um in y, 962 um beyond its pins' box): 0.648 pF of wire against 0.298 pF on
+# clock_hub_2, whose tap stands beside them. Its taps' input slewed to 0.99 ns at ss, and the
+# registers behind them were clocked up to 4.06 ns after the clock pin against the specification's
+# 3.8 ns. Every trunk and hub net whose guides reach more than the limit beyond its pins' box gets
+# an L-shaped corridor of guides from its driver to each load in their place (corridor_guides), and
+# the detailed router routes it there. Returns the number of nets given new guides.
 proc guard_clock_guides {stage limit} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
@@ -88,12 +159,12 @@ proc guard_clock_guides {stage limit} {
         }
         set reach [guide_reach $net]
         if {$reach > $limit} {
-            box_guides $net
+            set rects [corridor_guides $net 1]
             incr count
-            puts [format "%s: %s, guides reaching %.1f um beyond its pins, given guides over its pins' box" \
-                $stage [$net getName] $reach]
+            puts [format "%s: %s, guides reaching %.1f um beyond its pins, given %d guides along an L from its driver" \
+                $stage [$net getName] $reach $rects]
         }
     }
-    puts "$stage: $count clock trunk and hub nets given guides over their pins' box"
+    puts "$stage: $count clock trunk and hub nets given corridor guides"
     return $count
 }

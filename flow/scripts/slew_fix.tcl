@@ -8,7 +8,7 @@
 # load with a miss a buffer of its own, halfway between the driver and that load, so that each half
 # of the route is driven on its own. Only the new buffers are placed; every other cell is locked. The
 # changed nets, and the trunk, hub and reset-tree nets as in every ECO round, are routed again; a
-# trunk or hub net whose new guides detour gets guides over its pins' box (flow/scripts/guides.tcl). With
+# trunk or hub net whose new guides detour gets a corridor of guides (flow/scripts/guides.tcl). With
 # no miss the database passes through unchanged. The stage fails when a miss is left after the
 # repair, or when a miss lies on a net that it cannot split (a macro's or a port's).
 # Environment, for a trial on another database: SLEW_FIX_INPUT and SLEW_FIX_OUTPUT; SLEW_FIX_REPAIR=0
@@ -208,7 +208,7 @@ if {$overflow != 0} {
     error "slew_fix: overflow $overflow after the incremental global route"
 }
 source flow/scripts/guides.tcl
-guard_clock_guides slew_fix 30.0
+guard_clock_guides slew_fix 300.0
 fill_with_decap [scheduler_area slew_fix]
 global_connect
 detailed_route -output_drc build/flow/reports/slew_fix_drc.rpt -droute_end_iter 24 -verbose 1
