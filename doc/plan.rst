@@ -820,16 +820,20 @@ The routed loads of a few gate clones still come out heavier than the
 estimate: on flow-10, four pins behind one clone of the transform's carrier 1
 read 150.95 ps in sign-off. A clock_fix stage after the ECO therefore
 measures every register clock pin at the typical corner on an extraction of
-the routes. Where a driver has a pin over 0.140 ns, the quarter of its
-registers that lie nearest a sibling move to it. The sibling is a clone of
-the same gate (the same enable and test enable) or a buffer on the same
-input net, has no pin over 0.125 ns and lies within 200 um. Each register
-keeps its clock and its enable, and no cell is added or moved. The same stage
-routes again, inside their pins' box, the clock nets of two or three pins
-whose wires are longer than 1.3 times their half perimeter plus 30 um, which
-is what the ECO's incremental global route leaves behind on pad nets in the
-transform region. Only the changed nets are routed again, and the stage
-measures every clock pin again and fails above 150 ps.
+the routes. A driver with a pin over 0.140 ns that stands over 20 um from
+the centre of its registers moves to that centre, into the room that the
+decap leaves when taken out, with every other cell locked; no cell is added.
+The same stage routes again, inside their pins' box, the clock nets of two or
+three pins whose guides reach over 30 um beyond that box, which is what the
+ECO's incremental global route leaves behind on pad nets in the transform
+region. The trunk, hub and reset-tree nets are routed again in every such
+stage, and a trunk or hub net whose guides reach over 300 um beyond its pins'
+box gets an L-shaped corridor of guides instead, on met3 along its driver's
+row and on met4 along each load's column: on flow-15 the global route sent
+one hub round by the north-west, with 0.648 pF of wire, and its registers
+were clocked 4.06 ns after the clock pin. Only the changed nets are routed
+again, and the stage measures every clock pin again and fails when a pin is
+slower than before.
 
 The leaves and gates that arrive early are padded with clkbuf_2 stages to
 the 98th percentile of the arrivals, which sets the skew. The insertion

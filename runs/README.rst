@@ -209,11 +209,11 @@ are beside this file.
      - 0 router markers in the sessions; the kit's deck: none
      - 872,397 (sign-off's cell area)
    * - flow-15
-     - make -j 3 signoff in a fresh clone, from 1d8bf58, brought forward to a4e1c5f (scan stitch) and 6c19396 (lite clock tree), started again from synthesis at 1d1df99 (scan chain 0)
-     - base: route; ECO running when recorded
-     - -0.357 (route stage, test_mode free; shift-only paths)
-     - -12.8
-     - -0.312 at ff (route stage)
+     - make -j 3 signoff in a fresh clone, from 1d8bf58, brought forward to a4e1c5f (scan stitch) and 6c19396 (lite clock tree), started again from synthesis at 1d1df99 (scan chain 0), resumed after a machine stop in the ECO stage, brought forward to 7d2d2ed (slew_fix) and db68f21 (hub corridor)
+     - base: finish; sign-off and revision B's layout running when recorded
+     - -0.044 (finish stage, test_mode free; a shift-only path)
+     - -0.044
+     - +0.081 at ff (finish stage)
      - 0
-     - 0 router violations; 10 antenna nets left to the ECO
+     - 0 router violations; 0 antenna violations
      - 

@@ -112,6 +112,21 @@ Stages
        -0.463 ns at ss and -0.312 ns at ff on the global-route estimate,
        with test_mode free; first grant 0.396 ns at worst (flow-10: 0
        markers, 10 antenna nets left, setup +0.076 ns, hold -0.054 ns)
+   * - ECO
+     - 4,961 s, five rounds
+     - 0 router violations, 0 antenna violations and 0 open nets after
+       the fifth round, 2 slew misses left (below); setup -0.043 ns at ss
+       on one shift-only path, hold +0.081 ns at ff, on its extraction
+       with test_mode free; first grant 1.576, 2.156, 1.786 and 1.714 ns
+   * - clock_fix
+     - 834 s
+     - 6 detoured pad nets and ``clock_hub_1`` (below) routed again;
+       worst register clock pin 0.122 ns at tt; 0 router violations;
+       3.559 ns insertion and 0.349 ns skew at ss (tests/clock)
+   * - slew_fix
+     - 928 s
+     - 2 buffers added (below); 0 router violations; no slew or
+       capacitance miss left
 
 Global route
 ============
@@ -140,8 +155,108 @@ flow-10's 0.718 ns at this stage; the ECO rounds size for it, and whether
 they reach 1.5 ns here is not known yet.
 The route stage was started on this database.
 
-The run was still going when this record was written, in the base
-revision's ECO stage, which started at 00:37 after the route. No later
-stage, no sign-off and no own check of either revision has a result here
-yet.
+Machine stop and ECO
+====================
 
+The session that ran the ECO stage ended in its first round, and every run
+with it. The build folder survived, and make was started again in it at
+01:24 the next day; it redid the ECO stage from its start, on the route
+stage's database, and its first round gave the same figures as before the
+stop. The rounds, each on its own extraction at its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added, resized or moved
+     - Removed
+     - Nets routed again
+     - Left
+   * - 1
+     - 686 (the balance took 1,345 pads off and added 172)
+     - 1,197
+     - 2,765 (overflow 47 after the incremental route)
+     - 12 antenna, 113 slew, 10 capacitance; setup -0.170 ns, hold
+       -0.171 ns
+   * - 2
+     - 227
+     - 0
+     - 422 (overflow 7)
+     - 1 antenna, 58 slew, 8 capacitance
+   * - 3
+     - 58 (22 SRAM inputs and 21 SRAM outputs buffered at their pins)
+     - 452 (diodes on 11 SRAM input nets)
+     - 248
+     - 6 antenna, 3 slew
+   * - 4
+     - 18
+     - 0
+     - 163
+     - 2 slew
+   * - 5
+     - 2
+     - 0
+     - 146
+     - 2 slew
+
+The two slew misses are bank 4's and bank 7's ``addr0[2]``, 1.98 and
+1.69 ns at ss against the constraints' 1.5 ns, on one net that a buf_12 at
+1272, 1427 um drove 820 um west and 800 um east. The rounds' split puts one
+buffer halfway between the driver and the middle of the loads with a miss,
+and with a load on each side that middle is the driver itself: each of
+rounds 3 to 5 put one more buffer beside the driver, which drove both
+long routes again. The new slew_fix stage (``7d2d2ed``), between clock_fix
+and finish, gives each load with a miss a buffer of its own halfway from
+its driver and routes the changed nets again::
+
+   slew_fix: load_split4298, a buffer at 861.4 1562.5 um for u_bank_4/u_sram/addr0[2], 1092.9 um from its driver
+   slew_fix: load_split4298, a buffer at 1671.4 1562.5 um for u_bank_7/u_sram/addr0[2], 1071.1 um from its driver
+   slew_fix: no slew or capacitance miss left
+
+Run with ``SLEW_FIX_REPAIR=0`` on the ECO's database, the stage stops on
+the two misses (``Error: ... 2 pins with a slew or capacitance miss, and no
+repair was asked for``).
+
+The ECO's worst setup path, -0.043 ns, runs from
+``u_core_reset_sync/stage_second`` through the test-mode bypass of the
+core, handshake and write-gate synchronizers to
+``u_writer/g_carrier[2].gap_chip_end[5]``; it exists only in shift, as at
+global route.
+
+Clock hub detour
+================
+
+tests/clock on the first clock_fix database read 4.059 ns of insertion and
+0.849 ns of skew at ss, against 3.8 and 0.6 ns. The latest registers all
+lay behind ``clock_hub_1``, whose net carried 0.648 pF of wire (the hub
+beside it, to a tap at the same place, 0.298 pF): its guides ran from 7 to
+1552 um in x and 566 to 1911 um in y, round by the north-west, for a hub at
+1308, 948 um and three taps at about 620, 590 um. Its taps' input slewed to
+0.99 ns at ss and each tap took 1.06 to 1.15 ns. The route stage's
+database had the same net (0.649 pF on the ECO's first extraction), so the
+detour came from the global route, and each stage that routes the hub nets
+again after an incremental global route kept it.
+
+``97ae41a`` gave every trunk and hub net whose guides reach over 30 um
+beyond its pins' box guides over that whole box; 19 hub nets qualified, and
+clock_fix's detailed router stopped in its guide tiles step
+(``vector<bool>::_M_fill_insert``). ``db68f21`` replaced the box by an
+L-shaped corridor, three global-route cells wide on met3 along the
+driver's row and on met4 along each load's column, with a stack on met1 to
+met4 at each pin, for nets that detour by over 300 um; only
+``clock_hub_1`` (962 um) did. clock_fix then routed with 0 violations, and
+tests/clock read 3.559 ns of insertion and 0.349 ns of skew at ss on its
+database (1.365 and 0.150 ns at ff). The same step runs after the
+incremental global route of slew_fix and of revision B's first layout
+session; slew_fix found no net over 300 um.
+
+Finish and sign-off
+===================
+
+The finish stage took 249 s: setup -0.044 ns at ss (the same shift-only
+path), hold +0.081 ns at ff, first grant 1.577 ns at worst on its
+extraction, 0 antenna violations; ``drt::check_drc`` listed 117 metal
+spacing shapes on hub nets, which it lists on every run (flow-7: 45), and
+which sign-off's drc, with the kit's deck, judges. The base's sign-off and
+revision B's layout were running when this was written, and neither
+revision had a verdict yet.

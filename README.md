@@ -54,7 +54,7 @@ The project needs these installed tools: the sign-off command `signoff` (the pro
 | --- | --- |
 | `make test` | What CI runs: lint, documents, model self-test and cases, the ECO's report readers on known and bad reports, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace, latency and reset tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair, with the placed timing report, the clock estimate, the layout picture and a checksum of the placed cells |
-| `make finish` | The clock trunk and trees, the first global route with the clock leaves balanced again on it, the repair on the global routes, detailed routing, the timing and antenna ECO on the routed database (up to five rounds, each in its own session: diodes, extraction, slew, capacitance, sizing for the first-grant reserve and setup, hold buffers, routing of the changed nets, extraction; the third and later buffer SRAM pins, size drivers on the extracted routes and place diodes by script), the clock pin repair on the routed database (clock_fix: a driver with a register clock pin over 0.140 ns at tt moves to its registers' centre, and detoured clock nets of two or three pins are routed again inside their pins' box), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
+| `make finish` | The clock trunk and trees, the first global route with the clock leaves balanced again on it, the repair on the global routes, detailed routing, the timing and antenna ECO on the routed database (up to five rounds, each in its own session: diodes, extraction, slew, capacitance, sizing for the first-grant reserve and setup, hold buffers, routing of the changed nets, extraction; the third and later buffer SRAM pins, size drivers on the extracted routes and place diodes by script), the clock pin repair on the routed database (clock_fix: a driver with a register clock pin over 0.140 ns at tt moves to its registers' centre, detoured clock nets of two or three pins are routed again inside their pins' box, and a trunk or hub net whose guides detour by over 300 um is routed again in an L-shaped corridor), the slew and capacitance repair on the routed database (slew_fix: each load with a miss gets a buffer of its own halfway from its driver), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, constraints that stand on their own, the pin order, the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and the worst slack of the views read back in OpenSTA |
 | `make eco_handoff` | The same views of revision B in `build/handoff/revision_b` |
 | `make eco_rtl` | Revision B's patch on a copy, with its proof, grant-trace and latency tests |
