@@ -256,7 +256,55 @@ Finish and sign-off
 The finish stage took 249 s: setup -0.044 ns at ss (the same shift-only
 path), hold +0.081 ns at ff, first grant 1.577 ns at worst on its
 extraction, 0 antenna violations; ``drt::check_drc`` listed 117 metal
-spacing shapes on hub nets, which it lists on every run (flow-7: 45), and
-which sign-off's drc, with the kit's deck, judges. The base's sign-off and
-revision B's layout were running when this was written, and neither
-revision had a verdict yet.
+spacing shapes on hub nets (113 spacing, 4 NS metal), as it lists some on
+every run (flow-7: 45), and sign-off's drc with the kit's deck found none.
+
+make's sign-off of the base (``signoff run signoff/chip_eq.toml -j 8 --out
+build/signoff/chip_eq``) passed 29 checks and failed one::
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail excepted_endpoints: 5736, recorded as 5674 (within 0.02)
+   SIGNOFF FAIL chip_eq (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+runs/signoff.csv held flow-13's figures, of the RTL before the mends. The
+same command with ``--record`` and its own ``--out``, on the same layout,
+04:47 to 05:25::
+
+   PASS  crossings    4 of 4 items passed, 161 s
+   PASS  electrical   19 of 19 items passed, 358 s
+   PASS  slack        45 of 45 items passed, 362 s
+   PASS  clocks       16 of 16 items passed, 634 s
+   PASS  lvs          10 of 10 items passed, 1194 s
+   PASS  drc          3 of 3 items passed, 2255 s
+   SIGNOFF PASS chip_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.245 ns at ss (func,
+``u_accumulator/g_slot[1].carrier[0]`` to ``g_slot[1].stored_q[11]``),
+hold +0.077 ns at ff (a scan-data path between two coefficient registers),
+clock pin slew 122.4 ps at tt, port skew 0.183 ns, IR drop 0.039%
+(0.707 mV), 162.7 mW on the workload at tt, 96,583 synthesized cells,
+879,790 um2 of cell area, 0 drc violations.
+
+The base's own checks, run by hand with the commands of ``make
+own_checks`` while revision B's layout went on:
+
+.. code-block:: text
+
+   PASS tests/clock/check_clock_tree.sh --db build/flow/11_final.odb
+   FAIL tests/clock/compare_wires.sh build/flow/10_route.odb build/flow/11_final.odb
+        wires: 139 held nets compared (10973 wire items), 73 changed
+   PASS tests/scan/run.sh build/flow/11_final.odb
+   PASS tests/xcheck/run.sh build/flow/11_final.odb
+   PASS tests/trace/run.sh --jobs 4 netlist build/flow/1_synth.v
+   PASS tests/trace/run.sh --jobs 4 netlist build/flow/11_final.v
+   PASS tests/floorplan/check_floorplan.sh
+
+On the final database the clock check read 3.558 ns of insertion and
+0.349 ns of skew at ss, and ``tests/floorplan/check_floorplan.sh
+build/flow/11_final.odb`` passed with 56% cell density within 100 um of the
+scheduler. The hand-off views (``make handoff``, run by the make) read back
+at setup +0.581 ns and hold +0.055 ns in the functional mode.
+
+Revision B's layout, session 0, started at 04:05 on this base; its detailed
+route was in its 39th iteration with 9 violations at 05:30, and revision B
+had no sign-off yet when this was written.

@@ -4,41 +4,44 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed base design of run flow-13 (runs/flow-13.rst), the release run: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them. Revision B's final layout of run flow-14, drawn the same way, is runs/layout_revision_b.png.
+The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the mended RTL: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them. Revision B's final layout of run flow-14, on the RTL before the mends, drawn the same way, is runs/layout_revision_b.png.
 
 ## Status
 
-**Neither revision is signed off at the present RTL.** The RTL was mended at `1d8bf58` for four defects, with the tests that show them at `16136ce` and `6c19396`, and at `1d1df99` for the scan chain that the first mend broke (runs/flow-15.rst):
+**The base revision has SIGNOFF PASS at the mended RTL, but one of its own checks fails (the clock wire comparison), so it is not signed off by this project's rule. Revision B is not signed off at the mended RTL.** The RTL was mended at `1d8bf58` for four defects, with the tests that show them at `16136ce` and `6c19396`, and at `1d1df99` for the scan chain that the first mend broke (runs/flow-15.rst):
 
 - Two drops of one carrier with a frame marker written between them sent groups built one chip off after the second gap. A drop while a gap is held now discards a marker written after that gap (*chip_eq ports and registers*, Pending limit).
 - A stored marker or gap acted one lap of the chip counter late after DELAY was lowered. A DELAY change now discards one that no later equalized chip reaches (Frame markers).
 - A core reset that asserted between the parent's edge at the pins and the block's own edge left a register handshake without its response, and the AXI4-Lite side waited for ever. Both resets now take effect at an edge of their domain's clock, and every handshake that the master sees is answered (Resets).
 - A reset in a write's apply cycle could tear a register or a coefficient across the clock skew of its loads. The core's write strobe is now gated by a signal that changes only at core edges, so a write is applied whole or not at all (Resets).
 
-The last sign-off of each revision was of the RTL before these mends: the base in run flow-13 (runs/flow-13.rst, release 1.0, commit `2bbb25c`, tag `v1.0`) and revision B in run flow-14 (runs/flow-14.rst, at `b5fcbb5`), each SIGNOFF PASS with 29 checks passed, neither from one `make signoff` that built both. A new layout of both revisions on the mended RTL, run flow-15 (runs/flow-15.rst), was started at `1d8bf58`, brought forward to `6c19396` after two stops in its first stages and started again from synthesis at `1d1df99`; when this README was written it was in the base revision's ECO stage, after a route with 0 router violations, and neither revision had reached sign-off. Until a revision has one such run with SIGNOFF PASS and every own check passing, it is not signed off.
+Run flow-15 (runs/flow-15.rst) laid out both revisions again on the mended RTL: `make -j 3 signoff` in a fresh clone, started from an empty build folder at `1d8bf58`, brought forward by `git pull` in the same folder at `6c19396`, `1d1df99` (from synthesis), `7d2d2ed` (a new slew_fix stage after two SRAM address pins were left over the slew limit) and `db68f21` (a corridor for a clock hub net that the global route sent round the die), and resumed once after a machine stop in its ECO stage. Each time make redid only the stages whose inputs' content had changed.
 
-The table gives the figures of those last signed-off layouts, on the RTL before the mends, from the run named in each row; flow-15's replace them once it is signed off. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+- **Base:** make's sign-off of the base failed only its record check, since the committed figures were flow-13's (excepted endpoints 5,736 against 5,674). `signoff run signoff/chip_eq.toml -j 8 --record` on the same layout then gave **SIGNOFF PASS, 29 checks passed**, and wrote the new figures to runs/signoff.csv. Of the base's own checks, the clock tree (3.558 ns insertion, 0.349 ns skew at ss), the scan shift, the four-state simulation, both grant-trace comparisons and the floorplan check pass, and so does the floorplan check on the final database (56% within 100 um of the scheduler); the clock wire comparison fails (clock_wires_held, 73 of 139 held nets changed), as on every earlier layout.
+- **Revision B:** its layout on flow-15's base was running when this was written, so no sign-off or own check of revision B at the mended RTL has a result here. Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) was of the RTL before the mends.
+
+The table gives the base's figures from flow-15 and revision B's from flow-14, which is of the RTL before the mends. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | flow-13 (base), flow-14 (revision B) |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.401 ns in sign-off's slack check (func) | WNS +0.204 ns (func), from `u_scheduler/pend[1]` through the new first grant to `u_scheduler/ahead[269]`; read back in the views at +0.212 ns (flow-13's layout: -2.727 ns) | flow-13, flow-14 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.002 ns (func and shift), on four transform registers behind the clone that clock_fix moved | WNS +0.002 ns (func and shift), the same registers | flow-13, flow-14 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-13, flow-14 |
-| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed | as the base | flow-13, flow-14 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (with --record; make's run failed only record, on flow-13's figures) | SIGNOFF PASS, 29 checks passed, on the RTL before the mends | flow-15 (base), flow-14 (revision B) |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.245 ns in sign-off's slack check (func), `u_accumulator/g_slot[1].carrier[0]` to `u_accumulator/g_slot[1].stored_q[11]` | WNS +0.204 ns (func), from `u_scheduler/pend[1]` through the new first grant to `u_scheduler/ahead[269]`; read back in the views at +0.212 ns (flow-13's layout: -2.727 ns) | flow-15, flow-14 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.077 ns (func and shift), a scan path between two coefficient registers | WNS +0.002 ns (func and shift), on four transform registers behind the clone that clock_fix moved | flow-15, flow-14 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-15, flow-14 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed (setup +20.122 ns at ss) | as the base | flow-15, flow-14 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | 14 cycles (eco/revision_b/run.sh) | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.708 ns at ss on the final database (tests/clock) | 3.707 ns at ss (tests/clock on its final database) | flow-13, flow-14 |
-| Core clock skew | at most 0.6 ns | 0.545 ns at ss (tests/clock); sign-off's port skew 0.092 ns | 0.544 ns at ss (tests/clock); sign-off's port skew 0.094 ns | flow-13, flow-14 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 140.66 ps at worst on 11,270 register clock pins | 140.66 ps at worst (clocks check, 16 of 16) | flow-13, flow-14 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.601 ns at worst (2.082, 1.712 and 1.632 ns through the other three), extracted, finish stage | spent by the change, as planned: the paths through the new first grant meet setup (the design's worst, +0.204 ns) | flow-13, flow-14 |
+| Core clock insertion delay | at most 3.8 ns | 3.558 ns at ss on the final database (tests/clock) | 3.707 ns at ss (tests/clock on its final database) | flow-15, flow-14 |
+| Core clock skew | at most 0.6 ns | 0.349 ns at ss (tests/clock); sign-off's port skew 0.183 ns | 0.544 ns at ss (tests/clock); sign-off's port skew 0.094 ns | flow-15, flow-14 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 122.4 ps at worst (clocks check, 16 of 16) | 140.66 ps at worst (clocks check, 16 of 16) | flow-15, flow-14 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.577 ns at worst (2.156, 1.784 and 1.714 ns through the other three), extracted, finish stage | spent by the change, as planned: the paths through the new first grant meet setup (the design's worst, +0.204 ns) | flow-15, flow-14 |
 | Cells added or moved by revision B | at most 300 | - | 109 added and 0 moved in sign-off's frozen check, 36 base cells sized in place, the edit's 3 gates removed; 450 nets with changed wires (34 of them clock nets) and 106 new | flow-14 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | frozen, checked by sign-off | flow-9, flow-10 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | frozen, checked by sign-off | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan | as the base | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | 0.039% (0.707 mV), ir check passed | flow-13, flow-14 |
-| Power, sustained workload, tt | reported | 161.7 mW in sign-off's power check | 161.77 mW in sign-off's power check | flow-13, flow-14 |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 95,773 synthesized | 95,961 synthesized | flow-13, flow-14 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | 0.039% (0.707 mV), ir check passed | flow-15, flow-14 |
+| Power, sustained workload, tt | reported | 162.7 mW in sign-off's power check | 161.77 mW in sign-off's power check | flow-15, flow-14 |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 96,583 synthesized | 95,961 synthesized | flow-15, flow-14 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; such changes are `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL, `1d8bf58` (the four mends above, each with a test that fails before it) and `1d1df99` (the scan path through the write gate's synchronizer, found by the scan shift simulation). The outline, the pins and the other frozen targets stay as they are. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
@@ -80,10 +83,13 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-The base's figures are from release 1.0, commit `2bbb25c` (tag `v1.0`), whose stage inputs are those of `d927948` (the release run flow-13 ran on them); revision B's are from run flow-14 at `b5fcbb5`, on flow-13's base database, whose stage inputs `b5fcbb5` keeps. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records only.
+The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from run flow-14 at `b5fcbb5`, on flow-13's base database, whose stage inputs `b5fcbb5` keeps. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI was not run again after them in this way.
 
 Closed, each with the test that shows it:
 
+- On the mended RTL, the base revision's layout of flow-15 has SIGNOFF PASS for chip_eq (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv and gatesim among them), from `signoff run signoff/chip_eq.toml -j 8 --record` after make's own sign-off run of the same layout had failed only its record check on flow-13's figures (runs/flow-15.rst). One of its own checks fails (the clock wire comparison, below), so it is not signed off by this project's rule.
+- The base's own checks on flow-15's final database, run with the commands of `make own_checks`: the clock tree (3.558 ns insertion, 0.349 ns skew at ss), the scan shift simulation, the four-state simulation, the grant trace of the synthesized and of the final netlist, and the floorplan check at placement and on the final database (56% cell density within 100 um of the scheduler, against 60%).
+- The base's hand-off views of flow-15 (`make handoff`, run by flow-15's make): the read-back in OpenSTA gave setup +0.581 ns and hold +0.055 ns in the functional mode, against sign-off's +0.245 and +0.077 ns.
 - On the RTL before the mends, the base revision signed off in the release run: SIGNOFF PASS for chip_eq on flow-13's GDS (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, ir, power, equiv, gatesim and record among them), `make -j 3 signoff` from an empty build folder (runs/flow-13.rst). flow-12 had given the same verdict on the same layout.
 - A run that repeats: flow-13's final DEF has the checksum of flow-12's (43ceeeba14cda9288ad0d5f2243931fa), from stage inputs of the same content at a fixed thread count; earlier, three placements of one netlist matched cell for cell (`make place_checksum`, runs/flow-9.rst, runs/flow-10.rst).
 - Clock pin slew at tt: 140.66 ps at worst in sign-off (flow-12 and flow-13), after the clock_fix stage moved the one gate clone that stood 122 um from its registers (flow-10: 150.95 ps).
@@ -108,9 +114,9 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending`:
 
-- The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix stage and revision B's layout route them again, so compare_wires fails (on flow-13's base: 72 of 138 held nets changed; on flow-14's revision B: 73 of 138). The clock check passes on both final databases.
-- Sign-off at the mended RTL (full_signoff_run): neither revision is signed off at `1d8bf58` or later. Run flow-15 (runs/flow-15.rst), the new layout of both revisions, was in the base revision's ECO stage when this was written. The last SIGNOFF PASS of each revision (flow-13, flow-14) was of the RTL before the mends, and no single `make signoff` from an empty build folder has built both signed-off revisions; with clock_wires_held open, `signoff run --release` was not run for either configuration.
-- The floorplan check's scheduler-reserve item on the final databases (floorplan_reserve): 63% cell density within 100 um of the scheduler on flow-13's base and 64% on flow-14's revision B, against the 60% that it holds at placement, since repair, hold and clock cells stand there by then; `make own_checks` runs it on revision B's final database, where it misses.
+- The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix and slew_fix stages and revision B's layout route them again, so compare_wires fails (on flow-15's base: 73 of 139 held nets changed; on flow-13's base: 72 of 138; on flow-14's revision B: 73 of 138). The clock check passes on both final databases.
+- Sign-off at the mended RTL (full_signoff_run): revision B is not signed off at `1d8bf58` or later; its layout in flow-15 was running when this was written. The base has SIGNOFF PASS on flow-15 but fails one own check (the clock wire comparison, clock_wires_held), and its PASS came from a run with `--record` after make's run failed the record check, so neither revision has one `make signoff` that passed whole. With clock_wires_held open, `signoff run --release` was not run.
+- The floorplan check's scheduler-reserve item on revision B's final database (floorplan_reserve): 64% cell density within 100 um of the scheduler on flow-14's revision B and 63% on flow-13's base, against the 60% that it holds at placement, since repair, hold and clock cells stand there by then. On flow-15's base final database it reads 56% and passes; revision B's on flow-15 has no figure yet.
 
 Weaknesses found and not yet answered:
 
@@ -127,7 +133,7 @@ Weaknesses found and not yet answered:
 - The bench's reference holds a released gap for 8 more cycles, the time its chip takes to reach the descrambler; 7 also passes and 9 fails, so the stimulus does not pin the value. Its DELAY rule assumes the carrier is idle, and nothing checks a DELAY write while chips are pending. Its group counts in double_gap and delay_lowered wait 200 cycles after the frame start.
 - tests/resets/apply.sh takes each register's skew from a hash of its name, not from the layout's tree, and models no setup or hold window, no metastability and no extra skew behind a clock gate; only 5 or 6 reset instants tore a coefficient on the old RTL, and another hash would move them. It reads internal net names of its Yosys netlist, so a rename stops its build. tests/resets/handshake.sh uses one insertion delay (3.6 ns), one launch time (5 ns), BREADY and RREADY held high, and sweeps rst_n only.
 - A write accepted while the lite reset asserts can flip the write toggle as it settles: that single flop takes the decision and has a core period to settle before the strobe's loads sample it, which is not timed.
-- In flow-15's clock tree stage the hold repair left one endpoint, `u_regs/toggle_seen` (-0.231 ns at ff on placement parasitics, from `u_regs/write_toggle` on the lite clock), over its margin (RSZ-0064); why it inserted only one buffer there was not found. The ECO rounds' hold repair has not yet run on it.
+- In flow-15's clock tree stage the hold repair left one endpoint, `u_regs/toggle_seen` (-0.231 ns at ff on placement parasitics, from `u_regs/write_toggle` on the lite clock), over its margin (RSZ-0064); why it inserted only one buffer there was not found. The ECO rounds' hold repair has not yet run on it. The ECO rounds' hold repair then met it: the base's sign-off hold slack is +0.077 ns at ff, on another path.
 - The tree builder gave a lite register to a leaf over 400 um away in flow-15; flow/scripts/lite_leaves.tcl moves such registers to the nearest leaf of the same level, a step of the project's own that the builder's options (cluster size and diameter, tried at 10 and 30 um and 8 and 20 um) did not replace.
 - The scheduler proof takes about 11 minutes on two cores. Revision B's grants task closes only with Z3.
 - Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The proved edit adds 73 cells and removes three.
@@ -139,3 +145,7 @@ Weaknesses found and not yet answered:
 - The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-10's views the read-back slack is 4 ps (setup) and 22 ps (hold) below sign-off's (flow-8: 49 and 18 ps).
 - The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
 - Each ECO round met pins of unchanged reset-tree loads without an access point (DRT-1231) and ran again in a new session, about ten minutes each time; the cause at the pin was not found.
+- The ECO rounds' split of a net whose loads miss the slew limit puts one buffer halfway to the middle of those loads, which for loads on both sides of the driver is the driver itself; on flow-15 it left two SRAM address pins at 1.98 and 1.69 ns after five rounds. The slew_fix stage mends what the rounds leave, but the rounds' rule was not changed, since that would have meant the ECO stage again.
+- The global route sends some hub nets round: on flow-15's ECO database 19 of 64 hub nets had guides reaching 31 to 962 um beyond their pins' box. Only clock_hub_1 (962 um, 0.648 pF, registers clocked 4.06 ns after the pin) is given a corridor, by the 300 um limit; the others keep the global route's path, which the clock check passes. Guides over the whole pins' box stopped the detailed router, and why was not found.
+- The hand-off read-back of flow-15's base gives setup +0.581 ns, 0.336 ns above sign-off's +0.245 ns, whose worst path lies inside the block (`u_accumulator/g_slot[1]`); why the read-back does not report that path was not found.
+- finish's `drt::check_drc` lists metal spacing shapes on hub nets on every run (117 on flow-15, 45 on flow-7), which sign-off's drc with the kit's deck does not find; they were not looked into.
