@@ -210,7 +210,7 @@ are beside this file.
      - 872,397 (sign-off's cell area)
    * - flow-15
      - make -j 3 signoff in a fresh clone, from 1d8bf58, brought forward to a4e1c5f (scan stitch) and 6c19396 (lite clock tree), started again from synthesis at 1d1df99 (scan chain 0), resumed after a machine stop in the ECO stage, brought forward to 7d2d2ed (slew_fix) and db68f21 (hub corridor)
-     - base: SIGNOFF PASS (29 passed) with --record, after make's run failed only record; revision B's layout running when recorded
+     - base: SIGNOFF PASS (29 passed) with --record, after make's run failed only record; revision B's layout stopped in its first session (detailed route at 8 violations after 46 iterations)
      - +0.245 (sign-off, func)
      - 0.000
      - +0.077 at ff (sign-off)

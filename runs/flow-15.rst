@@ -305,6 +305,20 @@ build/flow/11_final.odb`` passed with 56% cell density within 100 um of the
 scheduler. The hand-off views (``make handoff``, run by the make) read back
 at setup +0.581 ns and hold +0.055 ns in the functional mode.
 
-Revision B's layout, session 0, started at 04:05 on this base; its detailed
-route was in its 39th iteration with 9 violations at 05:30, and revision B
-had no sign-off yet when this was written.
+Revision B's layout
+===================
+
+Session 0 started at 04:05 on this base: 72 edit cells, 98 cells added in
+all, 3 base cells sized in place, +0.270 ns at ss on placement estimates
+(flow-14: 73, 89, 3 and +0.278 ns), no trunk or hub net over the corridor
+limit after its incremental global route. Its detailed route then did not
+converge: 2,015 violations in the first iteration, 115 at the 20th, 28 from
+the 23rd, 9 from about the 35th and 8 at the 45th, with the stubborn-tiles
+iterations taking 10 to 17 minutes each from the 43rd (met1 and met2 shorts
+and spacing, at the 26th: 17 and 3 shorts, 7 and 1 spacing). flow-14's
+session 0, on flow-13's base, ended with 0 router violations. The session
+writes its violation report only at its end, so where the violations lie
+was not found. make was stopped by process group at 06:17, in the 46th
+iteration, 2 hours 12 minutes into the session, since the sizing sessions
+and sign-off that follow it could not finish in this session. Revision B
+has no layout, sign-off or own check at the mended RTL.

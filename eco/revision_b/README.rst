@@ -258,8 +258,10 @@ ss and ff, GDS).
   endpoints stand at +0.002 ns and the transform's rows have no room for
   buffers beside them), sizes and buffers the edit's paths on placement
   estimates, destroys the wires of the changed nets and of the clock trunk
-  and hub nets, routes them globally and then in detail, and checks the
-  antenna ratio. Its routes are written to ``routed.odb``.
+  and hub nets, routes them globally, gives a trunk or hub net whose
+  guides reach over 300 um beyond its pins' box an L-shaped corridor of
+  guides (``flow/scripts/guides.tcl``), routes them in detail, and checks
+  the antenna ratio. Its routes are written to ``routed.odb``.
 * Routes with a net over the ratio go to an antenna session (at most five
   in all). repair_antennas places the diodes, and the diode, trunk and hub
   nets are routed again in detail within their guides. A second detailed

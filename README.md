@@ -18,7 +18,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 Run flow-15 (runs/flow-15.rst) laid out both revisions again on the mended RTL: `make -j 3 signoff` in a fresh clone, started from an empty build folder at `1d8bf58`, brought forward by `git pull` in the same folder at `6c19396`, `1d1df99` (from synthesis), `7d2d2ed` (a new slew_fix stage after two SRAM address pins were left over the slew limit) and `db68f21` (a corridor for a clock hub net that the global route sent round the die), and resumed once after a machine stop in its ECO stage. Each time make redid only the stages whose inputs' content had changed.
 
 - **Base:** make's sign-off of the base failed only its record check, since the committed figures were flow-13's (excepted endpoints 5,736 against 5,674). `signoff run signoff/chip_eq.toml -j 8 --record` on the same layout then gave **SIGNOFF PASS, 29 checks passed**, and wrote the new figures to runs/signoff.csv. Of the base's own checks, the clock tree (3.558 ns insertion, 0.349 ns skew at ss), the scan shift, the four-state simulation, both grant-trace comparisons and the floorplan check pass, and so does the floorplan check on the final database (56% within 100 um of the scheduler); the clock wire comparison fails (clock_wires_held, 73 of 139 held nets changed), as on every earlier layout.
-- **Revision B:** its layout on flow-15's base was running when this was written, so no sign-off or own check of revision B at the mended RTL has a result here. Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) was of the RTL before the mends.
+- **Revision B:** its layout on flow-15's base did not get past its first session. That session's detailed route stayed at 8 or 9 violations from about its 35th iteration to its 46th, with single iterations of up to 17 minutes, where flow-14's ended with 0; make was stopped after 2 h 12 min in it. Revision B therefore has no layout, sign-off or own check at the mended RTL. Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) was of the RTL before the mends.
 
 The table gives the base's figures from flow-15 and revision B's from flow-14, which is of the RTL before the mends. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
@@ -83,7 +83,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from run flow-14 at `b5fcbb5`, on flow-13's base database, whose stage inputs `b5fcbb5` keeps. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI was not run again after them in this way.
+The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from run flow-14 at `b5fcbb5`, on flow-13's base database, whose stage inputs `b5fcbb5` keeps. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s).
 
 Closed, each with the test that shows it:
 
@@ -115,8 +115,8 @@ Closed, each with the test that shows it:
 Open, each listed in `signoff/pending`:
 
 - The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix and slew_fix stages and revision B's layout route them again, so compare_wires fails (on flow-15's base: 73 of 139 held nets changed; on flow-13's base: 72 of 138; on flow-14's revision B: 73 of 138). The clock check passes on both final databases.
-- Sign-off at the mended RTL (full_signoff_run): revision B is not signed off at `1d8bf58` or later; its layout in flow-15 was running when this was written. The base has SIGNOFF PASS on flow-15 but fails one own check (the clock wire comparison, clock_wires_held), and its PASS came from a run with `--record` after make's run failed the record check, so neither revision has one `make signoff` that passed whole. With clock_wires_held open, `signoff run --release` was not run.
-- The floorplan check's scheduler-reserve item on revision B's final database (floorplan_reserve): 64% cell density within 100 um of the scheduler on flow-14's revision B and 63% on flow-13's base, against the 60% that it holds at placement, since repair, hold and clock cells stand there by then. On flow-15's base final database it reads 56% and passes; revision B's on flow-15 has no figure yet.
+- Sign-off at the mended RTL (full_signoff_run): revision B is not signed off at `1d8bf58` or later; its layout in flow-15 was stopped in its first session, whose detailed route did not converge (8 or 9 violations from about the 35th to the 46th iteration). The base has SIGNOFF PASS on flow-15 but fails one own check (the clock wire comparison, clock_wires_held), and its PASS came from a run with `--record` after make's run failed the record check, so neither revision has one `make signoff` that passed whole. With clock_wires_held open, `signoff run --release` was not run.
+- The floorplan check's scheduler-reserve item on revision B's final database (floorplan_reserve): 64% cell density within 100 um of the scheduler on flow-14's revision B and 63% on flow-13's base, against the 60% that it holds at placement, since repair, hold and clock cells stand there by then. On flow-15's base final database it reads 56% and passes; revision B has no final database of flow-15.
 
 Weaknesses found and not yet answered:
 
@@ -145,6 +145,7 @@ Weaknesses found and not yet answered:
 - The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-10's views the read-back slack is 4 ps (setup) and 22 ps (hold) below sign-off's (flow-8: 49 and 18 ps).
 - The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
 - Each ECO round met pins of unchanged reset-tree loads without an access point (DRT-1231) and ran again in a new session, about ten minutes each time; the cause at the pin was not found.
+- Revision B's first layout session on flow-15's base did not converge in detailed routing (8 or 9 met1 and met2 violations from about the 35th iteration on), where the same session on flow-13's base ended with 0; the session writes its violation report only at its end, so their place and cause were not found.
 - The ECO rounds' split of a net whose loads miss the slew limit puts one buffer halfway to the middle of those loads, which for loads on both sides of the driver is the driver itself; on flow-15 it left two SRAM address pins at 1.98 and 1.69 ns after five rounds. The slew_fix stage mends what the rounds leave, but the rounds' rule was not changed, since that would have meant the ECO stage again.
 - The global route sends some hub nets round: on flow-15's ECO database 19 of 64 hub nets had guides reaching 31 to 962 um beyond their pins' box. Only clock_hub_1 (962 um, 0.648 pF, registers clocked 4.06 ns after the pin) is given a corridor, by the 300 um limit; the others keep the global route's path, which the clock check passes. Guides over the whole pins' box stopped the detailed router, and why was not found.
 - The hand-off read-back of flow-15's base gives setup +0.581 ns, 0.336 ns above sign-off's +0.245 ns, whose worst path lies inside the block (`u_accumulator/g_slot[1]`); why the read-back does not report that path was not found.
