@@ -400,9 +400,7 @@ section 5.2.2, that starts with x(0) = 1 and x(1) to x(17) = 0. The reset
 value is code 0.
 
 COEF registers read as 0 and are not reset, so you must write all 32 taps of
-a carrier before its output is meaningful. A dropped word is counted in
-INPUT_DROPS at the rising edge of clk that ends the cycle after the word is
-on the port. A core reset leaves them
+a carrier before its output is meaningful. A core reset leaves them
 unchanged. Writes to INPUT_DROPS and SYMBOL_DROPS are ignored. Other
 addresses read as 0 and ignore writes. All of these respond OKAY.
 
@@ -423,10 +421,11 @@ its last read is granted. A carrier can have at most 16 pending chips. A
 word is dropped when its carrier has 16 pending chips in the cycle after the
 word is on the port, counted before any chip retires in that cycle. A
 dropped word is not written, does not advance the chip counter and does not
-mark a frame start. INPUT_DROPS counts it.
+mark a frame start. INPUT_DROPS counts it. A dropped word is counted in
+INPUT_DROPS at the rising edge of clk that ends the cycle after the word is
+on the port.
 
-Within the input contract no word is dropped. No word is dropped while
-every carrier keeps the contract. Under revision B a carrier 0 that stays
+No word is dropped while every carrier keeps the contract. Under revision B a carrier 0 that stays
 beyond it takes the first grant whenever it holds three or more pending
 chips, and the other carriers can then drop words. The worst case is a burst of
 8 words of one carrier while the other three carriers are due, followed by
@@ -563,8 +562,9 @@ applied even when the lite reset cuts off its response.
 A ready that rose before its reset took effect still completes its
 handshake at the next edge, up to the third edge of s_axil_aclk after the
 reset asserts, because the master takes that handshake too. After rst_n,
-such a read returns the register's old value or its reset value, and such a
-write gets its response and changes no register other than a coefficient.
+such a write gets its response and is applied one core cycle after its
+handshake, like any other write, so a register that the core reset clears
+takes its value only if that reset has ended by then.
 After s_axil_aresetn, such a write is applied, and its response is cut off.
 A write is always applied whole or not at all, because every register and
 clock gate that it loads takes the same decision at one core edge.

@@ -8,17 +8,11 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 
 ## Status
 
-**The base revision has SIGNOFF PASS at the mended RTL, but one of its own checks fails (the clock wire comparison), so it is not signed off by this project's rule. Revision B is not signed off at the mended RTL.** The RTL was mended at `1d8bf58` for four defects, with the tests that show them at `16136ce` and `6c19396`, and at `1d1df99` for the scan chain that the first mend broke (runs/flow-15.rst):
+**Neither revision is signed off at the mended RTL (`1d1df99` and later).**
 
-- Two drops of one carrier with a frame marker written between them sent groups built one chip off after the second gap. A drop while a gap is held now discards a marker written after that gap (*chip_eq ports and registers*, Pending limit).
-- A stored marker or gap acted one lap of the chip counter late after DELAY was lowered. A DELAY change now discards one that no later equalized chip reaches (Frame markers).
-- A core reset that asserted between the parent's edge at the pins and the block's own edge left a register handshake without its response, and the AXI4-Lite side waited for ever. Both resets now take effect at an edge of their domain's clock, and every handshake that the master sees is answered (Resets).
-- A reset in a write's apply cycle could tear a register or a coefficient across the clock skew of its loads. The core's write strobe is now gated by a signal that changes only at core edges, so a write is applied whole or not at all (Resets).
-
-Run flow-15 (runs/flow-15.rst) laid out both revisions again on the mended RTL: `make -j 3 signoff` in a fresh clone, started from an empty build folder at `1d8bf58`, brought forward by `git pull` in the same folder at `6c19396`, `1d1df99` (from synthesis), `7d2d2ed` (a new slew_fix stage after two SRAM address pins were left over the slew limit) and `db68f21` (a corridor for a clock hub net that the global route sent round the die), and resumed once after a machine stop in its ECO stage. Each time make redid only the stages whose inputs' content had changed.
-
-- **Base:** make's sign-off of the base failed only its record check, since the committed figures were flow-13's (excepted endpoints 5,736 against 5,674). `signoff run signoff/chip_eq.toml -j 8 --record` on the same layout then gave **SIGNOFF PASS, 29 checks passed**, and wrote the new figures to runs/signoff.csv. Of the base's own checks, the clock tree (3.558 ns insertion, 0.349 ns skew at ss), the scan shift, the four-state simulation, both grant-trace comparisons and the floorplan check pass, and so does the floorplan check on the final database (56% within 100 um of the scheduler); the clock wire comparison fails (clock_wires_held, 73 of 139 held nets changed), as on every earlier layout.
-- **Revision B:** its layout on flow-15's base did not get past its first session. That session's detailed route stayed at 8 or 9 violations from about its 35th iteration to its 46th, with single iterations of up to 17 minutes, where flow-14's ended with 0; make was stopped after 2 h 12 min in it. Revision B therefore has no layout, sign-off or own check at the mended RTL. Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) was of the RTL before the mends.
+- **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 29 checks passed (`signoff run signoff/chip_eq.toml -j 8 --record`; runs/flow-15.rst). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
+- **Revision B:** it has no layout, sign-off or own check at the mended RTL. Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) is of the RTL before the mends.
+- **Open:** the clock wire comparison of both revisions (clock_wires_held), revision B's layout and a `make signoff` that passes whole (full_signoff_run), and the floorplan check's scheduler-reserve item on revision B's final database (floorplan_reserve), each in `signoff/pending` and in [Closed and open](#closed-and-open).
 
 The table gives the base's figures from flow-15 and revision B's from flow-14, which is of the RTL before the mends. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
@@ -43,7 +37,7 @@ The table gives the base's figures from flow-15 and revision B's from flow-14, w
 | Power, sustained workload, tt | reported | 162.7 mW in sign-off's power check | 161.77 mW in sign-off's power check | flow-15, flow-14 |
 | Cells | about 38,000 planned, at most 114,000 synthesized | 96,583 synthesized | 95,961 synthesized | flow-15, flow-14 |
 
-RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; such changes are `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL, `1d8bf58` (the four mends above, each with a test that fails before it) and `1d1df99` (the scan path through the write gate's synchronizer, found by the scan shift simulation). The outline, the pins and the other frozen targets stay as they are. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
+RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; such changes are `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL, `1d8bf58` (four mends of defects in markers, gaps and resets, each with a test that fails before it) and `1d1df99` (the scan path through the write gate's synchronizer, found by the scan shift simulation). The outline, the pins and the other frozen targets stay as they are. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
 What is closed and what is open is listed in [Closed and open](#closed-and-open).
 
