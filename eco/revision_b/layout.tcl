@@ -385,14 +385,25 @@ proc cell_states {} {
 }
 
 # Legalize the cells that are not as recorded, with every other cell locked
+# A cell that the layout adds is placed with two free sites on each side. On flow-15's base the
+# edit's cells, placed without them, stood 62 of 98 in an 80 by 70 um box of the scheduler at 70%
+# cell density, and session 0's detailed route held 8 met1 and met2 violations from its 33rd
+# iteration to its 46th, every one of them from the 11th on within 40 by 30 um of that box. A base
+# cell gets no padding, since a resized base cell that no longer fits is given its old master back
+# rather than moved.
 proc legalize_changed {before} {
     set locked {}
+    set padded {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
                 && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } elseif {[$inst getPlacementStatus] ni {LOCKED FIRM COVER} && ![[$inst getMaster] isBlock]
+                && (![dict exists $before $name] || [is_added $name])} {
+            dpl::set_padding_inst $inst 2 2
+            lappend padded $inst
         }
     }
     # A repair buffer can be put inside a macro's outline, beside the macro's pin, farther from any
@@ -450,6 +461,9 @@ proc legalize_changed {before} {
     if {[catch {detailed_placement} message]} {
         puts "eco: detailed placement failed ($message); placed again with a reach of 300 um"
         detailed_placement -max_displacement 300
+    }
+    foreach inst $padded {
+        dpl::set_padding_inst $inst 0 0
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
