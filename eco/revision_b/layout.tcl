@@ -270,87 +270,6 @@ proc repair_edit {placed} {
     puts "eco: base cells sized in place $kept, given their old master back $reverted"
 }
 
-# Mend the antenna ratio on routes written by the session before
-# On flow-10 one of the edit's rerouted nets, u_scheduler/_03758_, read 661 against 400 on met3. On
-# flow-12 the first session left three nets over the ratio; diodes placed in that same session,
-# whose global route had ended with congestion, were refused by its second detailed route
-# (DRT-0352, input route guides are congested). The diodes are therefore placed in a session of
-# their own on the written routes: repair_antennas places them and routes their nets globally, and
-# the wires of those nets and of the trunk and hub nets are destroyed and routed again.
-if {$antenna_session > 0} {
-    set antennas [check_antennas -report_file $work/antennas_start_$antenna_session.rpt]
-    puts "eco: antenna session $antenna_session, $antennas antenna violations on the routes it starts from"
-    if {$antennas == 0} {
-        error "eco: antenna session $antenna_session named, but no net is over the ratio"
-    }
-    # No placement padding is set here: with the tie cells' padding of the base's ECO rounds,
-    # check_placement refused 30 tie cells that the base had placed (DPL-0033 on flow-12's routes).
-    remove_fillers
-    set cells_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    check_placement -verbose
-    # The nets of the diodes, and of any cell that the diodes' legalization moved, are routed again
-    set diode_nets [dict create]
-    set diodes 0
-    set moved 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name]} {
-            incr diodes
-        } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            incr moved
-        } else {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set diode_nets [$net getName] $net
-            }
-        }
-    }
-    set access_file $work/access_nets_$antenna_session.txt
-    foreach net [access_nets $access_file] {
-        dict set diode_nets [$net getName] $net
-    }
-    # The trunk and hub nets are routed again too, as in the first session and in every round of the
-    # base's ECO, whose sessions start the same way. On flow-12 the first
-    # antenna session routed only the diode nets; the detailed router ripped up and rerouted hub
-    # nets around them, which left five hub nets over the ratio, and the second session found 30
-    # trunk and hub nets whose guides no longer reached their pins and stopped with open hub nets
-    # (DRT-0206).
-    set clock_nets 0
-    foreach net [$block getNets] {
-        if {[regexp {^clock_(trunk|hub)_} [$net getName]] && ![dict exists $diode_nets [$net getName]]} {
-            dict set diode_nets [$net getName] $net
-            incr clock_nets
-        }
-    }
-    puts "eco: antenna session $antenna_session, $diodes diodes added, $moved cells moved,\
-        [dict size $diode_nets] nets to route again ($clock_nets trunk and hub nets among them)"
-    # No incremental global route is run here. In a fresh session after repair_antennas, which
-    # routes the diode nets globally itself, the incremental route wrote guides for every net
-    # again beside the old ones (1,426,228 guides before it and 2,097,457 after, on flow-12's
-    # routes), and the detailed router then found trunk and hub pins outside their guides. The
-    # nets keep their guides, and the detailed router routes them within those.
-    foreach net [dict values $diode_nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set guided [guide_unguided [dict values $diode_nets]]
-    puts "eco: antenna session $antenna_session, $guided nets without guides given guides over their cells"
-    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-    global_connect
-    set violations [route_named $work/route_drc_antenna_$antenna_session.rpt $access_file]
-    set antennas [check_antennas -report_file $work/antennas.rpt]
-    puts "eco: antenna session $antenna_session, $violations router violations, $antennas antenna violations"
-    end_session $work $antennas
-    exit
-}
 
 # Find the edit's cells and the nets to reroute
 # edit.tcl names its cells eco_b_* and lists the nets that it made or changed beside the database.
@@ -621,6 +540,148 @@ proc electrical_violations {file} {
     set count [regexp -all {\(VIOLATED\)} [read $handle]]
     close $handle
     return $count
+}
+
+# Put a diode_2 on each standard-cell input that a check_antennas report marks over the ratio
+# Each diode starts on its input's cell, for legalize_changed to place beside it; returns the count.
+# An SRAM input gets none: no input of a macro was over the ratio in revision B's sessions so far,
+# and one that is stops the session.
+proc put_diodes {report session} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    if {$master eq "NULL"} {
+        error "eco: no sky130_fd_sc_hd__diode_2 in the libraries"
+    }
+    set handle [open $report]
+    set lines [split [read $handle] \n]
+    close $handle
+    set net_name ""
+    set pin_name ""
+    set pins [dict create]
+    foreach line $lines {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+            set pin_name ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net_name eq "" || $pin_name eq ""} {
+                error "eco: a violation in $report before any net or pin"
+            }
+            dict set pins $pin_name $net_name
+        }
+    }
+    set count 0
+    dict for {pin_name net_name} $pins {
+        set slash [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"} {
+            error "eco: no pin $pin_name in the design, from $report"
+        }
+        if {[[$inst getMaster] isBlock]} {
+            error "eco: the macro input $pin_name is over the antenna ratio"
+        }
+        set diode [odb::dbInst_create $block $master eco_b_diode_${session}_$count]
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        puts "eco: antenna session $session, eco_b_diode_${session}_$count for $pin_name on [[$iterm getNet] getName]"
+        incr count
+    }
+    if {$count == 0} {
+        error "eco: no input over the ratio read from $report"
+    }
+    return $count
+}
+
+# Mend the antenna ratio on routes written by the session before
+# On flow-10 one of the edit's rerouted nets, u_scheduler/_03758_, read 661 against 400 on met3. On
+# flow-12 the first session left three nets over the ratio; diodes placed in that same session,
+# whose global route had ended with congestion, were refused by its second detailed route
+# (DRT-0352, input route guides are congested). The diodes are therefore placed in a session of
+# their own on the written routes: one diode_2 beside each input over the ratio, legalized with
+# every other cell locked; the diode nets' guides are extended to any pin outside them, and the
+# wires of those nets and of the trunk and hub nets are destroyed and routed again.
+# repair_antennas placed them until flow-15, whose first antenna session stopped in it with SIGSEGV
+# (RepairAntennas::setDiodeLoc, in dbInst::getBBox), the fault that the base's ECO met on flow-5
+# and that its closing rounds avoid in the same way.
+if {$antenna_session > 0} {
+    set antennas [check_antennas -report_file $work/antennas_start_$antenna_session.rpt]
+    puts "eco: antenna session $antenna_session, $antennas antenna violations on the routes it starts from"
+    if {$antennas == 0} {
+        error "eco: antenna session $antenna_session named, but no net is over the ratio"
+    }
+    # No placement padding is set here: with the tie cells' padding of the base's ECO rounds,
+    # check_placement refused 30 tie cells that the base had placed (DPL-0033 on flow-12's routes).
+    remove_fillers
+    set cells_before [cell_states]
+    set put [put_diodes $work/antennas_start_$antenna_session.rpt $antenna_session]
+    puts "eco: antenna session $antenna_session, $put diodes put beside the inputs over the ratio"
+    legalize_changed $cells_before
+    # The nets of the diodes, and of any cell that the diodes' legalization moved, are routed again
+    set diode_nets [dict create]
+    set diodes 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            incr diodes
+        } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            incr moved
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set diode_nets [$net getName] $net
+            }
+        }
+    }
+    set access_file $work/access_nets_$antenna_session.txt
+    foreach net [access_nets $access_file] {
+        dict set diode_nets [$net getName] $net
+    }
+    # The trunk and hub nets are routed again too, as in the first session and in every round of the
+    # base's ECO, whose sessions start the same way. On flow-12 the first
+    # antenna session routed only the diode nets; the detailed router ripped up and rerouted hub
+    # nets around them, which left five hub nets over the ratio, and the second session found 30
+    # trunk and hub nets whose guides no longer reached their pins and stopped with open hub nets
+    # (DRT-0206).
+    set clock_nets 0
+    foreach net [$block getNets] {
+        if {[regexp {^clock_(trunk|hub)_} [$net getName]] && ![dict exists $diode_nets [$net getName]]} {
+            dict set diode_nets [$net getName] $net
+            incr clock_nets
+        }
+    }
+    puts "eco: antenna session $antenna_session, $diodes diodes added, $moved cells moved,\
+        [dict size $diode_nets] nets to route again ($clock_nets trunk and hub nets among them)"
+    # No incremental global route is run here. In a fresh session after repair_antennas, which
+    # routed the diode nets globally itself, the incremental route wrote guides for every net
+    # again beside the old ones (1,426,228 guides before it and 2,097,457 after, on flow-12's
+    # routes), and the detailed router then found trunk and hub pins outside their guides. The
+    # nets keep their guides, extended to each diode's pin, and the detailed router routes them
+    # within those.
+    foreach net [dict values $diode_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set patched [guide_pins [dict values $diode_nets]]
+    set guided [guide_unguided [dict values $diode_nets]]
+    puts "eco: antenna session $antenna_session, $patched pins outside their nets' guides joined to them,\
+        $guided nets without guides given guides over their cells"
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+    set violations [route_named $work/route_drc_antenna_$antenna_session.rpt $access_file]
+    set antennas [check_antennas -report_file $work/antennas.rpt]
+    puts "eco: antenna session $antenna_session, $violations router violations, $antennas antenna violations"
+    end_session $work $antennas
+    exit
 }
 
 # Size the edit's paths on an extraction of the routes, and route the changed cells' nets again
