@@ -161,7 +161,7 @@ eco_proof_planted:
 
 # Place and route the proved edit on the base layout
 eco_layout: $(ECO_BUILD)/layout/11_final.gds
-$(ECO_BUILD)/sums/layout.sum: eco/revision_b/layout.tcl flow/scripts/guides.tcl $(FLOW_SESSION) $(ECO_EDIT)/proof.ok $(ECO_EDIT)/eco_edit.v FLOW_FORCE
+$(ECO_BUILD)/sums/layout.sum: eco/revision_b/layout.tcl flow/scripts/guides.tcl flow/scripts/eco_round.tcl $(FLOW_SESSION) $(ECO_EDIT)/proof.ok $(ECO_EDIT)/eco_edit.v FLOW_FORCE
 	@$(FLOW_SUM)
 $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	@mkdir -p $(ECO_BUILD)/layout

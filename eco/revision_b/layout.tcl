@@ -542,57 +542,59 @@ proc electrical_violations {file} {
     return $count
 }
 
+# Load the ECO rounds' readers of a check_antennas report from flow/scripts/eco_round.tcl
+# Only their proc commands are evaluated, as tests/eco/check_report_readers.tcl does, which shows
+# antenna_violations stopping on an unknown line, a violation before any pin, a missing, empty or
+# cut report, and a count that differs from check_antennas'.
+proc load_eco_round_procs {names} {
+    set channel [open flow/scripts/eco_round.tcl]
+    set text [read $channel]
+    close $channel
+    set chunk ""
+    foreach line [split $text "\n"] {
+        append chunk $line "\n"
+        if {[info complete $chunk]} {
+            if {[regexp {^proc (\S+) } $chunk -> name] && $name in $names} {
+                uplevel #0 $chunk
+            }
+            set chunk ""
+        }
+    }
+    foreach name $names {
+        if {[info procs $name] eq ""} {
+            error "eco: no proc $name in flow/scripts/eco_round.tcl"
+        }
+    }
+}
+
 # Put a diode_2 on each standard-cell input that a check_antennas report marks over the ratio
 # Each diode starts on its input's cell, for legalize_changed to place beside it; returns the count.
-# An SRAM input gets none: no input of a macro was over the ratio in revision B's sessions so far,
-# and one that is stops the session.
-proc put_diodes {report session} {
+# An SRAM input gets none: no macro input was over the ratio in revision B's sessions so far, and
+# one that is stops the session.
+proc put_diodes {report antennas session} {
+    load_eco_round_procs {antenna_violations report_net report_iterm}
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     if {$master eq "NULL"} {
         error "eco: no sky130_fd_sc_hd__diode_2 in the libraries"
     }
-    set handle [open $report]
-    set lines [split [read $handle] \n]
-    close $handle
-    set net_name ""
-    set pin_name ""
-    set pins [dict create]
-    foreach line $lines {
-        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
-            set pin_name ""
-        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
-        } elseif {[string match *VIOLATED* $line]} {
-            if {$net_name eq "" || $pin_name eq ""} {
-                error "eco: a violation in $report before any net or pin"
-            }
-            dict set pins $pin_name $net_name
-        }
-    }
     set count 0
-    dict for {pin_name net_name} $pins {
-        set slash [string last / $pin_name]
-        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $inst_name]]
+    dict for {net_name pins} [antenna_violations $report $antennas] {
+        set net [report_net $net_name]
+        foreach pin $pins {
+            set iterm [report_iterm $pin]
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                error "eco: the macro input $pin is over the antenna ratio"
+            }
+            set diode [odb::dbInst_create $block $master eco_b_diode_${session}_$count]
+            [$diode findITerm DIODE] connect $net
+            lassign [$inst getLocation] x y
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            puts "eco: antenna session $session, eco_b_diode_${session}_$count for $pin on [$net getName]"
+            incr count
         }
-        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]] eq "NULL"} {
-            error "eco: no pin $pin_name in the design, from $report"
-        }
-        if {[[$inst getMaster] isBlock]} {
-            error "eco: the macro input $pin_name is over the antenna ratio"
-        }
-        set diode [odb::dbInst_create $block $master eco_b_diode_${session}_$count]
-        [$diode findITerm DIODE] connect [$iterm getNet]
-        lassign [$inst getLocation] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        puts "eco: antenna session $session, eco_b_diode_${session}_$count for $pin_name on [[$iterm getNet] getName]"
-        incr count
-    }
-    if {$count == 0} {
-        error "eco: no input over the ratio read from $report"
     }
     return $count
 }
@@ -618,7 +620,7 @@ if {$antenna_session > 0} {
     # check_placement refused 30 tie cells that the base had placed (DPL-0033 on flow-12's routes).
     remove_fillers
     set cells_before [cell_states]
-    set put [put_diodes $work/antennas_start_$antenna_session.rpt $antenna_session]
+    set put [put_diodes $work/antennas_start_$antenna_session.rpt $antennas $antenna_session]
     puts "eco: antenna session $antenna_session, $put diodes put beside the inputs over the ratio"
     legalize_changed $cells_before
     # The nets of the diodes, and of any cell that the diodes' legalization moved, are routed again
