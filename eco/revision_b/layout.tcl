@@ -304,13 +304,15 @@ proc cell_states {} {
 }
 
 # Legalize the cells that are not as recorded, with every other cell locked
-# A cell that the layout adds is placed with two free sites on each side. On flow-15's base the
-# edit's cells, placed without them, stood 62 of 98 in an 80 by 70 um box of the scheduler at 70%
-# cell density, and session 0's detailed route held 8 met1 and met2 violations from its 33rd
-# iteration to its 46th, every one of them from the 11th on within 40 by 30 um of that box. A base
-# cell gets no padding, since a resized base cell that no longer fits is given its old master back
+# padding free sites are kept on each side of a cell that the layout adds. Session 0 keeps two: on
+# flow-15's base the edit's cells, placed without them, stood 62 of 98 in an 80 by 70 um box of
+# the scheduler at 70% cell density, and session 0's detailed route held 8 met1 and met2
+# violations from its 33rd iteration to its 46th, every one of them from the 11th on within 40 by
+# 30 um of that box; with two it ended with none. The other sessions keep none: in flow-15's first
+# sizing session a repair buffer with two found no place within 300 um (DPL-0036). A base cell
+# gets no padding, since a resized base cell that no longer fits is given its old master back
 # rather than moved.
-proc legalize_changed {before} {
+proc legalize_changed {before {padding 0}} {
     set locked {}
     set padded {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -321,8 +323,10 @@ proc legalize_changed {before} {
             lappend locked $inst
         } elseif {[$inst getPlacementStatus] ni {LOCKED FIRM COVER} && ![[$inst getMaster] isBlock]
                 && (![dict exists $before $name] || [is_added $name])} {
-            dpl::set_padding_inst $inst 2 2
-            lappend padded $inst
+            if {$padding > 0} {
+                dpl::set_padding_inst $inst $padding $padding
+                lappend padded $inst
+            }
         }
     }
     # A repair buffer can be put inside a macro's outline, beside the macro's pin, farther from any
@@ -921,7 +925,7 @@ set base [cell_states]
 foreach inst $added {
     dict unset base [$inst getName]
 }
-legalize_changed $base
+legalize_changed $base 2
 set placed [cell_states]
 
 # Repair hold on the base's extraction, with the scan inputs free
@@ -960,7 +964,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 puts [format "eco: on placement estimates, after repair, setup %.3f ns at the slow corner" \
     [sta::time_sta_ui [sta::worst_slack_scene slow max]]]
-legalize_changed $placed
+legalize_changed $placed 2
 
 # Collect the nets of every new, resized or moved cell
 foreach inst [$block getInsts] {
