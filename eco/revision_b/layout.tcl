@@ -306,9 +306,9 @@ proc cell_states {} {
 # Legalize the cells that are not as recorded, with every other cell locked
 # padding free sites are kept on each side of a cell that the layout adds. Session 0 keeps two: on
 # flow-15's base the edit's cells, placed without them, stood 62 of 98 in an 80 by 70 um box of
-# the scheduler at 70% cell density, and session 0's detailed route held 8 met1 and met2
-# violations from its 33rd iteration to its 46th, every one of them from the 11th on within 40 by
-# 30 um of that box; with two it ended with none. The other sessions keep none: in flow-15's first
+# the scheduler at 70% cell density, and session 0's detailed route held 8 or 9 met1 and met2
+# violations from its 33rd iteration to its 46th; all 156 left after its 11th lay within 40 by
+# 30 um of that box. With two it ended with none. The other sessions keep none: in flow-15's first
 # sizing session a repair buffer with two found no place within 300 um (DPL-0036). A base cell
 # gets no padding, since a resized base cell that no longer fits is given its old master back
 # rather than moved.
