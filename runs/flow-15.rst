@@ -308,17 +308,73 @@ at setup +0.581 ns and hold +0.055 ns in the functional mode.
 Revision B's layout
 ===================
 
+First try
+---------
+
 Session 0 started at 04:05 on this base: 72 edit cells, 98 cells added in
 all, 3 base cells sized in place, +0.270 ns at ss on placement estimates
 (flow-14: 73, 89, 3 and +0.278 ns), no trunk or hub net over the corridor
-limit after its incremental global route. Its detailed route then did not
-converge: 2,015 violations in the first iteration, 115 at the 20th, 28 from
-the 23rd, 9 from about the 35th and 8 at the 45th, with the stubborn-tiles
-iterations taking 10 to 17 minutes each from the 43rd (met1 and met2 shorts
-and spacing, at the 26th: 17 and 3 shorts, 7 and 1 spacing). flow-14's
-session 0, on flow-13's base, ended with 0 router violations. The session
-writes its violation report only at its end, so where the violations lie
-was not found. make was stopped by process group at 06:17, in the 46th
-iteration, 2 hours 12 minutes into the session, since the sizing sessions
-and sign-off that follow it could not finish in this session. Revision B
-has no layout, sign-off or own check at the mended RTL.
+limit after its incremental global route, which warned of congestion
+(GRT-0115). Its detailed route then did not converge: 3,470 violations
+after the 0th iteration, 1,318 after the 1st, 156 after the 10th, 94 after
+the 20th, 28 at the 25th and 9 from the 33rd, and 8 (met1: 4 shorts and 3
+spacing, met2: 1 spacing) at the 43rd to the 45th, with the stubborn-tiles
+iterations taking up to 23 minutes each. flow-14's session 0, on flow-13's
+base, ended with 0 router violations. make was stopped by process group at
+06:17, in the 46th iteration, 2 hours 12 minutes into the session.
+
+Where the violations lay
+------------------------
+
+A copy of the session, run by hand in this session with the same inputs and
+8 threads, differed from the script only in writing its database before the
+detailed route and a violation report after every iteration
+(``-drc_report_iter_step 1``). It gave the same counts (3,470, 1,318, ...)
+and was stopped in its 12th iteration. All 156 violations left after the
+11th lay within 40 by 30 um, at x 1,490 to 1,530 um and y 690 to 720 um, in
+the scheduler; the nets named were the edit's (``eco_b_net_patch_*``) and
+the scheduler's. The reports of the later iterations, where 8 or 9 were
+left, were not reached. In the written database an 80
+by 70 um box around that place held 475 cells at 70% cell density, 62 of
+them the edit's, with 1,566 signal pins. The edit's cells had been legalized
+each into the free sites nearest its place, beside each other.
+
+Second try
+----------
+
+``4af3595`` and ``d15382c`` place the cells that session 0 adds with two free sites on
+each side (base cells keep their places and get none). Session 0 then
+placed the same 72 edit cells with at most 45.1 um of displacement, read
++0.180 ns at ss on placement estimates after its repair (4 base cells sized
+in place), and its detailed route ended with 0 violations after 8
+iterations (3,029, 620, 612, 138, 65, 17, 9, 9, 0), in about 12 minutes.
+Its routes left 3 nets over the antenna ratio (met1 side area, at
+``u_scheduler/_21067_/B``, ``eco_b_patch_17/C`` and ``eco_b_patch_47/B``).
+
+The antenna session then stopped in repair_antennas with a segmentation
+fault::
+
+   [INFO GRT-0012] Found 13 antenna violations.
+   Signal 11 received
+    2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+    3# grt::RepairAntennas::setDiodeLoc(...)
+
+the fault that the base's ECO met on flow-5. ``2c5877b`` and ``0a5ce19``
+give the antenna session the closing rounds' way: it reads its antenna
+report with the ECO rounds' reader, puts a diode_2 beside each input over the
+ratio, legalizes the diodes with every other cell locked and extends the
+diode nets' guides to the diodes' pins. On the same routes it put 3 diodes,
+routed 74 nets again (71 trunk and hub nets) with 0 router and 0 antenna
+violations.
+
+The first sizing session read setup -9.022 ns at ss on the extraction,
+with 100 pins over the slew or capacitance limit (flow-14: -2.727 ns and
+38): ``eco_b_patch_36``, an a31oi_1, drove 0.19 pF over loads 193 um apart
+(``clone4323`` at x = 1,355 um, a clone of session 0's repair, to
+``eco_b_patch_66`` at 1,524 um) and slewed 6.79 ns. Its rounds read -2.928
+and -0.173 ns, the second stopped by RSZ-3006; then a repair buffer,
+``rebuffer4351``, with its two free sites on each side, found no place at
+the default reach or at 300 um (DPL-0036), and the session stopped.
+``5022ddb`` keeps the padding to session 0, since flow-14's sizing sessions
+placed their buffers without it (one at 300 um).
+

@@ -254,7 +254,8 @@ The layout
 ss and ff, GDS).
 
 * Session 0 takes the fill out, places the added cells in the free space,
-  repairs hold with buffers (without margin, since the base's worst hold
+  each with two free sites on either side (every session places the cells
+  that it adds so), repairs hold with buffers (without margin, since the base's worst hold
   endpoints stand at +0.002 ns and the transform's rows have no room for
   buffers beside them), sizes and buffers the edit's paths on placement
   estimates, destroys the wires of the changed nets and of the clock trunk
@@ -263,11 +264,15 @@ ss and ff, GDS).
   guides (``flow/scripts/guides.tcl``), routes them in detail, and checks
   the antenna ratio. Its routes are written to ``routed.odb``.
 * Routes with a net over the ratio go to an antenna session (at most five
-  in all). repair_antennas places the diodes, and the diode, trunk and hub
-  nets are routed again in detail within their guides. A second detailed
-  route in session 0 was refused (DRT-0352, congested guides), and an
-  incremental global route after repair_antennas wrote every net's guides a
-  second time (runs/flow-13.rst).
+  in all). It reads the session's antenna report with the ECO rounds'
+  reader, puts a diode_2 beside each input over the ratio, legalizes the
+  diodes with every other cell locked, extends the diode nets' guides to
+  the diodes' pins, and routes the diode, trunk and hub nets again in
+  detail within their guides. repair_antennas, which placed the diodes
+  until flow-15, stopped there with a segmentation fault (runs/flow-15.rst).
+  A second detailed route in session 0 was refused (DRT-0352, congested
+  guides), and an incremental global route after repair_antennas wrote
+  every net's guides a second time (runs/flow-13.rst).
 * Routes within the ratio go to a sizing session. It extracts them with the
   kit's rules in an OpenROAD of its own, and ends the layout, writing the
   final views, where setup, hold and the slew and capacitance limits are met
