@@ -10,7 +10,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 
 **Neither revision is signed off at the mended RTL (`1d1df99` and later).**
 
-- **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 29 checks passed (`signoff run signoff/chip_eq.toml -j 8 --record`; runs/flow-15.rst). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
+- **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
 - **Revision B:** it has no layout, sign-off or own check at the mended RTL. Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) is of the RTL before the mends.
 - **Open:** the clock wire comparison of both revisions (clock_wires_held), revision B's layout and a `make signoff` that passes whole (full_signoff_run), and the floorplan check's scheduler-reserve item on revision B's final database (floorplan_reserve), each in `signoff/pending` and in [Closed and open](#closed-and-open).
 
@@ -18,7 +18,7 @@ The table gives the base's figures from flow-15 and revision B's from flow-14, w
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (with --record; make's run failed only record, on flow-13's figures) | SIGNOFF PASS, 29 checks passed, on the RTL before the mends | flow-15 (base), flow-14 (revision B) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (make's base sign-off, record included) | SIGNOFF PASS, 29 checks passed, on the RTL before the mends | flow-15 (base), flow-14 (revision B) |
 | Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.245 ns in sign-off's slack check (func), `u_accumulator/g_slot[1].carrier[0]` to `u_accumulator/g_slot[1].stored_q[11]` | WNS +0.204 ns (func), from `u_scheduler/pend[1]` through the new first grant to `u_scheduler/ahead[269]`; read back in the views at +0.212 ns (flow-13's layout: -2.727 ns) | flow-15, flow-14 |
 | Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.077 ns (func and shift), a scan path between two coefficient registers | WNS +0.002 ns (func and shift), on four transform registers behind the clone that clock_fix moved | flow-15, flow-14 |
 | AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-15, flow-14 |
@@ -81,7 +81,7 @@ The base's figures are from run flow-15, whose stage inputs are those of `db68f2
 
 Closed, each with the test that shows it:
 
-- On the mended RTL, the base revision's layout of flow-15 has SIGNOFF PASS for chip_eq (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv and gatesim among them), from `signoff run signoff/chip_eq.toml -j 8 --record` after make's own sign-off run of the same layout had failed only its record check on flow-13's figures (runs/flow-15.rst). One of its own checks fails (the clock wire comparison, below), so it is not signed off by this project's rule.
+- On the mended RTL, the base revision's layout of flow-15 has SIGNOFF PASS for chip_eq, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv, gatesim and record among them), from make's sign-off of the base in `make -j 3 signoff` at `4af3595`, whose record check holds the figures that runs/signoff.csv has (runs/flow-15.rst). One of its own checks fails (the clock wire comparison, below), so it is not signed off by this project's rule.
 - The base's own checks on flow-15's final database, run with the commands of `make own_checks`: the clock tree (3.558 ns insertion, 0.349 ns skew at ss), the scan shift simulation, the four-state simulation, the grant trace of the synthesized and of the final netlist, and the floorplan check at placement and on the final database (56% cell density within 100 um of the scheduler, against 60%).
 - The base's hand-off views of flow-15 (`make handoff`, run by flow-15's make): the read-back in OpenSTA gave setup +0.581 ns and hold +0.055 ns in the functional mode, against sign-off's +0.245 and +0.077 ns.
 - On the RTL before the mends, the base revision signed off in the release run: SIGNOFF PASS for chip_eq on flow-13's GDS (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, ir, power, equiv, gatesim and record among them), `make -j 3 signoff` from an empty build folder (runs/flow-13.rst). flow-12 had given the same verdict on the same layout.
@@ -121,7 +121,7 @@ Weaknesses found and not yet answered:
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.5 ns slew limit, while the flow holds them to the view's 0.5 ns default. The view's timing tables end at 0.04 ns, so every SRAM figure at those pins is extrapolated either way.
 - The ECO's first two rounds repair slew, capacitance and setup on wire-load estimates of the nets they change (EST-0027): flow-6's second round ended at -0.043 ns and 213 slew pins once extracted. The closing rounds size and buffer on the extracted routes, but their setup repair still sees changed nets through estimates.
 - The closing rounds put a buffer at every SRAM input whose net carried more than 8 diodes or was over the ratio (46 in flow-7, 47 in flow-8); the limit of 8 is taken from flow-5's figures, not derived.
-- `repair_antennas` stopped with SIGSEGV on flow-7's third-round database; the closing rounds place diodes by their own script, one per input over the ratio, and rely on the next round's check.
+- `repair_antennas` stopped with SIGSEGV (in RepairAntennas::setDiodeLoc) on flow-7's third-round database and in revision B's first antenna session on flow-15's base; the base's closing rounds and revision B's antenna sessions place diodes by their own script, one per input over the ratio, and rely on the next session's check. The cause inside OpenROAD was not found.
 - Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
 - The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
 - The bench's reference holds a released gap for 8 more cycles, the time its chip takes to reach the descrambler; 7 also passes and 9 fails, so the stimulus does not pin the value. Its DELAY rule assumes the carrier is idle, and nothing checks a DELAY write while chips are pending. Its group counts in double_gap and delay_lowered wait 200 cycles after the frame start.
@@ -139,7 +139,6 @@ Weaknesses found and not yet answered:
 - The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-10's views the read-back slack is 4 ps (setup) and 22 ps (hold) below sign-off's (flow-8: 49 and 18 ps).
 - The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
 - Each ECO round met pins of unchanged reset-tree loads without an access point (DRT-1231) and ran again in a new session, about ten minutes each time; the cause at the pin was not found.
-- Revision B's first layout session on flow-15's base did not converge in detailed routing (8 or 9 met1 and met2 violations from about the 35th iteration on), where the same session on flow-13's base ended with 0; the session writes its violation report only at its end, so their place and cause were not found.
 - The ECO rounds' split of a net whose loads miss the slew limit puts one buffer halfway to the middle of those loads, which for loads on both sides of the driver is the driver itself; on flow-15 it left two SRAM address pins at 1.98 and 1.69 ns after five rounds. The slew_fix stage mends what the rounds leave, but the rounds' rule was not changed, since that would have meant the ECO stage again.
 - The global route sends some hub nets round: on flow-15's ECO database 19 of 64 hub nets had guides reaching 31 to 962 um beyond their pins' box. Only clock_hub_1 (962 um, 0.648 pF, registers clocked 4.06 ns after the pin) is given a corridor, by the 300 um limit; the others keep the global route's path, which the clock check passes. Guides over the whole pins' box stopped the detailed router, and why was not found.
 - The hand-off read-back of flow-15's base gives setup +0.581 ns, 0.336 ns above sign-off's +0.245 ns, whose worst path lies inside the block (`u_accumulator/g_slot[1]`); why the read-back does not report that path was not found.
