@@ -378,3 +378,27 @@ the default reach or at 300 um (DPL-0036), and the session stopped.
 ``5022ddb`` keeps the padding to session 0, since flow-14's sizing sessions
 placed their buffers without it (one at 300 um).
 
+Third try
+---------
+
+``67d0544`` takes out again a buffer that the layout added and that finds
+no place within 300 um, and joins its loads to its input net. make
+(``make eco_layout`` at ``67d0544``) then ran session 0 and the antenna
+session as in the second try, and the first sizing session took
+``rebuffer4351`` out (13 loads joined to ``net4345``), added 28 cells,
+resized 173 and routed 485 nets again with 0 router violations. Antenna
+sessions 2 and 3 put 2 diodes each. The second sizing session stopped with
+a segmentation fault and ran again with the incremental global route, as
+make's rule provides. The fourth sizing session ended at -0.078 ns at ss
+on placement estimates with 7 pins over the slew or capacitance limit,
+and the fifth read, on the extraction of its routes, setup -0.277 ns at
+ss, hold +0.080 ns at ff and 7 pins over the limit, and ended the layout
+with those figures, as the script does after four repairs. The layout
+wrote its final views at about 14:25.
+
+Revision B's sign-off was not run on this layout: the session had no time
+left for it. Since the layout's own figures miss setup at ss and the slew
+or capacitance limit on 7 pins, the sign-off's slack and electrical checks
+are expected to fail on it. Revision B has no sign-off or own check of
+its layout at the mended RTL. Its RTL checks (``eco/revision_b/run.sh``)
+passed 8 of 8 at ``67d0544``.

@@ -11,7 +11,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 **Neither revision is signed off at the mended RTL (`1d1df99` and later).**
 
 - **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
-- **Revision B:** it has no layout, sign-off or own check at the mended RTL. Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) is of the RTL before the mends.
+- **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) ended after five sizing sessions at setup -0.277 ns at ss with 7 pins over the slew or capacitance limit on its own extraction; it has no sign-off or own check of its layout at the mended RTL (runs/flow-15.rst). Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) is of the RTL before the mends.
 - **Open:** the clock wire comparison of both revisions (clock_wires_held), revision B's layout and a `make signoff` that passes whole (full_signoff_run), and the floorplan check's scheduler-reserve item on revision B's final database (floorplan_reserve), each in `signoff/pending` and in [Closed and open](#closed-and-open).
 
 The table gives the base's figures from flow-15 and revision B's from flow-14, which is of the RTL before the mends. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
@@ -109,7 +109,7 @@ Closed, each with the test that shows it:
 Open, each listed in `signoff/pending`:
 
 - The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix and slew_fix stages and revision B's layout route them again, so compare_wires fails (on flow-15's base: 73 of 139 held nets changed; on flow-13's base: 72 of 138; on flow-14's revision B: 73 of 138). The clock check passes on both final databases.
-- Sign-off at the mended RTL (full_signoff_run): revision B is not signed off at `1d8bf58` or later; its layout in flow-15 was stopped in its first session, whose detailed route did not converge (8 or 9 violations from about the 35th to the 46th iteration). The base has SIGNOFF PASS on flow-15 but fails one own check (the clock wire comparison, clock_wires_held), and its PASS came from a run with `--record` after make's run failed the record check, so neither revision has one `make signoff` that passed whole. With clock_wires_held open, `signoff run --release` was not run.
+- Sign-off at the mended RTL (full_signoff_run): revision B is not signed off at `1d8bf58` or later. Its layout on flow-15's base (`make eco_layout` at `67d0544`) ended at setup -0.277 ns at ss with 7 pins over the slew or capacitance limit on its own extraction, and its sign-off and own checks were not run on it. The base has SIGNOFF PASS from make's sign-off (30 checks) but fails one own check (clock_wires_held). No single `make signoff` has passed whole for both revisions. With clock_wires_held open, `signoff run --release` was not run.
 - The floorplan check's scheduler-reserve item on revision B's final database (floorplan_reserve): 64% cell density within 100 um of the scheduler on flow-14's revision B and 63% on flow-13's base, against the 60% that it holds at placement, since repair, hold and clock cells stand there by then. On flow-15's base final database it reads 56% and passes; revision B has no final database of flow-15.
 
 Weaknesses found and not yet answered:
