@@ -12,7 +12,7 @@ include flow/flow.mk
 -include flow/backend.mk
 
 .PHONY: help tools lint doc model bench function formal trace latency test ci early signoff base_signoff own_checks eco_rtl floorplan_ci \
-    eco_synth eco_edit eco_proof eco_proof_planted eco_layout eco_rerouted eco_handoff eco_signoff eco_readers
+    eco_synth eco_edit eco_proof eco_proof_planted eco_layout eco_close eco_rerouted eco_handoff eco_signoff eco_readers
 
 help:
 	@echo "make test       checks that CI runs (function, proofs, traces, flow through global placement)"
@@ -184,17 +184,38 @@ $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	    grep -q "named for the next session" $$log || exit 1; \
 	done; exit 1
 
+# Close revision B on its layout's final database: base cells back at their base place, the edit's
+# detoured nets routed again (eco/revision_b/close.tcl); its folder holds the files that sign-off reads
+# A pin without an access point names its net for the next attempt, as in the layout's sessions.
+ECO_FINAL := $(ECO_BUILD)/closed
+eco_close: $(ECO_FINAL)/11_final.gds
+$(ECO_BUILD)/sums/close.sum: eco/revision_b/close.tcl eco/revision_b/layout.tcl flow/scripts/eco_round.tcl $(FLOW_SESSION) \
+    $(FLOW_BUILD)/11_final.gds $(ECO_BUILD)/layout/11_final.gds FLOW_FORCE
+	@$(FLOW_SUM)
+$(ECO_FINAL)/11_final.gds: $(ECO_BUILD)/sums/close.sum
+	@mkdir -p $(ECO_FINAL)
+	@rm -f $(ECO_FINAL)/access_nets.txt $@
+	@for attempt in 1 2 3; do \
+	    log=$(ECO_FINAL)/close_$$attempt.log; \
+	    echo "eco: closing, attempt $$attempt, log in $$log"; \
+	    if ECO_EDITED_DB=$(ECO_EDIT)/eco_edit.odb \
+	        openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/close.tcl > $$log 2>&1; then \
+	        grep "^eco:" $$log; test -s $@ && exit 0; echo "eco: closing ended without $@"; exit 1; fi; \
+	    grep -E "^eco:|ERROR|^Error|^Signal" $$log; \
+	    grep -q "named for the next session" $$log || exit 1; \
+	done; exit 1
+
 # Count the nets whose wires revision B's layout changed against the base's final layout
-eco_rerouted: $(ECO_BUILD)/layout/11_final.gds
-	python3 tests/eco/count_rerouted.py $(FLOW_BUILD)/11_final.def $(ECO_BUILD)/layout/11_final.def \
-	    $(ECO_BUILD)/layout/rerouted.txt
+eco_rerouted: $(ECO_FINAL)/11_final.gds
+	python3 tests/eco/count_rerouted.py $(FLOW_BUILD)/11_final.def $(ECO_FINAL)/11_final.def \
+	    $(ECO_FINAL)/rerouted.txt
 
 # Hand-off views of revision B
-eco_handoff: $(ECO_BUILD)/layout/11_final.gds $(ECO_BUILD)/1_synth.v
-	@$(call HANDOFF_VIEWS,$(ECO_BUILD)/layout,build/handoff/revision_b,eco,$(ECO_BUILD)/1_synth.v)
+eco_handoff: $(ECO_FINAL)/11_final.gds $(ECO_BUILD)/1_synth.v
+	@$(call HANDOFF_VIEWS,$(ECO_FINAL),build/handoff/revision_b,eco,$(ECO_BUILD)/1_synth.v)
 
 # Sign off revision B
-eco_signoff: eco_synth eco_layout
+eco_signoff: eco_synth eco_close
 	signoff run signoff/chip_eq_b.toml -j 8 --out build/signoff/chip_eq_b; echo "signoff exit $$?" > build/signoff/chip_eq_b.exit
 
 # Sign off the routed design and revision B, run the project's own netlist checks and write both hand-offs
@@ -212,15 +233,15 @@ OWN_CHECKS := "tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb" 
     "tests/trace/run.sh --jobs 4 netlist $(FLOW_BUILD)/11_final.v" \
     "tests/floorplan/check_floorplan.sh" \
     "eco/revision_b/run.sh" \
-    "tests/clock/check_clock_tree.sh --db $(ECO_BUILD)/layout/11_final.odb" \
-    "tests/clock/compare_wires.sh $(FLOW_BUILD)/10_route.odb $(ECO_BUILD)/layout/11_final.odb" \
-    "tests/scan/run.sh $(ECO_BUILD)/layout/11_final.odb" \
-    "tests/xcheck/run.sh $(ECO_BUILD)/layout/11_final.odb" \
-    "tests/floorplan/check_floorplan.sh $(ECO_BUILD)/layout/11_final.odb" \
+    "tests/clock/check_clock_tree.sh --db $(ECO_FINAL)/11_final.odb" \
+    "tests/clock/compare_wires.sh $(FLOW_BUILD)/10_route.odb $(ECO_FINAL)/11_final.odb" \
+    "tests/scan/run.sh $(ECO_FINAL)/11_final.odb" \
+    "tests/xcheck/run.sh $(ECO_FINAL)/11_final.odb" \
+    "tests/floorplan/check_floorplan.sh $(ECO_FINAL)/11_final.odb" \
     "tests/trace/run.sh --jobs 4 --revision eco netlist $(ECO_BUILD)/1_synth.v" \
-    "tests/trace/run.sh --jobs 4 --revision eco netlist $(ECO_BUILD)/layout/11_final.v"
+    "tests/trace/run.sh --jobs 4 --revision eco netlist $(ECO_FINAL)/11_final.v"
 
-own_checks: finish eco_synth eco_layout
+own_checks: finish eco_synth eco_close
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "own check: $$check"; \

@@ -9,14 +9,14 @@ related_clocks = [["core_clk", "lite_clk"]]
 # Revision B is the base layout with the first-grant change made on the routed database
 [files]
 synth = "build/eco/revision_b/1_synth.v"
-odb = "build/eco/revision_b/layout/11_final.odb"
-gds = "build/eco/revision_b/layout/11_final.gds"
+odb = "build/eco/revision_b/closed/11_final.odb"
+gds = "build/eco/revision_b/closed/11_final.gds"
 
 [frozen]
 start = "build/flow/11_final.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-except = ["u_scheduler._11193_", "u_scheduler._11320_", "u_scheduler._11619_"]
-reason = "revision B is a change on the base layout: outline, pins, macro placement and clock tree stay, new cells take fill space, and no base cell moves; the three excepted gates are the ones that the edit removes, since their only loads were the nets that it cuts (build/eco/revision_b_proof/patch/edit.rpt)"
+except = ["u_scheduler._11259_", "u_scheduler._11579_"]
+reason = "revision B is a change on the base layout: outline, pins, macro placement and clock tree stay, new cells take fill space, and no base cell moves; the two excepted gates are the ones that the edit removes, since their only loads were the nets that it cuts (build/eco/revision_b_proof/patch/edit.rpt)"
 
 # Revision B may add or move at most 300 cells
 [[goal]]
