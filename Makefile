@@ -184,12 +184,14 @@ $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	    grep -q "named for the next session" $$log || exit 1; \
 	done; exit 1
 
-# Close revision B on its layout's final database: base cells back at their base place, the edit's
-# detoured nets routed again (eco/revision_b/close.tcl); its folder holds the files that sign-off reads
+# Close revision B on its layout's final database: base cells back at their base place, drivers
+# sized or buffered on the extraction of the routes (eco/revision_b/close.tcl); its folder holds the
+# files that sign-off reads
 # A pin without an access point names its net for the next attempt, as in the layout's sessions.
 ECO_FINAL := $(ECO_BUILD)/closed
 eco_close: $(ECO_FINAL)/11_final.gds
-$(ECO_BUILD)/sums/close.sum: eco/revision_b/close.tcl eco/revision_b/layout.tcl flow/scripts/eco_round.tcl $(FLOW_SESSION) \
+$(ECO_BUILD)/sums/close.sum: eco/revision_b/close.tcl eco/revision_b/move_driver_spef.py eco/revision_b/layout.tcl \
+    flow/scripts/eco_round.tcl $(FLOW_SESSION) \
     $(FLOW_BUILD)/11_final.gds $(ECO_BUILD)/layout/11_final.gds FLOW_FORCE
 	@$(FLOW_SUM)
 $(ECO_FINAL)/11_final.gds: $(ECO_BUILD)/sums/close.sum
@@ -198,8 +200,7 @@ $(ECO_FINAL)/11_final.gds: $(ECO_BUILD)/sums/close.sum
 	@for attempt in 1 2 3; do \
 	    log=$(ECO_FINAL)/close_$$attempt.log; \
 	    echo "eco: closing, attempt $$attempt, log in $$log"; \
-	    if ECO_EDITED_DB=$(ECO_EDIT)/eco_edit.odb \
-	        openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/close.tcl > $$log 2>&1; then \
+	    if openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/close.tcl > $$log 2>&1; then \
 	        grep "^eco:" $$log; test -s $@ && exit 0; echo "eco: closing ended without $@"; exit 1; fi; \
 	    grep -E "^eco:|ERROR|^Error|^Signal" $$log; \
 	    grep -q "named for the next session" $$log || exit 1; \

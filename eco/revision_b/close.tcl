@@ -8,19 +8,19 @@
 #   _11739_ and _11956_ by 1.4 to 2.8 um, u_scheduler/max_cap404 by 12 um). The layout's sessions
 #   count a base cell as moved only where its master is unchanged, so none of them stopped.
 # - electrical and slack: the edit's nets run far beyond their pins. Their guides come from session
-#   0's incremental global route, which ended with congestion and sent them round the scheduler's
-#   crowded area, and every later session routes them again within those guides. On the layout's
-#   routes eco_b_net_patch__023_ had 879 um of wire for a 75 um half-perimeter of its cells, and
-#   its driver, eco_b_patch_36 (an a31oi_4), drove 184 fF against 132 fF and slewed 2.02 ns;
-#   eco_b_net_old_18 had 653 um for 55 um and lies on the worst setup path (-0.279 ns at ss).
-# The stage therefore puts each moved base cell back at its base place (with its base master where
-# the new one does not fit there), legalizes the added cells around it with every base cell locked,
-# and routes again in detail, within guides over their pins' box widened by ECO_CLOSE_MARGIN um,
-# the nets of the cells that it moved and every net of the edit whose guides reach more than
-# ECO_CLOSE_DETOUR um beyond its pins' box; the trunk and hub nets are routed again with them, as
-# in every session of the layout. Inputs that the routes leave over the antenna ratio get a diode
-# each and the diode nets are routed again, at most three times. The stage then extracts the routes,
-# writes the final views and reports setup, hold and the electrical limits, for sign-off to judge.
+#   0's incremental global route, which ended with congestion, and every later session routes them
+#   again within those guides. On the layout's routes eco_b_net_patch__023_ had 879 um of wire for
+#   a 75 um half-perimeter of its cells, and its driver, eco_b_patch_36 (an a31oi_4), drove 184 fF
+#   against 132 fF and slewed 2.02 ns; eco_b_net_old_18 had 653 um for 55 um and lies on the worst
+#   setup path (-0.279 ns at ss).
+# Routing those nets again within guides over their pins' box (widened by 0, 35 or 100 um) did not
+# converge: the detailed router held over 700 violations after its fifth pass each time
+# (runs/flow-15.rst). The stage therefore keeps every route's course. It puts each moved base cell
+# back at its base place, repairs drivers on the extraction of the layout's routes (below), places
+# the cells that it added or resized with every base cell locked, and routes their nets again
+# within their old guides. Inputs that the routes leave over the antenna ratio get a diode each and
+# the diode nets are routed again, at most three times. The stage then extracts the routes, writes
+# the final views and reports setup, hold and the electrical limits, for sign-off to judge.
 
 source flow/libraries.tcl
 set layout build/eco/revision_b/layout
@@ -30,14 +30,6 @@ foreach {name variable} {ECO_LAYOUT layout ECO_CLOSE_WORK work ECO_BASE_DB base_
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }
-}
-set margin 35.0
-if {[info exists ::env(ECO_CLOSE_MARGIN)]} {
-    set margin $::env(ECO_CLOSE_MARGIN)
-}
-set detour 30.0
-if {[info exists ::env(ECO_CLOSE_DETOUR)]} {
-    set detour $::env(ECO_CLOSE_DETOUR)
 }
 file mkdir $work
 
@@ -62,8 +54,8 @@ proc load_layout_procs {names} {
         }
     }
 }
-load_layout_procs {route_named access_nets write_outputs grid_span is_added cell_states electrical_violations
-    load_eco_round_procs put_diodes}
+load_layout_procs {route_named access_nets write_outputs grid_span guide_pins guide_unguided is_added cell_states
+    electrical_violations load_eco_round_procs put_diodes}
 
 # The base's places, written by an OpenROAD of its own from the base's final database
 set handle [open $work/base_places.tcl w]
@@ -95,12 +87,6 @@ set ::added_cells [dict create]
 set handle [open $layout/added_cells.txt]
 foreach name [split [string trim [read $handle]] \n] {
     dict set ::added_cells $name 1
-}
-close $handle
-set changed_nets [dict create]
-set handle [open [file rootname $::env(ECO_EDITED_DB)].nets]
-foreach name [split [string trim [read $handle]] \n] {
-    dict set changed_nets $name 1
 }
 close $handle
 
@@ -177,10 +163,173 @@ if {$off} {
 }
 puts "eco: $restored base cells put back at their base place ($reverted with their base master), 0 off it now"
 
-# Collect the nets to route again
-# The nets of every cell that this stage moved or resized, and every net of the edit whose guides
-# reach more than $detour um beyond its pins' box. A net counts as the edit's if the edit made or
-# changed it or if a cell that the layout added is on it.
+# Repair slew, capacitance and setup on the extraction of the layout's routes
+# The layout's sizing sessions timed the nets that they changed on placement estimates, which for
+# the edit's detoured nets were a fraction of their routed wire; the pins over the limits and the
+# worst paths stayed. Here every repair keeps the routes' course and is timed on their extraction:
+# a driver gets a larger drive of its family, which its net's extracted values still fit, or, where
+# it has none or a base cell's larger drive would overlap a base neighbour, a buffer beside it that
+# takes the net's loads and whole wire (eco/revision_b/move_driver_spef.py moves the net's driving
+# pin to the buffer in a copy of the extraction, since OpenROAD drops a buffered net's values).
+# The new net from the driver to its buffer is timed without wire. Each round reads the copies,
+# takes the driver of each pin over the slew or capacitance limit and, on each of the worst paths
+# under the target slack, the driver of the stage with the most delay of those that drive more than
+# 30 fF of wire and take at least 0.4 ns, and repairs them. At most eight rounds run.
+load_eco_round_procs {electrical_misses larger_drives sta_pin iterm_location}
+set target 0.05
+set max_buffers 40
+set moves_file $work/driver_moves.txt
+close [open $moves_file w]
+set ::close_rows [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y 2720} {
+        dict lappend ::close_rows $y [list [$box xMin] [$box xMax] $inst]
+    }
+}
+proc read_extraction {layout work moves_file} {
+    foreach corner {slow fast} {
+        exec python3 eco/revision_b/move_driver_spef.py $layout/11_final_$corner.spef $moves_file \
+            $work/close_$corner.spef
+        read_spef -corner $corner $work/close_$corner.spef
+    }
+}
+# Whether a base cell's new master overlaps no other base cell at its place
+proc fits_in_place {inst master} {
+    lassign [$inst getLocation] x0 y0
+    set x1 [expr {$x0 + [$master getWidth]}]
+    set y1 [expr {$y0 + [$master getHeight]}]
+    for {set y $y0} {$y < $y1} {incr y 2720} {
+        if {![dict exists $::close_rows $y]} {
+            continue
+        }
+        foreach entry [dict get $::close_rows $y] {
+            set other [lindex $entry 2]
+            set box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < $x1 && $x0 < [$box xMax] && ![is_added [$other getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+set buffers 0
+set sized 0
+set scene [sta::find_scene slow]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+for {set round 1} {$round <= 8} {incr round} {
+    read_extraction $layout $work $moves_file
+    set setup [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+    set misses [electrical_misses $work/electrical_round_$round.rpt]
+    puts [format "eco: closing round %d, setup %.3f ns at the slow corner, %d pins over the slew or capacitance limit" \
+        $round $setup [llength $misses]]
+    if {$setup >= $target && ![llength $misses]} {
+        break
+    }
+    set drivers [dict create]
+    foreach name $misses {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "eco: cannot find $name, named by $work/electrical_round_$round.rpt"
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            dict set drivers [get_full_name $driver] $driver
+        } else {
+            puts "eco: $name has no single driving cell pin, and is left"
+        }
+    }
+    foreach end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+            -slack_max $target -sort_by_slack -corner slow] {
+        set best ""
+        set best_delay 0.4
+        set previous ""
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                set delay [expr {$arrival - $previous}]
+                set net [get_nets -quiet -of_objects $pin]
+                if {[llength $net] == 1 && $delay > $best_delay
+                        && [sta::Net_wire_capacitance $net $scene max] > 30e-15} {
+                    set best $pin
+                    set best_delay $delay
+                }
+            }
+            set previous $arrival
+        }
+        if {$best ne ""} {
+            dict set drivers [get_full_name $best] $best
+        }
+    }
+    set repaired 0
+    dict for {name driver} $drivers {
+        set inst [get_cells -of_objects $driver]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[[$db_inst getMaster] isBlock]} {
+            continue
+        }
+        set net [get_nets -of_objects $driver]
+        set load [sta::Net_capacitance $net $scene max]
+        set larger [larger_drives [get_property $inst ref_name]]
+        if {$load < 80e-15 && [llength $larger] > 1} {
+            set larger [lrange $larger 0 0]
+        }
+        set choice ""
+        foreach candidate [lreverse $larger] {
+            if {[is_added [$db_inst getName]] || [fits_in_place $db_inst [[ord::get_db] findMaster $candidate]]} {
+                set choice $candidate
+                break
+            }
+        }
+        if {$choice ne ""} {
+            puts "eco: closing round $round, [$db_inst getName] from [get_property $inst ref_name] to $choice"
+            replace_cell $inst $choice
+            incr sized
+            incr repaired
+            continue
+        }
+        if {$buffers >= $max_buffers} {
+            continue
+        }
+        set net_name [get_full_name $net]
+        set driver_iterm [sta::sta_to_db_pin $driver]
+        set buffer_cell [expr {$load > 80e-15 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
+        insert_buffer -buffer_cell $buffer_cell -net $net -location [iterm_location $driver_iterm] \
+            -buffer_name eco_b_close_buffer -net_name eco_b_close_net
+        set new_driver [get_pins -of_objects $net -filter "direction == output"]
+        set buffer [get_cells -of_objects $new_driver]
+        if {[llength $new_driver] != 1 || ![string match eco_b_close_buffer* [get_full_name $buffer]]} {
+            error "eco: the buffer put on $net_name does not drive it"
+        }
+        set handle [open $moves_file a]
+        puts $handle [list $net_name [$db_inst getName] [[$driver_iterm getMTerm] getName] [get_full_name $buffer] X $buffer_cell]
+        close $handle
+        puts "eco: closing round $round, [get_full_name $buffer] ($buffer_cell) beside [$db_inst getName] on $net_name"
+        incr buffers
+        incr repaired
+    }
+    if {!$repaired} {
+        puts "eco: closing round $round found nothing more to repair"
+        break
+    }
+}
+read_extraction $layout $work $moves_file
+puts [format "eco: closing repair, %d drivers sized, %d buffers added; setup %.3f ns at the slow corner and %d pins over the slew or capacitance limit on the extraction with the moved drivers" \
+    $sized $buffers [sta::time_sta_ui [sta::worst_slack_scene slow max]] [llength [electrical_misses $work/electrical_repaired.rpt]]]
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} -digits 3 > $work/setup_repaired.rpt
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set off [place_added $base_places]
+if {$off} {
+    error "eco: $off base cells are off their base place after the repair's legalization"
+}
+
+# Route again the nets of every cell that this stage added, resized or moved
+# They keep their guides, extended from any pin outside them to the nearest guide; a new net gets
+# guides over its cells. The trunk and hub nets are routed again too, as in every session of the
+# layout.
 set reroute [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -194,73 +343,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set moved_nets [dict size $reroute]
 # A pin that lost its access point in an earlier attempt named its net in the access file (route_named)
 foreach net [access_nets $work/access_nets.txt] {
     dict set reroute [$net getName] $net
 }
-set detour_dbu [expr {round($detour * [$block getDbUnitsPerMicron])}]
-set detoured 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $reroute [$net getName]]} {
-        continue
-    }
-    set edit [dict exists $changed_nets [$net getName]]
-    if {!$edit} {
-        foreach iterm [$net getITerms] {
-            if {[is_added [[$iterm getInst] getName]]} {
-                set edit 1
-                break
-            }
-        }
-    }
-    if {!$edit || ![llength [$net getGuides]] || [llength [$net getBTerms]]} {
-        continue
-    }
-    set terms [$net getTermBBox]
-    set reach 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set reach [expr {max($reach, [$terms xMin] - [$box xMin], [$box xMax] - [$terms xMax],
-            [$terms yMin] - [$box yMin], [$box yMax] - [$terms yMax])}]
-    }
-    if {$reach > $detour_dbu} {
-        dict set reroute [$net getName] $net
-        incr detoured
-    }
-}
-puts "eco: $moved_nets nets of moved or resized cells and $detoured detoured nets of the edit to route again"
+puts "eco: [dict size $reroute] nets of added, resized or moved cells to route again"
 
-# Give a net guides on met1 to met4 over its pins' box, widened by the margin
-set grid [$block getGCellGrid]
-set ::close_grid_x [$grid getGridX]
-set ::close_grid_y [$grid getGridY]
-set die [$block getDieArea]
-lappend ::close_grid_x [$die xMax]
-lappend ::close_grid_y [$die yMax]
-set ::close_margin [expr {round($margin * [$block getDbUnitsPerMicron])}]
-proc box_guides {net} {
-    set tech [[ord::get_db] getTech]
-    set die [[ord::get_db_block] getDieArea]
-    set terms [$net getTermBBox]
-    set low_x [expr {max([$die xMin], [$terms xMin] - $::close_margin)}]
-    set high_x [expr {min([$die xMax] - 1, [$terms xMax] + $::close_margin)}]
-    set low_y [expr {max([$die yMin], [$terms yMin] - $::close_margin)}]
-    set high_y [expr {min([$die yMax] - 1, [$terms yMax] + $::close_margin)}]
-    lassign [grid_span $::close_grid_x $low_x $high_x] x0 x1
-    lassign [grid_span $::close_grid_y $low_y $high_y] y0 y1
-    $net clearGuides
-    foreach name {met1 met2 met3 met4} {
-        set layer [$tech findLayer $name]
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
-}
-
-# Route the collected nets and the trunk and hub nets, which keep their guides
 proc route_again {nets work name} {
     set block [ord::get_db_block]
     foreach net $nets {
-        box_guides $net
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -270,11 +361,14 @@ proc route_again {nets work name} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    set patched [guide_pins $nets]
+    set guided [guide_unguided $nets]
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
     global_connect
     set violations [route_named $work/route_drc_$name.rpt $work/access_nets.txt]
     set antennas [check_antennas -report_file $work/antennas_$name.rpt]
-    puts "eco: closing route $name, [llength $nets] nets with new guides, $violations router violations, $antennas antenna violations"
+    puts "eco: closing route $name, [llength $nets] nets, $patched pins joined to their guides, $guided nets given guides,\
+        $violations router violations, $antennas antenna violations"
     if {$violations} {
         error "eco: $violations router violations left in closing route $name ($work/route_drc_$name.rpt)"
     }
