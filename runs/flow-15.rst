@@ -396,9 +396,55 @@ ss, hold +0.080 ns at ff and 7 pins over the limit, and ended the layout
 with those figures, as the script does after four repairs. The layout
 wrote its final views at about 14:25.
 
-Revision B's sign-off was not run on this layout: the session had no time
-left for it. Since the layout's own figures miss setup at ss and the slew
-or capacitance limit on 7 pins, the sign-off's slack and electrical checks
-are expected to fail on it. Revision B has no sign-off or own check of
-its layout at the mended RTL. Its RTL checks (``eco/revision_b/run.sh``)
-passed 8 of 8 at ``67d0544``.
+Revision B's RTL checks (``eco/revision_b/run.sh``) passed 8 of 8 at
+``67d0544``.
+
+Revision B's sign-off on the layout
+-----------------------------------
+
+``signoff run signoff/chip_eq_b.toml -j 8 --out build/signoff/chip_eq_b_x``
+ran in the same clone at ``67d0544`` on the layout's final database (45
+minutes): SIGNOFF FAIL, 27 passed, failed frozen, slack, electrical and
+record. drc, lvs, antenna, equiv, gatesim, clocks, crossings, routing, ir
+and power passed.
+
+* slack: setup -0.279 ns at ss (func), ``u_scheduler/pend[4]`` to
+  ``u_scheduler/bank_addr1[62]``; 34 of 25,689 endpoints miss, by 3.079 ns
+  in all. Hold +0.076 ns.
+* electrical: 5 pins over the slew limit and 2 over the capacitance limit
+  at ss, in both modes; the worst, ``eco_b_patch_36/Y`` (an a31oi_4),
+  2.016 ns against 1.494 ns and 183.7 fF against 131.8 fF;
+  ``eco_b_patch_26/Y`` 158.8 fF.
+* frozen: four base cells that the layout had sized were also moved:
+  ``u_scheduler/_11175_``, ``_11739_`` and ``_11956_`` by 1.4 to 2.8 um,
+  ``u_scheduler/max_cap404`` by 12 um. The sessions' own test counts a base
+  cell as moved only where its master is unchanged, so none stopped. The
+  except list still named the three gates that an older edit removed;
+  the present edit removes ``u_scheduler/_11259_`` and ``_11579_``
+  (``edit.rpt``).
+* record: setup and the excepted endpoints differ from flow-14's recorded
+  figures.
+
+Its own checks on the same database (the commands of ``make own_checks``
+for revision B, run by hand): clock tree, scan, four-state simulation,
+floorplan (the scheduler's reserve holds) and both grant-trace
+comparisons pass; the clock wire comparison fails (73 of 139 held nets
+changed), as on the base.
+
+The edit's nets run far beyond their pins. In the layout's DEF,
+``eco_b_net_patch__023_`` (driven by ``eco_b_patch_36``) has 879 um of
+wire for a 75 um half-perimeter of its cells' origins, and its guides
+reach 170 um beyond its pins' box; ``eco_b_net_old_18``, on the worst
+path, has 653 um for 55 um; 72 nets of the edit have over 1.5 times their
+half-perimeter plus 50 um. Counting nets with over 100 um of wire and
+over three times their half-perimeter plus 20 um, the base's final DEF has
+31 (long buffered nets of the crossbar, packer, lanes and scheduler) and
+revision B's 54, 16 of them the edit's ``eco_b_`` nets. The guides come from session 0's incremental global route, which
+ended with congestion (``-allow_congestion``) and sent the nets round the
+scheduler's crowded area; every later session routes them again within
+those guides, and the sizing sessions sized against the long wires.
+
+A probe on the layout's final database gave 64 of those nets guides over
+their pins' box alone (met1 to met4) and routed them and the trunk and
+hub nets again in detail on 4 threads: the router held 2,455 violations
+after its first pass and 769 after its eighth, and was stopped.

@@ -293,20 +293,22 @@ for {set round 1} {$round <= 8} {incr round} {
         if {$buffers >= $max_buffers} {
             continue
         }
-        set net_name [get_full_name $net]
         set driver_iterm [sta::sta_to_db_pin $driver]
         set buffer_cell [expr {$load > 80e-15 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
-        insert_buffer -buffer_cell $buffer_cell -net $net -location [iterm_location $driver_iterm] \
-            -buffer_name eco_b_close_buffer -net_name eco_b_close_net
-        set new_driver [get_pins -of_objects $net -filter "direction == output"]
-        set buffer [get_cells -of_objects $new_driver]
-        if {[llength $new_driver] != 1 || ![string match eco_b_close_buffer* [get_full_name $buffer]]} {
-            error "eco: the buffer put on $net_name does not drive it"
-        }
+        # The buffer's output takes the net, with its guides; the driver drives a new net to the buffer
+        set db_net [$driver_iterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] eco_b_close_buffer_$buffers]
+        set short [odb::dbNet_create $block eco_b_close_net_$buffers]
+        $driver_iterm disconnect
+        $driver_iterm connect $short
+        [$buffer findITerm A] connect $short
+        [$buffer findITerm X] connect $db_net
+        $buffer setLocation {*}[$db_inst getLocation]
+        $buffer setPlacementStatus PLACED
         set handle [open $moves_file a]
-        puts $handle [list $net_name [$db_inst getName] [[$driver_iterm getMTerm] getName] [get_full_name $buffer] X $buffer_cell]
+        puts $handle [list [$db_net getName] [$db_inst getName] [[$driver_iterm getMTerm] getName] [$buffer getName] X $buffer_cell]
         close $handle
-        puts "eco: closing round $round, [get_full_name $buffer] ($buffer_cell) beside [$db_inst getName] on $net_name"
+        puts "eco: closing round $round, [$buffer getName] ($buffer_cell) beside [$db_inst getName] on [$db_net getName]"
         incr buffers
         incr repaired
     }
