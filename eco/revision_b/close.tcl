@@ -170,11 +170,17 @@ puts "eco: $restored base cells put back at their base place ($reverted with the
 # a driver gets a larger drive of its family, which its net's extracted values still fit, or, where
 # it has none or a base cell's larger drive would overlap a base neighbour, a buffer beside it that
 # takes the net's loads and whole wire (eco/revision_b/move_driver_spef.py moves the net's driving
-# pin to the buffer in a copy of the extraction, since OpenROAD drops a buffered net's values).
-# The new net from the driver to its buffer is timed without wire. Each round reads the copies,
-# takes the driver of each pin over the slew or capacitance limit and, on each of the worst paths
-# under the target slack, the driver of the stage with the most delay of those that drive more than
-# 30 fF of wire and take at least 0.4 ns, and repairs them. At most eight rounds run.
+# pin to the buffer in a copy of the extraction, since the net's extracted values name the old
+# driver). The new net from the driver to its buffer is timed without wire. A buffer or clock
+# buffer is only sized: in a first version of this stage, buffers put after buffers took setup from
+# -0.107 ns to -1.071 ns in four rounds.
+# Each round takes the driver of each pin over the slew or capacitance limit and, on each of the 30
+# worst paths under the target slack, the stages that take at least 0.3 ns and drive more than
+# 20 fF of wire, most delay first, and tries the first that it has not tried. A change is kept if
+# it takes a pin off the limits, or if it leaves the worst slack at ss no worse and the total
+# negative slack better, each time with no pin more over the limits; otherwise it is undone. The
+# values are read again, for the changed nets alone, after each change, and for every net at each
+# round's start. At most ten rounds run.
 load_eco_round_procs {electrical_misses larger_drives sta_pin iterm_location}
 set target 0.05
 set max_buffers 40
@@ -187,12 +193,33 @@ foreach inst [$block getInsts] {
         dict lappend ::close_rows $y [list [$box xMin] [$box xMax] $inst]
     }
 }
-proc read_extraction {layout work moves_file} {
-    foreach corner {slow fast} {
-        exec python3 eco/revision_b/move_driver_spef.py $layout/11_final_$corner.spef $moves_file \
-            $work/close_$corner.spef
-        read_spef -corner $corner $work/close_$corner.spef
+# Read the extraction with the moved drivers, at both corners or, for a list of nets, at ss only
+proc read_extraction {layout work moves_file {nets {}}} {
+    if {![llength $nets]} {
+        foreach corner {slow fast} {
+            exec python3 eco/revision_b/move_driver_spef.py $layout/11_final_$corner.spef $moves_file \
+                $work/close_$corner.spef
+            read_spef -corner $corner $work/close_$corner.spef
+        }
+        return
     }
+    set handle [open $work/close_nets.txt w]
+    puts $handle [join $nets \n]
+    close $handle
+    exec python3 eco/revision_b/move_driver_spef.py $layout/11_final_slow.spef $moves_file \
+        $work/close_nets_slow.spef $work/close_nets.txt
+    read_spef -corner slow $work/close_nets_slow.spef
+}
+# The names of a cell's signal nets that the extraction holds (a net that this stage made has none)
+proc extracted_nets {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![string match eco_b_close_net_* [$net getName]]} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
 }
 # Whether a base cell's new master overlaps no other base cell at its place
 proc fits_in_place {inst master} {
@@ -213,66 +240,77 @@ proc fits_in_place {inst master} {
     }
     return 1
 }
+proc figures {work} {
+    return [list [sta::time_sta_ui [sta::worst_slack_scene slow max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] \
+        [llength [electrical_misses $work/electrical_check.rpt]]]
+}
 set buffers 0
 set sized 0
+set undone 0
+set tried [dict create]
 set scene [sta::find_scene slow]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     read_extraction $layout $work $moves_file
-    set setup [sta::time_sta_ui [sta::worst_slack_scene slow max]]
     set misses [electrical_misses $work/electrical_round_$round.rpt]
-    puts [format "eco: closing round %d, setup %.3f ns at the slow corner, %d pins over the slew or capacitance limit" \
-        $round $setup [llength $misses]]
-    if {$setup >= $target && ![llength $misses]} {
+    lassign [figures $work] wns tns electrical
+    puts [format "eco: closing round %d, setup %.3f ns at the slow corner (total %.3f ns), %d pins over the slew or capacitance limit" \
+        $round $wns $tns $electrical]
+    if {$wns >= $target && !$electrical} {
         break
     }
-    set drivers [dict create]
+    set drivers {}
     foreach name $misses {
         set pin [get_pins -quiet $name]
         if {[llength $pin] != 1} {
             error "eco: cannot find $name, named by $work/electrical_round_$round.rpt"
         }
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $driver] == 1} {
-            dict set drivers [get_full_name $driver] $driver
-        } else {
-            puts "eco: $name has no single driving cell pin, and is left"
+        if {[llength $driver] == 1 && ![dict exists $tried [get_full_name $driver]] && [get_full_name $driver] ni $drivers} {
+            lappend drivers [get_full_name $driver]
         }
     }
     foreach end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 \
             -slack_max $target -sort_by_slack -corner slow] {
-        set best ""
-        set best_delay 0.4
+        set stages {}
         set previous ""
         foreach point [get_property $end points] {
             set pin [get_property $point pin]
             set arrival [get_property $point arrival]
             if {$previous ne "" && [get_property $pin direction] eq "output"} {
-                set delay [expr {$arrival - $previous}]
                 set net [get_nets -quiet -of_objects $pin]
-                if {[llength $net] == 1 && $delay > $best_delay
-                        && [sta::Net_wire_capacitance $net $scene max] > 30e-15} {
-                    set best $pin
-                    set best_delay $delay
+                if {[llength $net] == 1 && $arrival - $previous >= 0.3
+                        && [sta::Net_wire_capacitance $net $scene max] > 20e-15} {
+                    lappend stages [list [expr {$arrival - $previous}] [get_full_name $pin]]
                 }
             }
             set previous $arrival
         }
-        if {$best ne ""} {
-            dict set drivers [get_full_name $best] $best
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            set name [lindex $stage 1]
+            if {![dict exists $tried $name]} {
+                if {$name ni $drivers} {
+                    lappend drivers $name
+                }
+                break
+            }
         }
     }
-    set repaired 0
-    dict for {name driver} $drivers {
+    set kept 0
+    foreach name $drivers {
+        dict set tried $name 1
+        set driver [get_pins $name]
         set inst [get_cells -of_objects $driver]
         set db_inst [sta::sta_to_db_inst $inst]
+        set driver_iterm [sta::sta_to_db_pin $driver]
         if {[[$db_inst getMaster] isBlock]} {
             continue
         }
-        set net [get_nets -of_objects $driver]
-        set load [sta::Net_capacitance $net $scene max]
-        set larger [larger_drives [get_property $inst ref_name]]
+        set load [sta::Net_capacitance [get_nets -of_objects $driver] $scene max]
+        set cell [get_property $inst ref_name]
+        set larger [larger_drives $cell]
         if {$load < 80e-15 && [llength $larger] > 1} {
             set larger [lrange $larger 0 0]
         }
@@ -283,43 +321,81 @@ for {set round 1} {$round <= 8} {incr round} {
                 break
             }
         }
+        set buffer ""
         if {$choice ne ""} {
-            puts "eco: closing round $round, [$db_inst getName] from [get_property $inst ref_name] to $choice"
             replace_cell $inst $choice
-            incr sized
-            incr repaired
+            set change "[$db_inst getName] from $cell to $choice"
+        } elseif {![regexp {^sky130_fd_sc_hd__(clk)?buf_} $cell] && $buffers < $max_buffers} {
+            # The buffer's output takes the net, with its guides; the driver drives a new net to it
+            set buffer_cell [expr {$load > 80e-15 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
+            set db_net [$driver_iterm getNet]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] eco_b_close_buffer_$buffers]
+            set short [odb::dbNet_create $block eco_b_close_net_$buffers]
+            $driver_iterm disconnect
+            $driver_iterm connect $short
+            [$buffer findITerm A] connect $short
+            [$buffer findITerm X] connect $db_net
+            $buffer setLocation {*}[$db_inst getLocation]
+            $buffer setPlacementStatus PLACED
+            set handle [open $moves_file a]
+            puts $handle [list [$db_net getName] [$db_inst getName] [[$driver_iterm getMTerm] getName] [$buffer getName] X $buffer_cell]
+            close $handle
+            set change "[$buffer getName] ($buffer_cell) beside [$db_inst getName] on [$db_net getName]"
+        } else {
             continue
         }
-        if {$buffers >= $max_buffers} {
+        set nets [extracted_nets $db_inst]
+        if {$buffer ne ""} {
+            lappend nets {*}[extracted_nets $buffer]
+        }
+        read_extraction $layout $work $moves_file [lsort -unique $nets]
+        lassign [figures $work] new_wns new_tns new_electrical
+        if {$new_electrical < $electrical || ($new_electrical == $electrical && $new_wns >= $wns - 0.0005 && $new_tns > $tns + 0.0005)} {
+            puts [format "eco: closing round %d, %s: setup %.3f ns (total %.3f ns), %d pins over the limits" \
+                $round $change $new_wns $new_tns $new_electrical]
+            lassign [list $new_wns $new_tns $new_electrical] wns tns electrical
+            if {$buffer ne ""} {
+                incr buffers
+            } else {
+                incr sized
+            }
+            incr kept
             continue
         }
-        set driver_iterm [sta::sta_to_db_pin $driver]
-        set buffer_cell [expr {$load > 80e-15 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
-        # The buffer's output takes the net, with its guides; the driver drives a new net to the buffer
-        set db_net [$driver_iterm getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] eco_b_close_buffer_$buffers]
-        set short [odb::dbNet_create $block eco_b_close_net_$buffers]
-        $driver_iterm disconnect
-        $driver_iterm connect $short
-        [$buffer findITerm A] connect $short
-        [$buffer findITerm X] connect $db_net
-        $buffer setLocation {*}[$db_inst getLocation]
-        $buffer setPlacementStatus PLACED
-        set handle [open $moves_file a]
-        puts $handle [list [$db_net getName] [$db_inst getName] [[$driver_iterm getMTerm] getName] [$buffer getName] X $buffer_cell]
-        close $handle
-        puts "eco: closing round $round, [$buffer getName] ($buffer_cell) beside [$db_inst getName] on [$db_net getName]"
-        incr buffers
-        incr repaired
+        # Undo the change
+        if {$buffer eq ""} {
+            replace_cell $inst $cell
+        } else {
+            set db_net [[$buffer findITerm X] getNet]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm X] disconnect
+            $driver_iterm disconnect
+            $driver_iterm connect $db_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy [$block findNet eco_b_close_net_$buffers]
+            set handle [open $moves_file]
+            set lines [lrange [split [string trim [read $handle]] \n] 0 end-1]
+            close $handle
+            set handle [open $moves_file w]
+            if {[llength $lines]} {
+                puts $handle [join $lines \n]
+            }
+            close $handle
+        }
+        read_extraction $layout $work $moves_file [lsort -unique [extracted_nets $db_inst]]
+        incr undone
+        puts [format "eco: closing round %d, %s undone: setup %.3f ns (total %.3f ns), %d pins over the limits" \
+            $round $change $new_wns $new_tns $new_electrical]
     }
-    if {!$repaired} {
-        puts "eco: closing round $round found nothing more to repair"
+    if {!$kept} {
+        puts "eco: closing round $round kept no change"
         break
     }
 }
 read_extraction $layout $work $moves_file
-puts [format "eco: closing repair, %d drivers sized, %d buffers added; setup %.3f ns at the slow corner and %d pins over the slew or capacitance limit on the extraction with the moved drivers" \
-    $sized $buffers [sta::time_sta_ui [sta::worst_slack_scene slow max]] [llength [electrical_misses $work/electrical_repaired.rpt]]]
+lassign [figures $work] wns tns electrical
+puts [format "eco: closing repair, %d drivers sized, %d buffers added, %d changes undone; setup %.3f ns at the slow corner (total %.3f ns) and %d pins over the slew or capacitance limit on the extraction with the moved drivers" \
+    $sized $buffers $undone $wns $tns $electrical]
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} -digits 3 > $work/setup_repaired.rpt
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
