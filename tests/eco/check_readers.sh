@@ -95,5 +95,52 @@ expect fail spef_missing python3 eco/revision_b/filter_spef.py "$scratch/absent.
 expect fail spef_cut python3 eco/revision_b/filter_spef.py "$scratch/cut.spef" "$scratch/split.txt" "$scratch/kept3.spef"
 expect fail spef_no_map python3 eco/revision_b/filter_spef.py "$scratch/split.txt" "$scratch/split.txt" "$scratch/kept4.spef"
 
+# Move a net's driver to a buffer in a SPEF for revision B's closing stage
+echo "readers: eco/revision_b/move_driver_spef.py"
+cat > "$scratch/driven.spef" << 'SPEF'
+*SPEF "ieee 1481-1999"
+*DESIGN "chip_eq"
+
+*NAME_MAP
+*1 net_a
+*2 u_x/net\[1\]
+*3 u_y
+*4 u_z
+
+*D_NET *1 0.001
+*CONN
+*I *3:A I *D sky130_fd_sc_hd__nand2_1
+*I *4:Y O *D sky130_fd_sc_hd__inv_1
+*CAP
+1 *4:Y 0.0005
+2 *3:A 0.0005
+*RES
+1 *4:Y *3:A 10.0
+*END
+
+*D_NET *2 0.002
+*CONN
+*I *3:B I
+*END
+SPEF
+printf 'net_a u_z Y eco_b_close_buffer_0 X sky130_fd_sc_hd__buf_8\n' > "$scratch/moves.txt"
+printf 'net_a u_y Y eco_b_close_buffer_0 X sky130_fd_sc_hd__buf_8\n' > "$scratch/moves_wrong_pin.txt"
+printf 'net_b u_z Y eco_b_close_buffer_0 X sky130_fd_sc_hd__buf_8\n' > "$scratch/moves_no_net.txt"
+printf 'net_a u_z Y\n' > "$scratch/moves_garbled.txt"
+printf 'u_x/net[1]\n' > "$scratch/only.txt"
+expect pass move_known python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves.txt" "$scratch/moved.spef"
+expect pass move_named grep -q "^\*5 eco_b_close_buffer_0$" "$scratch/moved.spef"
+expect pass move_connection grep -q "^\*I \*5:X O \*D sky130_fd_sc_hd__buf_8$" "$scratch/moved.spef"
+expect pass move_resistor grep -q "^1 \*5:X \*3:A 10.0$" "$scratch/moved.spef"
+expect fail move_old_driver grep -q "\*4:Y" "$scratch/moved.spef"
+expect pass move_only python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves.txt" "$scratch/only.spef" "$scratch/only.txt"
+expect fail move_only_left_out grep -q "^\*D_NET \*1 " "$scratch/only.spef"
+expect fail move_wrong_pin python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves_wrong_pin.txt" "$scratch/moved2.spef"
+expect fail move_no_net python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves_no_net.txt" "$scratch/moved3.spef"
+expect fail move_garbled python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves_garbled.txt" "$scratch/moved4.spef"
+expect fail move_cut python3 eco/revision_b/move_driver_spef.py "$scratch/cut.spef" "$scratch/moves.txt" "$scratch/moved5.spef"
+expect fail move_no_map python3 eco/revision_b/move_driver_spef.py "$scratch/moves.txt" "$scratch/moves.txt" "$scratch/moved6.spef"
+expect fail move_only_no_net python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves.txt" "$scratch/only2.spef" "$scratch/moves.txt"
+
 echo "readers: $failed failed"
 [ $failed -eq 0 ]
