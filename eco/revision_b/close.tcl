@@ -179,8 +179,7 @@ puts "eco: $restored base cells put back at their base place ($reverted with the
 # 20 fF of wire, most delay first, and tries the first that it has not tried. A change is kept if
 # it takes a pin off the limits, or if it leaves the worst slack at ss no worse and the total
 # negative slack better, each time with no pin more over the limits; otherwise it is undone. The
-# values are read again, for the changed nets alone, after each change, and for every net at each
-# round's start. At most ten rounds run.
+# extraction at ss is read again after each change. At most ten rounds run.
 load_eco_round_procs {electrical_misses larger_drives sta_pin iterm_location}
 set target 0.05
 set max_buffers 40
@@ -193,33 +192,15 @@ foreach inst [$block getInsts] {
         dict lappend ::close_rows $y [list [$box xMin] [$box xMax] $inst]
     }
 }
-# Read the extraction with the moved drivers, at both corners or, for a list of nets, at ss only
-proc read_extraction {layout work moves_file {nets {}}} {
-    if {![llength $nets]} {
-        foreach corner {slow fast} {
-            exec python3 eco/revision_b/move_driver_spef.py $layout/11_final_$corner.spef $moves_file \
-                $work/close_$corner.spef
-            read_spef -corner $corner $work/close_$corner.spef
-        }
-        return
+# Read the extraction with the moved drivers, at the named corners
+# read_spef replaces every net's values: a copy with only the changed nets' sections left every
+# other net without wire (setup read +3.0 ns), so the whole extraction is read each time.
+proc read_extraction {layout work moves_file {corners {slow fast}}} {
+    foreach corner $corners {
+        exec python3 eco/revision_b/move_driver_spef.py $layout/11_final_$corner.spef $moves_file \
+            $work/close_$corner.spef
+        read_spef -corner $corner $work/close_$corner.spef
     }
-    set handle [open $work/close_nets.txt w]
-    puts $handle [join $nets \n]
-    close $handle
-    exec python3 eco/revision_b/move_driver_spef.py $layout/11_final_slow.spef $moves_file \
-        $work/close_nets_slow.spef $work/close_nets.txt
-    read_spef -corner slow $work/close_nets_slow.spef
-}
-# The names of a cell's signal nets that the extraction holds (a net that this stage made has none)
-proc extracted_nets {inst} {
-    set names {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![string match eco_b_close_net_* [$net getName]]} {
-            lappend names [$net getName]
-        }
-    }
-    return $names
 }
 # Whether a base cell's new master overlaps no other base cell at its place
 proc fits_in_place {inst master} {
@@ -253,7 +234,7 @@ set scene [sta::find_scene slow]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 for {set round 1} {$round <= 10} {incr round} {
-    read_extraction $layout $work $moves_file
+    read_extraction $layout $work $moves_file slow
     set misses [electrical_misses $work/electrical_round_$round.rpt]
     lassign [figures $work] wns tns electrical
     puts [format "eco: closing round %d, setup %.3f ns at the slow corner (total %.3f ns), %d pins over the slew or capacitance limit" \
@@ -344,11 +325,7 @@ for {set round 1} {$round <= 10} {incr round} {
         } else {
             continue
         }
-        set nets [extracted_nets $db_inst]
-        if {$buffer ne ""} {
-            lappend nets {*}[extracted_nets $buffer]
-        }
-        read_extraction $layout $work $moves_file [lsort -unique $nets]
+        read_extraction $layout $work $moves_file slow
         lassign [figures $work] new_wns new_tns new_electrical
         if {$new_electrical < $electrical || ($new_electrical == $electrical && $new_wns >= $wns - 0.0005 && $new_tns > $tns + 0.0005)} {
             puts [format "eco: closing round %d, %s: setup %.3f ns (total %.3f ns), %d pins over the limits" \
@@ -382,7 +359,7 @@ for {set round 1} {$round <= 10} {incr round} {
             }
             close $handle
         }
-        read_extraction $layout $work $moves_file [lsort -unique [extracted_nets $db_inst]]
+        read_extraction $layout $work $moves_file slow
         incr undone
         puts [format "eco: closing round %d, %s undone: setup %.3f ns (total %.3f ns), %d pins over the limits" \
             $round $change $new_wns $new_tns $new_electrical]

@@ -8,14 +8,12 @@ buffer. OpenROAD drops the extracted values of a net that a buffer is put on,
 so the net is read again from this copy, in which the driver's pin is the
 buffer's output: the wire is the same, and only its driving pin has moved.
 
-Usage: move_driver_spef.py IN.spef MOVES.txt OUT.spef [NETS.txt]
+Usage: move_driver_spef.py IN.spef MOVES.txt OUT.spef
 
 MOVES.txt has one move a line, applied in order:
     NET OLD_INSTANCE OLD_PIN NEW_INSTANCE NEW_PIN NEW_CELL
-With NETS.txt (one net name a line), OUT.spef holds only those nets' sections,
-for a session that reads them over the whole extraction after a change.
 Names are compared with SPEF's escapes removed. The script fails on a file
-without a name map, on a net of NETS.txt or of a move that has no section, whose old pin is not
+without a name map, on a move whose net has no section, whose old pin is not
 on that net's connections, or that it cannot read, and on a net section that
 does not end.
 """
@@ -33,15 +31,11 @@ def escape(name):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        fail("usage: move_driver_spef.py IN.spef MOVES.txt OUT.spef [NETS.txt]")
-    source, moves_file, target = sys.argv[1:4]
+    if len(sys.argv) != 4:
+        fail("usage: move_driver_spef.py IN.spef MOVES.txt OUT.spef")
+    source, moves_file, target = sys.argv[1:]
     moves = []
-    only = None
     try:
-        if len(sys.argv) == 5:
-            with open(sys.argv[4]) as handle:
-                only = {line.strip().replace("\\", "") for line in handle if line.strip()}
         with open(moves_file) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.split()
@@ -131,19 +125,8 @@ def main():
     with open(target, "w") as out:
         out.writelines(lines[:last_entry + 1])
         out.writelines(added)
-        if only is None:
-            out.writelines(lines[last_entry + 1:])
-        else:
-            first_section = min(first for first, last in sections.values())
-            out.writelines(lines[last_entry + 1:first_section])
-            for net in sorted(only):
-                if net not in sections:
-                    fail(f"no section for net {net}")
-                first, last = sections[net]
-                out.writelines(lines[first:last + 1])
-                out.write("\n")
-    written = "every net" if only is None else f"{len(only)} nets"
-    print(f"move_driver_spef: {len(moves)} drivers moved, {len(added)} names added, {target} written with {written}")
+        out.writelines(lines[last_entry + 1:])
+    print(f"move_driver_spef: {len(moves)} drivers moved, {len(added)} names added, {target} written")
 
 
 if __name__ == "__main__":

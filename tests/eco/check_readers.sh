@@ -127,20 +127,16 @@ printf 'net_a u_z Y eco_b_close_buffer_0 X sky130_fd_sc_hd__buf_8\n' > "$scratch
 printf 'net_a u_y Y eco_b_close_buffer_0 X sky130_fd_sc_hd__buf_8\n' > "$scratch/moves_wrong_pin.txt"
 printf 'net_b u_z Y eco_b_close_buffer_0 X sky130_fd_sc_hd__buf_8\n' > "$scratch/moves_no_net.txt"
 printf 'net_a u_z Y\n' > "$scratch/moves_garbled.txt"
-printf 'u_x/net[1]\n' > "$scratch/only.txt"
 expect pass move_known python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves.txt" "$scratch/moved.spef"
 expect pass move_named grep -q "^\*5 eco_b_close_buffer_0$" "$scratch/moved.spef"
 expect pass move_connection grep -q "^\*I \*5:X O \*D sky130_fd_sc_hd__buf_8$" "$scratch/moved.spef"
 expect pass move_resistor grep -q "^1 \*5:X \*3:A 10.0$" "$scratch/moved.spef"
 expect fail move_old_driver grep -q "\*4:Y" "$scratch/moved.spef"
-expect pass move_only python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves.txt" "$scratch/only.spef" "$scratch/only.txt"
-expect fail move_only_left_out grep -q "^\*D_NET \*1 " "$scratch/only.spef"
 expect fail move_wrong_pin python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves_wrong_pin.txt" "$scratch/moved2.spef"
 expect fail move_no_net python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves_no_net.txt" "$scratch/moved3.spef"
 expect fail move_garbled python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves_garbled.txt" "$scratch/moved4.spef"
 expect fail move_cut python3 eco/revision_b/move_driver_spef.py "$scratch/cut.spef" "$scratch/moves.txt" "$scratch/moved5.spef"
 expect fail move_no_map python3 eco/revision_b/move_driver_spef.py "$scratch/moves.txt" "$scratch/moves.txt" "$scratch/moved6.spef"
-expect fail move_only_no_net python3 eco/revision_b/move_driver_spef.py "$scratch/driven.spef" "$scratch/moves.txt" "$scratch/only2.spef" "$scratch/moves.txt"
 
 echo "readers: $failed failed"
 [ $failed -eq 0 ]
