@@ -175,11 +175,14 @@ puts "eco: $restored base cells put back at their base place ($reverted with the
 # buffer is only sized: in a first version of this stage, buffers put after buffers took setup from
 # -0.107 ns to -1.071 ns in four rounds.
 # Each round takes the driver of each pin over the slew or capacitance limit and, on each of the 30
-# worst paths under the target slack, the stages that take at least 0.3 ns and drive more than
-# 20 fF of wire, most delay first, and tries the first that it has not tried. A change is kept if
-# it takes a pin off the limits, or if it leaves the worst slack at ss no worse and the total
-# negative slack better, each time with no pin more over the limits; otherwise it is undone. The
-# extraction at ss is read again after each change. At most ten rounds run.
+# worst paths under the target slack, the stages that take at least 0.25 ns, most delay first, and
+# tries the first that it has not tried; a buffer goes only on a net with more than 20 fF of wire. A change is kept if
+# it takes a pin off the limits, or if it betters the worst slack at ss or the total negative slack
+# and worsens neither, each time with no pin more over the limits; otherwise it is undone. (Kept
+# only for a better total, the first version stopped at +0.006 ns on flow-15, once no path was
+# negative, against a target of +0.05 ns, and undid a change that read +0.011 ns.) The
+# extraction at ss is read again after each change. The rounds end when the target is met, when no
+# driver is left to try, or after the tenth.
 load_eco_round_procs {electrical_misses larger_drives sta_pin iterm_location}
 set target 0.05
 set max_buffers 40
@@ -262,8 +265,7 @@ for {set round 1} {$round <= 10} {incr round} {
             set arrival [get_property $point arrival]
             if {$previous ne "" && [get_property $pin direction] eq "output"} {
                 set net [get_nets -quiet -of_objects $pin]
-                if {[llength $net] == 1 && $arrival - $previous >= 0.3
-                        && [sta::Net_wire_capacitance $net $scene max] > 20e-15} {
+                if {[llength $net] == 1 && $arrival - $previous >= 0.25} {
                     lappend stages [list [expr {$arrival - $previous}] [get_full_name $pin]]
                 }
             }
@@ -278,6 +280,10 @@ for {set round 1} {$round <= 10} {incr round} {
                 break
             }
         }
+    }
+    if {![llength $drivers]} {
+        puts "eco: closing round $round found no driver left to try"
+        break
     }
     set kept 0
     foreach name $drivers {
@@ -306,7 +312,8 @@ for {set round 1} {$round <= 10} {incr round} {
         if {$choice ne ""} {
             replace_cell $inst $choice
             set change "[$db_inst getName] from $cell to $choice"
-        } elseif {![regexp {^sky130_fd_sc_hd__(clk)?buf_} $cell] && $buffers < $max_buffers} {
+        } elseif {![regexp {^sky130_fd_sc_hd__(clk)?buf_} $cell] && $buffers < $max_buffers
+                && [sta::Net_wire_capacitance [get_nets -of_objects $driver] $scene max] > 20e-15} {
             # The buffer's output takes the net, with its guides; the driver drives a new net to it
             set buffer_cell [expr {$load > 80e-15 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
             set db_net [$driver_iterm getNet]
@@ -327,7 +334,9 @@ for {set round 1} {$round <= 10} {incr round} {
         }
         read_extraction $layout $work $moves_file slow
         lassign [figures $work] new_wns new_tns new_electrical
-        if {$new_electrical < $electrical || ($new_electrical == $electrical && $new_wns >= $wns - 0.0005 && $new_tns > $tns + 0.0005)} {
+        if {$new_electrical < $electrical || ($new_electrical == $electrical
+                && (($new_wns >= $wns - 0.0005 && $new_tns > $tns + 0.0005)
+                    || ($new_wns > $wns + 0.0005 && $new_tns >= $tns - 0.0005)))} {
             puts [format "eco: closing round %d, %s: setup %.3f ns (total %.3f ns), %d pins over the limits" \
                 $round $change $new_wns $new_tns $new_electrical]
             lassign [list $new_wns $new_tns $new_electrical] wns tns electrical
@@ -364,10 +373,7 @@ for {set round 1} {$round <= 10} {incr round} {
         puts [format "eco: closing round %d, %s undone: setup %.3f ns (total %.3f ns), %d pins over the limits" \
             $round $change $new_wns $new_tns $new_electrical]
     }
-    if {!$kept} {
-        puts "eco: closing round $round kept no change"
-        break
-    }
+    puts "eco: closing round $round kept $kept of [llength $drivers] changes"
 }
 read_extraction $layout $work $moves_file
 lassign [figures $work] wns tns electrical
