@@ -185,9 +185,10 @@ $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	done; exit 1
 
 # Close revision B on its layout's final database: base cells back at their base place, drivers
-# sized or buffered on the extraction of the routes (eco/revision_b/close.tcl); its folder holds the
-# files that sign-off reads
-# A pin without an access point names its net for the next attempt, as in the layout's sessions.
+# sized or buffered on the extraction of the routes (eco/revision_b/close.tcl), in two passes: the
+# first on the layout's final database into closed_1, the second on the first's into closed, whose
+# folder holds the files that sign-off reads. A pin without an access point names its net for the
+# next attempt of the same pass, as in the layout's sessions.
 ECO_FINAL := $(ECO_BUILD)/closed
 eco_close: $(ECO_FINAL)/11_final.gds
 $(ECO_BUILD)/sums/close.sum: eco/revision_b/close.tcl eco/revision_b/move_driver_spef.py eco/revision_b/layout.tcl \
@@ -195,16 +196,21 @@ $(ECO_BUILD)/sums/close.sum: eco/revision_b/close.tcl eco/revision_b/move_driver
     $(FLOW_BUILD)/11_final.gds $(ECO_BUILD)/layout/11_final.gds FLOW_FORCE
 	@$(FLOW_SUM)
 $(ECO_FINAL)/11_final.gds: $(ECO_BUILD)/sums/close.sum
-	@mkdir -p $(ECO_FINAL)
-	@rm -f $(ECO_FINAL)/access_nets.txt $@
-	@for attempt in 1 2 3; do \
-	    log=$(ECO_FINAL)/close_$$attempt.log; \
-	    echo "eco: closing, attempt $$attempt, log in $$log"; \
-	    if openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/close.tcl > $$log 2>&1; then \
-	        grep "^eco:" $$log; test -s $@ && exit 0; echo "eco: closing ended without $@"; exit 1; fi; \
-	    grep -E "^eco:|ERROR|^Error|^Signal" $$log; \
-	    grep -q "named for the next session" $$log || exit 1; \
-	done; exit 1
+	@rm -rf $(ECO_BUILD)/closed_1 $(ECO_FINAL)
+	@for pass in 1 2; do \
+	    work=$$(test $$pass = 1 && echo $(ECO_BUILD)/closed_1 || echo $(ECO_FINAL)); \
+	    source=$$(test $$pass = 1 && echo $(ECO_BUILD)/layout || echo $(ECO_BUILD)/closed_1); \
+	    mkdir -p $$work; \
+	    for attempt in 1 2 3 4; do \
+	        log=$$work/close_$$attempt.log; \
+	        echo "eco: closing pass $$pass, attempt $$attempt, log in $$log"; \
+	        if ECO_CLOSE_PASS=$$pass ECO_LAYOUT=$$source ECO_CLOSE_WORK=$$work \
+	            openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/revision_b/close.tcl > $$log 2>&1; then \
+	            grep "^eco:" $$log; test -s $$work/11_final.gds && continue 2; echo "eco: closing pass $$pass ended without its GDS"; exit 1; fi; \
+	        grep -E "^eco:|ERROR|^Error|^Signal" $$log; \
+	        grep -q "named for the next session" $$log || exit 1; \
+	    done; exit 1; \
+	done
 
 # Count the nets whose wires revision B's layout changed against the base's final layout
 eco_rerouted: $(ECO_FINAL)/11_final.gds

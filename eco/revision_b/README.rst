@@ -310,3 +310,50 @@ one more antenna session, and revision B's sign-off run gave SIGNOFF PASS
 (+0.204 ns; runs/flow-14.rst) on the RTL before the reset, marker and gap
 mends. Run flow-15 makes revision B again on the base laid out from the
 mended RTL.
+
+The closing stage
+=================
+
+``make eco_close`` runs ``close.tcl`` twice: a first pass on the layout's
+final database into ``build/eco/revision_b/closed_1``, and a second pass
+on the first's final database into ``build/eco/revision_b/closed``, whose
+``11_final.*`` revision B's sign-off, own checks and hand-off read. It was added after revision B's
+sign-off on flow-15's layout failed frozen, slack and electrical
+(runs/flow-15.rst, section Revision B's sign-off on the layout).
+
+* Each base cell that is not at its base place (the layout's sessions did
+  not count a base cell that they both resized and moved) goes back to
+  it, with its base master where the new one would overlap a base cell;
+  the added cells are then legalized with every base cell locked, and a
+  base cell left off its place stops the stage.
+* Drivers are repaired on the extraction of the layout's routes, whose
+  course stays: a driver gets a larger drive of its family, or a buffer
+  beside it (buf_8 over 80 fF, buf_4 below) whose output takes the net,
+  its loads, wire and guides, while the driver drives a new net to the
+  buffer. A buffer is only sized. ``move_driver_spef.py`` writes a copy
+  of the extraction in which each such net's driving pin is the buffer's
+  output, and the stage times every change on that copy at ss, keeping it
+  only if it takes a pin off the slew or capacitance limits or betters the
+  slack by its pass's rule. Each round takes the drivers of the pins over
+  the limits and, on each of the 30 worst paths under +0.05 ns, the stage
+  with the most delay not yet tried; at most 40 buffers are added a pass.
+  The first pass takes stages of at least 0.3 ns over 20 fF of wire, and
+  keeps a change that betters the total negative slack without worsening
+  the worst; its rounds end when one keeps nothing. The second takes
+  stages of at least 0.25 ns, puts a buffer only on over 20 fF of wire,
+  and keeps a change that betters the worst slack or the total without
+  worsening either; its rounds end when no driver is left to try. Both
+  end at the target or after the tenth round. On flow-15 the first pass
+  read +0.006 ns on its moved-driver extraction and -0.027 ns on its
+  routes, and kept nothing more once no path was negative.
+* The nets of every cell that the stage added, resized or moved, and the
+  trunk and hub nets, are routed again in detail within their guides,
+  extended to any pin outside them; a new net gets guides over its
+  cells. A router violation left stops the stage. Inputs over the antenna
+  ratio get a diode each and their nets are routed again, at most three
+  times.
+* The final views are written and extracted, and setup, hold and the
+  electrical limits are reported on that extraction.
+
+Routing the edit's detoured nets again, within guides over their pins'
+box, was tried first and did not converge (runs/flow-15.rst).

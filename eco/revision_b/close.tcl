@@ -26,7 +26,8 @@ source flow/libraries.tcl
 set layout build/eco/revision_b/layout
 set work build/eco/revision_b/closed
 set base_db build/flow/11_final.odb
-foreach {name variable} {ECO_LAYOUT layout ECO_CLOSE_WORK work ECO_BASE_DB base_db} {
+set pass 1
+foreach {name variable} {ECO_LAYOUT layout ECO_CLOSE_WORK work ECO_BASE_DB base_db ECO_CLOSE_PASS pass} {
     if {[info exists ::env($name)]} {
         set $variable $::env($name)
     }
@@ -175,15 +176,23 @@ puts "eco: $restored base cells put back at their base place ($reverted with the
 # buffer is only sized: in a first version of this stage, buffers put after buffers took setup from
 # -0.107 ns to -1.071 ns in four rounds.
 # Each round takes the driver of each pin over the slew or capacitance limit and, on each of the 30
-# worst paths under the target slack, the stages that take at least 0.25 ns, most delay first, and
-# tries the first that it has not tried; a buffer goes only on a net with more than 20 fF of wire. A change is kept if
-# it takes a pin off the limits, or if it betters the worst slack at ss or the total negative slack
-# and worsens neither, each time with no pin more over the limits; otherwise it is undone. (Kept
-# only for a better total, the first version stopped at +0.006 ns on flow-15, once no path was
-# negative, against a target of +0.05 ns, and undid a change that read +0.011 ns.) The
-# extraction at ss is read again after each change. The rounds end when the target is met, when no
-# driver is left to try, or after the tenth.
+# worst paths under the target slack, the stages with the most delay, most first, and tries the
+# first that it has not tried. A change is kept if it takes a pin off the limits, or if it betters
+# the slack at ss by the pass's rule, with no pin more over the limits; otherwise it is undone. The
+# extraction at ss is read again after each change. make runs the stage twice: the first pass on
+# the layout's final database, the second on the first pass's, where that misses setup.
+# - Pass 1 takes stages of at least 0.3 ns that drive more than 20 fF of wire, and keeps a change
+#   that betters the total negative slack without worsening the worst; its rounds end when one
+#   keeps nothing. On flow-15 it read +0.006 ns on the moved-driver extraction and -0.027 ns once
+#   routed and extracted.
+# - Pass 2 takes stages of at least 0.25 ns whatever their wire (a buffer still goes only on over
+#   20 fF of wire), and keeps a change that betters the worst slack or the total without worsening
+#   either, since with no path negative the total no longer moves; its rounds end when no driver
+#   is left to try.
+# Both end when the target is met, or after the tenth round. Buffers, nets and diodes that the
+# first pass adds are named eco_b_close_*, the second pass's eco_b_close2_*.
 load_eco_round_procs {electrical_misses larger_drives sta_pin iterm_location}
+set tag [expr {$pass == 1 ? "close" : "close$pass"}]
 set target 0.05
 set max_buffers 40
 set moves_file $work/driver_moves.txt
@@ -265,7 +274,9 @@ for {set round 1} {$round <= 10} {incr round} {
             set arrival [get_property $point arrival]
             if {$previous ne "" && [get_property $pin direction] eq "output"} {
                 set net [get_nets -quiet -of_objects $pin]
-                if {[llength $net] == 1 && $arrival - $previous >= 0.25} {
+                if {[llength $net] == 1 && (($pass == 1 && $arrival - $previous >= 0.3
+                        && [sta::Net_wire_capacitance $net $scene max] > 20e-15)
+                        || ($pass != 1 && $arrival - $previous >= 0.25))} {
                     lappend stages [list [expr {$arrival - $previous}] [get_full_name $pin]]
                 }
             }
@@ -281,7 +292,7 @@ for {set round 1} {$round <= 10} {incr round} {
             }
         }
     }
-    if {![llength $drivers]} {
+    if {$pass != 1 && ![llength $drivers]} {
         puts "eco: closing round $round found no driver left to try"
         break
     }
@@ -313,12 +324,12 @@ for {set round 1} {$round <= 10} {incr round} {
             replace_cell $inst $choice
             set change "[$db_inst getName] from $cell to $choice"
         } elseif {![regexp {^sky130_fd_sc_hd__(clk)?buf_} $cell] && $buffers < $max_buffers
-                && [sta::Net_wire_capacitance [get_nets -of_objects $driver] $scene max] > 20e-15} {
+                && ($pass == 1 || [sta::Net_wire_capacitance [get_nets -of_objects $driver] $scene max] > 20e-15)} {
             # The buffer's output takes the net, with its guides; the driver drives a new net to it
             set buffer_cell [expr {$load > 80e-15 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
             set db_net [$driver_iterm getNet]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] eco_b_close_buffer_$buffers]
-            set short [odb::dbNet_create $block eco_b_close_net_$buffers]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] eco_b_${tag}_buffer_$buffers]
+            set short [odb::dbNet_create $block eco_b_${tag}_net_$buffers]
             $driver_iterm disconnect
             $driver_iterm connect $short
             [$buffer findITerm A] connect $short
@@ -336,7 +347,7 @@ for {set round 1} {$round <= 10} {incr round} {
         lassign [figures $work] new_wns new_tns new_electrical
         if {$new_electrical < $electrical || ($new_electrical == $electrical
                 && (($new_wns >= $wns - 0.0005 && $new_tns > $tns + 0.0005)
-                    || ($new_wns > $wns + 0.0005 && $new_tns >= $tns - 0.0005)))} {
+                    || ($pass != 1 && $new_wns > $wns + 0.0005 && $new_tns >= $tns - 0.0005)))} {
             puts [format "eco: closing round %d, %s: setup %.3f ns (total %.3f ns), %d pins over the limits" \
                 $round $change $new_wns $new_tns $new_electrical]
             lassign [list $new_wns $new_tns $new_electrical] wns tns electrical
@@ -358,7 +369,7 @@ for {set round 1} {$round <= 10} {incr round} {
             $driver_iterm disconnect
             $driver_iterm connect $db_net
             odb::dbInst_destroy $buffer
-            odb::dbNet_destroy [$block findNet eco_b_close_net_$buffers]
+            odb::dbNet_destroy [$block findNet eco_b_${tag}_net_$buffers]
             set handle [open $moves_file]
             set lines [lrange [split [string trim [read $handle]] \n] 0 end-1]
             close $handle
@@ -374,6 +385,9 @@ for {set round 1} {$round <= 10} {incr round} {
             $round $change $new_wns $new_tns $new_electrical]
     }
     puts "eco: closing round $round kept $kept of [llength $drivers] changes"
+    if {$pass == 1 && !$kept} {
+        break
+    }
 }
 read_extraction $layout $work $moves_file
 lassign [figures $work] wns tns electrical
@@ -440,7 +454,7 @@ set antennas [route_again [dict values $reroute] $work 0]
 for {set session 1} {$antennas && $session <= 3} {incr session} {
     remove_fillers
     set diodes_before [cell_states]
-    set put [put_diodes $work/antennas_[expr {$session - 1}].rpt $antennas close_$session]
+    set put [put_diodes $work/antennas_[expr {$session - 1}].rpt $antennas ${tag}_$session]
     foreach inst [$block getInsts] {
         if {![dict exists $diodes_before [$inst getName]]} {
             dict set ::added_cells [$inst getName] 1
