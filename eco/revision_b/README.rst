@@ -314,10 +314,11 @@ mended RTL.
 The closing stage
 =================
 
-``make eco_close`` runs ``close.tcl`` twice: a first pass on the layout's
-final database into ``build/eco/revision_b/closed_1``, and a second pass
-on the first's final database into ``build/eco/revision_b/closed``, whose
-``11_final.*`` revision B's sign-off, own checks and hand-off read. It was added after revision B's
+``make eco_close`` runs ``close.tcl`` three times: a first pass on the
+layout's final database into ``build/eco/revision_b/closed_1``, a second
+on the first's final database into ``closed_2``, and a third, with the
+second's rules, on the second's into ``build/eco/revision_b/closed``,
+whose ``11_final.*`` revision B's sign-off, own checks and hand-off read. It was added after revision B's
 sign-off on flow-15's layout failed frozen, slack and electrical
 (runs/flow-15.rst, section Revision B's sign-off on the layout).
 
@@ -345,7 +346,10 @@ sign-off on flow-15's layout failed frozen, slack and electrical
   worsening either; its rounds end when no driver is left to try. Both
   end at the target or after the tenth round. On flow-15 the first pass
   read +0.006 ns on its moved-driver extraction and -0.027 ns on its
-  routes, and kept nothing more once no path was negative.
+  routes, and kept nothing more once no path was negative; the second
+  read +0.133 ns and +0.089 ns, and its route left two of the edit's nets
+  with 9 pins just over the slew or capacitance limit, which the third
+  pass is there to repair.
 * The nets of every cell that the stage added, resized or moved, and the
   trunk and hub nets, are routed again in detail within their guides,
   extended to any pin outside them; a new net gets guides over its

@@ -179,8 +179,8 @@ puts "eco: $restored base cells put back at their base place ($reverted with the
 # worst paths under the target slack, the stages with the most delay, most first, and tries the
 # first that it has not tried. A change is kept if it takes a pin off the limits, or if it betters
 # the slack at ss by the pass's rule, with no pin more over the limits; otherwise it is undone. The
-# extraction at ss is read again after each change. make runs the stage twice: the first pass on
-# the layout's final database, the second on the first pass's, where that misses setup.
+# extraction at ss is read again after each change. make runs the stage three times: the first pass
+# on the layout's final database, the second on the first pass's, the third on the second's.
 # - Pass 1 takes stages of at least 0.3 ns that drive more than 20 fF of wire, and keeps a change
 #   that betters the total negative slack without worsening the worst; its rounds end when one
 #   keeps nothing. On flow-15 it read +0.006 ns on the moved-driver extraction and -0.027 ns once
@@ -188,9 +188,11 @@ puts "eco: $restored base cells put back at their base place ($reverted with the
 # - Pass 2 takes stages of at least 0.25 ns whatever their wire (a buffer still goes only on over
 #   20 fF of wire), and keeps a change that betters the worst slack or the total without worsening
 #   either, since with no path negative the total no longer moves; its rounds end when no driver
-#   is left to try.
-# Both end when the target is met, or after the tenth round. Buffers, nets and diodes that the
-# first pass adds are named eco_b_close_*, the second pass's eco_b_close2_*.
+#   is left to try. On flow-15 it read +0.133 ns on the moved-driver extraction and +0.089 ns once
+#   routed and extracted, with 9 pins of two of the edit's nets over the slew or capacitance limit.
+# - Pass 3 has the rules of pass 2.
+# Each pass ends when the target is met, or after the tenth round. Buffers, nets and diodes that the
+# first pass adds are named eco_b_close_*, a later pass's eco_b_close<pass>_*.
 load_eco_round_procs {electrical_misses larger_drives sta_pin iterm_location}
 set tag [expr {$pass == 1 ? "close" : "close$pass"}]
 set target 0.05
