@@ -448,3 +448,98 @@ A probe on the layout's final database gave 64 of those nets guides over
 their pins' box alone (met1 to met4) and routed them and the trunk and
 hub nets again in detail on 4 threads: the router held 2,455 violations
 after its first pass and 769 after its eighth, and was stopped.
+
+Revision B's closing stage
+--------------------------
+
+Two more probes on the layout's final database routed the same nets
+again within their pins' box widened by 35 um and by 100 um: the router
+held 2,694 and 2,699 violations after its first pass. The first version
+of ``make eco_close`` (``2f94804``) did that at 35 um after putting the
+four moved base cells back (each fitted its base place with its new
+master) and held 722 violations after its sixth pass; it was stopped.
+The stage was then written to keep every route's course and repair the
+drivers on the extraction instead (eco/revision_b/README.rst, section
+The closing stage). Its versions, each run in the clone at the commit
+named:
+
+* ``3636daf``: buffers put with ``insert_buffer``, which left the loads
+  of ``u_scheduler/_01597_`` on its new net; the stage stopped.
+* ``015c94c`` (the buffer put in by hand): every change kept; buffers
+  put after buffers took setup on the moved-driver extraction from
+  -0.107 ns (round 2) to -1.071 ns (round 6); stopped.
+* A copy that read only the changed nets' values after each change read
+  +3.012 ns: read_spef replaces every net's values, so the others had no
+  wire. Stopped.
+* ``9c6eb8f`` (make eco_close): in two rounds, 9 buffers and one larger
+  drive took setup at ss on the moved-driver extraction from -0.277 ns
+  (total -3.120 ns) to +0.006 ns with no pin over the limits; round 3
+  kept nothing, since a change was kept only for a better total. 85 nets
+  were routed again: the router held 44 violations after its fifth pass
+  and 39 after its two guides-tiles passes, which took about 75 minutes on
+  one busy thread (24 GB); its stubborn-tiles pass then left 0 violations
+  and 1 net over the antenna ratio;
+  one diode and a second route (0 violations, 0 antenna violations)
+  followed. On its own extraction: setup -0.027 ns at ss, hold +0.079 ns
+  at ff, 0 pins over the slew or capacitance limit. ``signoff run
+  signoff/chip_eq_b.toml --only lock,design,frozen`` on it (out
+  ``chip_eq_b_frozen1``) passed frozen, 6 of 6: no base cell moved, the
+  two removed gates excepted.
+* ``f7ccae8``, run by hand beside it with ``ECO_CLOSE_WORK``: 4 larger
+  drives and 9 buffers, +0.071 ns after nine rounds, 93 nets to route
+  again; its detailed route was killed by the kernel for want of memory
+  (two detailed routes of about 24 GB each on the 47 GB machine). Started
+  again alone, it was stopped at the end of its repair, so that the
+  route of ``9c6eb8f`` could finish.
+
+``e2d649f`` makes the stage two passes, the first with the rules of
+``9c6eb8f`` and the second with those of ``f7ccae8``, on the first's
+output. The second pass ran by hand on the first's final database
+(``ECO_CLOSE_PASS=2``, ``ECO_LAYOUT`` and ``ECO_CLOSE_WORK`` set; the
+script equal to ``e2d649f``'s): round 1 sized ``u_scheduler/_20252_`` up
+(inv_2) and put ``eco_b_close2_buffer_0`` beside ``u_scheduler/_19858_``,
+which took setup on the moved-driver extraction from -0.027 ns to
++0.026 ns; round 6 sized ``rebuffer4324`` up (buf_8, +0.029 ns) and
+round 8 ``eco_b_close_buffer_2`` (buf_16, +0.133 ns); 7 changes were
+undone. It ended after round 9, at +0.133 ns with no pin over the limits,
+and routed 21 nets again.
+Its route left 0 violations and 0 nets over the antenna ratio. On its own
+extraction: setup +0.089 ns at ss, hold +0.079 ns at ff, and 9 pins over
+the slew or capacitance limit (up to 1.56 ns against 1.48 ns, and 50 fF
+against 40 fF), on the nets of ``eco_b_patch_19`` and ``eco_b_patch_29``,
+nets that the second pass had not changed; why they slewed more was not looked into.
+``2338053`` adds a third pass with the second's rules, run by hand on the
+second's final database in the same way: round 1 sized ``eco_b_patch_29``
+(nor2_2) and ``eco_b_patch_19`` (o2111ai_2), which took every pin off the
+limits at +0.089 ns, and 18 nets were routed again.
+
+The three passes' folders were renamed to make's names (``closed_1``,
+``closed_2``, ``closed``). On the third pass's own extraction: setup
++0.041 ns at ss, hold +0.079 ns at ff, 0 pins over the slew or
+capacitance limit; its route left 0 router and 0 antenna violations.
+
+Revision B's sign-off after the closing stage
+---------------------------------------------
+
+``signoff run signoff/chip_eq_b.toml -j 8 --record --out
+build/signoff/chip_eq_b`` in the clone at ``2338053``: SIGNOFF FAIL, 29 passed, failed electrical alone; record not compared (``--record`` wrote the clone's runs/signoff.csv, which this repository does not take from a failed run). drc (2,625 s), lvs, antenna, equiv, gatesim, bench, mutants, clocks, crossings, routing, ir and power passed.
+
+* electrical: ``u_bank_1/u_sram/dout1[29]`` carries 27.74 fF at ss
+  against its 27.56 fF limit, in both modes. The closing stage counted no
+  pin over the limits on its own extraction, from report_check_types'
+  violators. Whether its extraction read that load lower than sign-off's
+  or the report left the pin out, as it did for an SRAM output just over
+  its limit on flow-7, was not looked into; the base's closing rounds
+  read SRAM outputs' loads directly and buffer them from 90% of the
+  limit, and revision B's stage does not.
+* slack: setup +0.040 ns at ss, hold +0.076 ns at ff.
+* frozen: 6 of 6; no base cell moved, the two removed gates excepted,
+  217 cells added.
+
+Revision B's own checks on the same database (the commands of ``make
+own_checks`` for revision B, run by hand): the clock tree (3.557 ns of
+insertion and 0.380 ns of skew at ss, 1.365 and 0.150 ns at ff), scan,
+the four-state simulation, the floorplan check (55% in the scheduler's
+area, 57% within 100 um of it, against 60%) and both grant-trace
+comparisons pass; the clock wire comparison fails, 73 of 139 held nets
+changed.
