@@ -185,10 +185,11 @@ $(ECO_BUILD)/layout/11_final.gds: $(ECO_BUILD)/sums/layout.sum
 	done; exit 1
 
 # Close revision B on its layout's final database: base cells back at their base place, drivers
-# sized or buffered on the extraction of the routes (eco/revision_b/close.tcl), in three passes:
-# the first on the layout's final database into closed_1, the second on the first's into closed_2,
-# the third on the second's into closed, whose folder holds the files that sign-off reads. A pin without an access point names its net for the
-# next attempt of the same pass, as in the layout's sessions.
+# sized or buffered on the extraction of the routes (eco/revision_b/close.tcl), in four passes:
+# the first on the layout's final database into closed_1, each later one on the previous pass's
+# (closed_2, closed_3), the fourth into closed, whose folder holds the files that sign-off reads.
+# A pin without an access point names its net for the next attempt of the same pass, as in the
+# layout's sessions.
 ECO_FINAL := $(ECO_BUILD)/closed
 eco_close: $(ECO_FINAL)/11_final.gds
 $(ECO_BUILD)/sums/close.sum: eco/revision_b/close.tcl eco/revision_b/move_driver_spef.py eco/revision_b/layout.tcl \
@@ -196,9 +197,9 @@ $(ECO_BUILD)/sums/close.sum: eco/revision_b/close.tcl eco/revision_b/move_driver
     $(FLOW_BUILD)/11_final.gds $(ECO_BUILD)/layout/11_final.gds FLOW_FORCE
 	@$(FLOW_SUM)
 $(ECO_FINAL)/11_final.gds: $(ECO_BUILD)/sums/close.sum
-	@rm -rf $(ECO_BUILD)/closed_1 $(ECO_BUILD)/closed_2 $(ECO_FINAL)
-	@for pass in 1 2 3; do \
-	    work=$$(test $$pass = 3 && echo $(ECO_FINAL) || echo $(ECO_BUILD)/closed_$$pass); \
+	@rm -rf $(ECO_BUILD)/closed_1 $(ECO_BUILD)/closed_2 $(ECO_BUILD)/closed_3 $(ECO_FINAL)
+	@for pass in 1 2 3 4; do \
+	    work=$$(test $$pass = 4 && echo $(ECO_FINAL) || echo $(ECO_BUILD)/closed_$$pass); \
 	    source=$$(test $$pass = 1 && echo $(ECO_BUILD)/layout || echo $(ECO_BUILD)/closed_$$((pass - 1))); \
 	    mkdir -p $$work; \
 	    for attempt in 1 2 3 4; do \

@@ -179,8 +179,8 @@ puts "eco: $restored base cells put back at their base place ($reverted with the
 # worst paths under the target slack, the stages with the most delay, most first, and tries the
 # first that it has not tried. A change is kept if it takes a pin off the limits, or if it betters
 # the slack at ss by the pass's rule, with no pin more over the limits; otherwise it is undone. The
-# extraction at ss is read again after each change. make runs the stage three times: the first pass
-# on the layout's final database, the second on the first pass's, the third on the second's.
+# extraction at ss is read again after each change. make runs the stage four times: the first pass
+# on the layout's final database, each later pass on the previous pass's.
 # - Pass 1 takes stages of at least 0.3 ns that drive more than 20 fF of wire, and keeps a change
 #   that betters the total negative slack without worsening the worst; its rounds end when one
 #   keeps nothing. On flow-15 it read +0.006 ns on the moved-driver extraction and -0.027 ns once
@@ -190,7 +190,16 @@ puts "eco: $restored base cells put back at their base place ($reverted with the
 #   either, since with no path negative the total no longer moves; its rounds end when no driver
 #   is left to try. On flow-15 it read +0.133 ns on the moved-driver extraction and +0.089 ns once
 #   routed and extracted, with 9 pins of two of the edit's nets over the slew or capacitance limit.
-# - Pass 3 has the rules of pass 2.
+# - Pass 3 has the rules of pass 2. On flow-15 it read +0.041 ns once routed and extracted, with no
+#   pin over the limits in report_check_types, but revision B's sign-off at 2338053 found
+#   u_bank_1/u_sram/dout1[29] carrying 27.74 fF at ss against the SRAM view's 27.56 fF limit.
+#   report_check_types -violators leaves some SRAM outputs over that limit out (as on flow-7's
+#   fifth ECO round, flow/scripts/eco_round.tcl), so the load is read from the net directly.
+# - Pass 4 has the rules of pass 2, and buffers each SRAM output whose net's load at ss is over 90%
+#   of the view's 27.56 fF limit, the threshold of the base's closing rounds, with a buf_4 at the
+#   SRAM's pin that takes the net's loads and whole wire. Such outputs count as pins over the
+#   limits in every round of pass 4. The first three passes leave SRAM outputs to report_check_types,
+#   as they ran on flow-15, so that make repeats that run.
 # Each pass ends when the target is met, or after the tenth round. Buffers, nets and diodes that the
 # first pass adds are named eco_b_close_*, a later pass's eco_b_close<pass>_*.
 load_eco_round_procs {electrical_misses larger_drives sta_pin iterm_location}
@@ -235,10 +244,40 @@ proc fits_in_place {inst master} {
     }
     return 1
 }
-proc figures {work} {
+# SRAM outputs whose net's load at ss is over 90% of the view's limit (pass 4 on)
+set ::sram_output_cap [expr {0.9 * 27.56e-15}]
+proc sram_output_misses {pass} {
+    set names {}
+    if {$pass < 4} {
+        return $names
+    }
+    set scene [sta::find_scene slow]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [sta_pin $iterm]
+            if {[sta::Net_capacitance [get_nets -of_objects $pin] $scene max] > $::sram_output_cap} {
+                lappend names [get_full_name $pin]
+            }
+        }
+    }
+    return $names
+}
+proc figures {work pass} {
+    set misses [electrical_misses $work/electrical_check.rpt]
+    foreach name [sram_output_misses $pass] {
+        if {$name ni $misses} {
+            lappend misses $name
+        }
+    }
     return [list [sta::time_sta_ui [sta::worst_slack_scene slow max]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] \
-        [llength [electrical_misses $work/electrical_check.rpt]]]
+        [llength $misses]]
 }
 set buffers 0
 set sized 0
@@ -249,8 +288,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 for {set round 1} {$round <= 10} {incr round} {
     read_extraction $layout $work $moves_file slow
-    set misses [electrical_misses $work/electrical_round_$round.rpt]
-    lassign [figures $work] wns tns electrical
+    set sram_misses [sram_output_misses $pass]
+    set misses [concat $sram_misses [electrical_misses $work/electrical_round_$round.rpt]]
+    lassign [figures $work $pass] wns tns electrical
     puts [format "eco: closing round %d, setup %.3f ns at the slow corner (total %.3f ns), %d pins over the slew or capacitance limit" \
         $round $wns $tns $electrical]
     if {$wns >= $target && !$electrical} {
@@ -305,12 +345,13 @@ for {set round 1} {$round <= 10} {incr round} {
         set inst [get_cells -of_objects $driver]
         set db_inst [sta::sta_to_db_inst $inst]
         set driver_iterm [sta::sta_to_db_pin $driver]
-        if {[[$db_inst getMaster] isBlock]} {
+        set sram_output [[$db_inst getMaster] isBlock]
+        if {$sram_output && $name ni $sram_misses} {
             continue
         }
         set load [sta::Net_capacitance [get_nets -of_objects $driver] $scene max]
         set cell [get_property $inst ref_name]
-        set larger [larger_drives $cell]
+        set larger [expr {$sram_output ? {} : [larger_drives $cell]}]
         if {$load < 80e-15 && [llength $larger] > 1} {
             set larger [lrange $larger 0 0]
         }
@@ -325,10 +366,10 @@ for {set round 1} {$round <= 10} {incr round} {
         if {$choice ne ""} {
             replace_cell $inst $choice
             set change "[$db_inst getName] from $cell to $choice"
-        } elseif {![regexp {^sky130_fd_sc_hd__(clk)?buf_} $cell] && $buffers < $max_buffers
-                && ($pass == 1 || [sta::Net_wire_capacitance [get_nets -of_objects $driver] $scene max] > 20e-15)} {
+        } elseif {$buffers < $max_buffers && ($sram_output || (![regexp {^sky130_fd_sc_hd__(clk)?buf_} $cell]
+                && ($pass == 1 || [sta::Net_wire_capacitance [get_nets -of_objects $driver] $scene max] > 20e-15)))} {
             # The buffer's output takes the net, with its guides; the driver drives a new net to it
-            set buffer_cell [expr {$load > 80e-15 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
+            set buffer_cell [expr {$load > 80e-15 && !$sram_output ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
             set db_net [$driver_iterm getNet]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] eco_b_${tag}_buffer_$buffers]
             set short [odb::dbNet_create $block eco_b_${tag}_net_$buffers]
@@ -336,17 +377,24 @@ for {set round 1} {$round <= 10} {incr round} {
             $driver_iterm connect $short
             [$buffer findITerm A] connect $short
             [$buffer findITerm X] connect $db_net
-            $buffer setLocation {*}[$db_inst getLocation]
+            if {$sram_output} {
+                # At the SRAM's pin; the legalization takes it to the nearest free site
+                set dbu [$block getDbUnitsPerMicron]
+                lassign [iterm_location $driver_iterm] x y
+                $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            } else {
+                $buffer setLocation {*}[$db_inst getLocation]
+            }
             $buffer setPlacementStatus PLACED
             set handle [open $moves_file a]
-            puts $handle [list [$db_net getName] [$db_inst getName] [[$driver_iterm getMTerm] getName] [$buffer getName] X $buffer_cell]
+            puts $handle [join [list [$db_net getName] [$db_inst getName] [[$driver_iterm getMTerm] getName] [$buffer getName] X $buffer_cell]]
             close $handle
             set change "[$buffer getName] ($buffer_cell) beside [$db_inst getName] on [$db_net getName]"
         } else {
             continue
         }
         read_extraction $layout $work $moves_file slow
-        lassign [figures $work] new_wns new_tns new_electrical
+        lassign [figures $work $pass] new_wns new_tns new_electrical
         if {$new_electrical < $electrical || ($new_electrical == $electrical
                 && (($new_wns >= $wns - 0.0005 && $new_tns > $tns + 0.0005)
                     || ($pass != 1 && $new_wns > $wns + 0.0005 && $new_tns >= $tns - 0.0005)))} {
@@ -392,7 +440,7 @@ for {set round 1} {$round <= 10} {incr round} {
     }
 }
 read_extraction $layout $work $moves_file
-lassign [figures $work] wns tns electrical
+lassign [figures $work $pass] wns tns electrical
 puts [format "eco: closing repair, %d drivers sized, %d buffers added, %d changes undone; setup %.3f ns at the slow corner (total %.3f ns) and %d pins over the slew or capacitance limit on the extraction with the moved drivers" \
     $sized $buffers $undone $wns $tns $electrical]
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} -digits 3 > $work/setup_repaired.rpt
@@ -495,9 +543,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set setup [sta::time_sta_ui [sta::worst_slack_scene slow max]]
 set electrical [electrical_violations $work/electrical.rpt]
+set sram_loads [sram_output_misses 4]
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew fanout} -digits 3 > $work/setup.rpt
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set hold [sta::time_sta_ui [sta::worst_slack_scene fast min]]
-puts [format "eco: closed, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner (scan inputs free), %d pins over the slew or capacitance limit" \
-    $setup $hold $electrical]
+puts [format "eco: closed, setup %.3f ns at the slow corner, hold %.3f ns at the fast corner (scan inputs free), %d pins over the slew or capacitance limit, %d SRAM outputs over 90%% of their load limit" \
+    $setup $hold $electrical [llength $sram_loads]]
