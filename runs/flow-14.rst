@@ -193,9 +193,9 @@ input):
      - FAIL: 1 miss, the scheduler-reserve item at 64% cell density
        against 60% (a placement figure; the base's final reads 63%)
 
-The picture ``runs/layout_revision_b.png`` is this run's final layout,
-drawn by flow/scripts/layout_image.py with the command that the finish
-stage runs for the base (``klayout -zz -rd gds=... -rd layers=... -rd
+This run's final layout was drawn into ``runs/layout_revision_b.png``
+(which now holds flow-15's revision B) by flow/scripts/layout_image.py
+with the command that the finish stage runs for the base (``klayout -zz -rd gds=... -rd layers=... -rd
 image=... -r flow/scripts/layout_image.py``).
 
 Why revision B missed in flow-13

@@ -527,11 +527,10 @@ build/signoff/chip_eq_b`` in the clone at ``2338053``: SIGNOFF FAIL, 29 passed, 
 * electrical: ``u_bank_1/u_sram/dout1[29]`` carries 27.74 fF at ss
   against its 27.56 fF limit, in both modes. The closing stage counted no
   pin over the limits on its own extraction, from report_check_types'
-  violators. Whether its extraction read that load lower than sign-off's
-  or the report left the pin out, as it did for an SRAM output just over
-  its limit on flow-7, was not looked into; the base's closing rounds
-  read SRAM outputs' loads directly and buffer them from 90% of the
-  limit, and revision B's stage does not.
+  violators. Read from the net directly on the third pass's extraction
+  (``sta::Net_capacitance`` at ss), the load is 27.74 fF too, so the
+  report left the pin out, as it did for an SRAM output just over its
+  limit on flow-7. Five more SRAM outputs read 23.9 to 24.7 fF.
 * slack: setup +0.040 ns at ss, hold +0.076 ns at ff.
 * frozen: 6 of 6; no base cell moved, the two removed gates excepted,
   217 cells added.
@@ -539,6 +538,85 @@ build/signoff/chip_eq_b`` in the clone at ``2338053``: SIGNOFF FAIL, 29 passed, 
 Revision B's own checks on the same database (the commands of ``make
 own_checks`` for revision B, run by hand): the clock tree (3.557 ns of
 insertion and 0.380 ns of skew at ss, 1.365 and 0.150 ns at ff), scan,
+the four-state simulation, the floorplan check (55% in the scheduler's
+area, 57% within 100 um of it, against 60%) and both grant-trace
+comparisons pass; the clock wire comparison fails, 73 of 139 held nets
+changed.
+
+Revision B's fourth closing pass
+--------------------------------
+
+``316ec2d`` adds a fourth pass, which also buffers each SRAM output whose
+net's load at ss is over 90% of the 27.56 fF limit, read from the net,
+with a buf_4 at the SRAM's pin. It ran by hand on the third pass's final
+database (renamed ``closed_3``) in the clone at ``2338053`` with
+``316ec2d``'s ``close.tcl`` and Makefile, at 8 threads. A first start
+stopped at the first change: the driver moves file quoted the bracketed
+net name (``{bank_dout1\[61\]}``), which the SPEF mover did not find;
+``316ec2d`` writes the file without list quoting. The second start:
+
+.. code-block:: text
+
+   eco: closing round 1, setup 0.041 ns at the slow corner (total 0.000 ns), 1 pins over the slew or capacitance limit
+   eco: closing round 1, eco_b_close4_buffer_0 (sky130_fd_sc_hd__buf_4) beside u_bank_1/u_sram on bank_dout1\[61\]: setup 0.041 ns (total 0.000 ns), 0 pins over the limits
+   eco: closing round 1, eco_b_close4_buffer_1 (sky130_fd_sc_hd__buf_8) beside u_scheduler/_20951_ on u_scheduler/_00011_: setup 0.063 ns (total 0.000 ns), 0 pins over the limits
+   eco: closing route 0, 4 nets, 2 pins joined to their guides, 2 nets given guides, 0 router violations, 0 antenna violations
+   eco: closed, setup 0.062 ns at the slow corner, hold 0.079 ns at the fast corner (scan inputs free), 0 pins over the slew or capacitance limit, 1 SRAM outputs over 90% of their load limit
+
+The pass took 24 minutes. The one SRAM output left over 90% is
+``u_bank_1/u_sram/dout1[31]``, whose load rose from 23.90 to 25.66 fF at
+ss when the router, routing the buffer's nets, ripped up and routed its
+neighbours again; it is under the limit.
+
+Revision B's sign-off after the fourth pass
+-------------------------------------------
+
+``signoff run signoff/chip_eq_b.toml -j 6 --record --out
+build/signoff/chip_eq_b`` in the same clone (its tree is ``316ec2d``'s
+apart from documents): **SIGNOFF PASS chip_eq-revision_b, 30 passed**, in
+about 45 minutes; the GDS read has SHA-256 ``233b9238...``. The record
+was written to the clone's runs/signoff.csv and its revision B rows were
+taken into this repository's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After three passes (``2338053``)
+     - After four passes
+   * - Verdict
+     - SIGNOFF FAIL, electrical
+     - SIGNOFF PASS, 30 passed
+   * - Worst SRAM output load at ss
+     - 27.74 fF (dout1[29], limit 27.56)
+     - 25.73 fF at tt, 25.66 at ss (dout1[31])
+   * - Setup at ss (func)
+     - +0.040 ns
+     - +0.062 ns
+   * - Hold at ff
+     - +0.076 ns
+     - +0.076 ns
+   * - Cells added, removed, resized, moved (frozen)
+     - 217, 2, -, 0
+     - 219, 2, 261, 0
+   * - Cell area
+     - 883,050 um2
+     - 883,074 um2
+
+The worst setup path runs from ``u_scheduler/pend[4]`` to
+``u_scheduler/cross_distance[11]``. drc (2,613 s), lvs, antenna, equiv,
+gatesim, bench, mutants (survivors 21, 26 and 91 noted, 93.3% and 95.0%),
+clocks (122.44 ps at tt), crossings, routing, ir (0.039%) and power
+(162.9 mW) passed.
+
+
+``runs/layout_revision_b.png`` is drawn from this GDS by
+flow/scripts/layout_image.py, with the command that the finish stage runs
+for the base.
+
+Revision B's own checks on the fourth pass's database (the commands of
+``make own_checks`` for revision B, run by hand): the clock tree (3.557 ns
+of insertion and 0.379 ns of skew at ss, 1.365 and 0.150 ns at ff), scan,
 the four-state simulation, the floorplan check (55% in the scheduler's
 area, 57% within 100 um of it, against 60%) and both grant-trace
 comparisons pass; the clock wire comparison fails, 73 of 139 held nets

@@ -314,13 +314,14 @@ mended RTL.
 The closing stage
 =================
 
-``make eco_close`` runs ``close.tcl`` three times: a first pass on the
-layout's final database into ``build/eco/revision_b/closed_1``, a second
-on the first's final database into ``closed_2``, and a third, with the
-second's rules, on the second's into ``build/eco/revision_b/closed``,
-whose ``11_final.*`` revision B's sign-off, own checks and hand-off read. It was added after revision B's
-sign-off on flow-15's layout failed frozen, slack and electrical
-(runs/flow-15.rst, section Revision B's sign-off on the layout).
+``make eco_close`` runs ``close.tcl`` four times: a first pass on the
+layout's final database into ``build/eco/revision_b/closed_1``, and each
+later pass on the previous one's final database (``closed_2``,
+``closed_3``), the fourth into ``build/eco/revision_b/closed``, whose
+``11_final.*`` revision B's sign-off, own checks and hand-off read. It
+was added after revision B's sign-off on flow-15's layout failed frozen,
+slack and electrical (runs/flow-15.rst, section Revision B's sign-off on
+the layout).
 
 * Each base cell that is not at its base place (the layout's sessions did
   not count a base cell that they both resized and moved) goes back to
@@ -349,15 +350,24 @@ sign-off on flow-15's layout failed frozen, slack and electrical
   routes, and kept nothing more once no path was negative; the second
   read +0.133 ns and +0.089 ns, and its route left two of the edit's nets
   with 9 pins just over the slew or capacitance limit, which the third
-  pass is there to repair.
+  pass, with the second's rules, repaired (+0.041 ns once routed).
+* The fourth pass has the second's rules and also buffers each SRAM
+  output whose net's load at ss is over 90% of the view's 27.56 fF limit,
+  with a buf_4 at the SRAM's pin. The load is read from the net, since
+  report_check_types' violators left out ``u_bank_1/u_sram/dout1[29]`` at
+  27.74 fF, which failed revision B's sign-off after three passes. Such
+  outputs count as pins over the limits in its rounds. On flow-15 it
+  buffered that output and one setup driver, and read +0.062 ns once
+  routed; revision B's sign-off on it gave SIGNOFF PASS.
 * The nets of every cell that the stage added, resized or moved, and the
   trunk and hub nets, are routed again in detail within their guides,
   extended to any pin outside them; a new net gets guides over its
   cells. A router violation left stops the stage. Inputs over the antenna
   ratio get a diode each and their nets are routed again, at most three
   times.
-* The final views are written and extracted, and setup, hold and the
-  electrical limits are reported on that extraction.
+* The final views are written and extracted, and setup, hold, the
+  electrical limits and the SRAM outputs over 90% of their load limit
+  are reported on that extraction.
 
 Routing the edit's detoured nets again, within guides over their pins'
 box, was tried first and did not converge (runs/flow-15.rst).

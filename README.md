@@ -4,38 +4,38 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the mended RTL: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them. Revision B's final layout of run flow-14, on the RTL before the mends, drawn the same way, is runs/layout_revision_b.png.
+The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the mended RTL: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them. Revision B's final layout of the same run, after its closing stage, drawn the same way, is runs/layout_revision_b.png.
 
 ## Status
 
 **Neither revision is signed off at the mended RTL (`1d1df99` and later).**
 
 - **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
-- **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the three passes of its closing stage (`eco/revision_b/close.tcl`, the passes' scripts equal to `2338053`'s, runs/flow-15.rst) give SIGNOFF FAIL for chip_eq-revision_b, 29 checks passed and electrical failed, in its sign-off at `2338053` (`signoff run signoff/chip_eq_b.toml -j 8 --record`, out `build/signoff/chip_eq_b`): one SRAM output, `u_bank_1/u_sram/dout1[29]`, carries 27.74 fF at ss against its 27.56 fF limit. Setup (+0.040 ns at ss), hold, frozen, drc and lvs pass. Its own checks pass except the clock wire comparison. Its last SIGNOFF PASS (flow-14, at `b5fcbb5`, 29 checks passed) is of the RTL before the mends.
-- **Open:** revision B's SRAM output load (full_signoff_run), the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open). The floorplan check's scheduler-reserve item now passes on both revisions' final databases of flow-15.
+- **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off with `316ec2d`'s scripts (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
+- **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open).
 
-The table gives the base's figures from flow-15 and revision B's from flow-14, which is of the RTL before the mends, except where a row names flow-15 for revision B. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+The table gives both revisions' figures from flow-15. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (make's base sign-off, record included) | on the mended RTL: SIGNOFF FAIL, 29 checks passed and electrical failed (one SRAM output 0.18 fF over its limit); on the RTL before the mends: SIGNOFF PASS, 29 checks passed | flow-15, flow-14 (revision B before the mends) |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.245 ns in sign-off's slack check (func), `u_accumulator/g_slot[1].carrier[0]` to `u_accumulator/g_slot[1].stored_q[11]` | on the mended RTL: WNS +0.040 ns (func) after the closing stage (the layout alone: -0.279 ns); before the mends: +0.204 ns | flow-15, flow-14 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.077 ns (func and shift), a scan path between two coefficient registers | on the mended RTL: WNS +0.076 ns; before the mends: +0.002 ns | flow-15, flow-14 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-15, flow-14 |
-| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed (setup +20.122 ns at ss) | as the base | flow-15, flow-14 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (make's base sign-off, record included) | SIGNOFF PASS, 30 checks passed (record included) | flow-15 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.245 ns in sign-off's slack check (func), `u_accumulator/g_slot[1].carrier[0]` to `u_accumulator/g_slot[1].stored_q[11]` | WNS +0.062 ns (func), `u_scheduler/pend[4]` to `u_scheduler/cross_distance[11]` (the layout before its closing stage: -0.279 ns) | flow-15 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.077 ns (func and shift), a scan path between two coefficient registers | WNS +0.076 ns | flow-15 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-15 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed (setup +20.122 ns at ss) | timed in shift mode, slack check passed | flow-15 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | 14 cycles (eco/revision_b/run.sh) | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.558 ns at ss on the final database (tests/clock) | on the mended RTL: 3.557 ns at ss (tests/clock on the closing stage's final database); before the mends: 3.707 ns | flow-15, flow-14 |
-| Core clock skew | at most 0.6 ns | 0.349 ns at ss (tests/clock); sign-off's port skew 0.183 ns | on the mended RTL: 0.380 ns at ss (tests/clock); before the mends: 0.544 ns | flow-15, flow-14 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 122.4 ps at worst (clocks check, 16 of 16) | 140.66 ps at worst (clocks check, 16 of 16) | flow-15, flow-14 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.577 ns at worst (2.156, 1.784 and 1.714 ns through the other three), extracted, finish stage | spent by the change, as planned: the paths through the new first grant meet setup (the design's worst, +0.204 ns) | flow-15, flow-14 |
-| Cells added or moved by revision B | at most 300 | - | on the mended RTL: 217 added and 0 moved in sign-off's frozen check, the edit's 2 gates removed; before the mends: 109 added and 0 moved | flow-15, flow-14 |
+| Core clock insertion delay | at most 3.8 ns | 3.558 ns at ss on the final database (tests/clock) | 3.557 ns at ss (tests/clock on the closing stage's final database) | flow-15 |
+| Core clock skew | at most 0.6 ns | 0.349 ns at ss (tests/clock); sign-off's port skew 0.183 ns | 0.379 ns at ss (tests/clock); sign-off's port skew 0.182 ns | flow-15 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 122.4 ps at worst (clocks check, 16 of 16) | 122.44 ps at worst (clocks check, 16 of 16) | flow-15 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.577 ns at worst (2.156, 1.784 and 1.714 ns through the other three), extracted, finish stage | spent by the change, as planned: every path, those through the new first grant among them, meets setup (+0.062 ns worst) | flow-15 |
+| Cells added or moved by revision B | at most 300 | - | 219 added and 0 moved in sign-off's frozen check (261 base cells sized in place), the edit's 2 gates removed | flow-15 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | frozen, checked by sign-off | flow-9, flow-10 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | frozen, checked by sign-off | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan | as the base | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | 0.039% (0.707 mV), ir check passed | flow-15, flow-14 |
-| Power, sustained workload, tt | reported | 162.7 mW in sign-off's power check | 161.77 mW in sign-off's power check | flow-15, flow-14 |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 96,583 synthesized | 95,961 synthesized | flow-15, flow-14 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | 0.039% (0.707 mV), ir check passed | flow-15 |
+| Power, sustained workload, tt | reported | 162.7 mW in sign-off's power check | 162.9 mW in sign-off's power check | flow-15 |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 96,583 synthesized | 95,054 synthesized | flow-15 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; such changes are `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL, `1d8bf58` (four mends of defects in markers, gaps and resets, each with a test that fails before it) and `1d1df99` (the scan path through the write gate's synchronizer, found by the scan shift simulation). The outline, the pins and the other frozen targets stay as they are. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
@@ -55,7 +55,7 @@ The project needs these installed tools: the sign-off command `signoff` (the pro
 | `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, constraints that stand on their own, the pin order, the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and the worst slack of the views read back in OpenSTA |
 | `make eco_handoff` | The same views of revision B in `build/handoff/revision_b` |
 | `make eco_rtl` | Revision B's patch on a copy, with its proof, grant-trace and latency tests |
-| `make eco_close` | Revision B's closing stage on its layout: base cells back at their base place, drivers sized or buffered on the extraction of the routes, in three passes (eco/revision_b/README.rst) |
+| `make eco_close` | Revision B's closing stage on its layout: base cells back at their base place, drivers sized or buffered on the extraction of the routes, in four passes, the fourth also buffering SRAM outputs near their load limit (eco/revision_b/README.rst) |
 | `make eco_signoff` | Revision B's synthesis, its change on the routed base layout, its closing stage, and its sign-off run |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off runs of both revisions and the project's own checks; `make -j 3 signoff` runs those three side by side |
 
@@ -78,7 +78,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from run flow-14 at `b5fcbb5`, on flow-13's base database, whose stage inputs `b5fcbb5` keeps. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), and at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s); the commits after it change the closing stage's passes, documents and records, which `make test` does not run.
+The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from the same run, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), and at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s); the commits after it change the closing stage's passes, documents and records, which `make test` does not run.
 
 Closed, each with the test that shows it:
 
@@ -106,13 +106,13 @@ Closed, each with the test that shows it:
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` proves the 73-cell edit equal to revision B's synthesized netlist and its patched RTL at every register and output, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst).
 - On the RTL before the mends, revision B signed off: SIGNOFF PASS for chip_eq-revision_b in run flow-14 (runs/flow-14.rst), 29 checks passed, drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, equiv, gatesim (with the grant trace against revision B's model on four workloads) among them, its figures written to runs/signoff.csv by that run (`--record`); setup +0.204 ns at ss and hold +0.002 ns at ff, 109 cells added, 3 removed (the edit's), 36 base cells sized in place and 0 moved in its frozen check. Its layout sizes and buffers the edit's paths on an extraction of its own routes in sessions of their own, and routes the changed nets again in detail within their old guides (eco/revision_b/README.rst). Its views (`make eco_handoff`) read back at +0.212 ns of setup and +0.002 ns of hold, its grant-trace comparison passes 12 of 12, and its pin order equals the base's. Its own checks on the final database pass for the clock tree (3.707 ns insertion, 0.544 ns skew at ss), scan and the four-state simulation.
 - The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round.
-- On the mended RTL, revision B's closing stage (three passes of `eco/revision_b/close.tcl` on flow-15's layout, runs/flow-15.rst) took revision B from sign-off's -0.279 ns at ss with 7 pins over the slew or capacitance limit and 4 moved base cells (run chip_eq_b_x on the layout alone) to sign-off's slack, frozen and the other checks passing but electrical (above); its own checks on the final database pass for the clock tree (3.557 ns insertion, 0.380 ns skew at ss), scan, the four-state simulation, the floorplan (57% cell density within 100 um of the scheduler) and the grant trace of the synthesized and final netlists.
+- On the mended RTL, revision B's layout of flow-15 has SIGNOFF PASS for chip_eq-revision_b, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, crossings, ir, power, equiv, gatesim and record among them), from its sign-off with `316ec2d`'s scripts, whose record is in runs/signoff.csv (runs/flow-15.rst, section Revision B's sign-off after the fourth pass): setup +0.062 ns at ss, hold +0.076 ns at ff, 219 cells added, 2 removed (the edit's), 261 base cells sized in place and 0 moved. Its closing stage (four passes of `eco/revision_b/close.tcl` on the layout) took it from sign-off's -0.279 ns at ss with 7 pins over the slew or capacitance limit and 4 moved base cells (run chip_eq_b_x on the layout alone). Its own checks on the final database pass for the clock tree (3.557 ns insertion, 0.379 ns skew at ss), scan, the four-state simulation, the floorplan (57% cell density within 100 um of the scheduler) and the grant trace of the synthesized and final netlists; one fails (the clock wire comparison, below), so it is not signed off by this project's rule.
 - The floorplan check's scheduler-reserve item on the final databases of flow-15: 56% (base) and 57% (revision B, after the closing stage) within 100 um of the scheduler, against 60% (floorplan_reserve, which read 63% and 64% on flow-13's base and flow-14's revision B, is closed).
 
 Open, each listed in `signoff/pending`:
 
 - The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix and slew_fix stages and revision B's layout route them again, so compare_wires fails (on flow-15's base and on its revision B after the closing stage: 73 of 139 held nets changed; on flow-13's base: 72 of 138; on flow-14's revision B: 73 of 138). The clock check passes on every one of those final databases.
-- Sign-off at the mended RTL (full_signoff_run): revision B is not signed off at `1d8bf58` or later. After its layout (`make eco_layout` at `67d0544`) and the three passes of its closing stage, its sign-off at `2338053` failed electrical alone: `u_bank_1/u_sram/dout1[29]` carries 27.74 fF at ss against 27.56 fF. The closing stage counted no pin over the limits on its own extraction, from report_check_types' violators; why it did not see this one was not looked into. The base's closing rounds read SRAM outputs' loads directly and buffer them from 90% of the limit; revision B's stage does not. The passes ran by hand (`ECO_CLOSE_PASS`, `ECO_LAYOUT`, `ECO_CLOSE_WORK`) with the script of `2338053`, the first pass's under `make eco_close` at `9c6eb8f`, whose code for it is the same; `make eco_close` has not run the three passes in one go. The base has SIGNOFF PASS from make's sign-off (30 checks) but fails one own check (clock_wires_held). No single `make signoff` has passed whole for both revisions. With clock_wires_held open, `signoff run --release` was not run.
+- A whole `make signoff` (full_signoff_run): no single `make signoff` has passed for both revisions at the mended RTL. The base's SIGNOFF PASS comes from make's sign-off at `4af3595` in a build folder brought forward from `1d8bf58` to `db68f21`; revision B's layout was made by `make eco_layout` at `67d0544` in that folder and its four closing passes ran by hand (`ECO_CLOSE_PASS`, `ECO_LAYOUT`, `ECO_CLOSE_WORK`), the first under `make eco_close` at `9c6eb8f`, whose code for it is the same. From an empty build folder the base's stages take about 4.5 hours, revision B's layout about 3.5 and its closing stage about 3 more, which is more than one session of this machine. With clock_wires_held open, `signoff run --release` was not run.
 
 Weaknesses found and not yet answered:
 
@@ -121,7 +121,9 @@ Weaknesses found and not yet answered:
 - A repair buffer of flow-14's first sizing session found no free site within the detailed placer's default reach or 100 um (DPL-0036), and was placed with a reach of 300 um.
 - Revision B's sizing sessions count a base cell as moved only where its master is unchanged: on flow-15 four base cells that they had resized were also moved, which sign-off's frozen check found; the closing stage puts such cells back.
 - The edit's nets in revision B's layout keep the detours of session 0's congested incremental global route (879 um of wire for 75 um between the cells of `eco_b_net_patch__023_`); routing them again within their pins' box did not converge (over 700 router violations), so the closing stage buffers and sizes their drivers instead.
-- The closing stage times each change on a copy of the extraction in which a buffered net's driving pin is moved to the buffer, and the net from the driver to its buffer without wire; on flow-15 its passes read +0.006, +0.133 and +0.089 ns there and -0.027, +0.089 and +0.041 ns once routed and extracted. The router's slow guides-tiles passes took 75 minutes in the first pass, and two detailed routes side by side ran the 47 GB machine out of memory.
+- The closing stage times each change on a copy of the extraction in which a buffered net's driving pin is moved to the buffer, and the net from the driver to its buffer without wire; on flow-15 its passes read +0.006, +0.133, +0.089 and +0.063 ns there and -0.027, +0.089, +0.041 and +0.062 ns once routed and extracted. The router's slow guides-tiles passes took 75 minutes in the first pass, and two detailed routes side by side ran the 47 GB machine out of memory.
+- The closing stage's last route can raise an SRAM output's load, since the router also rips up and routes again the nets beside those it is given: on flow-15 the fourth pass's route took `u_bank_1/u_sram/dout1[31]` from 23.90 to 25.66 fF at ss, under the 27.56 fF limit but over the 90% from which the pass buffers. The stage reports such outputs at its end and does not stop on them; sign-off judges the limit.
+- The first three closing passes leave SRAM outputs to report_check_types' violators, which left out `u_bank_1/u_sram/dout1[29]` at 27.74 fF (and, on flow-7, another SRAM output); only the fourth pass reads their loads directly, so that make repeats the passes that ran on flow-15.
 - flow-13's make was stopped by a kill that matched OpenROAD sessions by the script name, not by process ID, and was resumed by hand.
 - Sign-off holds the SRAM address and mask pins to the constraints' 1.5 ns slew limit, while the flow holds them to the view's 0.5 ns default. The view's timing tables end at 0.04 ns, so every SRAM figure at those pins is extrapolated either way.
 - The ECO's first two rounds repair slew, capacitance and setup on wire-load estimates of the nets they change (EST-0027): flow-6's second round ended at -0.043 ns and 213 slew pins once extracted. The closing rounds size and buffer on the extracted routes, but their setup repair still sees changed nets through estimates.
