@@ -2036,6 +2036,63 @@ module chip_eq_tb;
     finish_run(30);
   endtask
 
+  // Two chips retire together and the age order of the next two decides a drop
+  task automatic test_retire_order();
+    int banks [CARRIERS] = '{5, 0, 2, 0};
+    int carriers [$];
+    int offsets [$];
+    bit markers [$];
+    int dual_before;
+
+    // Refuse the base rule, under which carrier 0 never holds the first grant and the two chips retire apart
+    if (!revision_b) begin
+      $display("BENCH FAIL: retire_order follows the revision B grant rule, so it needs +revision=b");
+      $finish;
+    end
+
+    watchdog_cycles = 8000;
+    start_bench();
+    program_carriers('{0, 0, 0, 0}, '{8, 8, 9, 8}, '{12, 0, 707, 0}, '{400, 0, 300, 0});
+    marker_next[0] = 1'b1;
+    marker_next[2] = 1'b1;
+    start_traffic(0, 4);
+    start_traffic(2, 14);
+    run_cycles(700);
+    stop_traffic();
+    wait_idle();
+
+    // Send carrier 2, carrier 0 three times, then carrier 2 up to its limit and once more
+    // Carrier 0 holds the first grant while three chips are pending, and its first chip retires in the same cycle
+    // as the first chip of carrier 2. Carrier 0 then has the older first chip and takes the next first grant. A
+    // scheduler that granted carrier 2 there would free the place for the last word one cycle late and drop it.
+    note("carriers 0 and 2 at window banks 5 and 2, with a word of carrier 2 as its chip leaves the limit");
+    dual_before = dual_retires;
+    set_window_banks(banks);
+    carriers = '{2, 0, 0, 0};
+    offsets = '{0, 1, 2, 3};
+    for (int i = 0; i < 16; i++) begin
+      carriers.push_back(2);
+      offsets.push_back(6 + i);
+    end
+    carriers.push_back(2);
+    offsets.push_back(24);
+    script_words(carriers, offsets, markers);
+    wait_idle();
+    if (dual_retires == dual_before)
+      fail("stimulus: carriers 0 and 2 did not retire in one cycle");
+    if (max_pending[2] != PENDING_LIMIT)
+      fail($sformatf("stimulus: carrier 2 reached %0d pending chips, not %0d", max_pending[2], PENDING_LIMIT));
+    if (input_drops[2] != 0)
+      fail($sformatf("stimulus: the model dropped %0d words of carrier 2", input_drops[2]));
+    check_register(ADDRESS_INPUT_DROPS);
+
+    // Resume both carriers and compare their groups
+    start_traffic(0, 4);
+    start_traffic(2, 14);
+    run_cycles(700);
+    finish_run(6);
+  endtask
+
   // Core reset in mid-traffic
   task automatic test_core_reset();
     logic [1:0] expected;
@@ -3004,6 +3061,7 @@ module chip_eq_tb;
       "workload": test_workload();
       "burst": test_burst();
       "contention": test_contention();
+      "retire_order": test_retire_order();
       "core_reset": test_core_reset();
       "lite_reset": test_lite_reset();
       "backpressure": test_backpressure();

@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload +revision=b",
       "+test=burst +then=double_gap +revision=b",
-      "+test=contention +revision=b",
+      "+test=contention +then=retire_order +revision=b",
       "+test=core_reset +revision=b",
       "+test=lite_reset +revision=b",
       "+test=backpressure +revision=b",
