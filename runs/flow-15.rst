@@ -610,6 +610,13 @@ clocks (122.44 ps at tt), crossings, routing, ir (0.039%) and power
 (162.9 mW) passed.
 
 
+After the bench test retire_order was added to revision B's contention
+run (``2d1a904``), the same sign-off ran again in the clone at that
+commit: SIGNOFF PASS chip_eq-revision_b, 30 passed, with the same figures
+(its record left runs/signoff.csv unchanged), and mutants at 96.7% in
+all (survivor 21 only) and 95.0% in the control draw (survivor 91 only);
+survivor 26 of the first run is caught.
+
 ``runs/layout_revision_b.png`` is drawn from this GDS by
 flow/scripts/layout_image.py, with the command that the finish stage runs
 for the base.

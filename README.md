@@ -11,7 +11,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 **Neither revision is signed off at the mended RTL (`1d1df99` and later).**
 
 - **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
-- **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off with `316ec2d`'s scripts (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
+- **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
 - **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open).
 
 The table gives both revisions' figures from flow-15. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
@@ -107,7 +107,7 @@ Closed, each with the test that shows it:
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` proves the 73-cell edit equal to revision B's synthesized netlist and its patched RTL at every register and output, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst).
 - On the RTL before the mends, revision B signed off: SIGNOFF PASS for chip_eq-revision_b in run flow-14 (runs/flow-14.rst), 29 checks passed, drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, equiv, gatesim (with the grant trace against revision B's model on four workloads) among them, its figures written to runs/signoff.csv by that run (`--record`); setup +0.204 ns at ss and hold +0.002 ns at ff, 109 cells added, 3 removed (the edit's), 36 base cells sized in place and 0 moved in its frozen check. Its layout sizes and buffers the edit's paths on an extraction of its own routes in sessions of their own, and routes the changed nets again in detail within their old guides (eco/revision_b/README.rst). Its views (`make eco_handoff`) read back at +0.212 ns of setup and +0.002 ns of hold, its grant-trace comparison passes 12 of 12, and its pin order equals the base's. Its own checks on the final database pass for the clock tree (3.707 ns insertion, 0.544 ns skew at ss), scan and the four-state simulation.
 - The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round.
-- On the mended RTL, revision B's layout of flow-15 has SIGNOFF PASS for chip_eq-revision_b, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, crossings, ir, power, equiv, gatesim and record among them), from its sign-off with `316ec2d`'s scripts, whose record is in runs/signoff.csv (runs/flow-15.rst, section Revision B's sign-off after the fourth pass): setup +0.062 ns at ss, hold +0.076 ns at ff, 219 cells added, 2 removed (the edit's), 261 base cells sized in place and 0 moved. Its closing stage (four passes of `eco/revision_b/close.tcl` on the layout) took it from sign-off's -0.279 ns at ss with 7 pins over the slew or capacitance limit and 4 moved base cells (run chip_eq_b_x on the layout alone). Its own checks on the final database pass for the clock tree (3.557 ns insertion, 0.379 ns skew at ss), scan, the four-state simulation, the floorplan (57% cell density within 100 um of the scheduler) and the grant trace of the synthesized and final netlists; one fails (the clock wire comparison, below), so it is not signed off by this project's rule.
+- On the mended RTL, revision B's layout of flow-15 has SIGNOFF PASS for chip_eq-revision_b, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, crossings, ir, power, equiv, gatesim and record among them), from its sign-off at `2d1a904`, whose record is in runs/signoff.csv (runs/flow-15.rst, section Revision B's sign-off after the fourth pass): setup +0.062 ns at ss, hold +0.076 ns at ff, 219 cells added, 2 removed (the edit's), 261 base cells sized in place and 0 moved. Its closing stage (four passes of `eco/revision_b/close.tcl` on the layout) took it from sign-off's -0.279 ns at ss with 7 pins over the slew or capacitance limit and 4 moved base cells (run chip_eq_b_x on the layout alone). Its own checks on the final database pass for the clock tree (3.557 ns insertion, 0.379 ns skew at ss), scan, the four-state simulation, the floorplan (57% cell density within 100 um of the scheduler) and the grant trace of the synthesized and final netlists; one fails (the clock wire comparison, below), so it is not signed off by this project's rule.
 - The floorplan check's scheduler-reserve item on the final databases of flow-15: 56% (base) and 57% (revision B, after the closing stage) within 100 um of the scheduler, against 60% (floorplan_reserve, which read 63% and 64% on flow-13's base and flow-14's revision B, is closed).
 
 Open, each listed in `signoff/pending`:
