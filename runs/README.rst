@@ -210,7 +210,7 @@ are beside this file.
      - 872,397 (sign-off's cell area)
    * - flow-15
      - make -j 3 signoff in a fresh clone, from 1d8bf58, brought forward to a4e1c5f (scan stitch) and 6c19396 (lite clock tree), started again from synthesis at 1d1df99 (scan chain 0), resumed after a machine stop in the ECO stage, brought forward to 7d2d2ed (slew_fix) and db68f21 (hub corridor)
-     - base: SIGNOFF PASS (29 passed) with --record, after make's run failed only record, and SIGNOFF PASS (30 passed) in make's sign-off at 4af3595; revision B: layout by make eco_layout at 67d0544 (sign-off on it: -0.279 ns, frozen and electrical failed), closing stage in four passes by hand, SIGNOFF PASS (30 passed, record) with 316ec2d's scripts, 219 cells added, 0 moved, setup +0.062 ns, hold +0.076 ns; own checks of both pass but compare_wires (73 of 139)
+     - base: SIGNOFF PASS (29 passed) with --record, after make's run failed only record, and SIGNOFF PASS (30 passed) in make's sign-off at 4af3595; revision B: layout by make eco_layout at 67d0544 (sign-off on it: -0.279 ns, frozen and electrical failed), closing stage in four passes by hand, SIGNOFF PASS (30 passed, record) with 316ec2d's scripts and again at 2d1a904, 219 cells added, 0 moved, setup +0.062 ns, hold +0.076 ns; own checks of both pass but compare_wires (73 of 139)
      - +0.245 (sign-off, func)
      - 0.000
      - +0.077 at ff (sign-off)

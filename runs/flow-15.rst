@@ -617,6 +617,14 @@ commit: SIGNOFF PASS chip_eq-revision_b, 30 passed, with the same figures
 all (survivor 21 only) and 95.0% in the control draw (survivor 91 only);
 survivor 26 of the first run is caught.
 
+The base's sign-off ran again in the same clone at ``2d1a904``
+(``signoff run signoff/chip_eq.toml -j 4 --record --out
+build/signoff/chip_eq``), on the base's final database of flow-15:
+SIGNOFF PASS chip_eq, 29 passed (frozen, rebuilt, levels, faults and
+record not applicable), its record leaving runs/signoff.csv unchanged
+(setup +0.245 ns at ss, hold +0.077 ns at ff). Both revisions therefore
+have SIGNOFF PASS at one commit's scripts and bench.
+
 ``runs/layout_revision_b.png`` is drawn from this GDS by
 flow/scripts/layout_image.py, with the command that the finish stage runs
 for the base.

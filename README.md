@@ -10,7 +10,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 
 **Neither revision is signed off at the mended RTL (`1d1df99` and later).**
 
-- **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
+- **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst), and again at `2d1a904` (29 passed, the record written with the same figures). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
 - **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
 - **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open).
 
@@ -78,11 +78,11 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from the same run, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), and at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s); the commits after it change the closing stage's passes, documents and records, which `make test` does not run.
+The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from the same run, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s), and at `d6adfca`, which has the closing stage's fourth pass and the bench test retire_order (14 min 36 s); the commits after it change documents and records only.
 
 Closed, each with the test that shows it:
 
-- On the mended RTL, the base revision's layout of flow-15 has SIGNOFF PASS for chip_eq, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv, gatesim and record among them), from make's sign-off of the base in `make -j 3 signoff` at `4af3595`, whose record check holds the figures that runs/signoff.csv has (runs/flow-15.rst). One of its own checks fails (the clock wire comparison, below), so it is not signed off by this project's rule.
+- On the mended RTL, the base revision's layout of flow-15 has SIGNOFF PASS for chip_eq, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv, gatesim and record among them), from make's sign-off of the base in `make -j 3 signoff` at `4af3595`, whose record check holds the figures that runs/signoff.csv has (runs/flow-15.rst); its sign-off at `2d1a904`, with the bench test retire_order added for revision B, passed too (29 passed, record written unchanged). One of its own checks fails (the clock wire comparison, below), so it is not signed off by this project's rule.
 - The base's own checks on flow-15's final database, run with the commands of `make own_checks`: the clock tree (3.558 ns insertion, 0.349 ns skew at ss), the scan shift simulation, the four-state simulation, the grant trace of the synthesized and of the final netlist, and the floorplan check at placement and on the final database (56% cell density within 100 um of the scheduler, against 60%).
 - The base's hand-off views of flow-15 (`make handoff`, run by flow-15's make): the read-back in OpenSTA gave setup +0.581 ns and hold +0.055 ns in the functional mode, against sign-off's +0.245 and +0.077 ns.
 - On the RTL before the mends, the base revision signed off in the release run: SIGNOFF PASS for chip_eq on flow-13's GDS (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, ir, power, equiv, gatesim and record among them), `make -j 3 signoff` from an empty build folder (runs/flow-13.rst). flow-12 had given the same verdict on the same layout.
