@@ -636,3 +636,42 @@ the four-state simulation, the floorplan check (55% in the scheduler's
 area, 57% within 100 um of it, against 60%) and both grant-trace
 comparisons pass; the clock wire comparison fails, 73 of 139 held nets
 changed.
+
+Revision B's closing passes run again
+-------------------------------------
+
+``make eco_close`` was started at ``a90b5c4`` in a second clone, on a copy
+of the layout's and the base's final databases. Its first pass repeated
+the hand-run first pass's repair and first route report for report
+(driver moves, repaired setup report, router and antenna reports equal),
+and was then killed by the kernel for want of memory in its diode step,
+beside a sign-off run. Passes 2 to 4 were then run with make's commands
+on the hand-run first pass's database, at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Setup once routed
+     - Final DEF against the hand-run pass
+   * - 2
+     - +0.089 ns, 9 pins over the limits
+     - equal (MD5 ``1aebb653...``)
+   * - 3
+     - +0.041 ns
+     - equal (MD5 ``647dc0c0...``)
+   * - 4
+     - +0.062 ns
+     - equal (MD5 ``930e9e11...``), the database that signed off
+
+Revision B's hand-off views
+---------------------------
+
+``make eco_handoff`` (with ``-o`` on the closing stage's GDS and revision
+B's netlist, which were already built) at ``a6567c8`` in the sign-off
+clone wrote the views of the fourth pass's database. They read back at
++0.035 ns of setup at ss and +0.055 ns of hold at ff in the functional
+mode, against sign-off's +0.062 and +0.076 ns; the grant-trace comparison
+of the synthesized and final netlists passes 12 of 12, and the pin order
+equals the base's.
+
