@@ -8,7 +8,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 
 ## Status
 
-**Neither revision is signed off at the mended RTL (`1d1df99` and later).**
+**Both revisions have SIGNOFF PASS at the mended RTL (`1d1df99` and later), and neither is signed off by this project's rule: each fails one own check, the clock wire comparison (clock_wires_held), and no single `make signoff` has built and passed both.**
 
 - **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst), and again at `2d1a904` (29 passed, the record written with the same figures). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
 - **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
