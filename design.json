@@ -50,7 +50,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=retire_pairs",
       "+test=burst +then=double_gap",
       "+test=contention",
       "+test=core_reset",

@@ -2093,6 +2093,89 @@ module chip_eq_tb;
     finish_run(6);
   endtask
 
+  // Replay arrival orders in which the age order after a retirement decides a drop
+  task automatic test_retire_pairs();
+    string orders [$];
+    int bank_table [$];
+    bit paired [$];
+    int shared_banks [12] = '{6, 0, 2, 6, 2, 4, 7, 0, 7, 2, 1, 5};
+    int banks [CARRIERS];
+    int carriers [$];
+    int offsets [$];
+    bit markers [$];
+    int dual_before;
+    int drops_before;
+
+    // List the orders, one character a cycle, a digit for a word of that carrier and a dash for none
+    // Each order came from a random search on the scheduler alone, against a copy that loses the same-cycle
+    // retirement term of one carrier pair's age compare. Every order needs both carriers of its pair to retire in
+    // one cycle, except revision B's third, where carrier 1 retires alone. Revision B holds carrier 0 first at three
+    // pending chips, so the orders with carrier 0 differ between the revisions.
+    if (revision_b) begin
+      orders = '{"101001111-110111-1110101--01-11", "0---300033333333333-0---003-30333003",
+                 "10111111111111111111"};
+      bank_table = '{1, 6, 7, 2, 5, 4, 1, 4, 7, 7, 1, 0};
+      paired = '{1'b1, 1'b1, 1'b0};
+    end else begin
+      orders = '{"-010-00001000003121000000--1110-0001----00", "010-000002-00-00-10002030000-0033002--2-00--00",
+                 "-0000-0003020--003002000-00-300-----301-000"};
+      bank_table = '{5, 7, 7, 0, 6, 2, 2, 5, 1, 1, 1, 5};
+      paired = '{1'b1, 1'b1, 1'b1};
+    end
+    orders.push_back("121--11112--11111-111111111111131-21113-1");
+    orders.push_back("11111-11-312113-11011321-3-111111111111111");
+    orders.push_back("22-222-22312222320222--23232223--2--2222-22-2");
+    foreach (shared_banks[i])
+      bank_table.push_back(shared_banks[i]);
+    repeat (3)
+      paired.push_back(1'b1);
+
+    watchdog_cycles = 12000;
+    start_bench();
+    program_carriers('{0, 0, 0, 0}, '{8, 8, 9, 8}, '{12, 345, 707, 2024}, '{400, 400, 300, 400});
+    for (int k = 0; k < CARRIERS; k++) begin
+      marker_next[k] = 1'b1;
+      start_traffic(k, 4 * k + 2);
+    end
+    run_cycles(700);
+    stop_traffic();
+    wait_idle();
+
+    // Play each order from an idle core and compare the drop counts
+    foreach (orders[t]) begin
+      for (int k = 0; k < CARRIERS; k++)
+        banks[k] = bank_table[4 * t + k];
+      note($sformatf("order %0d at window banks %0d %0d %0d %0d: %s", t, banks[0], banks[1], banks[2], banks[3],
+                     orders[t]));
+      set_window_banks(banks);
+      carriers.delete();
+      offsets.delete();
+      for (int i = 0; i < orders[t].len(); i++) begin
+        if (orders[t][i] != "-") begin
+          carriers.push_back(int'(orders[t][i]) - int'("0"));
+          offsets.push_back(i);
+        end
+      end
+      dual_before = dual_retires;
+      drops_before = input_drops[0] + input_drops[1] + input_drops[2] + input_drops[3];
+      script_words(carriers, offsets, markers);
+      wait_idle();
+      if (paired[t] && dual_retires == dual_before)
+        fail($sformatf("stimulus: order %0d made no double retirement", t));
+      note($sformatf("order %0d: %0d double retirements, %0d words dropped", t, dual_retires - dual_before,
+                     input_drops[0] + input_drops[1] + input_drops[2] + input_drops[3] - drops_before));
+      check_register(ADDRESS_INPUT_DROPS);
+    end
+
+    // Resume every carrier and compare the groups
+    for (int k = 0; k < CARRIERS; k++) begin
+      marker_next[k] = 1'b1;
+      start_traffic(k, 4 * k + 2);
+    end
+    run_cycles(700);
+    finish_run(10);
+  endtask
+
   // Core reset in mid-traffic
   task automatic test_core_reset();
     logic [1:0] expected;
@@ -3062,6 +3145,7 @@ module chip_eq_tb;
       "burst": test_burst();
       "contention": test_contention();
       "retire_order": test_retire_order();
+      "retire_pairs": test_retire_pairs();
       "core_reset": test_core_reset();
       "lite_reset": test_lite_reset();
       "backpressure": test_backpressure();

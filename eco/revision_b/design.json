@@ -50,7 +50,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=b",
+      "+test=workload +then=retire_pairs +revision=b",
       "+test=burst +then=double_gap +revision=b",
       "+test=contention +then=retire_order +revision=b",
       "+test=core_reset +revision=b",
