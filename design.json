@@ -50,13 +50,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +then=retire_pairs",
+      "+test=workload",
       "+test=burst +then=double_gap",
       "+test=contention",
       "+test=core_reset",
       "+test=lite_reset",
       "+test=backpressure",
-      "+test=registers",
+      "+test=registers +then=retire_pairs",
       "+test=delay_max",
       "+test=frames +then=delay_lowered",
       "+test=full_scale",

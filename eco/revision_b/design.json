@@ -50,13 +50,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +then=retire_pairs +revision=b",
+      "+test=workload +revision=b",
       "+test=burst +then=double_gap +revision=b",
       "+test=contention +then=retire_order +revision=b",
       "+test=core_reset +revision=b",
       "+test=lite_reset +revision=b",
       "+test=backpressure +revision=b",
-      "+test=registers +revision=b",
+      "+test=registers +then=retire_pairs +revision=b",
       "+test=delay_max +revision=b",
       "+test=frames +then=delay_lowered +revision=b",
       "+test=full_scale +revision=b",
