@@ -94,8 +94,8 @@ Closed, each with the test that shows it:
 - The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997` with one later change for a sign-off finding (`4956631`).
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench, 12 runs (two of them run a second test after the first, with `+then`, since sign-off allows twelve, and a third does so in revision B's runs) and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass on the mended RTL at `6c19396` (`signoff run ... --only lock,design,bench,mutants,coverage`, survivors 21 and 91 as before, proved harmless, below). It runs in CI.
-- Revision B's mutant 26 (bit 2 of `u_scheduler.ahead[1][1]` stuck at 1 in the compare that sets `older_next` for carriers 0 and 2 when both retire in one cycle) survived revision B's twelve bench runs. Bench test retire_order (in revision B's run `test=contention,then=retire_order`) drives that case at the ports, so that the older first chip decides whether carrier 2's word at its pending limit is dropped; it passes on revision B's RTL and fails on a copy with the mutant applied by hand (a drop and two missing groups), and revision B's mutant check lists 26 as caught (96.7% in all, 95.0% in the control draw; `signoff run signoff/chip_eq_b.toml --only lock,design,bench,mutants`).
+- The sign-off bench, 12 runs (three of them run a second test after the first, with `+then`, since sign-off allows twelve, and a fourth does so in revision B's runs) and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass on the mended RTL at `6c19396` (`signoff run ... --only lock,design,bench,mutants,coverage`, survivors 21 and 91 as before, proved harmless, below). It runs in CI.
+- Revision B's mutant 26 (bit 2 of `u_scheduler.ahead[1][1]` stuck at 1 in the compare that sets `older_next` for carriers 0 and 2 when both retire in one cycle) survived revision B's twelve bench runs. Bench test retire_order (in revision B's run `test=contention,then=retire_order`) drives that case at the ports, so that the older first chip decides whether carrier 2's word at its pending limit is dropped; it passes on revision B's RTL and fails on a copy with the mutant applied by hand (a drop and two missing groups), and revision B's mutant check lists 26 as caught (96.7% in all, 95.0% in the control draw). The same compare of the other pairs, on entries 0 and 1, was then made into mutants by hand in scratch copies of both revisions' RTL: 12 of them survived every run (six pairs on entry 1 in the base, five on entry 1 and pair 0-1 on entry 0 in revision B). Bench test retire_pairs (after `registers` in both revisions' runs) plays for each a short arrival order, found by a random search on the scheduler against the mutant, after which the age order decides a drop; with it every one of those mutants fails a run and the real RTL of both passes every run.
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
 - Writes applied exactly once across lite and core resets of 0.6 to 130 ns at every phase (`tests/resets/run.sh`). Every register handshake answered when rst_n falls anywhere around it, with the parent clocked at the pins and the block 3.6 ns later (`tests/resets/handshake.sh`: 992 of 992 write and 992 of 992 read handshakes answered; on `a821d2d`'s RTL 30 of 248 reset instants in each pattern left one unanswered). Every write applied whole or not at all when either reset asserts around its apply edge, with the registers and clock gates spread over 0.545 ns of skew (`tests/resets/apply.sh`: 0 of 194 instants fail for CARRIER_CFG, SCRAMBLE_X and COEF writes under each reset; on `a821d2d`'s RTL the lite reset tore DELAY, GAIN_SHIFT, the scheduler's window registers, SCRAMBLE_X and a tap). All three run in `make resets`, on `6c19396`.
@@ -132,7 +132,7 @@ Weaknesses found and not yet answered:
 - `repair_antennas` stopped with SIGSEGV (in RepairAntennas::setDiodeLoc) on flow-7's third-round database and in revision B's first antenna session on flow-15's base; the base's closing rounds and revision B's antenna sessions place diodes by their own script, one per input over the ratio, and rely on the next session's check. The cause inside OpenROAD was not found.
 - Mutants 21 and 91 (no reset on `u_scheduler.older_pair` and `u_fht.oldest_valid`) survive the bench and are proved by `tclsh tests/formal/run_no_reset.tcl` to change no output. The proof takes about 11 minutes and is not run in CI. The proved copy holds the register during reset, where the mutant keeps clocking it.
 - The trace extra bench reads the bank pins through a probe bound to the SRAM module, not only at the ports.
-- retire_order depends on exact cycles and window banks. It fails when carriers 0 and 2 do not retire together, carrier 2 does not reach its pending limit or the reference drops a word, but it does not check that the entry of `ahead` was 1 in that cycle. The same compare for the other five carrier pairs, and the compare on entry 0, were not tried as mutants by hand.
+- retire_order and retire_pairs depend on exact cycles, window banks and an idle core. They fail when no two carriers retire together, the limit is not reached or the reference drops a word, but they do not check that the targeted pair retired together with its `ahead` entry at 1, and revision B's order for pair 0-1 on entry 0 has no such stimulus check. Each order is judged by the drop register and the groups compared. The sibling mutants were run with Verilator outside sign-off (without its models and seed) and selected by a plusarg in the scratch copies; only mutant 26 was also checked as a hard-coded copy.
 - The bench's reference holds a released gap for 8 more cycles, the time its chip takes to reach the descrambler; 7 also passes and 9 fails, so the stimulus does not pin the value. Its DELAY rule assumes the carrier is idle, and nothing checks a DELAY write while chips are pending. Its group counts in double_gap and delay_lowered wait 200 cycles after the frame start.
 - tests/resets/apply.sh takes each register's skew from a hash of its name, not from the layout's tree, and models no setup or hold window, no metastability and no extra skew behind a clock gate; only 5 or 6 reset instants tore a coefficient on the old RTL, and another hash would move them. It reads internal net names of its Yosys netlist, so a rename stops its build. tests/resets/handshake.sh uses one insertion delay (3.6 ns), one launch time (5 ns), BREADY and RREADY held high, and sweeps rst_n only.
 - A write accepted while the lite reset asserts can flip the write toggle as it settles: that single flop takes the decision and has a core period to settle before the strobe's loads sample it, which is not timed.
