@@ -78,7 +78,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from the same run, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s), and at `d6adfca`, which has the closing stage's fourth pass and the bench test retire_order (14 min 36 s); the commits after it change documents and records only.
+The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from the same run, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s), at `d6adfca`, which has the closing stage's fourth pass and the bench test retire_order (14 min 36 s), and at `89c98d3`, which adds retire_pairs (14 min 51 s); the commits after it change documents and records only.
 
 Closed, each with the test that shows it:
 
@@ -94,7 +94,7 @@ Closed, each with the test that shows it:
 - The full design at eight lanes, at its planned size, in SystemVerilog (`rtl/`), lint-clean (`make lint`), frozen at commit `2bc0997` with one later change for a sign-off finding (`4956631`).
 - The specification, the interface and the design review (`doc/`), with the six cases of a second review (DR-13 to DR-18) and their tests.
 - The reference model, cycle-exact for the scheduler and bit-exact for the data path, with its self-test of the Gold code against TS 25.213 section 5.2.2 (`make model`).
-- The sign-off bench, 12 runs (three of them run a second test after the first, with `+then`, since sign-off allows twelve, and a fourth does so in revision B's runs) and a grant-trace extra bench: bench 16 of 16, coverage and mutants pass on the mended RTL at `6c19396` (`signoff run ... --only lock,design,bench,mutants,coverage`, survivors 21 and 91 as before, proved harmless, below). It runs in CI.
+- The sign-off bench, 12 runs (three of them run a second test after the first, with `+then`, since sign-off allows twelve, and a fourth does so in revision B's runs) and a grant-trace extra bench: bench 16 of 16, coverage, mutants and gatesim pass for both revisions at `89c98d3` (`signoff run ... --only lock,design,bench,coverage,mutants,gatesim`, mutants 96.7% in all and 95.0% in the control draw, survivors 21 and 91 only, proved harmless, below). It runs in CI.
 - Revision B's mutant 26 (bit 2 of `u_scheduler.ahead[1][1]` stuck at 1 in the compare that sets `older_next` for carriers 0 and 2 when both retire in one cycle) survived revision B's twelve bench runs. Bench test retire_order (in revision B's run `test=contention,then=retire_order`) drives that case at the ports, so that the older first chip decides whether carrier 2's word at its pending limit is dropped; it passes on revision B's RTL and fails on a copy with the mutant applied by hand (a drop and two missing groups), and revision B's mutant check lists 26 as caught (96.7% in all, 95.0% in the control draw). The same compare of the other pairs, on entries 0 and 1, was then made into mutants by hand in scratch copies of both revisions' RTL: 12 of them survived every run (six pairs on entry 1 in the base, five on entry 1 and pair 0-1 on entry 0 in revision B). Bench test retire_pairs (after `registers` in both revisions' runs) plays for each a short arrival order, found by a random search on the scheduler against the mutant, after which the age order decides a drop; with it every one of those mutants fails a run and the real RTL of both passes every run.
 - The scheduler proved equal to a direct form of its rule for all inputs at 16 pending chips (`make formal`).
 - The grant trace of the RTL equal to the model's on the sustained, burst, drop and pair_retire workloads, and every equalized chip's cycle and value (`make trace`, `make latency`).
