@@ -646,7 +646,8 @@ the hand-run first pass's repair and first route report for report
 (driver moves, repaired setup report, router and antenna reports equal),
 and was then killed by the kernel for want of memory in its diode step,
 beside a sign-off run. Passes 2 to 4 were then run with make's commands
-on the hand-run first pass's database, at 8 threads:
+on the hand-run first pass's database, at 8 threads, and the first pass
+once more, alone, on the layout (1 h 54 min):
 
 .. list-table::
    :header-rows: 1
@@ -654,6 +655,9 @@ on the hand-run first pass's database, at 8 threads:
    * - Pass
      - Setup once routed
      - Final DEF against the hand-run pass
+   * - 1
+     - -0.027 ns
+     - equal (MD5 ``153dc486...``)
    * - 2
      - +0.089 ns, 9 pins over the limits
      - equal (MD5 ``1aebb653...``)

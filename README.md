@@ -107,13 +107,13 @@ Closed, each with the test that shows it:
 - Revision B's netlist edit is made apart from layout and proved before it: `make eco_proof` proves the 73-cell edit equal to revision B's synthesized netlist and its patched RTL at every register and output, and fails on an edit with anchor_first's polarity swapped (runs/revision_b_edit.rst).
 - On the RTL before the mends, revision B signed off: SIGNOFF PASS for chip_eq-revision_b in run flow-14 (runs/flow-14.rst), 29 checks passed, drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, equiv, gatesim (with the grant trace against revision B's model on four workloads) among them, its figures written to runs/signoff.csv by that run (`--record`); setup +0.204 ns at ss and hold +0.002 ns at ff, 109 cells added, 3 removed (the edit's), 36 base cells sized in place and 0 moved in its frozen check. Its layout sizes and buffers the edit's paths on an extraction of its own routes in sessions of their own, and routes the changed nets again in detail within their old guides (eco/revision_b/README.rst). Its views (`make eco_handoff`) read back at +0.212 ns of setup and +0.002 ns of hold, its grant-trace comparison passes 12 of 12, and its pin order equals the base's. Its own checks on the final database pass for the clock tree (3.707 ns insertion, 0.544 ns skew at ss), scan and the four-state simulation.
 - The ECO rounds leave no net open: they route the clock trunk and hub nets again in every round.
-- On the mended RTL, revision B's layout of flow-15 has SIGNOFF PASS for chip_eq-revision_b, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, crossings, ir, power, equiv, gatesim and record among them), from its sign-off at `2d1a904`, whose record is in runs/signoff.csv (runs/flow-15.rst, section Revision B's sign-off after the fourth pass): setup +0.062 ns at ss, hold +0.076 ns at ff, 219 cells added, 2 removed (the edit's), 261 base cells sized in place and 0 moved. Its closing stage (four passes of `eco/revision_b/close.tcl` on the layout) took it from sign-off's -0.279 ns at ss with 7 pins over the slew or capacitance limit and 4 moved base cells (run chip_eq_b_x on the layout alone). Its own checks on the final database pass for the clock tree (3.557 ns insertion, 0.379 ns skew at ss), scan, the four-state simulation, the floorplan (57% cell density within 100 um of the scheduler) and the grant trace of the synthesized and final netlists; one fails (the clock wire comparison, below), so it is not signed off by this project's rule. Its views (`make eco_handoff`) read back at +0.035 ns of setup and +0.055 ns of hold, its grant-trace comparison passes 12 of 12, and its pin order equals the base's. Passes 2 to 4 of its closing stage, run again with make's commands on the first pass's database, gave final DEFs equal to the hand-run ones (runs/flow-15.rst).
+- On the mended RTL, revision B's layout of flow-15 has SIGNOFF PASS for chip_eq-revision_b, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, frozen, clocks, crossings, ir, power, equiv, gatesim and record among them), from its sign-off at `2d1a904`, whose record is in runs/signoff.csv (runs/flow-15.rst, section Revision B's sign-off after the fourth pass): setup +0.062 ns at ss, hold +0.076 ns at ff, 219 cells added, 2 removed (the edit's), 261 base cells sized in place and 0 moved. Its closing stage (four passes of `eco/revision_b/close.tcl` on the layout) took it from sign-off's -0.279 ns at ss with 7 pins over the slew or capacitance limit and 4 moved base cells (run chip_eq_b_x on the layout alone). Its own checks on the final database pass for the clock tree (3.557 ns insertion, 0.379 ns skew at ss), scan, the four-state simulation, the floorplan (57% cell density within 100 um of the scheduler) and the grant trace of the synthesized and final netlists; one fails (the clock wire comparison, below), so it is not signed off by this project's rule. Its views (`make eco_handoff`) read back at +0.035 ns of setup and +0.055 ns of hold, its grant-trace comparison passes 12 of 12, and its pin order equals the base's. Each of its four closing passes, run again with make's commands on the previous pass's database, gave a final DEF equal to the hand-run one (runs/flow-15.rst).
 - The floorplan check's scheduler-reserve item on the final databases of flow-15: 56% (base) and 57% (revision B, after the closing stage) within 100 um of the scheduler, against 60% (floorplan_reserve, which read 63% and 64% on flow-13's base and flow-14's revision B, is closed).
 
 Open, each listed in `signoff/pending`:
 
 - The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix and slew_fix stages and revision B's layout route them again, so compare_wires fails (on flow-15's base and on its revision B after the closing stage: 73 of 139 held nets changed; on flow-13's base: 72 of 138; on flow-14's revision B: 73 of 138). The clock check passes on every one of those final databases.
-- A whole `make signoff` (full_signoff_run): no single `make signoff` has passed for both revisions at the mended RTL. The base's SIGNOFF PASS comes from make's sign-off at `4af3595` in a build folder brought forward from `1d8bf58` to `db68f21`; revision B's layout was made by `make eco_layout` at `67d0544` in that folder and its four closing passes ran by hand (`ECO_CLOSE_PASS`, `ECO_LAYOUT`, `ECO_CLOSE_WORK`), the first under `make eco_close` at `9c6eb8f`, whose code for it is the same. `make eco_close` started again at `a90b5c4` repeated the first pass's repair and first route report for report until the kernel killed it for want of memory beside a sign-off run, and passes 2 to 4 run with its commands on the first pass's database gave DEFs equal to the hand-run ones; the four passes have not run in one `make eco_close`. From an empty build folder the base's stages take about 4.5 hours, revision B's layout about 3.5 and its closing stage about 3 more, which is more than one session of this machine. With clock_wires_held open, `signoff run --release` was not run.
+- A whole `make signoff` (full_signoff_run): no single `make signoff` has passed for both revisions at the mended RTL. The base's SIGNOFF PASS comes from make's sign-off at `4af3595` in a build folder brought forward from `1d8bf58` to `db68f21`; revision B's layout was made by `make eco_layout` at `67d0544` in that folder and its four closing passes ran by hand (`ECO_CLOSE_PASS`, `ECO_LAYOUT`, `ECO_CLOSE_WORK`), the first under `make eco_close` at `9c6eb8f`, whose code for it is the same. `make eco_close` started again at `a90b5c4` repeated the first pass's repair and first route report for report until the kernel killed it for want of memory beside a sign-off run, and each of the four passes, run again with its commands on the hand-run previous pass's database (the first on the layout), gave a final DEF equal to the hand-run one; the four passes have not run in one `make eco_close`. From an empty build folder the base's stages take about 4.5 hours, revision B's layout about 3.5 and its closing stage about 3 more, which is more than one session of this machine. With clock_wires_held open, `signoff run --release` was not run.
 
 Weaknesses found and not yet answered:
 
