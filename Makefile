@@ -234,6 +234,7 @@ base_signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/chip_eq; echo "signoff exit $$?" > build/signoff/chip_eq.exit
 
 OWN_CHECKS := "tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb" \
+    "tests/clock/check_clock_path.sh $(FLOW_BUILD)/11_final.odb" \
     "tests/clock/compare_wires.sh $(FLOW_BUILD)/10_route.odb $(FLOW_BUILD)/11_final.odb" \
     "tests/scan/run.sh $(FLOW_BUILD)/11_final.odb" \
     "tests/xcheck/run.sh $(FLOW_BUILD)/11_final.odb" \
@@ -242,6 +243,7 @@ OWN_CHECKS := "tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb" 
     "tests/floorplan/check_floorplan.sh" \
     "eco/revision_b/run.sh" \
     "tests/clock/check_clock_tree.sh --db $(ECO_FINAL)/11_final.odb" \
+    "tests/clock/check_clock_path.sh $(ECO_FINAL)/11_final.odb" \
     "tests/clock/compare_wires.sh $(FLOW_BUILD)/10_route.odb $(ECO_FINAL)/11_final.odb" \
     "tests/scan/run.sh $(ECO_FINAL)/11_final.odb" \
     "tests/xcheck/run.sh $(ECO_FINAL)/11_final.odb" \

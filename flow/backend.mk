@@ -12,7 +12,7 @@ BACK_STAGE = mkdir -p $(FLOW_BUILD)/logs && echo "flow: $(1) started, log in $(F
     bash -o pipefail -c '/usr/bin/time -f "flow: $(1) took %e s" openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
     $(BACK_SCRIPTS)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log | grep --line-buffered -E "^(flow|$(1)|global_route|gate clones|trunk|tree|balance|Error|\[ERROR)"'
 
-.PHONY: cts route_balance route_global route eco clock_fix slew_fix finish check_clock handoff
+.PHONY: cts route_balance route_global route clock_relay eco clock_fix slew_fix finish check_clock check_clock_path handoff
 
 # Report the register clock pins' slew at the typical corner, failing over sign-off's 150 ps
 CLOCK_SLEW = CLOCK_SLEW_DB=$(1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(BACK_SCRIPTS)/clock_slew.tcl \
@@ -54,10 +54,19 @@ $(FLOW_BUILD)/sums/route.sum: $(BACK_SCRIPTS)/route.tcl $(BACK_SCRIPTS)/route_fi
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/sums/route.sum
 	@$(call BACK_STAGE,route)
 
+# Clock-path slew relays on the routed database, ahead of the ECO that balances and repairs after them
+clock_relay: $(FLOW_BUILD)/10_relay.odb
+$(FLOW_BUILD)/sums/clock_relay.sum: $(BACK_SCRIPTS)/clock_relay.tcl $(BACK_SCRIPTS)/clock_path_slew.tcl $(BACK_SCRIPTS)/guides.tcl \
+    $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_REPORT) $(FLOW_SESSION) \
+    $(FLOW_BUILD)/10_route.odb FLOW_FORCE
+	@$(FLOW_SUM)
+$(FLOW_BUILD)/10_relay.odb: $(FLOW_BUILD)/sums/clock_relay.sum
+	@$(call BACK_STAGE,clock_relay)
+
 # Timing and antenna ECO on the routed database
 eco: $(FLOW_BUILD)/10_eco.odb
 $(FLOW_BUILD)/sums/eco.sum: $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/eco_round.tcl $(BACK_SCRIPTS)/rebalance.tcl $(BACK_SCRIPTS)/overflow.tcl $(BACK_SCRIPTS)/extract.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_REPORT) flow/scheduler_reserve.tcl \
-    $(FLOW_SESSION) $(FLOW_BUILD)/10_route.odb FLOW_FORCE
+    $(FLOW_SESSION) $(FLOW_BUILD)/10_relay.odb FLOW_FORCE
 	@$(FLOW_SUM)
 $(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/sums/eco.sum
 	@$(call BACK_STAGE,eco)
@@ -72,10 +81,11 @@ $(FLOW_BUILD)/sums/clock_fix.sum: $(BACK_SCRIPTS)/clock_fix.tcl $(BACK_SCRIPTS)/
 $(FLOW_BUILD)/10_clock.odb: $(FLOW_BUILD)/sums/clock_fix.sum
 	@$(call BACK_STAGE,clock_fix)
 
-# Slew and capacitance repair on the routed database: a buffer of its own for each load with a miss
+# Slew and capacitance repair on the routed database: a buffer of its own for each load with a miss,
+# and a relay for each clock net with a load near or over the constraints' clock-path slew limit
 # The stage measures in sessions of its own, as clock_fix does.
 slew_fix: $(FLOW_BUILD)/10_slew.odb
-$(FLOW_BUILD)/sums/slew_fix.sum: $(BACK_SCRIPTS)/slew_fix.tcl $(BACK_SCRIPTS)/guides.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl \
+$(FLOW_BUILD)/sums/slew_fix.sum: $(BACK_SCRIPTS)/slew_fix.tcl $(BACK_SCRIPTS)/clock_path_slew.tcl $(BACK_SCRIPTS)/guides.tcl $(BACK_SCRIPTS)/route_fill.tcl $(BACK_SCRIPTS)/overflow.tcl \
     $(BACK_REPORT) $(FLOW_SESSION) \
     $(FLOW_BUILD)/10_clock.odb FLOW_FORCE
 	@$(FLOW_SUM)
@@ -93,6 +103,10 @@ $(FLOW_BUILD)/11_final.gds: $(FLOW_BUILD)/sums/finish.sum
 # Insertion delay and skew of the core clock
 check_clock:
 	tests/clock/check_clock_tree.sh --db $(FLOW_BUILD)/11_final.odb
+
+# Slew at every clock pin against the constraints' clock-path limit, at the slow and typical corners
+check_clock_path:
+	tests/clock/check_clock_path.sh $(FLOW_BUILD)/11_final.odb
 
 # Hand-off views: GDS, abstract, timing models, netlist, parasitics, constraints, pin order and grant trace
 # $(1) is the folder of the final layout, $(2) the hand-off folder, $(3) the trace test's revision,

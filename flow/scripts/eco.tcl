@@ -11,7 +11,7 @@ source flow/libraries.tcl
 set_thread_count 12
 file mkdir build/flow/reports build/flow/eco build/flow/logs
 set max_rounds 5
-set input build/flow/10_route.odb
+set input build/flow/10_relay.odb
 set opens_file ""
 for {set round 1} {$round <= $max_rounds} {incr round} {
     set log build/flow/logs/eco_round_$round.log
