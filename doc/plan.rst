@@ -772,11 +772,35 @@ load it with more than 0.25 pF shares them with further taps on its hub net.
 
 The hub nets are the one place where the 0.2 ns is not met. The farthest
 taps lie 1.1 to 1.2 mm from the hub, and a clkbuf_16 driving that wire
-slews 0.3 to 0.5 ns at the tap. A relay buffer midway to each tap kept every
-hub net under 0.2 ns on flow-8's placement, but the extra stage moved the
-tree stage's 98th percentile of the leaves from 3.41 to 3.62 ns, too close
-to the insertion limit. The hub nets drive only tap buffers, so their slew
-reaches no register pin.
+slews 0.3 to 0.5 ns at the tap on placement parasitics, and more once
+routed: a clkbuf_16 slews about 1.5 ns per pF at the slow corner. A relay
+buffer midway to each tap kept every hub net under 0.2 ns on flow-8's
+placement, but the extra stage moved the tree stage's 98th percentile of
+the leaves from 3.41 to 3.62 ns, too close to the insertion limit. The hub
+nets drive only tap buffers, so their slew reaches no register pin, but the
+constraints' 0.5 ns clock-path limit holds for them.
+
+The timer's own slew check does not apply that limit: report_check_types
+applies ``set_max_transition -clock_path`` only to ideal clocks, and once
+the tree is built the clocks are propagated, so the tree, global-route and
+ECO stages hold clock pins to the design-wide 1.5 ns.
+``flow/scripts/clock_path_slew.tcl`` therefore walks each clock from its
+port through buffers, inverters and clock gates, and reads the slew at every
+pin on an extraction of the routes, at the slow corner with the maximum RC
+rules or the typical one with the nominal rules. Two stages relay the clock
+nets that it finds near the limit, each with a clkbuf_16 halfway between the
+net's driver and the centre of its loads over the relay limit, which then
+drives them. The clock_relay stage, between the route and the ECO, relays
+every clock net with a load over 0.4 ns at the slow corner (80% of the
+limit). A relay adds about 0.2 ns at the slow corner to the registers behind
+it, which shortens hold at the fast corner on paths into them, so these
+relays go in ahead of the ECO, whose first round balances the leaves again
+on its extraction and whose rounds repair setup and hold. The ECO rounds and
+the clock_fix and slew_fix stages route the hub nets again, which moves their
+slew, so slew_fix measures every clock pin once more, relays what is over
+0.45 ns, and fails on any clock pin over 0.5 ns at the slow or the typical
+corner. ``tests/clock/check_clock_path.sh`` judges a final database at both
+corners.
 
 Each clock gate is cloned beside each group of its registers, up to 24 pins
 and an estimated 0.03 pF, so that every gate drives its registers directly

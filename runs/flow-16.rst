@@ -1,0 +1,153 @@
+=========================================================
+flow-16: the base laid out again with clock-path relays
+=========================================================
+
+This run is ``make finish`` from an empty build folder on a new machine,
+started at ``028d39d`` (flow-15's flow) and continued in the same folder at
+``62ab719``, which adds the clock-path slew measurement, the clock_relay
+stage between the route and the ECO, and the clock-path relays and check of
+slew_fix. Every layout stage runs at 8 threads and every detailed route at
+12, as in flow-15.
+
+Why
+===
+
+The constraints hold clock paths to 0.5 ns of slew
+(``set_max_transition -clock_path 0.5 [all_clocks]``). flow-15's final
+layout was read with that limit applied, at ``028d39d``, and six clock pins
+were over it at ss 1.60 V 100 C and three at tt 1.80 V 25 C, in both modes;
+the worst were ``clock_tap_1_buffer/A`` (0.7882 ns at ss, 0.5357 ns at tt)
+and ``clock_tap_1_1_buffer/A`` (0.7828 ns and 0.5309 ns). Neither the flow
+nor sign-off reported them.
+
+OpenSTA's report_check_types applies a clock-path limit only to ideal
+clocks. A session on this run's tree stage database, with the clocks
+propagated and ``set_max_transition -clock_path 0.3 [all_clocks]`` added,
+reported no violator, and ``report_check_types -max_slew -verbose -net
+clock_hub_5`` gave::
+
+   Pin clock_tap_5_buffer/A ^ (corner slow)
+   max slew    1.50
+   slew        0.46
+
+so every stage's slew repair, and the slew_fix stage's measurement, held
+clock pins to the design-wide 1.5 ns.
+
+Check
+=====
+
+``flow/scripts/clock_path_slew.tcl`` walks each clock from its port through
+buffers and inverters (by their Liberty function) and clock gates (CLK to
+GCLK), and reads the slew at every pin on the way, on an extraction of the
+routes: at ss with the maximum RC rules, or at tt with the nominal ones.
+``tests/clock/check_clock_path.sh`` runs it at both corners and fails on a
+pin over the limit or on a session without a verdict. On this run's route
+stage database, whose stage inputs are those of flow-15 (see below), it
+fails::
+
+   clock_path: 32643 pins on 10577 clock nets at the slow corner (extracted), worst 1.2630 ns, 6 over the clock-path limit 0.500 ns
+   clock_path: FAIL at the slow corner on build/flow/10_route.odb
+   clock_path: 32643 pins on 10577 clock nets at the typical corner (extracted), worst 0.8101 ns, 4 over the clock-path limit 0.500 ns
+   clock_path: FAIL at the typical corner on build/flow/10_route.odb
+
+The worst pins there are the three taps of ``clock_hub_1`` (the hub net
+that flow-15's clock_fix stage routed again in a corridor), then
+``clock_tap_5_buffer/A`` at 0.5013 ns.
+
+Relays
+======
+
+A probe on this run's tree stage database (placement parasitics, at ss), in
+a scratch session that was not kept, put a clkbuf_16 halfway along each
+hub net whose tap slewed over 0.4 ns: the tap inputs went from 0.42 to
+0.46 ns down to 0.19 to 0.25 ns, and the taps' outputs arrived 0.19 to
+0.22 ns later. Hold at ff on paths into those taps fell by up to 0.17 ns
+(164 endpoints changed). Moving the hub buffer itself halfway instead
+slowed its trunk inverter's other hub buffers by 0.12 to 0.30 ns. A relay
+is therefore put in ahead of the ECO, whose first round balances the
+leaves again on its extraction and whose rounds repair setup and hold: the
+clock_relay stage relays each clock net with a load over 0.4 ns at ss
+(80% of the limit). slew_fix, after the ECO and clock_fix, relays what is
+then over 0.45 ns and fails on any clock pin over 0.5 ns at ss or tt.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis to detailed placement
+     - about 10 min
+     - 11,184 scan flops on core_clk and 91 on lite_clk, as flow-15
+   * - clock tree
+     - 331 s
+     - worst register clock pin 0.122 ns at tt (estimated), as flow-15
+   * - balance
+     - 1,380 s
+     - leaves 3.178 to 3.582 ns after two rounds, 3,089 and 612 pads
+       added, 24 taken off, as flow-15
+   * - global route
+     - 2,864 s
+     - first grant 0.526, 0.961, 0.678 and 0.390 ns, as flow-15
+   * - route
+     - 6,139 s
+     - 84 nets over the antenna ratio (one hub net, ``clock_hub_15``), 0
+       router violations; first grant 0.532, 0.948, 0.678 and 0.396 ns;
+       insertion 4.535 ns and skew 1.442 ns at ss (tests/clock)
+   * - clock_relay
+     - 1,527 s
+     - 8 relays; worst clock pin 0.4124 ns at ss and 0.2649 ns at tt; 0
+       router violations, 11 antenna violations left to the ECO (10
+       before); setup -0.082 ns at ss and hold -0.060 ns at ff on its
+       extraction with test_mode free; insertion 3.947 ns and skew
+       0.851 ns at ss (tests/clock)
+
+The stages up to the route gave flow-15's figures, which are repeated
+above where flow-15's record gives them. They took 1.2 to 1.7 times as long
+as on flow-15's machine.
+
+clock_relay
+-----------
+
+On the route stage's extraction 27 clock pins were over 0.4 ns at ss, on
+eight hub nets. Each got a relay, which drives its loads over the limit, the
+diodes beside them included::
+
+   clock_relay: clock_hub_1, a relay at 968.4 770.6 um driving 3 of its loads on clock_hub_1_relay4034, which lie 1034.2 um from its driver
+   clock_relay: clock_hub_5, a relay at 789.6 844.5 um driving 2 of its loads on clock_hub_5_relay4035, which lie 1339.0 um from its driver
+   clock_relay: clock_hub_2, a relay at 984.5 800.9 um driving 1 of its loads on clock_hub_2_relay4036, which lie 961.7 um from its driver
+   clock_relay: clock_hub_18, a relay at 806.3 892.2 um driving 2 of its loads on clock_hub_18_relay4037, which lie 1157.2 um from its driver
+   clock_relay: clock_hub_6, a relay at 885.5 851.4 um driving 2 of its loads on clock_hub_6_relay4038, which lie 1151.7 um from its driver
+   clock_relay: clock_hub_17, a relay at 743.3 890.7 um driving 2 of its loads on clock_hub_17_relay4039, which lie 1266.0 um from its driver
+   clock_relay: clock_hub_3, a relay at 834.1 819.8 um driving 5 of its loads on clock_hub_3_relay4040, which lie 1248.7 um from its driver
+   clock_relay: clock_hub_21, a relay at 886.3 954.1 um driving 2 of its loads on clock_hub_21_relay4041, which lie 948.1 um from its driver
+
+The incremental global route gave five of the hub nets guides reaching 327
+to 869 um beyond their pins, and each got a corridor of guides. On the
+stage's own extraction every clock pin is under the limit::
+
+   clock_relay: 32659 clock pins at the slow corner on build/flow/10_relay.odb, worst 0.4124 ns, 0 over the clock-path limit 0.500 ns
+   clock_relay: 32659 clock pins at the typical corner on build/flow/10_relay.odb, worst 0.2649 ns, 0 over the clock-path limit 0.500 ns
+
+tests/clock on the stage's database reads 3.947 ns of insertion and
+0.851 ns of skew at ss, against 3.8 and 0.6 ns; the route stage's database
+read 4.535 and 1.442 ns, and flow-15's ECO brought that to 3.558 and
+0.349 ns. The latest sinks now lie behind the relays of taps 6 and 5,
+behind two and one clkbuf_2 pads, which the ECO's balance can take off.
+
+The slew_fix stage's relays were tried on the route stage's database with
+``SLEW_FIX_TRIAL=select`` and its data-path measurement left out (the route
+stage's database has 2,014 data pins over their limits, which the ECO
+repairs): 15 clock pins over 0.45 ns, five relays placed, and the trial
+stopped before routing as asked.
+
+Not yet run
+===========
+
+When this record was written, the ECO stage was running on the
+clock_relay stage's database; clock_fix, slew_fix, finish, the sign-off run
+and the own checks of this layout had not run. The base's signed-off
+layout is still flow-15's.

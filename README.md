@@ -8,11 +8,12 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 
 ## Status
 
-**Both revisions have SIGNOFF PASS at the mended RTL (`1d1df99` and later), and neither is signed off by this project's rule: each fails one own check, the clock wire comparison (clock_wires_held), and no single `make signoff` has built and passed both.**
+**Both revisions have SIGNOFF PASS on flow-15's layouts at the mended RTL (`1d1df99` and later), and neither is signed off by this project's rule: each fails one own check, the clock wire comparison (clock_wires_held); no single `make signoff` has built and passed both; and flow-15's base layout has clock pins over the constraints' 0.5 ns clock-path slew limit at ss and tt, which sign-off does not report ([Known issues](#known-issues)).**
 
 - **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst), and again at `2d1a904` (29 passed, the record written with the same figures). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
 - **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
-- **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open).
+- **Clock-path slew:** the flow now measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). Run flow-16 lays the base out again with it (runs/flow-16.rst). Its stages up to the route repeat flow-15's figures; after its clock_relay stage every clock pin is under the limit on that stage's extraction (0.412 ns at worst at ss, 0.265 ns at tt). Its ECO stage was running when this was written, and its later stages, its sign-off and its own checks have not run, so the signed-off base layout is still flow-15's. Revision B's layout keeps flow-15's base tree and has not been measured against the limit.
+- **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open); the clock-path slew misses in [Known issues](#known-issues).
 
 The table gives both revisions' figures from flow-15. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
@@ -27,6 +28,7 @@ The table gives both revisions' figures from flow-15. Every figure that involves
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | 14 cycles (eco/revision_b/run.sh) | tests/latency |
 | Core clock insertion delay | at most 3.8 ns | 3.558 ns at ss on the final database (tests/clock) | 3.557 ns at ss (tests/clock on the closing stage's final database) | flow-15 |
 | Core clock skew | at most 0.6 ns | 0.349 ns at ss (tests/clock); sign-off's port skew 0.183 ns | 0.379 ns at ss (tests/clock); sign-off's port skew 0.182 ns | flow-15 |
+| Clock-path slew, every clock pin (the constraints' `set_max_transition -clock_path`) | at most 0.5 ns | flow-15's final layout: 6 pins over at ss, worst 0.7882 ns, and 3 at tt, worst 0.5357 ns ([Known issues](#known-issues)); flow-16 after its clock_relay stage: 0.412 ns at ss and 0.265 ns at tt (own measurement, not yet on a final layout) | not measured | flow-15, flow-16 |
 | Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 122.4 ps at worst (clocks check, 16 of 16) | 122.44 ps at worst (clocks check, 16 of 16) | flow-15 |
 | First-grant reserve | 1.5 ns on every first-grant path | 1.577 ns at worst (2.156, 1.784 and 1.714 ns through the other three), extracted, finish stage | spent by the change, as planned: every path, those through the new first grant among them, meets setup (+0.062 ns worst) | flow-15 |
 | Cells added or moved by revision B | at most 300 | - | 219 added and 0 moved in sign-off's frozen check (261 base cells sized in place), the edit's 2 gates removed | flow-15 |
@@ -41,6 +43,15 @@ RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a 
 
 What is closed and what is open is listed in [Closed and open](#closed-and-open).
 
+## Known issues
+
+- `chip_eq:electrical:slew/func/ss_100C_1v60`: 6 pins over; worst `clock_tap_1_buffer/A` 0.7882 ns (at most 0.5), `clock_tap_1_1_buffer/A` 0.7828 ns (at most 0.5); all 6 are over the constraints' limit on clock paths.
+- `chip_eq:electrical:slew/func/tt_025C_1v80`: 3 pins over; worst `clock_tap_1_buffer/A` 0.5357 ns (at most 0.5), `clock_tap_1_1_buffer/A` 0.5309 ns (at most 0.5); all 3 are over the constraints' limit on clock paths.
+- `chip_eq:electrical:slew/shift/ss_100C_1v60`: as in func, 6 pins over, worst `clock_tap_1_buffer/A` 0.7882 ns.
+- `chip_eq:electrical:slew/shift/tt_025C_1v80`: as in func, 3 pins over, worst `clock_tap_1_buffer/A` 0.5357 ns.
+
+These four are misses of flow-15's final base layout, the one with SIGNOFF PASS, read at `028d39d` with the constraints' clock-path limit applied; the sign-off run does not report them, since OpenSTA applies `set_max_transition -clock_path` only to ideal clocks. This project's own check of that limit, `tests/clock/check_clock_path.sh`, came later and has not run on flow-15's final layout, which this machine does not hold; on flow-16's route stage database, whose stage inputs and figures are flow-15's, it fails with 6 pins over at ss (worst 1.263 ns, the three taps of `clock_hub_1`) and 4 at tt (runs/flow-16.rst). The flow's fix (`62ab719`) has not yet given a final layout. Revision B's layout keeps flow-15's base tree and hub nets; its clock pins have not been measured against the limit, and the same misses are expected there.
+
 ## Tools
 
 The project needs these installed tools: the sign-off command `signoff` (the project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, SBY with Yices and Z3, KLayout, Magic and Netgen, Python 3 with docutils, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
@@ -51,7 +62,8 @@ The project needs these installed tools: the sign-off command `signoff` (the pro
 | --- | --- |
 | `make test` | What CI runs: lint, documents, model self-test and cases, the ECO's report readers on known and bad reports, the sign-off bench with coverage and mutants, the scheduler proof, the grant-trace, latency and reset tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan, placement and repair, with the placed timing report, the clock estimate, the layout picture and a checksum of the placed cells |
-| `make finish` | The clock trunk and trees, the first global route with the clock leaves balanced again on it, the repair on the global routes, detailed routing, the timing and antenna ECO on the routed database (up to five rounds, each in its own session: diodes, extraction, slew, capacitance, sizing for the first-grant reserve and setup, hold buffers, routing of the changed nets, extraction; the third and later buffer SRAM pins, size drivers on the extracted routes and place diodes by script), the clock pin repair on the routed database (clock_fix: a driver with a register clock pin over 0.140 ns at tt moves to its registers' centre, detoured clock nets of two or three pins are routed again inside their pins' box, and a trunk or hub net whose guides detour by over 300 um is routed again in an L-shaped corridor), the slew and capacitance repair on the routed database (slew_fix: each load with a miss gets a buffer of its own halfway from its driver), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
+| `make finish` | The clock trunk and trees, the first global route with the clock leaves balanced again on it, the repair on the global routes, detailed routing, the clock-path relays (clock_relay: each clock net with a pin over 0.4 ns at ss on the routes' extraction gets a clkbuf_16 halfway to those pins), the timing and antenna ECO on the routed database (up to five rounds, each in its own session: diodes, extraction, slew, capacitance, sizing for the first-grant reserve and setup, hold buffers, routing of the changed nets, extraction; the third and later buffer SRAM pins, size drivers on the extracted routes and place diodes by script), the clock pin repair on the routed database (clock_fix: a driver with a register clock pin over 0.140 ns at tt moves to its registers' centre, detoured clock nets of two or three pins are routed again inside their pins' box, and a trunk or hub net whose guides detour by over 300 um is routed again in an L-shaped corridor), the slew and capacitance repair on the routed database (slew_fix: each load with a miss gets a buffer of its own halfway from its driver, each clock net with a pin over 0.45 ns at ss a relay, and the stage fails on a clock pin over 0.5 ns at ss or tt), fill and the GDS (flow/backend.mk); each stage saves its database and reruns only when its inputs' content changes |
+| `make check_clock_path` | Every clock pin of the final database against the constraints' 0.5 ns clock-path limit at ss and tt, on an extraction of the routes (`tests/clock/check_clock_path.sh`, one of the own checks of `make own_checks`) |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at ss and ff, netlist, SPEF at ss and ff, constraints that stand on their own, the pin order, the grant-trace comparison of the RTL, synthesized and final netlists on four workloads, and the worst slack of the views read back in OpenSTA |
 | `make eco_handoff` | The same views of revision B in `build/handoff/revision_b` |
 | `make eco_rtl` | Revision B's patch on a copy, with its proof, grant-trace and latency tests |
@@ -78,7 +90,7 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst); the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from the same run, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s), at `d6adfca`, which has the closing stage's fourth pass and the bench test retire_order (14 min 36 s), and at `89c98d3`, which adds retire_pairs (14 min 51 s); the commits after it change documents and records only.
+The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst), apart from the clock-path slew figures of run flow-16 at `62ab719` (runs/flow-16.rst), which is not finished; the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from the same run, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s), at `d6adfca`, which has the closing stage's fourth pass and the bench test retire_order (14 min 36 s), at `89c98d3`, which adds retire_pairs (14 min 51 s), and at `62ab719`, which adds the clock-path slew measurement, the clock_relay stage and slew_fix's clock relays (20 min 46 s, beside a layout run); the commits after it change documents and records only.
 
 Closed, each with the test that shows it:
 
@@ -142,9 +154,10 @@ Weaknesses found and not yet answered:
 - Revision B's cell count in `eco/revision_b/run.sh` compares two whole syntheses, so it says little about the size of the change. The proved edit adds 73 cells and removes three.
 - Under revision B the burst run passes with either grant rule in the reference: its checks do not see the rule at the outputs. In the bench only contention's drop count and symbol compare tell the two rules apart; `eco/revision_b/run.sh` also compares grant traces.
 - Two sign-off runs, an ECO round and the kit's decks side by side ran the 47 GB machine out of memory (flow-6); `make -j 3 signoff` runs the two sign-off runs side by side. In flow-8 the two sign-off runs, the own checks and one more finish stage reached 40 GB, and the extra stage was stopped.
-- The ECO rounds read clock pins only against the constraints' 0.5 ns clock slew limit at ss and ff; the 150 ps limit at tt is measured by the tree stage on placement parasitics and by the clock_fix stage on the routed design. flow/scripts/clock_slew.tcl, the tree stage's check, reads a routed database without applying its extraction (the timer sees it only once read back as SPEF); the flow runs it only on the unrouted tree database.
+- The ECO rounds' slew check (report_check_types) holds clock pins to the design-wide 1.5 ns, since OpenSTA applies the constraints' clock-path limit only to ideal clocks; only the clock_relay and slew_fix stages and `tests/clock/check_clock_path.sh` hold them to 0.5 ns. The 150 ps limit at tt is measured by the tree stage on placement parasitics and by the clock_fix stage on the routed design. flow/scripts/clock_slew.tcl, the tree stage's check, reads a routed database without applying its extraction (the timer sees it only once read back as SPEF); the flow runs it only on the unrouted tree database.
 - The clock_fix stage moved one clone 56 um toward its registers and does not repair hold after it: those four registers hold +0.002 ns at ff in sign-off, the design's worst hold slack.
-- The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree).
+- The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree). Once routed they pass the constraints' 0.5 ns (Known issues). The tree stage still builds them without relays; the clock_relay stage relays those near the limit after the route, each relay adding about 0.2 ns at ss behind it, and leaves the balance and the hold repair to the ECO's rounds. On flow-16's clock_relay database tests/clock reads 3.947 ns of insertion and 0.851 ns of skew at ss, against 3.8 and 0.6 ns, before the ECO's balance; whether the ECO brings them within the limits is not known yet.
+- The relay limits (80% of the clock-path limit ahead of the ECO, 90% in slew_fix) leave room for the difference between this project's extraction and sign-off's, which has not been measured on the clock pins. A relay that slew_fix puts in after the ECO is not balanced and its hold is not repaired. An antenna diode beside a relayed load moves onto the relay's net with that load.
 - The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-10's views the read-back slack is 4 ps (setup) and 22 ps (hold) below sign-off's (flow-8: 49 and 18 ps).
 - The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
 - Each ECO round met pins of unchanged reset-tree loads without an access point (DRT-1231) and ran again in a new session, about ten minutes each time; the cause at the pin was not found.
