@@ -144,10 +144,55 @@ stage's database has 2,014 data pins over their limits, which the ECO
 repairs): 15 clock pins over 0.45 ns, five relays placed, and the trial
 stopped before routing as asked.
 
+ECO
+===
+
+The ECO stage started on the clock_relay stage's database. Its first
+round's balance, on its extraction, took the leaves from 3.096 to 3.945 ns
+to 3.209 to 3.564 ns (target 3.308 ns; 15 and 111 pads added, 1,623 taken
+off, none on a held net), so the relayed leaves lost their pads. Each
+round's figures, on its own extraction at its end (setup in the functional
+mode, hold with the scan inputs free, 0.000 meaning met):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added, resized or moved
+     - Removed
+     - Nets routed again
+     - Left
+   * - 1
+     - 668
+     - 1,513
+     - 2,808 (overflow 60 after the incremental route)
+     - 17 antenna, 174 slew, 15 capacitance; setup -0.877 ns, hold met
+   * - 2
+     - 250
+     - 0
+     - 456 (overflow 15)
+     - 1 antenna, 136 slew, 11 capacitance; setup and hold met
+
+flow-15's first two rounds left -0.170 ns of setup and -0.171 ns of hold,
+then 58 slew and 8 capacitance misses. The first round's worst setup path
+here is flow-15's sign-off worst path, ``u_accumulator/g_slot[1].carrier[0]``
+to ``g_slot[1].stored_q[11]``, through a clkinv_2 that slews 1.62 ns; no
+relayed tap clocks it.
+
+On the second round's database (``build/flow/eco/after_2.odb``) the own
+checks read, with the commands that ``make own_checks`` runs on a final
+database::
+
+   clock_path: 29674 pins on 9088 clock nets at the slow corner (extracted), worst 0.3967 ns, 0 over the clock-path limit 0.500 ns
+   clock_path: 29674 pins on 9088 clock nets at the typical corner (extracted), worst 0.2479 ns, 0 over the clock-path limit 0.500 ns
+   clock_path: PASS, every clock pin within the clock-path limit at the slow and typical corners on build/flow/eco/after_2.odb
+   clock: slow        3.675      3.207      0.468
+   clock: fast        1.412      1.215      0.197
+   clock: PASS, insertion delay and skew within 3.800 ns and 0.600 ns at both corners
+
 Not yet run
 ===========
 
-When this record was written, the ECO stage was running on the
-clock_relay stage's database; clock_fix, slew_fix, finish, the sign-off run
-and the own checks of this layout had not run. The base's signed-off
-layout is still flow-15's.
+When this record was written, the ECO's third round was running;
+clock_fix, slew_fix, finish, the sign-off run and the own checks of the
+final layout had not run. The base's signed-off layout is still flow-15's.
