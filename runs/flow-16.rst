@@ -172,9 +172,15 @@ mode, hold with the scan inputs free, 0.000 meaning met):
      - 0
      - 456 (overflow 15)
      - 1 antenna, 136 slew, 11 capacitance; setup and hold met
+   * - 3
+     - 64
+     - 452
+     - 262 (overflow 0)
+     - 8 antenna, 2 slew, 0 capacitance; setup and hold met
 
-flow-15's first two rounds left -0.170 ns of setup and -0.171 ns of hold,
-then 58 slew and 8 capacitance misses. The first round's worst setup path
+flow-15's first three rounds left -0.170 ns of setup and -0.171 ns of
+hold, then 58 slew and 8 capacitance misses, then 6 antenna and 3 slew
+misses. The first round's worst setup path
 here is flow-15's sign-off worst path, ``u_accumulator/g_slot[1].carrier[0]``
 to ``g_slot[1].stored_q[11]``, through a clkinv_2 that slews 1.62 ns; no
 relayed tap clocks it.
@@ -190,9 +196,13 @@ database::
    clock: fast        1.412      1.215      0.197
    clock: PASS, insertion delay and skew within 3.800 ns and 0.600 ns at both corners
 
+On the third round's database the same checks pass: clock pins 0.3958 ns
+at ss and 0.2475 ns at tt at worst (``clock_tap_23_buffer/A``), 3.670 ns of
+insertion and 0.466 ns of skew at ss, 1.410 and 0.198 ns at ff.
+
 Not yet run
 ===========
 
-When this record was written, the ECO's third round was running;
+When this record was written, the ECO's fourth round was running;
 clock_fix, slew_fix, finish, the sign-off run and the own checks of the
 final layout had not run. The base's signed-off layout is still flow-15's.

@@ -12,7 +12,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 
 - **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst), and again at `2d1a904` (29 passed, the record written with the same figures). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
 - **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
-- **Clock-path slew:** the flow now measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). Run flow-16 lays the base out again with it (runs/flow-16.rst). Its stages up to the route repeat flow-15's figures; after its clock_relay stage every clock pin is under the limit on that stage's extraction (0.412 ns at worst at ss, 0.265 ns at tt). After the ECO's second round every clock pin is still under the limit (0.397 ns at ss, 0.248 ns at tt), the clock tree check passes (3.675 ns of insertion and 0.468 ns of skew at ss), and setup and hold are met on that round's extraction. The ECO's later rounds were running when this was written, and clock_fix, slew_fix, finish, its sign-off and its own checks on the final layout have not run, so the signed-off base layout is still flow-15's. Revision B's layout keeps flow-15's base tree and has not been measured against the limit.
+- **Clock-path slew:** the flow now measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). Run flow-16 lays the base out again with it (runs/flow-16.rst). Its stages up to the route repeat flow-15's figures; after its clock_relay stage every clock pin is under the limit on that stage's extraction (0.412 ns at worst at ss, 0.265 ns at tt). After the ECO's third round every clock pin is still under the limit (0.396 ns at ss, 0.248 ns at tt), the clock tree check passes (3.670 ns of insertion and 0.466 ns of skew at ss), and setup and hold are met on that round's extraction, with 8 antenna and 2 slew misses left to the later rounds. The ECO's fourth round was running when this was written, and clock_fix, slew_fix, finish, its sign-off and its own checks on the final layout have not run, so the signed-off base layout is still flow-15's. Revision B's layout keeps flow-15's base tree and has not been measured against the limit.
 - **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open); the clock-path slew misses in [Known issues](#known-issues).
 
 The table gives both revisions' figures from flow-15. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
@@ -28,7 +28,7 @@ The table gives both revisions' figures from flow-15. Every figure that involves
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | 14 cycles (eco/revision_b/run.sh) | tests/latency |
 | Core clock insertion delay | at most 3.8 ns | 3.558 ns at ss on the final database (tests/clock) | 3.557 ns at ss (tests/clock on the closing stage's final database) | flow-15 |
 | Core clock skew | at most 0.6 ns | 0.349 ns at ss (tests/clock); sign-off's port skew 0.183 ns | 0.379 ns at ss (tests/clock); sign-off's port skew 0.182 ns | flow-15 |
-| Clock-path slew, every clock pin (the constraints' `set_max_transition -clock_path`) | at most 0.5 ns | flow-15's final layout: 6 pins over at ss, worst 0.7882 ns, and 3 at tt, worst 0.5357 ns ([Known issues](#known-issues)); flow-16 after its clock_relay stage: 0.412 ns at ss and 0.265 ns at tt, after the ECO's second round 0.397 and 0.248 ns (own measurement, not yet on a final layout) | not measured | flow-15, flow-16 |
+| Clock-path slew, every clock pin (the constraints' `set_max_transition -clock_path`) | at most 0.5 ns | flow-15's final layout: 6 pins over at ss, worst 0.7882 ns, and 3 at tt, worst 0.5357 ns ([Known issues](#known-issues)); flow-16 after its clock_relay stage: 0.412 ns at ss and 0.265 ns at tt, after the ECO's third round 0.396 and 0.248 ns (own measurement, not yet on a final layout) | not measured | flow-15, flow-16 |
 | Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 122.4 ps at worst (clocks check, 16 of 16) | 122.44 ps at worst (clocks check, 16 of 16) | flow-15 |
 | First-grant reserve | 1.5 ns on every first-grant path | 1.577 ns at worst (2.156, 1.784 and 1.714 ns through the other three), extracted, finish stage | spent by the change, as planned: every path, those through the new first grant among them, meets setup (+0.062 ns worst) | flow-15 |
 | Cells added or moved by revision B | at most 300 | - | 219 added and 0 moved in sign-off's frozen check (261 base cells sized in place), the edit's 2 gates removed | flow-15 |
@@ -156,7 +156,7 @@ Weaknesses found and not yet answered:
 - Two sign-off runs, an ECO round and the kit's decks side by side ran the 47 GB machine out of memory (flow-6); `make -j 3 signoff` runs the two sign-off runs side by side. In flow-8 the two sign-off runs, the own checks and one more finish stage reached 40 GB, and the extra stage was stopped.
 - The ECO rounds' slew check (report_check_types) holds clock pins to the design-wide 1.5 ns, since OpenSTA applies the constraints' clock-path limit only to ideal clocks; only the clock_relay and slew_fix stages and `tests/clock/check_clock_path.sh` hold them to 0.5 ns. The 150 ps limit at tt is measured by the tree stage on placement parasitics and by the clock_fix stage on the routed design. flow/scripts/clock_slew.tcl, the tree stage's check, reads a routed database without applying its extraction (the timer sees it only once read back as SPEF); the flow runs it only on the unrouted tree database.
 - The clock_fix stage moved one clone 56 um toward its registers and does not repair hold after it: those four registers hold +0.002 ns at ff in sign-off, the design's worst hold slack.
-- The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree). Once routed they pass the constraints' 0.5 ns (Known issues). The tree stage still builds them without relays; the clock_relay stage relays those near the limit after the route, each relay adding about 0.2 ns at ss behind it, and leaves the balance and the hold repair to the ECO's rounds. On flow-16's clock_relay database tests/clock reads 3.947 ns of insertion and 0.851 ns of skew at ss, against 3.8 and 0.6 ns, before the ECO's balance, and 3.675 and 0.468 ns after the ECO's second round; the final layout has not been measured.
+- The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree). Once routed they pass the constraints' 0.5 ns (Known issues). The tree stage still builds them without relays; the clock_relay stage relays those near the limit after the route, each relay adding about 0.2 ns at ss behind it, and leaves the balance and the hold repair to the ECO's rounds. On flow-16's clock_relay database tests/clock reads 3.947 ns of insertion and 0.851 ns of skew at ss, against 3.8 and 0.6 ns, before the ECO's balance, and 3.670 and 0.466 ns after the ECO's third round; the final layout has not been measured.
 - The relay limits (80% of the clock-path limit ahead of the ECO, 90% in slew_fix) leave room for the difference between this project's extraction and sign-off's, which has not been measured on the clock pins. A relay that slew_fix puts in after the ECO is not balanced and its hold is not repaired. An antenna diode beside a relayed load moves onto the relay's net with that load.
 - The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-10's views the read-back slack is 4 ps (setup) and 22 ps (hold) below sign-off's (flow-8: 49 and 18 ps).
 - The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
