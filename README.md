@@ -15,7 +15,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 - **Clock-path slew:** the flow now measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). Run flow-16 lays the base out again with it (runs/flow-16.rst). Its stages up to the route repeat flow-15's figures; after its clock_relay stage every clock pin is under the limit on that stage's extraction (0.412 ns at worst at ss, 0.265 ns at tt). After the ECO's third round every clock pin is still under the limit (0.396 ns at ss, 0.248 ns at tt), the clock tree check passes (3.670 ns of insertion and 0.466 ns of skew at ss), and setup and hold are met on that round's extraction, with 8 antenna and 2 slew misses left to the later rounds. The ECO's fourth round was running when this was written, and clock_fix, slew_fix, finish, its sign-off and its own checks on the final layout have not run, so the signed-off base layout is still flow-15's. Revision B's layout keeps flow-15's base tree and has not been measured against the limit.
 - **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open); the clock-path slew misses in [Known issues](#known-issues).
 
-The table gives both revisions' figures from flow-15. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+The table gives both revisions' figures from flow-15, apart from the clock-path row, which also gives flow-16's at `62ab719`. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
