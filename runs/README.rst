@@ -219,7 +219,7 @@ are beside this file.
      - 879,790 (sign-off's cell area)
    * - flow-16
      - make finish from an empty build folder on a new machine, from 028d39d, continued at 62ab719 (clock-path relays) in the same folder
-     - base, not finished: stages up to the route repeat flow-15's figures; clock_relay: 8 relays, every clock pin under 0.5 ns (0.412 ns at ss, 0.265 ns at tt); after the ECO's third round clock pins 0.396 ns at ss, clock check 3.670 ns and 0.466 ns, setup and hold met on its extraction, 8 antenna and 2 slew misses left; the ECO's fourth round was running when this row was written
+     - base, not finished: stages up to the route repeat flow-15's figures; clock_relay: 8 relays, every clock pin under 0.5 ns (0.412 ns at ss, 0.265 ns at tt); after the ECO's third round clock pins 0.396 ns at ss, clock check 3.670 ns and 0.466 ns, setup and hold met on its extraction, 8 antenna and 2 slew misses left, and after its fourth round 0 antenna and 2 slew misses; the ECO's fifth round was running when this row was written
      - -0.082 (clock_relay stage, own extraction, test_mode free)
      - -0.155
      - -0.060 at ff (same)

@@ -177,6 +177,11 @@ mode, hold with the scan inputs free, 0.000 meaning met):
      - 452
      - 262 (overflow 0)
      - 8 antenna, 2 slew, 0 capacitance; setup and hold met
+   * - 4
+     - 21
+     - 0
+     - 173
+     - 0 antenna, 2 slew, 0 capacitance; setup and hold met
 
 flow-15's first three rounds left -0.170 ns of setup and -0.171 ns of
 hold, then 58 slew and 8 capacitance misses, then 6 antenna and 3 slew
@@ -203,6 +208,6 @@ insertion and 0.466 ns of skew at ss, 1.410 and 0.198 ns at ff.
 Not yet run
 ===========
 
-When this record was written, the ECO's fourth round was running;
+When this record was written, the ECO's fifth round was running;
 clock_fix, slew_fix, finish, the sign-off run and the own checks of the
 final layout had not run. The base's signed-off layout is still flow-15's.

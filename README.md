@@ -12,7 +12,7 @@ The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the 
 
 - **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst), and again at `2d1a904` (29 passed, the record written with the same figures). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
 - **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
-- **Clock-path slew:** the flow now measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). Run flow-16 lays the base out again with it (runs/flow-16.rst). Its stages up to the route repeat flow-15's figures; after its clock_relay stage every clock pin is under the limit on that stage's extraction (0.412 ns at worst at ss, 0.265 ns at tt). After the ECO's third round every clock pin is still under the limit (0.396 ns at ss, 0.248 ns at tt), the clock tree check passes (3.670 ns of insertion and 0.466 ns of skew at ss), and setup and hold are met on that round's extraction, with 8 antenna and 2 slew misses left to the later rounds. The ECO's fourth round was running when this was written, and clock_fix, slew_fix, finish, its sign-off and its own checks on the final layout have not run, so the signed-off base layout is still flow-15's. Revision B's layout keeps flow-15's base tree and has not been measured against the limit.
+- **Clock-path slew:** the flow now measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). Run flow-16 lays the base out again with it (runs/flow-16.rst). Its stages up to the route repeat flow-15's figures; after its clock_relay stage every clock pin is under the limit on that stage's extraction (0.412 ns at worst at ss, 0.265 ns at tt). After the ECO's third round every clock pin is still under the limit (0.396 ns at ss, 0.248 ns at tt), the clock tree check passes (3.670 ns of insertion and 0.466 ns of skew at ss), and setup and hold are met on that round's extraction, with 8 antenna and 2 slew misses left to the later rounds; its fourth round left 0 antenna and 2 slew misses. The ECO's fifth round was running when this was written, and clock_fix, slew_fix, finish, its sign-off and its own checks on the final layout have not run, so the signed-off base layout is still flow-15's. Revision B's layout keeps flow-15's base tree and has not been measured against the limit.
 - **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open); the clock-path slew misses in [Known issues](#known-issues).
 
 The table gives both revisions' figures from flow-15, apart from the clock-path row, which also gives flow-16's at `62ab719`. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
