@@ -218,11 +218,11 @@ are beside this file.
      - 0 router violations; the kit's deck: none
      - 879,790 (sign-off's cell area)
    * - flow-16
-     - make finish from an empty build folder on a new machine, from 028d39d, continued at 62ab719 (clock-path relays) in the same folder
-     - base, not finished: stages up to the route repeat flow-15's figures; clock_relay: 8 relays, every clock pin under 0.5 ns (0.412 ns at ss, 0.265 ns at tt); after the ECO's third round clock pins 0.396 ns at ss, clock check 3.670 ns and 0.466 ns, setup and hold met on its extraction, 8 antenna and 2 slew misses left, and after its fourth round 0 antenna and 2 slew misses; the ECO's fifth round was running when this row was written
-     - -0.082 (clock_relay stage, own extraction, test_mode free)
-     - -0.155
-     - -0.060 at ff (same)
+     - make finish from an empty build folder on a new machine, from 028d39d, continued at 62ab719 (clock-path relays) in the same folder; sign-off at d468cb0
+     - base, final: clock_relay put 8 relays; every clock pin under 0.5 ns on the final database (0.3958 ns at ss, 0.2505 ns at tt); clock check 3.674 ns and 0.466 ns at ss; SIGNOFF PASS chip_eq (29 passed, record written); own checks pass but compare_wires (82 of 147)
+     - +0.208 (sign-off, func)
      - 0
-     - 0 router violations in clock_relay
-     - 
+     - +0.080 at ff (sign-off)
+     - 0
+     - 0 in sign-off's drc; 192 shapes on hub nets in drt::check_drc
+     - 878,822 (sign-off's cell area)

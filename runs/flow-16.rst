@@ -182,6 +182,11 @@ mode, hold with the scan inputs free, 0.000 meaning met):
      - 0
      - 173
      - 0 antenna, 2 slew, 0 capacitance; setup and hold met
+   * - 5
+     - 3
+     - 0
+     - 158
+     - 0 antenna, 2 slew, 0 capacitance; setup and hold met
 
 flow-15's first three rounds left -0.170 ns of setup and -0.171 ns of
 hold, then 58 slew and 8 capacitance misses, then 6 antenna and 3 slew
@@ -205,9 +210,97 @@ On the third round's database the same checks pass: clock pins 0.3958 ns
 at ss and 0.2475 ns at tt at worst (``clock_tap_23_buffer/A``), 3.670 ns of
 insertion and 0.466 ns of skew at ss, 1.410 and 0.198 ns at ff.
 
-Not yet run
-===========
+The stage took 7,905 s for its five rounds (flow-15: 4,961 s). On the
+fifth round's extraction with test_mode free it reads setup -0.080 ns at
+ss, on paths from ``rst_n`` and from ``u_core_reset_sync/stage_second``
+through the reset synchronizers' test bypass to the sample writer's gap
+registers (no functional path: sign-off holds test_mode at 0), and hold
++0.082 ns at ff.
 
-When this record was written, the ECO's fifth round was running;
-clock_fix, slew_fix, finish, the sign-off run and the own checks of the
-final layout had not run. The base's signed-off layout is still flow-15's.
+clock_fix, slew_fix and finish
+==============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - clock_fix
+     - 1,374 s
+     - worst register clock pin 0.122 ns at tt, 0 drivers over 0.140 ns; 5
+       detoured pad nets routed again inside their pins' cells, no hub net
+       given a corridor; 0 router and 0 antenna violations
+   * - slew_fix
+     - 1,678 s
+     - 2 buffers for the SRAM address pins ``u_bank_4/u_sram/addr0[2]`` and
+       ``u_bank_7/u_sram/addr0[2]``, as on flow-15; no clock pin over the
+       relay limit of 0.45 ns, so no relay; after its route no slew or
+       capacitance miss left and every clock pin under the clock-path limit
+       (0.3958 ns at ss, 0.2505 ns at tt); 0 router and 0 antenna violations
+   * - finish
+     - 406 s
+     - setup -0.060 ns at ss with test_mode free (the reset bypass paths
+       above), hold +0.082 ns at ff, first grant 1.628, 2.036, 1.812 and
+       1.570 ns, 0 antenna violations; ``drt::check_drc`` lists 192 shapes
+       on hub nets (188 metal spacing, 4 NS metal; flow-15: 117), which
+       sign-off's drc with the kit's deck does not find (below)
+
+The layout picture of the finish stage is runs/layout_final.png.
+
+Own checks on the final database
+================================
+
+Run with the commands of ``make own_checks`` on ``build/flow/11_final.odb``::
+
+   clock_path: 29674 pins on 9088 clock nets at the slow corner (extracted), worst 0.3958 ns, 0 over the clock-path limit 0.500 ns
+   clock_path: 29674 pins on 9088 clock nets at the typical corner (extracted), worst 0.2505 ns, 0 over the clock-path limit 0.500 ns
+   clock_path: PASS, every clock pin within the clock-path limit at the slow and typical corners on build/flow/11_final.odb
+   clock: slow        3.674      3.208      0.466
+   clock: fast        1.412      1.214      0.197
+   clock: PASS, insertion delay and skew within 3.800 ns and 0.600 ns at both corners
+
+The worst clock pins are ``clock_tap_23_buffer/A`` (0.3958 ns at ss) and
+``clock_tap_7_buffer/A`` (0.3947 ns); the relayed taps of ``clock_hub_1``,
+which flow-15 left at 0.7882 ns, are no longer among the worst.
+
+The floorplan check at placement (12 s) and on the final database (56% cell
+density within 100 um of the scheduler, against 60%), the four-state simulation (80 s), the scan
+shift simulation (616 s) and the grant trace of the final (821 s) and of
+the synthesized netlist (643 s) pass. The clock wire comparison fails, as
+on every run since flow-4 (clock_wires_held in signoff/pending)::
+
+   wires: 147 held nets compared (10973 wire items), 82 changed
+
+The eight relays and their nets are among the 147 held nets and the 82
+changed ones.
+
+Sign-off
+========
+
+``signoff run signoff/chip_eq.toml -j 8 --record --out
+build/signoff/chip_eq`` at ``d468cb0`` (whose flow and constraints are
+``62ab719``'s), beside revision B's eco_proof and eco_layout::
+
+   SIGNOFF PASS chip_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+drc took 3,494 s and lvs 1,892 s. The run wrote its figures to
+runs/signoff.csv: setup +0.208 ns at ss (func), on flow-15's worst path,
+``u_accumulator/g_slot[1].carrier[0]`` to ``g_slot[1].stored_q[11]``
+(flow-15: +0.245 ns); hold +0.080 ns at ff, on a scan path between two
+coefficient registers (flow-15: +0.077 ns); 161.9 mW on the workload at
+tt (162.7); IR drop 0.039% (0.707 mV); port skew 0.312 ns of core_clk at
+ss (at most 0.5; flow-15: 0.183 ns); clock pin slew 122.44 ps at tt; cell
+area 878,822 um2. The electrical check's slew items read 0 pins over in
+both modes at every corner, their worst pins the SRAM address inputs
+(1.469 ns at ss against the design-wide 1.5 ns); as above, they do not
+apply the clock-path limit, which the own check does.
+
+Not run
+=======
+
+Revision B has not yet been laid out on this base: its synthesis, edit and
+proof ran (the edit 72 cells added and 2 removed, both proofs 24,485 of
+24,485 compare points equal), and its layout was running when this was
+written. Its closing stage, sign-off and own checks on this base have not
+run, so revision B's signed-off layout is still the one on flow-15's base.

@@ -4,40 +4,40 @@ chip_eq is a four-carrier HSPA+ chip equalizer and despreader for a drive-test r
 
 ![Routed chip_eq](runs/layout_final.png)
 
-The picture is the routed base design of run flow-15 (runs/flow-15.rst), on the mended RTL: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them. Revision B's final layout of the same run, after its closing stage, drawn the same way, is runs/layout_revision_b.png.
+The picture is the routed base design of run flow-16 (runs/flow-16.rst), on the mended RTL: banks 0 to 3 in the south row, banks 4 to 7 in the north row, and the logic in the central channel between them. Revision B's final layout on flow-15's base (runs/flow-15.rst), after its closing stage, drawn the same way, is runs/layout_revision_b.png.
 
 ## Status
 
-**Both revisions have SIGNOFF PASS on flow-15's layouts at the mended RTL (`1d1df99` and later), and neither is signed off by this project's rule: each fails one own check, the clock wire comparison (clock_wires_held); no single `make signoff` has built and passed both; and flow-15's base layout has clock pins over the constraints' 0.5 ns clock-path slew limit at ss and tt, which sign-off does not report ([Known issues](#known-issues)).**
+**The base has SIGNOFF PASS on flow-16's layout and revision B on flow-15's, both at the mended RTL (`1d1df99` and later), and neither is signed off by this project's rule: each fails one own check, the clock wire comparison (clock_wires_held), and no single `make signoff` has built and passed both. flow-16's base layout has every clock pin within the constraints' 0.5 ns clock-path slew limit at ss and tt; revision B has not yet been laid out on that base, and its signed-off layout, on flow-15's base, is expected to miss that limit as flow-15's base did ([Known issues](#known-issues)).**
 
-- **Base:** the layout of run flow-15, whose stage inputs are those of `db68f21`, has SIGNOFF PASS for chip_eq, 30 checks passed, from make's sign-off of the base (`make -j 3 signoff` at `4af3595`, runs/flow-15.rst), and again at `2d1a904` (29 passed, the record written with the same figures). Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule.
-- **Revision B:** its layout on flow-15's base (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
-- **Clock-path slew:** the flow now measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). Run flow-16 lays the base out again with it (runs/flow-16.rst). Its stages up to the route repeat flow-15's figures; after its clock_relay stage every clock pin is under the limit on that stage's extraction (0.412 ns at worst at ss, 0.265 ns at tt). After the ECO's third round every clock pin is still under the limit (0.396 ns at ss, 0.248 ns at tt), the clock tree check passes (3.670 ns of insertion and 0.466 ns of skew at ss), and setup and hold are met on that round's extraction, with 8 antenna and 2 slew misses left to the later rounds; its fourth round left 0 antenna and 2 slew misses. The ECO's fifth round was running when this was written, and clock_fix, slew_fix, finish, its sign-off and its own checks on the final layout have not run, so the signed-off base layout is still flow-15's. Revision B's layout keeps flow-15's base tree and has not been measured against the limit.
-- **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open); the clock-path slew misses in [Known issues](#known-issues).
+- **Base:** the layout of run flow-16, whose stage inputs are those of `62ab719` (`make finish` from an empty build folder, runs/flow-16.rst), has SIGNOFF PASS for chip_eq, 29 checks passed, from `signoff run signoff/chip_eq.toml -j 8 --record` at `d468cb0`, which wrote its figures to runs/signoff.csv: setup +0.208 ns at ss, hold +0.080 ns at ff. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule; the clock-path check among them reads 0.3958 ns at ss and 0.2505 ns at tt at worst. flow-15's base layout, which had SIGNOFF PASS with 30 checks (runs/flow-15.rst), is replaced by it.
+- **Revision B:** its layout on flow-15's base, not on flow-16's (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
+- **Clock-path slew:** the flow measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). On flow-16 the clock_relay stage put eight relays on hub nets; on the final database `tests/clock/check_clock_path.sh` passes at 0.3958 ns at ss and 0.2505 ns at tt at worst, and the clock tree check at 3.674 ns of insertion and 0.466 ns of skew at ss. Revision B's layout on flow-16's base was running when this was written; its signed-off layout keeps flow-15's base tree and has not been measured against the limit.
+- **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open); revision B on flow-16's base, and the clock-path slew misses expected in its signed-off layout, in [Known issues](#known-issues).
 
-The table gives both revisions' figures from flow-15, apart from the clock-path row, which also gives flow-16's at `62ab719`. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
+The table gives the base's figures from flow-16 (stage inputs of `62ab719`, sign-off at `d468cb0`) and revision B's from flow-15, whose base it is laid out on; the clock-path row also gives flow-15's base. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
 
 | Target | Specification | Base | Revision B | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (make's base sign-off, record included) | SIGNOFF PASS, 30 checks passed (record included) | flow-15 |
-| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.245 ns in sign-off's slack check (func), `u_accumulator/g_slot[1].carrier[0]` to `u_accumulator/g_slot[1].stored_q[11]` | WNS +0.062 ns (func), `u_scheduler/pend[4]` to `u_scheduler/cross_distance[11]` (the layout before its closing stage: -0.279 ns) | flow-15 |
-| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.077 ns (func and shift), a scan path between two coefficient registers | WNS +0.076 ns | flow-15 |
-| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | as the base | flow-15 |
-| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed (setup +20.122 ns at ss) | timed in shift mode, slack check passed | flow-15 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record written) | SIGNOFF PASS, 30 checks passed (record included) | flow-16, flow-15 |
+| Core clock at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 13.0208 ns | WNS +0.208 ns in sign-off's slack check (func), `u_accumulator/g_slot[1].carrier[0]` to `u_accumulator/g_slot[1].stored_q[11]` | WNS +0.062 ns (func), `u_scheduler/pend[4]` to `u_scheduler/cross_distance[11]` (the layout before its closing stage: -0.279 ns) | flow-16, flow-15 |
+| Hold at ff 1.95 V -40 C, 50 ps uncertainty | no negative slack | WNS +0.080 ns (func and shift), a scan path between two coefficient registers | WNS +0.076 ns | flow-16, flow-15 |
+| AXI4-Lite clock, related to the core clock | 26.0416 ns | timed with the core clock, slack check passed | timed with the core clock, slack check passed | flow-16, flow-15 |
+| Scan shift on both clock ports | 50 ns | timed in shift mode, slack check passed (setup +20.108 ns at ss) | timed in shift mode, slack check passed | flow-16, flow-15 |
 | Throughput, bench_chip_cycles | at most 20 cycles per chip | 20.00 | 20.00 | sign-off bench, run workload |
 | Latency, uncontended at DELAY 0 | at most 15 cycles | 14 cycles for every chip | 14 cycles (eco/revision_b/run.sh) | tests/latency |
-| Core clock insertion delay | at most 3.8 ns | 3.558 ns at ss on the final database (tests/clock) | 3.557 ns at ss (tests/clock on the closing stage's final database) | flow-15 |
-| Core clock skew | at most 0.6 ns | 0.349 ns at ss (tests/clock); sign-off's port skew 0.183 ns | 0.379 ns at ss (tests/clock); sign-off's port skew 0.182 ns | flow-15 |
-| Clock-path slew, every clock pin (the constraints' `set_max_transition -clock_path`) | at most 0.5 ns | flow-15's final layout: 6 pins over at ss, worst 0.7882 ns, and 3 at tt, worst 0.5357 ns ([Known issues](#known-issues)); flow-16 after its clock_relay stage: 0.412 ns at ss and 0.265 ns at tt, after the ECO's third round 0.396 and 0.248 ns (own measurement, not yet on a final layout) | not measured | flow-15, flow-16 |
-| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 122.4 ps at worst (clocks check, 16 of 16) | 122.44 ps at worst (clocks check, 16 of 16) | flow-15 |
-| First-grant reserve | 1.5 ns on every first-grant path | 1.577 ns at worst (2.156, 1.784 and 1.714 ns through the other three), extracted, finish stage | spent by the change, as planned: every path, those through the new first grant among them, meets setup (+0.062 ns worst) | flow-15 |
+| Core clock insertion delay | at most 3.8 ns | 3.674 ns at ss on the final database (tests/clock) | 3.557 ns at ss (tests/clock on the closing stage's final database) | flow-16, flow-15 |
+| Core clock skew | at most 0.6 ns | 0.466 ns at ss (tests/clock); sign-off's port skew 0.312 ns | 0.379 ns at ss (tests/clock); sign-off's port skew 0.182 ns | flow-16, flow-15 |
+| Clock-path slew, every clock pin (the constraints' `set_max_transition -clock_path`) | at most 0.5 ns | 0.3958 ns at ss and 0.2505 ns at tt at worst, 0 of 29,674 pins over (tests/clock/check_clock_path.sh on the final database); flow-15's base: 6 pins over at ss, worst 0.7882 ns, and 3 at tt, worst 0.5357 ns ([Known issues](#known-issues)) | not measured; keeps flow-15's base tree ([Known issues](#known-issues)) | flow-16, flow-15 |
+| Clock pin slew (sign-off's clocks check) | at most 150 ps at tt | 122.44 ps at worst (clocks check, 16 of 16) | 122.44 ps at worst (clocks check, 16 of 16) | flow-16, flow-15 |
+| First-grant reserve | 1.5 ns on every first-grant path | 1.570 ns at worst (1.628, 2.036 and 1.812 ns through the other three), extracted, finish stage | spent by the change, as planned: every path, those through the new first grant among them, meets setup (+0.062 ns worst) | flow-16, flow-15 |
 | Cells added or moved by revision B | at most 300 | - | 219 added and 0 moved in sign-off's frozen check (261 base cells sized in place), the edit's 2 gates removed | flow-15 |
 | Outline | 4:3 at 45% starting utilization, fixed at RTL freeze | 2621.68 x 1966.26 µm, set as fixed in the floorplan; 44.69% at the first placement | frozen, checked by sign-off | flow-9, flow-10 |
 | Pin sides | samples west, symbols east, clock and control south-west | as specified, held by tests/floorplan | frozen, checked by sign-off | flow-9 |
 | Signal and power layers | signals met1 to met4, power met4 and met5 | set in the flow and held by tests/floorplan | as the base | flow-5 |
-| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | 0.039% (0.707 mV), ir check passed | flow-15 |
-| Power, sustained workload, tt | reported | 162.7 mW in sign-off's power check | 162.9 mW in sign-off's power check | flow-15 |
-| Cells | about 38,000 planned, at most 114,000 synthesized | 96,583 synthesized | 95,054 synthesized | flow-15 |
+| Static IR drop | at most 3% per rail, 5 mW per macro | 0.039% (0.707 mV) worst rail in sign-off's ir check | 0.039% (0.707 mV), ir check passed | flow-16, flow-15 |
+| Power, sustained workload, tt | reported | 161.9 mW in sign-off's power check | 162.9 mW in sign-off's power check | flow-16, flow-15 |
+| Cells | about 38,000 planned, at most 114,000 synthesized | 96,583 synthesized | 95,054 synthesized | flow-16, flow-15 |
 
 RTL freeze is declared at commit `2bc0997`. From there on an RTL change needs a reason from a report, a review or a failing test, named in its commit; such changes are `4956631` (the crossings check of the full sign-off run), which moved the 45% outline by 0.04 µm, so the outline is fixed again at that RTL, `1d8bf58` (four mends of defects in markers, gaps and resets, each with a test that fails before it) and `1d1df99` (the scan path through the write gate's synchronizer, found by the scan shift simulation). The outline, the pins and the other frozen targets stay as they are. Revision B, the functional ECO, is a patch in `eco/revision_b/` applied to a copy, and a script on the routed base layout.
 
@@ -45,12 +45,16 @@ What is closed and what is open is listed in [Closed and open](#closed-and-open)
 
 ## Known issues
 
+These four are misses of flow-15's final base layout, read at `028d39d` with the constraints' clock-path limit applied:
+
 - `chip_eq:electrical:slew/func/ss_100C_1v60`: 6 pins over; worst `clock_tap_1_buffer/A` 0.7882 ns (at most 0.5), `clock_tap_1_1_buffer/A` 0.7828 ns (at most 0.5); all 6 are over the constraints' limit on clock paths.
 - `chip_eq:electrical:slew/func/tt_025C_1v80`: 3 pins over; worst `clock_tap_1_buffer/A` 0.5357 ns (at most 0.5), `clock_tap_1_1_buffer/A` 0.5309 ns (at most 0.5); all 3 are over the constraints' limit on clock paths.
 - `chip_eq:electrical:slew/shift/ss_100C_1v60`: as in func, 6 pins over, worst `clock_tap_1_buffer/A` 0.7882 ns.
 - `chip_eq:electrical:slew/shift/tt_025C_1v80`: as in func, 3 pins over, worst `clock_tap_1_buffer/A` 0.5357 ns.
 
-These four are misses of flow-15's final base layout, the one with SIGNOFF PASS, read at `028d39d` with the constraints' clock-path limit applied; the sign-off run does not report them, since OpenSTA applies `set_max_transition -clock_path` only to ideal clocks. This project's own check of that limit, `tests/clock/check_clock_path.sh`, came later and has not run on flow-15's final layout, which this machine does not hold; on flow-16's route stage database, whose stage inputs and figures are flow-15's, it fails with 6 pins over at ss (worst 1.263 ns, the three taps of `clock_hub_1`) and 4 at tt (runs/flow-16.rst). The flow's fix (`62ab719`) has not yet given a final layout. Revision B's layout keeps flow-15's base tree and hub nets; its clock pins have not been measured against the limit, and the same misses are expected there.
+The sign-off run does not report them, since OpenSTA applies `set_max_transition -clock_path` only to ideal clocks. The base's layout is now flow-16's (`62ab719`, runs/flow-16.rst), which meets the limit: on its final database `tests/clock/check_clock_path.sh` reads 0 of 29,674 clock pins over, 0.3958 ns at ss and 0.2505 ns at tt at worst (the limit holds in both modes, which share the clock tree), and its sign-off passes. On flow-16's route stage database, before the clock_relay stage, the same check fails with 6 pins over at ss (worst 1.263 ns, the three taps of `clock_hub_1`) and 4 at tt.
+
+Revision B's signed-off layout is laid out on flow-15's base and keeps its clock tree and hub nets; its clock pins have not been measured against the limit, and the same misses are expected there until revision B is laid out again on flow-16's base, which was running when this was written.
 
 ## Tools
 
@@ -90,11 +94,12 @@ Build results go to `build/`, which may be a link to a cache folder. A stage rer
 
 ## Closed and open
 
-The base's figures are from run flow-15, whose stage inputs are those of `db68f21` (runs/flow-15.rst), apart from the clock-path slew figures of run flow-16 at `62ab719` (runs/flow-16.rst), which is not finished; the last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from the same run, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s), at `d6adfca`, which has the closing stage's fourth pass and the bench test retire_order (14 min 36 s), at `89c98d3`, which adds retire_pairs (14 min 51 s), and at `62ab719`, which adds the clock-path slew measurement, the clock_relay stage and slew_fix's clock relays (20 min 46 s, beside a layout run); the commits after it change documents and records only.
+The base's figures are from run flow-16, whose stage inputs are those of `62ab719`, signed off at `d468cb0` (runs/flow-16.rst); flow-15's base figures, at `db68f21`, are in runs/flow-15.rst. The last release, 1.0 (commit `2bbb25c`, tag `v1.0`, run flow-13), is of the RTL before the mends. Revision B's figures are from run flow-15, on flow-15's base, its layout made by `make eco_layout` at `67d0544` and its closing stage's four passes run by hand (the first three with `2338053`'s script, the fourth with `316ec2d`'s); revision B's last figures on the RTL before the mends are from run flow-14 at `b5fcbb5`. CI (`.ci/run`, which runs `make test`) passed at `b1e5966` (after the release commit `2bbb25c`, which differs from it only in the README line that names it) and at `8e3e480`, each in a fresh clone with an empty HOME and a bare PATH, installing docutils from apt (12 min 13 s). CI passed again at `4ca714e` (flow-14's code and the new reader checks, before its records, which change documents and records only) in the same way (11 min 25 s). On the mended RTL, CI passed at `4d25e7a` in the same way (16 min 48 s) and, after the scan fix, at `1d1df99` (14 min 9 s); the commits after it change documents and records, and the layout stages from the ECO on (`7d2d2ed`, `97ae41a`, `db68f21`), which `make test` does not run; CI passed again at `4db2c5b`, which has them, in the same way (16 min 47 s), at `f7ccae8`, which adds revision B's closing stage and its SPEF reader's checks (16 min 6 s), at `d6adfca`, which has the closing stage's fourth pass and the bench test retire_order (14 min 36 s), at `89c98d3`, which adds retire_pairs (14 min 51 s), and at `62ab719`, which adds the clock-path slew measurement, the clock_relay stage and slew_fix's clock relays (20 min 46 s, beside a layout run); the commits after it change documents and records only.
 
 Closed, each with the test that shows it:
 
-- On the mended RTL, the base revision's layout of flow-15 has SIGNOFF PASS for chip_eq, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv, gatesim and record among them), from make's sign-off of the base in `make -j 3 signoff` at `4af3595`, whose record check holds the figures that runs/signoff.csv has (runs/flow-15.rst); its sign-off at `2d1a904`, with the bench test retire_order added for revision B, passed too (29 passed, record written unchanged). One of its own checks fails (the clock wire comparison, below), so it is not signed off by this project's rule.
+- On the mended RTL, the base revision's layout of flow-16 (`make finish` from an empty build folder, stage inputs of `62ab719`) has SIGNOFF PASS for chip_eq, 29 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv and gatesim among them), from `signoff run signoff/chip_eq.toml -j 8 --record` at `d468cb0`, which wrote the base's rows of runs/signoff.csv (runs/flow-16.rst). Its own checks, run with the commands of `make own_checks`, pass for the clock-path slew (0.3958 ns at ss, 0.2505 ns at tt, every clock pin under 0.5 ns), the clock tree (3.674 ns insertion, 0.466 ns skew at ss), the scan shift simulation, the four-state simulation, the grant trace of the synthesized and of the final netlist, and the floorplan at placement and on the final database (56% cell density within 100 um of the scheduler, against 60%); the clock wire comparison fails (below), so it is not signed off by this project's rule.
+- On the mended RTL, the base revision's layout of flow-15, which flow-16's replaces, has SIGNOFF PASS for chip_eq, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv, gatesim and record among them), from make's sign-off of the base in `make -j 3 signoff` at `4af3595`, whose record check holds the figures that runs/signoff.csv has (runs/flow-15.rst); its sign-off at `2d1a904`, with the bench test retire_order added for revision B, passed too (29 passed, record written unchanged). One of its own checks fails (the clock wire comparison, below), so it is not signed off by this project's rule.
 - The base's own checks on flow-15's final database, run with the commands of `make own_checks`: the clock tree (3.558 ns insertion, 0.349 ns skew at ss), the scan shift simulation, the four-state simulation, the grant trace of the synthesized and of the final netlist, and the floorplan check at placement and on the final database (56% cell density within 100 um of the scheduler, against 60%).
 - The base's hand-off views of flow-15 (`make handoff`, run by flow-15's make): the read-back in OpenSTA gave setup +0.581 ns and hold +0.055 ns in the functional mode, against sign-off's +0.245 and +0.077 ns.
 - On the RTL before the mends, the base revision signed off in the release run: SIGNOFF PASS for chip_eq on flow-13's GDS (29 checks passed; drc with the kit's deck, lvs, antenna, electrical, slack, clocks, ir, power, equiv, gatesim and record among them), `make -j 3 signoff` from an empty build folder (runs/flow-13.rst). flow-12 had given the same verdict on the same layout.
@@ -124,7 +129,7 @@ Closed, each with the test that shows it:
 
 Open, each listed in `signoff/pending`:
 
-- The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix and slew_fix stages and revision B's layout route them again, so compare_wires fails (on flow-15's base and on its revision B after the closing stage: 73 of 139 held nets changed; on flow-13's base: 72 of 138; on flow-14's revision B: 73 of 138). The clock check passes on every one of those final databases.
+- The clock trunk and hub wires held through the ECO (clock_wires_held): the incremental detailed router rips up nets in its search and repair, the hub nets among them, whatever is done to their guides. Three ways of holding them were tried, FIXED wires and dont_touch, and special wires in a scratch session or in the database; the last two held the clock wires but left 7 to 135 router violations at terminals (runs/flow-10.rst). The ECO rounds, the clock_fix and slew_fix stages and revision B's layout route them again, so compare_wires fails (on flow-16's base: 82 of 147 held nets changed, the eight relays' nets among them; on flow-15's base and on its revision B after the closing stage: 73 of 139; on flow-13's base: 72 of 138; on flow-14's revision B: 73 of 138). The clock check passes on every one of those final databases.
 - A whole `make signoff` (full_signoff_run): no single `make signoff` has passed for both revisions at the mended RTL. The base's SIGNOFF PASS comes from make's sign-off at `4af3595` in a build folder brought forward from `1d8bf58` to `db68f21`; revision B's layout was made by `make eco_layout` at `67d0544` in that folder and its four closing passes ran by hand (`ECO_CLOSE_PASS`, `ECO_LAYOUT`, `ECO_CLOSE_WORK`), the first under `make eco_close` at `9c6eb8f`, whose code for it is the same. `make eco_close` started again at `a90b5c4` repeated the first pass's repair and first route report for report until the kernel killed it for want of memory beside a sign-off run, and each of the four passes, run again with its commands on the hand-run previous pass's database (the first on the layout), gave a final DEF equal to the hand-run one; the four passes have not run in one `make eco_close`. From an empty build folder the base's stages take about 4.5 hours, revision B's layout about 3.5 and its closing stage about 3 more, which is more than one session of this machine. With clock_wires_held open, `signoff run --release` was not run.
 
 Weaknesses found and not yet answered:
@@ -156,7 +161,7 @@ Weaknesses found and not yet answered:
 - Two sign-off runs, an ECO round and the kit's decks side by side ran the 47 GB machine out of memory (flow-6); `make -j 3 signoff` runs the two sign-off runs side by side. In flow-8 the two sign-off runs, the own checks and one more finish stage reached 40 GB, and the extra stage was stopped.
 - The ECO rounds' slew check (report_check_types) holds clock pins to the design-wide 1.5 ns, since OpenSTA applies the constraints' clock-path limit only to ideal clocks; only the clock_relay and slew_fix stages and `tests/clock/check_clock_path.sh` hold them to 0.5 ns. The 150 ps limit at tt is measured by the tree stage on placement parasitics and by the clock_fix stage on the routed design. flow/scripts/clock_slew.tcl, the tree stage's check, reads a routed database without applying its extraction (the timer sees it only once read back as SPEF); the flow runs it only on the unrouted tree database.
 - The clock_fix stage moved one clone 56 um toward its registers and does not repair hold after it: those four registers hold +0.002 ns at ff in sign-off, the design's worst hold slack.
-- The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree). Once routed they pass the constraints' 0.5 ns (Known issues). The tree stage still builds them without relays; the clock_relay stage relays those near the limit after the route, each relay adding about 0.2 ns at ss behind it, and leaves the balance and the hold repair to the ECO's rounds. On flow-16's clock_relay database tests/clock reads 3.947 ns of insertion and 0.851 ns of skew at ss, against 3.8 and 0.6 ns, before the ECO's balance, and 3.670 and 0.466 ns after the ECO's third round; the final layout has not been measured.
+- The hub nets to the farthest taps slew up to 0.5 ns at ss on placement parasitics, over the tree's 0.2 ns limit; a relay to each tap met it but added 0.2 ns to the latest leaves (doc/plan.rst, Clock tree). Once routed they pass the constraints' 0.5 ns (Known issues). The tree stage still builds them without relays; the clock_relay stage relays those near the limit after the route, each relay adding about 0.2 ns at ss behind it, and leaves the balance and the hold repair to the ECO's rounds. On flow-16's clock_relay database tests/clock reads 3.947 ns of insertion and 0.851 ns of skew at ss, against 3.8 and 0.6 ns, before the ECO's balance, and 3.674 and 0.466 ns on the final database, where sign-off's port skew is 0.312 ns at ss (flow-15: 0.183 ns).
 - The relay limits (80% of the clock-path limit ahead of the ECO, 90% in slew_fix) leave room for the difference between this project's extraction and sign-off's, which has not been measured on the clock pins. A relay that slew_fix puts in after the ECO is not balanced and its hold is not repaired. An antenna diode beside a relayed load moves onto the relay's net with that load.
 - The hand-off constraints name the port-budget registers that a one-corner session chooses, where sign-off, with its three corners, chose others; on flow-10's views the read-back slack is 4 ps (setup) and 22 ps (hold) below sign-off's (flow-8: 49 and 18 ps).
 - The balance stage after the first global route added 1,218 pads, of which the ECO's balance took 478 off again; on flow-10 it did not bring the routed skew down (0.658 ns against flow-9's 0.684 ns).
@@ -164,4 +169,4 @@ Weaknesses found and not yet answered:
 - The ECO rounds' split of a net whose loads miss the slew limit puts one buffer halfway to the middle of those loads, which for loads on both sides of the driver is the driver itself; on flow-15 it left two SRAM address pins at 1.98 and 1.69 ns after five rounds. The slew_fix stage mends what the rounds leave, but the rounds' rule was not changed, since that would have meant the ECO stage again.
 - The global route sends some hub nets round: on flow-15's ECO database 19 of 64 hub nets had guides reaching 31 to 962 um beyond their pins' box. Only clock_hub_1 (962 um, 0.648 pF, registers clocked 4.06 ns after the pin) is given a corridor, by the 300 um limit; the others keep the global route's path, which the clock check passes. Guides over the whole pins' box stopped the detailed router, and why was not found.
 - The hand-off read-back of flow-15's base gives setup +0.581 ns, 0.336 ns above sign-off's +0.245 ns, whose worst path lies inside the block (`u_accumulator/g_slot[1]`); why the read-back does not report that path was not found.
-- finish's `drt::check_drc` lists metal spacing shapes on hub nets on every run (117 on flow-15, 45 on flow-7), which sign-off's drc with the kit's deck does not find; they were not looked into.
+- finish's `drt::check_drc` lists metal spacing shapes on hub nets on every run (192 on flow-16, 117 on flow-15, 45 on flow-7), which sign-off's drc with the kit's deck does not find; they were not looked into.
