@@ -296,6 +296,20 @@ both modes at every corner, their worst pins the SRAM address inputs
 (1.469 ns at ss against the design-wide 1.5 ns); as above, they do not
 apply the clock-path limit, which the own check does.
 
+Hand-off views
+==============
+
+``make handoff`` at ``ca94cfd`` wrote the base's views to build/handoff
+(each Liberty corner in a session of its own). The grant-trace comparison
+passes 12 of 12 (RTL, synthesized and final netlists on the sustained,
+burst, drop and pair_retire workloads), and the views read back in
+OpenSTA::
+
+   readback: slow corner, worst setup slack 0.455 ns in the functional mode
+   readback: fast corner, worst hold slack 0.052 ns in the functional mode
+
+against sign-off's +0.208 ns and +0.080 ns.
+
 Not run
 =======
 

@@ -99,6 +99,7 @@ The base's figures are from run flow-16, whose stage inputs are those of `62ab71
 Closed, each with the test that shows it:
 
 - On the mended RTL, the base revision's layout of flow-16 (`make finish` from an empty build folder, stage inputs of `62ab719`) has SIGNOFF PASS for chip_eq, 29 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv and gatesim among them), from `signoff run signoff/chip_eq.toml -j 8 --record` at `d468cb0`, which wrote the base's rows of runs/signoff.csv (runs/flow-16.rst). Its own checks, run with the commands of `make own_checks`, pass for the clock-path slew (0.3958 ns at ss, 0.2505 ns at tt, every clock pin under 0.5 ns), the clock tree (3.674 ns insertion, 0.466 ns skew at ss), the scan shift simulation, the four-state simulation, the grant trace of the synthesized and of the final netlist, and the floorplan at placement and on the final database (56% cell density within 100 um of the scheduler, against 60%); the clock wire comparison fails (below), so it is not signed off by this project's rule.
+- The base's hand-off views of flow-16 (`make handoff` at `ca94cfd`): the grant-trace comparison passes 12 of 12 (the RTL, synthesized and final netlists on four workloads), and the read-back in OpenSTA gives setup +0.455 ns and hold +0.052 ns in the functional mode, against sign-off's +0.208 and +0.080 ns (see the weaknesses on the read-back).
 - On the mended RTL, the base revision's layout of flow-15, which flow-16's replaces, has SIGNOFF PASS for chip_eq, 30 checks passed (drc with the kit's deck, lvs, antenna, electrical, slack, clocks, crossings, ir, power, equiv, gatesim and record among them), from make's sign-off of the base in `make -j 3 signoff` at `4af3595`, whose record check holds the figures that runs/signoff.csv has (runs/flow-15.rst); its sign-off at `2d1a904`, with the bench test retire_order added for revision B, passed too (29 passed, record written unchanged). One of its own checks fails (the clock wire comparison, below), so it is not signed off by this project's rule.
 - The base's own checks on flow-15's final database, run with the commands of `make own_checks`: the clock tree (3.558 ns insertion, 0.349 ns skew at ss), the scan shift simulation, the four-state simulation, the grant trace of the synthesized and of the final netlist, and the floorplan check at placement and on the final database (56% cell density within 100 um of the scheduler, against 60%).
 - The base's hand-off views of flow-15 (`make handoff`, run by flow-15's make): the read-back in OpenSTA gave setup +0.581 ns and hold +0.055 ns in the functional mode, against sign-off's +0.245 and +0.077 ns.
@@ -168,5 +169,5 @@ Weaknesses found and not yet answered:
 - Each ECO round met pins of unchanged reset-tree loads without an access point (DRT-1231) and ran again in a new session, about ten minutes each time; the cause at the pin was not found.
 - The ECO rounds' split of a net whose loads miss the slew limit puts one buffer halfway to the middle of those loads, which for loads on both sides of the driver is the driver itself; on flow-15 it left two SRAM address pins at 1.98 and 1.69 ns after five rounds. The slew_fix stage mends what the rounds leave, but the rounds' rule was not changed, since that would have meant the ECO stage again.
 - The global route sends some hub nets round: on flow-15's ECO database 19 of 64 hub nets had guides reaching 31 to 962 um beyond their pins' box. Only clock_hub_1 (962 um, 0.648 pF, registers clocked 4.06 ns after the pin) is given a corridor, by the 300 um limit; the others keep the global route's path, which the clock check passes. Guides over the whole pins' box stopped the detailed router, and why was not found.
-- The hand-off read-back of flow-15's base gives setup +0.581 ns, 0.336 ns above sign-off's +0.245 ns, whose worst path lies inside the block (`u_accumulator/g_slot[1]`); why the read-back does not report that path was not found.
+- The hand-off read-back gives setup well above sign-off's, whose worst path lies inside the block (`u_accumulator/g_slot[1]`): +0.455 ns against +0.208 ns on flow-16's base, +0.581 against +0.245 ns on flow-15's; why the read-back does not report that path was not found. Its hold on flow-16's base, +0.052 ns, is 0.028 ns below sign-off's +0.080 ns (the port-budget registers above).
 - finish's `drt::check_drc` lists metal spacing shapes on hub nets on every run (192 on flow-16, 117 on flow-15, 45 on flow-7), which sign-off's drc with the kit's deck does not find; they were not looked into.
