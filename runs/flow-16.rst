@@ -260,6 +260,14 @@ Run with the commands of ``make own_checks`` on ``build/flow/11_final.odb``::
    clock: fast        1.412      1.214      0.197
    clock: PASS, insertion delay and skew within 3.800 ns and 0.600 ns at both corners
 
+The check reads the functional mode's constraints. A scratch copy of
+``flow/scripts/clock_path_slew.tcl`` that reads
+``constraints/chip_eq_shift.sdc`` instead (scan_en and test_mode at 1), run
+on the same database at both corners and not kept, gave the same figures::
+
+   clock_path: 29674 pins on 9088 clock nets at the slow corner (extracted), worst 0.3958 ns, 0 over the clock-path limit 0.500 ns
+   clock_path: 29674 pins on 9088 clock nets at the typical corner (extracted), worst 0.2505 ns, 0 over the clock-path limit 0.500 ns
+
 The worst clock pins are ``clock_tap_23_buffer/A`` (0.3958 ns at ss) and
 ``clock_tap_7_buffer/A`` (0.3947 ns); the relayed taps of ``clock_hub_1``,
 which flow-15 left at 0.7882 ns, are no longer among the worst.

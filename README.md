@@ -52,7 +52,7 @@ These four are misses of flow-15's final base layout, read at `028d39d` with the
 - `chip_eq:electrical:slew/shift/ss_100C_1v60`: as in func, 6 pins over, worst `clock_tap_1_buffer/A` 0.7882 ns.
 - `chip_eq:electrical:slew/shift/tt_025C_1v80`: as in func, 3 pins over, worst `clock_tap_1_buffer/A` 0.5357 ns.
 
-The sign-off run does not report them, since OpenSTA applies `set_max_transition -clock_path` only to ideal clocks. The base's layout is now flow-16's (`62ab719`, runs/flow-16.rst), which meets the limit: on its final database `tests/clock/check_clock_path.sh` reads 0 of 29,674 clock pins over, 0.3958 ns at ss and 0.2505 ns at tt at worst (the check runs with the functional mode's constraints; the shift mode has the same tree and was not measured apart), and its sign-off passes. On flow-16's route stage database, before the clock_relay stage, the same check fails with 6 pins over at ss (worst 1.263 ns, the three taps of `clock_hub_1`) and 4 at tt.
+The sign-off run does not report them, since OpenSTA applies `set_max_transition -clock_path` only to ideal clocks. The base's layout is now flow-16's (`62ab719`, runs/flow-16.rst), which meets the limit: on its final database `tests/clock/check_clock_path.sh` reads 0 of 29,674 clock pins over, 0.3958 ns at ss and 0.2505 ns at tt at worst (the check runs with the functional mode's constraints; a scratch copy of it with the shift mode's constraints read the same 29,674 pins and the same worst figures), and its sign-off passes. On flow-16's route stage database, before the clock_relay stage, the same check fails with 6 pins over at ss (worst 1.263 ns, the three taps of `clock_hub_1`) and 4 at tt.
 
 Revision B's signed-off layout is laid out on flow-15's base and keeps its clock tree and hub nets; its clock pins have not been measured against the limit, and the same misses are expected there until revision B is laid out again on flow-16's base, which was running when this was written.
 
