@@ -323,6 +323,19 @@ Not run
 
 Revision B has not yet been laid out on this base: its synthesis, edit and
 proof ran (the edit 72 cells added and 2 removed, both proofs 24,485 of
-24,485 compare points equal), and its layout was running when this was
-written. Its closing stage, sign-off and own checks on this base have not
+24,485 compare points equal), and its layout (``make eco_layout``) was
+running when this was written: session 0 (95 cells added, 0 router and 5
+antenna violations), an antenna session, and a first sizing session
+(setup -7.523 ns at ss on the extraction of session 0's routes, -0.201 ns
+after its repair on estimates, 27 cells added and 155 resized, 0 router and
+2 antenna violations); its second sizing session stopped with a
+segmentation fault and ran again with the incremental global route, as
+make's rule provides. A copy of the routes that the first sizing session
+wrote, taken while the layout went on, passes the clock-path check::
+
+   clock_path: 29674 pins on 9088 clock nets at the slow corner (extracted), worst 0.3958 ns, 0 over the clock-path limit 0.500 ns
+   clock_path: 29674 pins on 9088 clock nets at the typical corner (extracted), worst 0.2475 ns, 0 over the clock-path limit 0.500 ns
+
+The later sizing sessions and the closing stage route nets again and can
+move these figures. Its closing stage, sign-off and own checks on this base have not
 run, so revision B's signed-off layout is still the one on flow-15's base.

@@ -12,7 +12,7 @@ The picture is the routed base design of run flow-16 (runs/flow-16.rst), on the 
 
 - **Base:** the layout of run flow-16, whose stage inputs are those of `62ab719` (`make finish` from an empty build folder, runs/flow-16.rst), has SIGNOFF PASS for chip_eq, 29 checks passed, from `signoff run signoff/chip_eq.toml -j 8 --record` at `d468cb0`, which wrote its figures to runs/signoff.csv: setup +0.208 ns at ss, hold +0.080 ns at ff. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule; the clock-path check among them reads 0.3958 ns at ss and 0.2505 ns at tt at worst. flow-15's base layout, which had SIGNOFF PASS with 30 checks (runs/flow-15.rst), is replaced by it.
 - **Revision B:** its layout on flow-15's base, not on flow-16's (`make eco_layout` at `67d0544`) and the four passes of its closing stage (`eco/revision_b/close.tcl`, the first three with `2338053`'s script, the fourth with `316ec2d`'s, run by hand, runs/flow-15.rst) have SIGNOFF PASS for chip_eq-revision_b, 30 checks passed, from its sign-off at `2d1a904` (`signoff run signoff/chip_eq_b.toml -j 6 --record`, out `build/signoff/chip_eq_b`, record included), as from the one before it with `316ec2d`'s scripts. Its own checks pass except the clock wire comparison (clock_wires_held), so it is not signed off by this project's rule either.
-- **Clock-path slew:** the flow measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). On flow-16 the clock_relay stage put eight relays on hub nets; on the final database `tests/clock/check_clock_path.sh` passes at 0.3958 ns at ss and 0.2505 ns at tt at worst, and the clock tree check at 3.674 ns of insertion and 0.466 ns of skew at ss. Revision B's layout on flow-16's base was running when this was written; its signed-off layout keeps flow-15's base tree and has not been measured against the limit.
+- **Clock-path slew:** the flow measures every clock pin against the constraints' clock-path limit and relays the clock nets near it (`62ab719`: the clock_relay stage between the route and the ECO, and slew_fix, which fails on a clock pin over the limit). On flow-16 the clock_relay stage put eight relays on hub nets; on the final database `tests/clock/check_clock_path.sh` passes at 0.3958 ns at ss and 0.2505 ns at tt at worst, and the clock tree check at 3.674 ns of insertion and 0.466 ns of skew at ss. Revision B's layout on flow-16's base was running when this was written; the routes of its first sizing session pass the clock-path check (0.3958 ns at ss, 0.2475 ns at tt), but its later sessions, its closing stage and its sign-off have not run. Its signed-off layout keeps flow-15's base tree and has not been measured against the limit.
 - **Open:** the clock wire comparison of both revisions (clock_wires_held), and a `make signoff` that passes whole (full_signoff_run), each in `signoff/pending` and in [Closed and open](#closed-and-open); revision B on flow-16's base, and the clock-path slew misses expected in its signed-off layout, in [Known issues](#known-issues).
 
 The table gives the base's figures from flow-16 (stage inputs of `62ab719`, sign-off at `d468cb0`) and revision B's from flow-15, whose base it is laid out on; the clock-path row also gives flow-15's base. Every figure that involves the SRAM rests on its typical-only Liberty, so it is an estimate. The design is flat, so the sign-off command's timing is already flat timing.
@@ -54,7 +54,7 @@ These four are misses of flow-15's final base layout, read at `028d39d` with the
 
 The sign-off run does not report them, since OpenSTA applies `set_max_transition -clock_path` only to ideal clocks. The base's layout is now flow-16's (`62ab719`, runs/flow-16.rst), which meets the limit: on its final database `tests/clock/check_clock_path.sh` reads 0 of 29,674 clock pins over, 0.3958 ns at ss and 0.2505 ns at tt at worst (the check runs with the functional mode's constraints; a scratch copy of it with the shift mode's constraints read the same 29,674 pins and the same worst figures), and its sign-off passes. On flow-16's route stage database, before the clock_relay stage, the same check fails with 6 pins over at ss (worst 1.263 ns, the three taps of `clock_hub_1`) and 4 at tt.
 
-Revision B's signed-off layout is laid out on flow-15's base and keeps its clock tree and hub nets; its clock pins have not been measured against the limit, and the same misses are expected there until revision B is laid out again on flow-16's base, which was running when this was written.
+Revision B's signed-off layout is laid out on flow-15's base and keeps its clock tree and hub nets; its clock pins have not been measured against the limit, and the same misses are expected there until revision B is laid out again on flow-16's base. That layout was running when this was written; the routes of its first sizing session pass the clock-path check (0.3958 ns at ss, 0.2475 ns at tt, runs/flow-16.rst).
 
 ## Tools
 
