@@ -331,7 +331,7 @@ after its repair on estimates, 27 cells added and 155 resized, 0 router and
 2 antenna violations); its second sizing session stopped with a
 segmentation fault and ran again with the incremental global route, as
 make's rule provides, then read setup -0.923 ns at ss on the extraction of
-the first one's routes, added 31 cells, resized 75 and routed with 0
+the routes it started from, added 31 cells, resized 75 and routed with 0
 router and 3 antenna violations, and a third antenna session was running
 at landing. A copy of the routes that the first sizing session
 wrote, taken while the layout went on, passes the clock-path check::
